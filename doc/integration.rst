@@ -1,0 +1,146 @@
+===============================
+Canopus-SPU integration notes
+===============================
+
+``spu_top`` is a hard block of about 510 x 290 um on ASAP7 with 40
+``fakeram_256x64`` macros inside eight placed instances of the hardened slice
+``spu_slice``. It connects to the host side on its north edge, to the
+page-cache controller on its south edge, and to the AXI4-Lite control master,
+clocks, resets and scan on its west edge. The port list and the rules at the
+ports are in the interface description.
+
+Hand-off views
+==============
+
+The Makefile builds the views of both levels from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Views
+   * - ``spu_top``
+     - GDS, LEF abstract, Liberty timing model, netlist, SPEF, SDC for the
+       modes func and shift
+   * - ``spu_slice``
+     - GDS, LEF abstract, Liberty timing model, netlist, SPEF, SDC for the
+       modes func and shift
+
+The memory set is derived from the installed kit by the project's memory-set
+script with the 256x128 shape removed, and the build fails on any reference to
+that shape. No netlist, LEF or GDS of either level refers to it. The SRAM
+timing views are typical only, so timing that rests on them carries a 10%
+derate and is an estimate.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - Connection
+   * - ``clk``
+     - Core clock, 943.4 ps in func and 10 ns in shift. It must run during
+       resets.
+   * - ``ctl_clk_out``
+     - The control clock, ``clk`` divided by two by a clock gate inside the
+       block. It clocks the AXI4-Lite master. Its rising edges fall on every
+       other rising edge of ``clk`` and it is high for one ``clk`` high phase.
+   * - ``rst_n``
+     - Core reset, active low, asynchronous. It is shared with the host side
+       and the page-cache controller, which abandon their transfers with it.
+   * - ``ctl_rst_n``
+     - Control reset, active low, asynchronous. It is shared with the
+       AXI4-Lite master.
+
+Each reset is held low for at least 8 cycles of ``clk``. The block
+synchronizes both resets itself. The two clocks are synchronous, and the chip
+needs no synchronizer between ``clk`` and ``ctl_clk_out`` logic. After a
+return from shift to func the core must be reset. After a core reset the host
+waits for ``host_req_ready``, which rises once the slices have cleared their
+index memories, a little more than 256 cycles later.
+
+Port timing budgets
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Edge
+   * - ``host_*``
+     - ``clk``
+     - 425 ps
+     - north
+   * - ``pc_*``
+     - ``clk``
+     - 330 ps
+     - south
+   * - ``axil_*``
+     - ``ctl_clk``
+     - 940 ps
+     - west
+
+The AXI4-Lite delays are against ``ctl_clk``, which the master receives on
+``ctl_clk_out``. The minimum input and output delay is 0 ps, and hold is
+checked at the FF corner with 8 ps of uncertainty. Each port is modelled with
+a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The page-cache budget assumes
+a controller that abuts the south edge. ``host_req_ready`` comes from a
+register and does not depend on the request in the same cycle.
+
+Power
+=====
+
+The top's power mesh is on M8 and M9, and its supply pins are the M9 straps of
+that mesh. The chip grid connects to them from above. The block uses no signal
+routing on M8 or M9, and top signals use M1 to M7. The mesh reaches the slices'
+M6 straps and the spine's grid through M7.
+
+The block draws about 180 mW (about 21 mW in each slice, each SRAM counted at
+1.5 mW when active), about 260 mA at 0.7 V. This is an estimate before
+synthesis. Of the 3% static IR drop allowed on each rail, 0.8% is the slice's
+share and 2.2% the top's, measured from the top's M9 pins.
+
+Scan
+====
+
+The block is fully scanned. Eight chains run from ``scan_in[k]`` through the
+top's registers and the four chains of slice k to ``scan_out[k]``. Shift mode
+has ``scan_en`` and ``test_mode`` at 1 and ``clk`` at 10 ns, and ``test_mode``
+opens the control-clock gate so that all registers shift on ``clk``. A chain
+holds about 7,000 slice registers and its share of the top's, so a load takes
+about 75 us. Functional mode has both pins at 0.
+
+Rules for the host and the page-cache controller
+================================================
+
+The block returns correct data only while the host side and the page-cache
+controller keep these rules, which the interface description states in full.
+
+* The base in both beats of a host line presented in cycle p includes the
+  fold-line writes accepted on ``pc_fold`` in cycles up to p - 3, and no later
+  ones. A page-cache controller that applies each accepted fold line to its
+  copy three cycles after acceptance keeps this rule when the host takes the
+  base from that copy as it presents the line.
+* A base line on ``pc_base`` includes every fold-line write accepted before its
+  request was accepted on ``pc_breq``, carries the request's address on both
+  beats, and returns in request order among the lines of one slice.
+* The page-cache controller accepts fold lines and base requests and returns
+  base lines without waiting for the host ports. A store can wait for a fold,
+  so a dependence on the host ports can deadlock the block.
+* A sender holds valid and the payload stable until ready, and a line's two
+  beats are never interleaved with another line's.
+
+Sign-off status
+===============
+
+No level has passed sign-off yet. Until one full sign-off run passes at both
+levels, the timing, power and IR-drop figures in these notes are budgets or
+estimates, and the run table in ``runs/`` records what was run and what
+failed.
