@@ -1,0 +1,34 @@
+include = "signoff/spu_top.limits.toml"
+design = "designs/spu_top.json"
+
+[files]
+synth = "build/flow/spu_top/results/asap7/spu_top/base/1_2_yosys.v"
+odb = "build/flow/spu_top/results/asap7/spu_top/base/6_final.odb"
+gds = "build/flow/spu_top/results/asap7/spu_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "spu_slice"
+lef = "build/flow/spu_slice/views/spu_slice.lef"
+gds = "build/flow/spu_slice/results/asap7/spu_slice/base/6_final.gds"
+lib = { slow = "build/flow/spu_slice/views/spu_slice_slow.lib", fast = "build/flow/spu_slice/views/spu_slice_fast.lib", typical = "build/flow/spu_slice/views/spu_slice_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spu_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL passes the slices' chains through"
+
+[power]
+workload = "test=workload"
