@@ -1,0 +1,940 @@
+module slice_port
+  import spu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // request beats
+  input  logic         req_valid,
+  input  logic         req_op,
+  input  logic [4:0]   req_slot,
+  input  logic [5:0]   req_line,
+  input  logic [11:0]  req_tag,
+  input  logic         req_last,
+  input  logic         req_stale,
+  input  logic [255:0] req_data,
+  input  logic [31:0]  req_be,
+  input  logic [255:0] req_base,
+  output logic         req_credit,
+
+  // retire tokens
+  input  logic         tok_valid,
+  input  logic [4:0]   tok_slot,
+  input  logic [5:0]   tok_line,
+
+  // responses
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic         rsp_op,
+  output logic [11:0]  rsp_tag,
+  output logic         rsp_last,
+  output logic [255:0] rsp_data,
+  output logic         stat_store,
+  output logic         stat_read,
+
+  // line index
+  input  logic         index_ready,
+  output logic         lookup_request,
+  output logic [7:0]   lookup_address,
+  input  logic         lookup_grant,
+  input  logic [63:0]  index_word,
+  output logic         capture_valid,
+  output logic [1:0]   capture_index,
+  output logic [7:0]   capture_address,
+  output logic [2:0]   capture_position,
+  output logic         entry_valid,
+  output logic [1:0]   entry_index,
+  output logic [7:0]   entry_value,
+  output logic         store_write,
+  output logic [1:0]   store_index,
+
+  // delta store
+  output logic         delta_read,
+  output logic [7:0]   delta_read_address,
+  output logic         delta_write,
+  output logic [7:0]   delta_write_address,
+  output logic [255:0] delta_write_data,
+  input  logic [255:0] delta_word,
+
+  // record expander
+  output logic         expand_start,
+  output logic [1:0]   expand_length,
+  input  logic [255:0] expand_diff,
+
+  // diff compactor
+  output logic         compact_valid,
+  output logic         compact_upper,
+  output logic [255:0] compact_data,
+  output logic [31:0]  compact_be,
+  output logic [255:0] compact_old,
+  output logic [63:0]  compact_map,
+  input  logic [511:0] compact_diff,
+  input  logic [767:0] compact_record,
+
+  // append allocator
+  output logic [4:0]   check_slot,
+  input  logic [3:0]   check_used,
+  output logic         allocate_valid,
+  output logic [4:0]   allocate_slot,
+  output logic [1:0]   allocate_length,
+  input  logic [2:0]   allocate_offset,
+
+  // fold sequencer
+  input  logic         fold_active,
+  input  logic [4:0]   fold_page,
+  input  logic [3:0]   fold_head,
+  input  logic [3:0]   fold_tail,
+  input  logic [63:0]  fold_folded,
+  input  logic [63:0]  fold_retired,
+  input  logic         fold_target_valid,
+  input  logic [5:0]   fold_target_line,
+  input  logic         fold_priority,
+  input  logic         fold_read_request,
+  input  logic [5:0]   fold_read_line,
+  input  logic [2:0]   fold_read_offset,
+  input  logic [1:0]   fold_read_words,
+  input  logic         fold_read_entry,
+  output logic         fold_read_grant,
+  output logic         fold_line_busy,
+  output logic         fold_store_waiting,
+  output logic         fold_token_valid,
+  output logic [4:0]   fold_token_slot,
+  output logic [5:0]   fold_token_line,
+  output logic         fold_diff_valid,
+  output logic         fold_diff_upper,
+  output logic         fold_diff_entry,
+
+  // refetch of stale requests
+  output logic         refetch_request,
+  output logic [4:0]   refetch_slot,
+  output logic [5:0]   refetch_line,
+  input  logic         refetch_grant,
+  input  logic         refetch_beat,
+  input  logic         base_last,
+  input  logic [255:0] base_data
+);
+
+  localparam int LAST_STAGE = 10;
+  localparam int WRITE_STAGE = 8;
+
+  function automatic logic in_region(input logic [2:0] offset, input logic [3:0] first, input logic [3:0] last);
+    logic [2:0] distance;
+    distance = offset - first[2:0];
+    return {1'b0, distance} < last - first;
+  endfunction
+
+  function automatic logic [1:0] words_for(input logic [7:0] count);
+    if (count == 8'd0) begin
+      return 2'd0;
+    end else if (count <= 8'(WORD0_BYTES)) begin
+      return 2'd1;
+    end else if (count <= 8'(WORD0_BYTES + WORD1_BYTES)) begin
+      return 2'd2;
+    end else begin
+      return 2'd3;
+    end
+  endfunction
+
+  // input buffer
+  logic [3:0]             buffer_first;
+  logic [3:0]             buffer_second;
+  logic [3:0]             buffer_op;
+  logic [3:0]             buffer_stale;
+  logic [3:0]             buffer_fetching;
+  logic [3:0]             buffer_again;
+  logic [3:0][4:0]        buffer_slot;
+  logic [3:0][5:0]        buffer_line;
+  logic [3:0][11:0]       buffer_tag;
+  logic [3:0][1:0][255:0] buffer_data;
+  logic [3:0][1:0][31:0]  buffer_be;
+  logic [3:0][1:0][255:0] buffer_base;
+  logic [3:0][1:0]        buffer_data_clk;
+  logic [3:0][1:0]        buffer_base_clk;
+  logic [3:0]             write_select;
+  logic [3:0]             fresh;
+  logic [1:0]             head_pointer;
+  logic                   first_beat;
+  logic                   second_beat;
+  logic                   refetch_done;
+  logic                   token_valid;
+  logic [4:0]             token_slot;
+  logic [5:0]             token_line;
+
+  // buffer head
+  logic         head_first;
+  logic         head_second;
+  logic         head_store;
+  logic         head_stale;
+  logic         head_fetching;
+  logic [4:0]   head_slot;
+  logic [5:0]   head_line;
+  logic [11:0]  head_tag;
+  logic [511:0] head_data;
+  logic [511:0] head_base;
+  logic [63:0]  head_be;
+  logic [511:0] head_change;
+  logic [63:0]  head_differs;
+  logic [63:0]  head_written;
+  logic [511:0] payload;
+
+  // issue stage
+  logic         lookup_valid;
+  logic         decided_last;
+  logic [7:0]   head_entry;
+  logic         head_record;
+  logic [1:0]   head_reads;
+  logic [1:0]   old_words;
+  logic [8:1]   line_hits;
+  logic [LAST_STAGE:1] younger;
+  logic         forward;
+  logic         hazard;
+  logic         window;
+  logic         open_window;
+  logic         retired;
+  logic [2:0]   pending;
+  logic         space;
+  logic         ready_forward;
+  logic         ready_hazard;
+  logic         ready_space;
+  logic         ready_window;
+  logic         ready_retired;
+  logic         head_ready;
+  logic         speculate;
+  logic         reads_free;
+  logic         writes_free;
+  logic         fold_reads_free;
+  logic         head_go;
+  logic         fold_go;
+  logic         issue;
+  logic [LAST_STAGE:1] delta_booked;
+  logic [LAST_STAGE:1] delta_booking;
+  logic [1:0]   copy_pointer;
+
+  // stages after issue
+  logic [LAST_STAGE:1]       stage_valid;
+  logic [LAST_STAGE:1]       stage_fold;
+  logic [LAST_STAGE:1]       stage_store;
+  logic [LAST_STAGE:1][4:0]  stage_slot;
+  logic [LAST_STAGE:1][5:0]  stage_line;
+  logic [6:1]                stage_forward;
+  logic [6:1][1:0]           stage_reads;
+  logic [6:1][1:0]           stage_index;
+  logic [WRITE_STAGE:1][1:0] stage_copy;
+  logic [1:0]                stage_old;
+  logic [LAST_STAGE:5][2:0]  stage_offset;
+  logic [LAST_STAGE:5][1:0]  stage_length;
+
+  logic [4:0]   read_slot;
+  logic [2:0]   read_offset;
+  logic [1:0]   read_left;
+  logic [63:0]  map_be;
+  logic [63:0]  map_written;
+  logic [6:0]   head_written_count;
+  logic [6:0]   head_be_count;
+  logic [6:0]   written_count;
+  logic [6:0]   kept_count;
+  logic [7:0]   bound;
+  logic         long_record;
+  logic [63:0]  old_map;
+  logic [63:0]  store_map;
+  logic [6:0]   map_count;
+  logic [1:0]   record_words;
+
+  // halves at stages 5 and 6
+  logic         half_valid;
+  logic         half_upper;
+  logic         half_fold;
+  logic         half_store;
+  logic [1:0]   half_index;
+  logic [255:0] half_diff;
+  logic [255:0] half_line;
+  logic [255:0] produce_data;
+  logic         produce_valid;
+
+  // response slots
+  logic [3:0][1:0][255:0] slot_line;
+  logic [3:0][1:0]        slot_clk;
+  logic [3:0][63:0]       slot_be;
+  logic [3:0][11:0]       slot_tag;
+  logic [3:0]             slot_store;
+  logic [3:0][1:0]        slot_ready;
+  logic [2:0]             slots_used;
+  logic [1:0]             slot_write;
+  logic [1:0]             slot_read;
+  logic                   response_upper;
+  logic                   response_available;
+  logic                   response_load;
+  logic                   response_last;
+  logic                   response_clk;
+  logic [2:0]             credits_left;
+
+  // beat capture
+
+  assign first_beat = req_valid && !req_last;
+  assign second_beat = req_valid && req_last;
+  assign refetch_done = refetch_beat && base_last;
+
+  // tokens take effect one edge after capture, together for the buffer and the fold
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_valid <= 1'b0;
+    end else begin
+      token_valid <= tok_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token_slot <= tok_slot;
+    token_line <= tok_line;
+  end
+
+  assign fold_token_valid = token_valid;
+  assign fold_token_slot = token_slot;
+  assign fold_token_line = token_line;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_buffer
+    logic capture_first;
+    logic capture_second;
+    logic token_hit;
+    logic leave;
+    logic head;
+
+    assign capture_first = first_beat && write_select[entry];
+    assign capture_second = second_beat && write_select[entry];
+
+    // a line whose first beat came with the token follows it
+    assign token_hit = token_valid && buffer_first[entry] && !fresh[entry] && buffer_slot[entry] == token_slot && buffer_line[entry] == token_line;
+    assign head = head_pointer == entry;
+    assign leave = head_go && head;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        buffer_first[entry] <= 1'b0;
+        buffer_second[entry] <= 1'b0;
+        buffer_stale[entry] <= 1'b0;
+        buffer_fetching[entry] <= 1'b0;
+        buffer_again[entry] <= 1'b0;
+        fresh[entry] <= 1'b0;
+      end else begin
+        fresh[entry] <= capture_first;
+        if (capture_first) begin
+          buffer_first[entry] <= 1'b1;
+          buffer_stale[entry] <= req_stale;
+        end
+        if (capture_second) begin
+          buffer_second[entry] <= 1'b1;
+          if (req_stale) begin
+            buffer_stale[entry] <= 1'b1;
+          end
+        end
+        if (token_hit) begin
+          buffer_stale[entry] <= 1'b1;
+          if (buffer_fetching[entry]) begin
+            buffer_again[entry] <= 1'b1;
+          end
+        end
+        if (head && refetch_grant) begin
+          buffer_fetching[entry] <= 1'b1;
+        end
+        // a token during the refetch asks for one more
+        if (head && refetch_done) begin
+          buffer_fetching[entry] <= 1'b0;
+          buffer_stale[entry] <= buffer_again[entry] || token_hit;
+          buffer_again[entry] <= 1'b0;
+        end
+        if (leave) begin
+          buffer_first[entry] <= 1'b0;
+          buffer_second[entry] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (capture_first) begin
+        buffer_op[entry] <= req_op;
+        buffer_slot[entry] <= req_slot;
+        buffer_line[entry] <= req_line;
+        buffer_tag[entry] <= req_tag;
+      end
+    end
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic         capture;
+      logic         refetch;
+      logic [255:0] data;
+      logic [31:0]  be;
+      logic [255:0] base;
+
+      if (half == 0) begin : g_lower
+        assign capture = capture_first;
+      end else begin : g_upper
+        assign capture = capture_second;
+      end
+
+      assign refetch = head && refetch_beat && base_last == half;
+
+      clock_gate u_data_gate (
+        .clk        (clk),
+        .enable     (capture),
+        .test_enable(scan_en),
+        .gated_clk  (buffer_data_clk[entry][half])
+      );
+
+      clock_gate u_base_gate (
+        .clk        (clk),
+        .enable     (capture || refetch),
+        .test_enable(scan_en),
+        .gated_clk  (buffer_base_clk[entry][half])
+      );
+
+      always_ff @(posedge buffer_data_clk[entry][half]) begin
+        data <= req_data;
+        be <= req_be;
+      end
+
+      // a refetched base replaces the one the request carried
+      always_ff @(posedge buffer_base_clk[entry][half]) begin
+        if (capture) begin
+          base <= req_base;
+        end else begin
+          base <= base_data;
+        end
+      end
+
+      assign buffer_data[entry][half] = data;
+      assign buffer_be[entry][half] = be;
+      assign buffer_base[entry][half] = base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_select <= 4'b0001;
+      head_pointer <= 2'd0;
+    end else begin
+      if (second_beat) begin
+        write_select <= {write_select[2:0], write_select[3]};
+      end
+      if (head_go) begin
+        head_pointer <= head_pointer + 2'd1;
+      end
+    end
+  end
+
+  // buffer head
+
+  assign head_first = buffer_first[head_pointer];
+  assign head_second = buffer_second[head_pointer];
+  assign head_store = buffer_op[head_pointer];
+  assign head_stale = buffer_stale[head_pointer];
+  assign head_fetching = buffer_fetching[head_pointer];
+  assign head_slot = buffer_slot[head_pointer];
+  assign head_line = buffer_line[head_pointer];
+  assign head_tag = buffer_tag[head_pointer];
+  assign head_data = buffer_data[head_pointer];
+  assign head_base = buffer_base[head_pointer];
+  assign head_be = buffer_be[head_pointer];
+
+  assign head_change = head_data ^ head_base;
+
+  for (genvar lane = 0; lane < 64; lane++) begin : g_lane
+    assign head_differs[lane] = |head_change[8*lane +: 8];
+  end
+
+  assign head_written = head_be & head_differs;
+  assign payload = head_store ? head_change : head_base;
+
+  // index lookup one cycle ahead of the issue decision
+  assign lookup_request = index_ready && head_first && !head_stale && !lookup_valid && !fold_priority;
+  assign lookup_address = {head_slot, head_line[5:3]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_valid <= 1'b0;
+      decided_last <= 1'b0;
+    end else begin
+      lookup_valid <= lookup_grant;
+      decided_last <= issue;
+    end
+  end
+
+  // conditions of the head against the stages as they stand after the lookup cycle
+  for (genvar stage = 1; stage < WRITE_STAGE; stage++) begin : g_hit
+    assign line_hits[stage] = stage_valid[stage] && !stage_fold[stage] && stage_store[stage] && stage_slot[stage] == head_slot && stage_line[stage] == head_line;
+  end
+
+  assign line_hits[WRITE_STAGE] = 1'b0;
+
+  // the youngest request in flight forwards when it is a store to the line
+  always_comb begin
+    younger = '0;
+    for (int stage = 1; stage < LAST_STAGE; stage++) begin
+      younger[stage] = stage_valid[stage] && !stage_fold[stage] && younger == '0;
+    end
+  end
+
+  assign forward = (younger[WRITE_STAGE:1] & line_hits) != '0;
+  assign hazard = line_hits != '0 && !forward;
+  assign open_window = fold_active && head_slot == fold_page && fold_folded[head_line] && !fold_retired[head_line];
+  assign window = open_window || (fold_active && head_slot == fold_page && fold_target_valid && fold_target_line == head_line);
+  assign retired = fold_active && head_slot == fold_page && fold_retired[head_line];
+
+  // space after the reservations of stores not yet appended, the one appending now included
+  always_comb begin
+    pending = 3'd0;
+    for (int stage = 1; stage <= 4; stage++) begin
+      if (stage_valid[stage] && !stage_fold[stage] && stage_store[stage] && stage_slot[stage] == head_slot) begin
+        pending = pending + 3'd1;
+      end
+    end
+  end
+
+  assign check_slot = head_slot;
+  assign space = {2'b00, check_used} + 6'(pending) * 6'(STORE_RESERVE_WORDS) <= 6'(AREA_WORDS - STORE_RESERVE_WORDS);
+
+  // no request issues in a lookup cycle, so the stages move by exactly one before the decision
+  always_ff @(posedge clk) begin
+    if (lookup_grant) begin
+      ready_forward <= forward;
+      ready_hazard <= hazard;
+      ready_space <= space;
+      ready_window <= window;
+      ready_retired <= retired;
+    end
+  end
+
+  // entry of the head line, a retired entry of the old region is no record
+  assign head_entry = index_word[8*head_line[2:0] +: 8];
+  assign head_record = head_entry[0] && !(ready_retired && in_region(head_entry[5:3], fold_head, fold_tail));
+
+  // a forwarded record is bounded by the full line
+  assign old_words = ready_forward ? 2'd3 : head_record ? head_entry[2:1] + 2'd1 : 2'd0;
+  assign head_reads = ready_forward || !head_record ? 2'd0 : head_entry[2:1] + 2'd1;
+
+  // delta slots: reads from the cycle after issue, the first record word at the write stage.
+  // every store takes the write stage, since its record load would overwrite the previous
+  // store's words, and a store that may need three words keeps the next store three cycles back.
+  assign reads_free = !(head_reads >= 2'd1 && delta_booked[1]) && !(head_reads >= 2'd2 && delta_booked[2]) && !(head_reads == 2'd3 && delta_booked[3]);
+  assign writes_free = !delta_booked[WRITE_STAGE] && !long_record;
+  assign fold_reads_free = !delta_booked[1] && !(fold_read_words >= 2'd2 && delta_booked[2]) && !(fold_read_words == 2'd3 && delta_booked[3]);
+
+  // the head is decided in the cycle after its lookup, and only the index word arrives late
+  assign speculate = lookup_valid && !fold_priority;
+  assign head_ready = index_ready && speculate && head_second && !head_stale && !decided_last && slots_used != 3'd4 && !ready_hazard && (!head_store || (ready_space && !ready_window && writes_free));
+  assign head_go = head_ready && reads_free;
+  assign fold_go = index_ready && fold_read_request && !decided_last && fold_reads_free && !speculate;
+  assign issue = head_go || fold_go;
+  assign fold_read_grant = fold_go;
+
+  always_comb begin
+    delta_booking = '0;
+    if (head_go) begin
+      delta_booking[1] = head_reads >= 2'd1;
+      delta_booking[2] = head_reads >= 2'd2;
+      delta_booking[3] = head_reads == 2'd3;
+      delta_booking[WRITE_STAGE] = head_store;
+    end else if (fold_go) begin
+      delta_booking[1] = 1'b1;
+      delta_booking[2] = fold_read_words >= 2'd2;
+      delta_booking[3] = fold_read_words == 2'd3;
+    end
+    // further record words once the length is known, past every read booked so far
+    delta_booking[WRITE_STAGE+1-4] = allocate_valid && record_words >= 2'd2;
+    delta_booking[WRITE_STAGE+2-4] = allocate_valid && record_words == 2'd3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delta_booked <= '0;
+    end else begin
+      delta_booked <= (delta_booked | delta_booking) >> 1;
+    end
+  end
+
+  // fold support
+  always_comb begin
+    fold_line_busy = 1'b0;
+    for (int stage = 1; stage <= LAST_STAGE; stage++) begin
+      if (stage_valid[stage] && !stage_fold[stage] && stage_store[stage] && stage_slot[stage] == fold_page && stage_line[stage] == fold_read_line) begin
+        fold_line_busy = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fold_store_waiting <= 1'b0;
+    end else begin
+      fold_store_waiting <= head_first && head_second && !head_stale && head_store && !space;
+    end
+  end
+
+  // a refetch inside the line's fold window could return the merged line before the token
+  assign refetch_request = head_first && head_second && head_stale && !head_fetching && !open_window;
+  assign refetch_slot = head_slot;
+  assign refetch_line = head_line;
+
+  // stage registers
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[LAST_STAGE-1:1], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_fold[LAST_STAGE:2] <= stage_fold[LAST_STAGE-1:1];
+    stage_store[LAST_STAGE:2] <= stage_store[LAST_STAGE-1:1];
+    stage_slot[LAST_STAGE:2] <= stage_slot[LAST_STAGE-1:1];
+    stage_line[LAST_STAGE:2] <= stage_line[LAST_STAGE-1:1];
+    stage_forward[6:2] <= stage_forward[5:1];
+    stage_reads[6:2] <= stage_reads[5:1];
+    stage_index[6:2] <= stage_index[5:1];
+    stage_copy[WRITE_STAGE:2] <= stage_copy[WRITE_STAGE-1:1];
+    stage_offset[LAST_STAGE:6] <= stage_offset[LAST_STAGE-1:5];
+    stage_length[LAST_STAGE:6] <= stage_length[LAST_STAGE-1:5];
+    stage_offset[5] <= allocate_offset;
+    stage_length[5] <= record_words;
+    if (fold_go) begin
+      stage_fold[1] <= 1'b1;
+      stage_store[1] <= 1'b0;
+      stage_forward[1] <= 1'b0;
+      stage_slot[1] <= fold_page;
+      stage_line[1] <= fold_read_line;
+      stage_reads[1] <= fold_read_words;
+      stage_index[1] <= {1'b0, fold_read_entry};
+    end else begin
+      stage_fold[1] <= 1'b0;
+      stage_store[1] <= head_store;
+      stage_forward[1] <= ready_forward;
+      stage_slot[1] <= head_slot;
+      stage_line[1] <= head_line;
+      stage_reads[1] <= head_reads;
+      stage_index[1] <= slot_write;
+    end
+    stage_copy[1] <= copy_pointer;
+    stage_old <= old_words;
+  end
+
+  // word copy of the index for the store's write, taken in every decision cycle
+  assign capture_valid = speculate && head_store;
+  assign capture_index = copy_pointer;
+  assign capture_address = {head_slot, head_line[5:3]};
+  assign capture_position = head_line[2:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_pointer <= 2'd0;
+    end else if (head_go && head_store) begin
+      copy_pointer <= copy_pointer + 2'd1;
+    end
+  end
+
+  // delta reads, consecutive words from the issue cycle on
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_left <= 2'd0;
+    end else if (head_go && head_reads != 2'd0) begin
+      read_left <= head_reads;
+    end else if (fold_go) begin
+      read_left <= fold_read_words;
+    end else if (read_left != 2'd0) begin
+      read_left <= read_left - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_go && head_reads != 2'd0) begin
+      read_slot <= head_slot;
+      read_offset <= head_entry[5:3];
+    end else if (fold_go) begin
+      read_slot <= fold_page;
+      read_offset <= fold_read_offset;
+    end else begin
+      read_offset <= read_offset + 3'd1;
+    end
+  end
+
+  assign delta_read = read_left != 2'd0;
+  assign delta_read_address = {read_slot, read_offset};
+
+  // stage 1: record length bound of a store, old bytes kept at most
+  ones_count u_written_count (
+    .bits (head_written),
+    .total(head_written_count)
+  );
+
+  ones_count u_be_count (
+    .bits (head_be),
+    .total(head_be_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (speculate) begin
+      written_count <= head_written_count;
+      kept_count <= 7'd64 - head_be_count;
+    end
+  end
+
+  always_comb begin
+    case (stage_old)
+      2'd0: bound = {1'b0, written_count};
+      2'd1: bound = {1'b0, written_count} + (kept_count < 7'(WORD0_BYTES) ? {1'b0, kept_count} : 8'(WORD0_BYTES));
+      2'd2: bound = {1'b0, written_count} + (kept_count < 7'(WORD0_BYTES + WORD1_BYTES) ? {1'b0, kept_count} : 8'(WORD0_BYTES + WORD1_BYTES));
+      default: bound = {1'b0, written_count} + {1'b0, kept_count};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      long_record <= 1'b0;
+    end else begin
+      long_record <= stage_valid[1] && stage_store[1] && words_for(bound) == 2'd3;
+    end
+  end
+
+  // stage 2: first record word, new map of a store
+
+  assign expand_start = stage_valid[2] && stage_reads[2] != 2'd0;
+  assign expand_length = stage_reads[2] - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (speculate) begin
+      map_be <= head_be;
+      map_written <= head_written;
+    end
+  end
+
+  always_comb begin
+    if (stage_forward[2]) begin
+      old_map = store_map;
+    end else if (stage_reads[2] != 2'd0) begin
+      old_map = delta_word[63:0];
+    end else begin
+      old_map = 64'd0;
+    end
+  end
+
+  // the map of the last store stays for a forwarded successor
+  always_ff @(posedge clk) begin
+    if (stage_valid[2] && stage_store[2]) begin
+      store_map <= map_written | (~map_be & old_map);
+    end
+  end
+
+  // stage 3: record length, unused reservation returns at stage 4
+  ones_count u_map_count (
+    .bits (store_map),
+    .total(map_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[3] && stage_store[3]) begin
+      record_words <= words_for({1'b0, map_count});
+    end
+  end
+
+  // the compactor takes the map with both halves
+  always_ff @(posedge clk) begin
+    if (stage_valid[4] && stage_store[4]) begin
+      compact_map <= store_map;
+    end
+  end
+
+  // stage 4: append
+  assign allocate_valid = stage_valid[4] && stage_store[4];
+  assign allocate_slot = stage_slot[4];
+  assign allocate_length = record_words;
+
+  assign entry_valid = allocate_valid;
+  assign entry_index = stage_copy[4];
+  assign entry_value = record_words == 2'd0 ? 8'd0 : {2'b00, allocate_offset, record_words - 2'd1, 1'b1};
+
+  // stages 5 and 6: one half each
+
+  assign half_upper = stage_valid[6];
+  assign half_valid = stage_valid[5] || stage_valid[6];
+  assign half_fold = half_upper ? stage_fold[6] : stage_fold[5];
+  assign half_store = half_upper ? stage_store[6] : stage_store[5];
+  assign half_index = half_upper ? stage_index[6] : stage_index[5];
+
+  always_comb begin
+    if (half_upper ? stage_forward[6] : stage_forward[5]) begin
+      half_diff = half_upper ? compact_diff[511:256] : compact_diff[255:0];
+    end else if ((half_upper ? stage_reads[6] : stage_reads[5]) != 2'd0) begin
+      half_diff = expand_diff;
+    end else begin
+      half_diff = 256'd0;
+    end
+  end
+
+  assign half_line = slot_line[half_index][half_upper];
+  assign produce_data = half_line ^ half_diff;
+  assign produce_valid = half_valid && !half_fold && !(half_store && half_upper);
+
+  assign fold_diff_valid = half_valid && half_fold;
+  assign fold_diff_upper = half_upper;
+  assign fold_diff_entry = half_index[0];
+
+  assign compact_valid = half_valid && !half_fold && half_store;
+  assign compact_upper = half_upper;
+  assign compact_data = half_line;
+  assign compact_be = slot_be[half_index][32*half_upper +: 32];
+  assign compact_old = half_diff;
+
+  // stages 8 to 10: record words and index word written
+
+  assign store_write = stage_valid[WRITE_STAGE] && stage_store[WRITE_STAGE];
+  assign store_index = stage_copy[WRITE_STAGE];
+
+  always_comb begin
+    delta_write = 1'b0;
+    delta_write_address = {stage_slot[WRITE_STAGE], stage_offset[WRITE_STAGE]};
+    delta_write_data = compact_record[255:0];
+    if (stage_valid[WRITE_STAGE] && stage_store[WRITE_STAGE] && stage_length[WRITE_STAGE] != 2'd0) begin
+      delta_write = 1'b1;
+    end else if (stage_valid[WRITE_STAGE+1] && stage_store[WRITE_STAGE+1] && stage_length[WRITE_STAGE+1] >= 2'd2) begin
+      delta_write = 1'b1;
+      delta_write_address = {stage_slot[WRITE_STAGE+1], stage_offset[WRITE_STAGE+1] + 3'd1};
+      delta_write_data = compact_record[511:256];
+    end else if (stage_valid[WRITE_STAGE+2] && stage_store[WRITE_STAGE+2] && stage_length[WRITE_STAGE+2] == 2'd3) begin
+      delta_write = 1'b1;
+      delta_write_address = {stage_slot[WRITE_STAGE+2], stage_offset[WRITE_STAGE+2] + 3'd2};
+      delta_write_data = compact_record[767:512];
+    end
+  end
+
+  // response slots in issue order
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic claim;
+
+    // the payload goes to the next free slot in every decision cycle, issued or not
+    assign claim = speculate && slots_used != 3'd4 && slot_write == slot;
+
+    always_ff @(posedge clk) begin
+      if (claim) begin
+        slot_be[slot] <= head_be;
+        slot_tag[slot] <= head_tag;
+        slot_store[slot] <= head_store;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_ready[slot] <= 2'b00;
+      end else if (claim && head_go) begin
+        slot_ready[slot] <= 2'b00;
+      end else if (produce_valid && half_index == slot) begin
+        slot_ready[slot][half_upper] <= 1'b1;
+      end
+    end
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic         produce;
+      logic [255:0] line;
+
+      assign produce = produce_valid && !half_store && half_index == slot && half_upper == half;
+
+      clock_gate u_line_gate (
+        .clk        (clk),
+        .enable     (claim || produce),
+        .test_enable(scan_en),
+        .gated_clk  (slot_clk[slot][half])
+      );
+
+      // a read's base becomes its response in place
+      always_ff @(posedge slot_clk[slot][half]) begin
+        if (claim) begin
+          line <= payload[256*half +: 256];
+        end else begin
+          line <= produce_data;
+        end
+      end
+
+      assign slot_line[slot][half] = line;
+    end
+  end
+
+  assign response_available = slots_used != 3'd0 && (slot_ready[slot_read][response_upper] || (produce_valid && half_index == slot_read && half_upper == response_upper));
+  assign response_load = response_available && (!rsp_valid || rsp_ready);
+  assign response_last = slot_store[slot_read] || response_upper;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slots_used <= 3'd0;
+      slot_write <= 2'd0;
+      slot_read <= 2'd0;
+      response_upper <= 1'b0;
+      rsp_valid <= 1'b0;
+    end else begin
+      slots_used <= slots_used + 3'(head_go) - 3'(response_load && response_last);
+      if (head_go) begin
+        slot_write <= slot_write + 2'd1;
+      end
+      if (response_load) begin
+        rsp_valid <= 1'b1;
+        response_upper <= !response_last;
+        if (response_last) begin
+          slot_read <= slot_read + 2'd1;
+        end
+      end else if (rsp_ready) begin
+        rsp_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_load) begin
+      rsp_op <= slot_store[slot_read];
+      rsp_tag <= slot_tag[slot_read];
+      rsp_last <= response_last;
+    end
+  end
+
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (response_load),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (slot_store[slot_read]) begin
+      rsp_data <= 256'd0;
+    end else if (slot_ready[slot_read][response_upper]) begin
+      rsp_data <= slot_line[slot_read][response_upper];
+    end else begin
+      rsp_data <= produce_data;
+    end
+  end
+
+  // credits and statistics
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits_left <= 3'(INPUT_LINES);
+      req_credit <= 1'b0;
+    end else begin
+      req_credit <= head_go || (index_ready && credits_left != 3'd0);
+      if (index_ready && credits_left != 3'd0) begin
+        credits_left <= credits_left - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stat_store <= 1'b0;
+      stat_read <= 1'b0;
+    end else begin
+      stat_store <= rsp_valid && rsp_ready && rsp_last && rsp_op;
+      stat_read <= rsp_valid && rsp_ready && rsp_last && !rsp_op;
+    end
+  end
+
+endmodule
