@@ -52,12 +52,20 @@
       "tb/spu_tb.sv"
     ],
     "inc": [],
-    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=burst"
-    ]
+      "+test=fold_stream",
+      "+test=same_line",
+      "+test=token",
+      "+test=reset_core",
+      "+test=reset_ctl",
+      "+test=reset_both",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=backpressure +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/spu_ref_pkg.sv",
