@@ -10,7 +10,7 @@
     "rtl/diff_compactor.sv",
     "rtl/fold_sequencer.sv",
     "rtl/line_index.sv",
-    "rtl/prefix_count.sv",
+    "rtl/ones_count.sv",
     "rtl/record_expander.sv",
     "rtl/slice_port.sv",
     "rtl/spu_slice.sv",

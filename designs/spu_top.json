@@ -15,8 +15,8 @@
     "rtl/fold_sequencer.sv",
     "rtl/line_index.sv",
     "rtl/merge_stage.sv",
+    "rtl/ones_count.sv",
     "rtl/page_distributor.sv",
-    "rtl/prefix_count.sv",
     "rtl/record_expander.sv",
     "rtl/return_mux.sv",
     "rtl/slice_port.sv",

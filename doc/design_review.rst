@@ -7,13 +7,16 @@ working concrete cases through it step by step: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Only faults shown with a failing case were
 kept. The refined design, which changes the ordering scheme and the fold, was
-reviewed in the same way. The tables below give each failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
+reviewed in the same way, and so was the plan after those changes. Model
+checking of the ordering rules then found six further faults. The tables below
+give each failing case, its severity, the fix or the reason for none, and the
+test or run that covers it.
 
-Tests are named by their testbench run (``+test=NAME``). The Murphi models
-``model/murphi/messages.m`` and ``model/murphi/pipeline.m`` run under ``make
-model``. Flow runs are the floorplan check in CI, the slice and top placement
-runs and the sign-off runs.
+Tests are named by their testbench run (``+test=NAME``). Model runs are named
+as in Ordering models, section Results, and run under ``make model`` in
+``model/murphi``. A run named after a turned-off rule must find its error, so
+it shows that the fix is needed. Flow runs are the floorplan check in CI, the
+synthesis and placement runs of each level and the sign-off runs.
 
 Review of the architecture
 ==========================
@@ -71,34 +74,37 @@ Review of the architecture
        index words, a retired-line mask and one write-back per index word
        shorten the fold. The slice rate is stated without a fold in that
        slice.
-     - ``+test=burst``, ``+test=fold_stream``, ``+test=workload``
+     - ``+test=latency`` (per-slice burst), ``+test=fold_stream``,
+       ``+test=workload``
      - fixed
    * - 5
      - A three-word reservation held until compaction let three one-word
        stores reserve 9 of 8 words, so an empty page looked full and folded
        after two records.
      - serious
-     - The unused reservation returns in cycle 4 from the new map, and the
-       fold trigger counts committed words only.
-     - ``pipeline.m``, ``+test=burst``, ``+test=fold_stream``
+     - The reservation returns at the append, once the new map has given the
+       length, and the fold trigger counts committed words only.
+     - ``pipeline.m``, ``+test=latency``, ``+test=fold_stream``
      - fixed
    * - 6
      - Back-to-back stores to one line waited for the first record write, so
        they ran at one per 10 cycles, and a read behind a store returned after
        about 17.
      - serious
-     - The youngest store in flight to a line forwards its new difference to
-       the next request to that line.
-     - ``+test=same_line`` with its latency checked, ``pipeline.m``
-     - fixed
+     - The youngest store in flight forwards its new difference to a request
+       to the same line right behind it. A request two or more places behind
+       the store still waits for its index write, up to about 8 cycles.
+     - ``+test=same_line`` with its latency checked (a store-read-read burst
+       is a listed miss), ``pipeline.m``
+     - fixed in part
    * - 7
      - The slice outline did not hold the macro column, the cell area was
        low, and the strap-free M6 band left the index macro on M5 straps with
        about 33 mV of drop against a 5.6 mV share.
      - serious
-     - Index macro between the delta columns at the far edge, outline
-       re-derived at about 110 um square, the top's third of M6 taken in
-       stripes between the slice's strap pairs.
+     - Index macro between the delta columns at the far edge, outline derived
+       from the synthesized area with the macros, the top's third of M6 taken
+       in stripes between the slice's strap pairs.
      - floorplan check in CI, slice sign-off run (IR drop)
      - fixed
    * - 8
@@ -106,7 +112,7 @@ Review of the architecture
        than 12 um, and a 12 um column cannot carry the 846 host signals.
      - serious
      - The 40 um column holds the host input stage, the response register and
-       the page-cache port registers.
+       the page-cache port registers (see S6).
      - floorplan check in CI, top placement run
      - fixed
    * - 9
@@ -149,10 +155,11 @@ Review of the architecture
      - The plan's registers, hold buffers at the SRAM inputs and repeaters put
        the top near 22,000 cells and each slice above 22,000.
      - minor
-     - The estimates stand until trial synthesis, then the planned size is
-       corrected, with neither padding nor cut function.
+     - The planned size is replaced by the first synthesis, 74,035 cells in a
+       slice and 52,701 at the top, with neither padding nor cut function.
+       The slice is above the cell limit of sign-off.
      - cell counts of the first synthesis runs
-     - open until trial synthesis
+     - open
 
 Review of the refined design
 ============================
@@ -200,7 +207,7 @@ Review of the refined design
      - serious
      - The fold saves the tail at its start and advances the head to it at
        the end.
-     - ``pipeline.m``, ``+test=threshold``, ``+test=fold_stream``
+     - ``pipeline.m``, ``+test=fold_stream`` (several thresholds)
      - fixed
    * - R5
      - One store to a full page stopped reads and the host port until the
@@ -218,8 +225,166 @@ Review of the refined design
      - A waiting store re-checks its space each cycle, and a page is
        queued for a fold whenever its committed free words are below
        ``max(3, threshold)``.
-     - ``pipeline.m`` (deadlock), ``+test=threshold``,
-       ``+test=fold_stream``
+     - ``pipeline.m`` (deadlock), ``+test=fold_stream``
+     - fixed
+
+Review of the changed plan
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A read that left the input buffer up to two cycles before its line's
+       retire token selected its entry after the token had set the retired
+       bit, so it returned the old base without the record. A stale request
+       could also refetch a base that already held the write of a fold whose
+       window was still open.
+     - serious
+     - The lookup rule is applied in the issue cycle, so whether a request
+       uses a record is fixed at issue. Stale requests refetch only outside
+       a fold window, and every token re-arms the refetch (M-A, M-B).
+     - ``pipeline_retired_at_select``, ``messages_stale_issues_in_window``,
+       ``+test=token``
+     - fixed
+   * - S2
+     - The fold took a line's entry from its walk read. A store that
+       completed before the record read moved the entry to a new record, and
+       the fold folded the superseded record while the new one stayed live
+       on the merged base. A tail saved between a store's append and its
+       index write could also miss a record.
+     - serious
+     - The walk's kept word takes every index write. The fold reads a record
+       only when no store to the line is in flight and the word was not
+       written since the line was chosen, and folds it only if the current
+       entry lies in ``[head, T)``. The walk starts 6 cycles after ``T`` is
+       saved.
+     - ``pipeline_fold_walked_copy``, ``+test=token`` (fold walk trials)
+     - fixed
+   * - S3
+     - A store that read its index word before the fold's write-back wrote
+       it after the head had advanced and restored a retired entry that
+       pointed into freed words.
+     - serious
+     - The write-back enters the bypass and is merged into every store's
+       word copy. Store index writes never clear entries (M-E).
+     - ``pipeline_writeback_outside_bypass``, ``+test=token`` (neighbour-line
+       trials)
+     - fixed
+   * - S4
+     - The claim that back-to-back stores to one line run at full rate was
+       wrong. The fifth store of a run at one per two cycles finds two free
+       words, and the run fills the page and folds it.
+     - minor
+     - The claim is removed. The rate is stated for reads and for stores
+       spread over pages, and runs to one line or page are only required to
+       be correct.
+     - ``+test=same_line``
+     - claim removed
+   * - S5
+     - The four-line input buffer was left out of the cell estimate and the
+       110 um slice outline.
+     - minor
+     - Both outlines are derived from the synthesized area, 158.4 x 158.5 um
+       for the slice and a 687.5 x 387.5 um core for the top at first
+       synthesis.
+     - floorplan check in CI, first synthesis and placement runs
+     - fixed
+   * - S6
+     - The 40 um centre column held cells only at its ends, so about 90 um of
+       each half was a wire-only channel far wider than the 12 um limit.
+     - minor
+     - The column's registers are spread along its length beside the slices
+       by the top placement.
+     - top placement run
+     - open
+   * - S7
+     - After scan shift only a core reset followed, so the AXI4-Lite slave
+       and ``FOLD_THRESHOLD`` kept shifted-in state, for example
+       ``axil_bvalid`` high with no write outstanding.
+     - minor
+     - Both resets follow every return from shift.
+     - ``+test=reset_both`` (no testbench run enters shift mode)
+     - fixed
+
+Model checking of the ordering rules
+====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M-A
+     - A stale request that had already fetched its base was hit by a second
+       token for its line, folded again while the request waited. It kept
+       the base from before that fold, the lookup rule hid the folded record,
+       and the response missed the earlier store.
+     - serious
+     - Every token to a line re-arms the refetch of each waiting request to
+       the line. A fetched base is discarded, and a refetch that returns
+       after the token is dropped and sent again.
+     - ``messages_token_keeps_refetch``, ``+test=token`` (stale trials)
+     - fixed
+   * - M-B
+     - A stale request whose line entered a new fold window could fetch a
+       base that already held that fold's write while the record was still
+       live, so the record was applied twice.
+     - serious
+     - A stale request refetches only at the head of the input buffer, with
+       both beats present, and waits while its line is in a fold window.
+     - ``messages_stale_issues_in_window``, ``+test=token`` (stale trials)
+     - fixed
+   * - M-C
+     - With the retired bit tested at entry select, a token between the
+       hazard check and entry select turned a request issued before the
+       token into one without a record.
+     - serious
+     - Entry select, the lookup rule and the issue decision share one cycle,
+       so the decision is made at issue and carried down the pipeline.
+     - ``pipeline_retired_at_select``, ``+test=token`` (token trials)
+     - fixed
+   * - M-D
+     - With the retired bit sampled at issue, a sample taken in one fold was
+       used in the next fold of the page when that fold started between
+       issue and entry select (threshold 4). A record appended during the
+       first fold then counted as absent.
+     - serious
+     - The end of a fold clears every sample in flight. In the RTL no cycle
+       separates the sample from its use, so no sample outlives a fold end.
+     - ``pipeline_sample_kept``
+     - fixed
+   * - M-E
+     - A store index write that cleared retired entries removed an entry
+       that a read issued before the token had still to read.
+     - serious
+     - Store index writes keep every entry. Only the write-back clears
+       retired entries, and it goes through the bypass.
+     - ``pipeline_store_clears_retired``, ``+test=token`` (neighbour-line
+       trials)
+     - fixed
+   * - M-F
+     - The write-back and head advance could follow the last token while a
+       read issued just before it still had record words to read, so the
+       read used freed words. The data survived only because a freed word is
+       rewritten later.
+     - minor
+     - A read issued before a token finishes its record reads three cycles
+       after issue, and the head advances at least five cycles after the
+       last token.
+     - ``pipeline_fold_end_early``
      - fixed
 
 Changes against the architecture
@@ -253,23 +418,23 @@ Changes against the architecture
      - A fold saves the tail and advances the head to it instead of resetting
        the ring. Records appended during the fold survive.
      - R4
-     - ``pipeline.m``, ``+test=threshold``, ``+test=fold_stream``
+     - ``pipeline.m``, ``+test=fold_stream``
    * - C5
      - The fold threshold resets to 5 instead of 3, and each slice has a
        four-line input buffer. A store to a page with fewer than three free
        words still waits at the head of its slice's input buffer.
      - R5
-     - ``+test=workload``, ``+test=fold_stream``, ``+test=threshold``
+     - ``+test=workload``, ``+test=fold_stream``
    * - C6
      - Waiting stores re-check each cycle, and a fold is queued whenever
        committed free words are below ``max(3, threshold)``.
      - R6
-     - ``pipeline.m``, ``+test=threshold``
+     - ``pipeline.m``, ``+test=fold_stream``
    * - C7
      - Slice addresses are ``{slot, line}`` and the top converts them to
        14-bit addresses. Credits replace a ready on the request bus.
        Statistics counters sit in the register file and count one-cycle
        pulses from the slices.
      - 9
-     - ``+test=latency``, ``+test=burst``, ``+test=registers``, floorplan
+     - ``+test=latency``, ``+test=registers``, floorplan
        check in CI (slice pins)

@@ -2,9 +2,12 @@
 Canopus-SPU integration notes
 ===============================
 
-``spu_top`` is a hard block of about 510 x 290 um on ASAP7 with 40
-``fakeram_256x64`` macros inside eight placed instances of the hardened slice
-``spu_slice``. It connects to the host side on its north edge, to the
+``spu_top`` is a hard block on ASAP7 with 40 ``fakeram_256x64`` macros inside
+eight placed instances of the hardened slice ``spu_slice``. The outline that
+the first placement used, derived from the first synthesis, is a die of about
+689.7 x 389.6 um (a 687.5 x 387.5 um core) holding slices of 158.4 x 158.5 um.
+The outline follows the synthesized area, so it changes when the cell count
+does. The block connects to the host side on its north edge, to the
 page-cache controller on its south edge, and to the AXI4-Lite control master,
 clocks, resets and scan on its west edge. The port list and the rules at the
 ports are in the interface description.
@@ -58,10 +61,11 @@ Clocks and resets
 
 Each reset is held low for at least 8 cycles of ``clk``. The block
 synchronizes both resets itself. The two clocks are synchronous, and the chip
-needs no synchronizer between ``clk`` and ``ctl_clk_out`` logic. After a
-return from shift to func the core must be reset. After a core reset the host
-waits for ``host_req_ready``, which rises once the slices have cleared their
-index memories, a little more than 256 cycles later.
+needs no synchronizer between ``clk`` and ``ctl_clk_out`` logic. A return from
+shift to func must be followed by both resets, because shift mode loads every
+register of both domains, the AXI4-Lite slave included. After a core reset the
+host waits for ``host_req_ready``, which rises once the slices have cleared
+their index memories, about 260 cycles after the release.
 
 Port timing budgets
 ===================
@@ -102,9 +106,10 @@ that mesh. The chip grid connects to them from above. The block uses no signal
 routing on M8 or M9, and top signals use M1 to M7. The mesh reaches the slices'
 M6 straps and the spine's grid through M7.
 
-The block draws about 180 mW (about 21 mW in each slice, each SRAM counted at
-1.5 mW when active), about 260 mA at 0.7 V. This is an estimate before
-synthesis. Of the 3% static IR drop allowed on each rail, 0.8% is the slice's
+The planned estimate is about 180 mW (about 21 mW in each slice, each SRAM
+counted at 1.5 mW when active), about 260 mA at 0.7 V. It was made before
+synthesis, which found more than three times the planned cells, so the power
+analysis of sign-off replaces it. Of the 3% static IR drop allowed on each rail, 0.8% is the slice's
 share and 2.2% the top's, measured from the top's M9 pins.
 
 Scan
@@ -114,8 +119,9 @@ The block is fully scanned. Eight chains run from ``scan_in[k]`` through the
 top's registers and the four chains of slice k to ``scan_out[k]``. Shift mode
 has ``scan_en`` and ``test_mode`` at 1 and ``clk`` at 10 ns, and ``test_mode``
 opens the control-clock gate so that all registers shift on ``clk``. A chain
-holds about 7,000 slice registers and its share of the top's, so a load takes
-about 75 us. Functional mode has both pins at 0.
+holds about 12,400 slice registers and its share of the top's, about 14,400
+in all at first synthesis, so a load takes about 144 us. Functional mode has
+both pins at 0.
 
 Rules for the host and the page-cache controller
 ================================================
@@ -140,7 +146,16 @@ controller keep these rules, which the interface description states in full.
 Sign-off status
 ===============
 
-No level has passed sign-off yet. Until one full sign-off run passes at both
-levels, the timing, power and IR-drop figures in these notes are budgets or
-estimates, and the run table in ``runs/`` records what was run and what
-failed.
+No level has passed sign-off yet, and the figures in these notes are budgets
+or estimates until one full run passes at both levels. The run table in
+``runs/`` records what was run and what failed. At first synthesis:
+
+* the slice has 74,035 cells, above the sign-off cell limit of 66,000,
+* the slice's placed timing misses at SS, with the worst paths from the
+  input buffer head through the issue decision to the response slots and the
+  fold-line buffers, and with logic between some slice inputs and their first
+  registers,
+* the top has not completed placement with the synthesized slice, so the
+  centre column's register placement, the bus hops and the top's timing, IR
+  drop and power are not checked,
+* no testbench run returns from shift mode.

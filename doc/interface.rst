@@ -58,7 +58,8 @@ Port                Dir Width Meaning
 ``host_req_base``   in  256   base of the line, the half of this beat
 =================== === ===== ================================================
 
-``op``, ``addr`` and ``tag`` are the same on both beats of a line.
+``op``, ``addr`` and ``tag`` must be equal on both beats of a line, and
+``last`` is 1 on beat 1 only. The block routes each beat by its own address.
 
 Host response (north)
 ---------------------
@@ -105,6 +106,14 @@ AXI4-Lite with a 12-bit address and 32-bit data: ``axil_awvalid``,
 ``axil_rvalid``, ``axil_rready``, ``axil_rdata[31:0]``, ``axil_rresp[1:0]``.
 The directions are those of a slave.
 
+Unread inputs and constant outputs
+----------------------------------
+
+The block does not read ``axil_wdata[31:4]``, ``axil_wstrb[3:1]``,
+``axil_awaddr[1:0]``, ``axil_araddr[1:0]`` or ``pc_base_addr[5:0]``.
+``axil_bresp`` and ``axil_rresp`` are always OKAY. A data output is unknown
+while its valid is low, until its first use after a reset.
+
 Requests and responses
 ======================
 
@@ -115,9 +124,10 @@ one response. Responses may return in any order, and the block neither
 reorders by tag nor requires tags to be distinct.
 
 ``host_req_ready`` depends only on registered state. Out of reset it is high
-whenever the next beat is a line's beat 1, and high for a beat 0 when every
-slice has room for a line. It is low during a core reset and until every slice
-has finished its index clear.
+in every cycle after an accepted beat 0 until the line's beat 1 is accepted.
+Otherwise it is high only when every slice has room for one more line,
+counting the lines already accepted. It is low during a core reset and until
+every slice has finished its index clear.
 
 Line values
 -----------
@@ -143,7 +153,9 @@ at most two outstanding for each slice. The page-cache controller answers each
 request with one line on ``pc_base``, with ``pc_base_addr`` equal to the
 request's address on both beats. Lines for addresses owned by one slice are
 returned in the order of their requests, and lines for different slices may be
-returned in any order. A line that answers no outstanding request is dropped.
+returned in any order. The block routes a base line by ``pc_base_addr[13:6]``
+alone and places it by request order. A line that answers no outstanding
+request is dropped.
 
 ``pc_fold`` carries the merged lines of folds. The page-cache controller
 writes each one to its copy of the line. It accepts fold lines on ``pc_fold``,
@@ -183,7 +195,15 @@ Outcomes where requests meet
      - Take effect in the order in which their beat 0 was accepted, as in
        Line values. Their responses may come in any order.
    * - Lines that share an index word or a page
-     - Independent. Each line follows its own order, at full rate.
+     - Independent. Each line follows its own order.
+   * - A request to a line while an older store to that line is in flight,
+       with another request issued between them
+     - Waits in its slice until the store has written its index, up to about
+       8 cycles.
+   * - A run of stores to one line or one page
+     - Correct, but each store appends a record, so the page folds after a
+       few stores. Stores to a line in its fold window wait for its token,
+       so no full rate is given for such runs.
    * - Store in a line's fold window (after the fold read its record, before
        the fold line's retire token reached the slice)
      - Waits at its slice until the token, then refetches the base on
@@ -227,8 +247,8 @@ one in the table.
 Registers
 =========
 
-Byte addresses, 32-bit registers, in the ``ctl_clk`` domain. The master uses
-word-aligned addresses.
+Byte addresses, 32-bit registers, in the ``ctl_clk`` domain. Address bits
+[1:0] are ignored.
 
 ================ ================ ====== ====== ==================================
 Address          Name             Access Reset  Meaning
@@ -240,9 +260,12 @@ Address          Name             Access Reset  Meaning
 0x10C + 0x10*s   REFETCHES_s      RO     0      base refetches sent by slice s
 ================ ================ ====== ====== ==================================
 
-The slice index s runs from 0 to 7. ``FOLD_THRESHOLD`` reads back the value
-written, and its bits [31:4] read 0. A write changes it only when ``wstrb[0]``
-is set.
+The slice index s runs from 0 to 7. ``FOLD_THRESHOLD`` is decoded from
+``addr[11:2]`` equal to 0 and the counters from ``araddr[11:7]`` equal to 2,
+with ``araddr[6:2]`` selecting the counter. Every other address reads 0, and
+writes to it or to a counter are ignored. A write to ``FOLD_THRESHOLD`` takes
+effect only when ``wstrb[0]`` is set, and stores ``wdata[3:0]`` as written, so
+it reads back the raw value (15 reads 15) with bits [31:4] at 0.
 
 Each page has eight words of record space. A store whose new difference has n
 nonzero bytes appends a record of one word (n up to 24), two words (up to 56)
@@ -255,27 +278,46 @@ where values below 3 act as 3 and values above 8 as 8. A store waits while its
 page lacks three free words, counting the space reserved by the stores in
 flight to it.
 
-The counters are 32 bits wide and wrap. They count in the ``clk`` domain, and a
-read returns the value held in one ``clk`` cycle. The core reset clears them,
-and the control reset leaves them. A store or read counts when its response
-leaves its slice, a fold when the page's fold completes and a refetch when its
-base request is sent.
+The counters are 32 bits wide and wrap. They count in the ``clk`` domain. A
+read or store counts after the last beat of its response leaves its slice, a
+fold after the page's fold has ended and a refetch after its base request has
+left the slice (the exact cycles are in Canopus-SPU specification, section
+Credits and statistics). The core reset clears the counters, and the control
+reset leaves them.
 
-The slave accepts one read and one write at a time, and the address and data
-of a write may arrive in either order. All responses are OKAY. Writes to
-read-only or unmapped addresses are ignored, and reads of unmapped addresses
-return 0. The order between a read and a write in progress at the same time is
-free.
+The slave accepts one read and one write at a time. The address and data of a
+write may arrive in either order or together. The write takes effect at the
+``ctl_clk`` edge at which the second of them is taken, and ``axil_bvalid`` is
+high after that edge. ``axil_awready`` and ``axil_wready`` are low while a
+write or its response is pending. A read samples its value at the edge that
+takes ``axil_araddr``, and ``axil_rdata`` holds it with ``axil_rvalid`` until
+``axil_rready``. ``axil_arready`` is low while a read response is pending. All
+responses are OKAY. The order between a read and a write in progress at the
+same time is free.
 
 Resets
 ======
 
 Each reset is asserted low for at least 8 rising edges of ``clk`` with ``clk``
-running. Eight cycles give the control domain four ``ctl_clk`` edges and cover
-the two-register synchronizers and the registered slice resets. A reset input
-may change in any cycle and takes effect after the synchronizer. A transfer
-that completes between the assertion and that point is abandoned with the
-rest.
+running, and may change in any cycle. Let e0 be the first edge at which the
+reset input is sampled low. Two synchronizer registers and one more register
+make the internal reset of the domain high after edge e0 + 2, and the readies
+and valids of the domain's ports are gated by it. No transfer happens on those
+ports at edge e0 + 3 or later until the reset ends, and a transfer at edges e0
+to e0 + 2 is abandoned with the rest. The top's bus stages drain within three
+cycles, which the minimum length covers.
+
+Let r0 be the first edge at which ``rst_n`` is sampled high again. The core
+reset falls after edge r0 + 2, the slices clear their index in 256 cycles, and
+``host_req_ready`` rises a few cycles later, about 260 cycles after r0. The
+control reset clears ``axil_bvalid`` and ``axil_rvalid`` at the first
+``ctl_clk`` edge inside it. After ``ctl_rst_n`` is released the control domain
+stays in reset until four ``ctl_clk`` edges have passed after the synchronized
+release. ``ctl_clk`` stops only while both synchronized resets are asserted.
+
+Shift mode loads every register of both domains, including the AXI4-Lite
+slave and ``FOLD_THRESHOLD``. A return from shift to func must therefore be
+followed by both resets.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +352,8 @@ rest.
        are asserted.
      - All abandoned, as above.
      - As for each reset alone. The control domain stays in reset until
-       ``ctl_clk`` has given it four edges after the divider restarts.
+       ``ctl_clk`` has given it four edges after the divider restarts. Both
+       resets also follow every return from shift.
 
 No port accepts a transfer while the logic behind it is in reset. During a core
 reset ``host_req_ready``, ``pc_base_ready``, ``host_rsp_valid``,
@@ -340,13 +383,14 @@ These depths are fixed, and a testbench can rely on them.
    * - Slice read latency
      - From the edge that registers a read's beat 0 in the slice to the edge
        after which its first response beat is valid at the slice output.
-       Planned 7, required at most 9, for a line with a one-word record,
-       beats back to back and no contention.
+       7 in the RTL, required at most 9, for a line with a one-word record,
+       beats back to back and no contention. The second beat follows one
+       cycle later.
    * - Latency at the host port
      - The slice read latency equals the edge at which ``host_rsp_valid``
        first shows the read's first response beat, less the edge that
-       accepted the read's beat 0, less 6. Planned 13 at the host port, at
-       most 15.
+       accepted the read's beat 0, less 6. 13 at the host port, at most
+       15.
    * - K = 3
      - A fold-line write accepted in cycle a is ordered before host lines
        whose beat 0 is accepted in cycle a + K or later.
@@ -417,16 +461,18 @@ The slice has 1,417 signal pins. It has no ready on its request or base-line
 inputs.
 
 * Request beats arrive only while the top holds a credit for the slice. The
-  input buffer holds four lines. After ``rst`` falls the slice clears its index
-  in 256 cycles, then sends four ``req_credit`` pulses, and afterwards one each
-  time a line leaves the buffer.
-* The slice accepts a gap between beat 0 and beat 1 of a line. The top sets
-  ``req_stale`` alike on both beats.
-* ``cfg_fold_threshold`` is the raw register value, and the slice treats values
-  below 3 as 3 and above 8 as 8.
+  input buffer holds four lines. The credit and statistics pulses are defined
+  in Canopus-SPU specification, section Credits and statistics.
+* The slice accepts a gap between beat 0 and beat 1 of a line and issues a
+  line only when both beats have arrived. The top sets ``req_stale`` alike on
+  both beats.
+* ``cfg_fold_threshold`` is the raw register value. The slice captures it in
+  its own register, which resets to 5, and treats values below 3 as 3 and
+  above 8 as 8.
 * Retire tokens never stall and reach the slice through the same stages as
-  request beats. A token and a beat in the same cycle are handled token
-  first.
+  request beats. The slice registers a token and applies it one edge later,
+  so a line whose beat 0 arrives in the token's cycle is ordered after the
+  token.
 * ``base_*`` lines answer the slice's ``breq`` requests in order. The slice
   reserves room before it requests, and a line for no outstanding request is
   dropped.

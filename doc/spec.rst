@@ -17,8 +17,8 @@ the hardened slice ``spu_slice`` (``u_slice0`` to ``u_slice7``, none with a
 parameter override) and the shared logic that distributes requests, merges
 responses and fold traffic, pipelines the buses and holds the register file.
 Each slice owns 32 of the block's 256 pages and contains five 256x64 SRAM
-macros, 40 in the block. The planned size is 22,000 cells in a slice and
-15,000 at the top, 191,000 in all.
+macros, 40 in the block. At first synthesis a slice has 74,035 cells and the
+top logic 52,701, about 645,000 in all, far above the plan (see Size).
 
 The ports, the rules that the host and the page-cache controller keep, the
 register map and the reset behaviour are given in the interface description.
@@ -45,7 +45,8 @@ new difference is ``data[b] ^ base[b]`` where the enable is set and the old
 difference byte otherwise. The slice compacts the new difference into a
 record, appends it at the tail of the page's delta area and points the line's
 index entry at it. A difference of all zeros uses no space and clears the
-entry. The store's response follows.
+entry. The store responds once the record has its place in the area, before
+the record is written.
 
 Each page has a delta area of eight words used as a ring. When the committed
 free space of a page falls below the fold threshold, the page is queued for a
@@ -123,24 +124,27 @@ Units
 Module               Function
 ==================== ==========================================================
 ``slice_port``       request beats and the four-line input buffer, credits,
-                     retire tokens, hazard check, index-update bypass table,
-                     forwarding, response beats
-``line_index``       index macro, entry select, index read-modify-write, clear
+                     retire tokens, issue, hazard check, forwarding, delta
+                     slot calendar, response slots and beats
+``line_index``       index macro and its port arbitration, word copies of
+                     stores in flight, map of occupied index words, clear
                      sweep after reset
 ``record_expander``  record words to difference bytes, ``DATAPATH_BYTES`` per
                      cycle
-``diff_compactor``   merge of the store into the difference, nonzero-byte map,
-                     packing into record words
-``append_allocator`` ring pointers, reservations and refunds, fold queue
-``fold_sequencer``   fold walk, base requests and refetches, fold-line output,
-                     retired-line mask, index write-back
+``diff_compactor``   merge of the store into the difference, packing into
+                     record words
+``append_allocator`` fold threshold register, ring pointers, reservations and
+                     refunds, fold queue
+``fold_sequencer``   fold walk, base requests and refetches, fold-line
+                     buffers and output, retired-line mask, index write-back
 ``delta_store``      four macros as one 256-bit word, one access per cycle
 ==================== ==========================================================
 
 The slice processes requests in arrival order. The head of the input buffer is
-the only entry to the pipeline, and a request enters when its hazard check
-passes. Slice outputs come from registers, and inputs are registered
-after at most a small amount of logic.
+the only entry to the pipeline, and the fold's record reads use the same issue
+point. A request issues only when both of its beats are in the buffer. Slice
+outputs come from registers, and inputs are registered after at most a small
+amount of logic.
 
 Memories and wrappers
 ---------------------
@@ -164,108 +168,190 @@ Clock gates and reset synchronizers also sit behind wrappers: ``clock_gate``
 (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``) on an ICG cell of
 the kit, and ``sync_reset``, a two-register synchronizer.
 
-Read pipeline
--------------
+Pipeline
+--------
 
-Edge 0 is the clock edge that registers a request's first beat in the slice's
-input register. In the pipeline tables cycle k is the clock period from edge k
-to edge k+1, counted from that edge. A read of a line with a one-word record,
-without contention, runs as follows.
+Edge 0 is the clock edge that writes a request's beat 0 into the input buffer,
+and cycle k is the clock period from edge k to edge k+1. The table gives the
+cycles of a request that finds the pipeline free and has beat 1 in the buffer
+by cycle 1.
 
-===== =====================================================================
-Cycle Work
-===== =====================================================================
-0     hazard check against the stores in flight and the fold state
-1     index word address ``{slot, line[5:3]}`` and read enable to the macro
-2     index word out, entry select, merge of in-flight updates from the
-      bypass table, delta address ``{slot, offset}`` to the four macros
-3     delta word 0 out (word 1 in cycle 4 and word 2 in cycle 5 for a
-      longer record)
-4     prefix counts of the map
-5     byte select of the lower half into the expander's output register
-6     XOR with the lower half of the base, first response beat registered
-===== =====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
 
-The first response beat is valid at the slice output after edge 7, a latency of
-7 cycles against a limit of 9, and the second beat follows a cycle later. A
-difference forwarded from a store in flight replaces the expander output with
-the same timing. Cycle 2 puts the index read and the delta read back to back
-and is the tightest path of the slice (see Timing budgets).
+   * - Cycle
+     - Every request
+     - Store only
+   * - 0
+     - index word of the head line requested, issue conditions registered
+     -
+   * - 1
+     - index word out, entry select with in-flight updates merged, lookup
+       rule, delta read slots checked, issue decision
+     - space check and reservation of three words
+   * - 2
+     - delta word 0 read, address from a register
+     - record length bound
+   * - 3
+     - delta word 0 out, expander starts (words 1 and 2, when present, come
+       out in cycles 4 and 5)
+     - new map
+   * - 4
+     -
+     - record length from the map
+   * - 5
+     -
+     - append at the tail, reservation returned, slots of record words 1 and
+       2 booked
+   * - 6
+     - lower half of the difference, read response beat 0 registered at
+       edge 7
+     - lower half enters the compactor, store response registered at edge 7
+   * - 7
+     - upper half, read response beat 1 registered at edge 8
+     - upper half enters the compactor
+   * - 8
+     -
+     - new difference valid, source of forwarding
+   * - 9
+     -
+     - record word 0 and the index word written
+   * - 10, 11
+     -
+     - record words 1 and 2, when the record has them
 
-The prefix count of map bit ``b`` is the number of set bits below it, and the
-counts of the 64-bit map form a parallel-prefix problem with addition as the
-associative operator. The prefix-tree structures of Adder Designs, section 6
-(Prefix-Tree adders), and of Carry Logic, section Prefix Computation, apply to
-it. The counts use a Sklansky tree, which has the least depth (log2 of the
-width) at the cost of fan-out, as compared in Carry Lookahead Adder &
-High-Speed Addition, section High-Speed Adders: Comparative Landscape. The
-4-bit ring-pointer sums are short enough for a ripple adder.
+A read's first response beat is valid at the slice output after edge 7, a
+latency of 7 cycles against a limit of 9, and the second beat follows a cycle
+later. The entry is selected in the cycle in which the index word leaves the
+macro, and the delta address is registered before the delta read, so no path
+runs from one macro to another.
 
-Store pipeline
---------------
+The record length bound of a store is its nonzero written bytes plus the old
+bytes it keeps, counting at most as many kept bytes as the old record's words
+can hold. It decides whether the
+store may need three words. A store's response leaves before its record is
+written, because the next request to the line takes the difference by
+forwarding and an index word read before cycle 9 takes the update through the
+word copies.
 
-A store runs the first cycles of the read pipeline, because it needs the old
-record.
+Eight lines share an index word and the macro has no write mask. Each store in
+flight holds a copy of its index word, taken at issue, and every index write
+to that word is merged into the copy, so a store's cycle 9 write never undoes
+an earlier one. When the youngest request in flight is a store, it forwards
+its new difference and entry to a request to the same line that issues right
+behind it. A request to a line with an older store in flight that is not the youngest
+request waits until that store has written its index word.
 
-===== =====================================================================
-Cycle Work
-===== =====================================================================
-0     hazard check with the space check, reservation of three words
-1-3   index read, entry select and delta read as for a read
-3     new map from the old map and the store (``be ? data != base :
-      old_map`` byte by byte)
-4     record length from the new map, refund of the unused reservation
-6, 7  lower and upper half of the old difference, from the expander or the
-      forward path, merged with the store in the compactor
-9     new record words ready, at the latest
-===== =====================================================================
+The compactor receives the store's data XOR base as its data, a zero base and
+the new map from the slice. The map is the nonzero-byte map of the merged
+difference, so the compactor does not compute it again.
 
-The record is then written at the page's tail, one delta word per cycle, and
-the index entry is updated by a read-modify-write whose word passes through the
-bypass table. The store's response follows the index update. The exact cycles
-of these writes depend on the macro schedule, and verification relies only on
-the ordering rules and the rates below.
+Slot priorities
+---------------
 
-Eight lines share an index word and the macro has no write mask. The bypass
-table holds the index updates in flight and merges them into any index word
-read before they are written. The youngest store in flight to a line forwards
-its new difference and entry to the next request to that line, so back-to-back
-stores to one line, or a read behind a store, run at full rate.
+The index macro serves one access per cycle in this order:
 
-Macro schedule and rate
------------------------
+#. the clear sweep after reset,
+#. the cycle 9 write of a store,
+#. fold work (walk reads and write-backs) while it has priority,
+#. the lookup of the input buffer head,
+#. fold work otherwise.
 
-Each macro is scheduled by demand, one access per cycle. A read uses one index
-read and a delta read for each record word. A store adds a delta write for
-each record word and an index write. With one-word records, stores at one every
-two cycles use all slots of both the index macro and the delta store.
+Fold work has priority while a store waits for space, and after three cycles
+in which a pending fold was refused a slot. A pending fold therefore gets at
+least one slot in four.
 
-With ``DATAPATH_BYTES`` at 32 a slice accepts one line read or store every two
-cycles when the records fit one word and no fold runs in that slice. The host
-port delivers one line every two cycles. The block keeps that rate while slices
-fold because traffic spreads over the eight slices, each of which then has
-slots to spare for its fold. A slice that receives only stores cannot fold at
-the same time at full rate.
+The delta store is booked on a calendar. A read books consecutive slots from
+cycle 2 for its record words, and a request issues only when those slots are
+free. Every store books the cycle 9 slot, and a store whose length bound is
+three words keeps the next store three cycles back. Issues are at least two
+cycles apart. The fold reads records through the issue point and books its
+slots in the same way.
 
-The slice stops starting requests when its response buffering could overflow,
-so that ``rsp_ready`` low loses no response and ``rsp_ready`` high costs no
-throughput. No ready path runs combinationally through the slice.
+Buffers
+-------
+
+=============================== ==============================================
+Buffer                          Size
+=============================== ==============================================
+input buffer                    4 lines, both beats with data, enables, base,
+                                tag, op and stale mark
+response slots                  4 lines and one output beat register
+index word copies of stores     4
+fold lines                      2, each a 512-bit accumulator of base XOR
+                                expanded record, filled in either order
+base lines outstanding          2, fold and refetch together, at most one
+                                refetch
+=============================== ==============================================
+
+A request issues only while a response slot is free, so ``rsp_ready`` low
+loses no response. Responses leave in issue order, one beat per cycle while
+``rsp_ready`` is high. Base lines return in request order, so the slice needs
+no tag to place them.
+
+Credits and statistics
+----------------------
+
+After ``rst`` falls the slice clears its index in a 256-cycle sweep and then
+holds ``req_credit`` high for four consecutive cycles. Afterwards it pulses
+``req_credit`` once, at the edge after each issue from the input buffer.
+
+=================== ===========================================================
+Pulse               High for one cycle
+=================== ===========================================================
+``stat_read``       the cycle after the last beat of a read response is taken
+``stat_store``      the cycle after a store response is taken
+``stat_fold``       the cycle after the head of the folded page advances
+``stat_refetch``    the cycle after a refetch is taken on ``breq``
+=================== ===========================================================
 
 Expander and compactor width
 ----------------------------
 
 ``DATAPATH_BYTES`` (in ``spu_pkg.sv``, legal values 16 and 32) is the number of
-difference bytes that the expander and the compactor handle per cycle, and it
-moves the slice's size more than any other parameter. It is set to 32. A line
-then passes the expander in two cycles, which matches one line every two
-cycles. At 16 a line takes four cycles and a slice accepts one line every four,
-which misses the per-slice rate of the requirements and halves the rate of a
-burst to one slice.
+difference bytes that the expander and the compactor handle per cycle. It is
+set to 32. A line then passes the expander in two cycles, which is what the
+slice's rate of one line every two cycles needs. At 16 a line takes four
+cycles and a slice accepts one line every four, which the requirements
+accept. The 16-byte expander
+and compactor were not built, so no cell count exists for that setting. At 32
+the expander holds 1,069 flop bits and the compactor 1,514, beside their
+log-depth byte networks.
 
-Each of the two byte shuffles is a log-depth network over 64 source bytes,
-about 32 x 8 x 6 = 1,536 two-input multiplexers at 32 bytes and half that at
-16. The wider setting therefore costs roughly 1,500 cells, about 7% of a slice.
-This is an estimate, and trial synthesis records the actual figure.
+The prefix count of map bit ``b`` is the number of set bits below it, and the
+counts of the 64-bit map form a parallel-prefix problem with addition as the
+associative operator. The prefix-tree structures of Adder Designs, section 6
+(Prefix-Tree adders), and of Carry Logic, section Prefix Computation, apply to
+it. The expander and the compactor split each 32-bit half of the map into
+blocks of eight bits. A full-adder tree gives each block's total and the
+counts inside it, and a carry-save sum of the earlier block totals (and, for
+the upper half, the lower half's total) gives the count at each block's start.
+The record length of a store is the
+total of the new map, and the 4-bit ring-pointer sums are short enough for a
+ripple adder.
+
+Rate
+----
+
+A slice accepts one line every two cycles while the records fit one word and
+no fold runs in it. Stores whose length bound is three words run at one every
+three cycles, and a longer read record takes a delta slot for each word. The
+host port delivers one line every two cycles. The block keeps that rate while
+slices fold because traffic spreads over the eight slices, each of which then
+has slots to spare for its fold.
+
+Back-to-back stores to one line are correct and do not wait for the record
+write, but each appends a record, so the page's area fills after a few stores
+and the page folds. No full rate is stated for long store bursts to one line or
+one page. The following limits are accepted:
+
+* A request waits up to about 8 cycles when a store to its line is in flight
+  but is not the youngest request.
+* The three-word bound is pessimistic for partial stores to lines that have a
+  record.
+* A store that finds fewer than three free words stops its slice's input
+  buffer until space is freed.
 
 Page areas
 ==========
@@ -276,59 +362,64 @@ head and a 4-bit tail for each page, and ``used = tail - head`` (0 to 8).
 Records are appended at the tail in pipeline order, and the tail advances by
 the record's length.
 
-A store enters only if its page has at least three free words after the
-reservations of the stores in flight are counted, and it then reserves three
-words. In cycle 4 the new map gives the record length, and the rest of the
-reservation is returned (all three words for an empty difference). The refund
-comes before the expander, so three one-word stores in flight to a page hold
-three words, not nine. A store that finds too little space waits at the head of
-the input buffer and repeats the check each cycle. A refund, an append or the
-end of a fold then lets it in.
+A store issues only if its page has at least three free words after the
+reservations of the stores not yet appended are counted, and it then reserves
+three words. At the append in cycle 5 the tail advances by the record length,
+which is 0 for an empty difference, and the reservation is returned. A store
+that finds too little space waits at the head of the input buffer and repeats
+the check each cycle. An append or the end of a fold then lets it in.
 
 The committed free space of a page is ``8 - used``, with reservations not
 counted. A page is queued for a fold whenever its committed free space is below
-``max(3, FOLD_THRESHOLD)``, where register values above 8 act as 8. The check
-is repeated each cycle, and a store that waits for space therefore always has
-a fold queued or running for its page. The reset value 5 starts a fold while the page
-still has room for a three-word store. Stores therefore rarely wait.
+``max(3, threshold)``. The check is repeated each cycle, including the cycle in
+which a fold's head advances, so a store that waits for space always has a
+fold queued or running for its page. The slice captures
+``cfg_fold_threshold`` in its own register, which resets to 5, and treats
+values below 3 as 3 and above 8 as 8. The reset value 5 starts a fold while
+the page still has room for a three-word store.
 
 Fold
 ====
 
-A slice folds one page at a time. At the start of a fold the slice saves the
-page's tail ``T``. The fold covers the old region, the offsets from the head up
-to ``T`` in mod-8 arithmetic on the 4-bit pointers. Records appended during the
-fold lie at or after ``T`` and survive it.
+A slice folds one page at a time. The next page is picked round robin among
+the queued pages and registered, and the page's tail ``T`` is saved a cycle
+later. The walk then waits 6 cycles, so that every store appended before ``T``
+has written its index word. The fold covers the old region, the offsets from
+the head up to ``T`` in mod-8 arithmetic on the 4-bit pointers. Records
+appended during the fold lie at or after ``T`` and survive it.
 
-The fold sequencer reads the page's index words and skips those that a per-page
-map of occupied index words (32 x 8 bits) shows empty. For each valid entry
-whose offset lies in the old region it:
+The walk reads the page's index words and skips those that the map of occupied
+index words (32 x 8 bits) shows empty. It keeps the word it read, and every
+later index write to that word is merged into the kept copy. For each entry in
+the old region it chooses the line as its target. While a line is the target,
+no store to it issues. The fold reads the record only when no store to the
+line is in flight and the line's index word has not been written since the
+line was chosen, and it folds the line only if the current entry still lies in
+``[head, T)``. A line whose entry has left the old region is skipped.
 
-#. waits until no store to that line is in flight in the slice,
-#. reads the record, which opens the line's fold window,
-#. requests the line's base on ``breq``,
-#. expands the record, XORs it with the returned base and sends the merged line
-   on ``fold_*`` as two beats.
+Reading the record opens the line's fold window. The fold requests the line's
+base on ``breq``, XORs the base and the expanded record into one of its two
+fold-line buffers in whichever order they arrive, and sends the merged line on
+``fold_*`` as two beats. The slice reserves the buffer before it requests the
+base. A 64-bit retired-line mask for the page under fold records each line
+whose retire token has taken effect.
 
-A slice has at most two base requests outstanding, folds and refetches
-together, and holds buffer space for their lines before it requests them. A
-64-bit retired-line mask for the page under fold records each line whose retire
-token has arrived.
-
-When all folded lines of the page have retired, each index word of the page
+When every folded line of the page has retired, each index word of the page
 that held old-region entries is written back once, with those entries cleared
-and newer entries kept. The head then advances to ``T``, ``stat_fold`` pulses
-and the next queued page may start.
+and newer entries kept. The write-back is an index update like any other. It
+is merged into every store's word copy, so a word read before it cannot bring
+the cleared entries back. Store index writes never clear entries, and only the
+write-back does. The head then advances to ``T``, the next queued page may
+start, and a page whose committed free space is still below the threshold is
+queued again.
 
 While a fold is open, an entry of the page under fold whose line is retired and
-whose offset lies in the old region counts as no record. Each index write to
-that page clears such entries, which keeps a word read before a retire from
-restoring them.
-
-Fold work (walk reads, record reads, write-backs) goes ahead of new requests
-whenever a store is waiting for space. Otherwise it receives at least one slot
-in four while a fold is pending, and a fold therefore ends in bounded time
-while the page-cache port makes progress.
+whose offset lies in the old region counts as no record (the lookup rule). The
+rule is applied in the issue cycle, so whether a request uses a record is fixed
+when it issues and no later token or write-back changes it. A request issued
+before a token finishes its record reads three cycles after issue, and the
+head advances at least five cycles after the last token, so no request reads
+a word after it is freed.
 
 Ordering
 ========
@@ -357,8 +448,8 @@ the interface description states for the ports (section Base contract).
 
 K = 3 follows from the floorplan. The acceptance of a fold line travels from
 the page-cache port registers at the south end of the centre column to the
-distributor in registered hops of at most 200 um, and the distributor stamps
-the retire token in cycle ``a + K``.
+distributor in two registered hops, and the distributor stamps the retire
+token in cycle ``a + K``.
 
 Retire tokens
 -------------
@@ -367,19 +458,29 @@ For each fold-line write accepted in cycle ``a`` the top delivers a retire token
 (slot, line) to the owning slice. The token channel has the same register
 stages as the request path and never stalls. A token is ordered at the slice
 after every line whose first beat was accepted before cycle ``a + K`` and before
-every line whose first beat was accepted in cycle ``a + K`` or later. A token
-and a beat that arrive in the same cycle are handled token first.
+every line whose first beat was accepted in cycle ``a + K`` or later.
 
-On arrival the slice marks the lines waiting in its input buffer that target
-the token's line as stale, and sets the line's bit in the retired-line mask.
-Requests that left the input buffer before the token arrived complete as if it
-had not arrived. No token is kept after it is applied, and no sequence numbers
-are needed.
+The slice registers a token at its input and applies it one edge later, at the
+same edge for the input buffer and for the fold. A line whose beat 0 reached
+the buffer in the token's cycle is ordered after the token and is not marked.
+On application the slice:
+
+#. marks as stale every line in its input buffer that targets the token's
+   line, including a line whose beat 1 has not yet arrived (beat 1 keeps the
+   mark),
+#. sets the line's bit in the retired-line mask,
+#. re-arms the refetch of every waiting request to the line, stale or not. A
+   base already fetched is discarded, and a refetch still outstanding is
+   dropped on return and sent again.
+
+A request that issued before the token was applied completes as if the token
+had not arrived, because its lookup was made at issue. No token is kept after
+it is applied, and no sequence numbers are needed.
 
 A sender holds its payload until ready, so one line can be presented before
-cycle ``a + K`` and accepted later. In cycle ``a + K`` the distributor marks
-that line stale if it is presented, was presented before ``a + K``, has not had
-its first beat accepted before ``a + K`` and targets the token's line. The line
+cycle ``a + K`` and accepted later. The distributor marks that line stale if,
+in cycle ``a + K``, its beat 0 is presented, was refused in the cycle before,
+and has the token's address. The mark stays until beat 0 is accepted. The line
 is sent to the slice with ``req_stale`` set on both beats, carries the old base
 and reaches the slice after the token.
 
@@ -387,20 +488,19 @@ Stale requests and the fold window
 ----------------------------------
 
 A stale request, flagged by the distributor or marked in the input buffer,
-fetches its line's base again on ``breq``. This is a refetch, and
-``stat_refetch`` pulses. The returned line replaces the request's base, and the
-request is then processed like any other, with the line's current or forwarded
-record. A stale store therefore keeps the record of an earlier stale store to
-the same line.
-
-A refetched base can already contain the fold line of a fold whose window is
-still open, so a stale request, read or store, also waits while its line is in
-a fold window. A token that arrives for a stale request whose refetch has
-already been sent marks it again, and the request fetches its base once more,
-because the first refetch may predate that fold write.
+fetches its line's base again on ``breq``. This is a refetch. It is sent only
+when the request is the head of the input buffer, both beats have arrived and
+the line is not in a fold window. One refetch is outstanding in a slice. The
+returned line replaces both halves of the request's base, and the request is
+then processed like any other, with the line's current or forwarded record. A
+stale store therefore keeps the record of an earlier stale store to the same
+line.
 
 A line's fold window lasts from the cycle in which the fold reads its record
-until its retire token arrives.
+until its retire token is applied. A refetch inside the window could return the
+merged line before the token, with the record still live, so the stale request
+waits until the window closes. If the line is folded again while the request
+waits, the new token re-arms the refetch.
 
 =============================== ==============================================
 Request to the line             Handling
@@ -408,32 +508,22 @@ Request to the line             Handling
 read in the window              served from the current record with the old
                                 base it carries
 store in the window             waits at the head of the input buffer until
-                                the token arrives, is then marked stale and is
+                                the token is applied, is then stale and is
                                 handled as a stale store
 request after the token         carries the new base, the entry counts as
                                 retired, and the base alone is the line
-stale request                   refetch, waits while the line is in a fold
-                                window, then processed with the current or
-                                forwarded record
+stale request                   waits at the head while the line is in a fold
+                                window, refetches, then is processed with the
+                                current or forwarded record
 =============================== ==============================================
 
 No request waits for anything that waits for the host ports, so a fold cannot
 deadlock while the page-cache port accepts fold lines and returns base lines
 without waiting for the host ports.
 
-Model checking
---------------
-
-The ordering rules are model-checked in Murphi before the ordering RTL is
-written. ``model/murphi/messages.m`` models the messages (host lines with the
-base versions that the contract allows, base requests and refetches, fold-line
-writes and retire tokens), and a message that a state does not expect is an
-error. ``model/murphi/pipeline.m`` models the slice pipeline cycle by cycle
-with its bypass table, forwarding, reservations, ring pointers and fold state,
-and with only the stalls and bypasses stated here. Both check ownership, data,
-order and freedom from deadlock at the smallest size at which requests
-collide. ``make model`` runs them outside CI with rumur. Each counterexample
-becomes a testbench test.
+The ordering rules of this section are model-checked in Murphi, and the
+document Ordering models gives the models, their checks, the runs that show
+each rule to be needed, and their limits.
 
 Top
 ===
@@ -448,48 +538,68 @@ Module               Function
 ``fold_mux``         eight fold-line and base-request streams to ``pc_fold_*``
                      and ``pc_breq_*``, base lines to their slice, acceptance
                      events to the distributor
-``bus_stage``        register stages with skid buffers on the request, token,
-                     response and fold buses
+``bus_stage``        register stages on the request, token and base-line buses
+``merge_stage``      two-input merge with a skid entry for each input
 ``control_regs``     AXI4-Lite slave, fold threshold, statistics counters
-``clock_reset``      control-clock divider, reset synchronizers, slice resets
+``clock_reset``      control-clock divider, reset synchronizers, core and
+                     control resets
 ==================== ==========================================================
 
-A beat accepted at the host port in cycle ``t`` is held in the host input stage
-after edge ``t``, in the spine-centre stage after ``t+1``, in the half-spine
-stage after ``t+2`` and in the slice's input register at edge ``t+3``
-(L_req = 3). Tokens pass the same stages.
+The buses form a tree over the slices. Slices are merged in pairs (0-1, 2-3,
+4-5, 6-7), then in the halves 0-3 and 4-7, and then at the spine centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Path
+     - Stages
+   * - request beat
+     - accepted at edge ``t``, host input stage, spine centre, half stage,
+       slice input register at edge ``t+3``
+   * - retire token
+     - last fold beat accepted at edge ``a``, acceptance event register,
+       delay register, stamp register (cycle ``a+3``), token stage in step
+       with the beats accepted in cycle ``a+3``, slice input register at edge
+       ``a+6``
+   * - response beat
+     - slice ``rsp_valid`` after edge ``F``, pair merge, half merge, host
+       output register, ``host_rsp_valid`` after edge ``F+3`` when nothing
+       contends
+   * - base line
+     - beat accepted on ``pc_base`` at edge ``b``, south register, spine
+       centre, half stage, slice input at edge ``b+3``
+   * - credit
+     - ``req_credit`` after edge ``E``, top register, counter and
+       ``host_req_ready`` after edge ``E+2``, first beat accepted at edge
+       ``E+3`` at the earliest
+   * - fold line, base request
+     - the same three merge levels in the other direction, latency not fixed
 
 ``host_req_ready`` depends only on registered state, because the host budgets
-leave 65 ps (943.4 - 425 - 425 - 28) for a decision on the incoming address. It
-is high for a second beat at any time out of reset, and high for a first beat
-when every slice holds at least one credit.
+leave 65 ps (943.4 - 425 - 425 - 28) for a decision on the incoming address.
+Its rule is given in the interface description, section Requests and
+responses. The credit loop from a line's acceptance to the return of its
+credit is about eight cycles, so four line slots keep a slice busy at one line
+every two cycles.
 
-A slice has an input buffer of four lines. After its index sweep it sends four
-``req_credit`` pulses, and then one each time a line leaves the buffer. The
-pulse passes one top register on its way to the distributor's counter, and the
-top sends a line to a slice only while it holds a credit for it. The loop from
-a line's acceptance to the return of its credit is about eight cycles, so four
-line slots keep a slice busy at one line every two cycles.
+The stale flag uses a waiting register, set in a cycle after
+``host_req_valid`` was high and ``host_req_ready`` low. In the stamp cycle
+``a+3`` a line is marked when the waiting register is set, a token is stamped
+and the presented address equals the token's. The mark is held until the
+line's beat 0 is accepted, and both beats carry it.
 
-A response beat valid at the slice output after edge ``F`` is on
-``host_rsp_*`` after edge ``F+3`` when nothing contends and ``host_rsp_ready``
-is high (pair merge, half merge, host output register, L_rsp = 3). Each merge
-is a line-atomic round robin, and each stage has a skid buffer with valid and
-ready registered both ways.
-
-``fold_mux`` arbitrates the slices' fold lines (line-atomic round robin) and
-base requests through registered stages and converts (slice, slot, line) to the
-14-bit address. Base lines from ``pc_base`` go to the owning slice by
-``pc_base_addr``, and ``pc_base_ready`` is high whenever the core is out of
-reset. The acceptance of each fold line (slice, slot, line, cycle ``a``) goes
-back to the distributor for the retire token.
+Each merge node alternates between its inputs after every completed line, and
+a line holds its node until its last beat. Base lines are routed by
+``pc_base_addr[13:6]`` alone, because a slice's base lines return in request
+order.
 
 ``control_regs`` is an AXI4-Lite slave in the ``ctl_clk`` domain with one
 outstanding read and one outstanding write. It holds the fold threshold and,
 for each slice, counters of stores, reads, folds and refetches. The counters
-count the slices' one-cycle event pulses in the ``clk`` domain and are read
-across the synchronous boundary. There is no per-slice enable, since each page
-has one owning slice.
+count the slices' one-cycle pulses in the ``clk`` domain, one register after
+the pulse, and are read across the synchronous boundary. There is no
+per-slice enable, since each page has one owning slice.
 
 Clocks, modes and scan
 ======================
@@ -506,10 +616,10 @@ Clock       Source                           Period         Use
 
 A toggle register enables the gate ``u_ctl_gate`` in every other cycle, so
 ``ctl_clk`` rises on every other rising edge of ``clk`` and is high for one
-``clk`` high phase (edges 1, 2 and 5 of ``clk``, a 25% duty cycle). The domains
-are synchronous, and all paths between them are timed with one ``clk`` period.
-``ctl_clk`` is driven out on ``ctl_clk_out`` to clock the AXI4-Lite master, so
-the control port gets the clock it is timed against at the boundary.
+``clk`` high phase (a 25% duty cycle). The domains are synchronous, and all
+paths between them are timed with one ``clk`` period. ``ctl_clk`` is driven
+out on ``ctl_clk_out`` to clock the AXI4-Lite master, so the control port gets
+the clock it is timed against at the boundary.
 
 ====== =========== ============= ==============================================
 Mode   ``scan_en`` ``test_mode`` Clocks
@@ -525,25 +635,28 @@ take their test enable from ``scan_en``, and the control gate takes it from
 ``scan_out[3:0]``. Top chain k runs from ``scan_in[k]`` through the top's own
 registers and the four chains of ``u_slice{k}`` in order to ``scan_out[k]``.
 The RTL connects the chains between slice ports and ties ``scan_out`` low, and
-the flow stitches the registers. A slice chain holds about 1,750 registers and
-a top chain about 7,000 plus its share of the top's, so a load takes about
-75 us at 100 MHz. A return from shift to func is followed by a core reset.
+the flow stitches the registers. With the flop counts of the first synthesis a
+slice chain holds about 3,100 registers and a top chain about 14,400, so a
+load takes about 144 us at 100 MHz. Shift mode loads every register of both
+domains, so a return from shift to func is followed by both resets.
 
 Resets
 ======
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are
 active low, may change at any time and are synchronized by two registers on
-``clk``. All logic uses synchronous resets, because the kit has no scan flop
-with an asynchronous reset, and wide datapath registers have none. Each slice
-receives a registered synchronous reset ``rst``, and after ``rst`` falls it
-clears its index macro in a 256-cycle sweep before it sends its first credits.
+``clk``. One further register makes the core reset, which drives every slice's
+``rst`` and the top's units alike. All logic uses synchronous resets, because
+the kit has no scan flop with an asynchronous reset, and wide datapath
+registers have none. The port readies and valids are gated by the core reset,
+and the bus stages are flushed by the idle sources behind them.
 
-The divider is reset only while both resets are asserted, so either domain can
-be reset alone with its clock running. The control-domain reset is held until
-``ctl_clk`` has given it at least four edges. The minimum lengths and the
-behaviour of the ports around each reset are given in the interface
-description, section Resets.
+The divider is reset only while both synchronized resets are asserted, so
+either domain can be reset alone with its clock running. The control reset is
+held on ``clk`` until four ``ctl_clk`` edges have passed after its release,
+because ``ctl_clk`` may have been stopped for the whole assertion. The cycle
+numbers and minimum lengths are given in the interface description, section
+Resets.
 
 Floorplan
 =========
@@ -551,83 +664,91 @@ Floorplan
 Slice
 -----
 
-The slice is a rectangle at 52% starting utilization, which is the synthesized
-cell area with scan over the core area less the macros and their halos. Each
-of the five macros is 16.72 x 42 um and takes 20.72 x 46 um with its 2 um
-halo.
+The slice outline is derived from the synthesized cell area with scan flops at
+52% starting utilization, plus the macros with their halos. Each of the five
+macros is 16.72 x 42 um and takes 20.72 x 46 um with its 2 um halo. The trial
+figures below, from the first synthesis, are the ones the first placement
+used, and they replace the planned 110 x 110 um.
 
 ================================================ ==========================
 Slice outline                                    Size
 ================================================ ==========================
-registers, about 7,000 flops                     2,550 um2
-all cells                                        3,800 um2
-cell area at 52% (3,800 / 0.52)                  7,310 um2
-macros with halos (5 x 20.72 x 46)               4,770 um2
-core                                             12,080 um2, about 110 x
-                                                 110 um
+standard cells with scan flops                   10,208 um2
+cell area at 52% (10,208 / 0.52)                 19,630 um2
+macros with halos (5 x 20.72 x 46)               4,766 um2
+core                                             24,396 um2, 156.2 x 156.3 um
+                                                 on the site and row grids
+die, with a 1.08 um margin                       158.4 x 158.5 um
+                                                 (158.38 x 158.49 um)
 ================================================ ==========================
 
 The four delta macros stand in two columns of two on the west and east sides,
 with their pin edges facing the datapath between them (the west column
 mirrored). A column with halos is 20.72 um wide and 92 um tall, which leaves
-68.6 um between the columns. The index macro lies between the columns at the
-edge far from the spine, with its pin edge toward the port logic. The port
+about 115 um between the columns. The index macro lies between the columns at
+the edge far from the spine, with its pin edge toward the port logic. The port
 logic and the fold sequencer lie along the spine-facing edge, and the expander
-and compactor between the delta columns, close to the macro pins that cycle 2
-joins.
+and compactor between the delta columns, close to the macro pins.
 
 All 1,417 signal pins sit on the spine-facing edge, on M3 and M5. At every
 second track of each layer the edge holds about 24 pins per um, so the pins
-need about 58 um of the 110 um edge.
+need about 58 um of the 158.4 um edge.
 
 The slice routes on M1 to M6. The macros block M1 to M4 only, so M5 and M6
-pass over them. One third of the M6 tracks over the whole slice (about 570 of
-1,718) is kept free of slice wiring, in stripes between the slice's M6 strap
+pass over them. One third of the M6 tracks over the whole slice (about 825 of
+2,476) is kept free of slice wiring, in stripes between the slice's M6 strap
 pairs, for the top's buses to the far slices. M6 straps therefore cover the
 whole slice, the index macro included.
 
 Top
 ---
 
-The slices stand in two rows of four, and the top row is mirrored about the x
-axis so that the pin edges of all slices face the spine. A row holds four slices,
-two channels, the centre column and a margin at each end, and the height holds
-two slices and the spine.
+The slices stand in two rows of four. ``u_slice0`` to ``u_slice3`` form the
+south row and ``u_slice4`` to ``u_slice7`` the north row, west to east, and the
+north row is mirrored about the x axis so that the pin edges of all slices
+face the spine. A row holds four slices, two channels and the centre column,
+and the height holds two slices and the spine. The trial outline below, which
+the first placement used, replaces the planned 510 x 290 um.
 
 ================================================ ==========================
 Top outline                                      Size
 ================================================ ==========================
-width (4 x 110 + 2 x 12 + 40 + 2 x 3)            510 um
-height (2 x 110 + 70)                            290 um
-area                                             0.148 mm2
-channel between the slices of a pair             12 um at most
+width (4 x 158.38 + 2 x 6 + 40, plus 2 um for    687.5 um
+the track grids)
+height (2 x 158.49 + 70, plus one row)           387.5 um
+core area                                        0.266 mm2
+die, with a 1.08 um margin                       689.7 x 389.6 um
+channel between the slices of a pair             6 um (12 um at most)
 ================================================ ==========================
 
 The spine runs between the rows and holds the distributor, the bus stages and
 the multiplexer trees. The centre column, 40 um wide, joins the spine to the
 host pins on the north edge and to the page-cache pins on the south edge and
-splits each row into two pairs. It holds the host input stage and the response
-register at its north end and the page-cache port registers at its south end,
-so it is not a plain channel. The register file and the clock and reset logic
-stand at the west end of the spine, beside the control pins.
+splits each row into two pairs. It holds the host input stage, the response
+register and the page-cache port registers, and these are spread along its
+length beside the slices, so it is not a plain channel. The register file and
+the clock and reset logic stand at the west end of the spine, beside the
+control pins.
 
 The spine's height is set by routing rather than cell area. Near the centre
 about 1,440 signals run to each half (request and token buses, base lines,
 merged responses, fold lines and base requests, credits, statistics, resets).
 The 70 um spine has about 1,460 M4 and 1,090 M6 tracks, and the M6 stripes over
-a row of slices add about 570 tracks per slice.
+a row of slices add about 825 tracks per slice.
 
 ====== ===== ================================================================
 Edge   Pins  Placement
 ====== ===== ================================================================
-north  846   host request and response, at the north end of the centre column
-south  562   page-cache port, at the south end of the centre column
-west   128   clocks, resets, test, AXI4-Lite
+north  846   host request and response, within 40 um of the centre column's
+             middle
+south  562   page-cache port, within 40 um of the centre column's middle
+west   128   clocks, resets, test, AXI4-Lite, beside the west end of the
+             spine
 ====== ===== ================================================================
 
-At every second track of M3, M5 and M7 an edge holds about 32 pins per um, so
-the host pins need about 26 um and the page-cache pins about 18 um of the
-column's 40 um.
+The north and south pins use M5 and M7. At every second track an edge holds
+about 18 pins per um, so the host pins need about 46 um and the page-cache pins
+about 31 um of the 80 um region.
 
 Top signals route on M1 to M7. M8 and M9 carry the power mesh, which reaches
 the slices' M6 straps and the spine's grid through M7. The slice's supply pins
@@ -647,40 +768,35 @@ corners                               setup at SS, 0.63 V, 100 C, hold also
 ``host_*`` on ``clk``                 425 ps outside, 490 ps inside
 ``pc_*`` on ``clk``                   330 ps outside, 585 ps inside
 ``axil_*`` on ``ctl_clk``             940 ps outside, 918.8 ps inside
+slice register to register            about 780 ps of logic at SS
+slice port to its first or last       about 350 ps
+register
 port drive and load                   ``BUFx2_ASAP7_75t_R``, 5 fF
 SLVT share                            at most 28% of cells at each level
 ===================================== =======================================
 
-The inside budget is the period less the port delay and the setup uncertainty
-(943.4 - 425 - 28 = 490 ps for the host ports). Each top port is registered
-close to its pin, and the inside budget covers the wire between them. The
-page-cache budget is tighter outside because its controller abuts the south
-edge.
+The inside budget of a top port is the period less the port delay and the
+setup uncertainty (943.4 - 425 - 28 = 490 ps for the host ports). Each top port
+is registered close to its pin, and the inside budget covers the wire between
+them. The page-cache budget is tighter outside because its controller abuts
+the south edge.
 
-===================================================== ========
-Cycle 2 of the read pipeline                          ps
-===================================================== ========
-period                                                943.4
-setup uncertainty                                     -28
-index macro clock to output, 218 ps with 10% derate   -240
-delta macro setup, 50 ps with 10% derate              -55
-left for entry select, bypass merge, address, wire    620
-the same at 5% derate on cells and nets               591
-===================================================== ========
+A register-to-register stage of the slice keeps about 150 ps of the period for
+derates, uncertainty and scan. A top bus hop takes about 60% of the period, so
+about 350 ps remain inside the slice between a port and its register, and
+every slice input is meant to go straight into a register.
 
-The macro's output slew grows with its load (up to 227 ps at 0.5 pF), so the
-load on the index macro's outputs is kept small. The word-0 delta address is
-the slot joined to the entry offset and needs no adder. Clock skew between the
-index macro and the delta macros comes out of the 591 ps. The expander and
-compactor stages are planned at about 790 ps of logic, which leaves about
-150 ps for derates, uncertainty and scan.
+The tightest slice path with a macro is cycle 1. The index macro's clock to
+output (218 ps, 240 ps with the 10% derate) and the setup uncertainty leave
+about 675 ps for entry select, the lookup rule and the issue decision before
+their registers. The delta address is registered, so cycle 2 holds only the
+register-to-macro path. The macro's output slew grows with its load (up to
+227 ps at 0.5 pF), so the load on the index macro's outputs is kept small.
 
-Each top bus crosses at most about 200 um between registers in one period. The
-request bus runs from the host input stage to the spine centre (about 145 um),
-on to the half-spine stage near the channel of each pair (about 135 um) and to
-the slice input registers (at most about 120 um). The fold acceptance runs
-from the south port registers to the spine centre and on to the distributor in
-two hops of about 145 um.
+Each top bus crosses at most about 200 um between registers in one period.
+With the trial outline the host input stage at the north end of the centre
+column is about 195 um from the spine centre, and a pair's channel is about
+180 um from the spine centre.
 
 Power and IR drop
 =================
@@ -691,31 +807,59 @@ Item                                  Estimate or budget
 slice                                 about 21 mW, of which 7.5 mW is five
                                       SRAMs at 1.5 mW each when active
 top logic                             about 12 mW
-block                                 about 180 mW, about 1.2 W/mm2
+block                                 about 180 mW
 static IR drop, slice                 0.8% (5.6 mV at 0.7 V)
 static IR drop, top                   2.2% (15.4 mV at 0.7 V)
 static IR drop, total                 3% on each rail
 ===================================== =======================================
 
-The power figures are estimates before synthesis, and the workload run of the
-testbench gives the activity for the power analysis. The drops of the two
-levels add, so the 3% limit is split between them. The top gets the larger
-share because its M8 and M9 mesh carries the current of all eight slices
-across the block, about 260 mA, while a slice's grid spreads only its own
-30 mA over 110 um.
+The power figures are estimates from the planned size. The first synthesis has
+more than three times the planned cells, so the logic share is low, and the
+power analysis with the activity of the testbench's workload run replaces
+them. The drops of the two levels add, so the 3% limit is split between them.
+The top gets the larger share because its M8 and M9 mesh carries the current
+of all eight slices across the block, while a slice's grid spreads only its
+own current over 158 um.
 
 Size
 ====
 
-=================== =============== ======
-Level               Cells           SRAMs
-=================== =============== ======
-``spu_slice``       about 22,000    5
-``spu_top`` logic   about 15,000    0
-block               about 191,000   40
-=================== =============== ======
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 18 16
 
-The registers that the pipeline needs and the hold buffers at the SRAM inputs
-may put both estimates a fifth higher. The estimates stand until trial
-synthesis. If the design is still off them with ``DATAPATH_BYTES`` set, the
-planned size is corrected, with neither padding nor cut function.
+   * - Level
+     - Cells, first synthesis
+     - Flops
+     - Planned cells
+     - SRAMs
+   * - ``spu_slice``
+     - 74,035
+     - 12,374
+     - 22,000
+     - 5
+   * - ``spu_top`` logic
+     - 52,701
+     - 16,401
+     - 15,000
+     - 0
+   * - block
+     - about 645,000
+     - about 115,400
+     - 191,000
+     - 40
+
+The slice is more than three times its planned size, and it is above the
+66,000 cells that sign-off allows. The plan counted about 7,000 flops and left
+out the buffers that the rate and the ordering rules need. The flop bits by
+module are ``slice_port`` 7,634 (the four-line input buffer, the four response
+slots and the stage registers), ``fold_sequencer`` 1,567 (mostly the two
+512-bit fold-line buffers), ``diff_compactor`` 1,514, ``record_expander``
+1,069, ``line_index`` 597 and ``append_allocator`` 260. The expander and
+compactor byte networks and the multiplexers in front of the buffers add the
+rest. At the top, 14 merge stages of about 820 bits hold about 11,500 of the
+flops.
+
+``DATAPATH_BYTES`` stays at 32, because the per-slice rate of one line every
+two cycles needs it (see Expander and compactor width). The size is not
+reduced by padding or by cutting function.
