@@ -1,0 +1,164 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+export TMPDIR = /tmp
+
+RTL_FILES = rtl/spu_pkg.sv $(filter-out rtl/spu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL ?= $(RTL_FILES)
+TOP_RTL ?= $(RTL_FILES)
+
+.PHONY: all
+all: slice-timing slice-check-floorplan top-timing top-check-floorplan
+	$(MAKE) memory-check
+
+.PHONY: check-cases
+check-cases: memory-check-cases slice-check-flow-cases slice-check-floorplan-cases
+
+# memory set
+
+MEMORY_DIR = build/memory
+
+.PHONY: memory-set memory-check memory-check-cases
+memory-set: $(MEMORY_DIR)/memory_set.mk
+
+$(MEMORY_DIR)/memory_set.mk: scripts/memory_set.tcl
+	tclsh scripts/memory_set.tcl $(PLATFORM_DIR) $(MEMORY_DIR)
+
+memory-check: memory-set
+	tclsh scripts/memory_check.tcl $(RTL_FILES) $(MEMORY_DIR)/memory_set.mk $(MEMORY_DIR)/*.list \
+	  $$(cat $(MEMORY_DIR)/lef.list) \
+	  $(wildcard $(SLICE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v) \
+	  $(wildcard $(SLICE_VIEWS)/*.lef $(SLICE_RESULTS)/*.gds $(TOP_RESULTS)/*.gds)
+
+# the check must refuse a design on the withdrawn shape
+memory-check-cases:
+	! tclsh scripts/memory_check.tcl tests/cases/memory/delta_bank_wide.sv
+
+# ORFS
+
+# The platform sets DONT_USE_CELLS unconditionally, so the list goes on the
+# command line. DFFHQx4 joins it because no scan flop matches it.
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(ORFS_DONT_USE)"
+
+# spu_slice
+
+SLICE_WORK = build/flow/spu_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/spu_slice/base
+SLICE_VIEWS = $(SLICE_WORK)/views
+SLICE_FLOW = $(ORFS) DESIGN_CONFIG=flow/spu_slice/config.mk WORK_HOME=$(SLICE_WORK) SLICE_RTL="$(SLICE_RTL)"
+
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-timing slice-check-floorplan \
+  slice-check-floorplan-cases slice-check-flow-cases slice-views slice-clean
+slice-synth: memory-set
+	$(SLICE_FLOW) synth
+	tclsh scripts/memory_check.tcl $(SLICE_RESULTS)/1_2_yosys.v
+	grep -m1 " cells$$" $(SLICE_WORK)/reports/asap7/spu_slice/base/synth_stat.txt
+
+slice-floorplan: slice-synth
+	$(SLICE_FLOW) floorplan
+
+slice-global-place: slice-floorplan
+	$(SLICE_FLOW) $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) $(SLICE_WORK)/flow_checks.ok
+
+# constraints, macros and supplies of the globally placed slice, in each mode
+$(SLICE_WORK)/flow_checks.ok: $(SLICE_RESULTS)/3_3_place_gp.odb scripts/check_flow.tcl \
+  constraints/spu_slice_func.sdc constraints/spu_slice_shift.sdc
+	for mode in func shift; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$$mode \
+	    CHECK_DATABASE=3_3_place_gp.odb CHECK_SDC=constraints/spu_slice_$$mode.sdc SCAN_CONTROLS_FREE=0 || exit 1; \
+	done
+	touch $@
+
+# the flow checks must refuse unconstrained endpoints, a constraint that
+# matches nothing, an illegal macro and an unconnected supply
+slice-check-flow-cases: slice-global-place
+	! $(SLICE_FLOW) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_case_clock_only \
+	  CHECK_DATABASE=3_3_place_gp.odb CHECK_SDC=tests/cases/flow/clock_only.sdc
+	! $(SLICE_FLOW) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_case_unmatched \
+	  CHECK_DATABASE=3_3_place_gp.odb CHECK_SDC=tests/cases/flow/unmatched.sdc SCAN_CONTROLS_FREE=0
+	$(SLICE_FLOW) run RUN_SCRIPT=tests/cases/flow/broken_macro_supply.tcl RUN_LOG_NAME_STEM=case_broken_macro_supply \
+	  CHECK_SOURCE=3_3_place_gp.odb CHECK_DATABASE=case_broken_macro_supply.odb
+	! $(SLICE_FLOW) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_case_broken \
+	  CHECK_DATABASE=case_broken_macro_supply.odb CHECK_SDC=constraints/spu_slice_func.sdc SCAN_CONTROLS_FREE=0
+
+slice-place: slice-global-place
+	$(SLICE_FLOW) place
+
+slice-timing: slice-place
+	for corner in slow fast; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_place_$$corner \
+	    CORNERS=$$corner CHECK_DATABASE=3_place.odb CHECK_SDC=constraints/spu_slice_func.sdc || exit 1; \
+	done
+
+slice-check-floorplan: slice-place
+	$(SLICE_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DATABASE=3_place.odb CHECK_LEGAL=1
+
+# the floorplan check must refuse a turned macro and a pin on the wrong edge
+slice-check-floorplan-cases: slice-place
+	$(SLICE_FLOW) run RUN_SCRIPT=tests/cases/floorplan/turned_macro.tcl RUN_LOG_NAME_STEM=case_turned_macro \
+	  CHECK_SOURCE=3_place.odb CHECK_DATABASE=case_turned_macro.odb
+	! $(SLICE_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_case \
+	  CHECK_DATABASE=case_turned_macro.odb CHECK_LEGAL=1
+
+# early views of the placed slice, one session for each corner
+slice-views: slice-place
+	for corner in slow fast; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	done
+	tclsh scripts/memory_check.tcl $(SLICE_VIEWS)/spu_slice.lef
+
+slice-clean:
+	rm -rf $(SLICE_WORK)
+
+# spu_top
+
+TOP_WORK = build/flow/spu_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/spu_top/base
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/spu_top/config.mk WORK_HOME=$(TOP_WORK) TOP_RTL="$(TOP_RTL)" \
+  SLICE_VIEWS=$(SLICE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-global-place top-place top-timing top-check-floorplan top-clean
+top-synth: memory-set slice-views
+	$(TOP_FLOW) synth
+	tclsh scripts/memory_check.tcl $(TOP_RESULTS)/1_2_yosys.v
+	grep -m1 " cells$$" $(TOP_WORK)/reports/asap7/spu_top/base/synth_stat.txt
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-global-place: top-floorplan
+	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-place: top-global-place
+	$(TOP_FLOW) place
+
+top-timing: top-place
+	for corner in slow fast; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_place_$$corner \
+	    CORNERS=$$corner CHECK_DATABASE=3_place.odb CHECK_SDC=constraints/spu_top_func.sdc || exit 1; \
+	done
+
+top-check-floorplan: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DATABASE=3_place.odb CHECK_LEGAL=1
+
+top-clean:
+	rm -rf $(TOP_WORK)
+
+# continuous integration
+
+.PHONY: ci
+ci: memory-check-cases slice-global-place
+	$(SLICE_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_gp \
+	  CHECK_DATABASE=3_3_place_gp.odb
+	$(MAKE) memory-check
+
+# bench
+
+# model
+
+# unit

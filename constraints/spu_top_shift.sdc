@@ -1,0 +1,54 @@
+source /opt/signoff/sdc.tcl
+
+# shift clock
+# Test mode opens the control clock gate, so every register runs on clk.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan controls
+# Shift mode holds scan enable and test mode high.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# clock gates
+# With its test enable held high a gate passes every clk pulse, but OpenSTA
+# propagates no edge through a gate whose enable is constant. Each gate output,
+# the control clock gate's included, therefore carries a combinational copy of clk.
+create_generated_clock -name gated_clk -combinational -source [get_ports clk] [get_pins */GCLK]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set core_side [at_mean_arrival clk]
+
+# scan chains
+# The tester drives and strobes the chains with half the shift period.
+set_input_delay {*}$core_side -max 5000 [get_ports scan_in*]
+set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_side -max 5000 [get_ports scan_out*]
+set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+
+# functional ports
+# They are held to the same share of the shift period as the scan ports, so
+# that every path stays timed.
+set functional_inputs [get_ports {host_* pc_* axil_*} -filter "direction == input"]
+set functional_outputs [get_ports {host_* pc_* axil_* ctl_clk_out} -filter "direction == output"]
+set_input_delay {*}$core_side -max 5000 $functional_inputs
+set_input_delay {*}$core_side -min 0 $functional_inputs
+set_output_delay {*}$core_side -max 5000 $functional_outputs
+set_output_delay {*}$core_side -min 0 $functional_outputs
+
+# resets
+# rst_n and ctl_rst_n may change at any time and each meets a two-register
+# synchronizer, so they keep only a one-period bound to the first stage.
+set_input_delay -clock clk 0 [get_ports {rst_n ctl_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

@@ -1,0 +1,2 @@
+# supply pins of the cells added by this step
+global_connect

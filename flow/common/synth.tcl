@@ -1,0 +1,37 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# generic synthesis, flat
+# The library mapping below runs ABC once, so the generic pass skips it.
+synth -flatten -run :fine
+synth -top $::env(DESIGN_NAME) -run fine: -noabc
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# clock gates
+# Every group of at least eight enabled registers gets an ICG. Its test
+# enable is tied low here and joined to scan_en when the flops become scan flops.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+
+# registers and logic
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+# ties and feedthroughs
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

@@ -1,0 +1,35 @@
+export DESIGN_NAME = spu_slice
+export DESIGN_NICKNAME = spu_slice
+MEMORIES = fakeram_256x64
+include flow/common/asap7.mk
+
+export VERILOG_FILES = $(SLICE_RTL)
+export SDC_FILE = constraints/spu_slice_func.sdc
+
+# floorplan
+export CORE_UTILIZATION_START = 52
+export CORE_MARGIN_UM = 1.08
+export PRE_FLOORPLAN_TCL = flow/spu_slice/outline.tcl
+export POST_FLOORPLAN_TCL = flow/spu_slice/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3 M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export MACRO_PLACEMENT_TCL = flow/spu_slice/macros.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# power grid
+export PDN_TCL = flow/spu_slice/pdn.tcl
+export POST_PDN_TCL = flow/spu_slice/m6_stripes.tcl
+export M6_PAIR_PERIOD = 9.6
+export M6_PAIR_OFFSET = 1.0
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# floorplan targets held by the floorplan check
+export CORE_UTILIZATION_MAX = 68
+export SIGNAL_TOP_LAYER = M6
+export SUPPLY_TOP_LAYER = M6
+export PIN_SIDES = * north
+export PIN_LAYERS = M3 M5

@@ -1,0 +1,52 @@
+export DESIGN_NAME = spu_top
+export DESIGN_NICKNAME = spu_top
+# The slices hold the memories. Their views are loaded at the top too, since
+# the RTL that names them is read with the top's.
+MEMORIES = fakeram_256x64
+SLICE_VIEWS ?= build/flow/spu_slice/views
+BLOCK_LEFS = $(SLICE_VIEWS)/spu_slice.lef
+BLOCK_SLOW_LIBS = $(SLICE_VIEWS)/spu_slice_slow.lib
+BLOCK_FAST_LIBS = $(SLICE_VIEWS)/spu_slice_fast.lib
+include flow/common/asap7.mk
+
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = constraints/spu_top_func.sdc
+
+# floorplan
+export SPINE_HEIGHT_UM = 70
+export COLUMN_WIDTH_UM = 40
+export PAIR_CHANNEL_UM = 6
+export PORT_REACH_UM = 20
+export CORE_MARGIN_UM = 1.08
+export PRE_FLOORPLAN_TCL = flow/spu_top/outline.tcl
+export POST_FLOORPLAN_TCL = flow/spu_top/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export MACRO_PLACEMENT_TCL = flow/spu_top/slices.tcl
+export POST_TAPCELL_TCL = flow/spu_top/channels.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# power grid
+export PDN_TCL = flow/spu_top/pdn.tcl
+
+# placement
+# The cells fill about a sixth of the spine and centre column, which are sized
+# for the buses' wiring. A low density target spreads the bus stages along the
+# spine. Routability inflation is left off, since at the start every bus net
+# crosses the spine and the inflation only drove the cells to the density limit.
+export PLACE_DENSITY = 0.35
+export GPL_ROUTABILITY_DRIVEN = 0
+# Repair buffers on the long buses can land over a slice, up to half a slice
+# from the nearest row, so legalization may move cells about 110 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+
+# floorplan targets held by the floorplan check
+export CORE_UTILIZATION_START = 0
+export CORE_UTILIZATION_MAX = 70
+export PAIR_CHANNEL_MAX_UM = 12
+export SIGNAL_TOP_LAYER = M7
+export SUPPLY_TOP_LAYER = M9
+export PIN_SIDES = host_* north pc_* south * west
+export PIN_LAYERS = M4 M5 M6 M7

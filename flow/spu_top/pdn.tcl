@@ -1,0 +1,31 @@
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSSE$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M8 and M9 carry the supply as a mesh, with the block pins on M9. M7 straps
+# run over the whole die. In the spine and the centre column they drop onto
+# the M1 and M2 rails by via stacks, so the top uses no M6 strap that could
+# fall into a slice's reserved stripe.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# the default via arrays break V8 spacing
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# slice grid
+# The slices' M6 strap pins meet the M7 straps. V6 cuts need 80 nm of pitch.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells spu_slice \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}

@@ -1,0 +1,91 @@
+# Early views of the placed slice for the top, written through the flow's
+# make target 'run' with CORNERS set to one corner. One session serves one
+# corner, so each view keeps its own corner's clock-to-output.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set corner $::env(CORNERS)
+file mkdir $::env(VIEW_DIR)
+
+# The clock port's driving cell would count into every arc of the model.
+set_drive 0 [get_ports clk]
+
+write_timing_model -scene $corner -library_name spu_slice_$corner $::env(VIEW_DIR)/spu_slice_$corner.lib
+
+# The placed slice has no clock tree yet. The model takes the insertion of its
+# unbuffered clock nets, several nanoseconds, so the view's clock tree paths
+# are set to zero, the ideal clock that the slice's own placed timing uses.
+set path $::env(VIEW_DIR)/spu_slice_$corner.lib
+set channel [open $path r]
+set model [read $channel]
+close $channel
+set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]+}
+set count [regsub -all $pattern $model {\10\20} model]
+if {$count != 2} {
+  error "slice views: found $count clock tree paths in $path, expected 2"
+}
+set channel [open $path w]
+puts -nonewline $channel $model
+close $channel
+
+if {$corner ne "slow"} {
+  exit
+}
+
+# abstract
+# The slice blocks M1 to M5 whole. On M6 it leaves its reserved stripes
+# open to the top, each widened by half the M6 spacing so that the top's
+# wires on the stripe's edge tracks keep their spacing to the slice's.
+set raw $::env(VIEW_DIR)/spu_slice.raw.lef
+write_abstract_lef -bloat_occupied_layers $raw
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+set spacing 0.032
+
+set stripes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    lappend stripes [list [expr {[ord::dbu_to_microns [$box yMin]] - $spacing}] \
+      [expr {[ord::dbu_to_microns [$box yMax]] + $spacing}]]
+  }
+}
+set stripes [lsort -real -index 0 $stripes]
+
+set obstructions "  OBS\n"
+foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5} {
+  append obstructions "    LAYER $layer ;\n      RECT 0 0 $width $height ;\n"
+}
+append obstructions "    LAYER M6 ;\n"
+set low 0.0
+foreach stripe $stripes {
+  lassign $stripe stripe_low stripe_high
+  append obstructions [format "      RECT 0 %.3f %.3f %.3f ;\n" $low $width $stripe_low]
+  set low $stripe_high
+}
+append obstructions [format "      RECT 0 %.3f %.3f %.3f ;\n" $low $width $height]
+append obstructions "  END\n"
+
+set channel [open $raw r]
+set content [read $channel]
+close $channel
+set start [string first "  OBS\n" $content]
+set end [string first "END spu_slice" $content]
+if {$start < 0 || $end < 0} {
+  error "slice views: no obstruction section in $raw"
+}
+set content "[string range $content 0 [expr {$start - 1}]]$obstructions[string range $content $end end]"
+
+# The top mirrors its north row about x, so the abstract must allow it.
+if {![regsub {(\n\s*CLASS BLOCK ;\n)} $content "\\1  SYMMETRY X Y ;\n" content]} {
+  error "slice views: no CLASS BLOCK statement in $raw"
+}
+set channel [open $::env(VIEW_DIR)/spu_slice.lef w]
+puts -nonewline $channel $content
+close $channel
+puts "slice views: [llength $stripes] M6 stripes left open in the abstract"
