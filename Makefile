@@ -105,7 +105,7 @@ slice-check-floorplan-cases: slice-place
 
 # early views of the placed slice, one session for each corner
 slice-views: slice-place
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(SLICE_FLOW) run RUN_SCRIPT=scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
 	done
@@ -150,15 +150,72 @@ top-clean:
 	rm -rf $(TOP_WORK)
 
 # continuous integration
+# One entry point for CI: the function checks of both levels, the slice flow
+# through global placement with its checks, and the early sign-off of both
+# levels. The top's early run reads its synthesized netlist, built against
+# views of the globally placed slice.
 
-.PHONY: ci
-ci: memory-check-cases slice-global-place
+SIGNOFF_CI = build/signoff
+SLICE_CI_VIEWS = $(SLICE_WORK)/views_gp
+
+.PHONY: ci ci-function ci-slice-flow ci-early
+ci:
+	tclsh scripts/ci_summary.tcl $(MAKE) ci-function ci-slice-flow ci-early
+
+ci-function:
+	signoff run signoff/spu_slice.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_slice_function
+	signoff run signoff/spu_top.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_top_function
+
+ci-slice-flow: memory-check-cases slice-global-place
 	$(SLICE_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_gp \
 	  CHECK_DATABASE=3_3_place_gp.odb
 	$(MAKE) memory-check
 
+ci-early: slice-global-place
+	signoff run signoff/spu_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_CI)/ci_slice_early
+	for corner in slow typical fast; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_gp_$$corner \
+	    CORNERS=$$corner VIEW_DIR=$(SLICE_CI_VIEWS) VIEW_SOURCE=3_3_place_gp.odb || exit 1; \
+	done
+	$(TOP_FLOW) SLICE_VIEWS=$(SLICE_CI_VIEWS) synth
+	signoff run signoff/spu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice_views=$(SLICE_CI_VIEWS) \
+	  --out $(SIGNOFF_CI)/ci_top_early
+
 # bench
+# The sign-off command builds and runs the bench itself; this target is a
+# quick local build of the same runs.
+
+BENCH_DIR = build/bench/local
+BENCH_RUNS = workload latency fold_stream same_line token reset_core reset_ctl reset_both registers backpressure
+
+.PHONY: bench
+bench:
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module spu_tb -Mdir $(BENCH_DIR) \
+	  $(RTL_FILES) sim/fakeram_256x64.sv sim/icg_cell_model.sv model/spu_ref_pkg.sv tb/spu_tb.sv
+	for run in $(BENCH_RUNS); do \
+	  $(BENCH_DIR)/Vspu_tb +test=$$run +period_ns=0.9434 | tail -1 | grep -q "BENCH PASS" \
+	    && echo "bench $$run: pass" || echo "bench $$run: FAIL"; \
+	done
 
 # model
+# Murphi models of the ordering rules, outside CI (about ten minutes).
+
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi model
 
 # unit
+# Unit benches of the datapath, the slice and the top.
+
+UNIT_DIR = build/unit_bench
+UNIT_BENCHES = record_expander_tb diff_compactor_tb spu_slice_tb spu_top_smoke_tb
+
+.PHONY: unit
+unit:
+	for bench in $(UNIT_BENCHES); do \
+	  mkdir -p $(UNIT_DIR)/$$bench; \
+	  verilator --binary --timing -j 4 -Wno-fatal --top-module $$bench -Mdir $(UNIT_DIR)/$$bench \
+	    $(RTL_FILES) sim/fakeram_256x64.sv sim/icg_cell_model.sv tb/unit/$$bench.sv >$(UNIT_DIR)/$$bench.log 2>&1 || exit 1; \
+	  $(UNIT_DIR)/$$bench/V$$bench | tail -1; \
+	done

@@ -16,6 +16,8 @@ set_case_analysis 1 [get_ports test_mode]
 # propagates no edge through a gate whose enable is constant. Each gate output,
 # the control clock gate's included, therefore carries a combinational copy of clk.
 create_generated_clock -name gated_clk -combinational -source [get_ports clk] [get_pins */GCLK]
+set_clock_uncertainty -setup 28 [get_clocks gated_clk]
+set_clock_uncertainty -hold 8 [get_clocks gated_clk]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

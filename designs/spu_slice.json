@@ -36,6 +36,7 @@
       "rtl/clock_reset.sv",
       "rtl/control_regs.sv",
       "rtl/fold_mux.sv",
+      "rtl/grant_merge_stage.sv",
       "rtl/merge_stage.sv",
       "rtl/page_distributor.sv",
       "rtl/return_mux.sv",

@@ -13,6 +13,7 @@
     "rtl/diff_compactor.sv",
     "rtl/fold_mux.sv",
     "rtl/fold_sequencer.sv",
+    "rtl/grant_merge_stage.sv",
     "rtl/line_index.sv",
     "rtl/merge_stage.sv",
     "rtl/ones_count.sv",

@@ -66,7 +66,17 @@ module append_allocator
 
   for (genvar page = 0; page < 32; page++) begin : g_page
     assign used[page] = tail[page] - head[page];
-    assign fold_needed[page] = 4'(AREA_WORDS) - used[page] < trigger;
+  end
+
+  // fold requests registered, one cycle behind the pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fold_needed <= '0;
+    end else begin
+      for (int page = 0; page < 32; page++) begin
+        fold_needed[page] <= 4'(AREA_WORDS) - used[page] < trigger;
+      end
+    end
   end
 
   assign check_used = used[check_slot];

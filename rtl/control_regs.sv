@@ -3,6 +3,7 @@ module control_regs
 (
   input  logic                   clk,
   input  logic                   core_rst,
+  input  logic                   scan_en,
   input  logic                   ctl_clk,
   input  logic                   ctl_rst,
 
@@ -36,7 +37,7 @@ module control_regs
 
   logic [COUNTERS-1:0]       event_q;
   logic [COUNTERS-1:0][31:0] count;
-  logic [COUNTERS-1:0][31:0] count_next;
+  logic [COUNTERS-1:0]       count_clk;
 
   logic [3:0]                threshold;
 
@@ -82,44 +83,21 @@ module control_regs
     };
   end
 
-  assign count_next[0] = count[0] + 32'(event_q[0]);
-  assign count_next[1] = count[1] + 32'(event_q[1]);
-  assign count_next[2] = count[2] + 32'(event_q[2]);
-  assign count_next[3] = count[3] + 32'(event_q[3]);
-  assign count_next[4] = count[4] + 32'(event_q[4]);
-  assign count_next[5] = count[5] + 32'(event_q[5]);
-  assign count_next[6] = count[6] + 32'(event_q[6]);
-  assign count_next[7] = count[7] + 32'(event_q[7]);
-  assign count_next[8] = count[8] + 32'(event_q[8]);
-  assign count_next[9] = count[9] + 32'(event_q[9]);
-  assign count_next[10] = count[10] + 32'(event_q[10]);
-  assign count_next[11] = count[11] + 32'(event_q[11]);
-  assign count_next[12] = count[12] + 32'(event_q[12]);
-  assign count_next[13] = count[13] + 32'(event_q[13]);
-  assign count_next[14] = count[14] + 32'(event_q[14]);
-  assign count_next[15] = count[15] + 32'(event_q[15]);
-  assign count_next[16] = count[16] + 32'(event_q[16]);
-  assign count_next[17] = count[17] + 32'(event_q[17]);
-  assign count_next[18] = count[18] + 32'(event_q[18]);
-  assign count_next[19] = count[19] + 32'(event_q[19]);
-  assign count_next[20] = count[20] + 32'(event_q[20]);
-  assign count_next[21] = count[21] + 32'(event_q[21]);
-  assign count_next[22] = count[22] + 32'(event_q[22]);
-  assign count_next[23] = count[23] + 32'(event_q[23]);
-  assign count_next[24] = count[24] + 32'(event_q[24]);
-  assign count_next[25] = count[25] + 32'(event_q[25]);
-  assign count_next[26] = count[26] + 32'(event_q[26]);
-  assign count_next[27] = count[27] + 32'(event_q[27]);
-  assign count_next[28] = count[28] + 32'(event_q[28]);
-  assign count_next[29] = count[29] + 32'(event_q[29]);
-  assign count_next[30] = count[30] + 32'(event_q[30]);
-  assign count_next[31] = count[31] + 32'(event_q[31]);
+  // each counter is clocked only when it counts or clears
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (event_q[i] | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk[i])
+    );
 
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      count <= '0;
-    end else begin
-      count <= count_next;
+    always_ff @(posedge count_clk[i]) begin
+      if (core_rst) begin
+        count[i] <= '0;
+      end else begin
+        count[i] <= count[i] + 32'd1;
+      end
     end
   end
 
@@ -206,10 +184,12 @@ module control_regs
   // clk cycles before the first control clock edge of the reset
   assign axil_awready = awready_q & ~ctl_rst;
   assign axil_wready = wready_q & ~ctl_rst;
-  assign axil_bvalid = bvalid_q;
+  // the control clock stops while both resets are asserted, so the valids are
+  // held low by the reset itself until the first control edge clears them
+  assign axil_bvalid = bvalid_q & ~ctl_rst;
   assign axil_bresp = 2'b00;
   assign axil_arready = arready_q & ~ctl_rst;
-  assign axil_rvalid = rvalid_q;
+  assign axil_rvalid = rvalid_q & ~ctl_rst;
   assign axil_rdata = rdata_q;
   assign axil_rresp = 2'b00;
 

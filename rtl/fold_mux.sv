@@ -3,6 +3,7 @@ module fold_mux
 (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   scan_en,
 
   input  logic [SLICE_COUNT-1:0]                 slice_fold_valid,
   output logic [SLICE_COUNT-1:0]                 slice_fold_ready,
@@ -74,6 +75,7 @@ module fold_mux
   logic                                   base_in_last;
   logic [BEAT_BITS-1:0]                   base_in_data;
   logic [2:0]                             base_slice;
+  logic                                   base_clk;
 
   logic                                   fold_port_valid;
   logic                                   breq_port_valid;
@@ -90,9 +92,10 @@ module fold_mux
   assign slice_fold_beat[6] = {line_address(3'd6, slice_fold_slot[6], slice_fold_line[6]), slice_fold_data[6]};
   assign slice_fold_beat[7] = {line_address(3'd7, slice_fold_slot[7], slice_fold_line[7]), slice_fold_data[7]};
 
-  merge_stage #(.WIDTH(FOLD_WIDTH)) u_fold_pair0 (
+  grant_merge_stage #(.WIDTH(FOLD_WIDTH), .ENTRIES(1)) u_fold_pair0 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_fold_valid[1:0]),
     .in_ready  (slice_fold_ready[1:0]),
     .in_last   (slice_fold_last[1:0]),
@@ -103,9 +106,10 @@ module fold_mux
     .out_data  (fold_pair_beat[0])
   );
 
-  merge_stage #(.WIDTH(FOLD_WIDTH)) u_fold_pair1 (
+  grant_merge_stage #(.WIDTH(FOLD_WIDTH), .ENTRIES(1)) u_fold_pair1 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_fold_valid[3:2]),
     .in_ready  (slice_fold_ready[3:2]),
     .in_last   (slice_fold_last[3:2]),
@@ -116,9 +120,10 @@ module fold_mux
     .out_data  (fold_pair_beat[1])
   );
 
-  merge_stage #(.WIDTH(FOLD_WIDTH)) u_fold_pair2 (
+  grant_merge_stage #(.WIDTH(FOLD_WIDTH), .ENTRIES(1)) u_fold_pair2 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_fold_valid[5:4]),
     .in_ready  (slice_fold_ready[5:4]),
     .in_last   (slice_fold_last[5:4]),
@@ -129,9 +134,10 @@ module fold_mux
     .out_data  (fold_pair_beat[2])
   );
 
-  merge_stage #(.WIDTH(FOLD_WIDTH)) u_fold_pair3 (
+  grant_merge_stage #(.WIDTH(FOLD_WIDTH), .ENTRIES(1)) u_fold_pair3 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_fold_valid[7:6]),
     .in_ready  (slice_fold_ready[7:6]),
     .in_last   (slice_fold_last[7:6]),
@@ -142,9 +148,10 @@ module fold_mux
     .out_data  (fold_pair_beat[3])
   );
 
-  merge_stage #(.WIDTH(FOLD_WIDTH)) u_fold_half0 (
+  grant_merge_stage #(.WIDTH(FOLD_WIDTH), .ENTRIES(2)) u_fold_half0 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (fold_pair_valid[1:0]),
     .in_ready  (fold_pair_ready[1:0]),
     .in_last   (fold_pair_last[1:0]),
@@ -155,9 +162,10 @@ module fold_mux
     .out_data  (fold_half_beat[0])
   );
 
-  merge_stage #(.WIDTH(FOLD_WIDTH)) u_fold_half1 (
+  grant_merge_stage #(.WIDTH(FOLD_WIDTH), .ENTRIES(2)) u_fold_half1 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (fold_pair_valid[3:2]),
     .in_ready  (fold_pair_ready[3:2]),
     .in_last   (fold_pair_last[3:2]),
@@ -168,9 +176,10 @@ module fold_mux
     .out_data  (fold_half_beat[1])
   );
 
-  merge_stage #(.WIDTH(FOLD_WIDTH)) u_fold_port (
+  grant_merge_stage #(.WIDTH(FOLD_WIDTH), .ENTRIES(2)) u_fold_port (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (fold_half_valid),
     .in_ready  (fold_half_ready),
     .in_last   (fold_half_last),
@@ -208,9 +217,10 @@ module fold_mux
   assign slice_breq_addr[6] = line_address(3'd6, slice_breq_slot[6], slice_breq_line[6]);
   assign slice_breq_addr[7] = line_address(3'd7, slice_breq_slot[7], slice_breq_line[7]);
 
-  merge_stage #(.WIDTH(ADDR_BITS)) u_breq_pair0 (
+  grant_merge_stage #(.WIDTH(ADDR_BITS), .ENTRIES(1)) u_breq_pair0 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_breq_valid[1:0]),
     .in_ready  (slice_breq_ready[1:0]),
     .in_last   (2'b11),
@@ -221,9 +231,10 @@ module fold_mux
     .out_data  (breq_pair_addr[0])
   );
 
-  merge_stage #(.WIDTH(ADDR_BITS)) u_breq_pair1 (
+  grant_merge_stage #(.WIDTH(ADDR_BITS), .ENTRIES(1)) u_breq_pair1 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_breq_valid[3:2]),
     .in_ready  (slice_breq_ready[3:2]),
     .in_last   (2'b11),
@@ -234,9 +245,10 @@ module fold_mux
     .out_data  (breq_pair_addr[1])
   );
 
-  merge_stage #(.WIDTH(ADDR_BITS)) u_breq_pair2 (
+  grant_merge_stage #(.WIDTH(ADDR_BITS), .ENTRIES(1)) u_breq_pair2 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_breq_valid[5:4]),
     .in_ready  (slice_breq_ready[5:4]),
     .in_last   (2'b11),
@@ -247,9 +259,10 @@ module fold_mux
     .out_data  (breq_pair_addr[2])
   );
 
-  merge_stage #(.WIDTH(ADDR_BITS)) u_breq_pair3 (
+  grant_merge_stage #(.WIDTH(ADDR_BITS), .ENTRIES(1)) u_breq_pair3 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_breq_valid[7:6]),
     .in_ready  (slice_breq_ready[7:6]),
     .in_last   (2'b11),
@@ -260,9 +273,10 @@ module fold_mux
     .out_data  (breq_pair_addr[3])
   );
 
-  merge_stage #(.WIDTH(ADDR_BITS)) u_breq_half0 (
+  grant_merge_stage #(.WIDTH(ADDR_BITS), .ENTRIES(1)) u_breq_half0 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (breq_pair_valid[1:0]),
     .in_ready  (breq_pair_ready[1:0]),
     .in_last   (2'b11),
@@ -273,9 +287,10 @@ module fold_mux
     .out_data  (breq_half_addr[0])
   );
 
-  merge_stage #(.WIDTH(ADDR_BITS)) u_breq_half1 (
+  grant_merge_stage #(.WIDTH(ADDR_BITS), .ENTRIES(1)) u_breq_half1 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (breq_pair_valid[3:2]),
     .in_ready  (breq_pair_ready[3:2]),
     .in_last   (2'b11),
@@ -286,9 +301,10 @@ module fold_mux
     .out_data  (breq_half_addr[1])
   );
 
-  merge_stage #(.WIDTH(ADDR_BITS)) u_breq_port (
+  grant_merge_stage #(.WIDTH(ADDR_BITS), .ENTRIES(1)) u_breq_port (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (breq_half_valid),
     .in_ready  (breq_half_ready),
     .in_last   (2'b11),
@@ -308,12 +324,17 @@ module fold_mux
     base_in_valid <= pc_base_valid & pc_base_ready;
   end
 
-  always_ff @(posedge clk) begin
-    if (pc_base_valid) begin
-      base_in_page <= pc_base_addr[13:6];
-      base_in_last <= pc_base_last;
-      base_in_data <= pc_base_data;
-    end
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (pc_base_valid),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base_in_page <= pc_base_addr[13:6];
+    base_in_last <= pc_base_last;
+    base_in_data <= pc_base_data;
   end
 
   assign base_slice = base_in_page[2:0] ^ base_in_page[5:3] ^ {1'b0, base_in_page[7:6]};

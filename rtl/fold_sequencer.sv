@@ -106,6 +106,7 @@ module fold_sequencer (
   logic [1:0]  waits;
   logic [4:0]  pick;
   logic        pick_valid;
+  logic        finished;
   logic [4:0]  pick_next;
   logic        pick_next_valid;
   logic [31:0] rotated;
@@ -170,11 +171,14 @@ module fold_sequencer (
   assign pick_next = page + 5'd1 + first_needed;
   assign pick_next_valid = rotated != 32'd0;
 
+  // fold requests lag the head release by a cycle, so the first idle cycle picks nothing
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
+      finished <= 1'b0;
     end else begin
-      pick_valid <= pick_next_valid && state == IDLE;
+      pick_valid <= pick_next_valid && state == IDLE && !finished;
+      finished <= state == FINISH;
     end
   end
 
@@ -266,18 +270,19 @@ module fold_sequencer (
 
   assign index_data = cleared;
 
-  // at least one slot in four, every slot while a store waits for space
+  // at least one slot in four, every slot while a store waits for space.
+  // priority comes from registers only, because it gates every head decision.
   always_ff @(posedge clk) begin
     if (rst) begin
       waits <= 2'd0;
-    end else if (index_grant || read_grant) begin
+    end else if (index_grant || read_grant || !(index_request || read_request)) begin
       waits <= 2'd0;
-    end else if ((index_request || read_request) && waits != 2'd3) begin
+    end else if (waits != 2'd3) begin
       waits <= waits + 2'd1;
     end
   end
 
-  assign priority_hold = active && (store_waiting || (waits == 2'd3 && (index_request || read_request)));
+  assign priority_hold = active && (store_waiting || waits == 2'd3);
 
   // walk state
   assign snoop = index_write_valid && index_write_address == {page, word[2:0]};

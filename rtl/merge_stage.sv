@@ -3,6 +3,7 @@ module merge_stage #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic [1:0]            in_valid,
   output logic [1:0]            in_ready,
@@ -15,90 +16,182 @@ module merge_stage #(
   output logic [WIDTH-1:0]      out_data
 );
 
-  logic [1:0]            ready_q;
-  logic [1:0]            skid_valid;
-  logic [1:0]            skid_last;
-  logic [1:0][WIDTH-1:0] skid_data;
-  logic                  out_valid_q;
-  logic                  out_last_q;
-  logic [WIDTH-1:0]      out_data_q;
-  logic                  busy;
-  logic                  owner;
-  logic                  favour;
+  logic [1:0]       ready_q;
+  logic             out_valid_q;
+  logic             out_last_q;
+  logic [WIDTH-1:0] out_data_q;
+  logic             skid_valid;
+  logic             skid_source;
+  logic             skid_last;
+  logic [WIDTH-1:0] skid_data;
+  logic             parked;
+  logic             open;
+  logic             current;
+  logic             favour;
 
-  logic [1:0]            accept;
-  logic [1:0]            head_valid;
-  logic [1:0]            head_last;
-  logic [1:0][WIDTH-1:0] head_data;
-  logic                  pick;
-  logic                  space;
-  logic                  move;
-  logic [1:0]            taken;
-  logic [1:0]            skid_valid_next;
+  logic [1:0]       take;
+  logic             both;
+  logic             first;
+  logic             arrive;
+  logic             space;
+  logic             load_out;
+  logic             load_skid;
+  logic             out_from_skid;
+  logic             out_valid_next;
+  logic             skid_valid_next;
+  logic             parked_next;
+  logic             open_next;
+  logic             current_next;
+  logic             favour_next;
+  logic [1:0]       waiting;
+  logic [1:0]       ready_next;
+  logic [2:0]       out_select;
+  logic             skid_select;
+  logic             out_clk;
+  logic             skid_clk;
 
-  // each input owns one skid entry, so its ready can be registered
-  assign accept = in_valid & ready_q;
-  assign head_valid = skid_valid | accept;
-  assign head_last[0] = skid_valid[0] ? skid_last[0] : in_last[0];
-  assign head_last[1] = skid_valid[1] ? skid_last[1] : in_last[1];
-  assign head_data[0] = skid_valid[0] ? skid_data[0] : in_data[0];
-  assign head_data[1] = skid_valid[1] ? skid_data[1] : in_data[1];
-
-  // line-atomic round robin
-  assign pick = busy ? owner : (head_valid[favour] ? favour : ~favour);
+  // arrivals
+  // both inputs are granted only while the stage is empty and no line is
+  // open, so two first beats can arrive together and nothing else can
+  assign take = in_valid & ready_q;
+  assign both = &take;
+  assign first = both ? favour : take[1];
+  assign arrive = |take;
   assign space = ~out_valid_q | out_ready;
-  assign move = space & head_valid[pick];
-  assign taken[0] = move & ~pick;
-  assign taken[1] = move & pick;
-  assign skid_valid_next = head_valid & ~taken;
+
+  // moves
+  // a parked skid beat starts a line that must wait until the open line
+  // ends, so the open line's beats pass it into the output register
+  always_comb begin
+    out_from_skid = 1'b0;
+    load_out = 1'b0;
+    load_skid = 1'b0;
+    out_valid_next = out_valid_q & ~out_ready;
+    skid_valid_next = skid_valid;
+    parked_next = parked;
+    open_next = open;
+    current_next = current;
+    favour_next = favour;
+
+    if (parked) begin
+      if (arrive) begin
+        load_out = 1'b1;
+        out_valid_next = 1'b1;
+        if (in_last[current]) begin
+          parked_next = 1'b0;
+          open_next = ~skid_last;
+          current_next = skid_source;
+          favour_next = ~current;
+        end
+      end
+    end else if (skid_valid) begin
+      if (space) begin
+        out_from_skid = 1'b1;
+        load_out = 1'b1;
+        out_valid_next = 1'b1;
+        skid_valid_next = 1'b0;
+      end
+    end else if (arrive) begin
+      load_out = space;
+      load_skid = both | ~space;
+      out_valid_next = 1'b1;
+      skid_valid_next = both | ~space;
+      if (both) begin
+        favour_next = ~favour;
+        if (in_last[first]) begin
+          open_next = ~in_last[~first];
+          current_next = ~first;
+        end else begin
+          parked_next = 1'b1;
+          open_next = 1'b1;
+          current_next = first;
+        end
+      end else begin
+        open_next = ~in_last[first];
+        current_next = first;
+        if (in_last[first]) begin
+          favour_next = ~first;
+        end
+      end
+    end
+  end
+
+  // grants for the next cycle
+  // with one entry free a single input is granted: the open line, else an
+  // input left waiting, else the input just served, which keeps one
+  // slice's line stream at full rate
+  assign waiting = in_valid & ~take;
+
+  always_comb begin
+    if (out_valid_next & skid_valid_next) begin
+      ready_next = 2'b00;
+    end else if (open_next) begin
+      ready_next = current_next ? 2'b10 : 2'b01;
+    end else if (~out_valid_next & ~skid_valid_next) begin
+      ready_next = 2'b11;
+    end else if (&waiting) begin
+      ready_next = favour_next ? 2'b10 : 2'b01;
+    end else if (|waiting) begin
+      ready_next = waiting;
+    end else if (arrive) begin
+      ready_next = first ? 2'b10 : 2'b01;
+    end else begin
+      ready_next = favour_next ? 2'b10 : 2'b01;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 2'b00;
-      skid_valid <= 2'b00;
       out_valid_q <= 1'b0;
-      busy <= 1'b0;
+      skid_valid <= 1'b0;
+      parked <= 1'b0;
+      open <= 1'b0;
+      current <= 1'b0;
       favour <= 1'b0;
     end else begin
-      ready_q <= ~skid_valid_next;
+      ready_q <= ready_next;
+      out_valid_q <= out_valid_next;
       skid_valid <= skid_valid_next;
-      out_valid_q <= move | (out_valid_q & ~out_ready);
-      if (move) begin
-        busy <= ~head_last[pick];
-      end
-      if (move & head_last[pick]) begin
-        favour <= ~pick;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (move) begin
-      owner <= pick;
-    end
-  end
-
-  // skid entries
-  always_ff @(posedge clk) begin
-    if (accept[0] & ~taken[0]) begin
-      skid_last[0] <= in_last[0];
-      skid_data[0] <= in_data[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept[1] & ~taken[1]) begin
-      skid_last[1] <= in_last[1];
-      skid_data[1] <= in_data[1];
+      parked <= parked_next;
+      open <= open_next;
+      current <= current_next;
+      favour <= favour_next;
     end
   end
 
   // output register
-  always_ff @(posedge clk) begin
-    if (move) begin
-      out_last_q <= head_last[pick];
-      out_data_q <= head_data[pick];
-    end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load_out),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  // one-hot selects, so each bit is a single and-or gate
+  assign out_select = {~out_from_skid & first, ~out_from_skid & ~first, out_from_skid};
+
+  always_ff @(posedge out_clk) begin
+    out_last_q <= |(out_select & {in_last[1], in_last[0], skid_last});
+    out_data_q <= ({WIDTH{out_select[2]}} & in_data[1])
+                | ({WIDTH{out_select[1]}} & in_data[0])
+                | ({WIDTH{out_select[0]}} & skid_data);
+  end
+
+  // shared skid entry
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (load_skid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  assign skid_select = both ? ~first : first;
+
+  always_ff @(posedge skid_clk) begin
+    skid_source <= skid_select;
+    skid_last <= in_last[skid_select];
+    skid_data <= ({WIDTH{skid_select}} & in_data[1]) | ({WIDTH{~skid_select}} & in_data[0]);
   end
 
   assign in_ready = ready_q;

@@ -3,6 +3,7 @@ module page_distributor
 (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  scan_en,
 
   input  logic                                  host_req_valid,
   output logic                                  host_req_ready,
@@ -69,6 +70,7 @@ module page_distributor
   logic                         stale_now;
   logic [2:0]                   beat_slice;
   logic [2:0]                   token_slice;
+  logic                         beat_clk;
 
   // host input stage
   // the page hash and the credit count use the registered beat a cycle
@@ -81,16 +83,26 @@ module page_distributor
     waiting <= host_req_valid & ~ready_q;
   end
 
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (host_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_op <= host_req_op;
+    beat_addr <= host_req_addr;
+    beat_tag <= host_req_tag;
+    beat_last <= host_req_last;
+    beat_data <= host_req_data;
+    beat_be <= host_req_be;
+    beat_base <= host_req_base;
+  end
+
   always_ff @(posedge clk) begin
-    if (host_req_valid) begin
-      beat_op <= host_req_op;
-      beat_addr <= host_req_addr;
-      beat_tag <= host_req_tag;
-      beat_last <= host_req_last;
-      beat_stale <= second_beat ? beat_stale : stale_now;
-      beat_data <= host_req_data;
-      beat_be <= host_req_be;
-      beat_base <= host_req_base;
+    if (host_req_valid & ~second_beat) begin
+      beat_stale <= stale_now;
     end
   end
 

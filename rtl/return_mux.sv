@@ -3,6 +3,7 @@ module return_mux
 (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  scan_en,
 
   input  logic [SLICE_COUNT-1:0]                slice_rsp_valid,
   output logic [SLICE_COUNT-1:0]                slice_rsp_ready,
@@ -47,6 +48,7 @@ module return_mux
   merge_stage #(.WIDTH(WIDTH)) u_pair0 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_rsp_valid[1:0]),
     .in_ready  (slice_rsp_ready[1:0]),
     .in_last   (slice_rsp_last[1:0]),
@@ -60,6 +62,7 @@ module return_mux
   merge_stage #(.WIDTH(WIDTH)) u_pair1 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_rsp_valid[3:2]),
     .in_ready  (slice_rsp_ready[3:2]),
     .in_last   (slice_rsp_last[3:2]),
@@ -73,6 +76,7 @@ module return_mux
   merge_stage #(.WIDTH(WIDTH)) u_pair2 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_rsp_valid[5:4]),
     .in_ready  (slice_rsp_ready[5:4]),
     .in_last   (slice_rsp_last[5:4]),
@@ -86,6 +90,7 @@ module return_mux
   merge_stage #(.WIDTH(WIDTH)) u_pair3 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (slice_rsp_valid[7:6]),
     .in_ready  (slice_rsp_ready[7:6]),
     .in_last   (slice_rsp_last[7:6]),
@@ -100,6 +105,7 @@ module return_mux
   merge_stage #(.WIDTH(WIDTH)) u_half0 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (pair_valid[1:0]),
     .in_ready  (pair_ready[1:0]),
     .in_last   (pair_last[1:0]),
@@ -113,6 +119,7 @@ module return_mux
   merge_stage #(.WIDTH(WIDTH)) u_half1 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (pair_valid[3:2]),
     .in_ready  (pair_ready[3:2]),
     .in_last   (pair_last[3:2]),
@@ -127,6 +134,7 @@ module return_mux
   merge_stage #(.WIDTH(WIDTH)) u_host (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (half_valid),
     .in_ready  (half_ready),
     .in_last   (half_last),

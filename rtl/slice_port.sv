@@ -124,6 +124,10 @@ module slice_port
     return {1'b0, distance} < last - first;
   endfunction
 
+  function automatic logic [6:0] octet_total(input logic [7:0][3:0] octets);
+    return (7'(octets[0]) + 7'(octets[1]) + (7'(octets[2]) + 7'(octets[3]))) + (7'(octets[4]) + 7'(octets[5]) + (7'(octets[6]) + 7'(octets[7])));
+  endfunction
+
   function automatic logic [1:0] words_for(input logic [7:0] count);
     if (count == 8'd0) begin
       return 2'd0;
@@ -186,12 +190,14 @@ module slice_port
   logic [1:0]   head_reads;
   logic [1:0]   old_words;
   logic [8:1]   line_hits;
+  logic [8:1]   carry_hits;
   logic [LAST_STAGE:1] younger;
   logic         forward;
   logic         hazard;
   logic         window;
   logic         open_window;
   logic         retired;
+  logic         token_ahead;
   logic [2:0]   pending;
   logic         space;
   logic         ready_forward;
@@ -217,7 +223,7 @@ module slice_port
   logic [LAST_STAGE:1]       stage_store;
   logic [LAST_STAGE:1][4:0]  stage_slot;
   logic [LAST_STAGE:1][5:0]  stage_line;
-  logic [6:1]                stage_forward;
+  logic [WRITE_STAGE-1:1]    stage_forward;
   logic [6:1][1:0]           stage_reads;
   logic [6:1][1:0]           stage_index;
   logic [WRITE_STAGE:1][1:0] stage_copy;
@@ -230,15 +236,19 @@ module slice_port
   logic [1:0]   read_left;
   logic [63:0]  map_be;
   logic [63:0]  map_written;
-  logic [6:0]   head_written_count;
-  logic [6:0]   head_be_count;
+  logic [7:0][3:0] head_written_octets;
+  logic [7:0][3:0] head_covered_octets;
+  logic [7:0][3:0] written_octets;
+  logic [7:0][3:0] covered_octets;
   logic [6:0]   written_count;
-  logic [6:0]   kept_count;
-  logic [7:0]   bound;
+  logic [6:0]   covered_count;
+  logic         written_long;
   logic         long_record;
   logic [63:0]  old_map;
+  logic [63:0]  new_map;
   logic [63:0]  store_map;
-  logic [6:0]   map_count;
+  logic [7:0][3:0] new_map_octets;
+  logic [7:0][3:0] map_octets;
   logic [1:0]   record_words;
 
   // halves at stages 5 and 6
@@ -461,12 +471,20 @@ module slice_port
 
   // conditions of the head against the stages as they stand after the lookup cycle
   for (genvar stage = 1; stage < WRITE_STAGE; stage++) begin : g_hit
-    assign line_hits[stage] = stage_valid[stage] && !stage_fold[stage] && stage_store[stage] && stage_slot[stage] == head_slot && stage_line[stage] == head_line;
+    logic same_line;
+
+    assign same_line = stage_valid[stage] && !stage_fold[stage] && stage_slot[stage] == head_slot && stage_line[stage] == head_line;
+    assign line_hits[stage] = same_line && stage_store[stage];
+    assign carry_hits[stage] = same_line && (stage_store[stage] || stage_forward[stage]);
   end
 
   assign line_hits[WRITE_STAGE] = 1'b0;
+  assign carry_hits[WRITE_STAGE] = 1'b0;
 
-  // the youngest request in flight forwards when it is a store to the line
+  // the youngest request in flight forwards when it is to the line and holds its difference,
+  // a store its new one and a forwarded read the one it used. Only reads of the line issued
+  // since that store lie between, so the compactor and the store map still hold it. A read
+  // forwards only while a store to the line is in flight, which keeps the chain clear of folds.
   always_comb begin
     younger = '0;
     for (int stage = 1; stage < LAST_STAGE; stage++) begin
@@ -474,11 +492,14 @@ module slice_port
     end
   end
 
-  assign forward = (younger[WRITE_STAGE:1] & line_hits) != '0;
+  assign forward = (younger[WRITE_STAGE:1] & carry_hits) != '0 && line_hits != '0;
   assign hazard = line_hits != '0 && !forward;
-  assign open_window = fold_active && head_slot == fold_page && fold_folded[head_line] && !fold_retired[head_line];
+  // a token still in its register counts as applied. A head that arrived with it looks up
+  // in the token's cycle and must see the line retired, and older heads are marked stale.
+  assign token_ahead = token_valid && token_slot == head_slot && token_line == head_line;
+  assign open_window = fold_active && head_slot == fold_page && fold_folded[head_line] && !fold_retired[head_line] && !token_ahead;
   assign window = open_window || (fold_active && head_slot == fold_page && fold_target_valid && fold_target_line == head_line);
-  assign retired = fold_active && head_slot == fold_page && fold_retired[head_line];
+  assign retired = fold_active && head_slot == fold_page && (fold_retired[head_line] || token_ahead);
 
   // space after the reservations of stores not yet appended, the one appending now included
   always_comb begin
@@ -590,7 +611,7 @@ module slice_port
     stage_store[LAST_STAGE:2] <= stage_store[LAST_STAGE-1:1];
     stage_slot[LAST_STAGE:2] <= stage_slot[LAST_STAGE-1:1];
     stage_line[LAST_STAGE:2] <= stage_line[LAST_STAGE-1:1];
-    stage_forward[6:2] <= stage_forward[5:1];
+    stage_forward[WRITE_STAGE-1:2] <= stage_forward[WRITE_STAGE-2:1];
     stage_reads[6:2] <= stage_reads[5:1];
     stage_index[6:2] <= stage_index[5:1];
     stage_copy[WRITE_STAGE:2] <= stage_copy[WRITE_STAGE-1:1];
@@ -662,30 +683,36 @@ module slice_port
   assign delta_read = read_left != 2'd0;
   assign delta_read_address = {read_slot, read_offset};
 
-  // stage 1: record length bound of a store, old bytes kept at most
+  // stage 1: record length bound of a store, old bytes kept at most.
+  // bound = written + min(kept, cap) needs three words when written + kept and written + cap
+  // both exceed the first two words; written and kept bytes are disjoint, so one count covers
+  // their sum. Octet counts are taken in the decision cycle, the totals in stage 1.
   ones_count u_written_count (
-    .bits (head_written),
-    .total(head_written_count)
+    .bits  (head_written),
+    .octets(head_written_octets)
   );
 
-  ones_count u_be_count (
-    .bits (head_be),
-    .total(head_be_count)
+  ones_count u_covered_count (
+    .bits  (head_written | ~head_be),
+    .octets(head_covered_octets)
   );
 
   always_ff @(posedge clk) begin
     if (speculate) begin
-      written_count <= head_written_count;
-      kept_count <= 7'd64 - head_be_count;
+      written_octets <= head_written_octets;
+      covered_octets <= head_covered_octets;
     end
   end
 
+  assign written_count = octet_total(written_octets);
+  assign covered_count = octet_total(covered_octets);
+
   always_comb begin
     case (stage_old)
-      2'd0: bound = {1'b0, written_count};
-      2'd1: bound = {1'b0, written_count} + (kept_count < 7'(WORD0_BYTES) ? {1'b0, kept_count} : 8'(WORD0_BYTES));
-      2'd2: bound = {1'b0, written_count} + (kept_count < 7'(WORD0_BYTES + WORD1_BYTES) ? {1'b0, kept_count} : 8'(WORD0_BYTES + WORD1_BYTES));
-      default: bound = {1'b0, written_count} + {1'b0, kept_count};
+      2'd0: written_long = written_count > 7'(WORD0_BYTES + WORD1_BYTES);
+      2'd1: written_long = written_count > 7'(WORD1_BYTES);
+      2'd2: written_long = written_count != 7'd0;
+      default: written_long = 1'b1;
     endcase
   end
 
@@ -693,7 +720,7 @@ module slice_port
     if (rst) begin
       long_record <= 1'b0;
     end else begin
-      long_record <= stage_valid[1] && stage_store[1] && words_for(bound) == 2'd3;
+      long_record <= stage_valid[1] && stage_store[1] && written_long && covered_count > 7'(WORD0_BYTES + WORD1_BYTES);
     end
   end
 
@@ -720,21 +747,24 @@ module slice_port
   end
 
   // the map of the last store stays for a forwarded successor
+  assign new_map = map_written | (~map_be & old_map);
+
+  ones_count u_map_count (
+    .bits  (new_map),
+    .octets(new_map_octets)
+  );
+
   always_ff @(posedge clk) begin
     if (stage_valid[2] && stage_store[2]) begin
-      store_map <= map_written | (~map_be & old_map);
+      store_map <= new_map;
+      map_octets <= new_map_octets;
     end
   end
 
   // stage 3: record length, unused reservation returns at stage 4
-  ones_count u_map_count (
-    .bits (store_map),
-    .total(map_count)
-  );
-
   always_ff @(posedge clk) begin
     if (stage_valid[3] && stage_store[3]) begin
-      record_words <= words_for({1'b0, map_count});
+      record_words <= words_for({1'b0, octet_total(map_octets)});
     end
   end
 

@@ -154,6 +154,7 @@ module spu_top
   page_distributor u_page_distributor (
     .clk              (clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .host_req_valid   (host_req_valid),
     .host_req_ready   (host_req_ready),
     .host_req_op      (host_req_op),
@@ -182,24 +183,28 @@ module spu_top
   );
 
   // request bus stages at the spine centre and at each half of the spine
-  bus_stage #(.VALID_WIDTH(SLICE_COUNT), .DATA_WIDTH($bits(request_beat_t))) u_req_centre (
+  // the centre stages hold the data inverted and the half stages restore it
+  bus_stage #(.VALID_WIDTH(SLICE_COUNT), .DATA_WIDTH($bits(request_beat_t)), .INVERT(1'b1)) u_req_centre (
     .clk       (clk),
+    .scan_en   (scan_en),
     .in_valid  (dist_req_valid),
     .in_data   (dist_req),
     .out_valid (centre_req_valid),
     .out_data  (centre_req)
   );
 
-  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(request_beat_t))) u_req_west (
+  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(request_beat_t)), .INVERT(1'b1)) u_req_west (
     .clk       (clk),
+    .scan_en   (scan_en),
     .in_valid  (centre_req_valid[3:0]),
     .in_data   (centre_req),
     .out_valid (half_req_valid[0]),
     .out_data  (half_req[0])
   );
 
-  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(request_beat_t))) u_req_east (
+  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(request_beat_t)), .INVERT(1'b1)) u_req_east (
     .clk       (clk),
+    .scan_en   (scan_en),
     .in_valid  (centre_req_valid[7:4]),
     .in_data   (centre_req),
     .out_valid (half_req_valid[1]),
@@ -207,24 +212,27 @@ module spu_top
   );
 
   // token bus, on the same stages as the request bus
-  bus_stage #(.VALID_WIDTH(SLICE_COUNT), .DATA_WIDTH($bits(token_t))) u_tok_centre (
+  bus_stage #(.VALID_WIDTH(SLICE_COUNT), .DATA_WIDTH($bits(token_t)), .INVERT(1'b1)) u_tok_centre (
     .clk       (clk),
+    .scan_en   (scan_en),
     .in_valid  (dist_tok_valid),
     .in_data   (dist_tok),
     .out_valid (centre_tok_valid),
     .out_data  (centre_tok)
   );
 
-  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(token_t))) u_tok_west (
+  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(token_t)), .INVERT(1'b1)) u_tok_west (
     .clk       (clk),
+    .scan_en   (scan_en),
     .in_valid  (centre_tok_valid[3:0]),
     .in_data   (centre_tok),
     .out_valid (half_tok_valid[0]),
     .out_data  (half_tok[0])
   );
 
-  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(token_t))) u_tok_east (
+  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(token_t)), .INVERT(1'b1)) u_tok_east (
     .clk       (clk),
+    .scan_en   (scan_en),
     .in_valid  (centre_tok_valid[7:4]),
     .in_data   (centre_tok),
     .out_valid (half_tok_valid[1]),
@@ -232,24 +240,27 @@ module spu_top
   );
 
   // base line bus from the page-cache port
-  bus_stage #(.VALID_WIDTH(SLICE_COUNT), .DATA_WIDTH($bits(base_beat_t))) u_base_centre (
+  bus_stage #(.VALID_WIDTH(SLICE_COUNT), .DATA_WIDTH($bits(base_beat_t)), .INVERT(1'b1)) u_base_centre (
     .clk       (clk),
+    .scan_en   (scan_en),
     .in_valid  (port_base_valid),
     .in_data   (port_base),
     .out_valid (centre_base_valid),
     .out_data  (centre_base)
   );
 
-  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(base_beat_t))) u_base_west (
+  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(base_beat_t)), .INVERT(1'b1)) u_base_west (
     .clk       (clk),
+    .scan_en   (scan_en),
     .in_valid  (centre_base_valid[3:0]),
     .in_data   (centre_base),
     .out_valid (half_base_valid[0]),
     .out_data  (half_base[0])
   );
 
-  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(base_beat_t))) u_base_east (
+  bus_stage #(.VALID_WIDTH(4), .DATA_WIDTH($bits(base_beat_t)), .INVERT(1'b1)) u_base_east (
     .clk       (clk),
+    .scan_en   (scan_en),
     .in_valid  (centre_base_valid[7:4]),
     .in_data   (centre_base),
     .out_valid (half_base_valid[1]),
@@ -260,6 +271,7 @@ module spu_top
   return_mux u_return_mux (
     .clk             (clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .slice_rsp_valid (slice_rsp_valid),
     .slice_rsp_ready (slice_rsp_ready),
     .slice_rsp_op    (slice_rsp_op),
@@ -278,6 +290,7 @@ module spu_top
   fold_mux u_fold_mux (
     .clk              (clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .slice_fold_valid (slice_fold_valid),
     .slice_fold_ready (slice_fold_ready),
     .slice_fold_slot  (slice_fold_slot),
@@ -312,6 +325,7 @@ module spu_top
   control_regs u_control_regs (
     .clk            (clk),
     .core_rst       (core_rst),
+    .scan_en        (scan_en),
     .ctl_clk        (ctl_clk),
     .ctl_rst        (ctl_rst),
     .stat_store     (slice_stat_store),

@@ -3,7 +3,8 @@
 # corner, so each view keeps its own corner's clock-to-output.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place.odb"}]
+read_db $::env(RESULTS_DIR)/$source
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

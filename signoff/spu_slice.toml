@@ -26,3 +26,28 @@ reason = "scan chains are stitched by the flow after placement; the RTL ties sca
 
 [power]
 workload = "test=workload"
+
+# the clock gates' outputs carry a copy of clk in shift mode
+[[timing.clock]]
+name = "gated_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# slice port budgets: the top's bus stage takes 60% of the period less setup
+# uncertainty from its launch register to the slice pin
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5492]
+output_ns = [0.0, 0.5492]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.983]
+output_ns = [0.0, 5.983]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

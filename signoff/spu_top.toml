@@ -1,6 +1,9 @@
 include = "signoff/spu_top.limits.toml"
 design = "designs/spu_top.json"
 
+[vars]
+slice_views = "build/flow/spu_slice/views"
+
 [files]
 synth = "build/flow/spu_top/results/asap7/spu_top/base/1_2_yosys.v"
 odb = "build/flow/spu_top/results/asap7/spu_top/base/6_final.odb"
@@ -12,9 +15,9 @@ model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "spu_slice"
-lef = "build/flow/spu_slice/views/spu_slice.lef"
+lef = "$slice_views/spu_slice.lef"
 gds = "build/flow/spu_slice/results/asap7/spu_slice/base/6_final.gds"
-lib = { slow = "build/flow/spu_slice/views/spu_slice_slow.lib", fast = "build/flow/spu_slice/views/spu_slice_fast.lib", typical = "build/flow/spu_slice/views/spu_slice_typical.lib" }
+lib = { slow = "$slice_views/spu_slice_slow.lib", typical = "$slice_views/spu_slice_typical.lib", fast = "$slice_views/spu_slice_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -7,6 +7,7 @@ include $(MEMORY_SET_MK)
 MEMORY_LEFS = $(foreach memory,$(MEMORIES),$(MEMORY_LEF_$(memory)))
 MEMORY_SLOW_LIBS = $(foreach memory,$(MEMORIES),$(MEMORY_LIB_$(memory)_slow))
 MEMORY_FAST_LIBS = $(foreach memory,$(MEMORIES),$(MEMORY_LIB_$(memory)_fast))
+MEMORY_TYPICAL_LIBS = $(foreach memory,$(MEMORIES),$(MEMORY_LIB_$(memory)_typical))
 
 # libraries and corners
 export ASAP7_USE_VT = LVT RVT
@@ -14,6 +15,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_SLOW_LIBS) $(BLOCK_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_FAST_LIBS) $(BLOCK_FAST_LIBS)
+# the typical corner serves only the slice's views for power at the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_TYPICAL_LIBS) $(BLOCK_TYPICAL_LIBS)
 export ADDITIONAL_LEFS = $(MEMORY_LEFS) $(BLOCK_LEFS)
 export ADDITIONAL_LIBS = $(MEMORY_SLOW_LIBS) $(BLOCK_SLOW_LIBS)
 

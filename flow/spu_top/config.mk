@@ -7,6 +7,7 @@ SLICE_VIEWS ?= build/flow/spu_slice/views
 BLOCK_LEFS = $(SLICE_VIEWS)/spu_slice.lef
 BLOCK_SLOW_LIBS = $(SLICE_VIEWS)/spu_slice_slow.lib
 BLOCK_FAST_LIBS = $(SLICE_VIEWS)/spu_slice_fast.lib
+BLOCK_TYPICAL_LIBS = $(SLICE_VIEWS)/spu_slice_typical.lib
 include flow/common/asap7.mk
 
 export VERILOG_FILES = $(TOP_RTL)

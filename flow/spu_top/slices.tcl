@@ -1,6 +1,7 @@
 # slices
-# u_slice0 to u_slice3 form the south row, west to east, and u_slice4 to
-# u_slice7 the north row. The north row is mirrored about x, so every slice's
+# the bus tree merges pairs 0-1 and 2-3 on the west half of the spine and 4-5
+# and 6-7 on the east half, so the south row holds 0, 1, 4, 5 and the north
+# row 2, 3, 6, 7, west to east. The north row is mirrored about x, so every slice's
 # pin edge faces the spine. Each slice is put on the top's M3, M5 and M6
 # track grids, mirrored ones included, so its pins and straps meet the tracks.
 set block [ord::get_db_block]
@@ -44,7 +45,9 @@ proc place_slice {inst x y orient height} {
   puts [format "slices: %-10s %-2s at %.3f %.3f" [$inst getName] $orient $x $y]
 }
 
+set south_row {0 1 4 5}
+set north_row {2 3 6 7}
 for {set index 0} {$index < 4} {incr index} {
-  place_slice [lindex $slices $index] [lindex $columns $index] $core_ly R0 $height
-  place_slice [lindex $slices [expr {$index + 4}]] [lindex $columns $index] $north_y MX $height
+  place_slice [lindex $slices [lindex $south_row $index]] [lindex $columns $index] $core_ly R0 $height
+  place_slice [lindex $slices [lindex $north_row $index]] [lindex $columns $index] $north_y MX $height
 }

@@ -127,6 +127,8 @@ module spu_slice_tb;
   request_t     send_queue[$];
   request_t     stale_queue[$];
   int           stale_due[$];
+  request_t     token_read_queue[$];
+  int           token_read_due[$];
   base_t        base_queue[$];
   logic [511:0] expected [4096];
   logic         expected_store [4096];
@@ -149,6 +151,8 @@ module spu_slice_tb;
   logic        fold_random = 1'b0;
   logic        base_random = 1'b0;
   int          stale_percent = 0;
+  int          token_read_percent = 0;
+  int          token_reads = 0;
   int          probe_tag = -1;
   int          probe_edge = 0;
   int          probe_latency = -1;
@@ -254,6 +258,10 @@ module spu_slice_tb;
       if (stale_queue.size() != 0 && stale_due[0] <= edge_count + 1) begin
         send_queue.push_front(stale_queue.pop_front());
         void'(stale_due.pop_front());
+      end
+      if (token_read_queue.size() != 0 && token_read_due[0] <= edge_count + 1) begin
+        send_queue.push_front(token_read_queue.pop_front());
+        void'(token_read_due.pop_front());
       end
       if (!rst && send_queue.size() != 0 && credits > 0) begin
         request = send_queue.pop_front();
@@ -382,6 +390,21 @@ module spu_slice_tb;
           stale_queue.push_back(request);
           stale_due.push_back(edge_count + TOKEN_DELAY + 1);
           stale_sent = stale_sent + 1;
+        end
+        // a read whose first beat comes with the token carries the new base and sees no record
+        if ($urandom_range(99, 0) < token_read_percent) begin
+          request_t request;
+          request.op = 1'b0;
+          request.slot = fold_slot;
+          request.line = fold_line;
+          request.data = '0;
+          request.be = '0;
+          request.stale = 1'b0;
+          request.old_base = 1'b0;
+          request.base = '0;
+          token_read_queue.push_back(request);
+          token_read_due.push_back(edge_count + TOKEN_DELAY);
+          token_reads = token_reads + 1;
         end
       end
     end
@@ -596,6 +619,7 @@ module spu_slice_tb;
     fold_random = 1'b1;
     base_random = 1'b1;
     stale_percent = 30;
+    token_read_percent = 30;
     for (int round = 0; round < 1500; round++) begin
       logic [4:0] slot;
       logic [5:0] line;
@@ -608,7 +632,7 @@ module spu_slice_tb;
       endcase
     end
     wait_idle();
-    $display("phase random done, folds %0d fold lines %0d stale %0d refetches %0d, errors %0d", folds_counted, fold_lines, stale_sent, refetches_counted, errors);
+    $display("phase random done, folds %0d fold lines %0d stale %0d refetches %0d reads with a token %0d, errors %0d", folds_counted, fold_lines, stale_sent, refetches_counted, token_reads, errors);
     check(stale_sent == 0 || refetches_counted >= stale_sent, "every stale request refetched");
 
     // threshold 8 folds at the first record
