@@ -35,3 +35,18 @@ reason = "scan chains are stitched by the flow after placement; the RTL passes t
 
 [power]
 workload = "test=workload"
+
+# scan ports in functional mode: half the period each way, since only the
+# shift mode uses them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4717]
+output_ns = [0.0, 0.4717]
+
+# every port in shift mode: half the 10 ns shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
