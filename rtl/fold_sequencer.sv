@@ -117,18 +117,8 @@ module fold_sequencer (
   logic [2:0]  next_word;
   logic        next_valid;
   logic [7:0]  candidates;
-  logic [7:0]  fetching;
-  logic [7:0]  fetch_candidates;
   logic [2:0]  candidate;
-  logic        fetch;
-  logic        fetch_entry;
-  logic        oldest;
-  logic        read_select;
-  logic        read_waiting;
-  logic        read_open;
-  logic        drop;
   logic [7:0]  target_entry;
-  logic        target_index;
   logic [2:0]  target_offset;
   logic [1:0]  target_words;
   logic        target_request;
@@ -138,12 +128,12 @@ module fold_sequencer (
   logic [1:0]           entry_busy;
   logic [1:0][5:0]      entry_line;
   logic [1:0]           entry_request;
-  logic [1:0]           entry_read;
-  logic                 entry_young;
   logic [1:0][1:0]      entry_base;
   logic [1:0][1:0]      entry_diff;
   logic [1:0][1:0][255:0] entry_data;
   logic [1:0][1:0]      entry_clk;
+  logic                 entry_next;
+  logic                 entry_out;
   logic                 out_upper;
   logic                 out_ready;
   logic                 out_load;
@@ -159,8 +149,6 @@ module fold_sequencer (
   logic                 breq_refetch;
   logic                 base_hit;
   logic                 base_done;
-  logic                 refetch_taken;
-  logic [1:0]           discards;
 
   function automatic logic in_region(input logic [2:0] offset, input logic [3:0] first, input logic [3:0] last);
     logic [2:0] distance;
@@ -227,40 +215,16 @@ module fold_sequencer (
     assign cleared[8*entry +: 8] = old ? 8'd0 : value;
   end
 
-  // lines of this word whose base is on its way
-  always_comb begin
-    fetching = 8'd0;
-    for (int entry = 0; entry < 2; entry++) begin
-      if (entry_busy[entry] && !entry_read[entry]) begin
-        fetching[entry_line[entry][2:0]] = 1'b1;
-      end
-    end
-  end
-
-  assign fetch_candidates = candidates & ~fetching;
-
   always_comb begin
     candidate = 3'd0;
     for (int index = 7; index >= 0; index--) begin
-      if (fetch_candidates[index]) begin
+      if (candidates[index]) begin
         candidate = 3'(index);
       end
     end
   end
 
-  // the base is requested first, the record is read once the base is in
-  assign fetch_entry = entry_busy[0];
-  assign fetch = state == SCAN && fetch_candidates != 8'd0 && entry_busy != 2'b11;
-
-  assign oldest = entry_busy == 2'b11 ? !entry_young : entry_busy[1];
-  assign read_select = entry_read[oldest] ? !oldest : oldest;
-  assign read_waiting = state == SCAN && entry_busy[read_select] && !entry_read[read_select] && entry_base[read_select] == 2'b11;
-  assign read_open = read_waiting && candidates[entry_line[read_select][2:0]];
-
-  // a line that left the old region while its base was out is not folded, and its base is thrown away
-  assign drop = read_waiting && !candidates[entry_line[read_select][2:0]];
-
-  assign target_entry = kept[8*entry_line[read_select][2:0] +: 8];
+  assign target_entry = kept[8*candidate +: 8];
 
   // the chosen entry is registered and dropped whenever its word is written
   always_ff @(posedge clk) begin
@@ -268,14 +232,13 @@ module fold_sequencer (
       target_valid <= 1'b0;
       target_request <= 1'b0;
     end else begin
-      target_valid <= read_open;
-      target_request <= read_open && !snoop && !read_grant;
+      target_valid <= state == SCAN && candidates != 8'd0;
+      target_request <= state == SCAN && candidates != 8'd0 && !snoop && !read_grant && !entry_busy[entry_next];
     end
   end
 
   always_ff @(posedge clk) begin
-    target_line <= entry_line[read_select];
-    target_index <= read_select;
+    target_line <= {word[2:0], candidate};
     target_offset <= target_entry[5:3];
     target_words <= target_entry[2:1] + 2'd1;
   end
@@ -284,7 +247,7 @@ module fold_sequencer (
   assign read_line = target_line;
   assign read_offset = target_offset;
   assign read_words = target_words;
-  assign read_entry = target_index;
+  assign read_entry = entry_next;
 
   // index accesses
   always_comb begin
@@ -366,7 +329,7 @@ module fold_sequencer (
           if (read_grant) begin
             folded[target_line] <= 1'b1;
             writeback[word[2:0]] <= 1'b1;
-          end else if (candidates == 8'd0 && (entry_busy & ~entry_read) == 2'd0) begin
+          end else if (candidates == 8'd0) begin
             state <= WALK;
             word <= word + 4'd1;
           end
@@ -443,7 +406,7 @@ module fold_sequencer (
 
   // base requests, refetches first
   assign breq_from_refetch = refetch_request;
-  assign breq_entry = entry_request[oldest] ? oldest : !oldest;
+  assign breq_entry = entry_request[entry_out] ? entry_out : !entry_out;
   assign breq_load = (!breq_valid || breq_ready) && destination_count != 2'd2 && (breq_from_refetch || entry_request != 2'd0);
   assign refetch_grant = breq_load && breq_from_refetch;
 
@@ -503,21 +466,14 @@ module fold_sequencer (
     if (rst) begin
       entry_busy <= 2'd0;
       entry_request <= 2'd0;
-      entry_read <= 2'd0;
-      entry_young <= 1'b0;
+      entry_next <= 1'b0;
+      entry_out <= 1'b0;
       out_upper <= 1'b0;
     end else begin
-      if (fetch) begin
-        entry_busy[fetch_entry] <= 1'b1;
-        entry_request[fetch_entry] <= 1'b1;
-        entry_read[fetch_entry] <= 1'b0;
-        entry_young <= fetch_entry;
-      end
       if (read_grant) begin
-        entry_read[target_index] <= 1'b1;
-      end
-      if (drop) begin
-        entry_busy[read_select] <= 1'b0;
+        entry_busy[entry_next] <= 1'b1;
+        entry_request[entry_next] <= 1'b1;
+        entry_next <= !entry_next;
       end
       if (breq_load && !breq_from_refetch) begin
         entry_request[breq_entry] <= 1'b0;
@@ -525,7 +481,8 @@ module fold_sequencer (
       if (out_load) begin
         out_upper <= !out_upper;
         if (out_upper) begin
-          entry_busy[oldest] <= 1'b0;
+          entry_busy[entry_out] <= 1'b0;
+          entry_out <= !entry_out;
         end
       end
     end
@@ -534,11 +491,11 @@ module fold_sequencer (
   for (genvar entry = 0; entry < 2; entry++) begin : g_line
     logic allocate;
 
-    assign allocate = fetch && fetch_entry == entry;
+    assign allocate = read_grant && entry_next == entry;
 
     always_ff @(posedge clk) begin
       if (allocate) begin
-        entry_line[entry] <= {word[2:0], candidate};
+        entry_line[entry] <= read_line;
       end
     end
 
@@ -584,7 +541,7 @@ module fold_sequencer (
   end
 
   // fold line output
-  assign out_ready = entry_busy[oldest] && entry_read[oldest] && entry_base[oldest] == 2'b11 && entry_diff[oldest] == 2'b11;
+  assign out_ready = entry_busy[entry_out] && entry_base[entry_out] == 2'b11 && entry_diff[entry_out] == 2'b11;
   assign out_load = out_ready && (!fold_valid || fold_ready);
 
   always_ff @(posedge clk) begin
@@ -600,7 +557,7 @@ module fold_sequencer (
   always_ff @(posedge clk) begin
     if (out_load) begin
       fold_slot <= page;
-      fold_line <= entry_line[oldest];
+      fold_line <= entry_line[entry_out];
       fold_last <= out_upper;
     end
   end
@@ -613,21 +570,17 @@ module fold_sequencer (
   );
 
   always_ff @(posedge fold_clk) begin
-    fold_data <= entry_data[oldest][out_upper];
+    fold_data <= entry_data[entry_out][out_upper];
   end
 
-  // statistics, a discarded fold base counts with the refetches as a base line that is not folded
-  assign refetch_taken = breq_valid && breq_ready && breq_refetch;
-
+  // statistics
   always_ff @(posedge clk) begin
     if (rst) begin
       stat_fold <= 1'b0;
       stat_refetch <= 1'b0;
-      discards <= 2'd0;
     end else begin
       stat_fold <= state == FINISH;
-      stat_refetch <= refetch_taken || discards != 2'd0;
-      discards <= discards + 2'(drop) - 2'(!refetch_taken && discards != 2'd0);
+      stat_refetch <= breq_valid && breq_ready && breq_refetch;
     end
   end
 
