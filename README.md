@@ -20,12 +20,12 @@ The design is **not signed off**. The open items are listed in
 | Read latency at the slice boundary | at most 9 cycles | 7 | bench `+test=latency`, RTL, `runs/2026-12-23-rtl-bench.rst` |
 | Host throughput while slices fold | at least 500 lines per 1000 cycles | 491 (miss) | bench `+test=workload`, RTL, `runs/2026-12-23-rtl-bench.rst` |
 | Per-slice burst rate | one line every 2 cycles | 2.00 cycles per line, every slice | bench `+test=latency` |
-| Core clock, setup at SS | 943.4 ps | slice -521 ps, top -329 ps after placement (miss) | `runs/2026-12-23-trial-synthesis.rst`, `runs/2026-12-23-placement.rst` |
-| Hold at FF | no violation | not measured (no clock tree yet) | |
-| Slice size | about 22,000 cells | 72,708 (miss) | slice synthesis, `runs/2026-12-23-trial-synthesis.rst` |
-| Top size | about 15,000 cells | 36,929 in the flow, about 30,600 after the size cut | `runs/2026-12-23-placement.rst` |
-| Slice starting utilization | 52% | 52% start, 54.2% placed | slice placement |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice synthesis |
+| Core clock, setup at SS | 943.4 ps | slice -134.5 ps, top -583.5 ps after placement (miss) | `runs/2026-12-23-placement.rst` |
+| Hold at FF | no violation | slice -4.2 ps before the clock tree (estimate) | `runs/2026-12-23-placement.rst` |
+| Slice size | about 22,000 cells | 72,861 (miss) | `runs/2026-12-23-placement.rst` |
+| Top size | about 15,000 cells | 36,929 (miss) | `runs/2026-12-23-placement.rst` |
+| Slice starting utilization | 52% | 52% start, 54.1% at global placement | `runs/2026-12-23-placement.rst` |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only in the flow) | flow settings |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists and LEFs | `make memory-check` |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -85,10 +85,13 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, and KLayout.
 ## Open items
 
 - Host throughput in the workload is 491 lines per 1000 cycles against 500.
-- Setup timing misses by about 520 ps in the slice and 330 ps at the top after
+- Setup timing misses by 134.5 ps in the slice and 583.5 ps at the top after
   placement; clock trees, routing, GDS, sign-off runs, IR drop, DRC and LVS have
   not been run.
-- The slice is 72,708 cells against 22,000 planned and 66,000 allowed by the
-  sign-off size check; the top is about twice its plan.
+- The slice is 72,861 cells against 22,000 planned and 66,000 allowed by the
+  sign-off size check; the top, at 36,929 cells, is more than twice its plan.
+- `DATAPATH_BYTES` is 32. A 16-byte expander and compactor, which would halve
+  the slice's rate to one line every four cycles, has not been built, so its
+  size is unknown.
 - Mutants and coverage are not in CI yet, since the bench does not pass in full.
 - No scan shift simulation and no four-state reset simulation exist yet.
