@@ -217,5 +217,6 @@ unit:
 	  mkdir -p $(UNIT_DIR)/$$bench; \
 	  verilator --binary --timing -j 4 -Wno-fatal --top-module $$bench -Mdir $(UNIT_DIR)/$$bench \
 	    $(RTL_FILES) sim/fakeram_256x64.sv sim/icg_cell_model.sv tb/unit/$$bench.sv >$(UNIT_DIR)/$$bench.log 2>&1 || exit 1; \
-	  $(UNIT_DIR)/$$bench/V$$bench | tail -1; \
+	  $(UNIT_DIR)/$$bench/V$$bench | grep -E "PASS|FAIL" | tail -1 | tee $(UNIT_DIR)/$$bench.result; \
+	  grep -q PASS $(UNIT_DIR)/$$bench.result || exit 1; \
 	done

@@ -92,3 +92,11 @@ far edge, 32 M6 straps with 33.3% of the M6 tracks kept free in stripes;
 top: rows mirrored toward the spine, channels 5.8 and 6.3 um, centre column
 39.7 um, spine 70.0 um). Not run: clock trees, routing, GDS and every sign-off
 check after placement.
+
+Two follow-up attempts on the slice were measured and not kept. Registering
+``base_valid``, ``base_last`` and ``base_data`` at the slice input removed the
+worst input path but lengthened every fold window by a cycle, and the workload
+fell from 491 to 489 lines per 1000 cycles. Registering the head's 64-bit
+masks in place of their octet counts moved the length count into stage 1 and
+gave -162.3 ps and -429.4 ns at SS after placement, worse than -134.5 ps and
+-341.8 ns, so the octet counts stay.
