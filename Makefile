@@ -8,7 +8,8 @@ SLICE_RTL ?= $(RTL_FILES)
 TOP_RTL ?= $(RTL_FILES)
 
 .PHONY: all
-all: slice-timing slice-check-floorplan top-timing top-check-floorplan
+all: slice-timing slice-check-floorplan
+	$(MAKE) TOP_SLICE_VIEWS=$(SLICE_PLACE_VIEWS) TOP_SLICE_VIEWS_TARGET=slice-views top-timing top-check-floorplan
 	$(MAKE) memory-check
 
 .PHONY: check-cases
@@ -46,6 +47,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(O
 SLICE_WORK = build/flow/spu_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/spu_slice/base
 SLICE_VIEWS = $(SLICE_WORK)/views
+SLICE_PLACE_VIEWS = $(SLICE_WORK)/views_place
 SLICE_FLOW = $(ORFS) DESIGN_CONFIG=flow/spu_slice/config.mk WORK_HOME=$(SLICE_WORK) SLICE_RTL="$(SLICE_RTL)"
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-timing slice-check-floorplan \
@@ -106,10 +108,38 @@ slice-check-floorplan-cases: slice-place
 # early views of the placed slice, one session for each corner
 slice-views: slice-place
 	for corner in slow typical fast; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	  $(SLICE_FLOW) run RUN_SCRIPT=scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_place_$$corner \
+	    CORNERS=$$corner VIEW_DIR=$(SLICE_PLACE_VIEWS) || exit 1; \
 	done
-	tclsh scripts/memory_check.tcl $(SLICE_VIEWS)/spu_slice.lef
+	tclsh scripts/memory_check.tcl $(SLICE_PLACE_VIEWS)/spu_slice.lef
+
+# clock tree, routing and GDS
+# Global routing is a stage of its own, so that overflow and timing are
+# judged before detailed routing starts.
+.PHONY: slice-cts slice-grt slice-route slice-final slice-final-views
+slice-cts: slice-place
+	$(SLICE_FLOW) cts
+
+slice-grt: slice-cts
+	$(SLICE_FLOW) grt
+
+slice-route: slice-grt
+	$(SLICE_FLOW) route
+
+slice-final: slice-route
+	$(SLICE_FLOW) finish
+	tclsh scripts/memory_check.tcl $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.gds
+
+# hand-off views of the routed slice, one session for each corner, with
+# parasitics extracted from the routing
+slice-final-views: slice-final
+	for corner in slow typical fast; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_final_$$corner \
+	    CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_SOURCE=6_final.odb || exit 1; \
+	done
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/spu_slice.v
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/spu_slice.gds
+	tclsh scripts/memory_check.tcl $(SLICE_VIEWS)/spu_slice.lef $(SLICE_VIEWS)/spu_slice.v $(SLICE_VIEWS)/spu_slice.gds
 
 slice-clean:
 	rm -rf $(SLICE_WORK)
@@ -118,11 +148,15 @@ slice-clean:
 
 TOP_WORK = build/flow/spu_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/spu_top/base
+# The top is built on the routed slice's views; 'make all' takes the placed
+# slice's views instead.
+TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
+TOP_SLICE_VIEWS_TARGET ?= slice-final-views
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/spu_top/config.mk WORK_HOME=$(TOP_WORK) TOP_RTL="$(TOP_RTL)" \
-  SLICE_VIEWS=$(SLICE_VIEWS)
+  SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-timing top-check-floorplan top-clean
-top-synth: memory-set slice-views
+top-synth: memory-set $(TOP_SLICE_VIEWS_TARGET)
 	$(TOP_FLOW) synth
 	tclsh scripts/memory_check.tcl $(TOP_RESULTS)/1_2_yosys.v
 	grep -m1 " cells$$" $(TOP_WORK)/reports/asap7/spu_top/base/synth_stat.txt
@@ -146,8 +180,38 @@ top-check-floorplan: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DATABASE=3_place.odb CHECK_LEGAL=1
 
+.PHONY: top-cts top-grt top-route top-final
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-grt: top-cts
+	$(TOP_FLOW) grt
+
+top-route: top-grt
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+	tclsh scripts/memory_check.tcl $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds
+
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# sign-off
+# 'make signoff' builds both levels from the RTL to GDS and runs the sign-off
+# command in full on each, slice first. It runs outside CI.
+SIGNOFF_OUT = build/signoff
+
+.PHONY: signoff signoff-slice signoff-top
+signoff: slice-final-views top-final
+	$(MAKE) memory-check
+	$(MAKE) signoff-slice signoff-top
+
+signoff-slice:
+	signoff run signoff/spu_slice.toml --out $(SIGNOFF_OUT)/spu_slice
+
+signoff-top:
+	signoff run signoff/spu_top.toml --out $(SIGNOFF_OUT)/spu_top
 
 # continuous integration
 # One entry point for CI: the function checks of both levels, the slice flow
@@ -220,3 +284,6 @@ unit:
 	  $(UNIT_DIR)/$$bench/V$$bench | grep -E "PASS|FAIL" | tail -1 | tee $(UNIT_DIR)/$$bench.result; \
 	  grep -q PASS $(UNIT_DIR)/$$bench.result || exit 1; \
 	done
+
+# own checks and simulations, one fragment for each group
+include $(sort $(wildcard mk/*.mk))

@@ -4,33 +4,49 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place.odb"}]
+# A routed slice has its clock tree: the constraints then count port budgets
+# from the tree's mean arrival, and parasitics are extracted from the wires.
+set routed [string match 6_* $source]
 read_db $::env(RESULTS_DIR)/$source
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+source $::env(LAYER_PARASITICS_FILE)
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set corner $::env(CORNERS)
 file mkdir $::env(VIEW_DIR)
 
 # The clock port's driving cell would count into every arc of the model.
 set_drive 0 [get_ports clk]
+# write_timing_model adds a clock's source latency to the model
+set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $corner -library_name spu_slice_$corner $::env(VIEW_DIR)/spu_slice_$corner.lib
 
 # The placed slice has no clock tree yet. The model takes the insertion of its
 # unbuffered clock nets, several nanoseconds, so the view's clock tree paths
 # are set to zero, the ideal clock that the slice's own placed timing uses.
-set path $::env(VIEW_DIR)/spu_slice_$corner.lib
-set channel [open $path r]
-set model [read $channel]
-close $channel
-set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]+}
-set count [regsub -all $pattern $model {\10\20} model]
-if {$count != 2} {
-  error "slice views: found $count clock tree paths in $path, expected 2"
+# The routed slice's view keeps its tree's insertion, for the top's tree.
+if {!$routed} {
+  set path $::env(VIEW_DIR)/spu_slice_$corner.lib
+  set channel [open $path r]
+  set model [read $channel]
+  close $channel
+  set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]+}
+  set count [regsub -all $pattern $model {\10\20} model]
+  if {$count != 2} {
+    error "slice views: found $count clock tree paths in $path, expected 2"
+  }
+  set channel [open $path w]
+  puts -nonewline $channel $model
+  close $channel
 }
-set channel [open $path w]
-puts -nonewline $channel $model
-close $channel
 
 if {$corner ne "slow"} {
   exit

@@ -43,3 +43,19 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_chains.tcl
 export POST_RESIZE_TCL = flow/common/supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
 export SKIP_REPORT_METRICS = 1
+
+# parasitics estimated in every stage
+export LAYER_PARASITICS_FILE = flow/common/rc.tcl
+
+# clock tree
+# Timing is repaired after the constraints are read again with the tree
+# built (cts_post.tcl), so that port budgets follow the tree. The flow's own
+# repair in the tree step is skipped.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/common/cts_pre.tcl
+export POST_CTS_TCL = flow/common/cts_post.tcl
+export FLOW_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Hold is repaired to 15 ps: flat timing across the levels reads hold inside
+# a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 15

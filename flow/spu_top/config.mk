@@ -51,3 +51,6 @@ export SIGNAL_TOP_LAYER = M7
 export SUPPLY_TOP_LAYER = M9
 export PIN_SIDES = host_* north pc_* south * west
 export PIN_LAYERS = M4 M5 M6 M7
+
+# GDS: the routed slice's layout is merged into the top's
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/spu_slice.gds

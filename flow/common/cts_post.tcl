@@ -1,0 +1,53 @@
+# After the clock tree (POST_CTS_TCL), with SKIP_CTS_REPAIR_TIMING = 1:
+# 1. the memories' clock pins join the leaf net of the nearest register that
+#    shared their clock net before the tree (cts_pre.tcl);
+# 2. the constraints are read again with the tree built, so that the port
+#    budgets count from the clocks' mean arrival at the registers;
+# 3. timing is repaired and the cells legalized.
+global memory_clock_pins
+set block [ord::get_db_block]
+foreach entry $memory_clock_pins {
+  lassign $entry name net_name registers
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] mx my
+  set best ""
+  set best_distance -1
+  foreach register $registers {
+    set other [$block findInst $register]
+    if {$other eq "NULL"} {
+      continue
+    }
+    lassign [$other getLocation] rx ry
+    set distance [expr {abs($rx - $mx) + abs($ry - $my)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "memory clocks: no register of $net_name is left for $name"
+  }
+  set leaf ""
+  set clock_pin [$best findITerm CLK]
+  if {$clock_pin ne "NULL"} {
+    set leaf [$clock_pin getNet]
+  }
+  if {$leaf eq "" || $leaf eq "NULL"} {
+    error "memory clocks: register [$best getName] has no clock net"
+  }
+  [$inst findITerm clk] connect $leaf
+  puts "memory clocks: $name on [$leaf getName] of [$best getName], [ord::dbu_to_microns $best_distance] um away"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
