@@ -70,7 +70,11 @@ Points not reached
 The first two are unreachable by construction. The third is the re-arm of an
 outstanding refetch that the ordering rules require (section
 Retire tokens, third rule), and the slice's base-request order keeps it from
-ever being needed. All three are candidates for coverage exclusions.
+ever being needed. All three are candidates for coverage exclusions. With
+them added to the copied configurations (the ``merge_stage`` one at the top
+only, since the slice has no merge stage and an exclusion must match), each
+matches two points and both levels reach 100% of lines and branches
+(972 and 413 points at the top, 714 and 316 at the slice).
 
 Not checked: the coverage figure of the full run list through the sign-off
 command itself, which stays unreported until the workload run passes.
