@@ -1,17 +1,31 @@
-# Placed timing through the flow's make target 'run', with CORNERS set to one
-# corner: CHECK_DATABASE under RESULTS_DIR, CHECK_SDC for the mode and
-# placement parasitics.
+# Timing of a stage through the flow's make target 'run', with CORNERS set to
+# one corner: CHECK_DATABASE under RESULTS_DIR and CHECK_SDC for the mode.
+# Parasitics follow the stage: placement estimates up to the tree, global
+# routes after global routing, extraction once detailed routing is done.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(CHECK_DATABASE)
+set database $::env(CHECK_DATABASE)
+read_db $::env(RESULTS_DIR)/$database
+set stage [string index $database 0]
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(CHECK_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+source $::env(LAYER_PARASITICS_FILE)
+if {$stage >= 6} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {$stage == 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
-puts "corner $::env(CORNERS)"
+puts "corner $::env(CORNERS) database $database"
 report_wns -max -digits 1
 report_tns -max -digits 1
 report_wns -min -digits 1
 report_tns -min -digits 1
+report_clock_skew -digits 1
 report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 6 -digits 1

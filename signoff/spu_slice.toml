@@ -51,3 +51,14 @@ input_ns = [0.0, 5.983]
 output_ns = [0.0, 5.983]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "fold_sequencer"
+text = ["default: begin"]
+reason = "the state register holds only the eleven named codes after reset and each has its own arm; the spare codes exist only before the first reset"
+
+[[coverage.exclude]]
+module = "slice_port"
+text = ["if (buffer_fetching[entry]) begin"]
+reason = "a refetch leaves only outside the line's fold window or with the token that closes it; a later fold's base request queues behind the refetch and base lines return in request order, so no token for the line arrives while its refetch is outstanding"

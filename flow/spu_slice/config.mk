@@ -33,3 +33,11 @@ export SIGNAL_TOP_LAYER = M6
 export SUPPLY_TOP_LAYER = M6
 export PIN_SIDES = * north
 export PIN_LAYERS = M3 M5
+
+# clock tree and routing
+# Setup repair after the tree stops at the worst 5% of violating endpoints:
+# the clock gates' enables from input pins miss by up to 390 ps after the
+# tree, which no repair closes, and a full pass took over ten minutes without
+# gain. The repair after global routing is skipped for the same reason.
+export TNS_END_PERCENT = 5
+export SKIP_INCREMENTAL_REPAIR = 1
