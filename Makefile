@@ -210,7 +210,13 @@ signoff: slice-final-views top-final
 signoff-slice:
 	signoff run signoff/spu_slice.toml --out $(SIGNOFF_OUT)/spu_slice
 
-signoff-top:
+# IR-drop feed points of the top at its bumps, from the routed top's M9 straps
+.PHONY: top-ir-sources
+top-ir-sources:
+	IR_DATABASE=$(TOP_RESULTS)/6_final.odb IR_SOURCES=signoff/spu_top.sources.toml \
+	  $(OPENROAD) -no_splash -exit scripts/ir_sources.tcl
+
+signoff-top: top-ir-sources
 	signoff run signoff/spu_top.toml --out $(SIGNOFF_OUT)/spu_top
 
 # continuous integration

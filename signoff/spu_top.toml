@@ -1,4 +1,4 @@
-include = "signoff/spu_top.limits.toml"
+include = ["signoff/spu_top.limits.toml", "signoff/spu_top.sources.toml"]
 design = "designs/spu_top.json"
 
 [vars]
