@@ -130,6 +130,17 @@ slice-final: slice-route
 	$(SLICE_FLOW) finish
 	tclsh scripts/memory_check.tcl $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.gds
 
+# views of the slice with its clock tree, on which the top can start while
+# the slice is routed
+SLICE_CTS_VIEWS = $(SLICE_WORK)/views_cts
+
+.PHONY: slice-cts-views
+slice-cts-views: slice-cts
+	for corner in slow typical fast; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_cts_$$corner \
+	    CORNERS=$$corner VIEW_DIR=$(SLICE_CTS_VIEWS) VIEW_SOURCE=4_cts.odb || exit 1; \
+	done
+
 # hand-off views of the routed slice, one session for each corner, with
 # parasitics extracted from the routing
 slice-final-views: slice-final

@@ -4,16 +4,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place.odb"}]
-# A routed slice has its clock tree: the constraints then count port budgets
-# from the tree's mean arrival, and parasitics are extracted from the wires.
-set routed [string match 6_* $source]
+# From the tree on, the constraints count port budgets from the tree's mean
+# arrival and the view keeps the tree's insertion. A routed slice's
+# parasitics are extracted from its wires.
+set stage [string index [file tail $source] 0]
+set routed [expr {$stage >= 4}]
 read_db $::env(RESULTS_DIR)/$source
 if {$routed} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-if {$routed} {
+if {$stage >= 6} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
