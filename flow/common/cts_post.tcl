@@ -44,7 +44,11 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-repair_timing_helper
+if {[info exists ::env(POST_CTS_REPAIR)] && $::env(POST_CTS_REPAIR) eq "setup"} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 global_connect

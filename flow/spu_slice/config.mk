@@ -41,3 +41,6 @@ export PIN_LAYERS = M3 M5
 # gain. The repair after global routing is skipped for the same reason.
 export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing stops after 24 iterations: the first full pass is run for
+# its layout checks with its timing known to miss.
+export DETAILED_ROUTE_END_ITERATION = 24

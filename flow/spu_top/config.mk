@@ -54,3 +54,12 @@ export PIN_LAYERS = M4 M5 M6 M7
 
 # GDS: the routed slice's layout is merged into the top's
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/spu_slice.gds
+
+# clock tree and routing
+# The first full pass repairs only setup after the tree. Hold repair there
+# met a 1.23 ns miss on a scan input in the register file and stopped at the
+# buffer limit (RSZ-0060) after 11,046 hold buffers. Setup repair stops at
+# the worst 5% of endpoints, and the repair after global routing is skipped.
+export POST_CTS_REPAIR = setup
+export TNS_END_PERCENT = 5
+export SKIP_INCREMENTAL_REPAIR = 1
