@@ -5,14 +5,16 @@ module clock_reset (
   input  logic test_mode,
 
   output logic ctl_clk,
-  output logic core_rst,
+  output logic core_rst_next,
+  output logic ctl_rst_next,
   output logic ctl_rst
 );
 
   logic       core_reset_sync;
   logic       ctl_reset_sync;
   logic       divide_q;
-  logic       core_rst_q;
+  logic       both_reset_q;
+  logic       divider_stop;
   logic       ctl_rst_q;
   logic [1:0] ctl_hold;
 
@@ -29,11 +31,26 @@ module clock_reset (
     .reset_out  (ctl_reset_sync)
   );
 
+  // Both synchronizer outputs leave one register ahead of the resets. The
+  // core reset registers sit beside their loads, and the port registers
+  // close on the synchronizer outputs themselves.
+  assign core_rst_next = core_reset_sync;
+  assign ctl_rst_next = ctl_reset_sync;
+
   // control clock divider
-  // the divider stops only while both domains are in reset, so either
-  // domain can be reset alone with its clock running
+  // The divider stops only while both domains are in reset, so either
+  // domain can be reset alone with its clock running. It stops a cycle after
+  // both synchronizers assert, so that the AXI4-Lite port registers always
+  // get a control clock edge inside the reset, and restarts as soon as
+  // either synchronizer releases.
   always_ff @(posedge clk) begin
-    if (core_reset_sync & ctl_reset_sync) begin
+    both_reset_q <= core_reset_sync & ctl_reset_sync;
+  end
+
+  assign divider_stop = both_reset_q & core_reset_sync & ctl_reset_sync;
+
+  always_ff @(posedge clk) begin
+    if (divider_stop) begin
       divide_q <= 1'b0;
     end else begin
       divide_q <= ~divide_q;
@@ -47,17 +64,16 @@ module clock_reset (
     .gated_clk   (ctl_clk)
   );
 
-  // core reset, one register for the slices and the top logic alike
-  always_ff @(posedge clk) begin
-    core_rst_q <= core_reset_sync;
-  end
-
-  // control reset, held on clk for four control clock edges after the
-  // synchronizer releases it, because the control clock may have been
-  // stopped for the whole assertion
+  // control reset
+  // It asserts at the first control clock edge after the synchronizer, the
+  // edge at which the port registers close, or when the divider stops. It is
+  // held for four control clock edges after the synchronizer releases it,
+  // because the control clock may have been stopped for the whole assertion.
   always_ff @(posedge clk) begin
     if (ctl_reset_sync) begin
-      ctl_rst_q <= 1'b1;
+      if (divide_q | divider_stop) begin
+        ctl_rst_q <= 1'b1;
+      end
       ctl_hold <= 2'd0;
     end else if (ctl_rst_q & divide_q) begin
       ctl_rst_q <= ctl_hold != 2'd3;
@@ -65,7 +81,6 @@ module clock_reset (
     end
   end
 
-  assign core_rst = core_rst_q;
   assign ctl_rst = ctl_rst_q;
 
 endmodule

@@ -2,10 +2,11 @@ module control_regs
   import spu_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   core_rst,
+  input  logic                   core_rst_next,
   input  logic                   scan_en,
   input  logic                   ctl_clk,
   input  logic                   ctl_rst,
+  input  logic                   ctl_rst_next,
 
   input  logic [SLICE_COUNT-1:0] stat_store,
   input  logic [SLICE_COUNT-1:0] stat_read,
@@ -35,6 +36,7 @@ module control_regs
 
   localparam int COUNTERS = 4 * SLICE_COUNT;
 
+  logic [COUNTERS-1:0]       count_rst;
   logic [COUNTERS-1:0]       event_q;
   logic [COUNTERS-1:0][31:0] count;
   logic [COUNTERS-1:0]       count_clk;
@@ -53,6 +55,7 @@ module control_regs
   logic                      rvalid_q;
   logic [31:0]               rdata_q;
 
+  logic                      port_rst;
   logic                      aw_take;
   logic                      w_take;
   logic                      aw_have;
@@ -84,16 +87,23 @@ module control_regs
   end
 
   // each counter is clocked only when it counts or clears
+  // Every counter has its own core reset register, which keeps the reset's
+  // fan-out to one counter.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    (* keep *)
+    always_ff @(posedge clk) begin
+      count_rst[i] <= core_rst_next;
+    end
+
     clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (event_q[i] | core_rst),
+      .enable      (event_q[i] | count_rst[i]),
       .test_enable (scan_en),
       .gated_clk   (count_clk[i])
     );
 
     always_ff @(posedge count_clk[i]) begin
-      if (core_rst) begin
+      if (count_rst[i]) begin
         count[i] <= '0;
       end else begin
         count[i] <= count[i] + 32'd1;
@@ -114,18 +124,30 @@ module control_regs
   assign w_full_next = w_have & ~write_now;
   assign bvalid_next = write_now | (bvalid_q & ~axil_bready);
 
+  // port registers
+  // The readies and valids drive the port alone. They also clear when the
+  // control reset is about to assert, so the port closes at the first
+  // control clock edge after the synchronizer.
+  assign port_rst = ctl_rst | ctl_rst_next;
+
   always_ff @(posedge ctl_clk) begin
-    if (ctl_rst) begin
+    if (port_rst) begin
       awready_q <= 1'b0;
       wready_q <= 1'b0;
       bvalid_q <= 1'b0;
-      aw_full <= 1'b0;
-      w_full <= 1'b0;
-      threshold <= FOLD_THRESHOLD_RESET;
     end else begin
       awready_q <= ~aw_full_next & ~bvalid_next;
       wready_q <= ~w_full_next & ~bvalid_next;
       bvalid_q <= bvalid_next;
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_rst) begin
+      aw_full <= 1'b0;
+      w_full <= 1'b0;
+      threshold <= FOLD_THRESHOLD_RESET;
+    end else begin
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       if (write_now & write_hit & write_strobe) begin
@@ -164,7 +186,7 @@ module control_regs
   end
 
   always_ff @(posedge ctl_clk) begin
-    if (ctl_rst) begin
+    if (port_rst) begin
       arready_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
@@ -180,16 +202,12 @@ module control_regs
   end
 
   assign fold_threshold = threshold;
-  // no request is taken while the control reset is asserted, including the
-  // clk cycles before the first control clock edge of the reset
-  assign axil_awready = awready_q & ~ctl_rst;
-  assign axil_wready = wready_q & ~ctl_rst;
-  // the control clock stops while both resets are asserted, so the valids are
-  // held low by the reset itself until the first control edge clears them
-  assign axil_bvalid = bvalid_q & ~ctl_rst;
+  assign axil_awready = awready_q;
+  assign axil_wready = wready_q;
+  assign axil_bvalid = bvalid_q;
   assign axil_bresp = 2'b00;
-  assign axil_arready = arready_q & ~ctl_rst;
-  assign axil_rvalid = rvalid_q & ~ctl_rst;
+  assign axil_arready = arready_q;
+  assign axil_rvalid = rvalid_q;
   assign axil_rdata = rdata_q;
   assign axil_rresp = 2'b00;
 

@@ -3,6 +3,7 @@ module fold_mux
 (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   rst_next,
   input  logic                                   scan_en,
 
   input  logic [SLICE_COUNT-1:0]                 slice_fold_valid,
@@ -77,8 +78,8 @@ module fold_mux
   logic [2:0]                             base_slice;
   logic                                   base_clk;
 
-  logic                                   fold_port_valid;
-  logic                                   breq_port_valid;
+  logic                                   port_rst;
+  logic                                   base_ready_q;
   logic                                   fold_event_valid_q;
   logic [ADDR_BITS-1:0]                   fold_event_addr_q;
 
@@ -176,22 +177,24 @@ module fold_mux
     .out_data  (fold_half_beat[1])
   );
 
+  // The port stages' valids drive the port alone, so those stages also reset
+  // in the cycle before the core reset asserts, which closes the port for the
+  // whole reset.
+  assign port_rst = rst | rst_next;
+
   grant_merge_stage #(.WIDTH(FOLD_WIDTH), .ENTRIES(2)) u_fold_port (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (port_rst),
     .scan_en   (scan_en),
     .in_valid  (fold_half_valid),
     .in_ready  (fold_half_ready),
     .in_last   (fold_half_last),
     .in_data   (fold_half_beat),
-    .out_valid (fold_port_valid),
+    .out_valid (pc_fold_valid),
     .out_ready (pc_fold_ready),
     .out_last  (pc_fold_last),
     .out_data  ({pc_fold_addr, pc_fold_data})
   );
-
-  // the port is closed in every cycle in which the core reset is asserted
-  assign pc_fold_valid = fold_port_valid & ~rst;
 
   // acceptance of a fold line's last beat, cycle a
   always_ff @(posedge clk) begin
@@ -303,19 +306,17 @@ module fold_mux
 
   grant_merge_stage #(.WIDTH(ADDR_BITS), .ENTRIES(1)) u_breq_port (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (port_rst),
     .scan_en   (scan_en),
     .in_valid  (breq_half_valid),
     .in_ready  (breq_half_ready),
     .in_last   (2'b11),
     .in_data   (breq_half_addr),
-    .out_valid (breq_port_valid),
+    .out_valid (pc_breq_valid),
     .out_ready (pc_breq_ready),
     .out_last  (),
     .out_data  (pc_breq_addr)
   );
-
-  assign pc_breq_valid = breq_port_valid & ~rst;
 
   // base lines
   // only the page of pc_base_addr is used because base lines return in
@@ -341,6 +342,11 @@ module fold_mux
   assign base_valid = {SLICE_COUNT{base_in_valid}} & (SLICE_COUNT'(1) << base_slice);
   assign base_last = base_in_last;
   assign base_data = base_in_data;
-  assign pc_base_ready = ~rst;
+
+  always_ff @(posedge clk) begin
+    base_ready_q <= ~rst_next;
+  end
+
+  assign pc_base_ready = base_ready_q;
 
 endmodule

@@ -3,6 +3,7 @@ module page_distributor
 (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  rst_next,
   input  logic                                  scan_en,
 
   input  logic                                  host_req_valid,
@@ -107,12 +108,20 @@ module page_distributor
   end
 
   // ready for a first beat only when every slice still has a line slot
+  // The ready register drives the port alone, so it also clears in the cycle
+  // before the core reset asserts, which closes the port for the whole reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_next) begin
       ready_q <= 1'b0;
-      second_beat <= 1'b0;
     end else begin
       ready_q <= second_beat_next | (&credit_left);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_beat <= 1'b0;
+    end else begin
       second_beat <= second_beat_next;
     end
   end
@@ -207,8 +216,7 @@ module page_distributor
   assign tok_slot = token_addr[13:9];
   assign tok_line = token_addr[5:0];
 
-  // the port is closed in every cycle in which the core reset is asserted
-  assign host_req_ready = ready_q & ~rst;
+  assign host_req_ready = ready_q;
   assign req_op = beat_op;
   assign req_slot = beat_addr[13:9];
   assign req_line = beat_addr[5:0];

@@ -3,6 +3,7 @@ module return_mux
 (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  rst_next,
   input  logic                                  scan_en,
 
   input  logic [SLICE_COUNT-1:0]                slice_rsp_valid,
@@ -33,7 +34,6 @@ module return_mux
   logic [1:0]                        half_ready;
   logic [1:0]                        half_last;
   logic [1:0][WIDTH-1:0]             half_beat;
-  logic                              host_valid;
 
   assign slice_beat[0] = {slice_rsp_op[0], slice_rsp_tag[0], slice_rsp_data[0]};
   assign slice_beat[1] = {slice_rsp_op[1], slice_rsp_tag[1], slice_rsp_data[1]};
@@ -131,21 +131,21 @@ module return_mux
   );
 
   // host output register
+  // The stage's valid drives the port alone, so the stage also resets in the
+  // cycle before the core reset asserts, which closes the port for the whole
+  // reset.
   merge_stage #(.WIDTH(WIDTH)) u_host (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst | rst_next),
     .scan_en   (scan_en),
     .in_valid  (half_valid),
     .in_ready  (half_ready),
     .in_last   (half_last),
     .in_data   (half_beat),
-    .out_valid (host_valid),
+    .out_valid (host_rsp_valid),
     .out_ready (host_rsp_ready),
     .out_last  (host_rsp_last),
     .out_data  ({host_rsp_op, host_rsp_tag, host_rsp_data})
   );
-
-  // the port is closed in every cycle in which the core reset is asserted
-  assign host_rsp_valid = host_valid & ~rst;
 
 endmodule

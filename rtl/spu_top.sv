@@ -86,8 +86,14 @@ module spu_top
   } base_beat_t;
 
   logic                                  ctl_clk;
-  logic                                  core_rst;
+  logic                                  core_rst_next;
+  logic                                  ctl_rst_next;
   logic                                  ctl_rst;
+  logic                                  core_rst;
+  logic                                  return_rst;
+  logic                                  fold_rst;
+  logic [SLICE_COUNT-1:0]                slice_rst;
+  logic [SLICE_COUNT-1:0][3:0]           slice_threshold;
   logic [3:0]                            fold_threshold;
 
   logic [SLICE_COUNT-1:0]                dist_req_valid;
@@ -143,17 +149,53 @@ module spu_top
     .rst_n     (rst_n),
     .ctl_rst_n (ctl_rst_n),
     .test_mode (test_mode),
-    .ctl_clk   (ctl_clk),
-    .core_rst  (core_rst),
-    .ctl_rst   (ctl_rst)
+    .ctl_clk       (ctl_clk),
+    .core_rst_next (core_rst_next),
+    .ctl_rst_next  (ctl_rst_next),
+    .ctl_rst       (ctl_rst)
   );
 
   assign ctl_clk_out = ctl_clk;
+
+  // core reset registers
+  // Each block and each slice takes its own register of the synchronized
+  // reset, placed near its loads, so that no reset net spans the die.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_rst <= core_rst_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    return_rst <= core_rst_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fold_rst <= core_rst_next;
+  end
+
+  // slice registers
+  // Every slice takes its reset and its copy of the fold threshold from
+  // registers beside its pins. The threshold reaches the slices a cycle
+  // after the register file.
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_slice_registers
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_rst[s] <= core_rst_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_threshold[s] <= fold_threshold;
+    end
+  end
 
   // host requests and retire tokens
   page_distributor u_page_distributor (
     .clk              (clk),
     .rst              (core_rst),
+    .rst_next         (core_rst_next),
     .scan_en          (scan_en),
     .host_req_valid   (host_req_valid),
     .host_req_ready   (host_req_ready),
@@ -270,7 +312,8 @@ module spu_top
   // responses
   return_mux u_return_mux (
     .clk             (clk),
-    .rst             (core_rst),
+    .rst             (return_rst),
+    .rst_next        (core_rst_next),
     .scan_en         (scan_en),
     .slice_rsp_valid (slice_rsp_valid),
     .slice_rsp_ready (slice_rsp_ready),
@@ -289,7 +332,8 @@ module spu_top
   // page-cache port
   fold_mux u_fold_mux (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (fold_rst),
+    .rst_next         (core_rst_next),
     .scan_en          (scan_en),
     .slice_fold_valid (slice_fold_valid),
     .slice_fold_ready (slice_fold_ready),
@@ -324,10 +368,11 @@ module spu_top
   // register file
   control_regs u_control_regs (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst_next  (core_rst_next),
     .scan_en        (scan_en),
     .ctl_clk        (ctl_clk),
     .ctl_rst        (ctl_rst),
+    .ctl_rst_next   (ctl_rst_next),
     .stat_store     (slice_stat_store),
     .stat_read      (slice_stat_read),
     .stat_fold      (slice_stat_fold),
@@ -357,7 +402,7 @@ module spu_top
 
   spu_slice u_slice0 (
     .clk                (clk),
-    .rst                (core_rst),
+    .rst                (slice_rst[0]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            ({slice_scan_out[0][2:0], scan_in[0]}),
@@ -395,7 +440,7 @@ module spu_top
     .fold_line          (slice_fold_line[0]),
     .fold_last          (slice_fold_last[0]),
     .fold_data          (slice_fold_data[0]),
-    .cfg_fold_threshold (fold_threshold),
+    .cfg_fold_threshold (slice_threshold[0]),
     .stat_store         (slice_stat_store[0]),
     .stat_read          (slice_stat_read[0]),
     .stat_fold          (slice_stat_fold[0]),
@@ -404,7 +449,7 @@ module spu_top
 
   spu_slice u_slice1 (
     .clk                (clk),
-    .rst                (core_rst),
+    .rst                (slice_rst[1]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            ({slice_scan_out[1][2:0], scan_in[1]}),
@@ -442,7 +487,7 @@ module spu_top
     .fold_line          (slice_fold_line[1]),
     .fold_last          (slice_fold_last[1]),
     .fold_data          (slice_fold_data[1]),
-    .cfg_fold_threshold (fold_threshold),
+    .cfg_fold_threshold (slice_threshold[1]),
     .stat_store         (slice_stat_store[1]),
     .stat_read          (slice_stat_read[1]),
     .stat_fold          (slice_stat_fold[1]),
@@ -451,7 +496,7 @@ module spu_top
 
   spu_slice u_slice2 (
     .clk                (clk),
-    .rst                (core_rst),
+    .rst                (slice_rst[2]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            ({slice_scan_out[2][2:0], scan_in[2]}),
@@ -489,7 +534,7 @@ module spu_top
     .fold_line          (slice_fold_line[2]),
     .fold_last          (slice_fold_last[2]),
     .fold_data          (slice_fold_data[2]),
-    .cfg_fold_threshold (fold_threshold),
+    .cfg_fold_threshold (slice_threshold[2]),
     .stat_store         (slice_stat_store[2]),
     .stat_read          (slice_stat_read[2]),
     .stat_fold          (slice_stat_fold[2]),
@@ -498,7 +543,7 @@ module spu_top
 
   spu_slice u_slice3 (
     .clk                (clk),
-    .rst                (core_rst),
+    .rst                (slice_rst[3]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            ({slice_scan_out[3][2:0], scan_in[3]}),
@@ -536,7 +581,7 @@ module spu_top
     .fold_line          (slice_fold_line[3]),
     .fold_last          (slice_fold_last[3]),
     .fold_data          (slice_fold_data[3]),
-    .cfg_fold_threshold (fold_threshold),
+    .cfg_fold_threshold (slice_threshold[3]),
     .stat_store         (slice_stat_store[3]),
     .stat_read          (slice_stat_read[3]),
     .stat_fold          (slice_stat_fold[3]),
@@ -545,7 +590,7 @@ module spu_top
 
   spu_slice u_slice4 (
     .clk                (clk),
-    .rst                (core_rst),
+    .rst                (slice_rst[4]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            ({slice_scan_out[4][2:0], scan_in[4]}),
@@ -583,7 +628,7 @@ module spu_top
     .fold_line          (slice_fold_line[4]),
     .fold_last          (slice_fold_last[4]),
     .fold_data          (slice_fold_data[4]),
-    .cfg_fold_threshold (fold_threshold),
+    .cfg_fold_threshold (slice_threshold[4]),
     .stat_store         (slice_stat_store[4]),
     .stat_read          (slice_stat_read[4]),
     .stat_fold          (slice_stat_fold[4]),
@@ -592,7 +637,7 @@ module spu_top
 
   spu_slice u_slice5 (
     .clk                (clk),
-    .rst                (core_rst),
+    .rst                (slice_rst[5]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            ({slice_scan_out[5][2:0], scan_in[5]}),
@@ -630,7 +675,7 @@ module spu_top
     .fold_line          (slice_fold_line[5]),
     .fold_last          (slice_fold_last[5]),
     .fold_data          (slice_fold_data[5]),
-    .cfg_fold_threshold (fold_threshold),
+    .cfg_fold_threshold (slice_threshold[5]),
     .stat_store         (slice_stat_store[5]),
     .stat_read          (slice_stat_read[5]),
     .stat_fold          (slice_stat_fold[5]),
@@ -639,7 +684,7 @@ module spu_top
 
   spu_slice u_slice6 (
     .clk                (clk),
-    .rst                (core_rst),
+    .rst                (slice_rst[6]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            ({slice_scan_out[6][2:0], scan_in[6]}),
@@ -677,7 +722,7 @@ module spu_top
     .fold_line          (slice_fold_line[6]),
     .fold_last          (slice_fold_last[6]),
     .fold_data          (slice_fold_data[6]),
-    .cfg_fold_threshold (fold_threshold),
+    .cfg_fold_threshold (slice_threshold[6]),
     .stat_store         (slice_stat_store[6]),
     .stat_read          (slice_stat_read[6]),
     .stat_fold          (slice_stat_fold[6]),
@@ -686,7 +731,7 @@ module spu_top
 
   spu_slice u_slice7 (
     .clk                (clk),
-    .rst                (core_rst),
+    .rst                (slice_rst[7]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            ({slice_scan_out[7][2:0], scan_in[7]}),
@@ -724,7 +769,7 @@ module spu_top
     .fold_line          (slice_fold_line[7]),
     .fold_last          (slice_fold_last[7]),
     .fold_data          (slice_fold_data[7]),
-    .cfg_fold_threshold (fold_threshold),
+    .cfg_fold_threshold (slice_threshold[7]),
     .stat_store         (slice_stat_store[7]),
     .stat_read          (slice_stat_read[7]),
     .stat_fold          (slice_stat_fold[7]),

@@ -33,6 +33,7 @@ export MAX_ROUTING_LAYER = M7
 export PDN_TCL = flow/spu_top/pdn.tcl
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/spu_top/anchors.tcl
 # The cells fill about a sixth of the spine and centre column, which are sized
 # for the buses' wiring. A low density target spreads the bus stages along the
 # spine. Routability inflation is left off, since at the start every bus net
