@@ -63,7 +63,6 @@ module merge_stage #(
   // a parked skid beat starts a line that must wait until the open line
   // ends, so the open line's beats pass it into the output register
   always_comb begin
-    out_from_skid = 1'b0;
     load_out = 1'b0;
     load_skid = 1'b0;
     out_valid_next = out_valid_q & ~out_ready;
@@ -86,7 +85,6 @@ module merge_stage #(
       end
     end else if (skid_valid) begin
       if (space) begin
-        out_from_skid = 1'b1;
         load_out = 1'b1;
         out_valid_next = 1'b1;
         skid_valid_next = 1'b0;
@@ -169,6 +167,9 @@ module merge_stage #(
   );
 
   // one-hot selects, so each bit is a single and-or gate
+  // An unparked skid beat always goes out first, so the select does not wait
+  // for out_ready, which only enables the load.
+  assign out_from_skid = skid_valid & ~parked;
   assign out_select = {~out_from_skid & first, ~out_from_skid & ~first, out_from_skid};
 
   always_ff @(posedge out_clk) begin
