@@ -153,8 +153,9 @@ if {[lsearch -exact -not $in_pins ""] < 0} {
 } else {
   # legs along the spine
   # The die is cut into bins of 20 um from west to east. A chain's legs
-  # pass every bin up to its block's scan pins, and the last bin with flops
-  # is taken by the chains that reach farthest. In each bin the flops are
+  # pass every bin up to its block's scan pins, or up to SCAN_LEG_REACH_UM
+  # from the west edge of the core if that is farther, and the last bin
+  # with flops is taken by the chains that reach farthest. In each bin the flops are
   # ranked by height and dealt out in lanes to the legs that pass it, the
   # legs of south blocks lowest. Each leg's share is weighed by what it
   # still lacks of an even share, so that chains ending near the ports take
@@ -170,6 +171,9 @@ if {[lsearch -exact -not $in_pins ""] < 0} {
       error "scan chains: chain $chain does not pass a hardened block from scan_in to scan_out"
     }
     lassign [pin_xy $in_pin] x y
+    if {[info exists ::env(SCAN_LEG_REACH_UM)]} {
+      set x [expr {max($x, $origin + [ord::microns_to_dbu $::env(SCAN_LEG_REACH_UM)])}]
+    }
     lappend reach [expr {($x - $origin) / $bin}]
     lappend legs [list $y $chain 0] [list $y $chain 1]
   }

@@ -34,6 +34,9 @@ export PDN_TCL = flow/spu_top/pdn.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/spu_top/anchors.tcl
+# The scan chains to the western slices run on to the centre column before
+# they turn back to their slices, which evens out the chain lengths.
+export SCAN_LEG_REACH_UM = 300
 # The cells fill about a sixth of the spine and centre column, which are sized
 # for the buses' wiring. A low density target spreads the bus stages along the
 # spine. Routability inflation is left off, since at the start every bus net
