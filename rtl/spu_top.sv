@@ -145,10 +145,10 @@ module spu_top
 
   // clocks and resets
   clock_reset u_clock_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .ctl_rst_n (ctl_rst_n),
-    .test_mode (test_mode),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ctl_rst_n     (ctl_rst_n),
+    .test_mode     (test_mode),
     .ctl_clk       (ctl_clk),
     .core_rst_next (core_rst_next),
     .ctl_rst_next  (ctl_rst_next),

@@ -148,8 +148,11 @@ Open and unchecked
   asserts at e0 + 2 or e0 + 3 by the control clock's phase, the divider
   stops a cycle later than before, and its restart and every release are
   unchanged.
-* No simulation shifts data through the new chains, so the stitch is checked
-  only by the flow's connection messages.
+* No simulation shifts data through the new chains. A one-off walk of the
+  placed database along SI and QN found each chain unbroken from
+  ``scan_in[k]`` through the four chains of slice k to ``scan_out[k]``, all
+  11,405 top scan flops on exactly one chain and each synchronizer's second
+  stage behind its first. The walk is not kept as a check.
 * ``make top-timing`` does not hold the scan controls at 0, and
   ``signoff/pending`` still lists the top's -583.5 ps.
 * Clock trees, routing and sign-off after placement were not run.
