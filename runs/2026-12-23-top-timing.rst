@@ -22,8 +22,9 @@ The stitch put the top's flops in front of each slice in bands that span
 the whole width, so chains ran from a port on the west edge to flops at the
 far end and on to a slice anywhere on the die, and each slice's last
 ``scan_out`` went straight to its port. The core reset register stood near
-the west edge and fed all eight slices (453 ps of setup inside the slice) and
-about 1,500 top registers through one buffer tree. The port readies and
+the west edge and fed all eight slices (453 ps of setup inside the slice),
+the 1,024 counter flops and the top's control registers through one buffer
+tree. The port readies and
 valids were gated by that register after their flops, and the AXI4-Lite ones
 by the control reset, a ``clk`` register timed against the ``ctl_clk``
 output budget of 940 ps. The event counter paths were the same reset tree,
@@ -134,7 +135,8 @@ flow's own report with the scan controls free reads -487.6 ps, from
 
 Function: ``signoff run`` with ``--only lock,design,bench`` passes
 everything at both levels except ``+test=workload`` (491 lines per 1,000
-cycles, as before), and ``make unit`` passes.
+cycles, as before), and the four benches of ``make unit`` pass (built with
+``verilator -j 2``).
 
 Open and unchecked
 ------------------
