@@ -118,16 +118,25 @@ Results
      - +0.4 ps
      - 0
      - ``u_base_east`` to ``u_slice7/base_last``
-   * - chains evened out (kept)
+   * - chains evened out
      - -17.1 ps
      - -39.1 ps
      - ``u_base_east.out_data[234]`` to ``u_slice7/base_data[234]``
+   * - same scripts, 0fc795a from synthesis
+     - +13.3 ps
+     - 0
+     - ``u_base_east.out_data[203]`` to ``u_slice7/base_data[203]``
 
-In the kept run the FF corner meets setup, and hold before the tree is met at
-both corners (worst +3.9 ps at FF). The floorplan check passed. The top has
-37,112 cells after synthesis (36,929 before). The top flops per chain are 926
-on chains 0 to 3 and 1,707 to 2,138 on chains 4 to 7, so the longest chain,
-slice included, is 14,668 flops against 13,947 with equal chains. The
+The path table is from the run with -17.1 ps. The last run, on the final
+commit, whose RTL differs from it only in the alignment of port connections,
+placed differently and met setup. The spread of about 30 ps between the two
+is placement variation on the slice's input setup. In both runs the FF corner
+meets setup, hold before the tree is met at both corners (worst +3.8 ps at
+FF) and the floorplan check passed. The top has
+37,112 cells after synthesis (36,929 before). The top flops per chain are
+916 to 926 on chains 0 to 3 and 1,707 to 2,146 on chains 4 to 7, so the
+longest chain, slice included, is about 14,680 flops against 13,947 with
+equal chains. The
 remaining path is the slice's ``base_data`` setup of 305 ps behind a
 single-drive stage register, which sizing after the tree should take. The
 flow's own report with the scan controls free reads -487.6 ps, from
@@ -157,4 +166,10 @@ Open and unchecked
   stage behind its first. The walk is not kept as a check.
 * ``make top-timing`` does not hold the scan controls at 0, and
   ``signoff/pending`` still lists the top's -583.5 ps.
-* Clock trees, routing and sign-off after placement were not run.
+* A trial of ``make top-cts`` on the placed slice's views was stopped during
+  its timing repair. After the tree the flow reported -2,729 ps over 24,327
+  endpoints, worst at the slice threshold registers (a ``ctl_clk`` to
+  ``clk`` path), with CTS-0179 warnings that no path reaches the clock pins
+  of the ``ctl_clk`` registers. It was not examined or compared with the tree
+  on the earlier RTL.
+* Routing and sign-off after placement were not run.
