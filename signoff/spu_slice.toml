@@ -62,3 +62,10 @@ reason = "the state register holds only the eleven named codes after reset and e
 module = "slice_port"
 text = ["if (buffer_fetching[entry]) begin"]
 reason = "a refetch leaves only outside the line's fold window or with the token that closes it; a later fold's base request queues behind the refetch and base lines return in request order, so no token for the line arrives while its refetch is outstanding"
+
+# the slice's clock gates take their test enable from scan_en, and test_mode
+# stays a port so that every level has the same test interface
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no control clock gate; its gates take their test enable from scan_en"

@@ -39,6 +39,10 @@ foreach entry $memory_clock_pins {
   puts "memory clocks: $name on [$leaf getName] of [$best getName], [ord::dbu_to_microns $best_distance] um away"
 }
 
+if {[info exists ::env(CLOCK_GATE_ALIGN)]} {
+  source flow/common/gate_latency.tcl
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement

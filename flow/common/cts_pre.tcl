@@ -35,3 +35,7 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "memory clocks: [llength $memory_clock_pins] memory clock pins held off the tree"
+
+if {[info exists ::env(ICG_GROUP_SIZE)] && $::env(ICG_GROUP_SIZE) > 0} {
+  source flow/common/icg_split.tcl
+}

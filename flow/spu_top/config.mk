@@ -60,10 +60,15 @@ export PIN_LAYERS = M4 M5 M6 M7
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/spu_slice.gds
 
 # clock tree and routing
-# The first full pass repairs only setup after the tree. Hold repair there
-# met a 1.23 ns miss on a scan input in the register file and stopped at the
-# buffer limit (RSZ-0060) after 11,046 hold buffers. Setup repair stops at
-# the worst 5% of endpoints, and the repair after global routing is skipped.
+# The tree builder strings delay buffers ahead of the control clock gate; its
+# clock pin is moved back up the chain after the tree (gate_latency.tcl).
+# Only setup is repaired after the tree, up to the worst 5% of endpoints, and
+# the repair after global routing is skipped. Hold repair stopped at the
+# buffer limit (RSZ-0060, 11,016 buffers): with both corners loaded the
+# control clock's latency mixes them, and a scan hop from the register file
+# read -512 ps that no buffer count mends.
 export POST_CTS_REPAIR = setup
+export CLOCK_GATE_ALIGN = u_clock_reset.u_ctl_gate.u_cell
+export CLOCK_GATE_CLOCK = ctl_clk
 export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
