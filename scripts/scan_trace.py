@@ -184,9 +184,9 @@ class Tracer:
             block = self.modules.get(cell)
             for pin, bits in pins.items():
                 if block:
-                    if block.directions.get(pin) != "input":
+                    if block.directions.get(pin.split("[")[0]) != "input":
                         continue
-                    port_bits = self.port_bits(block, pin)
+                    port_bits = [pin] if "[" in pin else self.port_bits(block, pin)
                     if len(port_bits) != len(bits):
                         raise ScanError(f"{module.name}: {name}.{pin} has {len(bits)} bits for {len(port_bits)}")
                     for port_bit, net in zip(port_bits, bits):
@@ -260,10 +260,12 @@ class Tracer:
             length += inner_length
             invert ^= inner_invert
             where = f"{name}.{end}"
-            end_port, _, end_index = end.partition("[")
-            bits = pins.get(end_port, [])
-            port_bits = self.port_bits(block, end_port)
-            net = bits[port_bits.index(end)] if len(bits) == len(port_bits) else None
+            if end in pins:
+                net = pins[end][0] if len(pins[end]) == 1 else None
+            else:
+                bits = pins.get(end.split("[")[0], [])
+                port_bits = self.port_bits(block, end.split("[")[0])
+                net = bits[port_bits.index(end)] if len(bits) == len(port_bits) else None
             if net is None or net == "const":
                 raise ScanError(f"{module.name}: {name}.{end} is not connected")
 
