@@ -11,8 +11,8 @@ VERIF_SEED ?= 1
 
 WRITE_NETLIST = $(OPENROAD) -no_init -threads 1 -exit scripts/write_netlist.tcl
 
-.PHONY: verif-cells scan-shift-slice scan-shift-top reset-x-rtl reset-x-netlist verif-cases \
-  scan-shift-cases reset-x-cases
+.PHONY: verif-cells scan-shift-slice scan-shift-top reset-x-rtl reset-x-netlist reset-x-slice-netlist \
+  verif-cases scan-shift-cases reset-x-cases
 
 verif-cells: $(VERIF_CELLS)
 
@@ -94,11 +94,11 @@ RESET_IVERILOG = iverilog -g2012 -s reset_x_tb
 RESET_RTL_DIR = $(VERIF_DIR)/reset_rtl
 RESET_NETLIST_DIR = $(VERIF_DIR)/reset_netlist
 
-# $(call rtl_elaborate,files,netlist)
-rtl_elaborate = yosys -q -l $(dir $(2))elaborate.log -p "read_slang --compat=vcs --ignore-assertions --keep-hierarchy --top spu_top \
-  --blackboxed-module fakeram_256x64 --blackboxed-module ICGx1_ASAP7_75t_R $(1) sim/fakeram_256x64.sv \
-  sim/icg_cell_model.sv; hierarchy -check -top spu_top; proc; bwmuxmap; bmuxmap; demuxmap; opt_clean; \
-  write_verilog -noattr $(2)"
+# $(call rtl_elaborate,files,netlist,options)
+rtl_elaborate = yosys -q -l $(dir $(2))elaborate.log -p "read_slang --compat=vcs --ignore-assertions --keep-hierarchy \
+  --top spu_top --blackboxed-module fakeram_256x64 --blackboxed-module ICGx1_ASAP7_75t_R $(3) $(1) \
+  sim/fakeram_256x64.sv sim/icg_cell_model.sv; hierarchy -check -top spu_top; proc; bwmuxmap; bmuxmap; demuxmap; \
+  opt_clean; write_verilog -noattr $(2)"
 
 # $(call reset_run,folder,sources,expected result)
 reset_run = $(RESET_IVERILOG) -o $(1)/reset.vvp tb/reset/reset_x_tb.sv $(2) >$(1)/compile.log 2>&1 \
@@ -113,11 +113,26 @@ reset-x-rtl:
 	$(call rtl_elaborate,$(RTL_FILES),$(RESET_RTL_DIR)/spu_top.v)
 	$(call reset_run,$(RESET_RTL_DIR),$(RESET_RTL_DIR)/spu_top.v sim/fakeram_256x64.sv sim/icg_cell_model.sv,PASS)
 
+# The top's netlist is written from its database unless RESET_TOP_NETLIST
+# names one, such as the synthesized netlist.
+RESET_TOP_NETLIST ?=
+
 reset-x-netlist: $(VERIF_CELLS)
 	mkdir -p $(RESET_NETLIST_DIR)
 	DATABASE=$(VERIF_SLICE_DB) NETLIST=$(RESET_NETLIST_DIR)/spu_slice.v $(WRITE_NETLIST)
-	DATABASE=$(VERIF_TOP_DB) NETLIST=$(RESET_NETLIST_DIR)/spu_top.v $(WRITE_NETLIST)
+	$(if $(RESET_TOP_NETLIST),cp $(RESET_TOP_NETLIST) $(RESET_NETLIST_DIR)/spu_top.v,\
+	  DATABASE=$(VERIF_TOP_DB) NETLIST=$(RESET_NETLIST_DIR)/spu_top.v $(WRITE_NETLIST))
 	$(call reset_run,$(RESET_NETLIST_DIR),$(RESET_NETLIST_DIR)/spu_top.v $(RESET_NETLIST_DIR)/spu_slice.v \
+	  $(VERIF_CELLS) sim/fakeram_256x64.sv,PASS)
+
+# the top's RTL with the slice's netlist, while the top has no database
+RESET_SLICE_DIR = $(VERIF_DIR)/reset_slice_netlist
+
+reset-x-slice-netlist: $(VERIF_CELLS)
+	mkdir -p $(RESET_SLICE_DIR)
+	DATABASE=$(VERIF_SLICE_DB) NETLIST=$(RESET_SLICE_DIR)/spu_slice.v $(WRITE_NETLIST)
+	$(call rtl_elaborate,$(RTL_FILES),$(RESET_SLICE_DIR)/spu_top.v,--blackboxed-module spu_slice)
+	$(call reset_run,$(RESET_SLICE_DIR),$(RESET_SLICE_DIR)/spu_top.v $(RESET_SLICE_DIR)/spu_slice.v \
 	  $(VERIF_CELLS) sim/fakeram_256x64.sv,PASS)
 
 # a response valid of the control port left out of the control reset

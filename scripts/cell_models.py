@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Simulation models of the ASAP7 standard cells, built from the kit's Liberty.
-
-yosys read_liberty turns every combinational cell and flop into a model, but it
-leaves out the integrated clock gates, whose function is a statetable. Their
-model is written here from the cell's clock_gating_integrated_cell kind.
-"""
-
 import argparse
 import glob
 import gzip
@@ -17,6 +10,8 @@ import tempfile
 
 GROUPS = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
 
+# yosys read_liberty leaves out the integrated clock gates, whose function is
+# a statetable, so their model is written here for each gate of the kind below.
 ICG_MODEL = """
 module {name} (
   output GCLK,

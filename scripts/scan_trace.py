@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a netlist from each scan_in port to a scan_out port.
-
-A chain may pass through buffers, inverters, scan flops (SI to QN, so each
-flop inverts) and instances of the other modules read, whose own chains are
-traced the same way. The chains' lengths and inversions go to a SystemVerilog
-include for the scan shift testbench.
-"""
-
 import argparse
 import re
 import sys
@@ -198,8 +190,9 @@ class Tracer:
         self.loads[module.name] = loads
         return loads
 
+    # A chain passes through buffers, inverters, scan flops (SI to QN, so each
+    # flop inverts) and blocks whose netlist was read, traced the same way.
     def hops(self, module, net, invert, seen):
-        """Scan elements reached from a net through buffers and inverters."""
         if net in seen:
             return []
         seen.add(net)
@@ -219,7 +212,6 @@ class Tracer:
         return found
 
     def trace(self, module, start):
-        """Length, inversion and end port of the chain that starts at a scan_in bit."""
         key = (module.name, start)
         if key in self.chains:
             return self.chains[key]
