@@ -12,7 +12,7 @@ VERIF_SEED ?= 1
 WRITE_NETLIST = $(OPENROAD) -no_init -threads 1 -exit scripts/write_netlist.tcl
 
 .PHONY: verif-cells scan-shift-slice scan-shift-top reset-x-rtl reset-x-netlist reset-x-slice-netlist \
-  verif-cases scan-shift-cases reset-x-cases
+  verif-cases scan-shift-cases reset-x-cases verif-netlist
 
 verif-cells: $(VERIF_CELLS)
 
@@ -148,3 +148,6 @@ reset-x-cases:
 	@echo "reset case bvalid_unreset: refused as expected"
 
 verif-cases: scan-shift-cases reset-x-cases
+
+# the netlist simulations for sign-off, on the routed databases by default
+verif-netlist: scan-shift-slice scan-shift-top reset-x-netlist
