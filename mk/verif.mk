@@ -11,7 +11,7 @@ VERIF_SEED ?= 1
 
 WRITE_NETLIST = $(OPENROAD) -no_init -threads 1 -exit scripts/write_netlist.tcl
 
-.PHONY: verif-cells scan-shift-slice scan-shift-top reset-x-rtl reset-x-netlist reset-x-slice-netlist \
+.PHONY: verif-cells scan-shift-slice scan-shift-top reset-x-rtl reset-x-rtl-apart reset-x-netlist reset-x-slice-netlist \
   verif-cases scan-shift-cases reset-x-cases verif-netlist
 
 verif-cells: $(VERIF_CELLS)
@@ -100,18 +100,31 @@ rtl_elaborate = yosys -q -l $(dir $(2))elaborate.log -p "read_slang --compat=vcs
   sim/fakeram_256x64.sv sim/icg_cell_model.sv; hierarchy -check -top spu_top; proc; bwmuxmap; bmuxmap; demuxmap; \
   opt_clean; write_verilog -noattr $(2)"
 
-# $(call reset_run,folder,sources,expected result)
-reset_run = $(RESET_IVERILOG) -o $(1)/reset.vvp tb/reset/reset_x_tb.sv $(2) >$(1)/compile.log 2>&1 \
-  || { grep -v "sorry: constant selects" $(1)/compile.log | tail -20; exit 1; }; \
-  vvp -n $(1)/reset.vvp >$(1)/reset.log 2>&1; \
-  status=$$?; grep -E "^reset x|RESET X" $(1)/reset.log; \
-  if [ "$(3)" = PASS ]; then [ $$status -eq 0 ] && grep -q "^RESET X PASS" $(1)/reset.log; \
-  else [ $$status -ne 0 ] && grep -q "RESET X FAIL" $(1)/reset.log; fi
+# $(call reset_compile,folder,sources)
+reset_compile = $(RESET_IVERILOG) -o $(1)/reset.vvp tb/reset/reset_x_tb.sv $(2) >$(1)/compile.log 2>&1 \
+  || { grep -v "sorry: constant selects" $(1)/compile.log | tail -20; exit 1; }
+
+# $(call reset_run,folder,run name,plusargs,expected result)
+reset_run = vvp -n $(1)/reset.vvp $(3) >$(1)/$(2).log 2>&1; \
+  status=$$?; echo "reset run $(2) $(3)"; grep -E "^reset x|RESET X" $(1)/$(2).log; \
+  if [ "$(4)" = PASS ]; then [ $$status -eq 0 ] && grep -q "^RESET X PASS" $(1)/$(2).log; \
+  else [ $$status -ne 0 ] && grep -q "RESET X FAIL" $(1)/$(2).log; fi
+
+# both resets together from power-up, with the sinks' readies low and high
+reset_runs = $(call reset_run,$(1),idle,,PASS) && $(call reset_run,$(1),sink_ready,+sink_ready,PASS)
 
 reset-x-rtl:
 	mkdir -p $(RESET_RTL_DIR)
 	$(call rtl_elaborate,$(RTL_FILES),$(RESET_RTL_DIR)/spu_top.v)
-	$(call reset_run,$(RESET_RTL_DIR),$(RESET_RTL_DIR)/spu_top.v sim/fakeram_256x64.sv sim/icg_cell_model.sv,PASS)
+	$(call reset_compile,$(RESET_RTL_DIR),$(RESET_RTL_DIR)/spu_top.v sim/fakeram_256x64.sv sim/icg_cell_model.sv)
+	$(call reset_runs,$(RESET_RTL_DIR))
+
+# The interface lets either reset come first after power-up. The clock
+# divider is cleared only while both are asserted, so with resets apart the
+# control clock and the control port stay unknown. This run fails on the RTL
+# and is a listed miss.
+reset-x-rtl-apart: reset-x-rtl
+	$(call reset_run,$(RESET_RTL_DIR),apart,+apart,PASS)
 
 # The top's netlist is written from its database unless RESET_TOP_NETLIST
 # names one, such as the synthesized netlist.
@@ -122,8 +135,9 @@ reset-x-netlist: $(VERIF_CELLS)
 	DATABASE=$(VERIF_SLICE_DB) NETLIST=$(RESET_NETLIST_DIR)/spu_slice.v $(WRITE_NETLIST)
 	$(if $(RESET_TOP_NETLIST),cp $(RESET_TOP_NETLIST) $(RESET_NETLIST_DIR)/spu_top.v,\
 	  DATABASE=$(VERIF_TOP_DB) NETLIST=$(RESET_NETLIST_DIR)/spu_top.v $(WRITE_NETLIST))
-	$(call reset_run,$(RESET_NETLIST_DIR),$(RESET_NETLIST_DIR)/spu_top.v $(RESET_NETLIST_DIR)/spu_slice.v \
-	  $(VERIF_CELLS) sim/fakeram_256x64.sv,PASS)
+	$(call reset_compile,$(RESET_NETLIST_DIR),$(RESET_NETLIST_DIR)/spu_top.v $(RESET_NETLIST_DIR)/spu_slice.v \
+	  $(VERIF_CELLS) sim/fakeram_256x64.sv)
+	$(call reset_runs,$(RESET_NETLIST_DIR))
 
 # the top's RTL with the slice's netlist, while the top has no database
 RESET_SLICE_DIR = $(VERIF_DIR)/reset_slice_netlist
@@ -132,8 +146,9 @@ reset-x-slice-netlist: $(VERIF_CELLS)
 	mkdir -p $(RESET_SLICE_DIR)
 	DATABASE=$(VERIF_SLICE_DB) NETLIST=$(RESET_SLICE_DIR)/spu_slice.v $(WRITE_NETLIST)
 	$(call rtl_elaborate,$(RTL_FILES),$(RESET_SLICE_DIR)/spu_top.v,--blackboxed-module spu_slice)
-	$(call reset_run,$(RESET_SLICE_DIR),$(RESET_SLICE_DIR)/spu_top.v $(RESET_SLICE_DIR)/spu_slice.v \
-	  $(VERIF_CELLS) sim/fakeram_256x64.sv,PASS)
+	$(call reset_compile,$(RESET_SLICE_DIR),$(RESET_SLICE_DIR)/spu_top.v $(RESET_SLICE_DIR)/spu_slice.v \
+	  $(VERIF_CELLS) sim/fakeram_256x64.sv)
+	$(call reset_runs,$(RESET_SLICE_DIR))
 
 # a response valid of the control port left out of the control reset
 RESET_CASE_DIR = $(VERIF_DIR)/cases/reset_bvalid
@@ -143,8 +158,8 @@ reset-x-cases:
 	sed -f tests/cases/reset/bvalid_unreset.sed rtl/control_regs.sv >$(RESET_CASE_DIR)/control_regs.sv
 	! cmp -s rtl/control_regs.sv $(RESET_CASE_DIR)/control_regs.sv
 	$(call rtl_elaborate,$(filter-out rtl/control_regs.sv,$(RTL_FILES)) $(RESET_CASE_DIR)/control_regs.sv,$(RESET_CASE_DIR)/spu_top.v)
-	( $(call reset_run,$(RESET_CASE_DIR),$(RESET_CASE_DIR)/spu_top.v sim/fakeram_256x64.sv sim/icg_cell_model.sv,FAIL) ) \
-	  || { echo "reset case bvalid_unreset: the bench did not fail"; exit 1; }
+	$(call reset_compile,$(RESET_CASE_DIR),$(RESET_CASE_DIR)/spu_top.v sim/fakeram_256x64.sv sim/icg_cell_model.sv)
+	( $(call reset_run,$(RESET_CASE_DIR),idle,,FAIL) ) || { echo "reset case bvalid_unreset: the bench did not fail"; exit 1; }
 	@echo "reset case bvalid_unreset: refused as expected"
 
 verif-cases: scan-shift-cases reset-x-cases

@@ -63,6 +63,17 @@ module reset_x_tb;
 
   spu_top dut (.*);
 
+  // the sinks are idle with their readies low, or high with +sink_ready
+  initial begin
+    if ($test$plusargs("sink_ready")) begin
+      host_rsp_ready = 1'b1;
+      pc_breq_ready = 1'b1;
+      pc_fold_ready = 1'b1;
+      axil_bready = 1'b1;
+      axil_rready = 1'b1;
+    end
+  end
+
   // functional clock, 943.4 ps
   always #0.4717 clk = ~clk;
 
@@ -99,7 +110,12 @@ module reset_x_tb;
     endcase
   endfunction
 
-  bit checking = 1'b0;
+  // outputs 0 to 4 and payloads 0 to 2 belong to the core domain
+  localparam int CORE_CONTROLS = 5;
+  localparam int CORE_PAYLOADS = 3;
+
+  bit check_core = 1'b0;
+  bit check_control = 1'b0;
   int samples = 0;
   int control_unknown [CONTROLS];
   int payload_unknown [PAYLOADS];
@@ -128,12 +144,12 @@ module reset_x_tb;
   // sampled in the middle of each clock phase, so that ctl_clk_out is seen high and low
   always begin
     #0.2358;
-    if (checking) begin
+    if (check_core || check_control) begin
       control = controls_unknown();
       payload = payloads_unknown();
       samples++;
       for (int index = 0; index < CONTROLS; index++) begin
-        if (control[index]) begin
+        if (control[index] && (index < CORE_CONTROLS ? check_core : check_control)) begin
           if (control_unknown[index] == 0) begin
             $display("reset x: %0s unknown after edge %0d (%0t)", control_name(index), edges, $time);
           end
@@ -141,7 +157,7 @@ module reset_x_tb;
         end
       end
       for (int index = 0; index < PAYLOADS; index++) begin
-        if (payload[index]) begin
+        if (payload[index] && (index < CORE_PAYLOADS ? check_core : check_control)) begin
           if (payload_unknown[index] == 0) begin
             $display("reset x: %0s unknown with its valid high after edge %0d (%0t)", payload_name(index), edges, $time);
           end
@@ -216,14 +232,30 @@ module reset_x_tb;
     int failures;
     failures = 0;
 
-    // both resets from power-up
-    // The first edge samples them low, and from the fourth edge on no transfer
-    // can happen. The control clock gate takes the cleared divider half a cycle
-    // after the third edge, so the check starts at the fourth.
-    wait_edges(4);
-    checking = 1'b1;
-    wait_edges(RESET_EDGES - 4);
-    release_reset(1'b1, 1'b1);
+    // first resets after power-up
+    // The first edge samples a reset low, and from the fourth edge on no
+    // transfer can happen. The control clock gate takes the cleared divider
+    // half a cycle after the third edge, so the check starts at the fourth.
+    // With +apart the control reset follows the core reset without overlap.
+    if ($test$plusargs("apart")) begin
+      ctl_rst_n = 1'b1;
+      wait_edges(4);
+      check_core = 1'b1;
+      wait_edges(RESET_EDGES - 4);
+      release_reset(1'b1, 1'b0);
+      @(negedge clk);
+      ctl_rst_n = 1'b0;
+      wait_edges(4);
+      check_control = 1'b1;
+      wait_edges(RESET_EDGES - 4);
+      release_reset(1'b0, 1'b1);
+    end else begin
+      wait_edges(4);
+      check_core = 1'b1;
+      check_control = 1'b1;
+      wait_edges(RESET_EDGES - 4);
+      release_reset(1'b1, 1'b1);
+    end
     wait_edges(CORE_WINDOW);
     failures += ready_failures(1'b1, 1'b1);
 
@@ -235,7 +267,8 @@ module reset_x_tb;
     wait_edges(CTL_WINDOW);
     failures += ready_failures(1'b0, 1'b1);
 
-    checking = 1'b0;
+    check_core = 1'b0;
+    check_control = 1'b0;
     for (int index = 0; index < CONTROLS; index++) if (control_unknown[index] != 0) failures++;
     for (int index = 0; index < PAYLOADS; index++) if (payload_unknown[index] != 0) failures++;
     if (failures != 0) $fatal(1, "RESET X FAIL, %0d failures in %0d samples", failures, samples);
