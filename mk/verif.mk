@@ -33,7 +33,7 @@ scan_build = $(SCAN_VERILATOR) $(3) -Mdir $(1)/obj -I$(1) tb/scan/scan_shift_tb.
   sim/fakeram_256x64.sv >$(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 
 # $(call scan_run,folder,expected result)
-scan_run = $(1)/obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+$(VERIF_SEED) >$(1)/shift.log 2>&1; \
+scan_run = rm -f $(1)/shift.log; $(1)/obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+$(VERIF_SEED) >$(1)/shift.log 2>&1; \
   status=$$?; grep -E "^scan shift|SCAN SHIFT" $(1)/shift.log; \
   if [ "$(2)" = PASS ]; then [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(1)/shift.log; \
   else [ $$status -ne 0 ] && grep -q "SCAN SHIFT FAIL" $(1)/shift.log; fi
@@ -105,13 +105,13 @@ reset_compile = $(RESET_IVERILOG) -o $(1)/reset.vvp tb/reset/reset_x_tb.sv $(2) 
   || { grep -v "sorry: constant selects" $(1)/compile.log | tail -20; exit 1; }
 
 # $(call reset_run,folder,run name,plusargs,expected result)
-reset_run = vvp -n $(1)/reset.vvp $(3) >$(1)/$(2).log 2>&1; \
+reset_run = rm -f $(1)/$(2).log; vvp -n $(1)/reset.vvp $(3) >$(1)/$(2).log 2>&1; \
   status=$$?; echo "reset run $(2) $(3)"; grep -E "^reset x|RESET X" $(1)/$(2).log; \
   if [ "$(4)" = PASS ]; then [ $$status -eq 0 ] && grep -q "^RESET X PASS" $(1)/$(2).log; \
   else [ $$status -ne 0 ] && grep -q "RESET X FAIL" $(1)/$(2).log; fi
 
 # both resets together from power-up, with the sinks' readies low and high
-reset_runs = $(call reset_run,$(1),idle,,PASS) && $(call reset_run,$(1),sink_ready,+sink_ready,PASS)
+reset_runs = ( $(call reset_run,$(1),idle,,PASS) ) && ( $(call reset_run,$(1),sink_ready,+sink_ready,PASS) )
 
 reset-x-rtl:
 	mkdir -p $(RESET_RTL_DIR)

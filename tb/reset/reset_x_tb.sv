@@ -116,6 +116,12 @@ module reset_x_tb;
 
   bit check_core = 1'b0;
   bit check_control = 1'b0;
+  bit check_clock = 1'b0;
+
+  // The divider stops a cycle after both synchronizers assert, so that the
+  // control port's registers get a clock edge inside the reset. From power-up
+  // that last edge is unknown, and ctl_clk_out is checked one edge later.
+  always @(posedge clk) check_clock <= check_control;
   int samples = 0;
   int control_unknown [CONTROLS];
   int payload_unknown [PAYLOADS];
@@ -149,7 +155,7 @@ module reset_x_tb;
       payload = payloads_unknown();
       samples++;
       for (int index = 0; index < CONTROLS; index++) begin
-        if (control[index] && (index < CORE_CONTROLS ? check_core : check_control)) begin
+        if (control[index] && (index < CORE_CONTROLS ? check_core : index < CONTROLS - 1 ? check_control : check_clock)) begin
           if (control_unknown[index] == 0) begin
             $display("reset x: %0s unknown after edge %0d (%0t)", control_name(index), edges, $time);
           end
@@ -234,8 +240,7 @@ module reset_x_tb;
 
     // first resets after power-up
     // The first edge samples a reset low, and from the fourth edge on no
-    // transfer can happen. The control clock gate takes the cleared divider
-    // half a cycle after the third edge, so the check starts at the fourth.
+    // transfer can happen, so the check starts there.
     // With +apart the control reset follows the core reset without overlap.
     if ($test$plusargs("apart")) begin
       ctl_rst_n = 1'b1;
