@@ -121,8 +121,9 @@ reset-x-rtl:
 
 # The interface lets either reset come first after power-up. The clock
 # divider is cleared only while both are asserted, so with resets apart the
-# control clock and the control port stay unknown. This run fails on the RTL
-# and is a listed miss.
+# control clock and the control port stay unknown, and in the netlist the
+# unknown fold threshold reaches pc_breq_valid and pc_fold_valid. This run
+# fails on the RTL and is a listed miss.
 reset-x-rtl-apart: reset-x-rtl
 	$(call reset_run,$(RESET_RTL_DIR),apart,+apart,PASS)
 

@@ -157,7 +157,7 @@ module reset_x_tb;
       for (int index = 0; index < CONTROLS; index++) begin
         if (control[index] && (index < CORE_CONTROLS ? check_core : index < CONTROLS - 1 ? check_control : check_clock)) begin
           if (control_unknown[index] == 0) begin
-            $display("reset x: %0s unknown after edge %0d (%0t)", control_name(index), edges, $time);
+            $display("reset x: %0s unknown after edge %0d (%0t)", control_name(index), edges, $realtime);
           end
           control_unknown[index]++;
         end
@@ -165,7 +165,7 @@ module reset_x_tb;
       for (int index = 0; index < PAYLOADS; index++) begin
         if (payload[index] && (index < CORE_PAYLOADS ? check_core : check_control)) begin
           if (payload_unknown[index] == 0) begin
-            $display("reset x: %0s unknown with its valid high after edge %0d (%0t)", payload_name(index), edges, $time);
+            $display("reset x: %0s unknown with its valid high after edge %0d (%0t)", payload_name(index), edges, $realtime);
           end
           payload_unknown[index]++;
         end
