@@ -5,28 +5,38 @@
 #   skipped_flop     the next flop's SI takes the same net as this flop's SI
 set block [ord::get_db_block]
 
-# walk the chain through buffers to its hundredth and hundred-first flops
+# walk the chain to its hundredth and hundred-first flops
+# The next flop is the SI pin that the net reaches through buffers and
+# inverters. Functional buffers on the same net lead nowhere and are dropped.
+proc next_flop {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[next_flop $output]
+      }
+    }
+  }
+  return $found
+}
+
 set net [[$block findBTerm "scan_in\[1\]"] getNet]
 set flops {}
 while {[llength $flops] < 101} {
-  set next ""
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-      set next [$iterm getInst]
-      lappend flops $next
-      set net [[$next findITerm QN] getNet]
-      break
-    }
-    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-      set next [$iterm getInst]
-      set net [[$next findITerm Y] getNet]
-      break
-    }
+  set next [next_flop $net]
+  if {[llength $next] != 1} {
+    error "chain fault: [llength $next] next flops after [llength $flops] flops of chain 1"
   }
-  if {$next eq ""} {
-    error "chain fault: chain 1 ends after [llength $flops] flops"
-  }
+  lappend flops [lindex $next 0]
+  set net [[[lindex $next 0] findITerm QN] getNet]
 }
 set flop [lindex $flops 99]
 set following [lindex $flops 100]
