@@ -11,7 +11,7 @@ VERIF_SEED ?= 1
 
 WRITE_NETLIST = $(OPENROAD) -no_init -threads 1 -exit scripts/write_netlist.tcl
 
-.PHONY: verif-cells scan-shift-slice scan-shift-top reset-x-rtl reset-x-rtl-apart reset-x-netlist reset-x-slice-netlist \
+.PHONY: verif-cells scan-shift-slice scan-shift-slice-4state scan-shift-top reset-x-rtl reset-x-rtl-apart reset-x-netlist reset-x-slice-netlist \
   verif-cases scan-shift-cases reset-x-cases verif-netlist
 
 verif-cells: $(VERIF_CELLS)
@@ -47,6 +47,15 @@ scan-shift-slice: $(VERIF_CELLS)
 	python3 scripts/scan_trace.py spu_slice $(SCAN_SLICE_DIR)/scan_chains.svh $(SCAN_SLICE_DIR)/spu_slice.v
 	$(call scan_build,$(SCAN_SLICE_DIR),$(SCAN_SLICE_DIR)/spu_slice.v)
 	$(call scan_run,$(SCAN_SLICE_DIR),PASS)
+
+# The same bench under Icarus shows unknowns as such. It takes about twelve
+# minutes on the slice, so it is not part of the sign-off set.
+scan-shift-slice-4state: scan-shift-slice
+	iverilog -g2012 -s scan_shift_tb -I$(SCAN_SLICE_DIR) -o $(SCAN_SLICE_DIR)/shift.vvp tb/scan/scan_shift_tb.sv \
+	  $(SCAN_SLICE_DIR)/spu_slice.v $(VERIF_CELLS) sim/fakeram_256x64.sv
+	vvp -n $(SCAN_SLICE_DIR)/shift.vvp >$(SCAN_SLICE_DIR)/shift_4state.log 2>&1; status=$$?; \
+	  grep -E "^scan shift|SCAN SHIFT" $(SCAN_SLICE_DIR)/shift_4state.log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(SCAN_SLICE_DIR)/shift_4state.log
 
 # the slices are hard macros at the top, so the slice's netlist is read with it
 scan-shift-top: $(VERIF_CELLS)

@@ -41,7 +41,7 @@ module scan_shift_tb;
   function automatic int max_length();
     int longest = 0;
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-      if (CHAIN_LENGTH[chain] > longest) longest = CHAIN_LENGTH[chain];
+      if (chain_length(chain) > longest) longest = chain_length(chain);
     end
     return longest;
   endfunction
@@ -72,23 +72,24 @@ module scan_shift_tb;
 
   initial begin
     bit [15:0] state [CHAIN_COUNT];
-    int failed = 0;
+    int failed;
 
+    failed = 0;
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       state[chain] = 16'hace1 ^ 16'(chain * 16'h3b17);
       if (state[chain] == 0) state[chain] = 16'h1;
-      $display("scan shift: chain %0d, %0d flops, %0s", chain, CHAIN_LENGTH[chain],
-               CHAIN_INVERT[chain] ? "inverting" : "not inverting");
+      $display("scan shift: chain %0d, %0d flops, %0s", chain, chain_length(chain),
+               chain_invert(chain) ? "inverting" : "not inverting");
     end
 
     // the input changes and the output is sampled half a cycle from the capture edge
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         seen[chain][cycle] = scan_out[chain];
-        if (cycle >= CHAIN_LENGTH[chain]) begin
+        if (cycle >= chain_length(chain)) begin
           if ($isunknown(scan_out[chain])) begin
             unknowns[chain]++;
-          end else if (scan_out[chain] !== (sent[chain][cycle - CHAIN_LENGTH[chain]] ^ CHAIN_INVERT[chain])) begin
+          end else if (scan_out[chain] !== (sent[chain][cycle - chain_length(chain)] ^ chain_invert(chain))) begin
             if (errors[chain] == 0) begin
               $display("scan shift: chain %0d, first mismatch in cycle %0d, scan_out %b", chain, cycle, scan_out[chain]);
             end
@@ -107,10 +108,10 @@ module scan_shift_tb;
       if (errors[chain] != 0 || unknowns[chain] != 0) begin
         failed++;
         $display("scan shift: chain %0d FAIL, %0d mismatches and %0d unknown bits in %0d, %0s", chain, errors[chain],
-                 unknowns[chain], CYCLES - CHAIN_LENGTH[chain], actual_shift(chain));
+                 unknowns[chain], CYCLES - chain_length(chain), actual_shift(chain));
       end else begin
-        $display("scan shift: chain %0d pass, %0d bits after %0d cycles", chain, CYCLES - CHAIN_LENGTH[chain],
-                 CHAIN_LENGTH[chain]);
+        $display("scan shift: chain %0d pass, %0d bits after %0d cycles", chain, CYCLES - chain_length(chain),
+                 chain_length(chain));
       end
     end
     if (failed != 0) $fatal(1, "SCAN SHIFT FAIL, %0d of %0d chains", failed, CHAIN_COUNT);
