@@ -275,7 +275,7 @@ bench:
 	verilator --binary --timing -j 4 -Wno-fatal --top-module spu_tb -Mdir $(BENCH_DIR) \
 	  $(RTL_FILES) sim/fakeram_256x64.sv sim/icg_cell_model.sv model/spu_ref_pkg.sv tb/spu_tb.sv
 	for run in $(BENCH_RUNS); do \
-	  $(BENCH_DIR)/Vspu_tb +test=$$run +period_ns=0.9434 | tail -1 | grep -q "BENCH PASS" \
+	  $(BENCH_DIR)/Vspu_tb +test=$$run +period_ns=0.9434 | grep -v "^- " | tail -1 | grep -q "^BENCH PASS" \
 	    && echo "bench $$run: pass" || echo "bench $$run: FAIL"; \
 	done
 

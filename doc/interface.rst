@@ -313,7 +313,17 @@ reset falls after edge r0 + 2, the slices clear their index in 256 cycles, and
 control reset clears ``axil_bvalid`` and ``axil_rvalid`` at the first
 ``ctl_clk`` edge inside it. After ``ctl_rst_n`` is released the control domain
 stays in reset until four ``ctl_clk`` edges have passed after the synchronized
-release. ``ctl_clk`` stops only while both synchronized resets are asserted.
+release.
+
+The AXI4-Lite port's readies and valids are registers on ``ctl_clk``. They
+close at the first ``ctl_clk`` edge after the synchronized control reset,
+which is edge e0 + 3 or e0 + 4 depending on the divider's phase, so no
+transfer happens on that port at edge e0 + 4 or later until the reset ends.
+``ctl_clk`` stops two cycles after both synchronized resets are asserted and
+restarts when either is released. The divider toggles in those two cycles, so
+the port always gets its closing edge. From power-up the divider's state is
+unknown until it stops, so ``ctl_clk_out`` is defined from edge e0 + 5 when
+both resets are asserted together.
 
 Shift mode loads every register of both domains, including the AXI4-Lite
 slave and ``FOLD_THRESHOLD``. A return from shift to func must therefore be

@@ -39,15 +39,19 @@ module clock_reset (
 
   // control clock divider
   // The divider stops only while both domains are in reset, so either
-  // domain can be reset alone with its clock running. It stops a cycle after
-  // both synchronizers assert, so that the AXI4-Lite port registers always
-  // get a control clock edge inside the reset, and restarts as soon as
+  // domain can be reset alone with its clock running. It stops two cycles
+  // after both synchronizers assert. The divider toggles in each of those
+  // cycles, so the AXI4-Lite port registers get a control clock edge inside
+  // the reset whatever the divider's phase, and it restarts as soon as
   // either synchronizer releases.
+  logic both_reset_qq;
+
   always_ff @(posedge clk) begin
-    both_reset_q <= core_reset_sync & ctl_reset_sync;
+    both_reset_q  <= core_reset_sync & ctl_reset_sync;
+    both_reset_qq <= both_reset_q;
   end
 
-  assign divider_stop = both_reset_q & core_reset_sync & ctl_reset_sync;
+  assign divider_stop = both_reset_qq & both_reset_q & core_reset_sync & ctl_reset_sync;
 
   always_ff @(posedge clk) begin
     if (divider_stop) begin

@@ -118,10 +118,14 @@ module reset_x_tb;
   bit check_control = 1'b0;
   bit check_clock = 1'b0;
 
-  // The divider stops a cycle after both synchronizers assert, so that the
+  // The divider stops two cycles after both synchronizers assert, so that the
   // control port's registers get a clock edge inside the reset. From power-up
-  // that last edge is unknown, and ctl_clk_out is checked one edge later.
-  always @(posedge clk) check_clock <= check_control;
+  // those edges are unknown, and ctl_clk_out is checked two edges later.
+  bit check_clock_early = 1'b0;
+  always @(posedge clk) begin
+    check_clock_early <= check_control;
+    check_clock <= check_clock_early;
+  end
   int samples = 0;
   int control_unknown [CONTROLS];
   int payload_unknown [PAYLOADS];
