@@ -8,6 +8,8 @@ module append_allocator
   // space check for the buffer head
   input  logic [4:0]  check_slot,
   output logic [3:0]  check_used,
+  input  logic [4:0]  park_check_slot,
+  output logic [3:0]  park_check_used,
 
   // record append
   input  logic        allocate_valid,
@@ -80,6 +82,7 @@ module append_allocator
   end
 
   assign check_used = used[check_slot];
+  assign park_check_used = used[park_check_slot];
   assign allocate_offset = tail[allocate_slot][2:0];
   assign fold_page_head = head[fold_page];
   assign fold_page_tail = tail[fold_page];

@@ -6,6 +6,8 @@ module fold_sequencer (
 
   // page selection and ring release
   input  logic [31:0]  fold_needed,
+  input  logic         urgent_valid,
+  input  logic [4:0]   urgent_page,
   output logic [4:0]   page_select,
   input  logic [3:0]   page_head,
   input  logic [3:0]   page_tail,
@@ -16,6 +18,7 @@ module fold_sequencer (
   output logic         index_request,
   output logic         index_write,
   output logic [7:0]   index_address,
+  output logic [7:0]   writeback_address,
   output logic [63:0]  index_data,
   output logic         priority_hold,
   input  logic         index_grant,
@@ -144,6 +147,14 @@ module fold_sequencer (
   logic                 destination_refetch;
   logic                 destination_entry;
   logic                 breq_load;
+  logic                 breq_move;
+  logic                 load_refetch;
+  logic [4:0]           load_slot;
+  logic [5:0]           load_line;
+  logic                 queued_valid;
+  logic                 queued_refetch;
+  logic [4:0]           queued_slot;
+  logic [5:0]           queued_line;
   logic                 breq_from_refetch;
   logic                 breq_entry;
   logic                 breq_refetch;
@@ -156,7 +167,8 @@ module fold_sequencer (
     return {1'b0, distance} < last - first;
   endfunction
 
-  // next page, round robin after the last one, registered
+  // next page, the page of a parked store that waits for space first, else round robin
+  // after the last one, registered
   assign rotated = 32'({fold_needed, fold_needed} >> (6'(page) + 6'd1));
 
   always_comb begin
@@ -168,7 +180,7 @@ module fold_sequencer (
     end
   end
 
-  assign pick_next = page + 5'd1 + first_needed;
+  assign pick_next = urgent_valid && fold_needed[urgent_page] ? urgent_page : page + 5'd1 + first_needed;
   assign pick_next_valid = rotated != 32'd0;
 
   // fold requests lag the head release by a cycle, so the first idle cycle picks nothing
@@ -268,6 +280,8 @@ module fold_sequencer (
     endcase
   end
 
+  // the write-back address comes from registers only, off the walk's search for the next word
+  assign writeback_address = {page, word[2:0]};
   assign index_data = cleared;
 
   // at least one slot in four, every slot while a store waits for space.
@@ -404,31 +418,56 @@ module fold_sequencer (
     end
   end
 
-  // base requests, refetches first
+  // base requests, refetches first. A request is taken while fewer than two base lines are
+  // outstanding, and it waits in a second register when the output one is full, so that
+  // breq_ready moves the two registers only.
   assign breq_from_refetch = refetch_request;
   assign breq_entry = entry_request[entry_out] ? entry_out : !entry_out;
-  assign breq_load = (!breq_valid || breq_ready) && destination_count != 2'd2 && (breq_from_refetch || entry_request != 2'd0);
+  assign breq_load = destination_count != 2'd2 && (breq_from_refetch || entry_request != 2'd0);
   assign refetch_grant = breq_load && breq_from_refetch;
+  assign breq_move = !breq_valid || breq_ready;
+
+  always_comb begin
+    load_refetch = breq_from_refetch;
+    if (breq_from_refetch) begin
+      load_slot = refetch_slot;
+      load_line = refetch_line;
+    end else begin
+      load_slot = page;
+      load_line = entry_line[breq_entry];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       breq_valid <= 1'b0;
+      queued_valid <= 1'b0;
+    end else if (breq_move) begin
+      breq_valid <= queued_valid || breq_load;
+      queued_valid <= 1'b0;
     end else if (breq_load) begin
-      breq_valid <= 1'b1;
-    end else if (breq_ready) begin
-      breq_valid <= 1'b0;
+      queued_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (breq_load) begin
-      breq_refetch <= breq_from_refetch;
-      if (breq_from_refetch) begin
-        breq_slot <= refetch_slot;
-        breq_line <= refetch_line;
+      queued_refetch <= load_refetch;
+      queued_slot <= load_slot;
+      queued_line <= load_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (breq_move) begin
+      if (queued_valid) begin
+        breq_refetch <= queued_refetch;
+        breq_slot <= queued_slot;
+        breq_line <= queued_line;
       end else begin
-        breq_slot <= page;
-        breq_line <= entry_line[breq_entry];
+        breq_refetch <= load_refetch;
+        breq_slot <= load_slot;
+        breq_line <= load_line;
       end
     end
   end
@@ -540,8 +579,8 @@ module fold_sequencer (
     end
   end
 
-  // fold line output
-  assign out_ready = entry_busy[entry_out] && entry_base[entry_out] == 2'b11 && entry_diff[entry_out] == 2'b11;
+  // fold line output, each half as soon as it is complete
+  assign out_ready = entry_busy[entry_out] && entry_base[entry_out][out_upper] && entry_diff[entry_out][out_upper];
   assign out_load = out_ready && (!fold_valid || fold_ready);
 
   always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module line_index (
   input  logic         fold_write,
   input  logic         fold_priority,
   input  logic [7:0]   fold_address,
+  input  logic [7:0]   fold_write_address,
   input  logic [63:0]  fold_data,
   output logic         fold_grant,
 
@@ -81,7 +82,7 @@ module line_index (
       write_address = copy_address[store_index];
       write_data = store_word;
     end else begin
-      write_address = fold_address;
+      write_address = fold_write_address;
       write_data = fold_data;
     end
   end

@@ -75,6 +75,8 @@ module slice_port
   // append allocator
   output logic [4:0]   check_slot,
   input  logic [3:0]   check_used,
+  output logic [4:0]   park_check_slot,
+  input  logic [3:0]   park_check_used,
   output logic         allocate_valid,
   output logic [4:0]   allocate_slot,
   output logic [1:0]   allocate_length,
@@ -98,6 +100,8 @@ module slice_port
   output logic         fold_read_grant,
   output logic         fold_line_busy,
   output logic         fold_store_waiting,
+  output logic         fold_urgent_valid,
+  output logic [4:0]   fold_urgent_page,
   output logic         fold_token_valid,
   output logic [4:0]   fold_token_slot,
   output logic [5:0]   fold_token_line,
@@ -115,6 +119,8 @@ module slice_port
   input  logic [255:0] base_data
 );
 
+  localparam int LINES = INPUT_LINES;
+  localparam int ENTRY_BITS = $clog2(INPUT_LINES);
   localparam int LAST_STAGE = 10;
   localparam int WRITE_STAGE = 8;
 
@@ -141,29 +147,50 @@ module slice_port
   endfunction
 
   // input buffer
-  logic [3:0]             buffer_first;
-  logic [3:0]             buffer_second;
-  logic [3:0]             buffer_op;
-  logic [3:0]             buffer_stale;
-  logic [3:0]             buffer_fetching;
-  logic [3:0]             buffer_again;
-  logic [3:0][4:0]        buffer_slot;
-  logic [3:0][5:0]        buffer_line;
-  logic [3:0][11:0]       buffer_tag;
-  logic [3:0][1:0][255:0] buffer_data;
-  logic [3:0][1:0][31:0]  buffer_be;
-  logic [3:0][1:0][255:0] buffer_base;
-  logic [3:0][1:0]        buffer_data_clk;
-  logic [3:0][1:0]        buffer_base_clk;
-  logic [3:0]             write_select;
-  logic [3:0]             fresh;
-  logic [1:0]             head_pointer;
-  logic                   first_beat;
-  logic                   second_beat;
-  logic                   refetch_done;
-  logic                   token_valid;
-  logic [4:0]             token_slot;
-  logic [5:0]             token_line;
+  logic [LINES-1:0]             buffer_first;
+  logic [LINES-1:0]             buffer_second;
+  logic [LINES-1:0]             buffer_op;
+  logic [LINES-1:0]             buffer_stale;
+  logic [LINES-1:0]             buffer_fetching;
+  logic [LINES-1:0]             buffer_again;
+  logic [LINES-1:0][4:0]        buffer_slot;
+  logic [LINES-1:0][5:0]        buffer_line;
+  logic [LINES-1:0][11:0]       buffer_tag;
+  logic [LINES-1:0][1:0][255:0] buffer_data;
+  logic [LINES-1:0][1:0][31:0]  buffer_be;
+  logic [LINES-1:0][1:0][255:0] buffer_base;
+  logic [LINES-1:0][1:0]        buffer_data_clk;
+  logic [LINES-1:0][1:0]        buffer_base_clk;
+  logic [LINES-1:0]             write_select;
+  logic [LINES-1:0]             lowest_free;
+  logic                         line_open;
+  logic [LINES-1:0]             fresh;
+  logic [7:0][ENTRY_BITS-1:0]   order;
+  logic [2:0]                   order_read;
+  logic [2:0]                   order_count;
+  logic [ENTRY_BITS-1:0]        front;
+  logic [ENTRY_BITS-1:0]        front_after;
+  logic [ENTRY_BITS-1:0]        write_index;
+  logic                         pop;
+  logic [ENTRY_BITS-1:0]        head_pointer;
+  logic [ENTRY_BITS-1:0]        head_pointer_next;
+  logic [1:0]                   choice_parked;
+  logic [1:0]                   choice_present;
+  logic [1:0][ENTRY_BITS-1:0]   choice_pointer;
+  logic [1:0][4:0]              choice_slot;
+  logic [1:0][5:0]              choice_line;
+  logic [LINES-1:0]             head_select;
+  logic                         head_present;
+  logic                         head_parked;
+  logic                         fetch_busy;
+  logic [ENTRY_BITS-1:0]        fetch_pointer;
+  logic [ENTRY_BITS-1:0]        fetch_entry;
+  logic                         first_beat;
+  logic                         second_beat;
+  logic                         refetch_done;
+  logic                         token_valid;
+  logic [4:0]                   token_slot;
+  logic [5:0]                   token_line;
 
   // buffer head
   logic         head_first;
@@ -171,6 +198,7 @@ module slice_port
   logic         head_store;
   logic         head_stale;
   logic         head_fetching;
+  logic         head_valid;
   logic [4:0]   head_slot;
   logic [5:0]   head_line;
   logic [11:0]  head_tag;
@@ -198,13 +226,14 @@ module slice_port
   logic         open_window;
   logic         retired;
   logic         token_ahead;
-  logic [2:0]   pending;
+  logic [3:0]   pending;
+  logic [1:0]   head_reserve;
   logic         space;
   logic         ready_forward;
   logic         ready_hazard;
   logic         ready_space;
   logic         ready_window;
-  logic         ready_retired;
+  logic [7:0]   ready_old;
   logic         head_ready;
   logic         speculate;
   logic         reads_free;
@@ -213,9 +242,36 @@ module slice_port
   logic         head_go;
   logic         fold_go;
   logic         issue;
-  logic [LAST_STAGE:1] delta_booked;
-  logic [LAST_STAGE:1] delta_booking;
-  logic [1:0]   copy_pointer;
+  logic         behind;
+  logic         ready_behind;
+  logic         head_fetch;
+
+  // parked line
+  logic                  parked;
+  logic                  parked_next;
+  logic [ENTRY_BITS-1:0] park_pointer;
+  logic [ENTRY_BITS-1:0] park_pointer_next;
+  logic                  park_store;
+  logic                  park_stale;
+  logic                  park_now;
+  logic                  park_ready;
+  logic [4:0]            park_slot;
+  logic [5:0]            park_line;
+  logic [3:0]            park_pending;
+  logic [1:0]            park_old;
+  logic [6:0]            park_be_count;
+  logic [1:0]            park_need;
+  logic [1:0]            park_age;
+  logic [7:0][3:0]       park_octets;
+  logic [7:0][3:0]       park_octets_held;
+  logic                  park_space;
+  logic                  park_token_ahead;
+  logic                  park_open_window;
+  logic                  park_window;
+  logic                  park_fetch;
+  logic [LAST_STAGE:1]   delta_booked;
+  logic [LAST_STAGE:1]   delta_booking;
+  logic [1:0]            copy_pointer;
 
   // stages after issue
   logic [LAST_STAGE:1]       stage_valid;
@@ -230,14 +286,13 @@ module slice_port
   logic [1:0]                stage_old;
   logic [LAST_STAGE:5][2:0]  stage_offset;
   logic [LAST_STAGE:5][1:0]  stage_length;
+  logic [4:1][1:0]           stage_reserve;
 
   logic [4:0]   read_slot;
   logic [2:0]   read_offset;
   logic [1:0]   read_left;
   logic [63:0]  map_be;
   logic [63:0]  map_written;
-  logic [7:0][3:0] head_written_octets;
-  logic [7:0][3:0] head_covered_octets;
   logic [7:0][3:0] written_octets;
   logic [7:0][3:0] covered_octets;
   logic [6:0]   written_count;
@@ -303,7 +358,7 @@ module slice_port
   assign fold_token_slot = token_slot;
   assign fold_token_line = token_line;
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_buffer
+  for (genvar entry = 0; entry < LINES; entry++) begin : g_buffer
     logic capture_first;
     logic capture_second;
     logic token_hit;
@@ -344,11 +399,11 @@ module slice_port
             buffer_again[entry] <= 1'b1;
           end
         end
-        if (head && refetch_grant) begin
+        if (fetch_entry == entry && refetch_grant) begin
           buffer_fetching[entry] <= 1'b1;
         end
         // a token during the refetch asks for one more
-        if (head && refetch_done) begin
+        if (fetch_pointer == entry && refetch_done) begin
           buffer_fetching[entry] <= 1'b0;
           buffer_stale[entry] <= buffer_again[entry] || token_hit;
           buffer_again[entry] <= 1'b0;
@@ -382,7 +437,7 @@ module slice_port
         assign capture = capture_second;
       end
 
-      assign refetch = head && refetch_beat && base_last == half;
+      assign refetch = fetch_pointer == entry && refetch_beat && base_last == half;
 
       clock_gate u_data_gate (
         .clk        (clk),
@@ -403,12 +458,13 @@ module slice_port
         be <= req_be;
       end
 
-      // a refetched base replaces the one the request carried
+      // a refetched base replaces the one the request carried. The select is the entry's
+      // fetch flag rather than the capture, which keeps the request pins off 512 multiplexers.
       always_ff @(posedge buffer_base_clk[entry][half]) begin
-        if (capture) begin
-          base <= req_base;
-        end else begin
+        if (buffer_fetching[entry]) begin
           base <= base_data;
+        end else begin
+          base <= req_base;
         end
       end
 
@@ -418,32 +474,145 @@ module slice_port
     end
   end
 
+  // a line takes the lowest free entry, and lines leave in arrival order except the parked one
+  assign lowest_free = ~buffer_first & (buffer_first + LINES'(1));
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_select <= 4'b0001;
-      head_pointer <= 2'd0;
+      write_select <= LINES'(1);
+      line_open <= 1'b0;
     end else begin
-      if (second_beat) begin
-        write_select <= {write_select[2:0], write_select[3]};
+      if (first_beat) begin
+        line_open <= 1'b1;
+      end else if (second_beat) begin
+        line_open <= 1'b0;
       end
-      if (head_go) begin
-        head_pointer <= head_pointer + 2'd1;
+      if (!first_beat && (second_beat || !line_open)) begin
+        write_select <= lowest_free;
       end
+    end
+  end
+
+  always_comb begin
+    write_index = '0;
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (write_select[entry]) begin
+        write_index = ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  // arrival order of the lines not parked, a ring of entry numbers
+  assign pop = (head_go && !head_parked) || park_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_read <= 3'd0;
+      order_count <= 3'd0;
+    end else begin
+      order_read <= order_read + 3'(pop);
+      order_count <= order_count + 3'(first_beat) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_beat) begin
+      order[order_read + order_count] <= write_index;
+    end
+  end
+
+  // the next head comes from registers and the late pop only. With no line waiting it is
+  // the entry that the next line will take.
+  assign front = order[order_read];
+  assign front_after = order[order_read + 3'd1];
+
+  // the entry under decision, a parked line when it may go again, else the oldest line.
+  // it changes only outside a lookup, so the decision sees the entry that looked up.
+  assign parked_next = park_now || (parked && !(head_go && head_parked));
+  assign park_pointer_next = park_now ? head_pointer : park_pointer;
+
+  // The next head is worked out for an issuing and for a staying head, and the issue
+  // picks one last, because it settles late in the decision cycle.
+  always_comb begin
+    for (int go = 0; go < 2; go++) begin
+      logic       parked_head;
+      logic       taken;
+      logic [2:0] left;
+      if (go == 1) begin
+        parked_head = parked && !head_parked && park_ready;
+        taken = !head_parked;
+      end else begin
+        // a parked try that fails leaves the next decision to the oldest line
+        parked_head = (park_now || parked) && park_ready && !park_now && !(head_parked && speculate);
+        taken = park_now;
+      end
+      left = order_count - 3'(taken);
+      choice_parked[go] = parked_head;
+      choice_present[go] = parked_head || left != 3'd0 || write_select != '0;
+      if (parked_head) begin
+        choice_pointer[go] = park_pointer;
+        choice_slot[go] = park_slot;
+        choice_line[go] = park_line;
+      end else if (left == 3'd0) begin
+        choice_pointer[go] = write_index;
+        choice_slot[go] = req_slot;
+        choice_line[go] = req_line;
+      end else if (taken) begin
+        choice_pointer[go] = front_after;
+        choice_slot[go] = buffer_slot[front_after];
+        choice_line[go] = buffer_line[front_after];
+      end else begin
+        choice_pointer[go] = front;
+        choice_slot[go] = buffer_slot[front];
+        choice_line[go] = buffer_line[front];
+      end
+    end
+  end
+
+  assign head_pointer_next = choice_pointer[head_go];
+
+  // the line fields select by a one-hot copy of the pointer, so that no pointer bit
+  // drives the multiplexers of every entry. Slot and line are registered copies, which
+  // most checks of the lookup cycle take.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_pointer <= '0;
+      head_select <= LINES'(1);
+      head_present <= 1'b0;
+      head_parked <= 1'b0;
+    end else if (!lookup_grant) begin
+      head_parked <= choice_parked[head_go];
+      head_present <= choice_present[head_go];
+      head_pointer <= choice_pointer[head_go];
+      head_select <= LINES'(1) << choice_pointer[head_go];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!lookup_grant) begin
+      head_slot <= choice_slot[head_go];
+      head_line <= choice_line[head_go];
     end
   end
 
   // buffer head
 
-  assign head_first = buffer_first[head_pointer];
+  assign head_valid = buffer_first[head_pointer];
+  assign head_first = head_present && head_valid;
   assign head_second = buffer_second[head_pointer];
   assign head_store = buffer_op[head_pointer];
   assign head_stale = buffer_stale[head_pointer];
   assign head_fetching = buffer_fetching[head_pointer];
-  assign head_slot = buffer_slot[head_pointer];
-  assign head_line = buffer_line[head_pointer];
   assign head_tag = buffer_tag[head_pointer];
-  assign head_data = buffer_data[head_pointer];
-  assign head_base = buffer_base[head_pointer];
+  always_comb begin
+    head_data = '0;
+    head_base = '0;
+    for (int entry = 0; entry < LINES; entry++) begin
+      head_data = head_data | (head_select[entry] ? buffer_data[entry] : '0);
+      head_base = head_base | (head_select[entry] ? buffer_base[entry] : '0);
+    end
+  end
+
   assign head_be = buffer_be[head_pointer];
 
   assign head_change = head_data ^ head_base;
@@ -501,18 +670,23 @@ module slice_port
   assign window = open_window || (fold_active && head_slot == fold_page && fold_target_valid && fold_target_line == head_line);
   assign retired = fold_active && head_slot == fold_page && (fold_retired[head_line] || token_ahead);
 
-  // space after the reservations of stores not yet appended, the one appending now included
+  // space after the reservations of stores not yet appended, the one appending now included.
+  // a store reserves three words, a parked one only its record length bound.
   always_comb begin
-    pending = 3'd0;
+    pending = 4'd0;
     for (int stage = 1; stage <= 4; stage++) begin
       if (stage_valid[stage] && !stage_fold[stage] && stage_store[stage] && stage_slot[stage] == head_slot) begin
-        pending = pending + 3'd1;
+        pending = pending + 4'(stage_reserve[stage]);
       end
     end
   end
 
+  assign head_reserve = head_parked ? park_need : 2'(STORE_RESERVE_WORDS);
   assign check_slot = head_slot;
-  assign space = {2'b00, check_used} + 6'(pending) * 6'(STORE_RESERVE_WORDS) <= 6'(AREA_WORDS - STORE_RESERVE_WORDS);
+  assign space = 5'(check_used) + 5'(pending) + 5'(head_reserve) <= 5'(AREA_WORDS);
+
+  // later requests to the parked line keep their order behind it
+  assign behind = parked && !head_parked && head_slot == park_slot && head_line == park_line;
 
   // no request issues in a lookup cycle, so the stages move by exactly one before the decision
   always_ff @(posedge clk) begin
@@ -521,13 +695,22 @@ module slice_port
       ready_hazard <= hazard;
       ready_space <= space;
       ready_window <= window;
-      ready_retired <= retired;
+      ready_behind <= behind;
+    end
+  end
+
+  // retired offsets of the old region, so that the decision only looks the entry's offset up
+  for (genvar offset = 0; offset < 8; offset++) begin : g_old
+    always_ff @(posedge clk) begin
+      if (lookup_grant) begin
+        ready_old[offset] <= retired && in_region(3'(offset), fold_head, fold_tail);
+      end
     end
   end
 
   // entry of the head line, a retired entry of the old region is no record
   assign head_entry = index_word[8*head_line[2:0] +: 8];
-  assign head_record = head_entry[0] && !(ready_retired && in_region(head_entry[5:3], fold_head, fold_tail));
+  assign head_record = head_entry[0] && !ready_old[head_entry[5:3]];
 
   // a forwarded record is bounded by the full line
   assign old_words = ready_forward ? 2'd3 : head_record ? head_entry[2:1] + 2'd1 : 2'd0;
@@ -536,15 +719,16 @@ module slice_port
   // delta slots: reads from the cycle after issue, the first record word at the write stage.
   // every store takes the write stage, since its record load would overwrite the previous
   // store's words, and a store that may need three words keeps the next store three cycles back.
-  assign reads_free = !(head_reads >= 2'd1 && delta_booked[1]) && !(head_reads >= 2'd2 && delta_booked[2]) && !(head_reads == 2'd3 && delta_booked[3]);
+  assign reads_free = ready_forward || !head_record || !delta_booked[1] && (head_entry[2:1] == 2'd0 || !delta_booked[2] && (head_entry[2:1] == 2'd1 || !delta_booked[3]));
   assign writes_free = !delta_booked[WRITE_STAGE] && !long_record;
   assign fold_reads_free = !delta_booked[1] && !(fold_read_words >= 2'd2 && delta_booked[2]) && !(fold_read_words == 2'd3 && delta_booked[3]);
 
   // the head is decided in the cycle after its lookup, and only the index word arrives late
   assign speculate = lookup_valid && !fold_priority;
-  assign head_ready = index_ready && speculate && head_second && !head_stale && !decided_last && slots_used != 3'd4 && !ready_hazard && (!head_store || (ready_space && !ready_window && writes_free));
+  assign head_ready = index_ready && speculate && head_second && !head_stale && !decided_last && slots_used != 3'd4 && !ready_hazard && !ready_behind && (!head_store || (ready_space && !ready_window && writes_free));
   assign head_go = head_ready && reads_free;
-  assign fold_go = index_ready && fold_read_request && !decided_last && fold_reads_free && !speculate;
+  // a fold read in the head's lookup cycle would cost the head two cycles
+  assign fold_go = index_ready && fold_read_request && !decided_last && fold_reads_free && !speculate && !(lookup_grant && !fold_priority);
   assign issue = head_go || fold_go;
   assign fold_read_grant = fold_go;
 
@@ -583,18 +767,117 @@ module slice_port
     end
   end
 
+  // only a store that waits in place behind a parked line holds the fold priority
   always_ff @(posedge clk) begin
     if (rst) begin
       fold_store_waiting <= 1'b0;
     end else begin
-      fold_store_waiting <= head_first && head_second && !head_stale && head_store && !space;
+      fold_store_waiting <= head_first && head_second && !head_stale && head_store && !space && parked && !head_parked;
     end
   end
 
+  // parked line
+  // A store that waits for space or for its line's token, or a stale line, leaves the order
+  // and waits in its entry, so that requests to other lines go on. Its credit returns when it
+  // issues. One line is parked at a time.
+  assign park_store = speculate && head_second && !head_stale && head_store && !head_parked && !parked && !ready_behind && (!ready_space || ready_window);
+  assign park_stale = head_first && head_second && head_stale && !head_fetching && !head_parked && !parked && !lookup_valid;
+  assign park_now = park_store || park_stale;
+
+  assign park_slot = buffer_slot[park_pointer];
+  assign park_line = buffer_line[park_pointer];
+  assign park_check_slot = park_slot;
+
+  always_comb begin
+    park_pending = 4'd0;
+    for (int stage = 1; stage <= 4; stage++) begin
+      if (stage_valid[stage] && !stage_fold[stage] && stage_store[stage] && stage_slot[stage] == park_slot) begin
+        park_pending = park_pending + 4'(stage_reserve[stage]);
+      end
+    end
+  end
+
+  // record length bound of the parked store: its enabled bytes plus the old record's
+  // capacity. The old length is taken at parking, and the line's record can only shrink
+  // while later requests to the line wait behind it.
+  ones_count u_park_count (
+    .bits  (buffer_be[park_pointer]),
+    .octets(park_octets)
+  );
+
+  always_ff @(posedge clk) begin
+    if (park_now) begin
+      park_old <= park_stale || ready_hazard ? 2'd3 : old_words;
+    end
+    park_octets_held <= park_octets;
+    park_be_count <= octet_total(park_octets_held);
+    park_need <= words_for(8'(park_be_count) + (park_old == 2'd0 ? 8'd0 : park_old == 2'd1 ? 8'(WORD0_BYTES) : 8'(WORD0_BYTES + WORD1_BYTES)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || park_now) begin
+      park_age <= 2'd0;
+    end else if (park_age != 2'd3) begin
+      park_age <= park_age + 2'd1;
+    end
+  end
+
+  assign park_space = 5'(park_check_used) + 5'(park_pending) + 5'(park_need) <= 5'(AREA_WORDS);
+  assign park_token_ahead = token_valid && token_slot == park_slot && token_line == park_line;
+  assign park_open_window = fold_active && park_slot == fold_page && fold_folded[park_line] && !fold_retired[park_line] && !park_token_ahead;
+  assign park_window = park_open_window || (fold_active && park_slot == fold_page && fold_target_valid && fold_target_line == park_line);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked <= 1'b0;
+      park_ready <= 1'b0;
+    end else begin
+      parked <= parked_next;
+      park_ready <= parked && !park_now && park_age == 2'd3 && !buffer_stale[park_pointer] && !(head_go && head_parked) && (!buffer_op[park_pointer] || (park_space && !park_window));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_pointer <= park_pointer_next;
+  end
+
+  // the fold takes the page of a parked store that waits for space next
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fold_urgent_valid <= 1'b0;
+    end else begin
+      fold_urgent_valid <= parked && !park_now && park_age == 2'd3 && buffer_op[park_pointer] && !park_space;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fold_urgent_page <= park_slot;
+  end
+
+  // refetch of stale lines, the parked one first, one at a time.
   // a refetch inside the line's fold window could return the merged line before the token
-  assign refetch_request = head_first && head_second && head_stale && !head_fetching && !open_window;
-  assign refetch_slot = head_slot;
-  assign refetch_line = head_line;
+  assign park_fetch = parked && buffer_stale[park_pointer] && !buffer_fetching[park_pointer] && !park_open_window;
+  assign head_fetch = head_first && head_second && head_stale && !head_fetching && !head_parked && !open_window;
+  assign refetch_request = !fetch_busy && (park_fetch || head_fetch);
+  assign fetch_entry = park_fetch ? park_pointer : head_pointer;
+  assign refetch_slot = park_fetch ? park_slot : head_slot;
+  assign refetch_line = park_fetch ? park_line : head_line;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_busy <= 1'b0;
+    end else if (refetch_grant) begin
+      fetch_busy <= 1'b1;
+    end else if (refetch_done) begin
+      fetch_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refetch_grant) begin
+      fetch_pointer <= fetch_entry;
+    end
+  end
 
   // stage registers
 
@@ -613,19 +896,22 @@ module slice_port
     stage_line[LAST_STAGE:2] <= stage_line[LAST_STAGE-1:1];
     stage_forward[WRITE_STAGE-1:2] <= stage_forward[WRITE_STAGE-2:1];
     stage_reads[6:2] <= stage_reads[5:1];
+    stage_reserve[4:2] <= stage_reserve[3:1];
     stage_index[6:2] <= stage_index[5:1];
     stage_copy[WRITE_STAGE:2] <= stage_copy[WRITE_STAGE-1:1];
     stage_offset[LAST_STAGE:6] <= stage_offset[LAST_STAGE-1:5];
     stage_length[LAST_STAGE:6] <= stage_length[LAST_STAGE-1:5];
     stage_offset[5] <= allocate_offset;
     stage_length[5] <= record_words;
-    if (fold_go) begin
+    // a fold read issues only outside a decision cycle, so the decision selects the source
+    if (!speculate) begin
       stage_fold[1] <= 1'b1;
       stage_store[1] <= 1'b0;
       stage_forward[1] <= 1'b0;
       stage_slot[1] <= fold_page;
       stage_line[1] <= fold_read_line;
       stage_reads[1] <= fold_read_words;
+      stage_reserve[1] <= 2'd0;
       stage_index[1] <= {1'b0, fold_read_entry};
     end else begin
       stage_fold[1] <= 1'b0;
@@ -634,6 +920,7 @@ module slice_port
       stage_slot[1] <= head_slot;
       stage_line[1] <= head_line;
       stage_reads[1] <= head_reads;
+      stage_reserve[1] <= head_reserve;
       stage_index[1] <= slot_write;
     end
     stage_copy[1] <= copy_pointer;
@@ -686,23 +973,16 @@ module slice_port
   // stage 1: record length bound of a store, old bytes kept at most.
   // bound = written + min(kept, cap) needs three words when written + kept and written + cap
   // both exceed the first two words; written and kept bytes are disjoint, so one count covers
-  // their sum. Octet counts are taken in the decision cycle, the totals in stage 1.
+  // their sum. The counts are taken in stage 1 from the masks registered for the new map.
   ones_count u_written_count (
-    .bits  (head_written),
-    .octets(head_written_octets)
+    .bits  (map_written),
+    .octets(written_octets)
   );
 
   ones_count u_covered_count (
-    .bits  (head_written | ~head_be),
-    .octets(head_covered_octets)
+    .bits  (map_written | ~map_be),
+    .octets(covered_octets)
   );
-
-  always_ff @(posedge clk) begin
-    if (speculate) begin
-      written_octets <= head_written_octets;
-      covered_octets <= head_covered_octets;
-    end
-  end
 
   assign written_count = octet_total(written_octets);
   assign covered_count = octet_total(covered_octets);

@@ -13,7 +13,7 @@ package spu_pkg;
   localparam int BEAT_BYTES = 32;
 
   // slice buffering
-  localparam int INPUT_LINES = 4;
+  localparam int INPUT_LINES = 5;
   localparam int BASE_LINES = 2;
 
   // page area and records

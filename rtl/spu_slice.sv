@@ -56,6 +56,12 @@ module spu_slice (
   // scan chains are stitched by the flow
   assign scan_out = 4'd0;
 
+  // base lines
+  logic         base_line_valid;
+  logic         base_line_last;
+  logic [255:0] base_line_data;
+  logic         base_clk;
+
   // line index
   logic         index_ready;
   logic         lookup_request;
@@ -100,6 +106,8 @@ module spu_slice (
   // append allocator
   logic [4:0]   check_slot;
   logic [3:0]   check_used;
+  logic [4:0]   park_check_slot;
+  logic [3:0]   park_check_used;
   logic         allocate_valid;
   logic [4:0]   allocate_slot;
   logic [1:0]   allocate_length;
@@ -115,6 +123,7 @@ module spu_slice (
   logic         fold_index_request;
   logic         fold_index_write;
   logic [7:0]   fold_index_address;
+  logic [7:0]   fold_writeback_address;
   logic [63:0]  fold_index_data;
   logic         fold_index_grant;
   logic         fold_priority;
@@ -126,6 +135,8 @@ module spu_slice (
   logic         fold_read_grant;
   logic         fold_line_busy;
   logic         fold_store_waiting;
+  logic         fold_urgent_valid;
+  logic [4:0]   fold_urgent_page;
   logic         fold_active;
   logic [4:0]   fold_page;
   logic [3:0]   fold_head;
@@ -145,6 +156,31 @@ module spu_slice (
   logic [5:0]   refetch_line;
   logic         refetch_grant;
   logic         refetch_beat;
+
+  // base beats are registered at the pins, because every fold-line and input-buffer bit
+  // takes them. The fold line leaves its lower half early, which wins the cycle back.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base_line_valid <= 1'b0;
+    end else begin
+      base_line_valid <= base_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    base_line_last <= base_last;
+  end
+
+  clock_gate u_base_gate (
+    .clk        (clk),
+    .enable     (base_valid),
+    .test_enable(scan_en),
+    .gated_clk  (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base_line_data <= base_data;
+  end
 
   slice_port u_slice_port (
     .clk                (clk),
@@ -205,6 +241,8 @@ module spu_slice (
     .compact_record     (compact_record),
     .check_slot         (check_slot),
     .check_used         (check_used),
+    .park_check_slot    (park_check_slot),
+    .park_check_used    (park_check_used),
     .allocate_valid     (allocate_valid),
     .allocate_slot      (allocate_slot),
     .allocate_length    (allocate_length),
@@ -226,6 +264,8 @@ module spu_slice (
     .fold_read_grant    (fold_read_grant),
     .fold_line_busy     (fold_line_busy),
     .fold_store_waiting (fold_store_waiting),
+    .fold_urgent_valid  (fold_urgent_valid),
+    .fold_urgent_page   (fold_urgent_page),
     .fold_token_valid   (fold_token_valid),
     .fold_token_slot    (fold_token_slot),
     .fold_token_line    (fold_token_line),
@@ -237,8 +277,8 @@ module spu_slice (
     .refetch_line       (refetch_line),
     .refetch_grant      (refetch_grant),
     .refetch_beat       (refetch_beat),
-    .base_last          (base_last),
-    .base_data          (base_data)
+    .base_last          (base_line_last),
+    .base_data          (base_line_data)
   );
 
   line_index u_line_index (
@@ -252,6 +292,7 @@ module spu_slice (
     .fold_write      (fold_index_write),
     .fold_priority   (fold_priority),
     .fold_address    (fold_index_address),
+    .fold_write_address(fold_writeback_address),
     .fold_data       (fold_index_data),
     .fold_grant      (fold_index_grant),
     .capture_valid   (capture_valid),
@@ -317,6 +358,8 @@ module spu_slice (
     .cfg_fold_threshold(cfg_fold_threshold),
     .check_slot        (check_slot),
     .check_used        (check_used),
+    .park_check_slot   (park_check_slot),
+    .park_check_used   (park_check_used),
     .allocate_valid    (allocate_valid),
     .allocate_slot     (allocate_slot),
     .allocate_length   (allocate_length),
@@ -335,6 +378,8 @@ module spu_slice (
     .scan_en            (scan_en),
     .index_ready        (index_ready),
     .fold_needed        (fold_needed),
+    .urgent_valid       (fold_urgent_valid),
+    .urgent_page        (fold_urgent_page),
     .page_select        (page_select),
     .page_head          (page_head),
     .page_tail          (page_tail),
@@ -343,6 +388,7 @@ module spu_slice (
     .index_request      (fold_index_request),
     .index_write        (fold_index_write),
     .index_address      (fold_index_address),
+    .writeback_address  (fold_writeback_address),
     .index_data         (fold_index_data),
     .priority_hold      (fold_priority),
     .index_grant        (fold_index_grant),
@@ -383,9 +429,9 @@ module spu_slice (
     .breq_ready         (breq_ready),
     .breq_slot          (breq_slot),
     .breq_line          (breq_line),
-    .base_valid         (base_valid),
-    .base_last          (base_last),
-    .base_data          (base_data),
+    .base_valid         (base_line_valid),
+    .base_last          (base_line_last),
+    .base_data          (base_line_data),
     .fold_valid         (fold_valid),
     .fold_ready         (fold_ready),
     .fold_slot          (fold_slot),

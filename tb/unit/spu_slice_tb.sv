@@ -497,7 +497,7 @@ module spu_slice_tb;
     #0.05;
     rst = 1'b0;
     repeat (270) @(posedge clk);
-    check(credits == 4, "four credits after the index sweep");
+    check(credits == spu_pkg::INPUT_LINES, "a credit for each input line after the index sweep");
 
     // single stores and reads: one, two and three words, zero difference
     queue_small_store(0, 0, 4);
