@@ -208,7 +208,7 @@ Outcomes where requests meet
        the fold line's retire token reached the slice)
      - Waits at its slice until the token, then refetches the base on
        ``pc_breq`` (``REFETCHES_s`` counts one). Its value is applied to the
-       folded line.
+       folded line. Requests to other lines pass it while it waits.
    * - Read in a line's fold window
      - Returns the line's value. It refetches only if it still waits in its
        slice's input buffer when the token arrives.
@@ -219,11 +219,13 @@ Outcomes where requests meet
        causes one more refetch. The result is the same as for a current
        base.
    * - Store to a page with fewer than three free words
-     - Waits at the head of its slice's input until a fold frees space. Later
-       lines to that slice wait behind it, and once the slice's four line
-       slots are full ``host_req_ready`` stays low for beat 0 of any line
-       until the fold ends. Folds start at a threshold of 5 by default, which
-       makes this rare.
+     - Waits in its slice until there is room for its record, as described
+       under Registers. Requests to other lines pass it. A request to its line,
+       or a second line that has to wait in the same slice at the same time,
+       waits behind it, and once the slice's line slots are full
+       ``host_req_ready`` stays low for beat 0 of any line until the fold
+       ends. Folds start at a threshold of 5 by default, which makes this
+       rare.
    * - Fold lines of several slices on ``pc_fold``
      - Line-atomic round robin between slices. The order between slices is
        free, and the order of one slice's fold lines is its walk order.
@@ -276,7 +278,9 @@ page are eight less the words appended and not yet released. A page is queued
 for a fold whenever its committed free words are below ``FOLD_THRESHOLD``,
 where values below 3 act as 3 and values above 8 as 8. A store waits while its
 page lacks three free words, counting the space reserved by the stores in
-flight to it.
+flight to it. Once it waits, it needs only the words of its length bound: its
+enabled bytes plus the bytes that the line's record held (24 for a one-word
+record, 56 for two words, 64 for three).
 
 The counters are 32 bits wide and wrap. They count in the ``clk`` domain. A
 read or store counts after the last beat of its response leaves its slice, a
@@ -461,7 +465,8 @@ The slice has 1,417 signal pins. It has no ready on its request or base-line
 inputs.
 
 * Request beats arrive only while the top holds a credit for the slice. The
-  input buffer holds four lines. The credit and statistics pulses are defined
+  input buffer holds five lines, and the slice gives five credits after its
+  index clear. The credit and statistics pulses are defined
   in Canopus-SPU specification, section Credits and statistics.
 * The slice accepts a gap between beat 0 and beat 1 of a line and issues a
   line only when both beats have arrived. The top sets ``req_stale`` alike on

@@ -10,7 +10,7 @@ run by ``make -C model/murphi model``, which is not part of CI.
 Each model holds a set of rule switches. With every switch set the model must finish without an error.
 The make target then turns each switch off in turn and requires the error that the rule prevents, so each
 counterexample below is found again on every run and every check is seen to fail. A run that exceeds
-300 s, does not build or reports a different error fails the target.
+1,800 s, does not build or reports a different error fails the target.
 
 Message model
 -------------
@@ -50,6 +50,11 @@ go to line 0. Stores to line 0 write any value (records of 0 to 3 words) and sto
 values 0 and 1. Every store writes the whole line. Lines arrive at most once every two cycles into a
 buffer of two lines.
 
+A head that waits for space, for its line's token or for a refetch is parked when no line is parked. The
+parked line still counts against the two lines of the buffer. It issues ahead of the head as soon as it
+may, and a request to its line waits behind it. A parked store reserves its length bound, three words
+for line 0 and one for line 1, whose values are 0 and 1.
+
 One step is one clock cycle of the pipeline. The stages are listed below.
 
 .. list-table::
@@ -58,7 +63,8 @@ One step is one clock cycle of the pipeline. The stages are listed below.
    * - Stage
      - Work
    * - c0
-     - hazard check, space check and reservation of three words, retired sample
+     - hazard check, space check and reservation of three words (a parked store its bound), retired
+       sample, parking
    * - c1
      - index address
    * - c2
@@ -82,11 +88,13 @@ Checks:
 * no live index entry points at freed words and no two live records share a word,
 * a record is read only from words that still hold it,
 * reservations and committed words never exceed the area,
-* a store that waits for space always has a refund or a fold coming,
-* a store in a fold window always has its token coming.
+* a store that waits for space, at the head or parked, always has a refund or a fold coming,
+* a store in a fold window, at the head or parked, always has its token coming,
+* a stale parked line in a fold window always has its token coming.
 
-The clock step is always enabled, so these two rules take the place of a deadlock check. A stale head
-can always refetch outside a fold window and a read never waits for space.
+The clock step is always enabled, so these rules take the place of a deadlock check. A stale head or
+parked line can always refetch outside a fold window, a read never waits for space, and a request to
+the parked line waits only for the parked line.
 
 The fold threshold is explored at 3 and at 4. In a four-word area 4 stands for every value above 3, since
 only then can a store append while the page folds.
@@ -99,8 +107,9 @@ specification.
 
 1. Every retire token to a line re-arms the refetch of each request to that line that waits in the input
    buffer. A fetched base is discarded and the return of an outstanding refetch is dropped.
-2. A stale request waits at the head of the input buffer while its line is in a fold window.
-3. A stale request sends its refetch when it is the head of the input buffer and both beats have arrived.
+2. A stale request waits at the head of the input buffer, or parked, while its line is in a fold window.
+3. A stale request sends its refetch when it is the head of the input buffer or the parked line and both
+   beats have arrived.
    One refetch is outstanding in each slice.
 4. A request samples the retired bit of its line at the hazard check. The lookup rule uses the sample.
 5. The fold's write-back clears the retired sample of every request in flight.
@@ -111,11 +120,15 @@ specification.
    merged into the word it walked.
 9. A fold is queued whenever the committed free words fall below max(3, threshold), including the cycle
    in which the head advances.
+10. A request to the line of the parked request waits until the parked request has issued.
+11. A parked store reserves a bound on its record length: its enabled bytes plus the capacity of the
+    line's record when it was parked.
 
 Results
 -------
 
-Run times are on two threads. The whole target takes about ten minutes.
+Run times are on two threads. The whole target takes about 35 minutes, most of it in the parked
+threshold-3 run.
 
 .. list-table::
    :header-rows: 1
@@ -136,14 +149,14 @@ Run times are on two threads. The whole target takes about ten minutes.
      - 102
      - no error
    * - pipeline_threshold3
-     - all rules, threshold 3
-     - 5,588,656
-     - 40
+     - all rules, threshold 3, parking
+     - 135,142,856
+     - 1,338
      - no error
-   * - pipeline_threshold4
-     - all rules, threshold 4
+   * - pipeline_threshold4_unparked
+     - all rules, threshold 4, parking off
      - 20,680,200
-     - 167
+     - 175
      - no error
 
 Each run below turns off one rule and finds the listed error.
@@ -202,6 +215,13 @@ Each run below turns off one rule and finds the listed error.
    * - pipeline_fold_queued_on_commit
      - fold queued by level
      - a store waits with no refund or fold coming
+   * - pipeline_park_passes_line
+     - rule 10
+     - read returns a wrong line value
+   * - pipeline_park_short_bound
+     - rule 11 (a one-word bound for every parked store)
+     - append beyond the page area, or reservations exceed the area (the threads may find either
+       first)
 
 The counterexamples give these testbench cases.
 
@@ -214,9 +234,12 @@ The counterexamples give these testbench cases.
   the page starting within two cycles of the read's hazard check.
 * A store that waits for space behind one store in flight whose refund leaves the committed free words at
   the threshold.
+* A store parked for space or in its line's fold window, a read of the same line behind it, and a
+  request to another line passing both. The read must return the parked store.
 
-The stall of the slice input behind a store that waits for space is reached in the pipeline model (a
-read waits behind it). It is a known limit of the design and is not an error.
+A read of the parked store's line waits behind it, and a store that waits for space while a line is
+parked waits at the head. Both are reached in the pipeline model. They are known limits of the design
+and are not errors.
 
 Limits
 ------
@@ -227,7 +250,13 @@ at the head of the input buffer stands in for response back-pressure.
 
 The pipeline model does not model response back-pressure, partial stores, packed record bytes, the
 limit of two base lines in flight, or the guarantee that fold work gets one macro slot in four. Its fold
-steps and tokens may come at any time, so it covers more schedules than the hardware allows.
+steps and tokens may come at any time, so it covers more schedules than the hardware allows. The slice's
+five-line buffer is two lines in the model, and the parked line issues as soon as it may, while the
+slice tries it again a few cycles after its reason has gone.
+
+With a parked line the threshold-4 configuration exceeds the memory of the shared build machine (it
+was stopped after about 87 million states without an error), so threshold 4 is run with parking off
+and the parking rules are checked at threshold 3 only.
 
 Neither model covers resets, credits returned by the slice, more than one page or slice, or the statistics
 counters.

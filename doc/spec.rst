@@ -123,9 +123,10 @@ Units
 ==================== ==========================================================
 Module               Function
 ==================== ==========================================================
-``slice_port``       request beats and the four-line input buffer, credits,
-                     retire tokens, issue, hazard check, forwarding, delta
-                     slot calendar, response slots and beats
+``slice_port``       request beats and the five-line input buffer, parked
+                     line, credits, retire tokens, issue, hazard check,
+                     forwarding, delta slot calendar, response slots and
+                     beats
 ``line_index``       index macro and its port arbitration, word copies of
                      stores in flight, map of occupied index words, clear
                      sweep after reset
@@ -140,11 +141,13 @@ Module               Function
 ``delta_store``      four macros as one 256-bit word, one access per cycle
 ==================== ==========================================================
 
-The slice processes requests in arrival order. The head of the input buffer is
-the only entry to the pipeline, and the fold's record reads use the same issue
-point. A request issues only when both of its beats are in the buffer. Slice
-outputs come from registers, and inputs are registered after at most a small
-amount of logic.
+The slice processes requests in arrival order, except that one line that has
+to wait can be parked (see Parked line). The head of the input buffer and the
+parked line are the only entries to the pipeline, and the fold's record reads
+use the same issue point. A request issues only when both of its beats are in
+the buffer. Slice outputs come from registers. Request beats go into the input
+buffer after at most a small amount of logic, and base beats are registered at
+the pins.
 
 Memories and wrappers
 ---------------------
@@ -189,7 +192,8 @@ by cycle 1.
    * - 1
      - index word out, entry select with in-flight updates merged, lookup
        rule, delta read slots checked, issue decision
-     - space check and reservation of three words
+     - space check and reservation of three words (a parked store's
+       length bound)
    * - 2
      - delta word 0 read, address from a register
      - record length bound
@@ -258,9 +262,12 @@ The index macro serves one access per cycle in this order:
 #. the lookup of the input buffer head,
 #. fold work otherwise.
 
-Fold work has priority while a store waits for space, and after three cycles
-in which a pending fold was refused a slot. A pending fold therefore gets at
-least one slot in four.
+Fold work has priority while a store waits for space at the head of the input
+buffer, and after three cycles in which a pending fold was refused a slot. A
+pending fold therefore gets at least one slot in four. A parked store does not
+raise the priority, so the lines behind it keep their lookups. A fold read is
+not issued in the cycle in which the head looks up, unless fold work has
+priority, because it would cost the head its decision cycle.
 
 The delta store is booked on a calendar. A read books consecutive slots from
 cycle 2 for its record words, and a request issues only when those slots are
@@ -275,7 +282,7 @@ Buffers
 =============================== ==============================================
 Buffer                          Size
 =============================== ==============================================
-input buffer                    4 lines, both beats with data, enables, base,
+input buffer                    5 lines, both beats with data, enables, base,
                                 tag, op and stale mark
 response slots                  4 lines and one output beat register
 index word copies of stores     4
@@ -290,12 +297,41 @@ loses no response. Responses leave in issue order, one beat per cycle while
 ``rsp_ready`` is high. Base lines return in request order, so the slice needs
 no tag to place them.
 
+Parked line
+-----------
+
+A line at the head of the input buffer that would wait for many cycles is
+parked, so that the lines behind it can issue. These lines are parked:
+
+* a store that finds too little space in its page (see Page areas),
+* a store to a line in its fold window,
+* a stale request that has not yet refetched its base.
+
+At most one line is parked. It keeps its entry and its credit, and it leaves
+the arrival order. A request to the parked line waits at the head until the
+parked line has issued, so requests to one line still take effect in arrival
+order. Requests to other lines pass it, including lines of the same index word
+or page, which the interface allows (interface description, section Outcomes
+where requests meet).
+
+The parked line is tried again once its reason has gone: a store when its page
+has room for its length bound and its line is outside a fold window, any line
+once its refetch has returned. It then takes the next decision ahead of the
+head, and a try that fails leaves the next decision to the head. A head that
+has to wait while a line is parked waits in place as before.
+
+A line takes the lowest free entry, and a ring of entry numbers keeps the
+arrival order of the lines that are not parked. The fields of the line under
+decision are selected by a registered pointer that changes only outside a
+lookup, so the decision cycle sees the line that looked up.
+
 Credits and statistics
 ----------------------
 
 After ``rst`` falls the slice clears its index in a 256-cycle sweep and then
-holds ``req_credit`` high for four consecutive cycles. Afterwards it pulses
-``req_credit`` once, at the edge after each issue from the input buffer.
+holds ``req_credit`` high for five consecutive cycles, one for each line of
+the input buffer. Afterwards it pulses ``req_credit`` once, at the edge after
+each issue from the input buffer, the parked line included.
 
 =================== ===========================================================
 Pulse               High for one cycle
@@ -350,8 +386,9 @@ one page. The following limits are accepted:
   but is not the youngest request.
 * The three-word bound is pessimistic for partial stores to lines that have a
   record.
-* A store that finds fewer than three free words stops its slice's input
-  buffer until space is freed.
+* A second line that has to wait while another is parked stops its slice's
+  input buffer until it can issue or be parked, and so does a request to the
+  parked line.
 
 Page areas
 ==========
@@ -366,8 +403,13 @@ A store issues only if its page has at least three free words after the
 reservations of the stores not yet appended are counted, and it then reserves
 three words. At the append in cycle 5 the tail advances by the record length,
 which is 0 for an empty difference, and the reservation is returned. A store
-that finds too little space waits at the head of the input buffer and repeats
-the check each cycle. An append or the end of a fold then lets it in.
+that finds too little space is parked and repeats the check each cycle. As a
+parked line it needs and reserves only its record length bound, the words for
+its enabled bytes plus the capacity of the line's old record (24 bytes for one
+word, 56 for two, 64 for three or a forwarded record). The old length is taken
+when the store is parked, and it can only shrink while the store waits, since
+later requests to the line wait behind it. An append or the end of a fold then
+lets the store in.
 
 The committed free space of a page is ``8 - used``, with reservations not
 counted. A page is queued for a fold whenever its committed free space is below
@@ -382,7 +424,8 @@ Fold
 ====
 
 A slice folds one page at a time. The next page is picked round robin among
-the queued pages and registered, and the page's tail ``T`` is saved a cycle
+the queued pages and registered, except that the page of a parked store that
+waits for space is picked first. The page's tail ``T`` is saved a cycle
 later. The walk then waits 6 cycles, so that every store appended before ``T``
 has written its index word. The fold covers the old region, the offsets from
 the head up to ``T`` in mod-8 arithmetic on the 4-bit pointers. Records
@@ -400,9 +443,13 @@ line was chosen, and it folds the line only if the current entry still lies in
 Reading the record opens the line's fold window. The fold requests the line's
 base on ``breq``, XORs the base and the expanded record into one of its two
 fold-line buffers in whichever order they arrive, and sends the merged line on
-``fold_*`` as two beats. The slice reserves the buffer before it requests the
-base. A 64-bit retired-line mask for the page under fold records each line
-whose retire token has taken effect.
+``fold_*`` as two beats, each half as soon as its base beat and its record half
+are in the buffer. The slice reserves the buffer before it requests the base.
+Base beats are registered at the slice pins, because every bit of the fold-line
+and input buffers takes them, and the lower half leaving early wins that cycle
+back, so the fold window is as long as with unregistered beats. A 64-bit
+retired-line mask for the page under fold records each line whose retire token
+has taken effect.
 
 When every folded line of the page has retired, each index word of the page
 that held old-region entries is written back once, with those entries cleared
@@ -489,12 +536,12 @@ Stale requests and the fold window
 
 A stale request, flagged by the distributor or marked in the input buffer,
 fetches its line's base again on ``breq``. This is a refetch. It is sent only
-when the request is the head of the input buffer, both beats have arrived and
-the line is not in a fold window. One refetch is outstanding in a slice. The
-returned line replaces both halves of the request's base, and the request is
-then processed like any other, with the line's current or forwarded record. A
-stale store therefore keeps the record of an earlier stale store to the same
-line.
+when the request is the head of the input buffer or the parked line, both beats
+have arrived and the line is not in a fold window. One refetch is outstanding
+in a slice, and the parked line's comes first. The returned line replaces both
+halves of the request's base, and the request is then processed like any other,
+with the line's current or forwarded record. A stale store therefore keeps the
+record of an earlier stale store to the same line.
 
 A line's fold window lasts from the cycle in which the fold reads its record
 until its retire token is applied. A refetch inside the window could return the
@@ -507,12 +554,11 @@ Request to the line             Handling
 =============================== ==============================================
 read in the window              served from the current record with the old
                                 base it carries
-store in the window             waits at the head of the input buffer until
-                                the token is applied, is then stale and is
-                                handled as a stale store
+store in the window             is parked until the token is applied, is
+                                then stale and is handled as a stale store
 request after the token         carries the new base, the entry counts as
                                 retired, and the base alone is the line
-stale request                   waits at the head while the line is in a fold
+stale request                   is parked, waits while the line is in a fold
                                 window, refetches, then is processed with the
                                 current or forwarded record
 =============================== ==============================================
@@ -581,7 +627,8 @@ leave 65 ps (943.4 - 425 - 425 - 28) for a decision on the incoming address.
 Its rule is given in the interface description, section Requests and
 responses. The credit loop from a line's acceptance to the return of its
 credit is about eight cycles, so four line slots keep a slice busy at one line
-every two cycles.
+every two cycles. The fifth line of a slice's input buffer covers a parked
+line.
 
 The stale flag uses a waiting register, set in a cycle after
 ``host_req_valid`` was high and ``host_req_ready`` low. In the stamp cycle

@@ -21,6 +21,9 @@ const
   FOLD_END_AFTER_READS : true;
   FOLD_END_CLEARS_SAMPLES : true;
   STORE_WRITES_KEEP_RETIRED : true;
+  PARKING : true;
+  PARK_KEEPS_LINE_ORDER : true;
+  PARK_BOUND_COVERS_RECORD : true;
 
 type
   line_t : 0..LINES - 1;
@@ -33,6 +36,7 @@ type
   buffer_index_t : 0..BUFFER_LINES - 1;
   buffer_count_t : 0..BUFFER_LINES;
   reserved_t : 0..RESERVE_WORDS * 3;
+  reserve_t : 0..RESERVE_WORDS;
 
   op_t : enum { OP_READ, OP_STORE };
   forward_t : enum { FORWARD_NONE, FORWARD_WAIT, FORWARD_DONE };
@@ -71,6 +75,7 @@ type
     old_diff : value_t;
     new_diff : value_t;
     entry : entry_t;
+    reserve : reserve_t;
   end;
 
   data_word_t : record
@@ -89,6 +94,10 @@ var
   buffer : array [buffer_index_t] of buffer_line_t;
   buffer_count : buffer_count_t;
   arrival_gap : boolean;
+
+  -- parked line, one of the buffer's lines taken out of the order
+  parked : buffer_line_t;
+  park_valid : boolean;
 
   -- pipeline, indexed by stage
   flight : array [stage_t] of flight_t;
@@ -157,6 +166,23 @@ begin
   return exists s : stage_t do
     flight[s].busy & flight[s].request.op = OP_STORE & flight[s].request.line = l
   endexists;
+end;
+
+-- record length bound of a parked store: stores to line 1 hold the values 0 and 1
+function bound(l : line_t) : reserve_t;
+begin
+  if PARK_BOUND_COVERS_RECORD & l = 0 then
+    return RESERVE_WORDS;
+  endif;
+  return 1;
+end;
+
+function lines_held() : buffer_count_t;
+begin
+  if park_valid then
+    return buffer_count + 1;
+  endif;
+  return buffer_count;
 end;
 
 -- entries that every index write of the page under fold clears
@@ -260,6 +286,8 @@ begin
   undefine buffer;
   buffer_count := 0;
   arrival_gap := false;
+  undefine parked;
+  park_valid := false;
   for s : stage_t do
     undefine flight[s];
     flight[s].busy := false;
@@ -279,7 +307,7 @@ end;
 
 ruleset l : line_t; data : value_t; op : op_t do
   rule "line arrives"
-    buffer_count < BUFFER_LINES & !arrival_gap &
+    lines_held() < BUFFER_LINES & !arrival_gap &
     (op = OP_STORE & (l = 0 | data < OTHER_LINE_VALUES) | op = OP_READ & data = 0 & l < READ_LINES)
   ==>
   begin
@@ -323,6 +351,13 @@ ruleset l : line_t do
         endif;
       endif;
     endfor;
+    if park_valid & parked.request.line = l then
+      parked.stale := true;
+      if parked.fetched then
+        parked.fetched := false;
+        undefine parked.request.base;
+      endif;
+    endif;
   end;
 endruleset;
 
@@ -332,6 +367,14 @@ rule "stale head refetches its base"
 begin
   buffer[0].request.base := cache[buffer[0].request.line];
   buffer[0].fetched := true;
+end;
+
+rule "stale parked line refetches its base"
+  park_valid & parked.stale & !parked.fetched & !in_window(parked.request.line)
+==>
+begin
+  parked.request.base := cache[parked.request.line];
+  parked.fetched := true;
 end;
 
 -- fold sequencer steps take free macro slots between pipeline cycles
@@ -438,9 +481,36 @@ begin
   if buffer_count > 0 then
     buffer[0].waiting := false;
   endif;
+  if park_valid then
+    parked.waiting := false;
+  endif;
   if FOLD_QUEUE_LEVEL & AREA_WORDS - used() < trigger() then
     fold_pending := true;
   endif;
+end;
+
+-- issue into stage 0 with a reservation for a store
+procedure issue(r : request_t; reserve : reserve_t);
+begin
+  flight[0].busy := true;
+  flight[0].request := r;
+  flight[0].retired := retired[r.line];
+  flight[0].forward := FORWARD_NONE;
+  if r.op = OP_STORE then
+    flight[0].reserve := reserve;
+    reserved := reserved + reserve;
+  endif;
+end;
+
+procedure pop_buffer();
+begin
+  for i : buffer_index_t do
+    if i < buffer_count - 1 then
+      buffer[i] := buffer[i + 1];
+    endif;
+  endfor;
+  buffer_count := buffer_count - 1;
+  undefine buffer[buffer_count];
 end;
 
 -- one clock cycle of the request pipeline; hold models a full response buffer
@@ -451,6 +521,8 @@ ruleset hold : boolean do
   ==>
   var
     can_issue : boolean;
+    park_go : boolean;
+    park_now : boolean;
     e : entry_t;
     w : word_t;
     l : line_t;
@@ -501,7 +573,8 @@ ruleset hold : boolean do
           undefine f.old_diff;
           undefine f.retired;
           undefine f.forward;
-          reserved := reserved - RESERVE_WORDS;
+          reserved := reserved - f.reserve;
+          undefine f.reserve;
           if f.new_diff = 0 then
             clear_entry(f.entry);
           else
@@ -568,40 +641,54 @@ ruleset hold : boolean do
       endalias;
     endif;
 
-    -- stage 0: hazard check and issue from the buffer head
+    -- stage 0: hazard check and issue from the parked line or the buffer head.
+    -- a head that waits for space, for its line's token or for a refetch is parked
+    -- when no line is, and later requests to the parked line wait behind it
     free_words := AREA_WORDS - used();
-    can_issue := buffer_count > 0 & !(RESPONSE_HOLD & hold);
+    park_go := park_valid & !(RESPONSE_HOLD & hold);
+    if park_go then
+      if parked.stale & !parked.fetched then
+        park_go := false;
+      elsif parked.request.op = OP_STORE then
+        if in_window(parked.request.line) | reserved + bound(parked.request.line) > free_words | parked.waiting then
+          park_go := false;
+        endif;
+      endif;
+    endif;
+    can_issue := buffer_count > 0 & !(RESPONSE_HOLD & hold) & !park_go;
+    park_now := false;
     if can_issue then
       alias b : buffer[0] do
-        if b.stale & !b.fetched then
+        if PARK_KEEPS_LINE_ORDER & park_valid & b.request.line = parked.request.line then
           can_issue := false;
+        elsif b.stale & !b.fetched then
+          can_issue := false;
+          park_now := PARKING & !park_valid;
         elsif b.request.op = OP_STORE then
           if in_window(b.request.line) then
             can_issue := false;
+            park_now := PARKING & !park_valid;
           elsif reserved + RESERVE_WORDS > free_words | b.waiting then
             can_issue := false;
             if !RECHECK_EVERY_CYCLE then
               b.waiting := true;
             endif;
+            park_now := PARKING & !park_valid;
           endif;
         endif;
       endalias;
     endif;
     if can_issue then
-      flight[0].busy := true;
-      flight[0].request := buffer[0].request;
-      flight[0].retired := retired[buffer[0].request.line];
-      flight[0].forward := FORWARD_NONE;
-      if buffer[0].request.op = OP_STORE then
-        reserved := reserved + RESERVE_WORDS;
-      endif;
-      for i : buffer_index_t do
-        if i < buffer_count - 1 then
-          buffer[i] := buffer[i + 1];
-        endif;
-      endfor;
-      buffer_count := buffer_count - 1;
-      undefine buffer[buffer_count];
+      issue(buffer[0].request, RESERVE_WORDS);
+      pop_buffer();
+    elsif park_go then
+      issue(parked.request, bound(parked.request.line));
+      undefine parked;
+      park_valid := false;
+    elsif park_now then
+      parked := buffer[0];
+      park_valid := true;
+      pop_buffer();
     endif;
 
     -- fold trigger on committed free words
@@ -634,16 +721,29 @@ invariant "a waiting store has nothing to wait for"
   reserved > 0 | fold_pending | fold_state != FOLD_IDLE;
 
 invariant "a store waits for a fold that never comes"
-  !(buffer_count > 0 & buffer[0].request.op = OP_STORE & buffer[0].waiting) |
+  !(buffer_count > 0 & buffer[0].request.op = OP_STORE & buffer[0].waiting |
+    park_valid & parked.request.op = OP_STORE & parked.waiting) |
   reserved > 0 | fold_pending | fold_state != FOLD_IDLE;
 
 invariant "a store in a fold window has no token coming"
-  !(buffer_count > 0 & buffer[0].request.op = OP_STORE & in_window(buffer[0].request.line)) |
+  !(buffer_count > 0 & buffer[0].request.op = OP_STORE & in_window(buffer[0].request.line) |
+    park_valid & parked.request.op = OP_STORE & in_window(parked.request.line)) |
   fold_state = FOLD_WALK;
+
+invariant "a parked store has nothing to wait for"
+  !(park_valid & parked.request.op = OP_STORE & !in_window(parked.request.line) &
+    !(parked.stale & !parked.fetched) &
+    reserved + bound(parked.request.line) > AREA_WORDS - used()) |
+  reserved > 0 | fold_pending | fold_state != FOLD_IDLE;
+
+invariant "a stale parked line has no refetch coming"
+  !(park_valid & parked.stale & !parked.fetched) | !in_window(parked.request.line) | fold_state = FOLD_WALK;
 
 cover "store waits for space" buffer_count > 0 & buffer[0].request.op = OP_STORE & reserved + RESERVE_WORDS > AREA_WORDS - used() & fold_state != FOLD_IDLE;
 cover "store appended during a fold" FOLD_THRESHOLD <= RESERVE_WORDS | fold_state != FOLD_IDLE & used() > (fold_tail - head + 2 * AREA_WORDS) % (2 * AREA_WORDS);
 cover "read forwarded from an in-flight store" exists s : stage_t do flight[s].busy & flight[s].request.op = OP_READ & flight[s].forward = FORWARD_DONE endexists;
 cover "token arrives between issue and entry select" exists s : stage_t do flight[s].busy & s <= 2 & s >= 1 & !flight[s].retired & retired[flight[s].request.line] endexists;
-cover "read waits behind a store that waits for space" buffer_count = 2 & buffer[0].request.op = OP_STORE & buffer[1].request.op = OP_READ & reserved + RESERVE_WORDS > AREA_WORDS - used();
+cover "read waits behind a parked store to its line" !PARKING | park_valid & parked.request.op = OP_STORE & buffer_count > 0 & buffer[0].request.op = OP_READ & buffer[0].request.line = parked.request.line;
+cover "store waits for space behind a parked store" !PARKING | park_valid & buffer_count > 0 & buffer[0].request.op = OP_STORE & reserved + RESERVE_WORDS > AREA_WORDS - used();
+cover "request issues while a store is parked" !PARKING | park_valid & parked.request.op = OP_STORE & flight[1].busy;
 cover "store waits in a fold window" buffer_count > 0 & buffer[0].request.op = OP_STORE & in_window(buffer[0].request.line);
