@@ -87,9 +87,12 @@ module line_index (
     end
   end
 
-  always_comb begin
-    store_word = copy_word[store_index];
-    store_word[8*copy_position[store_index] +: 8] = copy_entry[store_index];
+  // The entry byte is chosen position by position. A part-select at a
+  // variable offset became a shift with a negative start in the Verilog that
+  // synthesis writes back, and the simulator read that select wrongly.
+  for (genvar position = 0; position < 8; position++) begin : g_store_byte
+    assign store_word[8*position +: 8] = copy_position[store_index] == position ? copy_entry[store_index]
+                                                                              : copy_word[store_index][8*position +: 8];
   end
 
   assign ram_address = write_valid ? write_address : read_address;
