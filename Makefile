@@ -199,13 +199,14 @@ top-clean:
 
 # sign-off
 # 'make signoff' builds both levels from the RTL to GDS and runs the sign-off
-# command in full on each, slice first. It runs outside CI.
+# command in full on each, slice first, and then the project's own checks
+# (mk/checks.mk), which read its layouts. It runs outside CI.
 SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff signoff-slice signoff-top
 signoff: slice-final-views top-final
 	$(MAKE) memory-check
-	$(MAKE) signoff-slice signoff-top
+	$(MAKE) -k signoff-slice signoff-top checks
 
 signoff-slice:
 	signoff run signoff/spu_slice.toml --out $(SIGNOFF_OUT)/spu_slice
