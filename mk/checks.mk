@@ -1,8 +1,5 @@
 # own sign-off checks
-# Four checks of what the sign-off command leaves out: flat timing across the
-# levels, the SLVT share, the slice's utilization and the clock insertion at
-# the port registers of both levels, read flat. Their inputs default to the
-# results of 'make signoff'.
+# Their inputs default to the results of 'make signoff'.
 
 CHECKS_DIR = build/checks
 FLAT_SLICE_LAYOUT ?= $(SIGNOFF_OUT)/spu_slice
@@ -17,7 +14,7 @@ SLVT_SHARE_MAX = 28
 PORT_SKEW_PCT = 5
 PORT_SKEW_PS = 30
 
-.PHONY: checks flat-timing slvt-share slice-utilization port-skew checks-cases checks-placed-layout
+.PHONY: checks flat-timing slvt-share slice-utilization port-skew checks-cases
 checks: flat-timing slvt-share slice-utilization port-skew
 
 # flat timing
@@ -71,21 +68,24 @@ $(SLVT_RUNS): slvt-share-%:
 slice-utilization: memory-set
 	mkdir -p $(CHECKS_DIR)
 	$(SLICE_FLOW) NUM_CORES=1 run RUN_SCRIPT=scripts/slice_utilization.tcl RUN_LOG_NAME_STEM=check_utilization \
-	  CHECK_DATABASE=$(abspath $(UTILIZATION_DATABASE)) >$(CHECKS_DIR)/slice_utilization.log 2>&1; \
+	  CHECK_DATABASE=$(UTILIZATION_DATABASE) >$(CHECKS_DIR)/slice_utilization.log 2>&1; \
 	  status=$$?; grep -E "^(UTILIZATION|slice-utilization:|Error)" $(CHECKS_DIR)/slice_utilization.log; exit $$status
 
-# placed layouts
-# Stand-ins for the sign-off layouts, written from the placed databases with
-# estimated parasitics, so that the flat checks can be tried before routing.
-# The clocks are then ideal: FLAT_IDEAL_CLOCKS=1 on the flat timing.
-PLACED_SLICE_DATABASE ?= $(SLICE_RESULTS)/3_place.odb
-PLACED_TOP_DATABASE ?= $(TOP_RESULTS)/3_place.odb
+# stand-in layouts
+# Layouts in the sign-off command's form, written from the flow's databases,
+# so that the flat checks can be tried ahead of sign-off. A placed database
+# gets estimated parasitics and needs FLAT_IDEAL_CLOCKS=1 on the flat timing.
+LAYOUT_SLICE_DATABASE ?= $(SLICE_RESULTS)/6_final.odb
+LAYOUT_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+LAYOUT_TOP_DATABASE ?= $(TOP_RESULTS)/6_final.odb
+LAYOUT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 
-checks-placed-layout: memory-set
-	$(SLICE_FLOW) NUM_CORES=1 run RUN_SCRIPT=scripts/placed_layout.tcl RUN_LOG_NAME_STEM=placed_layout \
-	  CHECK_DATABASE=$(abspath $(PLACED_SLICE_DATABASE)) LAYOUT_OUT=$(abspath $(CHECKS_DIR)/placed/spu_slice)
-	$(TOP_FLOW) NUM_CORES=1 run RUN_SCRIPT=scripts/placed_layout.tcl RUN_LOG_NAME_STEM=placed_layout \
-	  CHECK_DATABASE=$(abspath $(PLACED_TOP_DATABASE)) LAYOUT_OUT=$(abspath $(CHECKS_DIR)/placed/spu_top)
+.PHONY: checks-layouts
+checks-layouts: memory-set
+	$(SLICE_FLOW) NUM_CORES=1 run RUN_SCRIPT=scripts/stand_in_layout.tcl RUN_LOG_NAME_STEM=stand_in_layout \
+	  CHECK_DATABASE=$(LAYOUT_SLICE_DATABASE) LAYOUT_SPEF=$(LAYOUT_SLICE_SPEF) LAYOUT_OUT=$(CHECKS_DIR)/layouts/spu_slice
+	$(TOP_FLOW) NUM_CORES=1 run RUN_SCRIPT=scripts/stand_in_layout.tcl RUN_LOG_NAME_STEM=stand_in_layout \
+	  CHECK_DATABASE=$(LAYOUT_TOP_DATABASE) LAYOUT_SPEF=$(LAYOUT_TOP_SPEF) LAYOUT_OUT=$(CHECKS_DIR)/layouts/spu_top
 
 # bad inputs
 # Each case is built from the inputs above and must fail for its own reason:

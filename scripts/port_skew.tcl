@@ -41,6 +41,10 @@ foreach slice $slices {
 }
 
 # insertion
+# A path query on a vertex does not start the search by itself.
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+
 # Each register's insertion is taken midway between its early and late
 # arrival at the active edge, as the port budgets are counted.
 set skew_pct $::env(PORT_SKEW_PCT)

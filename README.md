@@ -64,7 +64,7 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, and KLayout.
 | `tb/` | top-level bench (`tb/spu_tb.sv`) and unit benches (`tb/unit/`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS configurations and Tcl hooks by level |
-| `scripts/` | memory-set script, flow and floorplan checks, views, pictures |
+| `scripts/` | memory-set script, flow, floorplan and own sign-off checks, views, pictures |
 | `designs/`, `signoff/` | sign-off design files, configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, ordering models, integration notes |
 | `runs/` | run records and pictures |
@@ -81,6 +81,8 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, and KLayout.
 | `make unit` | unit benches of the expander, compactor, slice and top |
 | `make model` | the Murphi models, outside CI (about ten minutes) |
 | `make check-cases` | every own check shown failing on its bad input |
+| `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels |
+| `make checks-cases` | each of those checks shown failing on its bad input |
 
 ## Open items
 
