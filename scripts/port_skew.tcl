@@ -73,12 +73,12 @@ proc summary {values} {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  return [list [llength $values] $low $high $mean [expr {$high - $low}]]
+  return [list [llength $values] $low $high $mean [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
 }
 
-# Every port register of either level must lie within the limit of the
-# mean of all of them, since each level counts its port budgets from its own
-# mean arrival.
+# Each level counts its port budgets from its own mean arrival, so the
+# budgets meet across the boundary only if the port registers of both levels
+# lie within the limit of one common mean.
 set failures {}
 dict for {clock entries} $times {
   set period [expr {1e9 * [[sta::find_clock $clock] period]}]
@@ -88,13 +88,12 @@ dict for {clock entries} $times {
     dict lappend by_group $group $value
     lappend all $value
   }
-  lassign [summary $all] count low high mean spread
+  lassign [summary $all] count low high mean spread offset
   dict for {group values} $by_group {
-    puts [format "PORT_SKEW corner=%s clock=%s group=%s registers=%d min_ns=%.4f max_ns=%.4f mean_ns=%.4f spread_ns=%.4f" \
+    puts [format "PORT_SKEW corner=%s clock=%s group=%s registers=%d min_ns=%.4f max_ns=%.4f mean_ns=%.4f spread_ns=%.4f offset_ns=%.4f" \
       $corner $clock $group {*}[summary $values]]
   }
   unset by_group
-  set offset [expr {max($high - $mean, $mean - $low)}]
   puts [format "PORT_SKEW corner=%s clock=%s group=all registers=%d min_ns=%.4f max_ns=%.4f mean_ns=%.4f spread_ns=%.4f offset_ns=%.4f limit_ns=%.4f" \
     $corner $clock $count $low $high $mean $spread $offset $limit]
   if {$offset > $limit} {
