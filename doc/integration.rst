@@ -159,3 +159,14 @@ or estimates until one full run passes at both levels. The run table in
   centre column's register placement, the bus hops and the top's timing, IR
   drop and power are not checked,
 * no testbench run returns from shift mode.
+
+Besides the sign-off command, ``make checks`` runs the project's own checks on
+the sign-off layouts of both levels. The top is timed flat with its eight
+slices as netlists, each level with its own extracted parasitics, at SS and FF
+in both modes. The SLVT share is counted at each level, and the slice's
+standard cells are held between the starting utilization and the flow's
+ceiling of 68% of the free core area. The clock insertion at the port
+registers of both levels is read flat from the top's clock port, and every
+such register must lie within 5% of the period or 30 ps, whichever is larger,
+of their common mean, because each level counts its port budgets from its own
+mean arrival. These checks have not yet run on routed layouts.
