@@ -1,7 +1,8 @@
 # Run through the flow's make target 'run'. It writes a level in the form of
 # the sign-off command's layout and parasitics folders, so that the flat
 # checks can be tried ahead of sign-off. A routed database brings its
-# extracted parasitics (LAYOUT_SPEF), a placed one gets them estimated.
+# extracted parasitics (LAYOUT_SPEF) or has them extracted here, a placed one
+# gets them estimated.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_DATABASE)
@@ -32,6 +33,12 @@ write_verilog -remove_cells $physical $out/layout/final.v
 if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
   foreach corner {slow fast} {
     file copy -force $::env(LAYOUT_SPEF) $out/parasitics/$corner.spef
+  }
+} elseif {[llength [lsearch -all -not [lmap net [$block getNets] {$net getWire}] NULL]] > 0} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach corner {slow fast} {
+    write_spef $out/parasitics/$corner.spef
   }
 } else {
   source $::env(LAYER_PARASITICS_FILE)
