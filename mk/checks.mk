@@ -20,9 +20,9 @@ checks: flat-timing slvt-share slice-utilization port-skew
 # flat timing
 # One sta session for each corner and mode. The cell libraries are the
 # platform's for all three threshold voltages, so that a swap of flavour
-# needs no change here. A session on the eight slices and the top took about
-# 4 GB and 2 minutes with ideal clocks, and 9 GB and 7 minutes with the
-# clocks propagated, so the sessions run one after another.
+# needs no change here. With the routed slice's extracted parasitics, a
+# session took about 4 GB and 3 minutes with ideal clocks, and up to 14 GB and
+# 10 minutes with the clocks propagated, so the sessions run one after another.
 FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)-$(mode)))
 FLAT_LIB_LIST_slow = WC_NLDM_LIB_FILES
 FLAT_LIB_LIST_fast = BC_NLDM_LIB_FILES
