@@ -217,7 +217,7 @@ SIGNOFF_OUT = build/signoff
 .PHONY: signoff signoff-slice signoff-top
 signoff: slice-final-views top-final
 	$(MAKE) memory-check
-	$(MAKE) -k signoff-slice signoff-top checks
+	$(MAKE) -k signoff-slice signoff-top checks verif-netlist
 
 signoff-slice:
 	signoff run signoff/spu_slice.toml --out $(SIGNOFF_OUT)/spu_slice
@@ -240,13 +240,22 @@ signoff-top: top-ir-sources
 SIGNOFF_CI = build/signoff
 SLICE_CI_VIEWS = $(SLICE_WORK)/views_gp
 
-.PHONY: ci ci-function ci-slice-flow ci-early
+.PHONY: ci ci-slice-flow ci-early
 ci:
-	tclsh scripts/ci_summary.tcl $(MAKE) ci-function ci-slice-flow ci-early
+	tclsh scripts/ci_summary.tcl $(MAKE) ci-function-slice+ci-function-top+ci-reset+ci-slice-flow ci-early
 
-ci-function:
-	signoff run signoff/spu_slice.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_slice_function
-	signoff run signoff/spu_top.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_top_function
+# The function checks of both levels run beside the slice flow, so that CI
+# keeps near its time.
+.PHONY: ci-function-slice ci-function-top ci-reset
+
+ci-function-slice:
+	signoff run signoff/spu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ci_slice_function
+
+ci-function-top:
+	signoff run signoff/spu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ci_top_function
+
+ci-reset:
+	$(MAKE) reset-x-rtl
 
 ci-slice-flow: memory-check-cases slice-global-place
 	$(SLICE_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_gp \

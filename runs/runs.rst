@@ -54,6 +54,48 @@ Runs
      - not routed
      - not run
      - 36,929 cells, core 687.5 x 387.5 um
+   * - ``runs/2026-12-23-top-timing.rst``
+     - ``spu_top``
+     - 3e443f9
+     - detailed placement
+     - +13.3 ps
+     - 0
+     - met before the tree
+     - not routed
+     - not run
+     - 37,112 cells
+   * - ``runs/2026-12-23-slice-throughput.rst``
+     - ``spu_slice``
+     - b0a9290
+     - detailed placement
+     - -60.2 ps
+     - -39.9 ns
+     - -5.5 ps at FF before the tree
+     - not routed
+     - not run
+     - 71,911 cells
+   * - ``runs/2026-12-23-first-full-pass.rst``
+     - ``spu_slice``
+     - slice of a19ebed, flow of 6b3b26a
+     - GDS, full sign-off
+     - -193.7 ps (sign-off, SS)
+     - -448.4 ns
+     - -66.1 ps at FF
+     - none
+     - 0 judged (20,481 stock-rule markers)
+     - 11,942 um2 of cells, 72,856 cells
+   * - ``runs/2026-12-23-first-full-pass.rst``
+     - ``spu_top``
+     - 3e443f9
+     - clock tree; global routing stopped
+     - -582.5 ps (flow, scan free)
+     - not read
+     - -512.5 ps (mixed corners)
+     - 16,084 markers at the pin fields
+     - not run
+     - 37,112 cells
 
-Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL) and
-``runs/2026-12-23-ordering-models.rst`` (Murphi models).
+Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
+``runs/2026-12-23-ordering-models.rst`` (Murphi models) and
+``runs/2026-12-23-coverage.rst`` (coverage). Clock-tree trials:
+``runs/2026-12-23-clock-trees.rst``.

@@ -8,7 +8,7 @@ cache when its record area fills. The block is built on ASAP7 at 1.06 GHz
 (943.4 ps) as eight hardened slices (`spu_slice`, five `fakeram_256x64` macros
 each) and a top level (`spu_top`).
 
-![Placed spu_top: eight slices in two rows, the spine and the centre column](runs/pictures/spu_top_placed.png)
+![Routed spu_slice: pins on the north edge, delta macros in two columns, the index macro between them](runs/pictures/spu_slice_routed.png)
 
 The design is **not signed off**. The open items are listed in
 `signoff/pending` and below.
@@ -17,22 +17,27 @@ The design is **not signed off**. The open items are listed in
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Read latency at the slice boundary | at most 9 cycles | 7 | bench `+test=latency`, RTL, `runs/2026-12-23-rtl-bench.rst` |
-| Host throughput while slices fold | at least 500 lines per 1000 cycles | 491 (miss) | bench `+test=workload`, RTL, `runs/2026-12-23-rtl-bench.rst` |
+| Read latency at the slice boundary | at most 9 cycles | 7 | bench `+test=latency`, RTL, `runs/2026-12-23-slice-throughput.rst` |
+| Host throughput while slices fold | at least 500 lines per 1000 cycles | 500 (seeds 1 to 100 at 500) | bench `+test=workload`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Per-slice burst rate | one line every 2 cycles | 2.00 cycles per line, every slice | bench `+test=latency` |
-| Core clock, setup at SS | 943.4 ps | slice -134.5 ps, top -583.5 ps after placement (miss) | `runs/2026-12-23-placement.rst` |
-| Hold at FF | no violation | slice -4.2 ps before the clock tree (estimate) | `runs/2026-12-23-placement.rst` |
-| Slice size | about 22,000 cells | 72,861 (miss) | `runs/2026-12-23-placement.rst` |
-| Top size | about 15,000 cells | 36,929 (miss) | `runs/2026-12-23-placement.rst` |
-| Slice starting utilization | 52% | 52% start, 54.1% at global placement | `runs/2026-12-23-placement.rst` |
+| Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons) | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst` |
+| Mutants | 26 of 30 and 14 of 20 caught | slice passes with six survivors; top as in CI | `signoff run --only mutants` |
+| Core clock, setup at SS, placed | within 47 ps | slice -60.2 ps (miss), top +13.3 ps | `runs/2026-12-23-slice-throughput.rst`, `runs/2026-12-23-top-timing.rst` |
+| Core clock, routed slice | met | setup -193.7 ps at SS, hold -66.1 ps at FF, on the RTL of a19ebed (miss) | `runs/2026-12-23-first-full-pass.rst` |
+| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-23-first-full-pass.rst` |
+| Top layout | routed, GDS, sign-off | clock tree built; global routing overflows at the pin fields (miss) | `runs/2026-12-23-first-full-pass.rst` |
+| Slice size | about 22,000 cells | 71,911 after synthesis (miss) | `runs/2026-12-23-slice-throughput.rst` |
+| Top size | about 15,000 cells | 37,112 (miss) | `runs/2026-12-23-top-timing.rst` |
+| Slice starting utilization | 52% | 52% start | flow settings |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only in the flow) | flow settings |
-| Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists and LEFs | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | not measured (no passing workload on a routed netlist yet) | |
+| Scan shift | every chain shifts | passes on the routed slice (4 chains) and the top after its tree (8 chains) | `make scan-shift-slice`, `make scan-shift-top` |
+| Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
 
-The figures come from the runs named in `runs/`. Timing figures are at the
-slow corner with placement parasitics and ideal clocks, and the SRAM views are
-typical-only, so they are estimates.
+Timing figures before routing are at placement parasitics with ideal clocks.
+The SRAM views are typical-only, so figures on paths through them are
+estimates.
 
 ## Test command
 
@@ -40,8 +45,9 @@ typical-only, so they are estimates.
 make ci
 ```
 
-This runs the sign-off function checks (`signoff run --only lock,design,bench`)
-at both levels, the slice flow through global placement with its own checks
+This runs the sign-off function checks (`signoff run --only
+lock,design,bench,coverage,mutants`) at both levels, the four-state reset
+simulation of the RTL, the slice flow through global placement with its own checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, floorplan and scan targets, memory set), and `signoff run --early`
 on the placed slice and on the top's synthesized netlist. It closes with a line
@@ -51,7 +57,8 @@ on the placed slice and on the top's synthesized netlist. It closes with a line
 
 The project needs the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the
-ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, and KLayout.
+ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
+and KLayout.
 `make model` needs rumur (Debian package `rumur`).
 
 ## Layout of the repository
@@ -76,6 +83,10 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, and KLayout.
 | --- | --- |
 | `make ci` | the CI checks above |
 | `make all` | both levels through placement with timing and floorplan checks |
+| `make signoff` | both levels from the RTL to GDS, the sign-off command at each, and the own checks; outside CI |
+| `make scan-shift-slice`, `make scan-shift-top` | scan shift simulation through every chain of a level's netlist |
+| `make reset-x-rtl`, `make reset-x-netlist` | four-state reset simulation of the control outputs |
+| `make verif-cases` | the scan and reset simulations shown failing on bad inputs |
 | `make slice-place`, `make top-place` | one level through detailed placement |
 | `make bench` | a local Verilator build of the bench and its runs |
 | `make unit` | unit benches of the expander, compactor, slice and top |
@@ -86,14 +97,19 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, and KLayout.
 
 ## Open items
 
-- Host throughput in the workload is 491 lines per 1000 cycles against 500.
-- Setup timing misses by 134.5 ps in the slice and 583.5 ps at the top after
-  placement; clock trees, routing, GDS, sign-off runs, IR drop, DRC and LVS have
-  not been run.
-- The slice is 72,861 cells against 22,000 planned and 66,000 allowed by the
-  sign-off size check; the top, at 36,929 cells, is more than twice its plan.
-- `DATAPATH_BYTES` is 32. A 16-byte expander and compactor, which would halve
-  the slice's rate to one line every four cycles, has not been built, so its
-  size is unknown.
-- Mutants and coverage are not in CI yet, since the bench does not pass in full.
-- No scan shift simulation and no four-state reset simulation exist yet.
+- The top's global routing overflows at the host and page-cache pin fields,
+  which are packed into 80 um at the centre column; no routed top, GDS or
+  top sign-off run exists yet.
+- The slice's first full pass (RTL of a19ebed) misses setup by 193.7 ps and
+  hold by 66.1 ps. Its clock gates are reached 100 to 200 ps ahead of their
+  registers, and the input buffer's gate enables come from pins in the same
+  cycle (`runs/2026-12-23-clock-trees.rst`). The current RTL misses by
+  60.2 ps after placement.
+- The top repairs only setup after its tree: hold repair ran out of buffers.
+- Power and IR drop have not been measured.
+- The slice is 71,911 cells against 22,000 planned and 66,000 allowed; the
+  top, at 37,112 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
+- Six mutants survive at the slice (inside the bars) and have no better test
+  yet.
+- With the two resets apart at power-up, `ctl_clk_out` and the AXI4-Lite port
+  stay unknown in the four-state simulation (`make reset-x-rtl-apart`).
