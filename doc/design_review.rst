@@ -387,6 +387,81 @@ Model checking of the ordering rules
      - ``pipeline_fold_end_early``
      - fixed
 
+Findings of the first full pass
+===============================
+
+The first runs of the clock trees, routing, gate-level simulation and the
+sign-off checks found these faults. Each is kept open or closed as its status
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The slice's input-buffer and fold-line clock gates take their enables
+       from ``req_valid``, ``base_valid`` and ``base_last`` in the cycle they
+       arrive. After the tree a gate's clock pin is reached 100 to 200 ps
+       ahead of its registers, so these enables missed by up to 393 ps.
+     - serious
+     - Registering every input at the slice edge met those paths but
+       lengthened the credit loop, and was not kept. The base beats are now
+       registered at the pins with the fold window unchanged; the request
+       side is open.
+     - slice sign-off ``slack``, ``runs/2026-12-23-clock-trees.rst``
+     - open
+   * - F2
+     - The control clock divider stopped one cycle after both synchronized
+       resets asserted. From a random start it could stop before any
+       ``ctl_clk`` edge, so the AXI4-Lite port registers kept their start
+       values through the reset.
+     - serious
+     - The divider stops two cycles after both resets, and toggles in each
+       of them.
+     - sign-off ``gatesim``, ``make reset-x-rtl``
+     - fixed, gate level not rerun
+   * - F3
+     - The index entry byte was written as a part-select at a variable
+       offset. Synthesis wrote it back as a select with a negative start,
+       which the simulator read wrongly, so every bench run failed on the
+       RTL as Yosys reads it and the mutant check could not start.
+     - minor
+     - The byte is selected position by position.
+     - sign-off ``mutants``
+     - fixed
+   * - F4
+     - A store without space in its page waited at the head of its slice's
+       buffer while the page's fold queued behind another page's fold, and
+       the host stalled. This, not the fold window, was most of the
+       throughput miss.
+     - serious
+     - A parked line for the one waiting head, a smaller reservation while
+       parked, the fold of a parked store's page first, and five credits.
+     - ``+test=workload``, ``pipeline.m`` with parking
+     - fixed
+   * - F5
+     - The top's host and page-cache pins are packed into 80 um at the centre
+       column, where global routing found no horizontal capacity along the
+       die edge and could not remove its overflow.
+     - serious
+     - The pin fields must be widened or spread over more layers.
+     - top global routing, ``runs/2026-12-23-first-full-pass.rst``
+     - open
+   * - F6
+     - With the two resets apart at power-up the divider is never forced, so
+       ``ctl_clk_out`` and the AXI4-Lite port stay unknown in a four-state
+       simulation.
+     - minor
+     - None yet. A two-state start toggles from any value.
+     - ``make reset-x-rtl-apart``
+     - open
+
 Changes against the architecture
 ================================
 
