@@ -88,8 +88,13 @@ hundred of them at the two pin fields::
 
 The host pins (north) and page-cache pins (south) are packed into 80 um at
 the centre column, where the rows along the die edge have no horizontal
-capacity left. The pin fields must be widened, or the pins moved to more
-layers, before the top can be routed.
+capacity left. A trial with the pin fields widened to 240 um
+(``PORT_REACH_UM`` 100 in place of 20, flow variant ``pins``, same RTL and
+views) still entered the extra overflow iterations and had not converged
+after 13 of them, when it was stopped, so the width alone does not clear it.
+Its congestion map was not read. The pins may need more layers, or the
+pin-side registers and the spine's routing need another look, before the top
+can be routed.
 
 Not run
 -------
