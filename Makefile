@@ -220,7 +220,7 @@ signoff: slice-final-views top-final
 	$(MAKE) -k signoff-slice signoff-top checks verif-netlist
 
 signoff-slice:
-	signoff run signoff/spu_slice.toml --out $(SIGNOFF_OUT)/spu_slice
+	signoff run signoff/spu_slice.toml -j 8 --record --out $(SIGNOFF_OUT)/spu_slice
 
 # IR-drop feed points of the top at its bumps, from the routed top's M9 straps
 .PHONY: top-ir-sources
@@ -229,7 +229,7 @@ top-ir-sources:
 	  $(OPENROAD) -no_splash -exit scripts/ir_sources.tcl
 
 signoff-top: top-ir-sources
-	signoff run signoff/spu_top.toml --out $(SIGNOFF_OUT)/spu_top
+	signoff run signoff/spu_top.toml -j 8 --record --out $(SIGNOFF_OUT)/spu_top
 
 # continuous integration
 # One entry point for CI: the function checks of both levels, the slice flow

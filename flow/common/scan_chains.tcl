@@ -318,6 +318,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[llength $buffers] > 0} {
       set net [[[lindex $buffers 0] findITerm Y] getNet]
     }
+  } elseif {[llength $members] > 0} {
+    # The ports were buffered before the chains existed, when scan_in had
+    # no load, so the chain starts behind a port buffer of its own.
+    set port_bterm [$block findBTerm "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm Y] connect $net
+    set box [$port_bterm getBBox]
+    $buffer setLocation [$box xMin] [expr {min([$box yMin], [[$block getCoreArea] yMax] - 270)}]
+    $buffer setPlacementStatus PLACED
   }
   foreach flop $members {
     [$flop findITerm SI] connect $net

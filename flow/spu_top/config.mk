@@ -15,9 +15,15 @@ export SDC_FILE = constraints/spu_top_func.sdc
 
 # floorplan
 export SPINE_HEIGHT_UM = 70
-export COLUMN_WIDTH_UM = 40
+# The centre column carries the host pins on the north edge and the
+# page-cache pins on the south edge within its own width: the slices reach to
+# the die's edge and block M2 to M6, so a pin over a slice has no horizontal
+# way into the column (global routing overflowed there, capacity 0, with pin
+# fields of 80 and 240 um). 846 host pins on M5 and M7 at two tracks need 47
+# um of edge; 60 um leaves room for the M7 straps.
+export COLUMN_WIDTH_UM = 60
 export PAIR_CHANNEL_UM = 6
-export PORT_REACH_UM = 20
+export PORT_REACH_UM = 0
 export CORE_MARGIN_UM = 1.08
 export PRE_FLOORPLAN_TCL = flow/spu_top/outline.tcl
 export POST_FLOORPLAN_TCL = flow/spu_top/pins.tcl
