@@ -1,5 +1,6 @@
 module merge_stage #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit LATE_READY = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -49,6 +50,12 @@ module merge_stage #(
   logic             skid_select;
   logic             out_clk;
   logic             skid_clk;
+  logic             out_enable;
+  logic             skid_enable;
+  logic             out_last_next;
+  logic [WIDTH-1:0] out_data_next;
+  logic             skid_last_next;
+  logic [WIDTH-1:0] skid_data_next;
 
   // arrivals
   // both inputs are granted only while the stage is empty and no line is
@@ -158,10 +165,18 @@ module merge_stage #(
     end
   end
 
+  // clock gate enables
+  // With LATE_READY the gates open for every load that out_ready could
+  // allow, and out_ready only chooses between the new and the held value. A
+  // ready from an input port reaches the registers' data pins in time, but
+  // not a clock gate's enable, whose clock comes ahead of the registers'.
+  assign out_enable = LATE_READY ? (arrive | (~parked & skid_valid)) : load_out;
+  assign skid_enable = LATE_READY ? (arrive & ~parked & ~skid_valid) : load_skid;
+
   // output register
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (load_out),
+    .enable      (out_enable),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -171,28 +186,49 @@ module merge_stage #(
   // for out_ready, which only enables the load.
   assign out_from_skid = skid_valid & ~parked;
   assign out_select = {~out_from_skid & first, ~out_from_skid & ~first, out_from_skid};
-
-  always_ff @(posedge out_clk) begin
-    out_last_q <= |(out_select & {in_last[1], in_last[0], skid_last});
-    out_data_q <= ({WIDTH{out_select[2]}} & in_data[1])
-                | ({WIDTH{out_select[1]}} & in_data[0])
-                | ({WIDTH{out_select[0]}} & skid_data);
-  end
+  assign out_last_next = |(out_select & {in_last[1], in_last[0], skid_last});
+  assign out_data_next = ({WIDTH{out_select[2]}} & in_data[1])
+                       | ({WIDTH{out_select[1]}} & in_data[0])
+                       | ({WIDTH{out_select[0]}} & skid_data);
 
   // shared skid entry
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (load_skid),
+    .enable      (skid_enable),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   assign skid_select = both ? ~first : first;
+  assign skid_last_next = in_last[skid_select];
+  assign skid_data_next = ({WIDTH{skid_select}} & in_data[1]) | ({WIDTH{~skid_select}} & in_data[0]);
 
-  always_ff @(posedge skid_clk) begin
-    skid_source <= skid_select;
-    skid_last <= in_last[skid_select];
-    skid_data <= ({WIDTH{skid_select}} & in_data[1]) | ({WIDTH{~skid_select}} & in_data[0]);
+  if (LATE_READY) begin : g_late_ready
+    always_ff @(posedge out_clk) begin
+      if (load_out) begin
+        out_last_q <= out_last_next;
+        out_data_q <= out_data_next;
+      end
+    end
+
+    always_ff @(posedge skid_clk) begin
+      if (load_skid) begin
+        skid_source <= skid_select;
+        skid_last <= skid_last_next;
+        skid_data <= skid_data_next;
+      end
+    end
+  end else begin : g_ready
+    always_ff @(posedge out_clk) begin
+      out_last_q <= out_last_next;
+      out_data_q <= out_data_next;
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_source <= skid_select;
+      skid_last <= skid_last_next;
+      skid_data <= skid_data_next;
+    end
   end
 
   assign in_ready = ready_q;

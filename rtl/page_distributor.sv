@@ -71,7 +71,6 @@ module page_distributor
   logic                         stale_now;
   logic [2:0]                   beat_slice;
   logic [2:0]                   token_slice;
-  logic                         beat_clk;
 
   // host input stage
   // the page hash and the credit count use the registered beat a cycle
@@ -84,14 +83,10 @@ module page_distributor
     waiting <= host_req_valid & ~ready_q;
   end
 
-  clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (host_req_valid),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  // The beat registers take the pins in every cycle. An enable made from
+  // host_req_valid reached a clock gate too late for the input budget, and
+  // every reader qualifies the registers with beat_valid or waiting.
+  always_ff @(posedge clk) begin
     beat_op <= host_req_op;
     beat_addr <= host_req_addr;
     beat_tag <= host_req_tag;
