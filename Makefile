@@ -125,6 +125,13 @@ slice-grt: slice-cts
 
 slice-route: slice-grt
 	$(SLICE_FLOW) route
+	$(MAKE) $(SLICE_RESULTS)/5_4_eco.odb
+
+# hold repair on the routed slice with extracted parasitics; only the nets
+# that it touches are routed again
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(SLICE_RESULTS)/5_route.odb
 
 slice-final: slice-route
 	$(SLICE_FLOW) finish
@@ -194,12 +201,24 @@ top-check-floorplan: top-place
 .PHONY: top-cts top-grt top-route top-final
 top-cts: top-place
 	$(TOP_FLOW) cts
+	$(MAKE) $(TOP_RESULTS)/4_2_hold.odb
+
+# hold repair after the tree in a session of the fast corner alone, since the
+# control clock's latency mixes the corners when both are loaded
+$(TOP_RESULTS)/4_2_hold.odb: $(TOP_RESULTS)/4_1_cts.odb
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_corner.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast
+	cp $@ $(TOP_RESULTS)/4_cts.odb
 
 top-grt: top-cts
 	$(TOP_FLOW) grt
 
 top-route: top-grt
 	$(TOP_FLOW) route
+	$(MAKE) $(TOP_RESULTS)/5_4_eco.odb
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS=fast
+	cp $@ $(TOP_RESULTS)/5_route.odb
 
 top-final: top-route
 	$(TOP_FLOW) finish

@@ -74,3 +74,13 @@ set_output_delay {*}$core_side -max 471.7 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 set_input_delay {*}$core_side -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_side -min 0 [get_ports {scan_en test_mode}]
+
+# The flow times both modes in one run with scan enable and test mode free.
+# Both change only in shift mode, whose clock has ten times the period
+# (spu_top_shift.sdc), so there their paths get ten cycles. Into a slice they
+# meet the slice's own enable tree, which a single cycle cannot hold.
+# Sign-off holds both at 0 in func mode and reads none of this.
+if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE) == 1} {
+  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
+  set_multicycle_path 9 -hold -end -from [get_ports {scan_en test_mode}]
+}

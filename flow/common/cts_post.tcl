@@ -42,6 +42,9 @@ foreach entry $memory_clock_pins {
 if {[info exists ::env(CLOCK_GATE_ALIGN)]} {
   source flow/common/gate_latency.tcl
 }
+if {[info exists ::env(CLOCK_GATE_BALANCE)]} {
+  source flow/common/gate_balance.tcl
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -37,6 +37,20 @@ foreach inst [$block getInsts] {
     lappend gates $name
   }
 }
+
+# ICG_SPLIT_ONLY limits the split to the gates that it names.
+if {[info exists ::env(ICG_SPLIT_ONLY)]} {
+  set gates [lmap name $gates {
+    set listed 0
+    foreach pattern $::env(ICG_SPLIT_ONLY) {
+      if {[string match $pattern $name]} {
+        set listed 1
+      }
+    }
+    expr {$listed ? $name : [continue]}
+  }]
+}
+
 set clones 0
 foreach name $gates {
   set gate [$block findInst $name]

@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = spu_top
 MEMORIES = fakeram_256x64
 SLICE_VIEWS ?= build/flow/spu_slice/views
 BLOCK_LEFS = $(SLICE_VIEWS)/spu_slice.lef
-BLOCK_SLOW_LIBS = $(SLICE_VIEWS)/spu_slice_slow.lib
+export BLOCK_SLOW_LIBS = $(SLICE_VIEWS)/spu_slice_slow.lib
 BLOCK_FAST_LIBS = $(SLICE_VIEWS)/spu_slice_fast.lib
 BLOCK_TYPICAL_LIBS = $(SLICE_VIEWS)/spu_slice_typical.lib
 include flow/common/asap7.mk
@@ -68,13 +68,25 @@ export ADDITIONAL_GDS = $(SLICE_VIEWS)/spu_slice.gds
 # clock tree and routing
 # The tree builder strings delay buffers ahead of the control clock gate; its
 # clock pin is moved back up the chain after the tree (gate_latency.tcl).
-# Only setup is repaired after the tree, up to the worst 5% of endpoints, and
-# the repair after global routing is skipped. Hold repair stopped at the
-# buffer limit (RSZ-0060, 11,016 buffers): with both corners loaded the
-# control clock's latency mixes them, and a scan hop from the register file
-# read -512 ps that no buffer count mends.
-export POST_CTS_REPAIR = setup
+# The gates whose enables come from input ports are split by location, so
+# that each clone is a leaf driver and its clock pin is reached late enough
+# for the port's budget. The host ports reach no gate enable (the host
+# response stage takes host_rsp_ready on its data pins, and the host input
+# stage is ungated). Every gate of clk then gets delay buffers until its
+# registers' median meets the free registers' median (gate_balance.tcl).
+export ICG_GROUP_SIZE = 24
+export ICG_SPLIT_CELL = ICGx1_ASAP7_75t_L
+export ICG_SPLIT_ONLY = u_fold_mux.u_fold_port.* u_fold_mux.u_breq_port.* u_fold_mux.u_base_gate.*
 export CLOCK_GATE_ALIGN = u_clock_reset.u_ctl_gate.u_cell
 export CLOCK_GATE_CLOCK = ctl_clk
+export CLOCK_GATE_BALANCE = clk
+# Only setup is repaired in the tree step, up to the worst 5% of endpoints;
+# hold follows in a session of the fast corner (make top-cts). With both
+# corners loaded, hold repair stopped at the buffer limit (RSZ-0060, 11,016
+# buffers) on a scan hop from the register file that read -512 ps, since the
+# control clock's latency mixes the corners. The repair after global routing
+# is skipped.
+export POST_CTS_REPAIR = setup
+export HOLD_SETUP_MARGIN = 300
 export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
