@@ -95,6 +95,7 @@ module spu_top
   logic [SLICE_COUNT-1:0]                slice_rst;
   logic [SLICE_COUNT-1:0][3:0]           slice_threshold;
   logic [3:0]                            fold_threshold;
+  logic [1:0][3:0]                       threshold_half;
 
   logic [SLICE_COUNT-1:0]                dist_req_valid;
   request_beat_t                         dist_req;
@@ -177,8 +178,17 @@ module spu_top
 
   // slice registers
   // Every slice takes its reset and its copy of the fold threshold from
-  // registers beside its pins. The threshold reaches the slices a cycle
-  // after the register file.
+  // registers beside its pins. The threshold passes a register for each
+  // half of the spine on the way, since the register file stands at the
+  // spine's west end, so it reaches the slices two cycles after the
+  // register file.
+  for (genvar h = 0; h < 2; h++) begin : g_threshold_half
+    (* keep *)
+    always_ff @(posedge clk) begin
+      threshold_half[h] <= fold_threshold;
+    end
+  end
+
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_slice_registers
     (* keep *)
     always_ff @(posedge clk) begin
@@ -187,7 +197,7 @@ module spu_top
 
     (* keep *)
     always_ff @(posedge clk) begin
-      slice_threshold[s] <= fold_threshold;
+      slice_threshold[s] <= threshold_half[s / (SLICE_COUNT / 2)];
     end
   end
 

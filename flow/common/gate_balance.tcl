@@ -1,11 +1,10 @@
 # Clock gate balance after the tree (POST_CTS_TCL, before timing repair)
 # At the top the tree builder clocked the registers behind the clock gates
-# about 140 ps before the free registers, which are balanced against the
-# slices' insertion, and each gate's clock pin another 100 ps before its
-# registers. Hold then failed between the two groups, and an input port
-# could not reach a gate's enable in time. Each gate of the core clock whose
-# registers' median arrival lies short of the free registers' median gets a
-# chain of delay buffers ahead of its clock pin.
+# about 140 ps before the free registers, and each gate's clock pin another
+# 100 ps before its registers. Hold then failed between the two groups, and
+# an input port could not reach a gate's enable in time. Each gate of the
+# core clock whose registers' median arrival lies short of the free
+# registers' median gets a chain of delay buffers ahead of its clock pin.
 set block [ord::get_db_block]
 set ::balance_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 estimate_parasitics -placement
@@ -138,44 +137,3 @@ foreach entry $gates {
 }
 puts [format "gate balance: %d buffers added, worst gate median %.1f ps from the free registers' median" $total $worst]
 
-# Hardened blocks: a block's registers are reached the view's insertion after
-# its clock pin. The tree builder left the slices' registers about 150 ps
-# ahead of the top's free registers, so hold failed from the slices' outputs.
-set insertion ""
-foreach lib [expr {[info exists ::env(BLOCK_SLOW_LIBS)] ? $::env(BLOCK_SLOW_LIBS) : {}}] {
-  set channel [open $lib r]
-  set text [read $channel]
-  close $channel
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"} $text -> insertion]} {
-    error "gate balance: no max_clock_tree_path in $lib"
-  }
-}
-set blocks 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm clk]
-  if {$clock_pin eq "NULL" || $insertion eq ""} {
-    continue
-  }
-  set arrival [get_property [sta::find_pin [$inst getName]/clk] arrival_max_rise]
-  set shortfall [expr {$target - $arrival - $insertion}]
-  set count [expr {int(floor($shortfall / $step))}]
-  puts [format "gate balance: block %s clock pin %.1f ps, insertion %.1f ps, %.1f ps short of the free registers" \
-    [$inst getName] $arrival $insertion $shortfall]
-  if {$count >= 1} {
-    balance_chain $clock_pin $count "blockbalance_[$inst getName]"
-    incr blocks $count
-  }
-}
-if {$blocks > 0} {
-  estimate_parasitics -placement
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
-      puts [format "gate balance: block %s clock pin now %.1f ps" [$inst getName] \
-        [get_property [sta::find_pin [$inst getName]/clk] arrival_max_rise]]
-    }
-  }
-}
-puts "gate balance: $blocks buffers ahead of hardened blocks"
