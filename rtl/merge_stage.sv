@@ -203,7 +203,10 @@ module merge_stage #(
   assign skid_last_next = in_last[skid_select];
   assign skid_data_next = ({WIDTH{skid_select}} & in_data[1]) | ({WIDTH{~skid_select}} & in_data[0]);
 
+  // The hold of a late-ready register is a data multiplexer, never a clock
+  // gate of its own (no_clock_gate, read by the synthesis script).
   if (LATE_READY) begin : g_late_ready
+    (* no_clock_gate *)
     always_ff @(posedge out_clk) begin
       if (load_out) begin
         out_last_q <= out_last_next;
@@ -211,6 +214,7 @@ module merge_stage #(
       end
     end
 
+    (* no_clock_gate *)
     always_ff @(posedge skid_clk) begin
       if (load_skid) begin
         skid_source <= skid_select;

@@ -14,6 +14,9 @@ opt -purge
 # clock gates
 # Every group of at least eight enabled registers gets an ICG. Its test
 # enable is tied low here and joined to scan_en when the flops become scan flops.
+# Registers marked no_clock_gate keep their enables as data multiplexers,
+# since their enables arrive too late for a gate.
+dffunmap -ce-only a:no_clock_gate
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 
 # registers and logic
