@@ -59,3 +59,4 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # Hold is repaired to 15 ps: flat timing across the levels reads hold inside
 # a block a few ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 15
+export ECO_HOLD_MARGIN = 8

@@ -36,6 +36,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The routed repair keeps a smaller margin than the flow's, enough for flat
+# timing across the levels. At the flow's 15 ps the slice took 6,307 changed
+# cells and the incremental global route overflowed.
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+}
 remove_fillers
 global_route -start_incremental
 repair_timing_helper -hold
@@ -83,7 +89,7 @@ foreach net [dict values $nets] {
 puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route again"
 
 # routing of the touched nets
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
