@@ -125,13 +125,15 @@ slice-grt: slice-cts
 
 slice-route: slice-grt
 	$(SLICE_FLOW) route
-	$(MAKE) $(SLICE_RESULTS)/5_4_eco.odb
 
-# hold repair on the routed slice with extracted parasitics; only the nets
-# that it touches are routed again
-$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb
+# Hold repair on the routed slice with extracted parasitics, routing again
+# only the nets that it touches. It is not in the chain: its detailed route
+# reported 1.1 million violations in the first iteration and was stopped
+# (runs/2026-12-24-release-run.rst).
+.PHONY: slice-eco
+slice-eco: slice-route
 	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $@ $(SLICE_RESULTS)/5_route.odb
+	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb
 
 slice-final: slice-route
 	$(SLICE_FLOW) finish
@@ -214,11 +216,6 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(TOP_FLOW) route
-	$(MAKE) $(TOP_RESULTS)/5_4_eco.odb
-
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
-	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS=fast
-	cp $@ $(TOP_RESULTS)/5_route.odb
 
 top-final: top-route
 	$(TOP_FLOW) finish
