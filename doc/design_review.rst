@@ -450,9 +450,10 @@ says.
        column, where global routing found no horizontal capacity along the
        die edge and could not remove its overflow.
      - serious
-     - The pin fields must be widened or spread over more layers.
-     - top global routing, ``runs/2026-12-23-first-full-pass.rst``
-     - open
+     - The pins stand within the centre column, widened from 40 to 60 um.
+       Global routing of the top then ends with no overflow.
+     - top global routing, ``runs/2026-12-24-top-pins-and-tree.rst``
+     - fixed
    * - F6
      - With the two resets apart at power-up the divider is never forced, so
        ``ctl_clk_out`` and the AXI4-Lite port stay unknown in a four-state
@@ -461,6 +462,32 @@ says.
      - None yet. A two-state start toggles from any value.
      - ``make reset-x-rtl-apart``
      - open
+   * - F7
+     - At the top the tree builder clocked the registers behind clock gates
+       about 140 ps before the free registers, and ``host_rsp_ready``,
+       ``host_req_valid``, ``pc_fold_ready`` and ``pc_base_valid`` fed gate
+       enables. Hold missed by 114.8 ps between the groups, and the port
+       paths by up to 292.9 ps.
+     - serious
+     - Gates are balanced to the free registers after the tree, the fold and
+       base gates are split by location, the host response stage takes its
+       ready on data pins and the host input stage is ungated.
+     - top sign-off ``slack``, ``runs/2026-12-24-top-pins-and-tree.rst``
+     - open until the top's sign-off meets
+   * - F8
+     - Synthesis turned a register's load enable back into a clock gate, so
+       a ready taken on data pins in the RTL reached a gate's enable again.
+     - serious
+     - Registers marked ``no_clock_gate`` keep their enables as multiplexers.
+     - synthesized top, ``runs/2026-12-24-top-pins-and-tree.rst``
+     - fixed
+   * - F9
+     - The fold threshold register at the spine's west end fed the threshold
+       registers of the eastern slices in one cycle across about 500 um.
+     - minor
+     - A register for each half of the spine.
+     - top ``slack``
+     - fixed in the RTL
 
 Changes against the architecture
 ================================
