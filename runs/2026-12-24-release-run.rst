@@ -72,3 +72,51 @@ route then reported 1,097,089 violations in the first iteration at 33 GB and
 was stopped. An earlier attempt at a 15 ps margin (6,307 cells) stopped on
 congestion in the incremental global route. The stage is not in the build
 chain (``make slice-eco``), and the slice was finished without it.
+
+Top
+---
+
+The top was synthesized (38,036 cells), placed and given its tree on the
+slice's clock-tree views (``views_cts``), so that it could start while the
+slice was routed. After the tree and the hold repair in the fast-corner
+session (9,850 buffers, worst -108.8 ps left on scan hops into the control
+registers) it read -173.0 ps of setup at SS (TNS -62.2 ns) and -157.9 ps of
+hold at SS. Global routing ended without overflow in 851 s (M4 at 41.7%,
+the fullest layer), 2,097,558 um of wire.
+
+The clock-tree views put the slices' registers 346 to 493 ps behind their
+clock pin at SS, the routed slice's views 180 to 320 ps. The top's tree
+balances its own registers against that insertion, so on the routed views
+the same database read, at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Setup TNS
+     - Hold
+     - Hold TNS
+   * - SS
+     - -443.9 ps
+     - -502.8 ns
+     - -278.4 ps
+     - -575.7 ns
+   * - FF
+     - -51.5 ps
+     - -0.10 ns
+     - -193.4 ps
+     - -458.5 ns
+
+The worst setup paths run from the western request stage into slices 0 and
+2. Detailed routing of that database reached 35,479 violations after its
+first iteration (45 minutes at 8 threads, 23 GB) and was stopped, since the
+layout could not be signed off against the routed slice's views. The top was
+started again from synthesis on the routed views. The early views serve
+placement only, and the tree must be built on the views of the routed slice.
+
+Not run
+-------
+
+The top's detailed routing, GDS, sign-off run, flat timing, scan shift on
+the routed top, and the own checks that read the top's layout.

@@ -23,17 +23,18 @@ The design is **not signed off**. The open items are listed in
 | Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons) | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 caught | slice passes with six survivors; top as in CI | `signoff run --only mutants` |
 | Core clock, setup at SS, placed | within 47 ps | slice -60.2 ps (miss), top +13.3 ps | `runs/2026-12-23-slice-throughput.rst`, `runs/2026-12-23-top-timing.rst` |
-| Core clock, routed slice | met | setup -193.7 ps at SS, hold -66.1 ps at FF, on the RTL of a19ebed (miss) | `runs/2026-12-23-first-full-pass.rst` |
-| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-23-first-full-pass.rst` |
-| Top layout | routed, GDS, sign-off | clock tree built; global routing overflows at the pin fields (miss) | `runs/2026-12-23-first-full-pass.rst` |
-| Slice size | about 22,000 cells | 71,911 after synthesis (miss) | `runs/2026-12-23-slice-throughput.rst` |
-| Top size | about 15,000 cells | 37,112 (miss) | `runs/2026-12-23-top-timing.rst` |
+| Core clock, routed slice | met | setup -186.1 ps at SS (869 endpoints), hold -63.1 ps at FF (miss) | `runs/2026-12-24-release-run.rst` |
+| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-release-run.rst` |
+| Top layout | routed, GDS, sign-off | global routing without overflow; detailed routing not finished, so no GDS or sign-off run (miss) | `runs/2026-12-24-release-run.rst` |
+| Slice size | about 22,000 cells (66,000 allowed) | 71,402 after synthesis, 65,508 routed without buffers and ties (miss against the plan, within the allowance) | `runs/2026-12-24-release-run.rst` |
+| Top size | about 15,000 cells | 38,036 after synthesis (miss) | `runs/2026-12-24-release-run.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only in the flow) | flow settings |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | not measured (no passing workload on a routed netlist yet) | |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.76%; top not measured | `runs/2026-12-24-release-run.rst` |
 | Scan shift | every chain shifts | passes on the routed slice (4 chains) and the top after its tree (8 chains) | `make scan-shift-slice`, `make scan-shift-top` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
+| Slice power | none given | 36.08 mW at TT on the workload | `runs/2026-12-24-release-run.rst` |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
@@ -97,19 +98,24 @@ and KLayout.
 
 ## Open items
 
-- The top's global routing overflows at the host and page-cache pin fields,
-  which are packed into 80 um at the centre column; no routed top, GDS or
-  top sign-off run exists yet.
-- The slice's first full pass (RTL of a19ebed) misses setup by 193.7 ps and
-  hold by 66.1 ps. Its clock gates are reached 100 to 200 ps ahead of their
-  registers, and the input buffer's gate enables come from pins in the same
-  cycle (`runs/2026-12-23-clock-trees.rst`). The current RTL misses by
-  60.2 ps after placement.
-- The top repairs only setup after its tree: hold repair ran out of buffers.
-- Power and IR drop have not been measured.
-- The slice is 71,911 cells against 22,000 planned and 66,000 allowed; the
-  top, at 37,112 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
-- Six mutants survive at the slice (inside the bars) and have no better test
-  yet.
+- The top has no routed layout, GDS or sign-off run. Its global routing now
+  ends without overflow (pins within a 60 um centre column), but the release
+  run's tree was built on the slice's clock-tree views, whose insertion is
+  about 180 ps longer than the routed slice's, and on the routed views it
+  missed setup by 443.9 ps and hold by 278.4 ps at global route. Its detailed
+  route had 35,479 violations after the first iteration (45 minutes) and was
+  stopped. The top is being rebuilt on the routed slice's views.
+- The routed slice misses setup by 186.1 ps at SS (869 endpoints, worst
+  `req_last` into an input-buffer clock gate's enable) and hold by 63.1 ps at
+  FF. RTL that removes every port-fed gate enable and places at -33.0 ps is
+  on its way (`runs/2026-12-24-slice-timing.rst`), not yet through the flow.
+- The routed hold ECO (`make slice-eco`) does not complete: its detailed
+  route reports about a million violations in the first iteration.
+- Slice clocks: port-register skew 56.0 ps against 47.2 ps, clock slew
+  61.9 ps against 60 ps at TT.
+- Gate-level simulation of the slice fails from one random start (seed2):
+  the top's AXI4-Lite port is still active when the control reset ends.
+- The slice is 71,402 cells after synthesis against 22,000 planned; the top,
+  at 38,036 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
 - With the two resets apart at power-up, `ctl_clk_out` and the AXI4-Lite port
   stay unknown in the four-state simulation (`make reset-x-rtl-apart`).
