@@ -541,6 +541,7 @@ module fold_sequencer (
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic         base_write;
       logic         diff_write;
+      logic         keep;
       logic [255:0] data;
 
       assign base_write = base_hit && !destination_refetch && destination_entry == entry && base_last == half;
@@ -560,19 +561,19 @@ module fold_sequencer (
         end
       end
 
+      // the first write to a half replaces the previous line, so the read grant does not
+      // reach the 256 bits. No write comes in the allocating cycle, as the entry is free.
+      assign keep = entry_base[entry][half] || entry_diff[entry][half];
+
       clock_gate u_data_gate (
         .clk        (clk),
-        .enable     (allocate || base_write || diff_write),
+        .enable     (base_write || diff_write),
         .test_enable(scan_en),
         .gated_clk  (entry_clk[entry][half])
       );
 
       always_ff @(posedge entry_clk[entry][half]) begin
-        if (allocate) begin
-          data <= 256'd0;
-        end else begin
-          data <= data ^ (base_write ? base_data : 256'd0) ^ (diff_write ? diff : 256'd0);
-        end
+        data <= (keep ? data : 256'd0) ^ (base_write ? base_data : 256'd0) ^ (diff_write ? diff : 256'd0);
       end
 
       assign entry_data[entry][half] = data;

@@ -362,6 +362,7 @@ module slice_port
     logic capture_first;
     logic capture_second;
     logic token_hit;
+    logic stale_kept;
     logic leave;
     logic head;
 
@@ -373,6 +374,11 @@ module slice_port
     assign head = head_pointer == entry;
     assign leave = head_go && head;
 
+    // stale mark from registers first, the request pins select last. A first beat lands in a
+    // free entry, which no token or refetch touches, and a token during a refetch asks for
+    // one more.
+    assign stale_kept = fetch_pointer == entry && refetch_done ? buffer_again[entry] || token_hit : buffer_stale[entry] || token_hit;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         buffer_first[entry] <= 1'b0;
@@ -383,29 +389,21 @@ module slice_port
         fresh[entry] <= 1'b0;
       end else begin
         fresh[entry] <= capture_first;
+        buffer_stale[entry] <= capture_first ? req_stale : stale_kept || (capture_second && req_stale);
         if (capture_first) begin
           buffer_first[entry] <= 1'b1;
-          buffer_stale[entry] <= req_stale;
         end
         if (capture_second) begin
           buffer_second[entry] <= 1'b1;
-          if (req_stale) begin
-            buffer_stale[entry] <= 1'b1;
-          end
         end
-        if (token_hit) begin
-          buffer_stale[entry] <= 1'b1;
-          if (buffer_fetching[entry]) begin
-            buffer_again[entry] <= 1'b1;
-          end
+        if (token_hit && buffer_fetching[entry]) begin
+          buffer_again[entry] <= 1'b1;
         end
         if (fetch_entry == entry && refetch_grant) begin
           buffer_fetching[entry] <= 1'b1;
         end
-        // a token during the refetch asks for one more
         if (fetch_pointer == entry && refetch_done) begin
           buffer_fetching[entry] <= 1'b0;
-          buffer_stale[entry] <= buffer_again[entry] || token_hit;
           buffer_again[entry] <= 1'b0;
         end
         if (leave) begin
@@ -502,7 +500,8 @@ module slice_port
     end
   end
 
-  // arrival order of the lines not parked, a ring of entry numbers
+  // arrival order of the lines not parked, a ring of entry numbers.
+  // the pop settles late in the decision cycle, so it picks between two counts.
   assign pop = (head_go && !head_parked) || park_now;
 
   always_ff @(posedge clk) begin
@@ -511,7 +510,7 @@ module slice_port
       order_count <= 3'd0;
     end else begin
       order_read <= order_read + 3'(pop);
-      order_count <= order_count + 3'(first_beat) - 3'(pop);
+      order_count <= pop ? order_count + 3'(first_beat) - 3'd1 : order_count + 3'(first_beat);
     end
   end
 
