@@ -71,6 +71,7 @@ module fold_sequencer (
   input  logic         breq_ready,
   output logic [4:0]   breq_slot,
   output logic [5:0]   breq_line,
+  output logic         base_expected,
   input  logic         base_valid,
   input  logic         base_last,
   input  logic [255:0] base_data,
@@ -478,6 +479,7 @@ module fold_sequencer (
   assign base_hit = base_valid && destination_count != 2'd0;
   assign base_done = base_hit && base_last;
   assign refetch_beat = base_hit && destination_refetch;
+  assign base_expected = destination_count != 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

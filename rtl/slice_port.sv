@@ -363,6 +363,7 @@ module slice_port
     logic capture_second;
     logic token_hit;
     logic stale_kept;
+    logic [1:0] open;
     logic leave;
     logic head;
 
@@ -413,8 +414,14 @@ module slice_port
       end
     end
 
+    // The half that waits for the next beat takes the pins in every cycle, and the valid only
+    // marks the entry. A clock gate's enable then comes from registers, because the gate's
+    // clock runs ahead of its registers' and a pin cannot meet it in the same cycle.
+    assign open[0] = write_select[entry] && !line_open;
+    assign open[1] = write_select[entry] && line_open;
+
     always_ff @(posedge clk) begin
-      if (capture_first) begin
+      if (open[0]) begin
         buffer_op[entry] <= req_op;
         buffer_slot[entry] <= req_slot;
         buffer_line[entry] <= req_line;
@@ -423,30 +430,23 @@ module slice_port
     end
 
     for (genvar half = 0; half < 2; half++) begin : g_half
-      logic         capture;
       logic         refetch;
       logic [255:0] data;
       logic [31:0]  be;
       logic [255:0] base;
 
-      if (half == 0) begin : g_lower
-        assign capture = capture_first;
-      end else begin : g_upper
-        assign capture = capture_second;
-      end
-
       assign refetch = fetch_pointer == entry && refetch_beat && base_last == half;
 
       clock_gate u_data_gate (
         .clk        (clk),
-        .enable     (capture),
+        .enable     (open[half]),
         .test_enable(scan_en),
         .gated_clk  (buffer_data_clk[entry][half])
       );
 
       clock_gate u_base_gate (
         .clk        (clk),
-        .enable     (capture || refetch),
+        .enable     (open[half] || refetch),
         .test_enable(scan_en),
         .gated_clk  (buffer_base_clk[entry][half])
       );
@@ -456,8 +456,7 @@ module slice_port
         be <= req_be;
       end
 
-      // a refetched base replaces the one the request carried. The select is the entry's
-      // fetch flag rather than the capture, which keeps the request pins off 512 multiplexers.
+      // a refetched base replaces the one the request carried. An open entry never fetches.
       always_ff @(posedge buffer_base_clk[entry][half]) begin
         if (buffer_fetching[entry]) begin
           base <= base_data;

@@ -57,6 +57,7 @@ module spu_slice (
   assign scan_out = 4'd0;
 
   // base lines
+  logic         base_expected;
   logic         base_line_valid;
   logic         base_line_last;
   logic [255:0] base_line_data;
@@ -159,6 +160,7 @@ module spu_slice (
 
   // base beats are registered at the pins, because every fold-line and input-buffer bit
   // takes them. The fold line leaves its lower half early, which wins the cycle back.
+  // The data register is open while base lines are outstanding, so no pin reaches its gate.
   always_ff @(posedge clk) begin
     if (rst) begin
       base_line_valid <= 1'b0;
@@ -173,7 +175,7 @@ module spu_slice (
 
   clock_gate u_base_gate (
     .clk        (clk),
-    .enable     (base_valid),
+    .enable     (base_expected),
     .test_enable(scan_en),
     .gated_clk  (base_clk)
   );
@@ -429,6 +431,7 @@ module spu_slice (
     .breq_ready         (breq_ready),
     .breq_slot          (breq_slot),
     .breq_line          (breq_line),
+    .base_expected      (base_expected),
     .base_valid         (base_line_valid),
     .base_last          (base_line_last),
     .base_data          (base_line_data),
