@@ -171,6 +171,23 @@ Clock gates and reset synchronizers also sit behind wrappers: ``clock_gate``
 (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``) on an ICG cell of
 the kit, and ``sync_reset``, a two-register synchronizer.
 
+No slice input reaches a clock gate's enable in the same cycle. The clock
+tree reaches a gate's clock pin 100 to 200 ps ahead of the registers behind
+it, while an input's budget counts from the registers' mean clock, so an
+enable decoded from a pin cannot meet its check. Where a pin decides whether
+a register loads, the gate opens on registered state and the pin only selects
+the data:
+
+* The input-buffer half that waits for the next beat loads the request pins
+  in every cycle, and ``req_valid`` only marks the entry as filled.
+* The base-line register at the pins is open while base lines are
+  outstanding.
+* The response and fold-line output registers are open while they hold or
+  have a beat, and the base-request registers load in every cycle. Their
+  ready chooses between the next beat and the register's own value. The hold
+  is built from gates, because synthesis turns a multiplexer on a register's
+  own output into a clock gate.
+
 Pipeline
 --------
 

@@ -141,6 +141,8 @@ module fold_sequencer (
   logic                 out_upper;
   logic                 out_ready;
   logic                 out_load;
+  logic                 out_stall;
+  logic [5:0]           out_line;
   logic                 fold_clk;
 
   logic [1:0][1:0]      destination;
@@ -159,6 +161,10 @@ module fold_sequencer (
   logic                 breq_from_refetch;
   logic                 breq_entry;
   logic                 breq_refetch;
+  logic                 breq_hold;
+  logic                 request_refetch;
+  logic [4:0]           request_slot;
+  logic [5:0]           request_line;
   logic                 base_hit;
   logic                 base_done;
 
@@ -459,18 +465,18 @@ module fold_sequencer (
     end
   end
 
+  assign request_refetch = queued_valid ? queued_refetch : load_refetch;
+  assign request_slot = queued_valid ? queued_slot : load_slot;
+  assign request_line = queued_valid ? queued_line : load_line;
+
+  // the output registers hold through gates rather than an enable, so that breq_ready
+  // reaches no clock gate
+  assign breq_hold = !breq_move;
+
   always_ff @(posedge clk) begin
-    if (breq_move) begin
-      if (queued_valid) begin
-        breq_refetch <= queued_refetch;
-        breq_slot <= queued_slot;
-        breq_line <= queued_line;
-      end else begin
-        breq_refetch <= load_refetch;
-        breq_slot <= load_slot;
-        breq_line <= load_line;
-      end
-    end
+    breq_refetch <= (breq_refetch && breq_hold) || (request_refetch && !breq_hold);
+    breq_slot <= (breq_slot & {5{breq_hold}}) | (request_slot & {5{!breq_hold}});
+    breq_line <= (breq_line & {6{breq_hold}}) | (request_line & {6{!breq_hold}});
   end
 
   // destinations of outstanding base lines, in request order
@@ -596,23 +602,23 @@ module fold_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      fold_slot <= page;
-      fold_line <= entry_line[entry_out];
-      fold_last <= out_upper;
-    end
-  end
+  // The output gate opens on registered state, and fold_ready only holds the beat, through
+  // gates, because synthesis turns a multiplexer on a register's own output into a clock gate.
+  assign out_stall = fold_valid && !fold_ready;
+  assign out_line = entry_line[entry_out];
 
   clock_gate u_fold_gate (
     .clk        (clk),
-    .enable     (out_load),
+    .enable     (out_ready || fold_valid),
     .test_enable(scan_en),
     .gated_clk  (fold_clk)
   );
 
   always_ff @(posedge fold_clk) begin
-    fold_data <= entry_data[entry_out][out_upper];
+    fold_slot <= (fold_slot & {5{out_stall}}) | (page & {5{!out_stall}});
+    fold_line <= (fold_line & {6{out_stall}}) | (out_line & {6{!out_stall}});
+    fold_last <= (fold_last && out_stall) || (out_upper && !out_stall);
+    fold_data <= (fold_data & {256{out_stall}}) | (entry_data[entry_out][out_upper] & {256{!out_stall}});
   end
 
   // statistics

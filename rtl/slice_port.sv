@@ -331,6 +331,8 @@ module slice_port
   logic                   response_available;
   logic                   response_load;
   logic                   response_last;
+  logic                   response_stall;
+  logic [255:0]           response_data;
   logic                   response_clk;
   logic [2:0]             credits_left;
 
@@ -1196,29 +1198,33 @@ module slice_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (response_load) begin
-      rsp_op <= slot_store[slot_read];
-      rsp_tag <= slot_tag[slot_read];
-      rsp_last <= response_last;
+  always_comb begin
+    if (slot_store[slot_read]) begin
+      response_data = 256'd0;
+    end else if (slot_ready[slot_read][response_upper]) begin
+      response_data = slot_line[slot_read][response_upper];
+    end else begin
+      response_data = produce_data;
     end
   end
 
+  // The output gate opens on registered state, and rsp_ready only holds the beat. The hold
+  // is written as gates, because synthesis turns a multiplexer on a register's own output
+  // into a clock gate, whose enable would then come from the pin.
+  assign response_stall = rsp_valid && !rsp_ready;
+
   clock_gate u_response_gate (
     .clk        (clk),
-    .enable     (response_load),
+    .enable     (response_available || rsp_valid),
     .test_enable(scan_en),
     .gated_clk  (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (slot_store[slot_read]) begin
-      rsp_data <= 256'd0;
-    end else if (slot_ready[slot_read][response_upper]) begin
-      rsp_data <= slot_line[slot_read][response_upper];
-    end else begin
-      rsp_data <= produce_data;
-    end
+    rsp_op <= (rsp_op && response_stall) || (slot_store[slot_read] && !response_stall);
+    rsp_tag <= (rsp_tag & {12{response_stall}}) | (slot_tag[slot_read] & {12{!response_stall}});
+    rsp_last <= (rsp_last && response_stall) || (response_last && !response_stall);
+    rsp_data <= (rsp_data & {256{response_stall}}) | (response_data & {256{!response_stall}});
   end
 
   // credits and statistics
