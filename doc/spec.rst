@@ -186,7 +186,9 @@ the data:
   have a beat, and the base-request registers load in every cycle. Their
   ready chooses between the next beat and the register's own value. The hold
   is built from gates, because synthesis turns a multiplexer on a register's
-  own output into a clock gate.
+  own output into a clock gate. Each group of 16 output bits holds on its own
+  copy of the valid register, so that the ready meets a few gates rather than
+  every output register.
 
 Pipeline
 --------

@@ -141,7 +141,8 @@ module fold_sequencer (
   logic                 out_upper;
   logic                 out_ready;
   logic                 out_load;
-  logic                 out_stall;
+  logic [16:0]          out_shown;
+  logic [16:0]          out_hold;
   logic [5:0]           out_line;
   logic                 fold_clk;
 
@@ -604,7 +605,21 @@ module fold_sequencer (
 
   // The output gate opens on registered state, and fold_ready only holds the beat, through
   // gates, because synthesis turns a multiplexer on a register's own output into a clock gate.
-  assign out_stall = fold_valid && !fold_ready;
+  // Each group of 16 output bits holds on its own copy of fold_valid, so that the pin meets
+  // a few gates only.
+  for (genvar group = 0; group <= 16; group++) begin : g_out_hold
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_shown[group] <= 1'b0;
+      end else begin
+        out_shown[group] <= out_load || (out_shown[group] && !fold_ready);
+      end
+    end
+
+    assign out_hold[group] = out_shown[group] && !fold_ready;
+  end
+
   assign out_line = entry_line[entry_out];
 
   clock_gate u_fold_gate (
@@ -615,10 +630,12 @@ module fold_sequencer (
   );
 
   always_ff @(posedge fold_clk) begin
-    fold_slot <= (fold_slot & {5{out_stall}}) | (page & {5{!out_stall}});
-    fold_line <= (fold_line & {6{out_stall}}) | (out_line & {6{!out_stall}});
-    fold_last <= (fold_last && out_stall) || (out_upper && !out_stall);
-    fold_data <= (fold_data & {256{out_stall}}) | (entry_data[entry_out][out_upper] & {256{!out_stall}});
+    fold_slot <= (fold_slot & {5{out_hold[16]}}) | (page & {5{!out_hold[16]}});
+    fold_line <= (fold_line & {6{out_hold[16]}}) | (out_line & {6{!out_hold[16]}});
+    fold_last <= (fold_last && out_hold[16]) || (out_upper && !out_hold[16]);
+    for (int group = 0; group < 16; group++) begin
+      fold_data[16*group +: 16] <= (fold_data[16*group +: 16] & {16{out_hold[group]}}) | (entry_data[entry_out][out_upper][16*group +: 16] & {16{!out_hold[group]}});
+    end
   end
 
   // statistics

@@ -123,6 +123,7 @@ module slice_port
   localparam int ENTRY_BITS = $clog2(INPUT_LINES);
   localparam int LAST_STAGE = 10;
   localparam int WRITE_STAGE = 8;
+  localparam int HOLD_GROUPS = 16;
 
   function automatic logic in_region(input logic [2:0] offset, input logic [3:0] first, input logic [3:0] last);
     logic [2:0] distance;
@@ -167,6 +168,7 @@ module slice_port
   logic [LINES-1:0]             fresh;
   logic [7:0][ENTRY_BITS-1:0]   order;
   logic [2:0]                   order_read;
+  logic [2:0]                   order_write;
   logic [2:0]                   order_count;
   logic [ENTRY_BITS-1:0]        front;
   logic [ENTRY_BITS-1:0]        front_after;
@@ -177,8 +179,10 @@ module slice_port
   logic [1:0]                   choice_parked;
   logic [1:0]                   choice_present;
   logic [1:0][ENTRY_BITS-1:0]   choice_pointer;
+  logic [1:0][LINES-1:0]        choice_select;
   logic [1:0][4:0]              choice_slot;
   logic [1:0][5:0]              choice_line;
+  logic [7:0]                   head_lane;
   logic [LINES-1:0]             head_select;
   logic                         head_present;
   logic                         head_parked;
@@ -237,6 +241,7 @@ module slice_port
   logic         head_ready;
   logic         speculate;
   logic         reads_free;
+  logic [7:0]   lane_free;
   logic         writes_free;
   logic         fold_reads_free;
   logic         head_go;
@@ -291,6 +296,7 @@ module slice_port
   logic [4:0]   read_slot;
   logic [2:0]   read_offset;
   logic [1:0]   read_left;
+  logic [1:0]   read_left_stay;
   logic [63:0]  map_be;
   logic [63:0]  map_written;
   logic [7:0][3:0] written_octets;
@@ -325,14 +331,17 @@ module slice_port
   logic [3:0]             slot_store;
   logic [3:0][1:0]        slot_ready;
   logic [2:0]             slots_used;
+  logic [2:0]             slots_claimed;
+  logic [2:0]             slots_freed;
   logic [1:0]             slot_write;
   logic [1:0]             slot_read;
   logic                   response_upper;
   logic                   response_available;
   logic                   response_load;
   logic                   response_last;
-  logic                   response_stall;
   logic [255:0]           response_data;
+  logic [HOLD_GROUPS:0]   response_shown;
+  logic [HOLD_GROUPS:0]   response_hold;
   logic                   response_clk;
   logic [2:0]             credits_left;
 
@@ -501,24 +510,26 @@ module slice_port
     end
   end
 
-  // arrival order of the lines not parked, a ring of entry numbers.
-  // the pop settles late in the decision cycle, so it picks between two counts.
+  // arrival order of the lines not parked, a ring of entry numbers. The read and write
+  // pointers move apart, the pop late in the decision cycle and the first beat late from
+  // the pins, so that neither waits for the other.
   assign pop = (head_go && !head_parked) || park_now;
+  assign order_count = order_write - order_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       order_read <= 3'd0;
-      order_count <= 3'd0;
+      order_write <= 3'd0;
     end else begin
       order_read <= order_read + 3'(pop);
-      order_count <= pop ? order_count + 3'(first_beat) - 3'd1 : order_count + 3'(first_beat);
+      order_write <= order_write + 3'(first_beat);
     end
   end
 
+  // the free ring place takes the entry number in every cycle, and a first beat extends
+  // the ring over it
   always_ff @(posedge clk) begin
-    if (first_beat) begin
-      order[order_read + order_count] <= write_index;
-    end
+    order[order_write] <= write_index;
   end
 
   // the next head comes from registers and the late pop only. With no line waiting it is
@@ -531,8 +542,8 @@ module slice_port
   assign parked_next = park_now || (parked && !(head_go && head_parked));
   assign park_pointer_next = park_now ? head_pointer : park_pointer;
 
-  // The next head is worked out for an issuing and for a staying head, and the issue
-  // picks one last, because it settles late in the decision cycle.
+  // The next head and its one-hot select are worked out for an issuing and for a staying
+  // head, and the issue picks one last, because it settles late in the decision cycle.
   always_comb begin
     for (int go = 0; go < 2; go++) begin
       logic       parked_head;
@@ -551,18 +562,22 @@ module slice_port
       choice_present[go] = parked_head || left != 3'd0 || write_select != '0;
       if (parked_head) begin
         choice_pointer[go] = park_pointer;
+        choice_select[go] = LINES'(1) << park_pointer;
         choice_slot[go] = park_slot;
         choice_line[go] = park_line;
       end else if (left == 3'd0) begin
         choice_pointer[go] = write_index;
+        choice_select[go] = write_select;
         choice_slot[go] = req_slot;
         choice_line[go] = req_line;
       end else if (taken) begin
         choice_pointer[go] = front_after;
+        choice_select[go] = LINES'(1) << front_after;
         choice_slot[go] = buffer_slot[front_after];
         choice_line[go] = buffer_line[front_after];
       end else begin
         choice_pointer[go] = front;
+        choice_select[go] = LINES'(1) << front;
         choice_slot[go] = buffer_slot[front];
         choice_line[go] = buffer_line[front];
       end
@@ -584,7 +599,7 @@ module slice_port
       head_parked <= choice_parked[head_go];
       head_present <= choice_present[head_go];
       head_pointer <= choice_pointer[head_go];
-      head_select <= LINES'(1) << choice_pointer[head_go];
+      head_select <= choice_select[head_go];
     end
   end
 
@@ -592,6 +607,7 @@ module slice_port
     if (!lookup_grant) begin
       head_slot <= choice_slot[head_go];
       head_line <= choice_line[head_go];
+      head_lane <= 8'(1) << choice_line[head_go][2:0];
     end
   end
 
@@ -719,7 +735,18 @@ module slice_port
   // delta slots: reads from the cycle after issue, the first record word at the write stage.
   // every store takes the write stage, since its record load would overwrite the previous
   // store's words, and a store that may need three words keeps the next store three cycles back.
-  assign reads_free = ready_forward || !head_record || !delta_booked[1] && (head_entry[2:1] == 2'd0 || !delta_booked[2] && (head_entry[2:1] == 2'd1 || !delta_booked[3]));
+  // The read slots are checked for all eight entries of the word as it leaves the macro, and
+  // the head's lane picks one last, which keeps the entry select off the issue path.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_free
+    logic [7:0] entry;
+    logic       record;
+
+    assign entry = index_word[8*lane +: 8];
+    assign record = entry[0] && !ready_old[entry[5:3]];
+    assign lane_free[lane] = !record || !delta_booked[1] && (entry[2:1] == 2'd0 || !delta_booked[2] && (entry[2:1] == 2'd1 || !delta_booked[3]));
+  end
+
+  assign reads_free = ready_forward || (lane_free & head_lane) != 8'd0;
   assign writes_free = !delta_booked[WRITE_STAGE] && !long_record;
   assign fold_reads_free = !delta_booked[1] && !(fold_read_words >= 2'd2 && delta_booked[2]) && !(fold_read_words == 2'd3 && delta_booked[3]);
 
@@ -943,15 +970,14 @@ module slice_port
 
   // delta reads, consecutive words from the issue cycle on
 
+  // the head's issue picks last, as it settles late
+  assign read_left_stay = fold_go ? fold_read_words : read_left == 2'd0 ? 2'd0 : read_left - 2'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_left <= 2'd0;
-    end else if (head_go && head_reads != 2'd0) begin
-      read_left <= head_reads;
-    end else if (fold_go) begin
-      read_left <= fold_read_words;
-    end else if (read_left != 2'd0) begin
-      read_left <= read_left - 2'd1;
+    end else begin
+      read_left <= head_go && head_reads != 2'd0 ? head_reads : read_left_stay;
     end
   end
 
@@ -1170,27 +1196,31 @@ module slice_port
     end
   end
 
+  // slots in use from a claim and a free count, so that the issue and rsp_ready each move
+  // one counter only
+  assign slots_used = slots_claimed - slots_freed;
+  assign slot_write = slots_claimed[1:0];
+  assign slot_read = slots_freed[1:0];
+
   assign response_available = slots_used != 3'd0 && (slot_ready[slot_read][response_upper] || (produce_valid && half_index == slot_read && half_upper == response_upper));
   assign response_load = response_available && (!rsp_valid || rsp_ready);
   assign response_last = slot_store[slot_read] || response_upper;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slots_used <= 3'd0;
-      slot_write <= 2'd0;
-      slot_read <= 2'd0;
+      slots_claimed <= 3'd0;
+      slots_freed <= 3'd0;
       response_upper <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
-      slots_used <= slots_used + 3'(head_go) - 3'(response_load && response_last);
       if (head_go) begin
-        slot_write <= slot_write + 2'd1;
+        slots_claimed <= slots_claimed + 3'd1;
       end
       if (response_load) begin
         rsp_valid <= 1'b1;
         response_upper <= !response_last;
         if (response_last) begin
-          slot_read <= slot_read + 2'd1;
+          slots_freed <= slots_freed + 3'd1;
         end
       end else if (rsp_ready) begin
         rsp_valid <= 1'b0;
@@ -1210,8 +1240,20 @@ module slice_port
 
   // The output gate opens on registered state, and rsp_ready only holds the beat. The hold
   // is written as gates, because synthesis turns a multiplexer on a register's own output
-  // into a clock gate, whose enable would then come from the pin.
-  assign response_stall = rsp_valid && !rsp_ready;
+  // into a clock gate, whose enable would then come from the pin. Each group of 16 output
+  // bits holds on its own copy of rsp_valid, so that the pin meets a few gates only.
+  for (genvar group = 0; group <= HOLD_GROUPS; group++) begin : g_response_hold
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        response_shown[group] <= 1'b0;
+      end else begin
+        response_shown[group] <= response_load || (response_shown[group] && !rsp_ready);
+      end
+    end
+
+    assign response_hold[group] = response_shown[group] && !rsp_ready;
+  end
 
   clock_gate u_response_gate (
     .clk        (clk),
@@ -1221,10 +1263,12 @@ module slice_port
   );
 
   always_ff @(posedge response_clk) begin
-    rsp_op <= (rsp_op && response_stall) || (slot_store[slot_read] && !response_stall);
-    rsp_tag <= (rsp_tag & {12{response_stall}}) | (slot_tag[slot_read] & {12{!response_stall}});
-    rsp_last <= (rsp_last && response_stall) || (response_last && !response_stall);
-    rsp_data <= (rsp_data & {256{response_stall}}) | (response_data & {256{!response_stall}});
+    rsp_op <= (rsp_op && response_hold[HOLD_GROUPS]) || (slot_store[slot_read] && !response_hold[HOLD_GROUPS]);
+    rsp_tag <= (rsp_tag & {12{response_hold[HOLD_GROUPS]}}) | (slot_tag[slot_read] & {12{!response_hold[HOLD_GROUPS]}});
+    rsp_last <= (rsp_last && response_hold[HOLD_GROUPS]) || (response_last && !response_hold[HOLD_GROUPS]);
+    for (int group = 0; group < HOLD_GROUPS; group++) begin
+      rsp_data[16*group +: 16] <= (rsp_data[16*group +: 16] & {16{response_hold[group]}}) | (response_data[16*group +: 16] & {16{!response_hold[group]}});
+    end
   end
 
   // credits and statistics
