@@ -474,6 +474,10 @@ Port                   Dir Width Meaning
 The slice has 1,417 signal pins. It has no ready on its request or base-line
 inputs.
 
+* ``rst`` is registered at the slice pin, so the slice's units enter and
+  leave reset one cycle after ``rst``, and its outputs are at their reset
+  values from the second edge that samples ``rst`` high. The index clear
+  takes ``rst`` itself, so the credits after a reset keep their cycles.
 * Request beats arrive only while the top holds a credit for the slice. The
   input buffer holds five lines, and the slice gives five credits after its
   index clear. The credit and statistics pulses are defined

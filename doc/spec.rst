@@ -709,13 +709,17 @@ domains, so a return from shift to func is followed by both resets.
 Resets
 ======
 
-``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are
-active low, may change at any time and are synchronized by two registers on
-``clk``. One further register makes the core reset, which drives every slice's
-``rst`` and the top's units alike. All logic uses synchronous resets, because
-the kit has no scan flop with an asynchronous reset, and wide datapath
-registers have none. The port readies and valids are gated by the core reset,
-and the bus stages are flushed by the idle sources behind them.
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both
+are active low, may change at any time and are synchronized by two registers
+on ``clk``. One further register makes the core reset, which drives every
+slice's ``rst`` and the top's units alike. A slice registers ``rst`` once more
+at its pin, because the reset reaches about 860 of its registers, so the
+slice's units enter and leave reset a cycle after the top's. The index clear
+alone takes ``rst`` directly, so the sweep and the credits after it keep their
+cycles. All logic uses synchronous resets, because the kit has no scan flop
+with an asynchronous reset, and wide datapath registers have none. The port
+readies and valids are gated by the core reset, and the bus stages are flushed
+by the idle sources behind them.
 
 The divider is reset only while both synchronized resets are asserted, so
 either domain can be reset alone with its clock running. The control reset is

@@ -1,6 +1,7 @@
 module line_index (
   input  logic         clk,
   input  logic         rst,
+  input  logic         map_rst,
   output logic         ready,
 
   // lookup for the buffer head
@@ -141,7 +142,7 @@ module line_index (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (map_rst) begin
       occupied <= '0;
     end else if (write_valid) begin
       occupied[write_address] <= |word_used;

@@ -56,6 +56,16 @@ module spu_slice (
   // scan chains are stitched by the flow
   assign scan_out = 4'd0;
 
+  // reset
+  // The reset goes into one register at the pin like every other input, since it reaches
+  // about 860 registers, and the units leave reset a cycle after the top's. The index clear
+  // alone takes the pin, so the credits after a reset keep their cycle.
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
   // base lines
   logic         base_expected;
   logic         base_line_valid;
@@ -162,7 +172,7 @@ module spu_slice (
   // takes them. The fold line leaves its lower half early, which wins the cycle back.
   // The data register is open while base lines are outstanding, so no pin reaches its gate.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       base_line_valid <= 1'b0;
     end else begin
       base_line_valid <= base_valid;
@@ -186,7 +196,7 @@ module spu_slice (
 
   slice_port u_slice_port (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (reset),
     .scan_en            (scan_en),
     .req_valid          (req_valid),
     .req_op             (req_op),
@@ -286,6 +296,7 @@ module spu_slice (
   line_index u_line_index (
     .clk             (clk),
     .rst             (rst),
+    .map_rst         (reset),
     .ready           (index_ready),
     .lookup_request  (lookup_request),
     .lookup_address  (lookup_address),
@@ -325,7 +336,7 @@ module spu_slice (
 
   record_expander u_record_expander (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (reset),
     .start     (expand_start),
     .length    (expand_length),
     .word      (delta_word),
@@ -338,7 +349,7 @@ module spu_slice (
   // the slice passes data XOR base as data, so the compactor's base is zero
   diff_compactor u_diff_compactor (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (reset),
     .half_valid   (compact_valid),
     .half_upper   (compact_upper),
     .data         (compact_data),
@@ -356,7 +367,7 @@ module spu_slice (
 
   append_allocator u_append_allocator (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (reset),
     .cfg_fold_threshold(cfg_fold_threshold),
     .check_slot        (check_slot),
     .check_used        (check_used),
@@ -376,7 +387,7 @@ module spu_slice (
 
   fold_sequencer u_fold_sequencer (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (reset),
     .scan_en            (scan_en),
     .index_ready        (index_ready),
     .fold_needed        (fold_needed),
