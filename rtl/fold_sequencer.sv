@@ -116,6 +116,7 @@ module fold_sequencer (
   logic [31:0] rotated;
   logic [4:0]  first_needed;
   logic [7:0]  page_words;
+  logic [4:0]  walk_page;
   logic [7:0]  walk_left;
   logic [7:0]  writeback_left;
   logic [2:0]  next_word;
@@ -130,6 +131,9 @@ module fold_sequencer (
   logic        snoop;
 
   logic [1:0]           entry_busy;
+  logic [1:0]           lines_taken;
+  logic [2:0]           beats_out;
+  logic [1:0]           lines_busy;
   logic [1:0][5:0]      entry_line;
   logic [1:0]           entry_request;
   logic [1:0][1:0]      entry_base;
@@ -210,7 +214,18 @@ module fold_sequencer (
   assign active = state != IDLE;
 
   // words still to visit
-  assign page_words = occupied[{page, 3'd0} +: 8];
+  // the walk reads the occupied map through its own copy of the page, which keeps the
+  // 32-way select off the page register that the slice's lookups compare against
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_page <= 5'd31;
+    end else if (state == IDLE && index_ready && pick_valid) begin
+      walk_page <= pick;
+    end
+  end
+
+  assign page_words = occupied[{walk_page, 3'd0} +: 8];
   assign walk_left = word[3] ? 8'd0 : page_words & (8'hff << word[2:0]);
   assign writeback_left = word[3] ? 8'd0 : writeback & (8'hff << word[2:0]);
 
@@ -509,29 +524,31 @@ module fold_sequencer (
     end
   end
 
-  // fold line buffers, base XOR expanded record in either order
+  // fold line buffers, base XOR expanded record in either order. They are taken and sent
+  // in turn, so a count of lines taken and one of beats sent give the busy entries, and
+  // fold_ready moves the beat count only.
+  assign entry_next = lines_taken[0];
+  assign entry_out = beats_out[1];
+  assign out_upper = beats_out[0];
+  assign lines_busy = lines_taken - beats_out[2:1];
+  assign entry_busy[0] = entry_out ? lines_busy == 2'd2 : lines_busy != 2'd0;
+  assign entry_busy[1] = entry_out ? lines_busy != 2'd0 : lines_busy == 2'd2;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_busy <= 2'd0;
+      lines_taken <= 2'd0;
+      beats_out <= 3'd0;
       entry_request <= 2'd0;
-      entry_next <= 1'b0;
-      entry_out <= 1'b0;
-      out_upper <= 1'b0;
     end else begin
       if (read_grant) begin
-        entry_busy[entry_next] <= 1'b1;
+        lines_taken <= lines_taken + 2'd1;
         entry_request[entry_next] <= 1'b1;
-        entry_next <= !entry_next;
       end
       if (breq_load && !breq_from_refetch) begin
         entry_request[breq_entry] <= 1'b0;
       end
       if (out_load) begin
-        out_upper <= !out_upper;
-        if (out_upper) begin
-          entry_busy[entry_out] <= 1'b0;
-          entry_out <= !entry_out;
-        end
+        beats_out <= beats_out + 3'd1;
       end
     end
   end
@@ -613,7 +630,7 @@ module fold_sequencer (
       if (rst) begin
         out_shown[group] <= 1'b0;
       end else begin
-        out_shown[group] <= out_load || (out_shown[group] && !fold_ready);
+        out_shown[group] <= out_shown[group] ? !fold_ready || out_ready : out_ready;
       end
     end
 

@@ -175,15 +175,14 @@ module slice_port
   logic [ENTRY_BITS-1:0]        write_index;
   logic                         pop;
   logic [ENTRY_BITS-1:0]        head_pointer;
-  logic [ENTRY_BITS-1:0]        head_pointer_next;
   logic [1:0]                   choice_parked;
   logic [1:0]                   choice_present;
-  logic [1:0][ENTRY_BITS-1:0]   choice_pointer;
   logic [1:0][LINES-1:0]        choice_select;
   logic [1:0][4:0]              choice_slot;
   logic [1:0][5:0]              choice_line;
   logic [7:0]                   head_lane;
   logic [LINES-1:0]             head_select;
+  logic [3:0][LINES-1:0]        head_pick;
   logic                         head_present;
   logic                         head_parked;
   logic                         fetch_busy;
@@ -342,6 +341,7 @@ module slice_port
   logic [255:0]           response_data;
   logic [HOLD_GROUPS:0]   response_shown;
   logic [HOLD_GROUPS:0]   response_hold;
+  logic [HOLD_GROUPS-1:0] response_pass;
   logic                   response_clk;
   logic [2:0]             credits_left;
 
@@ -383,7 +383,7 @@ module slice_port
 
     // a line whose first beat came with the token follows it
     assign token_hit = token_valid && buffer_first[entry] && !fresh[entry] && buffer_slot[entry] == token_slot && buffer_line[entry] == token_line;
-    assign head = head_pointer == entry;
+    assign head = head_select[entry];
     assign leave = head_go && head;
 
     // stale mark from registers first, the request pins select last. A first beat lands in a
@@ -561,22 +561,18 @@ module slice_port
       choice_parked[go] = parked_head;
       choice_present[go] = parked_head || left != 3'd0 || write_select != '0;
       if (parked_head) begin
-        choice_pointer[go] = park_pointer;
         choice_select[go] = LINES'(1) << park_pointer;
         choice_slot[go] = park_slot;
         choice_line[go] = park_line;
       end else if (left == 3'd0) begin
-        choice_pointer[go] = write_index;
         choice_select[go] = write_select;
         choice_slot[go] = req_slot;
         choice_line[go] = req_line;
       end else if (taken) begin
-        choice_pointer[go] = front_after;
         choice_select[go] = LINES'(1) << front_after;
         choice_slot[go] = buffer_slot[front_after];
         choice_line[go] = buffer_line[front_after];
       end else begin
-        choice_pointer[go] = front;
         choice_select[go] = LINES'(1) << front;
         choice_slot[go] = buffer_slot[front];
         choice_line[go] = buffer_line[front];
@@ -584,22 +580,38 @@ module slice_port
     end
   end
 
-  assign head_pointer_next = choice_pointer[head_go];
-
-  // the line fields select by a one-hot copy of the pointer, so that no pointer bit
-  // drives the multiplexers of every entry. Slot and line are registered copies, which
-  // most checks of the lookup cycle take.
+  // The head is held as a one-hot select, so that no pointer bit drives the multiplexers
+  // of every entry, and the issue is its last select. An issue never meets a lookup grant or
+  // the reset. Slot and line are registered copies, which most checks of the lookup cycle take.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      head_pointer <= '0;
+    if (head_go) begin
+      head_parked <= choice_parked[1];
+      head_present <= choice_present[1];
+      head_select <= choice_select[1];
+    end else if (rst) begin
       head_select <= LINES'(1);
       head_present <= 1'b0;
       head_parked <= 1'b0;
     end else if (!lookup_grant) begin
-      head_parked <= choice_parked[head_go];
-      head_present <= choice_present[head_go];
-      head_pointer <= choice_pointer[head_go];
-      head_select <= choice_select[head_go];
+      head_parked <= choice_parked[0];
+      head_present <= choice_present[0];
+      head_select <= choice_select[0];
+    end
+  end
+
+  // Copies of the select for the four 256-bit halves of the head's data and base, so that
+  // each drives a quarter of the multiplexers. Their hold in the lookup cycle is written as
+  // gates, because synthesis would otherwise give them a clock gate enabled by the issue.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_head_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (head_go) begin
+        head_pick[copy] <= choice_select[1];
+      end else if (rst) begin
+        head_pick[copy] <= LINES'(1);
+      end else begin
+        head_pick[copy] <= (head_pick[copy] & {LINES{lookup_grant}}) | (choice_select[0] & {LINES{!lookup_grant}});
+      end
     end
   end
 
@@ -607,9 +619,19 @@ module slice_port
     if (!lookup_grant) begin
       head_slot <= choice_slot[head_go];
       head_line <= choice_line[head_go];
-      head_lane <= 8'(1) << choice_line[head_go][2:0];
     end
   end
+
+  always_comb begin
+    head_pointer = '0;
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (head_select[entry]) begin
+        head_pointer = ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  assign head_lane = 8'(1) << head_line[2:0];
 
   // buffer head
 
@@ -619,17 +641,22 @@ module slice_port
   assign head_store = buffer_op[head_pointer];
   assign head_stale = buffer_stale[head_pointer];
   assign head_fetching = buffer_fetching[head_pointer];
-  assign head_tag = buffer_tag[head_pointer];
+
+  // wide fields by the one-hot select, the data and base halves each by its own copy
   always_comb begin
     head_data = '0;
     head_base = '0;
+    head_be = '0;
+    head_tag = '0;
     for (int entry = 0; entry < LINES; entry++) begin
-      head_data = head_data | (head_select[entry] ? buffer_data[entry] : '0);
-      head_base = head_base | (head_select[entry] ? buffer_base[entry] : '0);
+      for (int half = 0; half < 2; half++) begin
+        head_data[256*half +: 256] = head_data[256*half +: 256] | (head_pick[half][entry] ? buffer_data[entry][half] : '0);
+        head_base[256*half +: 256] = head_base[256*half +: 256] | (head_pick[2+half][entry] ? buffer_base[entry][half] : '0);
+      end
+      head_be = head_be | (head_select[entry] ? buffer_be[entry] : '0);
+      head_tag = head_tag | (head_select[entry] ? buffer_tag[entry] : '0);
     end
   end
-
-  assign head_be = buffer_be[head_pointer];
 
   assign head_change = head_data ^ head_base;
 
@@ -1228,15 +1255,7 @@ module slice_port
     end
   end
 
-  always_comb begin
-    if (slot_store[slot_read]) begin
-      response_data = 256'd0;
-    end else if (slot_ready[slot_read][response_upper]) begin
-      response_data = slot_line[slot_read][response_upper];
-    end else begin
-      response_data = produce_data;
-    end
-  end
+  assign response_data = slot_ready[slot_read][response_upper] ? slot_line[slot_read][response_upper] : produce_data;
 
   // The output gate opens on registered state, and rsp_ready only holds the beat. The hold
   // is written as gates, because synthesis turns a multiplexer on a register's own output
@@ -1248,12 +1267,15 @@ module slice_port
       if (rst) begin
         response_shown[group] <= 1'b0;
       end else begin
-        response_shown[group] <= response_load || (response_shown[group] && !rsp_ready);
+        response_shown[group] <= response_shown[group] ? !rsp_ready || response_available : response_available;
       end
     end
 
     assign response_hold[group] = response_shown[group] && !rsp_ready;
   end
+
+  // a store's beat is zero, so its data does not pass
+  assign response_pass = ~response_hold[HOLD_GROUPS-1:0] & {HOLD_GROUPS{!slot_store[slot_read]}};
 
   clock_gate u_response_gate (
     .clk        (clk),
@@ -1267,7 +1289,7 @@ module slice_port
     rsp_tag <= (rsp_tag & {12{response_hold[HOLD_GROUPS]}}) | (slot_tag[slot_read] & {12{!response_hold[HOLD_GROUPS]}});
     rsp_last <= (rsp_last && response_hold[HOLD_GROUPS]) || (response_last && !response_hold[HOLD_GROUPS]);
     for (int group = 0; group < HOLD_GROUPS; group++) begin
-      rsp_data[16*group +: 16] <= (rsp_data[16*group +: 16] & {16{response_hold[group]}}) | (response_data[16*group +: 16] & {16{!response_hold[group]}});
+      rsp_data[16*group +: 16] <= (rsp_data[16*group +: 16] & {16{response_hold[group]}}) | (response_data[16*group +: 16] & {16{response_pass[group]}});
     end
   end
 
