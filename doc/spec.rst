@@ -171,6 +171,25 @@ Clock gates and reset synchronizers also sit behind wrappers: ``clock_gate``
 (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``) on an ICG cell of
 the kit, and ``sync_reset``, a two-register synchronizer.
 
+No slice input reaches a clock gate's enable in the same cycle. The clock
+tree reaches a gate's clock pin 100 to 200 ps ahead of the registers behind
+it, while an input's budget counts from the registers' mean clock, so an
+enable decoded from a pin cannot meet its check. Where a pin decides whether
+a register loads, the gate opens on registered state and the pin only selects
+the data:
+
+* The input-buffer half that waits for the next beat loads the request pins
+  in every cycle, and ``req_valid`` only marks the entry as filled.
+* The base-line register at the pins is open while base lines are
+  outstanding.
+* The response and fold-line output registers are open while they hold or
+  have a beat, and the base-request registers load in every cycle. Their
+  ready chooses between the next beat and the register's own value. The hold
+  is built from gates, because synthesis turns a multiplexer on a register's
+  own output into a clock gate. Each group of 16 output bits holds on its own
+  copy of the valid register, so that the ready meets a few gates rather than
+  every output register.
+
 Pipeline
 --------
 
@@ -696,13 +715,17 @@ domains, so a return from shift to func is followed by both resets.
 Resets
 ======
 
-``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are
-active low, may change at any time and are synchronized by two registers on
-``clk``. One further register makes the core reset, which drives every slice's
-``rst`` and the top's units alike. All logic uses synchronous resets, because
-the kit has no scan flop with an asynchronous reset, and wide datapath
-registers have none. The port readies and valids are gated by the core reset,
-and the bus stages are flushed by the idle sources behind them.
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both
+are active low, may change at any time and are synchronized by two registers
+on ``clk``. One further register makes the core reset, which drives every
+slice's ``rst`` and the top's units alike. A slice registers ``rst`` once more
+at its pin, because the reset reaches about 860 of its registers, so the
+slice's units enter and leave reset a cycle after the top's. The index clear
+alone takes ``rst`` directly, so the sweep and the credits after it keep their
+cycles. All logic uses synchronous resets, because the kit has no scan flop
+with an asynchronous reset, and wide datapath registers have none. The port
+readies and valids are gated by the core reset, and the bus stages are flushed
+by the idle sources behind them.
 
 The divider is reset only while both synchronized resets are asserted, so
 either domain can be reset alone with its clock running. The control reset is

@@ -71,6 +71,7 @@ module fold_sequencer (
   input  logic         breq_ready,
   output logic [4:0]   breq_slot,
   output logic [5:0]   breq_line,
+  output logic         base_expected,
   input  logic         base_valid,
   input  logic         base_last,
   input  logic [255:0] base_data,
@@ -115,6 +116,7 @@ module fold_sequencer (
   logic [31:0] rotated;
   logic [4:0]  first_needed;
   logic [7:0]  page_words;
+  logic [4:0]  walk_page;
   logic [7:0]  walk_left;
   logic [7:0]  writeback_left;
   logic [2:0]  next_word;
@@ -129,6 +131,9 @@ module fold_sequencer (
   logic        snoop;
 
   logic [1:0]           entry_busy;
+  logic [1:0]           lines_taken;
+  logic [2:0]           beats_out;
+  logic [1:0]           lines_busy;
   logic [1:0][5:0]      entry_line;
   logic [1:0]           entry_request;
   logic [1:0][1:0]      entry_base;
@@ -140,6 +145,9 @@ module fold_sequencer (
   logic                 out_upper;
   logic                 out_ready;
   logic                 out_load;
+  logic [16:0]          out_shown;
+  logic [16:0]          out_hold;
+  logic [5:0]           out_line;
   logic                 fold_clk;
 
   logic [1:0][1:0]      destination;
@@ -158,6 +166,10 @@ module fold_sequencer (
   logic                 breq_from_refetch;
   logic                 breq_entry;
   logic                 breq_refetch;
+  logic                 breq_hold;
+  logic                 request_refetch;
+  logic [4:0]           request_slot;
+  logic [5:0]           request_line;
   logic                 base_hit;
   logic                 base_done;
 
@@ -202,7 +214,18 @@ module fold_sequencer (
   assign active = state != IDLE;
 
   // words still to visit
-  assign page_words = occupied[{page, 3'd0} +: 8];
+  // the walk reads the occupied map through its own copy of the page, which keeps the
+  // 32-way select off the page register that the slice's lookups compare against
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_page <= 5'd31;
+    end else if (state == IDLE && index_ready && pick_valid) begin
+      walk_page <= pick;
+    end
+  end
+
+  assign page_words = occupied[{walk_page, 3'd0} +: 8];
   assign walk_left = word[3] ? 8'd0 : page_words & (8'hff << word[2:0]);
   assign writeback_left = word[3] ? 8'd0 : writeback & (8'hff << word[2:0]);
 
@@ -458,18 +481,18 @@ module fold_sequencer (
     end
   end
 
+  assign request_refetch = queued_valid ? queued_refetch : load_refetch;
+  assign request_slot = queued_valid ? queued_slot : load_slot;
+  assign request_line = queued_valid ? queued_line : load_line;
+
+  // the output registers hold through gates rather than an enable, so that breq_ready
+  // reaches no clock gate
+  assign breq_hold = !breq_move;
+
   always_ff @(posedge clk) begin
-    if (breq_move) begin
-      if (queued_valid) begin
-        breq_refetch <= queued_refetch;
-        breq_slot <= queued_slot;
-        breq_line <= queued_line;
-      end else begin
-        breq_refetch <= load_refetch;
-        breq_slot <= load_slot;
-        breq_line <= load_line;
-      end
-    end
+    breq_refetch <= (breq_refetch && breq_hold) || (request_refetch && !breq_hold);
+    breq_slot <= (breq_slot & {5{breq_hold}}) | (request_slot & {5{!breq_hold}});
+    breq_line <= (breq_line & {6{breq_hold}}) | (request_line & {6{!breq_hold}});
   end
 
   // destinations of outstanding base lines, in request order
@@ -478,6 +501,7 @@ module fold_sequencer (
   assign base_hit = base_valid && destination_count != 2'd0;
   assign base_done = base_hit && base_last;
   assign refetch_beat = base_hit && destination_refetch;
+  assign base_expected = destination_count != 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -500,29 +524,31 @@ module fold_sequencer (
     end
   end
 
-  // fold line buffers, base XOR expanded record in either order
+  // fold line buffers, base XOR expanded record in either order. They are taken and sent
+  // in turn, so a count of lines taken and one of beats sent give the busy entries, and
+  // fold_ready moves the beat count only.
+  assign entry_next = lines_taken[0];
+  assign entry_out = beats_out[1];
+  assign out_upper = beats_out[0];
+  assign lines_busy = lines_taken - beats_out[2:1];
+  assign entry_busy[0] = entry_out ? lines_busy == 2'd2 : lines_busy != 2'd0;
+  assign entry_busy[1] = entry_out ? lines_busy != 2'd0 : lines_busy == 2'd2;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_busy <= 2'd0;
+      lines_taken <= 2'd0;
+      beats_out <= 3'd0;
       entry_request <= 2'd0;
-      entry_next <= 1'b0;
-      entry_out <= 1'b0;
-      out_upper <= 1'b0;
     end else begin
       if (read_grant) begin
-        entry_busy[entry_next] <= 1'b1;
+        lines_taken <= lines_taken + 2'd1;
         entry_request[entry_next] <= 1'b1;
-        entry_next <= !entry_next;
       end
       if (breq_load && !breq_from_refetch) begin
         entry_request[breq_entry] <= 1'b0;
       end
       if (out_load) begin
-        out_upper <= !out_upper;
-        if (out_upper) begin
-          entry_busy[entry_out] <= 1'b0;
-          entry_out <= !entry_out;
-        end
+        beats_out <= beats_out + 3'd1;
       end
     end
   end
@@ -541,6 +567,7 @@ module fold_sequencer (
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic         base_write;
       logic         diff_write;
+      logic         keep;
       logic [255:0] data;
 
       assign base_write = base_hit && !destination_refetch && destination_entry == entry && base_last == half;
@@ -560,19 +587,19 @@ module fold_sequencer (
         end
       end
 
+      // the first write to a half replaces the previous line, so the read grant does not
+      // reach the 256 bits. No write comes in the allocating cycle, as the entry is free.
+      assign keep = entry_base[entry][half] || entry_diff[entry][half];
+
       clock_gate u_data_gate (
         .clk        (clk),
-        .enable     (allocate || base_write || diff_write),
+        .enable     (base_write || diff_write),
         .test_enable(scan_en),
         .gated_clk  (entry_clk[entry][half])
       );
 
       always_ff @(posedge entry_clk[entry][half]) begin
-        if (allocate) begin
-          data <= 256'd0;
-        end else begin
-          data <= data ^ (base_write ? base_data : 256'd0) ^ (diff_write ? diff : 256'd0);
-        end
+        data <= (keep ? data : 256'd0) ^ (base_write ? base_data : 256'd0) ^ (diff_write ? diff : 256'd0);
       end
 
       assign entry_data[entry][half] = data;
@@ -593,23 +620,39 @@ module fold_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      fold_slot <= page;
-      fold_line <= entry_line[entry_out];
-      fold_last <= out_upper;
+  // The output gate opens on registered state, and fold_ready only holds the beat, through
+  // gates, because synthesis turns a multiplexer on a register's own output into a clock gate.
+  // Each group of 16 output bits holds on its own copy of fold_valid, so that the pin meets
+  // a few gates only.
+  for (genvar group = 0; group <= 16; group++) begin : g_out_hold
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_shown[group] <= 1'b0;
+      end else begin
+        out_shown[group] <= out_shown[group] ? !fold_ready || out_ready : out_ready;
+      end
     end
+
+    assign out_hold[group] = out_shown[group] && !fold_ready;
   end
+
+  assign out_line = entry_line[entry_out];
 
   clock_gate u_fold_gate (
     .clk        (clk),
-    .enable     (out_load),
+    .enable     (out_ready || fold_valid),
     .test_enable(scan_en),
     .gated_clk  (fold_clk)
   );
 
   always_ff @(posedge fold_clk) begin
-    fold_data <= entry_data[entry_out][out_upper];
+    fold_slot <= (fold_slot & {5{out_hold[16]}}) | (page & {5{!out_hold[16]}});
+    fold_line <= (fold_line & {6{out_hold[16]}}) | (out_line & {6{!out_hold[16]}});
+    fold_last <= (fold_last && out_hold[16]) || (out_upper && !out_hold[16]);
+    for (int group = 0; group < 16; group++) begin
+      fold_data[16*group +: 16] <= (fold_data[16*group +: 16] & {16{out_hold[group]}}) | (entry_data[entry_out][out_upper][16*group +: 16] & {16{!out_hold[group]}});
+    end
   end
 
   // statistics

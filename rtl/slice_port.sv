@@ -123,6 +123,7 @@ module slice_port
   localparam int ENTRY_BITS = $clog2(INPUT_LINES);
   localparam int LAST_STAGE = 10;
   localparam int WRITE_STAGE = 8;
+  localparam int HOLD_GROUPS = 16;
 
   function automatic logic in_region(input logic [2:0] offset, input logic [3:0] first, input logic [3:0] last);
     logic [2:0] distance;
@@ -167,19 +168,21 @@ module slice_port
   logic [LINES-1:0]             fresh;
   logic [7:0][ENTRY_BITS-1:0]   order;
   logic [2:0]                   order_read;
+  logic [2:0]                   order_write;
   logic [2:0]                   order_count;
   logic [ENTRY_BITS-1:0]        front;
   logic [ENTRY_BITS-1:0]        front_after;
   logic [ENTRY_BITS-1:0]        write_index;
   logic                         pop;
   logic [ENTRY_BITS-1:0]        head_pointer;
-  logic [ENTRY_BITS-1:0]        head_pointer_next;
   logic [1:0]                   choice_parked;
   logic [1:0]                   choice_present;
-  logic [1:0][ENTRY_BITS-1:0]   choice_pointer;
+  logic [1:0][LINES-1:0]        choice_select;
   logic [1:0][4:0]              choice_slot;
   logic [1:0][5:0]              choice_line;
+  logic [7:0]                   head_lane;
   logic [LINES-1:0]             head_select;
+  logic [3:0][LINES-1:0]        head_pick;
   logic                         head_present;
   logic                         head_parked;
   logic                         fetch_busy;
@@ -237,6 +240,7 @@ module slice_port
   logic         head_ready;
   logic         speculate;
   logic         reads_free;
+  logic [7:0]   lane_free;
   logic         writes_free;
   logic         fold_reads_free;
   logic         head_go;
@@ -291,6 +295,7 @@ module slice_port
   logic [4:0]   read_slot;
   logic [2:0]   read_offset;
   logic [1:0]   read_left;
+  logic [1:0]   read_left_stay;
   logic [63:0]  map_be;
   logic [63:0]  map_written;
   logic [7:0][3:0] written_octets;
@@ -325,12 +330,18 @@ module slice_port
   logic [3:0]             slot_store;
   logic [3:0][1:0]        slot_ready;
   logic [2:0]             slots_used;
+  logic [2:0]             slots_claimed;
+  logic [2:0]             slots_freed;
   logic [1:0]             slot_write;
   logic [1:0]             slot_read;
   logic                   response_upper;
   logic                   response_available;
   logic                   response_load;
   logic                   response_last;
+  logic [255:0]           response_data;
+  logic [HOLD_GROUPS:0]   response_shown;
+  logic [HOLD_GROUPS:0]   response_hold;
+  logic [HOLD_GROUPS-1:0] response_pass;
   logic                   response_clk;
   logic [2:0]             credits_left;
 
@@ -362,6 +373,8 @@ module slice_port
     logic capture_first;
     logic capture_second;
     logic token_hit;
+    logic stale_kept;
+    logic [1:0] open;
     logic leave;
     logic head;
 
@@ -370,8 +383,13 @@ module slice_port
 
     // a line whose first beat came with the token follows it
     assign token_hit = token_valid && buffer_first[entry] && !fresh[entry] && buffer_slot[entry] == token_slot && buffer_line[entry] == token_line;
-    assign head = head_pointer == entry;
+    assign head = head_select[entry];
     assign leave = head_go && head;
+
+    // stale mark from registers first, the request pins select last. A first beat lands in a
+    // free entry, which no token or refetch touches, and a token during a refetch asks for
+    // one more.
+    assign stale_kept = fetch_pointer == entry && refetch_done ? buffer_again[entry] || token_hit : buffer_stale[entry] || token_hit;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -383,29 +401,21 @@ module slice_port
         fresh[entry] <= 1'b0;
       end else begin
         fresh[entry] <= capture_first;
+        buffer_stale[entry] <= capture_first ? req_stale : stale_kept || (capture_second && req_stale);
         if (capture_first) begin
           buffer_first[entry] <= 1'b1;
-          buffer_stale[entry] <= req_stale;
         end
         if (capture_second) begin
           buffer_second[entry] <= 1'b1;
-          if (req_stale) begin
-            buffer_stale[entry] <= 1'b1;
-          end
         end
-        if (token_hit) begin
-          buffer_stale[entry] <= 1'b1;
-          if (buffer_fetching[entry]) begin
-            buffer_again[entry] <= 1'b1;
-          end
+        if (token_hit && buffer_fetching[entry]) begin
+          buffer_again[entry] <= 1'b1;
         end
         if (fetch_entry == entry && refetch_grant) begin
           buffer_fetching[entry] <= 1'b1;
         end
-        // a token during the refetch asks for one more
         if (fetch_pointer == entry && refetch_done) begin
           buffer_fetching[entry] <= 1'b0;
-          buffer_stale[entry] <= buffer_again[entry] || token_hit;
           buffer_again[entry] <= 1'b0;
         end
         if (leave) begin
@@ -415,8 +425,14 @@ module slice_port
       end
     end
 
+    // The half that waits for the next beat takes the pins in every cycle, and the valid only
+    // marks the entry. A clock gate's enable then comes from registers, because the gate's
+    // clock runs ahead of its registers' and a pin cannot meet it in the same cycle.
+    assign open[0] = write_select[entry] && !line_open;
+    assign open[1] = write_select[entry] && line_open;
+
     always_ff @(posedge clk) begin
-      if (capture_first) begin
+      if (open[0]) begin
         buffer_op[entry] <= req_op;
         buffer_slot[entry] <= req_slot;
         buffer_line[entry] <= req_line;
@@ -425,30 +441,23 @@ module slice_port
     end
 
     for (genvar half = 0; half < 2; half++) begin : g_half
-      logic         capture;
       logic         refetch;
       logic [255:0] data;
       logic [31:0]  be;
       logic [255:0] base;
 
-      if (half == 0) begin : g_lower
-        assign capture = capture_first;
-      end else begin : g_upper
-        assign capture = capture_second;
-      end
-
       assign refetch = fetch_pointer == entry && refetch_beat && base_last == half;
 
       clock_gate u_data_gate (
         .clk        (clk),
-        .enable     (capture),
+        .enable     (open[half]),
         .test_enable(scan_en),
         .gated_clk  (buffer_data_clk[entry][half])
       );
 
       clock_gate u_base_gate (
         .clk        (clk),
-        .enable     (capture || refetch),
+        .enable     (open[half] || refetch),
         .test_enable(scan_en),
         .gated_clk  (buffer_base_clk[entry][half])
       );
@@ -458,8 +467,7 @@ module slice_port
         be <= req_be;
       end
 
-      // a refetched base replaces the one the request carried. The select is the entry's
-      // fetch flag rather than the capture, which keeps the request pins off 512 multiplexers.
+      // a refetched base replaces the one the request carried. An open entry never fetches.
       always_ff @(posedge buffer_base_clk[entry][half]) begin
         if (buffer_fetching[entry]) begin
           base <= base_data;
@@ -502,23 +510,26 @@ module slice_port
     end
   end
 
-  // arrival order of the lines not parked, a ring of entry numbers
+  // arrival order of the lines not parked, a ring of entry numbers. The read and write
+  // pointers move apart, the pop late in the decision cycle and the first beat late from
+  // the pins, so that neither waits for the other.
   assign pop = (head_go && !head_parked) || park_now;
+  assign order_count = order_write - order_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       order_read <= 3'd0;
-      order_count <= 3'd0;
+      order_write <= 3'd0;
     end else begin
       order_read <= order_read + 3'(pop);
-      order_count <= order_count + 3'(first_beat) - 3'(pop);
+      order_write <= order_write + 3'(first_beat);
     end
   end
 
+  // the free ring place takes the entry number in every cycle, and a first beat extends
+  // the ring over it
   always_ff @(posedge clk) begin
-    if (first_beat) begin
-      order[order_read + order_count] <= write_index;
-    end
+    order[order_write] <= write_index;
   end
 
   // the next head comes from registers and the late pop only. With no line waiting it is
@@ -531,8 +542,8 @@ module slice_port
   assign parked_next = park_now || (parked && !(head_go && head_parked));
   assign park_pointer_next = park_now ? head_pointer : park_pointer;
 
-  // The next head is worked out for an issuing and for a staying head, and the issue
-  // picks one last, because it settles late in the decision cycle.
+  // The next head and its one-hot select are worked out for an issuing and for a staying
+  // head, and the issue picks one last, because it settles late in the decision cycle.
   always_comb begin
     for (int go = 0; go < 2; go++) begin
       logic       parked_head;
@@ -550,41 +561,57 @@ module slice_port
       choice_parked[go] = parked_head;
       choice_present[go] = parked_head || left != 3'd0 || write_select != '0;
       if (parked_head) begin
-        choice_pointer[go] = park_pointer;
+        choice_select[go] = LINES'(1) << park_pointer;
         choice_slot[go] = park_slot;
         choice_line[go] = park_line;
       end else if (left == 3'd0) begin
-        choice_pointer[go] = write_index;
+        choice_select[go] = write_select;
         choice_slot[go] = req_slot;
         choice_line[go] = req_line;
       end else if (taken) begin
-        choice_pointer[go] = front_after;
+        choice_select[go] = LINES'(1) << front_after;
         choice_slot[go] = buffer_slot[front_after];
         choice_line[go] = buffer_line[front_after];
       end else begin
-        choice_pointer[go] = front;
+        choice_select[go] = LINES'(1) << front;
         choice_slot[go] = buffer_slot[front];
         choice_line[go] = buffer_line[front];
       end
     end
   end
 
-  assign head_pointer_next = choice_pointer[head_go];
-
-  // the line fields select by a one-hot copy of the pointer, so that no pointer bit
-  // drives the multiplexers of every entry. Slot and line are registered copies, which
-  // most checks of the lookup cycle take.
+  // The head is held as a one-hot select, so that no pointer bit drives the multiplexers
+  // of every entry, and the issue is its last select. An issue never meets a lookup grant or
+  // the reset. Slot and line are registered copies, which most checks of the lookup cycle take.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      head_pointer <= '0;
+    if (head_go) begin
+      head_parked <= choice_parked[1];
+      head_present <= choice_present[1];
+      head_select <= choice_select[1];
+    end else if (rst) begin
       head_select <= LINES'(1);
       head_present <= 1'b0;
       head_parked <= 1'b0;
     end else if (!lookup_grant) begin
-      head_parked <= choice_parked[head_go];
-      head_present <= choice_present[head_go];
-      head_pointer <= choice_pointer[head_go];
-      head_select <= LINES'(1) << choice_pointer[head_go];
+      head_parked <= choice_parked[0];
+      head_present <= choice_present[0];
+      head_select <= choice_select[0];
+    end
+  end
+
+  // Copies of the select for the four 256-bit halves of the head's data and base, so that
+  // each drives a quarter of the multiplexers. Their hold in the lookup cycle is written as
+  // gates, because synthesis would otherwise give them a clock gate enabled by the issue.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_head_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (head_go) begin
+        head_pick[copy] <= choice_select[1];
+      end else if (rst) begin
+        head_pick[copy] <= LINES'(1);
+      end else begin
+        head_pick[copy] <= (head_pick[copy] & {LINES{lookup_grant}}) | (choice_select[0] & {LINES{!lookup_grant}});
+      end
     end
   end
 
@@ -595,6 +622,17 @@ module slice_port
     end
   end
 
+  always_comb begin
+    head_pointer = '0;
+    for (int entry = 0; entry < LINES; entry++) begin
+      if (head_select[entry]) begin
+        head_pointer = ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  assign head_lane = 8'(1) << head_line[2:0];
+
   // buffer head
 
   assign head_valid = buffer_first[head_pointer];
@@ -603,17 +641,22 @@ module slice_port
   assign head_store = buffer_op[head_pointer];
   assign head_stale = buffer_stale[head_pointer];
   assign head_fetching = buffer_fetching[head_pointer];
-  assign head_tag = buffer_tag[head_pointer];
+
+  // wide fields by the one-hot select, the data and base halves each by its own copy
   always_comb begin
     head_data = '0;
     head_base = '0;
+    head_be = '0;
+    head_tag = '0;
     for (int entry = 0; entry < LINES; entry++) begin
-      head_data = head_data | (head_select[entry] ? buffer_data[entry] : '0);
-      head_base = head_base | (head_select[entry] ? buffer_base[entry] : '0);
+      for (int half = 0; half < 2; half++) begin
+        head_data[256*half +: 256] = head_data[256*half +: 256] | (head_pick[half][entry] ? buffer_data[entry][half] : '0);
+        head_base[256*half +: 256] = head_base[256*half +: 256] | (head_pick[2+half][entry] ? buffer_base[entry][half] : '0);
+      end
+      head_be = head_be | (head_select[entry] ? buffer_be[entry] : '0);
+      head_tag = head_tag | (head_select[entry] ? buffer_tag[entry] : '0);
     end
   end
-
-  assign head_be = buffer_be[head_pointer];
 
   assign head_change = head_data ^ head_base;
 
@@ -719,7 +762,18 @@ module slice_port
   // delta slots: reads from the cycle after issue, the first record word at the write stage.
   // every store takes the write stage, since its record load would overwrite the previous
   // store's words, and a store that may need three words keeps the next store three cycles back.
-  assign reads_free = ready_forward || !head_record || !delta_booked[1] && (head_entry[2:1] == 2'd0 || !delta_booked[2] && (head_entry[2:1] == 2'd1 || !delta_booked[3]));
+  // The read slots are checked for all eight entries of the word as it leaves the macro, and
+  // the head's lane picks one last, which keeps the entry select off the issue path.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_free
+    logic [7:0] entry;
+    logic       record;
+
+    assign entry = index_word[8*lane +: 8];
+    assign record = entry[0] && !ready_old[entry[5:3]];
+    assign lane_free[lane] = !record || !delta_booked[1] && (entry[2:1] == 2'd0 || !delta_booked[2] && (entry[2:1] == 2'd1 || !delta_booked[3]));
+  end
+
+  assign reads_free = ready_forward || (lane_free & head_lane) != 8'd0;
   assign writes_free = !delta_booked[WRITE_STAGE] && !long_record;
   assign fold_reads_free = !delta_booked[1] && !(fold_read_words >= 2'd2 && delta_booked[2]) && !(fold_read_words == 2'd3 && delta_booked[3]);
 
@@ -943,15 +997,14 @@ module slice_port
 
   // delta reads, consecutive words from the issue cycle on
 
+  // the head's issue picks last, as it settles late
+  assign read_left_stay = fold_go ? fold_read_words : read_left == 2'd0 ? 2'd0 : read_left - 2'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_left <= 2'd0;
-    end else if (head_go && head_reads != 2'd0) begin
-      read_left <= head_reads;
-    end else if (fold_go) begin
-      read_left <= fold_read_words;
-    end else if (read_left != 2'd0) begin
-      read_left <= read_left - 2'd1;
+    end else begin
+      read_left <= head_go && head_reads != 2'd0 ? head_reads : read_left_stay;
     end
   end
 
@@ -1170,27 +1223,31 @@ module slice_port
     end
   end
 
+  // slots in use from a claim and a free count, so that the issue and rsp_ready each move
+  // one counter only
+  assign slots_used = slots_claimed - slots_freed;
+  assign slot_write = slots_claimed[1:0];
+  assign slot_read = slots_freed[1:0];
+
   assign response_available = slots_used != 3'd0 && (slot_ready[slot_read][response_upper] || (produce_valid && half_index == slot_read && half_upper == response_upper));
   assign response_load = response_available && (!rsp_valid || rsp_ready);
   assign response_last = slot_store[slot_read] || response_upper;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slots_used <= 3'd0;
-      slot_write <= 2'd0;
-      slot_read <= 2'd0;
+      slots_claimed <= 3'd0;
+      slots_freed <= 3'd0;
       response_upper <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
-      slots_used <= slots_used + 3'(head_go) - 3'(response_load && response_last);
       if (head_go) begin
-        slot_write <= slot_write + 2'd1;
+        slots_claimed <= slots_claimed + 3'd1;
       end
       if (response_load) begin
         rsp_valid <= 1'b1;
         response_upper <= !response_last;
         if (response_last) begin
-          slot_read <= slot_read + 2'd1;
+          slots_freed <= slots_freed + 3'd1;
         end
       end else if (rsp_ready) begin
         rsp_valid <= 1'b0;
@@ -1198,28 +1255,41 @@ module slice_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (response_load) begin
-      rsp_op <= slot_store[slot_read];
-      rsp_tag <= slot_tag[slot_read];
-      rsp_last <= response_last;
+  assign response_data = slot_ready[slot_read][response_upper] ? slot_line[slot_read][response_upper] : produce_data;
+
+  // The output gate opens on registered state, and rsp_ready only holds the beat. The hold
+  // is written as gates, because synthesis turns a multiplexer on a register's own output
+  // into a clock gate, whose enable would then come from the pin. Each group of 16 output
+  // bits holds on its own copy of rsp_valid, so that the pin meets a few gates only.
+  for (genvar group = 0; group <= HOLD_GROUPS; group++) begin : g_response_hold
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        response_shown[group] <= 1'b0;
+      end else begin
+        response_shown[group] <= response_shown[group] ? !rsp_ready || response_available : response_available;
+      end
     end
+
+    assign response_hold[group] = response_shown[group] && !rsp_ready;
   end
+
+  // a store's beat is zero, so its data does not pass
+  assign response_pass = ~response_hold[HOLD_GROUPS-1:0] & {HOLD_GROUPS{!slot_store[slot_read]}};
 
   clock_gate u_response_gate (
     .clk        (clk),
-    .enable     (response_load),
+    .enable     (response_available || rsp_valid),
     .test_enable(scan_en),
     .gated_clk  (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (slot_store[slot_read]) begin
-      rsp_data <= 256'd0;
-    end else if (slot_ready[slot_read][response_upper]) begin
-      rsp_data <= slot_line[slot_read][response_upper];
-    end else begin
-      rsp_data <= produce_data;
+    rsp_op <= (rsp_op && response_hold[HOLD_GROUPS]) || (slot_store[slot_read] && !response_hold[HOLD_GROUPS]);
+    rsp_tag <= (rsp_tag & {12{response_hold[HOLD_GROUPS]}}) | (slot_tag[slot_read] & {12{!response_hold[HOLD_GROUPS]}});
+    rsp_last <= (rsp_last && response_hold[HOLD_GROUPS]) || (response_last && !response_hold[HOLD_GROUPS]);
+    for (int group = 0; group < HOLD_GROUPS; group++) begin
+      rsp_data[16*group +: 16] <= (rsp_data[16*group +: 16] & {16{response_hold[group]}}) | (response_data[16*group +: 16] & {16{response_pass[group]}});
     end
   end
 
