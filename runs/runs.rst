@@ -94,6 +94,46 @@ Runs
      - 16,084 markers at the pin fields
      - not run
      - 37,112 cells
+   * - ``runs/2026-12-24-top-pins-and-tree.rst``
+     - ``spu_top``
+     - 3b626bd to 2bda1b9
+     - global routing
+     - -125.9 ps (tree, SS)
+     - -3.24 ns
+     - -93.4 ps at FF after fast-corner repair
+     - none (60 um column)
+     - not run
+     - 37,112 cells
+   * - ``runs/2026-12-24-release-run.rst``
+     - ``spu_slice``
+     - slice of 334c60a
+     - GDS, full sign-off, recorded
+     - -186.1 ps (sign-off, SS)
+     - -12.54 ns
+     - -63.1 ps at FF
+     - none
+     - 0 judged (20,471 stock-rule markers)
+     - 12,383 um2 of cells, 71,402 cells
+   * - ``runs/2026-12-24-release-run.rst``
+     - ``spu_top``
+     - 2bda1b9
+     - global routing on clock-tree views; detailed routing stopped
+     - -443.9 ps (global route, SS, routed views)
+     - -502.8 ns
+     - -278.4 ps at SS
+     - none
+     - not run
+     - 38,036 cells
+   * - ``runs/2026-12-24-slice-timing.rst``
+     - ``spu_slice``
+     - slicetime branch, merged as 0eb636f
+     - clock tree
+     - -33.0 ps placed, -20.2 ps after the tree (SS)
+     - -2.6 ns placed
+     - -41.4 ps at SS after the tree
+     - not routed
+     - not run
+     - 72,153 cells
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

@@ -22,7 +22,7 @@ The design is **not signed off**. The open items are listed in
 | Per-slice burst rate | one line every 2 cycles | 2.00 cycles per line, every slice | bench `+test=latency` |
 | Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons) | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 caught | slice passes with six survivors; top as in CI | `signoff run --only mutants` |
-| Core clock, setup at SS, placed | within 47 ps | slice -60.2 ps (miss), top +13.3 ps | `runs/2026-12-23-slice-throughput.rst`, `runs/2026-12-23-top-timing.rst` |
+| Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top +13.3 ps | `runs/2026-12-24-slice-timing.rst`, `runs/2026-12-23-top-timing.rst` |
 | Core clock, routed slice | met | setup -186.1 ps at SS (869 endpoints), hold -63.1 ps at FF (miss) | `runs/2026-12-24-release-run.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-release-run.rst` |
 | Top layout | routed, GDS, sign-off | global routing without overflow; detailed routing not finished, so no GDS or sign-off run (miss) | `runs/2026-12-24-release-run.rst` |
@@ -39,6 +39,22 @@ The design is **not signed off**. The open items are listed in
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
 estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit 0eb636f. Later RTL changes need a reason from a
+report, a review finding or a failing test, named in the commit. The outlines
+that the frozen RTL gives at the slice's 52% starting utilization are:
+
+| Level | Core | Die | Die area |
+| --- | --- | --- | --- |
+| `spu_slice` | 159.52 x 159.57 um | 161.68 x 161.73 um | 26,149 um2 |
+| `spu_top` | 720.74 x 393.93 um | 722.90 x 396.09 um | 286,333 um2 |
+
+The slice's outline comes from its synthesized cell area (10,747.6 um2) and
+its five macros with halos (4,765.6 um2), the top's from four slices a row,
+two 6 um pair channels, the 60 um centre column and the 70 um spine, with
+1.08 um margins.
 
 ## Test command
 
