@@ -64,7 +64,8 @@
       "+test=reset_both",
       "+test=registers",
       "+test=backpressure",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

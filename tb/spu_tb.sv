@@ -6,6 +6,9 @@ module spu_tb;
 
   localparam int TAGS = 4096;
   localparam int LATENCY_LIMIT = 9;
+  localparam int LATENCY_RTL = 7;
+  localparam int BASE_LINES_OUT = 2;
+  localparam int STALE_FILLERS = 9;
   localparam int RATE_LIMIT = 500;
   localparam int MAX_ERRORS = 20;
 
@@ -208,6 +211,7 @@ module spu_tb;
   bit rsp_was_taken;
   logic [269:0] rsp_was_payload;
   int worst_latency;
+  int best_latency;
   int slice_latency [SLICES];
   int latency_samples;
   group_t groups [int];
@@ -215,6 +219,7 @@ module spu_tb;
   // page-cache side
   int fold_ready_pct;
   bit fold_pulsed;
+  int fold_hold;
   bit fold_pulse [longint];
   bit fold_beat;
   logic [255:0] fold_low;
@@ -231,6 +236,8 @@ module spu_tb;
   int base_latency_min;
   int base_latency_max;
   int base_gap_pct;
+  bit base_hold;
+  int base_pass [$];
   bit base_busy;
   bit base_beat;
   base_line_t base_current;
@@ -279,7 +286,10 @@ module spu_tb;
     return int'($urandom_range(99)) < pct;
   endfunction
 
+  // line and request builders stay out of line in Verilator, since their unrolled loops copied into every
+  // caller made the bench's C++ too large to compile in reasonable time
   function automatic line_t random_line();
+    /*verilator no_inline_task*/
     line_t value;
     for (int i = 0; i < 16; i++)
       value[32*i +: 32] = $urandom();
@@ -287,6 +297,7 @@ module spu_tb;
   endfunction
 
   function automatic line_t sparse_pattern(int count, ref bit [63:0] positions);
+    /*verilator no_inline_task*/
     line_t value;
     int b;
     value = '0;
@@ -325,6 +336,7 @@ module spu_tb;
 
   // requests
   function automatic request_t read_request(int addr, longint at = -1, bit measure = 1'b0, int group = 0);
+    /*verilator no_inline_task*/
     request_t request;
     request.op = 1'b0;
     request.addr = addr;
@@ -338,6 +350,7 @@ module spu_tb;
   endfunction
 
   function automatic request_t store_request(int addr, int mode, line_t pattern, bit [63:0] enable, longint at = -1, int group = 0);
+    /*verilator no_inline_task*/
     request_t request;
     request.op = 1'b1;
     request.addr = addr;
@@ -352,6 +365,7 @@ module spu_tb;
 
   // a store of a few bytes, written either as new data under byte enables or as a change to the line
   function automatic request_t small_store(int addr, int count, longint at = -1, int group = 0);
+    /*verilator no_inline_task*/
     bit [63:0] positions;
     line_t pattern;
     pattern = sparse_pattern(count, positions);
@@ -362,6 +376,7 @@ module spu_tb;
 
   // a store that always leaves a record, since it changes bytes against the base it carries
   function automatic request_t changing_store(int addr, int count, longint at = -1);
+    /*verilator no_inline_task*/
     bit [63:0] positions;
     line_t pattern;
     pattern = sparse_pattern(count, positions);
@@ -432,7 +447,7 @@ module spu_tb;
     string active;
     bit core_window;
     bit ctl_window;
-    core_window = core_reset_seen && edge_count >= core_assert_edge + 4
+    core_window = core_reset_seen && edge_count >= core_assert_edge + 3
                   && (!core_up || edge_count <= core_release_edge + 2);
     if (core_window && (host_req_ready || pc_base_ready || host_rsp_valid || pc_fold_valid || pc_breq_valid))
       error($sformatf("core port active in reset: req_ready %0b base_ready %0b rsp_valid %0b fold_valid %0b breq_valid %0b",
@@ -576,6 +591,8 @@ module spu_tb;
       latency_samples++;
       if (latency > worst_latency)
         worst_latency = latency;
+      if (latency < best_latency)
+        best_latency = latency;
       if (latency > slice_latency[slice])
         slice_latency[slice] = latency;
     end
@@ -634,9 +651,18 @@ module spu_tb;
   function automatic void monitor_base_request();
     base_line_t entry;
     longint due;
+    int slice;
+    int open;
     if (pc_breq_valid && breq_was_valid && !breq_was_taken && pc_breq_addr != breq_was_addr)
       error("base request changed while not accepted");
     if (pc_breq_valid && pc_breq_ready) begin
+      slice = slice_of_addr(pc_breq_addr);
+      open = 0;
+      foreach (base_queue[i])
+        if (slice_of_addr(14'(base_queue[i].addr)) == slice)
+          open++;
+      if (open >= BASE_LINES_OUT)
+        error($sformatf("base request %04x accepted with %0d base lines of slice %0d outstanding", pc_breq_addr, open, slice));
       due = edge_count + pick(base_latency_min, base_latency_max);
       if (base_queue.size() > 0 && base_queue[$].due > due)
         due = base_queue[$].due;
@@ -693,7 +719,7 @@ module spu_tb;
       if (fold_pulsed)
         pc_fold_ready = fold_pulse.exists(edge_count + 1);
       else
-        pc_fold_ready = chance(fold_ready_pct);
+        pc_fold_ready = chance(fold_ready_pct) && !(pc_fold_valid && pc_fold_last && int'(pc_fold_addr) == fold_hold);
       pc_breq_ready = chance(breq_ready_pct);
       drive_base_line(edge_count + 1);
     end
@@ -789,7 +815,8 @@ module spu_tb;
       base_busy = 1'b1;
       base_beat = 1'b0;
       pc_base_valid = 1'b1;
-    end else if (base_queue.size() > 0 && base_queue[0].due <= presented) begin
+    end else if (base_queue.size() > 0 && base_queue[0].due <= presented
+                 && (!base_hold || base_queue[0].addr inside {base_pass})) begin
       base_current = base_queue[0];
       base_busy = 1'b1;
       base_beat = 1'b0;
@@ -1136,10 +1163,13 @@ module spu_tb;
     rsp_hold = 1'b0;
     fold_ready_pct = 100;
     fold_pulsed = 1'b0;
+    fold_hold = -1;
     breq_ready_pct = 100;
     base_latency_min = 2;
     base_latency_max = 8;
     base_gap_pct = 0;
+    base_hold = 1'b0;
+    base_pass.delete();
   endfunction
 
   function automatic void set_backpressure(int pct);
@@ -1229,6 +1259,8 @@ module spu_tb;
       error($sformatf("%0d latency samples, expected %0d", latency_samples, 6 * SLICES));
     if (worst_latency > LATENCY_LIMIT)
       error($sformatf("read latency %0d cycles, above %0d", worst_latency, LATENCY_LIMIT));
+    if (best_latency != LATENCY_RTL || worst_latency != LATENCY_RTL)
+      error($sformatf("read latency from %0d to %0d cycles, the RTL takes %0d", best_latency, worst_latency, LATENCY_RTL));
 
     for (int s = 0; s < SLICES; s++) begin
       group = 100 + s;
@@ -2006,6 +2038,403 @@ module spu_tb;
     check_counters("counters after a core reset and traffic");
   endtask
 
+  // directed corner cases
+  function automatic bit [63:0] byte_positions(int count, bit [63:0] must = '0);
+    /*verilator no_inline_task*/
+    bit [63:0] positions;
+    positions = must;
+    while ($countones(positions) < count)
+      positions[pick(0, 63)] = 1'b1;
+    return positions;
+  endfunction
+
+  function automatic line_t bytes_at(bit [63:0] positions);
+    /*verilator no_inline_task*/
+    line_t value;
+    value = '0;
+    for (int b = 0; b < 64; b++)
+      if (positions[b])
+        value[8*b +: 8] = 8'(pick(1, 255));
+    return value;
+  endfunction
+
+  // a full-line store whose new difference has exactly count bytes
+  function automatic request_t sized_store(int addr, int count, bit [63:0] must = '0);
+    return store_request(addr, 1, bytes_at(byte_positions(count, must)), '1);
+  endfunction
+
+  function automatic request_t in_group(request_t request, int group);
+    request.group = group;
+    return request;
+  endfunction
+
+  function automatic int answers(int group);
+    return groups.exists(group) ? groups[group].answered : 0;
+  endfunction
+
+  task automatic wait_answers(int group, int count, int cycles);
+    longint start;
+    start = edge_count;
+    while (answers(group) < count && edge_count - start < cycles)
+      @(tick);
+  endtask
+
+  task automatic wait_accepted(int group, int count);
+    longint start;
+    start = edge_count;
+    while (!(groups.exists(group) && groups[group].lines >= count)) begin
+      @(tick);
+      if (edge_count - start > 1000) begin
+        error($sformatf("lines of group %0d not accepted", group));
+        $display("BENCH FAIL");
+        $finish(0);
+      end
+    end
+  endtask
+
+  task automatic wait_sent();
+    longint start;
+    start = edge_count;
+    while (script.size() > 0 || host_busy) begin
+      @(tick);
+      if (edge_count - start > 1000) begin
+        error("scripted lines not accepted");
+        $display("BENCH FAIL");
+        $finish(0);
+      end
+    end
+  endtask
+
+  // the second beat of addr's fold line is held until release_fold
+  task automatic hold_fold_beat(int addr);
+    longint start;
+    fold_hold = addr;
+    start = edge_count;
+    while (!(pc_fold_valid && pc_fold_last && int'(pc_fold_addr) == addr)) begin
+      @(tick);
+      if (edge_count - start > 1000) begin
+        error($sformatf("second beat of fold line %04x never presented", addr));
+        $display("BENCH FAIL");
+        $finish(0);
+      end
+    end
+  endtask
+
+  task automatic release_fold(int addr);
+    longint after;
+    after = edge_count;
+    fold_hold = -1;
+    wait_fold_accept(addr, after);
+  endtask
+
+  task automatic read_back(int addrs [$]);
+    wait_quiet(20);
+    foreach (addrs[i])
+      push(read_request(addrs[i]));
+    wait_quiet(20);
+  endtask
+
+  // records of exactly one and two words and just past them, with the last byte in the map
+  task automatic corner_record_sizes();
+    int sizes [$];
+    int addrs [$];
+    int addr;
+    sizes = '{24, 56, 25, 57};
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (sizes[k]) begin
+        addr = line_addr(int'(page_of(s, 5'(k))), pick(0, 63));
+        push(sized_store(addr, sizes[k], 64'h1 << 63));
+        addrs.push_back(addr);
+      end
+    end
+    read_back(addrs);
+  endtask
+
+  // a store right behind a record that needs three words
+  task automatic corner_long_records();
+    int addrs [$];
+    int addr;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        addr = line_addr(int'(page_of(s, 5'(4 + k))), pick(0, 63));
+        push(sized_store(addr, 57));
+        addrs.push_back(addr);
+        addr = line_addr(int'(page_of(s, 5'd6)), k);
+        push(changing_store(addr, pick(1, 2)));
+        addrs.push_back(addr);
+      end
+    end
+    read_back(addrs);
+  endtask
+
+  // three-word records written through every index word copy at every entry position. Four stores in a
+  // row take the four copies, and each round leaves its pages room for the next.
+  task automatic corner_copy_sweep();
+    int addrs [$];
+    int addr;
+    for (int position = 0; position < 8; position++) begin
+      addrs.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int copy = 0; copy < 4; copy++) begin
+          addr = line_addr(int'(page_of(s, 5'(7 + copy))), 8*position + position);
+          push(sized_store(addr, pick(57, 64)));
+          addrs.push_back(addr);
+        end
+      end
+      read_back(addrs);
+    end
+  endtask
+
+  // six stores in a row to one slice, each to its own page, so that every index word copy is reused in flight
+  task automatic corner_store_run();
+    int addrs [$];
+    int addr;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 6; k++) begin
+        addr = line_addr(int'(page_of(s, 5'(11 + k))), pick(0, 63));
+        push(changing_store(addr, pick(1, 3)));
+        addrs.push_back(addr);
+      end
+    end
+    read_back(addrs);
+  endtask
+
+  // reads of other lines pass a store that waits for space and a store in its line's fold window
+  task automatic corner_parked_pass();
+    int addrs [$];
+    int page;
+    int other;
+    int waiting;
+    int passing;
+    string reason;
+    for (int s = 0; s < SLICES; s++) begin
+      other = int'(page_of(s, 5'd18));
+      for (int kind = 0; kind < 2; kind++) begin
+        page = int'(page_of(s, 5'(17 + 2*kind)));
+        waiting = 1000 + 4*s + 2*kind;
+        passing = waiting + 1;
+        fold_hold = line_addr(page, 0);
+        push(sized_store(line_addr(page, 0), pick(57, 64)));
+        if (kind == 0) begin
+          push(sized_store(line_addr(page, 1), pick(57, 64)));
+          push(in_group(sized_store(line_addr(page, 2), pick(57, 64)), waiting));
+        end else begin
+          push(changing_store(line_addr(page, 1), 1));
+          hold_fold_beat(line_addr(page, 0));
+          push(in_group(changing_store(line_addr(page, 0), 1), waiting));
+        end
+        for (int i = 0; i < 3; i++)
+          push(read_request(line_addr(other, 8*kind + i), -1, 1'b0, passing));
+        wait_answers(passing, 3, 200);
+        if (kind == 0)
+          reason = "waiting for space";
+        else
+          reason = "in its line's fold window";
+        if (answers(passing) < 3)
+          error($sformatf("slice %0d: reads of other lines did not pass a store %s", s, reason));
+        if (answers(waiting) != 0)
+          error($sformatf("slice %0d: store %s answered while the fold was held", s, reason));
+        release_fold(line_addr(page, 0));
+        wait_quiet(30);
+        for (int line = 0; line < 3; line++)
+          addrs.push_back(line_addr(page, line));
+      end
+    end
+    read_back(addrs);
+  endtask
+
+  // a read marked stale in the input buffer is passed by later reads while its refetch is held
+  task automatic corner_stale_pass();
+    int page;
+    int filler;
+    int waiting;
+    int passing;
+    for (int s = 0; s < SLICES; s++) begin
+      page = int'(page_of(s, 5'd20));
+      filler = int'(page_of(s, 5'd21));
+      waiting = 1100 + 2*s;
+      passing = waiting + 1;
+      push(sized_store(line_addr(page, 0), pick(57, 64)));
+      push(changing_store(line_addr(page, 0), 1));
+      hold_fold_beat(line_addr(page, 0));
+      rsp_hold = 1'b1;
+      for (int i = 0; i < STALE_FILLERS; i++)
+        push(read_request(line_addr(filler, i)));
+      push(read_request(line_addr(page, 0), -1, 1'b0, waiting));
+      for (int i = 0; i < 3; i++)
+        push(read_request(line_addr(filler, 32 + i), -1, 1'b0, passing));
+      wait_accepted(waiting, 1);
+      step(10);
+      release_fold(line_addr(page, 0));
+      base_hold = 1'b1;
+      step(12);
+      rsp_hold = 1'b0;
+      wait_answers(passing, 3, 200);
+      if (answers(passing) < 3)
+        error($sformatf("slice %0d: reads did not pass a stale read waiting for its refetch", s));
+      if (answers(waiting) != 0)
+        error($sformatf("slice %0d: read marked stale in the input buffer answered before its refetch", s));
+      base_hold = 1'b0;
+      wait_quiet(30);
+    end
+  endtask
+
+  // a store appended in its index word after the fold walk passed it must survive the write-back
+  task automatic corner_region_writeback();
+    int addrs [$];
+    int page;
+    for (int s = 0; s < SLICES; s++) begin
+      page = int'(page_of(s, 5'd22));
+      for (int line = 8; line < 12; line++)
+        push(changing_store(line_addr(page, line), 1));
+      hold_fold_beat(line_addr(page, 11));
+      push(in_group(changing_store(line_addr(page, 12), 1), 1200 + s));
+      wait_answers(1200 + s, 1, 200);
+      if (answers(1200 + s) == 0)
+        error($sformatf("slice %0d: store beside a draining fold not answered", s));
+      step(6);
+      release_fold(line_addr(page, 11));
+      wait_quiet(30);
+      for (int line = 8; line < 13; line++)
+        addrs.push_back(line_addr(page, line));
+    end
+    read_back(addrs);
+  endtask
+
+  // a refetch while two fold lines wait for their bases waits for one of them
+  task automatic corner_refetch_limit();
+    int addrs [$];
+    int page;
+    int open;
+    longint start;
+    for (int s = 0; s < SLICES; s++) begin
+      page = int'(page_of(s, 5'd23));
+      base_hold = 1'b1;
+      base_pass = '{line_addr(page, 0)};
+      for (int line = 0; line < 4; line++)
+        push(changing_store(line_addr(page, line), 1));
+      hold_fold_beat(line_addr(page, 0));
+      start = edge_count;
+      do begin
+        @(tick);
+        open = 0;
+        foreach (base_queue[i])
+          if (base_queue[i].addr / 64 == page)
+            open++;
+      end while (open < BASE_LINES_OUT && edge_count - start < 300);
+      if (open < BASE_LINES_OUT)
+        error($sformatf("slice %0d: the fold never had two base lines outstanding", s));
+      push(changing_store(line_addr(page, 0), 1));
+      wait_sent();
+      step(10);
+      release_fold(line_addr(page, 0));
+      step(30);
+      base_hold = 1'b0;
+      wait_quiet(30);
+      for (int line = 0; line < 4; line++)
+        addrs.push_back(line_addr(page, line));
+    end
+    read_back(addrs);
+  endtask
+
+  // a parked store whose length bound exceeds the page's free words by one waits for the fold
+  task automatic corner_space_bound();
+    int addrs [$];
+    int page;
+    int group;
+    bit [63:0] positions;
+    for (int s = 0; s < SLICES; s++) begin
+      page = int'(page_of(s, 5'd24));
+      group = 1300 + 2*s;
+      fold_pulsed = 1'b1;
+      fold_pulse.delete();
+      push(in_group(changing_store(line_addr(page, 60), 1), group));
+      for (int line = 0; line < 3; line++)
+        push(in_group(changing_store(line_addr(page, line), 1), group));
+      push(in_group(sized_store(line_addr(page, 8), pick(57, 64)), group));
+      wait_answers(group, 5, 300);
+      if (answers(group) < 5)
+        error($sformatf("slice %0d: stores filling page %02x not answered", s, page));
+      positions = byte_positions(pick(25, 40));
+      push(in_group(store_request(line_addr(page, 9), 1, bytes_at(positions), positions), group + 1));
+      wait_accepted(group + 1, 1);
+      step(40);
+      if (answers(group + 1) != 0)
+        error($sformatf("slice %0d: store with a two-word bound answered while its page had one free word", s));
+      fold_pulsed = 1'b0;
+      wait_quiet(30);
+      addrs.push_back(line_addr(page, 60));
+      for (int line = 0; line < 3; line++)
+        addrs.push_back(line_addr(page, line));
+      addrs.push_back(line_addr(page, 8));
+      addrs.push_back(line_addr(page, 9));
+    end
+    read_back(addrs);
+  endtask
+
+  // all five lines of a slice's input buffer in use while responses are held. The lines have records on
+  // several pages, so a line that takes another's op, page, line or tag reads or writes the wrong record.
+  task automatic corner_buffer_full();
+    int addrs [$];
+    int group;
+    int stalled;
+    longint start;
+    for (int s = 0; s < SLICES; s++) begin
+      group = 1400 + s;
+      addrs.delete();
+      for (int i = 0; i < 20; i++) begin
+        addrs.push_back(line_addr(int'(page_of(s, 5'(25 + i % 7))), i));
+        push(changing_store(addrs[i], 1));
+      end
+      wait_quiet(20);
+      rsp_hold = 1'b1;
+      foreach (addrs[i])
+        push(i % 3 == 2 ? in_group(changing_store(addrs[i], 1), group) : read_request(addrs[i], -1, 1'b0, group));
+      stalled = 0;
+      start = edge_count;
+      while (stalled < 20 && edge_count - start < 500) begin
+        @(tick);
+        if (host_busy && !host_beat && host_req_valid && !host_req_ready)
+          stalled++;
+        else
+          stalled = 0;
+      end
+      if (stalled < 20)
+        error($sformatf("slice %0d: host port never stalled with responses held", s));
+      rsp_hold = 1'b0;
+      wait_answers(group, 20, 300);
+      if (answers(group) < 20)
+        error($sformatf("slice %0d: %0d of 20 lines answered after its input buffer was full", s, answers(group)));
+      read_back(addrs);
+    end
+  endtask
+
+  // folds queued by one case may start long after its last fold line, so each case ends on a long quiet
+  task automatic run_corners();
+    set_traffic_defaults();
+    corner_record_sizes();
+    wait_quiet(150);
+    corner_long_records();
+    wait_quiet(150);
+    corner_copy_sweep();
+    wait_quiet(150);
+    corner_store_run();
+    wait_quiet(150);
+    corner_parked_pass();
+    wait_quiet(150);
+    corner_stale_pass();
+    wait_quiet(150);
+    corner_region_writeback();
+    wait_quiet(150);
+    corner_refetch_limit();
+    wait_quiet(150);
+    corner_space_bound();
+    wait_quiet(150);
+    corner_buffer_full();
+    wait_quiet(150);
+    check_counters("corners");
+  endtask
+
   // random traffic with back-pressure on every port
   task automatic run_backpressure();
     set_traffic_defaults();
@@ -2053,6 +2482,7 @@ module spu_tb;
     reading = 1'b0;
     rsp_was_valid = 1'b0;
     worst_latency = 0;
+    best_latency = 1000;
     latency_samples = 0;
     foreach (slice_latency[s])
       slice_latency[s] = 0;
@@ -2130,6 +2560,7 @@ module spu_tb;
       "reset_both": run_reset_both();
       "registers": run_registers();
       "backpressure": run_backpressure();
+      "corners": run_corners();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
