@@ -2337,37 +2337,44 @@ module spu_tb;
     read_back(addrs);
   endtask
 
-  // a parked store whose length bound exceeds the page's free words by one waits for the fold
+  // parked stores against the free words of a page whose fold is held: a two-word bound fits two free words
+  // and goes ahead, a one-word bound on a full page waits for the fold
   task automatic corner_space_bound();
     int addrs [$];
     int page;
     int group;
+    int lines [$];
     bit [63:0] positions;
     for (int s = 0; s < SLICES; s++) begin
       page = int'(page_of(s, 5'd24));
-      group = 1300 + 2*s;
+      group = 1300 + 4*s;
       fold_pulsed = 1'b1;
       fold_pulse.delete();
-      push(in_group(changing_store(line_addr(page, 60), 1), group));
-      for (int line = 0; line < 3; line++)
-        push(in_group(changing_store(line_addr(page, line), 1), group));
-      push(in_group(sized_store(line_addr(page, 8), pick(57, 64)), group));
-      wait_answers(group, 5, 300);
+      lines = '{60, 0, 1, 2};
+      foreach (lines[i]) begin
+        push(in_group(changing_store(line_addr(page, lines[i]), 1), group));
+        wait_answers(group, i + 1, 100);
+      end
+      push(in_group(sized_store(line_addr(page, 8), pick(25, 40)), group));
+      wait_answers(group, 5, 100);
       if (answers(group) < 5)
         error($sformatf("slice %0d: stores filling page %02x not answered", s, page));
       positions = byte_positions(pick(25, 40));
       push(in_group(store_request(line_addr(page, 9), 1, bytes_at(positions), positions), group + 1));
-      wait_accepted(group + 1, 1);
+      wait_answers(group + 1, 1, 60);
+      if (answers(group + 1) == 0)
+        error($sformatf("slice %0d: store with a two-word bound waited on a page with two free words", s));
+      push(in_group(changing_store(line_addr(page, 10), 1), group + 2));
+      wait_accepted(group + 2, 1);
       step(40);
-      if (answers(group + 1) != 0)
-        error($sformatf("slice %0d: store with a two-word bound answered while its page had one free word", s));
+      if (answers(group + 2) != 0)
+        error($sformatf("slice %0d: store answered while its page was full and its fold held", s));
       fold_pulsed = 1'b0;
       wait_quiet(30);
-      addrs.push_back(line_addr(page, 60));
-      for (int line = 0; line < 3; line++)
+      foreach (lines[i])
+        addrs.push_back(line_addr(page, lines[i]));
+      for (int line = 8; line < 11; line++)
         addrs.push_back(line_addr(page, line));
-      addrs.push_back(line_addr(page, 8));
-      addrs.push_back(line_addr(page, 9));
     end
     read_back(addrs);
   endtask

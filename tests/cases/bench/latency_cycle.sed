@@ -1,0 +1,1 @@
+s/left = order_count - 3'(taken);/left = (order_count - 3'(taken)) ^ 3'd4;/

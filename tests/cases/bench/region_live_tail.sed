@@ -1,0 +1,1 @@
+s/    if (state == START) begin/    if (state != IDLE) begin/

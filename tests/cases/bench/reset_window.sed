@@ -1,0 +1,1 @@
+s/(rst | rst_next),/(rst),/
