@@ -9,6 +9,10 @@ module spu_tb;
   localparam int LATENCY_RTL = 7;
   localparam int BASE_LINES_OUT = 2;
   localparam int STALE_FILLERS = 9;
+  localparam int PASSING_READS = 14;
+  localparam int BUILD_READ = 0;
+  localparam int BUILD_PARTIAL = 1;
+  localparam int BUILD_FULL = 2;
   localparam int RATE_LIMIT = 500;
   localparam int MAX_ERRORS = 20;
 
@@ -106,6 +110,14 @@ module spu_tb;
   } request_t;
 
   typedef struct {
+    int build;
+    int addr;
+    int count;
+    int group;
+    bit [63:0] must;
+  } plan_t;
+
+  typedef struct {
     bit op;
     int addr;
     int tag;
@@ -179,6 +191,7 @@ module spu_tb;
 
   // host request side
   request_t script [$];
+  plan_t plans [$];
   bit host_busy;
   bit host_beat;
   host_line_t host_line;
@@ -286,10 +299,7 @@ module spu_tb;
     return int'($urandom_range(99)) < pct;
   endfunction
 
-  // line and request builders stay out of line in Verilator, since their unrolled loops copied into every
-  // caller made the bench's C++ too large to compile in reasonable time
   function automatic line_t random_line();
-    /*verilator no_inline_task*/
     line_t value;
     for (int i = 0; i < 16; i++)
       value[32*i +: 32] = $urandom();
@@ -297,7 +307,6 @@ module spu_tb;
   endfunction
 
   function automatic line_t sparse_pattern(int count, ref bit [63:0] positions);
-    /*verilator no_inline_task*/
     line_t value;
     int b;
     value = '0;
@@ -336,7 +345,6 @@ module spu_tb;
 
   // requests
   function automatic request_t read_request(int addr, longint at = -1, bit measure = 1'b0, int group = 0);
-    /*verilator no_inline_task*/
     request_t request;
     request.op = 1'b0;
     request.addr = addr;
@@ -350,7 +358,6 @@ module spu_tb;
   endfunction
 
   function automatic request_t store_request(int addr, int mode, line_t pattern, bit [63:0] enable, longint at = -1, int group = 0);
-    /*verilator no_inline_task*/
     request_t request;
     request.op = 1'b1;
     request.addr = addr;
@@ -365,7 +372,6 @@ module spu_tb;
 
   // a store of a few bytes, written either as new data under byte enables or as a change to the line
   function automatic request_t small_store(int addr, int count, longint at = -1, int group = 0);
-    /*verilator no_inline_task*/
     bit [63:0] positions;
     line_t pattern;
     pattern = sparse_pattern(count, positions);
@@ -376,7 +382,6 @@ module spu_tb;
 
   // a store that always leaves a record, since it changes bytes against the base it carries
   function automatic request_t changing_store(int addr, int count, longint at = -1);
-    /*verilator no_inline_task*/
     bit [63:0] positions;
     line_t pattern;
     pattern = sparse_pattern(count, positions);
@@ -763,6 +768,10 @@ module spu_tb;
       request = script.pop_front();
       return 1'b1;
     end
+    if (plans.size() > 0) begin
+      request = built(plans.pop_front());
+      return 1'b1;
+    end
     if (random_lines != 0 && !chance(gap_pct)) begin
       request = random_request();
       if (random_lines > 0)
@@ -835,7 +844,7 @@ module spu_tb;
   endtask
 
   function automatic bit traffic_busy();
-    return host_busy || script.size() > 0 || random_lines != 0 || outstanding > 0 || base_busy
+    return host_busy || script.size() > 0 || plans.size() > 0 || random_lines != 0 || outstanding > 0 || base_busy
            || base_queue.size() > 0 || pc_fold_valid || pc_breq_valid || host_rsp_valid || fold_beat;
   endfunction
 
@@ -874,6 +883,7 @@ module spu_tb;
   // resets
   function automatic void forget_core_traffic();
     script.delete();
+    plans.delete();
     host_busy = 1'b0;
     host_beat = 1'b0;
     reset_tags();
@@ -2039,32 +2049,34 @@ module spu_tb;
   endtask
 
   // directed corner cases
-  function automatic bit [63:0] byte_positions(int count, bit [63:0] must = '0);
-    /*verilator no_inline_task*/
+  // Their lines are planned as a few numbers and built only when the host presents them, which keeps the
+  // line builders out of the call sites that Verilator inlines into the bench's one large coroutine.
+  function automatic void plan(int build, int addr, int count = 0, int group = 0, bit [63:0] must = '0);
+    plans.push_back('{build: build, addr: addr, count: count, group: group, must: must});
+  endfunction
+
+  // a partial store changes count bytes under their enables, a full store has exactly count bytes of new
+  // difference with every enable set
+  function automatic request_t built(plan_t line);
+    request_t request;
     bit [63:0] positions;
-    positions = must;
-    while ($countones(positions) < count)
-      positions[pick(0, 63)] = 1'b1;
-    return positions;
-  endfunction
-
-  function automatic line_t bytes_at(bit [63:0] positions);
-    /*verilator no_inline_task*/
-    line_t value;
-    value = '0;
-    for (int b = 0; b < 64; b++)
-      if (positions[b])
-        value[8*b +: 8] = 8'(pick(1, 255));
-    return value;
-  endfunction
-
-  // a full-line store whose new difference has exactly count bytes
-  function automatic request_t sized_store(int addr, int count, bit [63:0] must = '0);
-    return store_request(addr, 1, bytes_at(byte_positions(count, must)), '1);
-  endfunction
-
-  function automatic request_t in_group(request_t request, int group);
-    request.group = group;
+    request.op = line.build != BUILD_READ;
+    request.addr = line.addr;
+    request.mode = request.op ? 1 : 0;
+    request.pattern = '0;
+    request.enable = '0;
+    request.at = -1;
+    request.measure = 1'b0;
+    request.group = line.group;
+    if (request.op) begin
+      positions = line.must;
+      while ($countones(positions) < line.count)
+        positions[pick(0, 63)] = 1'b1;
+      for (int b = 0; b < 64; b++)
+        if (positions[b])
+          request.pattern[8*b +: 8] = 8'(pick(1, 255));
+      request.enable = line.build == BUILD_FULL ? '1 : positions;
+    end
     return request;
   endfunction
 
@@ -2095,10 +2107,10 @@ module spu_tb;
   task automatic wait_sent();
     longint start;
     start = edge_count;
-    while (script.size() > 0 || host_busy) begin
+    while (script.size() > 0 || plans.size() > 0 || host_busy) begin
       @(tick);
       if (edge_count - start > 1000) begin
-        error("scripted lines not accepted");
+        error("planned lines not accepted");
         $display("BENCH FAIL");
         $finish(0);
       end
@@ -2127,10 +2139,27 @@ module spu_tb;
     wait_fold_accept(addr, after);
   endtask
 
+  // a first beat held for 20 cycles while responses are held shows that a slice's five credits are taken
+  task automatic wait_full_buffer(int slice);
+    int stalled;
+    longint start;
+    stalled = 0;
+    start = edge_count;
+    while (stalled < 20 && edge_count - start < 500) begin
+      @(tick);
+      if (host_busy && !host_beat && host_req_valid && !host_req_ready)
+        stalled++;
+      else
+        stalled = 0;
+    end
+    if (stalled < 20)
+      error($sformatf("slice %0d: host port never stalled with responses held", slice));
+  endtask
+
   task automatic read_back(int addrs [$]);
     wait_quiet(20);
     foreach (addrs[i])
-      push(read_request(addrs[i]));
+      plan(BUILD_READ, addrs[i]);
     wait_quiet(20);
   endtask
 
@@ -2143,7 +2172,7 @@ module spu_tb;
     for (int s = 0; s < SLICES; s++) begin
       foreach (sizes[k]) begin
         addr = line_addr(int'(page_of(s, 5'(k))), pick(0, 63));
-        push(sized_store(addr, sizes[k], 64'h1 << 63));
+        plan(BUILD_FULL, addr, sizes[k], 0, 64'h1 << 63);
         addrs.push_back(addr);
       end
     end
@@ -2157,10 +2186,10 @@ module spu_tb;
     for (int s = 0; s < SLICES; s++) begin
       for (int k = 0; k < 2; k++) begin
         addr = line_addr(int'(page_of(s, 5'(4 + k))), pick(0, 63));
-        push(sized_store(addr, 57));
+        plan(BUILD_FULL, addr, 57);
         addrs.push_back(addr);
         addr = line_addr(int'(page_of(s, 5'd6)), k);
-        push(changing_store(addr, pick(1, 2)));
+        plan(BUILD_PARTIAL, addr, pick(1, 2));
         addrs.push_back(addr);
       end
     end
@@ -2177,7 +2206,7 @@ module spu_tb;
       for (int s = 0; s < SLICES; s++) begin
         for (int copy = 0; copy < 4; copy++) begin
           addr = line_addr(int'(page_of(s, 5'(7 + copy))), 8*position + position);
-          push(sized_store(addr, pick(57, 64)));
+          plan(BUILD_FULL, addr, pick(57, 64));
           addrs.push_back(addr);
         end
       end
@@ -2192,14 +2221,15 @@ module spu_tb;
     for (int s = 0; s < SLICES; s++) begin
       for (int k = 0; k < 6; k++) begin
         addr = line_addr(int'(page_of(s, 5'(11 + k))), pick(0, 63));
-        push(changing_store(addr, pick(1, 3)));
+        plan(BUILD_PARTIAL, addr, pick(1, 3));
         addrs.push_back(addr);
       end
     end
     read_back(addrs);
   endtask
 
-  // reads of other lines pass a store that waits for space and a store in its line's fold window
+  // reads of other lines pass a store that waits for space and a store in its line's fold window, also
+  // when they fill the input buffer behind it
   task automatic corner_parked_pass();
     int addrs [$];
     int page;
@@ -2214,23 +2244,26 @@ module spu_tb;
         waiting = 1000 + 4*s + 2*kind;
         passing = waiting + 1;
         fold_hold = line_addr(page, 0);
-        push(sized_store(line_addr(page, 0), pick(57, 64)));
+        plan(BUILD_FULL, line_addr(page, 0), pick(57, 64));
         if (kind == 0) begin
-          push(sized_store(line_addr(page, 1), pick(57, 64)));
-          push(in_group(sized_store(line_addr(page, 2), pick(57, 64)), waiting));
+          plan(BUILD_FULL, line_addr(page, 1), pick(57, 64));
+          plan(BUILD_FULL, line_addr(page, 2), pick(57, 64), waiting);
         end else begin
-          push(changing_store(line_addr(page, 1), 1));
+          plan(BUILD_PARTIAL, line_addr(page, 1), 1);
           hold_fold_beat(line_addr(page, 0));
-          push(in_group(changing_store(line_addr(page, 0), 1), waiting));
+          plan(BUILD_PARTIAL, line_addr(page, 0), 1, waiting);
         end
-        for (int i = 0; i < 3; i++)
-          push(read_request(line_addr(other, 8*kind + i), -1, 1'b0, passing));
-        wait_answers(passing, 3, 200);
+        rsp_hold = 1'b1;
+        for (int i = 0; i < PASSING_READS; i++)
+          plan(BUILD_READ, line_addr(other, 16*kind + i), 0, passing);
+        wait_full_buffer(s);
+        rsp_hold = 1'b0;
+        wait_answers(passing, PASSING_READS, 300);
         if (kind == 0)
           reason = "waiting for space";
         else
           reason = "in its line's fold window";
-        if (answers(passing) < 3)
+        if (answers(passing) < PASSING_READS)
           error($sformatf("slice %0d: reads of other lines did not pass a store %s", s, reason));
         if (answers(waiting) != 0)
           error($sformatf("slice %0d: store %s answered while the fold was held", s, reason));
@@ -2254,15 +2287,15 @@ module spu_tb;
       filler = int'(page_of(s, 5'd21));
       waiting = 1100 + 2*s;
       passing = waiting + 1;
-      push(sized_store(line_addr(page, 0), pick(57, 64)));
-      push(changing_store(line_addr(page, 0), 1));
+      plan(BUILD_FULL, line_addr(page, 0), pick(57, 64));
+      plan(BUILD_PARTIAL, line_addr(page, 0), 1);
       hold_fold_beat(line_addr(page, 0));
       rsp_hold = 1'b1;
       for (int i = 0; i < STALE_FILLERS; i++)
-        push(read_request(line_addr(filler, i)));
-      push(read_request(line_addr(page, 0), -1, 1'b0, waiting));
+        plan(BUILD_READ, line_addr(filler, i));
+      plan(BUILD_READ, line_addr(page, 0), 0, waiting);
       for (int i = 0; i < 3; i++)
-        push(read_request(line_addr(filler, 32 + i), -1, 1'b0, passing));
+        plan(BUILD_READ, line_addr(filler, 32 + i), 0, passing);
       wait_accepted(waiting, 1);
       step(10);
       release_fold(line_addr(page, 0));
@@ -2286,9 +2319,9 @@ module spu_tb;
     for (int s = 0; s < SLICES; s++) begin
       page = int'(page_of(s, 5'd22));
       for (int line = 8; line < 12; line++)
-        push(changing_store(line_addr(page, line), 1));
+        plan(BUILD_PARTIAL, line_addr(page, line), 1);
       hold_fold_beat(line_addr(page, 11));
-      push(in_group(changing_store(line_addr(page, 12), 1), 1200 + s));
+      plan(BUILD_PARTIAL, line_addr(page, 12), 1, 1200 + s);
       wait_answers(1200 + s, 1, 200);
       if (answers(1200 + s) == 0)
         error($sformatf("slice %0d: store beside a draining fold not answered", s));
@@ -2312,7 +2345,7 @@ module spu_tb;
       base_hold = 1'b1;
       base_pass = '{line_addr(page, 0)};
       for (int line = 0; line < 4; line++)
-        push(changing_store(line_addr(page, line), 1));
+        plan(BUILD_PARTIAL, line_addr(page, line), 1);
       hold_fold_beat(line_addr(page, 0));
       start = edge_count;
       do begin
@@ -2324,7 +2357,7 @@ module spu_tb;
       end while (open < BASE_LINES_OUT && edge_count - start < 300);
       if (open < BASE_LINES_OUT)
         error($sformatf("slice %0d: the fold never had two base lines outstanding", s));
-      push(changing_store(line_addr(page, 0), 1));
+      plan(BUILD_PARTIAL, line_addr(page, 0), 1);
       wait_sent();
       step(10);
       release_fold(line_addr(page, 0));
@@ -2344,7 +2377,6 @@ module spu_tb;
     int page;
     int group;
     int lines [$];
-    bit [63:0] positions;
     for (int s = 0; s < SLICES; s++) begin
       page = int'(page_of(s, 5'd24));
       group = 1300 + 4*s;
@@ -2352,19 +2384,18 @@ module spu_tb;
       fold_pulse.delete();
       lines = '{60, 0, 1, 2};
       foreach (lines[i]) begin
-        push(in_group(changing_store(line_addr(page, lines[i]), 1), group));
+        plan(BUILD_PARTIAL, line_addr(page, lines[i]), 1, group);
         wait_answers(group, i + 1, 100);
       end
-      push(in_group(sized_store(line_addr(page, 8), pick(25, 40)), group));
+      plan(BUILD_FULL, line_addr(page, 8), pick(25, 40), group);
       wait_answers(group, 5, 100);
       if (answers(group) < 5)
         error($sformatf("slice %0d: stores filling page %02x not answered", s, page));
-      positions = byte_positions(pick(25, 40));
-      push(in_group(store_request(line_addr(page, 9), 1, bytes_at(positions), positions), group + 1));
+      plan(BUILD_PARTIAL, line_addr(page, 9), pick(25, 40), group + 1);
       wait_answers(group + 1, 1, 60);
       if (answers(group + 1) == 0)
         error($sformatf("slice %0d: store with a two-word bound waited on a page with two free words", s));
-      push(in_group(changing_store(line_addr(page, 10), 1), group + 2));
+      plan(BUILD_PARTIAL, line_addr(page, 10), 1, group + 2);
       wait_accepted(group + 2, 1);
       step(40);
       if (answers(group + 2) != 0)
@@ -2384,30 +2415,18 @@ module spu_tb;
   task automatic corner_buffer_full();
     int addrs [$];
     int group;
-    int stalled;
-    longint start;
     for (int s = 0; s < SLICES; s++) begin
       group = 1400 + s;
       addrs.delete();
       for (int i = 0; i < 20; i++) begin
         addrs.push_back(line_addr(int'(page_of(s, 5'(25 + i % 7))), i));
-        push(changing_store(addrs[i], 1));
+        plan(BUILD_PARTIAL, addrs[i], 1);
       end
       wait_quiet(20);
       rsp_hold = 1'b1;
       foreach (addrs[i])
-        push(i % 3 == 2 ? in_group(changing_store(addrs[i], 1), group) : read_request(addrs[i], -1, 1'b0, group));
-      stalled = 0;
-      start = edge_count;
-      while (stalled < 20 && edge_count - start < 500) begin
-        @(tick);
-        if (host_busy && !host_beat && host_req_valid && !host_req_ready)
-          stalled++;
-        else
-          stalled = 0;
-      end
-      if (stalled < 20)
-        error($sformatf("slice %0d: host port never stalled with responses held", s));
+        plan(i % 3 == 2 ? BUILD_PARTIAL : BUILD_READ, addrs[i], 1, group);
+      wait_full_buffer(s);
       rsp_hold = 1'b0;
       wait_answers(group, 20, 300);
       if (answers(group) < 20)

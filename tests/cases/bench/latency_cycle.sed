@@ -1,1 +1,1 @@
-s/left = order_count - 3'(taken);/left = (order_count - 3'(taken)) ^ 3'd4;/
+s/choice_present\[go\] = parked_head || left != 3'd0 || write_select != '0;/choice_present[go] = parked_head || left != 3'd0;/
