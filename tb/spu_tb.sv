@@ -2163,30 +2163,40 @@ module spu_tb;
     wait_quiet(20);
   endtask
 
-  // records of exactly one and two words and just past them, with the last byte in the map
+  // records of exactly one and two words and just past them. For every byte of the map but the last, one
+  // of the exact records leaves the byte out and holds a later one, so a map bit that is wrongly set adds
+  // a byte that the record's length has no room for.
   task automatic corner_record_sizes();
-    int sizes [$];
+    bit [63:0] maps [$];
     int addrs [$];
     int addr;
-    sizes = '{24, 56, 25, 57};
+    maps = '{64'hffff_ff00_0000_0000, 64'h8000_0000_007f_ffff, 64'hffff_ffff_ffff_ff00, 64'h807f_ffff_ffff_ffff};
     for (int s = 0; s < SLICES; s++) begin
-      foreach (sizes[k]) begin
-        addr = line_addr(int'(page_of(s, 5'(k))), pick(0, 63));
-        plan(BUILD_FULL, addr, sizes[k], 0, 64'h1 << 63);
+      foreach (maps[k]) begin
+        addr = line_addr(int'(page_of(s, 5'(k))), pick(0, 31));
+        plan(BUILD_FULL, addr, $countones(maps[k]), 0, maps[k]);
+        addrs.push_back(addr);
+      end
+      for (int k = 0; k < 2; k++) begin
+        addr = line_addr(int'(page_of(s, 5'(k))), 32 + pick(0, 31));
+        plan(BUILD_FULL, addr, k == 0 ? 25 : 57, 0, 64'h1 << 63);
         addrs.push_back(addr);
       end
     end
     read_back(addrs);
   endtask
 
-  // a store right behind a record that needs three words
+  // a store right behind a record that needs three words by one byte. The two records leave out the
+  // lowest and the highest seven bytes, so every byte is counted by one of them.
   task automatic corner_long_records();
+    bit [63:0] maps [$];
     int addrs [$];
     int addr;
+    maps = '{64'hffff_ffff_ffff_ff80, 64'h01ff_ffff_ffff_ffff};
     for (int s = 0; s < SLICES; s++) begin
-      for (int k = 0; k < 2; k++) begin
+      foreach (maps[k]) begin
         addr = line_addr(int'(page_of(s, 5'(4 + k))), pick(0, 63));
-        plan(BUILD_FULL, addr, 57);
+        plan(BUILD_FULL, addr, 57, 0, maps[k]);
         addrs.push_back(addr);
         addr = line_addr(int'(page_of(s, 5'd6)), k);
         plan(BUILD_PARTIAL, addr, pick(1, 2));
