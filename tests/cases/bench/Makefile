@@ -1,6 +1,6 @@
-# Faults the bench must refuse. Each case edits one RTL file with its sed
-# script, builds the bench on the edited copy and expects the named run to
-# fail. Usage: make -C tests/cases/bench [CASES="reset_window ..."]
+# bench fault cases
+# Each case edits one RTL file with its sed script, builds the bench on the
+# copy and expects the named run to fail (make -C tests/cases/bench).
 
 ROOT := $(abspath ../../..)
 CASE_DIR := $(ROOT)/build/bench/cases
