@@ -6,6 +6,13 @@ module spu_tb;
 
   localparam int TAGS = 4096;
   localparam int LATENCY_LIMIT = 9;
+  localparam int LATENCY_RTL = 7;
+  localparam int BASE_LINES_OUT = 2;
+  localparam int STALE_FILLERS = 9;
+  localparam int PASSING_READS = 14;
+  localparam int BUILD_READ = 0;
+  localparam int BUILD_PARTIAL = 1;
+  localparam int BUILD_FULL = 2;
   localparam int RATE_LIMIT = 500;
   localparam int MAX_ERRORS = 20;
 
@@ -103,6 +110,14 @@ module spu_tb;
   } request_t;
 
   typedef struct {
+    int build;
+    int addr;
+    int count;
+    int group;
+    bit [63:0] must;
+  } plan_t;
+
+  typedef struct {
     bit op;
     int addr;
     int tag;
@@ -176,6 +191,7 @@ module spu_tb;
 
   // host request side
   request_t script [$];
+  plan_t plans [$];
   bit host_busy;
   bit host_beat;
   host_line_t host_line;
@@ -208,6 +224,7 @@ module spu_tb;
   bit rsp_was_taken;
   logic [269:0] rsp_was_payload;
   int worst_latency;
+  int best_latency;
   int slice_latency [SLICES];
   int latency_samples;
   group_t groups [int];
@@ -215,6 +232,7 @@ module spu_tb;
   // page-cache side
   int fold_ready_pct;
   bit fold_pulsed;
+  int fold_hold;
   bit fold_pulse [longint];
   bit fold_beat;
   logic [255:0] fold_low;
@@ -231,6 +249,8 @@ module spu_tb;
   int base_latency_min;
   int base_latency_max;
   int base_gap_pct;
+  bit base_hold;
+  int base_pass [$];
   bit base_busy;
   bit base_beat;
   base_line_t base_current;
@@ -432,7 +452,7 @@ module spu_tb;
     string active;
     bit core_window;
     bit ctl_window;
-    core_window = core_reset_seen && edge_count >= core_assert_edge + 4
+    core_window = core_reset_seen && edge_count >= core_assert_edge + 3
                   && (!core_up || edge_count <= core_release_edge + 2);
     if (core_window && (host_req_ready || pc_base_ready || host_rsp_valid || pc_fold_valid || pc_breq_valid))
       error($sformatf("core port active in reset: req_ready %0b base_ready %0b rsp_valid %0b fold_valid %0b breq_valid %0b",
@@ -576,6 +596,8 @@ module spu_tb;
       latency_samples++;
       if (latency > worst_latency)
         worst_latency = latency;
+      if (latency < best_latency)
+        best_latency = latency;
       if (latency > slice_latency[slice])
         slice_latency[slice] = latency;
     end
@@ -634,9 +656,18 @@ module spu_tb;
   function automatic void monitor_base_request();
     base_line_t entry;
     longint due;
+    int slice;
+    int open;
     if (pc_breq_valid && breq_was_valid && !breq_was_taken && pc_breq_addr != breq_was_addr)
       error("base request changed while not accepted");
     if (pc_breq_valid && pc_breq_ready) begin
+      slice = slice_of_addr(pc_breq_addr);
+      open = 0;
+      foreach (base_queue[i])
+        if (slice_of_addr(14'(base_queue[i].addr)) == slice)
+          open++;
+      if (open >= BASE_LINES_OUT)
+        error($sformatf("base request %04x accepted with %0d base lines of slice %0d outstanding", pc_breq_addr, open, slice));
       due = edge_count + pick(base_latency_min, base_latency_max);
       if (base_queue.size() > 0 && base_queue[$].due > due)
         due = base_queue[$].due;
@@ -693,7 +724,7 @@ module spu_tb;
       if (fold_pulsed)
         pc_fold_ready = fold_pulse.exists(edge_count + 1);
       else
-        pc_fold_ready = chance(fold_ready_pct);
+        pc_fold_ready = chance(fold_ready_pct) && !(pc_fold_valid && pc_fold_last && int'(pc_fold_addr) == fold_hold);
       pc_breq_ready = chance(breq_ready_pct);
       drive_base_line(edge_count + 1);
     end
@@ -735,6 +766,10 @@ module spu_tb;
       if (script[0].at > presented)
         return 1'b0;
       request = script.pop_front();
+      return 1'b1;
+    end
+    if (plans.size() > 0) begin
+      request = built(plans.pop_front());
       return 1'b1;
     end
     if (random_lines != 0 && !chance(gap_pct)) begin
@@ -789,7 +824,8 @@ module spu_tb;
       base_busy = 1'b1;
       base_beat = 1'b0;
       pc_base_valid = 1'b1;
-    end else if (base_queue.size() > 0 && base_queue[0].due <= presented) begin
+    end else if (base_queue.size() > 0 && base_queue[0].due <= presented
+                 && (!base_hold || base_queue[0].addr inside {base_pass})) begin
       base_current = base_queue[0];
       base_busy = 1'b1;
       base_beat = 1'b0;
@@ -808,7 +844,7 @@ module spu_tb;
   endtask
 
   function automatic bit traffic_busy();
-    return host_busy || script.size() > 0 || random_lines != 0 || outstanding > 0 || base_busy
+    return host_busy || script.size() > 0 || plans.size() > 0 || random_lines != 0 || outstanding > 0 || base_busy
            || base_queue.size() > 0 || pc_fold_valid || pc_breq_valid || host_rsp_valid || fold_beat;
   endfunction
 
@@ -847,6 +883,7 @@ module spu_tb;
   // resets
   function automatic void forget_core_traffic();
     script.delete();
+    plans.delete();
     host_busy = 1'b0;
     host_beat = 1'b0;
     reset_tags();
@@ -1136,10 +1173,13 @@ module spu_tb;
     rsp_hold = 1'b0;
     fold_ready_pct = 100;
     fold_pulsed = 1'b0;
+    fold_hold = -1;
     breq_ready_pct = 100;
     base_latency_min = 2;
     base_latency_max = 8;
     base_gap_pct = 0;
+    base_hold = 1'b0;
+    base_pass.delete();
   endfunction
 
   function automatic void set_backpressure(int pct);
@@ -1229,6 +1269,8 @@ module spu_tb;
       error($sformatf("%0d latency samples, expected %0d", latency_samples, 6 * SLICES));
     if (worst_latency > LATENCY_LIMIT)
       error($sformatf("read latency %0d cycles, above %0d", worst_latency, LATENCY_LIMIT));
+    if (best_latency != LATENCY_RTL || worst_latency != LATENCY_RTL)
+      error($sformatf("read latency from %0d to %0d cycles, the RTL takes %0d", best_latency, worst_latency, LATENCY_RTL));
 
     for (int s = 0; s < SLICES; s++) begin
       group = 100 + s;
@@ -2006,6 +2048,429 @@ module spu_tb;
     check_counters("counters after a core reset and traffic");
   endtask
 
+  // directed corner cases
+  // Their lines are planned as a few numbers and built only when the host presents them, which keeps the
+  // line builders out of the call sites that Verilator inlines into the bench's one large coroutine.
+  function automatic void plan(int build, int addr, int count = 0, int group = 0, bit [63:0] must = '0);
+    plans.push_back('{build: build, addr: addr, count: count, group: group, must: must});
+  endfunction
+
+  // a partial store changes count bytes under their enables, a full store has exactly count bytes of new
+  // difference with every enable set
+  function automatic request_t built(plan_t line);
+    request_t request;
+    bit [63:0] positions;
+    request.op = line.build != BUILD_READ;
+    request.addr = line.addr;
+    request.mode = request.op ? 1 : 0;
+    request.pattern = '0;
+    request.enable = '0;
+    request.at = -1;
+    request.measure = 1'b0;
+    request.group = line.group;
+    if (request.op) begin
+      positions = line.must;
+      while ($countones(positions) < line.count)
+        positions[pick(0, 63)] = 1'b1;
+      for (int b = 0; b < 64; b++)
+        if (positions[b])
+          request.pattern[8*b +: 8] = 8'(pick(1, 255));
+      request.enable = line.build == BUILD_FULL ? '1 : positions;
+    end
+    return request;
+  endfunction
+
+  function automatic int answers(int group);
+    return groups.exists(group) ? groups[group].answered : 0;
+  endfunction
+
+  task automatic wait_answers(int group, int count, int cycles);
+    longint start;
+    start = edge_count;
+    while (answers(group) < count && edge_count - start < cycles)
+      @(tick);
+  endtask
+
+  task automatic wait_accepted(int group, int count);
+    longint start;
+    start = edge_count;
+    while (!(groups.exists(group) && groups[group].lines >= count)) begin
+      @(tick);
+      if (edge_count - start > 1000) begin
+        error($sformatf("lines of group %0d not accepted", group));
+        $display("BENCH FAIL");
+        $finish(0);
+      end
+    end
+  endtask
+
+  task automatic wait_sent();
+    longint start;
+    start = edge_count;
+    while (script.size() > 0 || plans.size() > 0 || host_busy) begin
+      @(tick);
+      if (edge_count - start > 1000) begin
+        error("planned lines not accepted");
+        $display("BENCH FAIL");
+        $finish(0);
+      end
+    end
+  endtask
+
+  // the second beat of addr's fold line is held until release_fold
+  task automatic hold_fold_beat(int addr);
+    longint start;
+    fold_hold = addr;
+    start = edge_count;
+    while (!(pc_fold_valid && pc_fold_last && int'(pc_fold_addr) == addr)) begin
+      @(tick);
+      if (edge_count - start > 1000) begin
+        error($sformatf("second beat of fold line %04x never presented", addr));
+        $display("BENCH FAIL");
+        $finish(0);
+      end
+    end
+  endtask
+
+  task automatic release_fold(int addr);
+    longint after;
+    after = edge_count;
+    fold_hold = -1;
+    wait_fold_accept(addr, after);
+  endtask
+
+  // a first beat held for 20 cycles while responses are held shows that a slice's five credits are taken
+  task automatic wait_full_buffer(int slice);
+    int stalled;
+    longint start;
+    stalled = 0;
+    start = edge_count;
+    while (stalled < 20 && edge_count - start < 500) begin
+      @(tick);
+      if (host_busy && !host_beat && host_req_valid && !host_req_ready)
+        stalled++;
+      else
+        stalled = 0;
+    end
+    if (stalled < 20)
+      error($sformatf("slice %0d: host port never stalled with responses held", slice));
+  endtask
+
+  task automatic read_back(int addrs [$]);
+    wait_quiet(20);
+    foreach (addrs[i])
+      plan(BUILD_READ, addrs[i]);
+    wait_quiet(20);
+  endtask
+
+  // records of exactly one and two words and just past them. For every byte of the map but the last, one
+  // of the exact records leaves the byte out and holds a later one, so a map bit that is wrongly set adds
+  // a byte that the record's length has no room for.
+  task automatic corner_record_sizes();
+    bit [63:0] maps [$];
+    int addrs [$];
+    int addr;
+    maps = '{64'hffff_ff00_0000_0000, 64'h8000_0000_007f_ffff, 64'hffff_ffff_ffff_ff00, 64'h807f_ffff_ffff_ffff};
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (maps[k]) begin
+        addr = line_addr(int'(page_of(s, 5'(k))), pick(0, 31));
+        plan(BUILD_FULL, addr, $countones(maps[k]), 0, maps[k]);
+        addrs.push_back(addr);
+      end
+      for (int k = 0; k < 2; k++) begin
+        addr = line_addr(int'(page_of(s, 5'(k))), 32 + pick(0, 31));
+        plan(BUILD_FULL, addr, k == 0 ? 25 : 57, 0, 64'h1 << 63);
+        addrs.push_back(addr);
+      end
+    end
+    read_back(addrs);
+  endtask
+
+  // a store right behind a record that needs three words by one byte. The two records leave out the
+  // lowest and the highest seven bytes, so every byte is counted by one of them.
+  task automatic corner_long_records();
+    bit [63:0] maps [$];
+    int addrs [$];
+    int addr;
+    maps = '{64'hffff_ffff_ffff_ff80, 64'h01ff_ffff_ffff_ffff};
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (maps[k]) begin
+        addr = line_addr(int'(page_of(s, 5'(4 + k))), pick(0, 63));
+        plan(BUILD_FULL, addr, 57, 0, maps[k]);
+        addrs.push_back(addr);
+        addr = line_addr(int'(page_of(s, 5'd6)), k);
+        plan(BUILD_PARTIAL, addr, pick(1, 2));
+        addrs.push_back(addr);
+      end
+    end
+    read_back(addrs);
+  endtask
+
+  // three-word records written through every index word copy at every entry position. Four stores in a
+  // row take the four copies, and each round leaves its pages room for the next.
+  task automatic corner_copy_sweep();
+    int addrs [$];
+    int addr;
+    for (int position = 0; position < 8; position++) begin
+      addrs.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int copy = 0; copy < 4; copy++) begin
+          addr = line_addr(int'(page_of(s, 5'(7 + copy))), 8*position + position);
+          plan(BUILD_FULL, addr, pick(57, 64));
+          addrs.push_back(addr);
+        end
+      end
+      read_back(addrs);
+    end
+  endtask
+
+  // six stores in a row to one slice, each to its own page, so that every index word copy is reused in flight
+  task automatic corner_store_run();
+    int addrs [$];
+    int addr;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 6; k++) begin
+        addr = line_addr(int'(page_of(s, 5'(11 + k))), pick(0, 63));
+        plan(BUILD_PARTIAL, addr, pick(1, 3));
+        addrs.push_back(addr);
+      end
+    end
+    read_back(addrs);
+  endtask
+
+  // reads of other lines pass a store that waits for space and a store in its line's fold window, also
+  // when they fill the input buffer behind it
+  task automatic corner_parked_pass();
+    int addrs [$];
+    int page;
+    int other;
+    int waiting;
+    int passing;
+    string reason;
+    for (int s = 0; s < SLICES; s++) begin
+      other = int'(page_of(s, 5'd18));
+      for (int kind = 0; kind < 2; kind++) begin
+        page = int'(page_of(s, 5'(17 + 2*kind)));
+        waiting = 1000 + 4*s + 2*kind;
+        passing = waiting + 1;
+        fold_hold = line_addr(page, 0);
+        plan(BUILD_FULL, line_addr(page, 0), pick(57, 64));
+        if (kind == 0) begin
+          plan(BUILD_FULL, line_addr(page, 1), pick(57, 64));
+          plan(BUILD_FULL, line_addr(page, 2), pick(57, 64), waiting);
+        end else begin
+          plan(BUILD_PARTIAL, line_addr(page, 1), 1);
+          hold_fold_beat(line_addr(page, 0));
+          plan(BUILD_PARTIAL, line_addr(page, 0), 1, waiting);
+        end
+        rsp_hold = 1'b1;
+        for (int i = 0; i < PASSING_READS; i++)
+          plan(BUILD_READ, line_addr(other, 16*kind + i), 0, passing);
+        wait_full_buffer(s);
+        rsp_hold = 1'b0;
+        wait_answers(passing, PASSING_READS, 300);
+        if (kind == 0)
+          reason = "waiting for space";
+        else
+          reason = "in its line's fold window";
+        if (answers(passing) < PASSING_READS)
+          error($sformatf("slice %0d: reads of other lines did not pass a store %s", s, reason));
+        if (answers(waiting) != 0)
+          error($sformatf("slice %0d: store %s answered while the fold was held", s, reason));
+        release_fold(line_addr(page, 0));
+        wait_quiet(30);
+        for (int line = 0; line < 3; line++)
+          addrs.push_back(line_addr(page, line));
+      end
+    end
+    read_back(addrs);
+  endtask
+
+  // a read marked stale in the input buffer is passed by later reads while its refetch is held
+  task automatic corner_stale_pass();
+    int page;
+    int filler;
+    int waiting;
+    int passing;
+    for (int s = 0; s < SLICES; s++) begin
+      page = int'(page_of(s, 5'd20));
+      filler = int'(page_of(s, 5'd21));
+      waiting = 1100 + 2*s;
+      passing = waiting + 1;
+      plan(BUILD_FULL, line_addr(page, 0), pick(57, 64));
+      plan(BUILD_PARTIAL, line_addr(page, 0), 1);
+      hold_fold_beat(line_addr(page, 0));
+      rsp_hold = 1'b1;
+      for (int i = 0; i < STALE_FILLERS; i++)
+        plan(BUILD_READ, line_addr(filler, i));
+      plan(BUILD_READ, line_addr(page, 0), 0, waiting);
+      for (int i = 0; i < 3; i++)
+        plan(BUILD_READ, line_addr(filler, 32 + i), 0, passing);
+      wait_accepted(waiting, 1);
+      step(10);
+      release_fold(line_addr(page, 0));
+      base_hold = 1'b1;
+      step(12);
+      rsp_hold = 1'b0;
+      wait_answers(passing, 3, 200);
+      if (answers(passing) < 3)
+        error($sformatf("slice %0d: reads did not pass a stale read waiting for its refetch", s));
+      if (answers(waiting) != 0)
+        error($sformatf("slice %0d: read marked stale in the input buffer answered before its refetch", s));
+      base_hold = 1'b0;
+      wait_quiet(30);
+    end
+  endtask
+
+  // a store appended in its index word after the fold walk passed it must survive the write-back
+  task automatic corner_region_writeback();
+    int addrs [$];
+    int page;
+    for (int s = 0; s < SLICES; s++) begin
+      page = int'(page_of(s, 5'd22));
+      for (int line = 8; line < 12; line++)
+        plan(BUILD_PARTIAL, line_addr(page, line), 1);
+      hold_fold_beat(line_addr(page, 11));
+      plan(BUILD_PARTIAL, line_addr(page, 12), 1, 1200 + s);
+      wait_answers(1200 + s, 1, 200);
+      if (answers(1200 + s) == 0)
+        error($sformatf("slice %0d: store beside a draining fold not answered", s));
+      step(6);
+      release_fold(line_addr(page, 11));
+      wait_quiet(30);
+      for (int line = 8; line < 13; line++)
+        addrs.push_back(line_addr(page, line));
+    end
+    read_back(addrs);
+  endtask
+
+  // a refetch while two fold lines wait for their bases waits for one of them
+  task automatic corner_refetch_limit();
+    int addrs [$];
+    int page;
+    int open;
+    longint start;
+    for (int s = 0; s < SLICES; s++) begin
+      page = int'(page_of(s, 5'd23));
+      base_hold = 1'b1;
+      base_pass = '{line_addr(page, 0)};
+      for (int line = 0; line < 4; line++)
+        plan(BUILD_PARTIAL, line_addr(page, line), 1);
+      hold_fold_beat(line_addr(page, 0));
+      start = edge_count;
+      do begin
+        @(tick);
+        open = 0;
+        foreach (base_queue[i])
+          if (base_queue[i].addr / 64 == page)
+            open++;
+      end while (open < BASE_LINES_OUT && edge_count - start < 300);
+      if (open < BASE_LINES_OUT)
+        error($sformatf("slice %0d: the fold never had two base lines outstanding", s));
+      plan(BUILD_PARTIAL, line_addr(page, 0), 1);
+      wait_sent();
+      step(10);
+      release_fold(line_addr(page, 0));
+      step(30);
+      base_hold = 1'b0;
+      wait_quiet(30);
+      for (int line = 0; line < 4; line++)
+        addrs.push_back(line_addr(page, line));
+    end
+    read_back(addrs);
+  endtask
+
+  // parked stores against the free words of a page whose fold is held: a two-word bound fits two free words
+  // and goes ahead, a one-word bound on a full page waits for the fold
+  task automatic corner_space_bound();
+    int addrs [$];
+    int page;
+    int group;
+    int lines [$];
+    for (int s = 0; s < SLICES; s++) begin
+      page = int'(page_of(s, 5'd24));
+      group = 1300 + 4*s;
+      fold_pulsed = 1'b1;
+      fold_pulse.delete();
+      lines = '{60, 0, 1, 2};
+      foreach (lines[i]) begin
+        plan(BUILD_PARTIAL, line_addr(page, lines[i]), 1, group);
+        wait_answers(group, i + 1, 100);
+      end
+      plan(BUILD_FULL, line_addr(page, 8), pick(25, 40), group);
+      wait_answers(group, 5, 100);
+      if (answers(group) < 5)
+        error($sformatf("slice %0d: stores filling page %02x not answered", s, page));
+      plan(BUILD_PARTIAL, line_addr(page, 9), pick(25, 40), group + 1);
+      wait_answers(group + 1, 1, 60);
+      if (answers(group + 1) == 0)
+        error($sformatf("slice %0d: store with a two-word bound waited on a page with two free words", s));
+      plan(BUILD_PARTIAL, line_addr(page, 10), 1, group + 2);
+      wait_accepted(group + 2, 1);
+      step(40);
+      if (answers(group + 2) != 0)
+        error($sformatf("slice %0d: store answered while its page was full and its fold held", s));
+      fold_pulsed = 1'b0;
+      wait_quiet(30);
+      foreach (lines[i])
+        addrs.push_back(line_addr(page, lines[i]));
+      for (int line = 8; line < 11; line++)
+        addrs.push_back(line_addr(page, line));
+    end
+    read_back(addrs);
+  endtask
+
+  // all five lines of a slice's input buffer in use while responses are held. The lines have records on
+  // several pages, so a line that takes another's op, page, line or tag reads or writes the wrong record.
+  task automatic corner_buffer_full();
+    int addrs [$];
+    int group;
+    for (int s = 0; s < SLICES; s++) begin
+      group = 1400 + s;
+      addrs.delete();
+      for (int i = 0; i < 20; i++) begin
+        addrs.push_back(line_addr(int'(page_of(s, 5'(25 + i % 7))), i));
+        plan(BUILD_PARTIAL, addrs[i], 1);
+      end
+      wait_quiet(20);
+      rsp_hold = 1'b1;
+      foreach (addrs[i])
+        plan(i % 3 == 2 ? BUILD_PARTIAL : BUILD_READ, addrs[i], 1, group);
+      wait_full_buffer(s);
+      rsp_hold = 1'b0;
+      wait_answers(group, 20, 300);
+      if (answers(group) < 20)
+        error($sformatf("slice %0d: %0d of 20 lines answered after its input buffer was full", s, answers(group)));
+      read_back(addrs);
+    end
+  endtask
+
+  // folds queued by one case may start long after its last fold line, so each case ends on a long quiet
+  task automatic run_corners();
+    set_traffic_defaults();
+    corner_record_sizes();
+    wait_quiet(150);
+    corner_long_records();
+    wait_quiet(150);
+    corner_copy_sweep();
+    wait_quiet(150);
+    corner_store_run();
+    wait_quiet(150);
+    corner_parked_pass();
+    wait_quiet(150);
+    corner_stale_pass();
+    wait_quiet(150);
+    corner_region_writeback();
+    wait_quiet(150);
+    corner_refetch_limit();
+    wait_quiet(150);
+    corner_space_bound();
+    wait_quiet(150);
+    corner_buffer_full();
+    wait_quiet(150);
+    check_counters("corners");
+  endtask
+
   // random traffic with back-pressure on every port
   task automatic run_backpressure();
     set_traffic_defaults();
@@ -2053,6 +2518,7 @@ module spu_tb;
     reading = 1'b0;
     rsp_was_valid = 1'b0;
     worst_latency = 0;
+    best_latency = 1000;
     latency_samples = 0;
     foreach (slice_latency[s])
       slice_latency[s] = 0;
@@ -2130,6 +2596,7 @@ module spu_tb;
       "reset_both": run_reset_both();
       "registers": run_registers();
       "backpressure": run_backpressure();
+      "corners": run_corners();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
