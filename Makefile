@@ -293,7 +293,7 @@ ci-early: slice-global-place
 # quick local build of the same runs.
 
 BENCH_DIR = build/bench/local
-BENCH_RUNS = workload latency fold_stream same_line token reset_core reset_ctl reset_both registers backpressure
+BENCH_RUNS = workload latency fold_stream same_line token reset_core reset_ctl reset_both registers backpressure corners
 
 .PHONY: bench
 bench:
