@@ -111,9 +111,38 @@ the same database read, at global route:
 The worst setup paths run from the western request stage into slices 0 and
 2. Detailed routing of that database reached 35,479 violations after its
 first iteration (45 minutes at 8 threads, 23 GB) and was stopped, since the
-layout could not be signed off against the routed slice's views. The top was
-started again from synthesis on the routed views. The early views serve
-placement only, and the tree must be built on the views of the routed slice.
+layout could not be signed off against the routed slice's views. The early
+views serve placement only, and the tree must be built on the views of the
+routed slice.
+
+The top was then built again from synthesis on the routed slice's views
+(``make top-grt``). At placement it read -51.8 ps at SS (TNS -8.63 ns),
+worst ``host_rsp_ready`` into the host stage's data multiplexers. After the
+tree and the fast-corner hold repair (10,051 buffers, -212.6 to -93.4 ps at
+FF), global routing ended without overflow in 1,225 s. At global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Setup TNS
+     - Hold
+     - Hold TNS
+   * - SS
+     - -310.3 ps
+     - -61.16 ns
+     - -138.0 ps
+     - -1.42 ns
+   * - FF
+     - met
+     - 0
+     - -152.7 ps
+     - -6.71 ns
+
+The worst setup paths start in slice 5 and end in the return multiplexer,
+and run from the western request stage into slice 2. Detailed routing of
+this database was not started in this session.
 
 Not run
 -------

@@ -21,11 +21,11 @@ The design is **not signed off**. The open items are listed in
 | Host throughput while slices fold | at least 500 lines per 1000 cycles | 500 (seeds 1 to 100 at 500) | bench `+test=workload`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Per-slice burst rate | one line every 2 cycles | 2.00 cycles per line, every slice | bench `+test=latency` |
 | Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons) | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst` |
-| Mutants | 26 of 30 and 14 of 20 caught | slice passes with six survivors; top as in CI | `signoff run --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20, slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac |
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top +13.3 ps | `runs/2026-12-24-slice-timing.rst`, `runs/2026-12-23-top-timing.rst` |
 | Core clock, routed slice | met | setup -186.1 ps at SS (869 endpoints), hold -63.1 ps at FF (miss) | `runs/2026-12-24-release-run.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-release-run.rst` |
-| Top layout | routed, GDS, sign-off | global routing without overflow; detailed routing not finished, so no GDS or sign-off run (miss) | `runs/2026-12-24-release-run.rst` |
+| Top layout | routed, GDS, sign-off | global routing without overflow, setup -310.3 ps at SS there; no detailed routing, GDS or sign-off run (miss) | `runs/2026-12-24-release-run.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | 71,402 after synthesis, 65,508 routed without buffers and ties (miss against the plan, within the allowance) | `runs/2026-12-24-release-run.rst` |
 | Top size | about 15,000 cells | 38,036 after synthesis (miss) | `runs/2026-12-24-release-run.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
@@ -114,17 +114,16 @@ and KLayout.
 
 ## Open items
 
-- The top has no routed layout, GDS or sign-off run. Its global routing now
-  ends without overflow (pins within a 60 um centre column), but the release
-  run's tree was built on the slice's clock-tree views, whose insertion is
-  about 180 ps longer than the routed slice's, and on the routed views it
-  missed setup by 443.9 ps and hold by 278.4 ps at global route. Its detailed
-  route had 35,479 violations after the first iteration (45 minutes) and was
-  stopped. The top is being rebuilt on the routed slice's views.
+- The top has no routed layout, GDS or sign-off run. Built on the routed
+  slice's views, it reaches global routing without overflow (pins within a
+  60 um centre column) with -310.3 ps of setup at SS and -152.7 ps of hold at
+  FF. A first build on the slice's clock-tree views, whose insertion is about
+  180 ps longer, was stopped in detailed routing.
 - The routed slice misses setup by 186.1 ps at SS (869 endpoints, worst
   `req_last` into an input-buffer clock gate's enable) and hold by 63.1 ps at
-  FF. RTL that removes every port-fed gate enable and places at -33.0 ps is
-  on its way (`runs/2026-12-24-slice-timing.rst`), not yet through the flow.
+  FF. The frozen RTL removes every port-fed gate enable and places at
+  -33.0 ps, -20.2 ps after the tree (`runs/2026-12-24-slice-timing.rst`), but
+  has not been routed.
 - The routed hold ECO (`make slice-eco`) does not complete: its detailed
   route reports about a million violations in the first iteration.
 - Slice clocks: port-register skew 56.0 ps against 47.2 ps, clock slew
