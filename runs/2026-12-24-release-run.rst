@@ -144,6 +144,13 @@ The worst setup paths start in slice 5 and end in the return multiplexer,
 and run from the western request stage into slice 2. Detailed routing of
 this database was not started in this session.
 
+.. image:: pictures/spu_top_global_route.png
+
+The picture (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py`` on
+``5_1_grt.odb``) shows the slices in orange and the top's cells in blue,
+which fill the spine and the centre column. The routed slice is in
+``pictures/spu_slice_routed.png``, drawn from its ``6_final.odb``.
+
 Not run
 -------
 
