@@ -697,14 +697,13 @@ shift  1           1             ``clk`` 10 ns, control gate open, all
 
 All registers are on scan chains. Clock gates on the wide datapath registers
 take their test enable from ``scan_en``, and the control gate takes it from
-``test_mode``. No clock gate's enable may come from an input port in the same
-cycle, since a gate's clock pin is reached ahead of its registers while a
-port's budget counts from their mean clock arrival. Such registers take the
-port signal on their data pins, and synthesis leaves registers marked
-``no_clock_gate`` ungated. At the top the fold port's and the base stage's
-gates still take ``pc_fold_ready`` and ``pc_base_valid``, and the flow splits
-them by location so that each clone's clock pin is reached late enough. A slice has four chains on ``scan_in[3:0]`` and
-``scan_out[3:0]``. Top chain k runs from ``scan_in[k]`` through the top's own
+``test_mode``. At the top, as in the slice, no host port reaches a clock
+gate's enable: the host response stage takes ``host_rsp_ready`` on its data
+pins, the host input stage is ungated, and synthesis leaves registers marked
+``no_clock_gate`` ungated. The fold port's and the base stage's gates still
+take ``pc_fold_ready`` and ``pc_base_valid``, and the flow splits them by
+location so that each clone's clock pin is reached late enough. A slice has
+four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. Top chain k runs from ``scan_in[k]`` through the top's own
 registers and the four chains of ``u_slice{k}`` in order to ``scan_out[k]``.
 The RTL connects the chains between slice ports and ties ``scan_out`` low, and
 the flow stitches the registers. With the flop counts of the first synthesis a
