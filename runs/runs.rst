@@ -134,6 +134,16 @@ Runs
      - not routed
      - not run
      - 72,153 cells
+   * - ``runs/2026-12-24-placement-frozen-rtl.rst``
+     - both
+     - 0eb636f
+     - detailed placement (``make all``)
+     - slice -33.0 ps, top -38.1 ps (SS)
+     - -2.58 ns, -10.68 ns
+     - placement only
+     - not routed
+     - not run
+     - 72,153 and 38,036 cells
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

@@ -22,7 +22,7 @@ The design is **not signed off**. The open items are listed in
 | Per-slice burst rate | one line every 2 cycles | 2.00 cycles per line, every slice | bench `+test=latency` |
 | Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons) | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20, slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac |
-| Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top +13.3 ps | `runs/2026-12-24-slice-timing.rst`, `runs/2026-12-23-top-timing.rst` |
+| Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | setup -186.1 ps at SS (869 endpoints), hold -63.1 ps at FF (miss) | `runs/2026-12-24-release-run.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-release-run.rst` |
 | Top layout | routed, GDS, sign-off | global routing without overflow, setup -310.3 ps at SS there; no detailed routing, GDS or sign-off run (miss) | `runs/2026-12-24-release-run.rst` |
