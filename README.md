@@ -111,6 +111,8 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels |
 | `make checks-cases` | each of those checks shown failing on its bad input |
+| `make slice-eco` | hold repair on the routed slice with extracted parasitics; not in the chain, since its detailed route does not converge yet |
+| `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
 
