@@ -85,8 +85,10 @@ export CLOCK_GATE_BALANCE = clk
 # corners loaded, hold repair stopped at the buffer limit (RSZ-0060, 11,016
 # buffers) on a scan hop from the register file that read -512 ps, since the
 # control clock's latency mixes the corners. The repair after global routing
-# is skipped.
+# is the project's own (grt_repair.tcl): slews, capacitances and setup, with
+# the hold buffers kept.
 export POST_CTS_REPAIR = setup
 export HOLD_SETUP_MARGIN = 300
 export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
