@@ -12,7 +12,7 @@ VERIF_SEED ?= 1
 WRITE_NETLIST = $(OPENROAD) -no_init -threads 1 -exit scripts/write_netlist.tcl
 
 .PHONY: verif-cells scan-shift-slice scan-shift-slice-4state scan-shift-top reset-x-rtl reset-x-rtl-apart reset-x-netlist reset-x-slice-netlist \
-  verif-cases scan-shift-cases reset-x-cases verif-netlist
+  verif-cases scan-shift-cases reset-x-cases reset-x-clock-case verif-netlist
 
 verif-cells: $(VERIF_CELLS)
 
@@ -163,7 +163,7 @@ reset-x-slice-netlist: $(VERIF_CELLS)
 # a response valid of the control port left out of the control reset
 RESET_CASE_DIR = $(VERIF_DIR)/cases/reset_bvalid
 
-reset-x-cases:
+reset-x-cases: reset-x-clock-case
 	mkdir -p $(RESET_CASE_DIR)
 	sed -f tests/cases/reset/bvalid_unreset.sed rtl/control_regs.sv >$(RESET_CASE_DIR)/control_regs.sv
 	! cmp -s rtl/control_regs.sv $(RESET_CASE_DIR)/control_regs.sv
@@ -171,6 +171,19 @@ reset-x-cases:
 	$(call reset_compile,$(RESET_CASE_DIR),$(RESET_CASE_DIR)/spu_top.v sim/fakeram_256x64.sv sim/icg_cell_model.sv)
 	( $(call reset_run,$(RESET_CASE_DIR),idle,,FAIL) ) || { echo "reset case bvalid_unreset: the bench did not fail"; exit 1; }
 	@echo "reset case bvalid_unreset: refused as expected"
+
+# the divider held open through a control reset, so ctl_clk runs at the clk rate
+RESET_CLOCK_CASE_DIR = $(VERIF_DIR)/cases/reset_ctl_clk
+
+reset-x-clock-case:
+	mkdir -p $(RESET_CLOCK_CASE_DIR)
+	sed -f tests/cases/reset/ctl_clk_full_rate.sed rtl/clock_reset.sv >$(RESET_CLOCK_CASE_DIR)/clock_reset.sv
+	! cmp -s rtl/clock_reset.sv $(RESET_CLOCK_CASE_DIR)/clock_reset.sv
+	$(call rtl_elaborate,$(filter-out rtl/clock_reset.sv,$(RTL_FILES)) $(RESET_CLOCK_CASE_DIR)/clock_reset.sv,$(RESET_CLOCK_CASE_DIR)/spu_top.v)
+	$(call reset_compile,$(RESET_CLOCK_CASE_DIR),$(RESET_CLOCK_CASE_DIR)/spu_top.v sim/fakeram_256x64.sv sim/icg_cell_model.sv)
+	( $(call reset_run,$(RESET_CLOCK_CASE_DIR),idle,,FAIL) ) && grep -q "^reset x: ctl_clk_out rose at edges" $(RESET_CLOCK_CASE_DIR)/idle.log \
+	  || { echo "reset case ctl_clk_full_rate: the bench did not fail on the clock period"; exit 1; }
+	@echo "reset case ctl_clk_full_rate: refused as expected"
 
 verif-cases: scan-shift-cases reset-x-cases
 

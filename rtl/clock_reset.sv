@@ -12,23 +12,26 @@ module clock_reset (
 
   logic       core_reset_sync;
   logic       ctl_reset_sync;
+  logic       core_release_next;
+  logic       ctl_release_next;
+  logic       divide_force;
   logic       divide_q;
-  logic       both_reset_q;
-  logic       divider_stop;
   logic       ctl_rst_q;
   logic [1:0] ctl_hold;
 
   // reset synchronizers
   sync_reset u_core_sync (
-    .clk        (clk),
-    .reset_in_n (rst_n),
-    .reset_out  (core_reset_sync)
+    .clk          (clk),
+    .reset_in_n   (rst_n),
+    .reset_out    (core_reset_sync),
+    .release_next (core_release_next)
   );
 
   sync_reset u_ctl_sync (
-    .clk        (clk),
-    .reset_in_n (ctl_rst_n),
-    .reset_out  (ctl_reset_sync)
+    .clk          (clk),
+    .reset_in_n   (ctl_rst_n),
+    .reset_out    (ctl_reset_sync),
+    .release_next (ctl_release_next)
   );
 
   // Both synchronizer outputs leave one register ahead of the resets. The
@@ -38,23 +41,18 @@ module clock_reset (
   assign ctl_rst_next = ctl_reset_sync;
 
   // control clock divider
-  // The divider stops only while both domains are in reset, so either
-  // domain can be reset alone with its clock running. It stops two cycles
-  // after both synchronizers assert. The divider toggles in each of those
-  // cycles, so the AXI4-Lite port registers get a control clock edge inside
-  // the reset whatever the divider's phase, and it restarts as soon as
-  // either synchronizer releases.
-  logic both_reset_qq;
+  // The divider never stops, so the AXI4-Lite port registers get a control
+  // clock edge inside every reset from any start state. Its phase is set in
+  // the last cycle of either synchronized reset. A forced cycle holds
+  // divide_q low, which can only delay the next ctl_clk edge, so no period
+  // is shorter than two clk cycles.
+  // The release is taken from the first synchronizer stage. If that stage
+  // resolves late, the force is missed or repeated, and either only delays
+  // an edge.
+  assign divide_force = core_release_next | ctl_release_next;
 
   always_ff @(posedge clk) begin
-    both_reset_q  <= core_reset_sync & ctl_reset_sync;
-    both_reset_qq <= both_reset_q;
-  end
-
-  assign divider_stop = both_reset_qq & both_reset_q & core_reset_sync & ctl_reset_sync;
-
-  always_ff @(posedge clk) begin
-    if (divider_stop) begin
+    if (divide_force) begin
       divide_q <= 1'b0;
     end else begin
       divide_q <= ~divide_q;
@@ -70,12 +68,14 @@ module clock_reset (
 
   // control reset
   // It asserts at the first control clock edge after the synchronizer, the
-  // edge at which the port registers close, or when the divider stops. It is
-  // held for four control clock edges after the synchronizer releases it,
-  // because the control clock may have been stopped for the whole assertion.
+  // edge at which the port registers close, and is held for four control
+  // clock edges after the synchronizer releases it. The last cycle of the
+  // synchronized reset sets it as well, so that a reset which saw no known
+  // control clock edge, such as one held from an unknown power-up state,
+  // still ends with the full hold.
   always_ff @(posedge clk) begin
     if (ctl_reset_sync) begin
-      if (divide_q | divider_stop) begin
+      if (divide_q | ctl_release_next) begin
         ctl_rst_q <= 1'b1;
       end
       ctl_hold <= 2'd0;

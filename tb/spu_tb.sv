@@ -448,6 +448,17 @@ module spu_tb;
     ->tick;
   end
 
+  // ctl_clk_out rises at most on every other clk edge
+  longint ctl_clk_rise = 0;
+  always @(posedge clk) begin
+    #0.001;
+    if (ctl_clk_out) begin
+      if (ctl_clk_rise > 0 && edge_count - ctl_clk_rise < 2)
+        error($sformatf("ctl_clk_out rose in cycles %0d and %0d", ctl_clk_rise, edge_count));
+      ctl_clk_rise = edge_count;
+    end
+  end
+
   function automatic void check_reset_window();
     string active;
     bit core_window;

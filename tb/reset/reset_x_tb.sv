@@ -118,13 +118,28 @@ module reset_x_tb;
   bit check_control = 1'b0;
   bit check_clock = 1'b0;
 
-  // The divider stops two cycles after both synchronizers assert, so that the
-  // control port's registers get a clock edge inside the reset. From power-up
-  // those edges are unknown, and ctl_clk_out is checked two edges later.
-  bit check_clock_early = 1'b0;
+  // The divider runs through the resets from an unknown state, and its phase
+  // is set when the first reset is released. The unknown ctl_clk_out edges
+  // before that still reset the control port's registers, so the port is
+  // checked from the fourth edge of the reset and ctl_clk_out from the fourth
+  // edge after the first release.
+  int first_release = -1;
+  always @(posedge clk) check_clock <= first_release >= 0 && edges >= first_release + 3;
+
+  // ctl_clk_out rises at most on every other clk edge
+  int ctl_clk_rise = -1;
+  int short_periods = 0;
   always @(posedge clk) begin
-    check_clock_early <= check_control;
-    check_clock <= check_clock_early;
+    #0.1;
+    if (ctl_clk_out === 1'b1) begin
+      if (ctl_clk_rise >= 0 && edges - ctl_clk_rise < 2) begin
+        if (short_periods == 0) begin
+          $display("reset x: ctl_clk_out rose at edges %0d and %0d", ctl_clk_rise, edges);
+        end
+        short_periods++;
+      end
+      ctl_clk_rise = edges;
+    end
   end
   int samples = 0;
   int control_unknown [CONTROLS];
@@ -197,6 +212,7 @@ module reset_x_tb;
   // reset inputs change half a cycle after an edge, as any input does
   task automatic release_reset(bit core, bit control);
     @(negedge clk);
+    if (first_release < 0) first_release = edges;
     if (core) begin
       rst_n = 1'b1;
       core_release = edges;
@@ -280,6 +296,7 @@ module reset_x_tb;
     check_control = 1'b0;
     for (int index = 0; index < CONTROLS; index++) if (control_unknown[index] != 0) failures++;
     for (int index = 0; index < PAYLOADS; index++) if (payload_unknown[index] != 0) failures++;
+    if (short_periods != 0) failures++;
     if (failures != 0) $fatal(1, "RESET X FAIL, %0d failures in %0d samples", failures, samples);
     $display("RESET X PASS, %0d control outputs known in %0d samples over %0d edges", CONTROLS, samples, edges);
     $finish;
