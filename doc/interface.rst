@@ -323,11 +323,17 @@ The AXI4-Lite port's readies and valids are registers on ``ctl_clk``. They
 close at the first ``ctl_clk`` edge after the synchronized control reset,
 which is edge e0 + 3 or e0 + 4 depending on the divider's phase, so no
 transfer happens on that port at edge e0 + 4 or later until the reset ends.
-``ctl_clk`` stops two cycles after both synchronized resets are asserted and
-restarts when either is released. The divider toggles in those two cycles, so
-the port always gets its closing edge. From power-up the divider's state is
-unknown until it stops, so ``ctl_clk_out`` is defined from edge e0 + 5 when
-both resets are asserted together.
+A core reset released in the same cycles can delay that edge, and the bound,
+by one cycle.
+
+``ctl_clk`` runs through every reset. In the last cycle of either synchronized
+reset the divider is held low, which sets its phase and stretches at most one
+``ctl_clk`` period to three or four ``clk`` cycles. No period is shorter than
+two ``clk`` cycles. After a control reset released alone, the first
+``ctl_clk`` edge is edge r0 + 3 and the AXI4-Lite readies are high after edge
+r0 + 11. A four-state simulation from power-up cannot know the phase until the
+first reset is released, and its testbench checks ``ctl_clk_out`` from edge
+r0 + 4 of that release.
 
 Shift mode loads every register of both domains, including the AXI4-Lite
 slave and ``FOLD_THRESHOLD``. A return from shift to func must therefore be
@@ -362,12 +368,12 @@ followed by both resets.
        held until the slave leaves reset, four ``ctl_clk`` edges or more
        after the reset began, and then completes normally.
    * - Both
-     - Everything resets, including the divider, which is held while both
-       are asserted.
+     - Everything resets. The divider keeps running, and its phase is set
+       when each reset is released.
      - All abandoned, as above.
      - As for each reset alone. The control domain stays in reset until
-       ``ctl_clk`` has given it four edges after the divider restarts. Both
-       resets also follow every return from shift.
+       ``ctl_clk`` has given it four edges after its release. Both resets
+       also follow every return from shift.
 
 No port accepts a transfer while the logic behind it is in reset. During a core
 reset ``host_req_ready``, ``pc_base_ready``, ``host_rsp_valid``,

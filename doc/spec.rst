@@ -726,12 +726,16 @@ with an asynchronous reset, and wide datapath registers have none. The port
 readies and valids are gated by the core reset, and the bus stages are flushed
 by the idle sources behind them.
 
-The divider is reset only while both synchronized resets are asserted, so
-either domain can be reset alone with its clock running. The control reset is
-held on ``clk`` until four ``ctl_clk`` edges have passed after its release,
-because ``ctl_clk`` may have been stopped for the whole assertion. The cycle
-numbers and minimum lengths are given in the interface description, section
-Resets.
+The divider never stops, so either domain can be reset alone with its clock
+running, and the control port's registers get a ``ctl_clk`` edge inside every
+control reset whatever state the registers start in. A divider that stopped
+during reset could start in the stopped state, because its registers have no
+reset of their own. The divider's phase is set instead by holding its toggle
+register low in the last cycle of either synchronized reset. This can delay a
+``ctl_clk`` edge but never brings two edges closer than two ``clk`` cycles,
+which both testbenches check. The control reset is held on ``clk`` until four
+``ctl_clk`` edges have passed after its release. The cycle numbers and minimum
+lengths are given in the interface description, section Resets.
 
 Floorplan
 =========
