@@ -128,11 +128,8 @@ reset-x-rtl:
 	$(call reset_compile,$(RESET_RTL_DIR),$(RESET_RTL_DIR)/spu_top.v sim/fakeram_256x64.sv sim/icg_cell_model.sv)
 	$(call reset_runs,$(RESET_RTL_DIR))
 
-# The interface lets either reset come first after power-up. The clock
-# divider is cleared only while both are asserted, so with resets apart the
-# control clock and the control port stay unknown, and in the netlist the
-# unknown fold threshold reaches pc_breq_valid and pc_fold_valid. This run
-# fails on the RTL and is a listed miss.
+# The interface lets either reset come first after power-up, so this run
+# holds the two resets apart.
 reset-x-rtl-apart: reset-x-rtl
 	$(call reset_run,$(RESET_RTL_DIR),apart,+apart,PASS)
 

@@ -1,8 +1,7 @@
 module sync_reset (
   input  logic clk,
   input  logic reset_in_n,
-  output logic reset_out,
-  output logic release_next
+  output logic reset_out
 );
 
   logic first_stage_n;
@@ -15,8 +14,5 @@ module sync_reset (
   end
 
   assign reset_out = ~second_stage_n;
-
-  // last cycle of reset_out
-  assign release_next = ~second_stage_n & first_stage_n;
 
 endmodule
