@@ -1,7 +1,8 @@
 module sync_reset (
   input  logic clk,
   input  logic reset_in_n,
-  output logic reset_out
+  output logic reset_out,
+  output logic release_next
 );
 
   logic first_stage_n;
@@ -14,5 +15,8 @@ module sync_reset (
   end
 
   assign reset_out = ~second_stage_n;
+
+  // last cycle of reset_out
+  assign release_next = ~second_stage_n & first_stage_n;
 
 endmodule
