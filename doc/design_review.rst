@@ -459,9 +459,10 @@ says.
        ``ctl_clk_out`` and the AXI4-Lite port stay unknown in a four-state
        simulation.
      - minor
-     - None yet. A two-state start toggles from any value.
+     - The divider never stops and its phase is forced in the last cycle of
+       either synchronized reset.
      - ``make reset-x-rtl-apart``
-     - open
+     - fixed in the RTL
    * - F7
      - At the top the tree builder clocked the registers behind clock gates
        about 140 ps before the free registers, and ``host_rsp_ready``,
@@ -488,6 +489,20 @@ says.
      - A register for each half of the spine.
      - top ``slack``
      - fixed in the RTL
+   * - F10
+     - From a random start with both resets held from power-up, the divider
+       could stop at once, so the AXI4-Lite port saw no control clock edge
+       inside the reset and its valids and readies stayed at their start
+       values.
+     - serious
+     - The divider never stops, and the control reset is set again in the
+       last cycle of its synchronized reset. The last cycle is seen on the
+       first synchronizer stage, which then feeds logic. A late resolution
+       there only misses or repeats the force, and either only delays a
+       ``ctl_clk`` edge.
+     - sign-off ``gatesim`` (seed2), ``+verilator+rand+reset+2`` runs of
+       ``+test=registers``
+     - fixed in the RTL, gate level not yet run
 
 Changes against the architecture
 ================================

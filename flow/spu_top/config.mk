@@ -92,3 +92,4 @@ export HOLD_SETUP_MARGIN = 300
 export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
+export DETAILED_ROUTE_END_ITERATION = 24

@@ -43,7 +43,10 @@ estimates.
 ## RTL freeze
 
 The RTL is frozen at commit 0eb636f. Later RTL changes need a reason from a
-report, a review finding or a failing test, named in the commit. The outlines
+report, a review finding or a failing test, named in the commit. Since the
+freeze, `clock_reset` and `sync_reset` changed for the failing gate-level
+simulation from a random start and the failing four-state run with the resets
+apart (commit 516a438). The outlines
 that the frozen RTL gives at the slice's 52% starting utilization are:
 
 | Level | Core | Die | Die area |
@@ -130,9 +133,10 @@ and KLayout.
   route reports about a million violations in the first iteration.
 - Slice clocks: port-register skew 56.0 ps against 47.2 ps, clock slew
   61.9 ps against 60 ps at TT.
-- Gate-level simulation of the slice fails from one random start (seed2):
-  the top's AXI4-Lite port is still active when the control reset ends.
+- Gate-level simulation of the slice failed from one random start (seed2):
+  the top's AXI4-Lite port was still active when the control reset ended.
+  The control clock divider now runs through every reset (F10 in
+  `doc/design_review.rst`); the RTL run that failed passes, and the gate-level
+  run has not been repeated.
 - The slice is 71,402 cells after synthesis against 22,000 planned; the top,
   at 38,036 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
-- With the two resets apart at power-up, `ctl_clk_out` and the AXI4-Lite port
-  stay unknown in the four-state simulation (`make reset-x-rtl-apart`).
