@@ -149,3 +149,23 @@ Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and
 ``runs/2026-12-23-coverage.rst`` (coverage). Clock-tree trials:
 ``runs/2026-12-23-clock-trees.rst``.
+   * - ``runs/2026-12-24-top-route.rst``
+     - ``spu_top``
+     - 2bda1b9 (slice of 334c60a)
+     - detailed routing, final report stopped (PSM-0069)
+     - -185.1 ps at global route
+     - -4.96 ns at global route
+     - -152.7 ps at FF at global route
+     - 0
+     - 2 route violations left, sign-off DRC not run
+     - 38,036 cells after synthesis
+   * - ``runs/2026-12-24-top-route.rst``
+     - ``spu_slice``
+     - a02be97 (frozen)
+     - global routing
+     - -49.1 ps
+     - -11.75 ns
+     - -44.2 ps at FF
+     - 0
+     - not run
+     - not routed

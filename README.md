@@ -129,6 +129,10 @@ and KLayout.
   FF. The frozen RTL removes every port-fed gate enable and places at
   -33.0 ps, -20.2 ps after the tree (`runs/2026-12-24-slice-timing.rst`), but
   has not been routed.
+- The top was routed (two violations left after 24 iterations), but the
+  flow's final report stopped on VDD cells unconnected in a pair channel at
+  the die-edge rows, so the top has no GDS and no sign-off run
+  (`runs/2026-12-24-top-route.rst`).
 - The routed hold ECO (`make slice-eco`) does not complete: its detailed
   route reports about a million violations in the first iteration.
 - Slice clocks: port-register skew 56.0 ps against 47.2 ps, clock slew
