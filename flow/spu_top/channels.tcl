@@ -1,6 +1,8 @@
 # plain channels
 # The channel between the two slices of a pair carries wires only. Its row
-# pieces, left by the slices' halos, are removed with their end caps and taps.
+# pieces, left by the slices' halos, are removed with their end caps and taps,
+# and so are the narrow pieces where the channel meets the die's edge or the
+# spine (row_pieces.tcl).
 set block [ord::get_db_block]
 set rows {}
 foreach inst [$block getInsts] {
@@ -38,3 +40,6 @@ foreach channel $channels {
   }
 }
 puts "channels: [llength $channels] channels cleared, $removed row pieces removed"
+
+source [file join [file dirname [info script]] row_pieces.tcl]
+remove_row_pieces $::env(MIN_ROW_PIECE_UM) 0

@@ -32,6 +32,8 @@ export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export MACRO_PLACEMENT_TCL = flow/spu_top/slices.tcl
 export POST_TAPCELL_TCL = flow/spu_top/channels.tcl
+# row pieces narrower than this hold no logic cell (channels.tcl)
+export MIN_ROW_PIECE_UM = 3
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -93,3 +95,5 @@ export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
 export DETAILED_ROUTE_END_ITERATION = 24
+# final report: narrow row pieces of an older floorplan are removed first
+export PRE_FINAL_REPORT_TCL = flow/spu_top/final_rows.tcl
