@@ -1,1 +1,1 @@
-/if (capture_first) begin/{N;s/if (capture_first) begin\n        buffer_op/if (capture_first || entry == 3) begin\n        buffer_op/}
+s/^      if (open\[0\]) begin$/      if (entry == LINES - 1) begin\n        buffer_op[entry] <= req_op;\n      end\n&/
