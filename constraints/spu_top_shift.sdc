@@ -19,6 +19,14 @@ create_generated_clock -name gated_clk -combinational -source [get_ports clk] [g
 set_clock_uncertainty -setup 28 [get_clocks gated_clk]
 set_clock_uncertainty -hold 8 [get_clocks gated_clk]
 
+# forwarded control clock
+# ctl_clk_out is a clock in this mode too, so it is not held to a data
+# output budget.
+create_generated_clock -name ctl_clk_out -source [get_pins u_clock_reset.u_ctl_gate.u_cell/GCLK] \
+  -divide_by 1 [get_ports ctl_clk_out]
+set_clock_uncertainty -setup 28 [get_clocks ctl_clk_out]
+set_clock_uncertainty -hold 8 [get_clocks ctl_clk_out]
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -42,7 +50,7 @@ set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 # They are held to the same share of the shift period as the scan ports, so
 # that every path stays timed.
 set functional_inputs [get_ports {host_* pc_* axil_*} -filter "direction == input"]
-set functional_outputs [get_ports {host_* pc_* axil_* ctl_clk_out} -filter "direction == output"]
+set functional_outputs [get_ports {host_* pc_* axil_*} -filter "direction == output"]
 set_input_delay {*}$core_side -max 5000 $functional_inputs
 set_input_delay {*}$core_side -min 0 $functional_inputs
 set_output_delay {*}$core_side -max 5000 $functional_outputs

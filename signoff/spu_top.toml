@@ -28,10 +28,47 @@ name = "shift"
 sdc = ["constraints/spu_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after placement; the RTL passes the slices' chains through"
+reason = "scan chains are stitched by the flow after placement, and the top's chains are joined to the slices' first chain inputs; the RTL passes the slices' chains through. A slice reads its scan inputs only with scan_en high, which the slice's own equiv and rtl checks hold low"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every register access completes with an OKAY response"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "register accesses are whole 32-bit words, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+  "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "the only writable register is the 4-bit control field in byte 0"
+
+[[allow]]
+what = "unread_input"
+names = ["pc_base_addr[0]", "pc_base_addr[1]", "pc_base_addr[2]", "pc_base_addr[3]", "pc_base_addr[4]", "pc_base_addr[5]"]
+reason = "base lines return in request order and are routed by their page (pc_base_addr[13:6]); the line offset is not needed"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_sync.first_stage_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through a two-register synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_clock_reset.u_ctl_sync.first_stage_n"]
+modes = ["func"]
+reason = "asynchronous control reset, released through a two-register synchronizer on clk"
 
 [power]
 workload = "test=workload"
