@@ -94,6 +94,10 @@ export HOLD_SETUP_MARGIN = 300
 export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
+# Detailed routing raised slews past the global routes' estimate: the release
+# run's top met the 320 ps limit at global route and had 590 data pins over it
+# at SS after routing. Slews are repaired to 20% under the limit.
+export SLEW_MARGIN = 20
 export DETAILED_ROUTE_END_ITERATION = 24
 # final report: narrow row pieces of an older floorplan are removed first
 export PRE_FINAL_REPORT_TCL = flow/spu_top/final_rows.tcl
