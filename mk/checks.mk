@@ -118,15 +118,15 @@ checks-cases-flat: memory-set
 	rm -rf $(CASES_DIR)/no_spef $(CASES_DIR)/partial_spef $(CASES_DIR)/late_clock
 	mkdir -p $(call CASE_SLICE_LAYOUT,no_spef)/layout
 	cp $(FLAT_SLICE_LAYOUT)/layout/final.v $(call CASE_SLICE_LAYOUT,no_spef)/layout/
-	$(call expect_failure,flat-timing-slow-func FLAT_SLICE_LAYOUT=$(call CASE_SLICE_LAYOUT,no_spef),no_spef,flat-timing: FAIL .*missing input .*slow.spef)
+	$(call expect_failure,flat-timing-slow-func FLAT_SLICE_LAYOUT=$(call CASE_SLICE_LAYOUT,no_spef),no_spef,flat-timing: FAIL .*missing input .*SS.spef)
 	mkdir -p $(call CASE_SLICE_LAYOUT,partial_spef)/parasitics
 	cp -r $(FLAT_SLICE_LAYOUT)/layout $(call CASE_SLICE_LAYOUT,partial_spef)/
-	tclsh tests/cases/checks/spef_case.tcl drop $(FLAT_SLICE_LAYOUT)/parasitics/slow.spef \
-	  $(call CASE_SLICE_LAYOUT,partial_spef)/parasitics/slow.spef
+	tclsh tests/cases/checks/spef_case.tcl drop $(FLAT_SLICE_LAYOUT)/parasitics/SS.spef \
+	  $(call CASE_SLICE_LAYOUT,partial_spef)/parasitics/SS.spef
 	$(call expect_failure,flat-timing-slow-func FLAT_SLICE_LAYOUT=$(call CASE_SLICE_LAYOUT,partial_spef),partial_spef,flat-timing: FAIL .*without parasitics)
 	$(call expect_failure,flat-timing-slow-func FLAT_SDC=tests/cases/checks/no_clock.sdc,no_clock,flat-timing: FAIL .*no setup_wns figure)
 	mkdir -p $(call CASE_SLICE_LAYOUT,late_clock)/parasitics
 	cp -r $(FLAT_SLICE_LAYOUT)/layout $(call CASE_SLICE_LAYOUT,late_clock)/
-	tclsh tests/cases/checks/spef_case.tcl clock $(FLAT_SLICE_LAYOUT)/parasitics/slow.spef \
-	  $(call CASE_SLICE_LAYOUT,late_clock)/parasitics/slow.spef
+	tclsh tests/cases/checks/spef_case.tcl clock $(FLAT_SLICE_LAYOUT)/parasitics/SS.spef \
+	  $(call CASE_SLICE_LAYOUT,late_clock)/parasitics/SS.spef
 	$(call expect_failure,port-skew-slow FLAT_SLICE_LAYOUT=$(call CASE_SLICE_LAYOUT,late_clock),late_clock,port-skew: FAIL .*from the mean)

@@ -66,14 +66,33 @@ violations were left at the iteration limit.
 Final report
 ------------
 
-``make top-final`` stopped in the flow's final report (``6_report``) with
-``PSM-0069``: the supply check found VDD shapes and cells unconnected in the
-6 um pair channel near x = 552 um, at the rows along the south and north die
-edges (edge cells and fillers at y = 1.35, 392.85 and 393.39 um). The rows
-that ``flow/spu_top/channels.tcl`` keeps in the pair channels reach past the
-top's straps there. No GDS was written, so the top's sign-off run, its DRC
-and LVS, IR drop, power, flat timing, scan shift on the routed top and the
-SLVT share of the top were not run.
+``make top-final`` first stopped in the flow's final report (``6_report``)
+with ``PSM-0069``: VDD shapes and cells were unconnected in the 6 um pair
+channel near x = 552 um, at the rows along the south and north die edges
+(edge cells and fillers at y = 1.35, 392.85 and 393.39 um). Where a pair
+channel meets the die's edge or the spine, the slices' halos leave row
+pieces 1.728 um wide, which ``flow/spu_top/channels.tcl`` did not clear,
+since it cleared only the channel beside the slices. The top's straps meet
+most of these pieces through the M7 via stacks, but not those three.
+
+``flow/spu_top/row_pieces.tcl`` now removes row pieces narrower than 3 um
+(``MIN_ROW_PIECE_UM``). At the floorplan (``channels.tcl``) every such piece
+goes, with its end caps and taps; on this run's tapcell database
+(``2_3_floorplan_tapcell.odb``) it removed all 40 pieces in 8 stacks. On a routed database it runs ahead of the
+final report (``PRE_FINAL_REPORT_TCL``, ``flow/spu_top/final_rows.tcl``) and
+removes only stacks of adjacent pieces that hold no logic cell, with the
+supply shapes inside them, since adjacent pieces share their rails. On this
+run it removed 6 of the 40 pieces (24 end caps and decaps, 103 supply
+shapes) and kept 34 in stacks that hold repair buffers. The supply check
+then passed on both nets::
+
+   row pieces: 40 under 3 um in 8 stacks, 6 removed with 24 cells and 103 supply shapes, 34 kept (stacks with logic cells)
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+The final report took 11 min, and the GDS with the slices' layouts merged
+followed (``runs/pictures/spu_top_routed.png``). The flow's own drop
+analysis, fed over every M9 strap, read 2.28% on VDD and 2.77% on VSS.
 
 Frozen slice
 ------------

@@ -1,6 +1,8 @@
 # Sourced by the flat checks in sta. The top is linked with every slice as
 # its netlist, and each level's parasitics are read for FLAT_CORNER.
 set corner $::env(FLAT_CORNER)
+# the sign-off layouts name their parasitics by the kit's corners
+set spef [dict get {slow SS typical TT fast FF} $corner]
 set top_layout $::env(FLAT_TOP_LAYOUT)
 set slice_layout $::env(FLAT_SLICE_LAYOUT)
 
@@ -11,7 +13,7 @@ proc flat_fail {message} {
 
 # inputs
 set inputs [list $top_layout/layout/final.v $slice_layout/layout/final.v \
-  $top_layout/parasitics/$corner.spef $slice_layout/parasitics/$corner.spef {*}$::env(FLAT_LIBS)]
+  $top_layout/parasitics/$spef.spef $slice_layout/parasitics/$spef.spef {*}$::env(FLAT_LIBS)]
 foreach path $inputs {
   if {![file readable $path]} {
     flat_fail "missing input $path"
@@ -31,9 +33,9 @@ if {[llength $slices] != 8} {
 }
 
 # parasitics
-read_spef $top_layout/parasitics/$corner.spef
+read_spef $top_layout/parasitics/$spef.spef
 foreach slice $slices {
-  read_spef -path [get_full_name $slice] $slice_layout/parasitics/$corner.spef
+  read_spef -path [get_full_name $slice] $slice_layout/parasitics/$spef.spef
 }
 
 # An input port or pin that drives nothing has no net in the parasitics and

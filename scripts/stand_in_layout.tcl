@@ -31,20 +31,20 @@ write_verilog -remove_cells $physical $out/layout/final.v
 # The kit has one set of extraction rules, so both corners read the same
 # file. The estimator appends each corner's name to the file name.
 if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
-  foreach corner {slow fast} {
+  foreach corner {SS FF} {
     file copy -force $::env(LAYOUT_SPEF) $out/parasitics/$corner.spef
   }
 } elseif {[llength [lsearch -all -not [lmap net [$block getNets] {$net getWire}] NULL]] > 0} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  foreach corner {slow fast} {
+  foreach corner {SS FF} {
     write_spef $out/parasitics/$corner.spef
   }
 } else {
   source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement -spef_file $out/parasitics/estimated.spef
-  foreach corner {slow fast} {
-    file rename -force $out/parasitics/estimated_$corner.spef $out/parasitics/$corner.spef
+  foreach {corner spef} {slow SS fast FF} {
+    file rename -force $out/parasitics/estimated_$corner.spef $out/parasitics/$spef.spef
   }
 }
 puts "stand-in layout: [$block getName] written to $out"
