@@ -1,9 +1,10 @@
 # After the clock tree (POST_CTS_TCL), with SKIP_CTS_REPAIR_TIMING = 1:
 # 1. the memories' clock pins join the leaf net of the nearest register that
 #    shared their clock net before the tree (cts_pre.tcl);
-# 2. the constraints are read again with the tree built, so that the port
+# 2. long clock nets are split (CLOCK_SPLIT_TCL) and the clock gates aligned;
+# 3. the constraints are read again with the tree built, so that the port
 #    budgets count from the clocks' mean arrival at the registers;
-# 3. timing is repaired and the cells legalized.
+# 4. timing is repaired and the cells legalized.
 global memory_clock_pins
 set block [ord::get_db_block]
 foreach entry $memory_clock_pins {
@@ -39,6 +40,9 @@ foreach entry $memory_clock_pins {
   puts "memory clocks: $name on [$leaf getName] of [$best getName], [ord::dbu_to_microns $best_distance] um away"
 }
 
+if {[info exists ::env(CLOCK_SPLIT_TCL)]} {
+  source $::env(CLOCK_SPLIT_TCL)
+}
 if {[info exists ::env(CLOCK_GATE_ALIGN)]} {
   source flow/common/gate_latency.tcl
 }

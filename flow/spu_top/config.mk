@@ -82,6 +82,16 @@ export ICG_SPLIT_ONLY = u_fold_mux.u_fold_port.* u_fold_mux.u_breq_port.* u_fold
 export CLOCK_GATE_ALIGN = u_clock_reset.u_ctl_gate.u_cell
 export CLOCK_GATE_CLOCK = ctl_clk
 export CLOCK_GATE_BALANCE = clk
+# The H-tree wires its last branch points straight to the leaf buffers, and
+# along the sparse east spine one such net spanned 134 x 62 um (0.59 ns of
+# slew at the slow corner after global routing). Clock nets over 150 ps at
+# placement, or 100 ps where they reach a register or slice clock pin, are
+# split into groups of at most 120 um (width plus height), each behind its
+# own buffer (clock_split.tcl).
+export CLOCK_SPLIT_TCL = flow/spu_top/clock_split.tcl
+export CLOCK_SPLIT_SLEW_PS = 150
+export CLOCK_SPLIT_LEAF_SLEW_PS = 100
+export CLOCK_SPLIT_SPAN_UM = 120
 # Only setup is repaired in the tree step, up to the worst 5% of endpoints;
 # hold follows in a session of the fast corner (make top-cts). With both
 # corners loaded, hold repair stopped at the buffer limit (RSZ-0060, 11,016
