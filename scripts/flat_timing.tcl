@@ -14,6 +14,10 @@ if {$mode eq "shift"} {
   create_generated_clock -name slice_gated_clk -combinational -source [get_ports clk] [get_pins u_slice*/*/GCLK]
   set_clock_uncertainty -setup 28 [get_clocks slice_gated_clk]
   set_clock_uncertainty -hold 8 [get_clocks slice_gated_clk]
+  # created after the constraints, which propagate only the clocks they define
+  if {$::clock_tree_built} {
+    set_propagated_clock [get_clocks slice_gated_clk]
+  }
 }
 
 # The slices' memories have a typical view only. Their own constraints
