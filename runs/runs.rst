@@ -144,28 +144,28 @@ Runs
      - not routed
      - not run
      - 72,153 and 38,036 cells
+   * - ``runs/2026-12-24-top-route.rst``
+     - ``spu_top``
+     - 2bda1b9 (slice of 334c60a)
+     - GDS and sign-off
+     - -97.0 ps at SS
+     - -13.75 ns
+     - -132.2 ps at FF
+     - 0
+     - 86,636 V6 spacing markers, 2 routing violations, LVS pass
+     - 38,036 cells after synthesis
+   * - ``runs/2026-12-24-frozen-slice.rst``
+     - ``spu_slice``
+     - a02be97 (frozen)
+     - GDS and sign-off
+     - -62.8 ps at SS
+     - -7.69 ns
+     - -41.8 ps at FF
+     - 0
+     - pass, LVS pass
+     - 72,148 cells after synthesis, 63.4% utilization
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and
 ``runs/2026-12-23-coverage.rst`` (coverage). Clock-tree trials:
 ``runs/2026-12-23-clock-trees.rst``.
-   * - ``runs/2026-12-24-top-route.rst``
-     - ``spu_top``
-     - 2bda1b9 (slice of 334c60a)
-     - detailed routing, final report stopped (PSM-0069)
-     - -185.1 ps at global route
-     - -4.96 ns at global route
-     - -152.7 ps at FF at global route
-     - 0
-     - 2 route violations left, sign-off DRC not run
-     - 38,036 cells after synthesis
-   * - ``runs/2026-12-24-top-route.rst``
-     - ``spu_slice``
-     - a02be97 (frozen)
-     - global routing
-     - -49.1 ps
-     - -11.75 ns
-     - -44.2 ps at FF
-     - 0
-     - not run
-     - not routed

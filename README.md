@@ -8,7 +8,9 @@ cache when its record area fills. The block is built on ASAP7 at 1.06 GHz
 (943.4 ps) as eight hardened slices (`spu_slice`, five `fakeram_256x64` macros
 each) and a top level (`spu_top`).
 
-![Routed spu_slice: pins on the north edge, delta macros in two columns, the index macro between them](runs/pictures/spu_slice_routed.png)
+![Routed spu_slice of the frozen RTL: pins on the north edge, delta macros in two columns, the index macro between them](runs/pictures/spu_slice_frozen_routed.png)
+
+![Routed spu_top: eight slices around the spine and the centre column](runs/pictures/spu_top_routed.png)
 
 The design is **not signed off**. The open items are listed in
 `signoff/pending` and below.
@@ -23,18 +25,19 @@ The design is **not signed off**. The open items are listed in
 | Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons) | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20, slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac |
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
-| Core clock, routed slice | met | setup -186.1 ps at SS (869 endpoints), hold -63.1 ps at FF (miss) | `runs/2026-12-24-release-run.rst` |
-| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-release-run.rst` |
-| Top layout | routed, GDS, sign-off | global routing without overflow, setup -310.3 ps at SS there; no detailed routing, GDS or sign-off run (miss) | `runs/2026-12-24-release-run.rst` |
-| Slice size | about 22,000 cells (66,000 allowed) | 71,402 after synthesis, 65,508 routed without buffers and ties (miss against the plan, within the allowance) | `runs/2026-12-24-release-run.rst` |
+| Core clock, routed slice | met | frozen RTL: setup -62.8 ps at SS (579 endpoints), met at TT and FF; hold -41.8 ps at FF (miss) | `runs/2026-12-24-frozen-slice.rst` |
+| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-frozen-slice.rst` |
+| Top layout | routed, GDS, sign-off | release top routed with GDS: setup -97.0 ps at SS, hold -132.2 ps at FF, 2 routing and 86,636 DRC markers, LVS pass (miss) | `runs/2026-12-24-top-route.rst` |
+| Flat timing, top with slices | met | release build: setup -286.0 ps at SS, hold -82.0 ps at FF (miss) | `make checks`, `runs/2026-12-24-top-route.rst` |
+| Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 72,148 after synthesis, 66,549 without buffers and ties (miss against the plan and the allowance) | `runs/2026-12-24-frozen-slice.rst` |
 | Top size | about 15,000 cells | 38,036 after synthesis (miss) | `runs/2026-12-24-release-run.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only in the flow) | flow settings |
+| SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make checks` on the release build |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.76%; top not measured | `runs/2026-12-24-release-run.rst` |
-| Scan shift | every chain shifts | passes on the routed slice (4 chains) and the top after its tree (8 chains) | `make scan-shift-slice`, `make scan-shift-top` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.93% (frozen RTL), top 6.17% with each slice read as one sink (misses) | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-24-top-route.rst` |
+| Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed release top (8 chains, 123,270 scan flops) | `make scan-shift-slice`, `make scan-shift-top` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
-| Slice power | none given | 36.08 mW at TT on the workload | `runs/2026-12-24-release-run.rst` |
+| Power | none given | slice 39.19 mW (frozen RTL), top with its slices 321.7 mW, at TT on the workload | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-24-top-route.rst` |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
@@ -119,28 +122,25 @@ and KLayout.
 
 ## Open items
 
-- The top has no routed layout, GDS or sign-off run. Built on the routed
-  slice's views, it reaches global routing without overflow (pins within a
-  60 um centre column) with -310.3 ps of setup at SS and -152.7 ps of hold at
-  FF. A first build on the slice's clock-tree views, whose insertion is about
-  180 ps longer, was stopped in detailed routing.
-- The routed slice misses setup by 186.1 ps at SS (869 endpoints, worst
-  `req_last` into an input-buffer clock gate's enable) and hold by 63.1 ps at
-  FF. The frozen RTL removes every port-fed gate enable and places at
-  -33.0 ps, -20.2 ps after the tree (`runs/2026-12-24-slice-timing.rst`), but
-  has not been routed.
-- The top was routed (two violations left after 24 iterations), but the
-  flow's final report stopped on VDD cells unconnected in a pair channel at
-  the die-edge rows, so the top has no GDS and no sign-off run
-  (`runs/2026-12-24-top-route.rst`).
+Each miss stands in `signoff/pending` with its figures.
+
+- The top has been routed to GDS and signed off once, in the release build
+  on the release slice (`runs/2026-12-24-top-route.rst`). One long clock
+  branch across the east spine, routed on M2 and M3, made most of its timing
+  misses (setup -97.0 ps at SS, hold -132.2 ps at FF, clock slews to
+  0.54 ns). The tree step now splits such nets (`clock_split.tcl`), the grid's
+  via stacks get the cut pitch that the V6 rule needs, and slews are repaired
+  with a margin. None of this is routed yet.
+- The top's static drop reads 6.17% with each slice taken as one current
+  sink at one point.
+- The frozen slice misses setup by 62.8 ps at SS and hold by up to 41.8 ps,
+  its drop is 0.93% against 0.8%, and three pins miss the slew limit by
+  0.5 ps (`runs/2026-12-24-frozen-slice.rst`). No top is built on it beyond
+  global routing.
+- Flat timing of the release build reads -286.0 ps of setup at SS, on paths
+  from the top's registers into the slices' input buffers, which the slice's
+  port budgets do not cover.
 - The routed hold ECO (`make slice-eco`) does not complete: its detailed
   route reports about a million violations in the first iteration.
-- Slice clocks: port-register skew 56.0 ps against 47.2 ps, clock slew
-  61.9 ps against 60 ps at TT.
-- Gate-level simulation of the slice failed from one random start (seed2):
-  the top's AXI4-Lite port was still active when the control reset ended.
-  The control clock divider now runs through every reset (F10 in
-  `doc/design_review.rst`); the RTL run that failed passes, and the gate-level
-  run has not been repeated.
-- The slice is 71,402 cells after synthesis against 22,000 planned; the top,
-  at 38,036 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
+- The slice is 72,148 cells after synthesis against 22,000 planned; the top,
+  at 37,833 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
