@@ -82,11 +82,55 @@ grid fed over all its M6 straps. It rose with the power (3.1 mW more than on
 the release slice); the local cause at that leaf was not analyzed. No routed
 hold ECO was run.
 
+Top on the frozen slice, to global routing
+------------------------------------------
+
+The same clone then built the top (RTL of cee2779, flow of 3ce3a2c) on the
+frozen slice's routed views, with the fixes that the release top's sign-off
+called for (``runs/2026-12-24-top-route.rst``): the clock split after the
+tree, the 80 nm cut pitch in the grid's via stacks and the 20% slew margin.
+Synthesis gave 37,833 cells. The floorplan removed 38 narrow row pieces.
+The clock split added 4 buffers, and the fast-corner hold repair after the
+tree inserted 10,372 hold buffers and left -71.4 ps. Global routing with the
+project's repair took 35 min and ended without overflow (M4 at 40.6% at
+most). Timing at global route, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup SS
+     - Setup TNS SS
+     - Hold SS
+     - Hold FF
+     - Hold TNS FF
+   * - release top (release slice)
+     - -185.1 ps
+     - -4.96 ns
+     - -138.0 ps
+     - -152.7 ps
+     - -6.90 ns
+   * - this top (frozen slice)
+     - -23.4 ps
+     - -2.63 ns
+     - -136.1 ps
+     - -90.1 ps
+     - -16.37 ns
+
+Setup at FF is met. The worst setup paths run from the request and base
+stages into the slices' pins (``u_req_west`` into ``u_slice0``). The worst
+hold paths at both corners leave out the two reset inputs (held by a
+maximum delay) and come from the host ports into the page distributor's
+port registers, whose tree leaf arrives about 128 ps after the mean that
+sets the input budget at FF (647.8 against 519.5 ps). Hold is not repaired
+after the tree's repair session, so these go into detailed routing as they
+stand. Detailed routing (about 3 hours at 8 threads) was not started, since
+it would not end within the session.
+
 Misses and what was not run
 ---------------------------
 
 Setup at SS, hold at every corner, static drop and three slews remain as
 pending rows (``spu_slice:slack``, ``spu_slice:ir``, ``spu_slice:electrical``)
-and the size row stands (``spu_slice:size``). The top was not built on this
-slice in this session beyond placement, so no flat timing or top-level
-sign-off reads it yet.
+and the size row stands (``spu_slice:size``). The top on this slice stops at
+global routing, so no flat timing or top-level sign-off reads it yet.

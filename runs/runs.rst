@@ -164,6 +164,16 @@ Runs
      - 0
      - pass, LVS pass
      - 72,148 cells after synthesis, 63.4% utilization
+   * - ``runs/2026-12-24-frozen-slice.rst``
+     - ``spu_top``
+     - cee2779 (frozen slice)
+     - global routing
+     - -23.4 ps at SS
+     - -2.63 ns
+     - -90.1 ps at FF (-136.1 ps at SS)
+     - 0
+     - not run
+     - 37,833 cells after synthesis
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

@@ -135,8 +135,10 @@ Each miss stands in `signoff/pending` with its figures.
   sink at one point.
 - The frozen slice misses setup by 62.8 ps at SS and hold by up to 41.8 ps,
   its drop is 0.93% against 0.8%, and three pins miss the slew limit by
-  0.5 ps (`runs/2026-12-24-frozen-slice.rst`). No top is built on it beyond
-  global routing.
+  0.5 ps (`runs/2026-12-24-frozen-slice.rst`). The top built on it with the
+  new clock split reaches global routing without overflow at -23.4 ps of
+  setup at SS and -90.1 ps of hold at FF (host ports into port registers
+  clocked late); it has not been routed.
 - Flat timing of the release build reads -286.0 ps of setup at SS, on paths
   from the top's registers into the slices' input buffers, which the slice's
   port budgets do not cover.
