@@ -101,6 +101,9 @@ export CLOCK_SPLIT_SPAN_UM = 120
 # the hold buffers kept.
 export POST_CTS_REPAIR = setup
 export HOLD_SETUP_MARGIN = 300
+# After global routing hold is repaired again, a session a corner
+# (hold_grt.tcl, make top-grt); at the slow corner setup is read directly.
+export HOLD_GRT_SLOW_SETUP_MARGIN = 10
 export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
