@@ -8,7 +8,11 @@
 # arrive up to 200 ps after the earliest at FF. The flow's own repair after
 # global routing (grt_repair.tcl) leaves hold alone, since with both corners
 # loaded the control clock's latency mixes them. So hold is repaired here
-# once a corner: the fast corner first, then the slow one.
+# once a corner: the slow corner first, where setup is read directly, then
+# the fast one. At the fast corner alone, with the fast setup slack standing
+# in for the slow (HOLD_SETUP_MARGIN, 300 ps), the frozen top got 43 hold
+# buffers for 2,339 endpoints and kept -90.1 ps: the misses lie on host-port
+# and scan paths with 200 to 280 ps of fast setup slack.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HOLD_GRT_SOURCE) 5_1_grt.sdc
 set ::clock_tree_built 1
