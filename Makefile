@@ -221,8 +221,8 @@ top-grt: top-cts
 $(TOP_RESULTS)/5_2_hold.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_slow CORNERS=slow \
 	  HOLD_GRT_SOURCE=5_1_grt.odb HOLD_GRT_RESULT=5_2_hold_slow.odb
-	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_fast CORNERS=fast \
-	  HOLD_GRT_SOURCE=5_2_hold_slow.odb HOLD_GRT_RESULT=5_2_hold.odb
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_both CORNERS="slow fast" \
+	  HOLD_GRT_SOURCE=5_2_hold_slow.odb HOLD_GRT_RESULT=5_2_hold.odb HOLD_GRT_SKIP_CLOCKS="ctl_clk ctl_clk_out"
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_base.odb
 	cp -p $@ $(TOP_RESULTS)/5_1_grt.odb
 

@@ -102,7 +102,7 @@ export CLOCK_SPLIT_SPAN_UM = 120
 export POST_CTS_REPAIR = setup
 export HOLD_SETUP_MARGIN = 300
 # After global routing hold is repaired again, a session a corner
-# (hold_grt.tcl, make top-grt); at the slow corner setup is read directly.
+# (hold_grt.tcl, make top-grt), with setup read at the slow corner.
 export HOLD_GRT_SLOW_SETUP_MARGIN = 10
 export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
