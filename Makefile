@@ -226,8 +226,10 @@ $(TOP_RESULTS)/5_2_hold.odb: $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_base.odb
 	cp -p $@ $(TOP_RESULTS)/5_1_grt.odb
 
+# The top's detailed route took 3 hours at 8 threads; it runs alone at 12.
+TOP_ROUTE_CORES = 12
 top-route: top-grt
-	$(TOP_FLOW) route
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 top-final: top-route
 	$(TOP_FLOW) finish

@@ -101,7 +101,7 @@ export CLOCK_SPLIT_SPAN_UM = 120
 # the hold buffers kept.
 export POST_CTS_REPAIR = setup
 export HOLD_SETUP_MARGIN = 300
-# After global routing hold is repaired again, a session a corner
+# After global routing hold is repaired again
 # (hold_grt.tcl, make top-grt), with setup read at the slow corner.
 export HOLD_GRT_SLOW_SETUP_MARGIN = 10
 export TNS_END_PERCENT = 5
