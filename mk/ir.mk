@@ -31,5 +31,5 @@ ir-spread-case-slice:
 	mkdir -p $(CASES_DIR)
 	CASE_SOURCE=$(IR_SPREAD_DATABASE) CASE_DATABASE=$(CASES_DIR)/ir_no_slice.odb CASE_INSTANCE=u_slice3 \
 	  $(OPENROAD) -no_init -no_splash -exit tests/cases/ir/no_slice.tcl
-	$(call expect_failure,ir-spread IR_SPREAD_DATABASE=$(CASES_DIR)/ir_no_slice.odb,ir_no_slice,ir-spread: FAIL .*u_slice3, which is not in)
+	$(call expect_failure,ir-spread IR_SPREAD_DATABASE=$(CASES_DIR)/ir_no_slice.odb,ir_no_slice,ir-spread: FAIL .*power is given for u_slice3)
 	rm -f $(CASES_DIR)/ir_no_slice.odb

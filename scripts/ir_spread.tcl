@@ -473,10 +473,14 @@ foreach net $nets {
     if {[dict exists $sinks $name $instance]} {
       set place [lindex [dict get $sinks $name $instance] 0]
       dict set seen $instance 1
-      if {![dict exists $block_worst $place] || $drop > [dict get $block_worst $place]} {
+      if {![dict exists $block_worst $place]} {
+        dict set block_worst $place 0.0
+        dict set block_sum $place 0.0
+      }
+      if {$drop > [dict get $block_worst $place]} {
         dict set block_worst $place $drop
       }
-      dict set block_sum $place [expr {[expr {[dict exists $block_sum $place] ? [dict get $block_sum $place] : 0.0}] + $drop}]
+      dict set block_sum $place [expr {[dict get $block_sum $place] + $drop}]
     }
     if {$drop > $worst} {
       set worst $drop
