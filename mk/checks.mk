@@ -15,7 +15,7 @@ PORT_SKEW_PCT = 5
 PORT_SKEW_PS = 30
 
 .PHONY: checks flat-timing slvt-share slice-utilization port-skew checks-cases
-checks: flat-timing slvt-share slice-utilization port-skew
+checks: flat-timing slvt-share slice-utilization port-skew ir-spread
 
 # flat timing
 # One sta session for each corner and mode. The cell libraries are the
@@ -100,7 +100,7 @@ expect_failure = ! $(MAKE) --no-print-directory $(1) CHECKS_DIR=$(CASES_DIR)/$(2
   grep -E "$(3)" $(CASES_DIR)/$(2).out
 
 .PHONY: checks-cases-slvt checks-cases-utilization checks-cases-flat
-checks-cases: checks-cases-slvt checks-cases-utilization checks-cases-flat
+checks-cases: checks-cases-slvt checks-cases-utilization checks-cases-flat ir-spread-cases
 
 checks-cases-slvt:
 	mkdir -p $(CASES_DIR)
