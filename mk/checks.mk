@@ -92,8 +92,10 @@ checks-layouts: memory-set
 # bad inputs
 # Each case is built from the inputs above and must fail for its own reason:
 # an SLVT share over the limit, a slice grown past its ceiling, a missing and
-# a partial set of parasitics, constraints without a clock, and a slice whose
-# clock arrives late at every register.
+# a partial set of parasitics, constraints without a clock, a slice whose
+# clock arrives late at every register, and shift constraints that hold the
+# clock gates' test enables on the gates, which leaves the gated clocks
+# without latency.
 CASES_DIR = $(CHECKS_DIR)/cases
 CASE_SLICE_LAYOUT = $(CASES_DIR)/$(1)/spu_slice
 expect_failure = ! $(MAKE) --no-print-directory $(1) CHECKS_DIR=$(CASES_DIR)/$(2) >$(CASES_DIR)/$(2).out 2>&1; \
@@ -125,6 +127,7 @@ checks-cases-flat: memory-set
 	  $(call CASE_SLICE_LAYOUT,partial_spef)/parasitics/SS.spef
 	$(call expect_failure,flat-timing-slow-func FLAT_SLICE_LAYOUT=$(call CASE_SLICE_LAYOUT,partial_spef),partial_spef,flat-timing: FAIL .*without parasitics)
 	$(call expect_failure,flat-timing-slow-func FLAT_SDC=tests/cases/checks/no_clock.sdc,no_clock,flat-timing: FAIL .*no setup_wns figure)
+	$(call expect_failure,flat-timing-slow-shift FLAT_SDC=tests/cases/checks/held_gate_enable.sdc,held_gate_enable,flat-timing: FAIL .*before its clock pin)
 	mkdir -p $(call CASE_SLICE_LAYOUT,late_clock)/parasitics
 	cp -r $(FLAT_SLICE_LAYOUT)/layout $(call CASE_SLICE_LAYOUT,late_clock)/
 	tclsh tests/cases/checks/spef_case.tcl clock $(FLAT_SLICE_LAYOUT)/parasitics/SS.spef \
