@@ -174,6 +174,16 @@ Runs
      - 0
      - not run
      - 37,833 cells after synthesis
+   * - ``runs/2026-12-24-frozen-top.rst``
+     - ``spu_top``
+     - cee2779 (frozen slice)
+     - global routing with hold repair; detailed route stopped unconverged
+     - -25.3 ps at SS
+     - -2.94 ns
+     - -29.7 ps at FF (met at SS)
+     - 0 (2,996 detailed-route violations after iteration 8, stopped)
+     - not run
+     - 37,833 cells after synthesis, 1,853 hold buffers added
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

@@ -27,14 +27,14 @@ The design is **not signed off**. The open items are listed in
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | frozen RTL: setup -62.8 ps at SS (579 endpoints), met at TT and FF; hold -41.8 ps at FF (miss) | `runs/2026-12-24-frozen-slice.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-frozen-slice.rst` |
-| Top layout | routed, GDS, sign-off | release top routed with GDS: setup -97.0 ps at SS, hold -132.2 ps at FF, 2 routing and 86,636 DRC markers, LVS pass (miss) | `runs/2026-12-24-top-route.rst` |
-| Flat timing, top with slices | met | release build: setup -286.0 ps at SS, hold -82.0 ps at FF (miss) | `make checks`, `runs/2026-12-24-top-route.rst` |
+| Top layout | routed, GDS, sign-off | release top routed with GDS: setup -97.0 ps at SS, hold -132.2 ps at FF, 2 routing and 86,636 DRC markers, LVS pass (miss); the top on the frozen slice reaches global routing at -25.3 ps setup (SS) and -29.7 ps hold (FF), and its detailed route did not converge | `runs/2026-12-24-top-route.rst`, `runs/2026-12-24-frozen-top.rst` |
+| Flat timing, top with slices | met | release build: func setup -286.0 ps at SS, hold -82.0 ps at FF; shift hold -74.3 ps at SS, -82.0 ps at FF (miss) | `make checks`, `runs/2026-12-24-top-route.rst`, `runs/2026-12-24-frozen-top.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 72,148 after synthesis, 66,549 without buffers and ties (miss against the plan and the allowance) | `runs/2026-12-24-frozen-slice.rst` |
 | Top size | about 15,000 cells | 38,036 after synthesis (miss) | `runs/2026-12-24-release-run.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
 | SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make checks` on the release build |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.93% (frozen RTL), top 6.17% with each slice read as one sink (misses) | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-24-top-route.rst` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.93% (frozen RTL); release top 4.44% on both rails in sign-off with the centred bump arrays (each slice joined at one column of its stripes), 1.998% on VDD and 2.467% on VSS in the own spread check (misses) | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-24-frozen-top.rst`, `make ir-spread` |
 | Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed release top (8 chains, 123,270 scan flops) | `make scan-shift-slice`, `make scan-shift-top` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
 | Power | none given | slice 39.19 mW (frozen RTL), top with its slices 321.7 mW, at TT on the workload | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-24-top-route.rst` |
@@ -115,7 +115,7 @@ and KLayout.
 | `make unit` | unit benches of the expander, compactor, slice and top |
 | `make model` | the Murphi models, outside CI (about ten minutes) |
 | `make check-cases` | every own check shown failing on its bad input |
-| `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels |
+| `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
 | `make slice-eco` | hold repair on the routed slice with extracted parasitics; not in the chain, since its detailed route does not converge yet |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
@@ -125,14 +125,19 @@ and KLayout.
 Each miss stands in `signoff/pending` with its figures.
 
 - The top has been routed to GDS and signed off once, in the release build
-  on the release slice (`runs/2026-12-24-top-route.rst`). One long clock
-  branch across the east spine, routed on M2 and M3, made most of its timing
-  misses (setup -97.0 ps at SS, hold -132.2 ps at FF, clock slews to
-  0.54 ns). The tree step now splits such nets (`clock_split.tcl`), the grid's
-  via stacks get the cut pitch that the V6 rule needs, and slews are repaired
-  with a margin. None of this is routed yet.
-- The top's static drop reads 6.17% with each slice taken as one current
-  sink at one point.
+  on the release slice (`runs/2026-12-24-top-route.rst`). The top on the
+  frozen slice, with the clock split, the grid's cut pitch, the slew margin
+  and the new hold step after global routing (`hold_grt.tcl`), reaches global
+  routing at -25.3 ps of setup at SS and -29.7 ps of hold at FF. Its detailed
+  route converged far more slowly than the release top's (2,996 violations
+  after iteration 8, against 66), with the violations
+  along both edges of the spine, and was stopped
+  (`runs/2026-12-24-frozen-top.rst`). The cause is not found yet.
+- The top's static drop reads 4.44% in sign-off with the centred bump
+  arrays, since sign-off joins each slice's current to the middle column of
+  its stripes. The own spread check reads
+  1.998% on VDD and 2.467% on VSS with the centred bump arrays, still over
+  the 2.2% share on VSS.
 - The frozen slice misses setup by 62.8 ps at SS and hold by up to 41.8 ps,
   its drop is 0.93% against 0.8%, and three pins miss the slew limit by
   0.5 ps (`runs/2026-12-24-frozen-slice.rst`). The top built on it with the
@@ -141,7 +146,8 @@ Each miss stands in `signoff/pending` with its figures.
   clocked late); it has not been routed.
 - Flat timing of the release build reads -286.0 ps of setup at SS, on paths
   from the top's registers into the slices' input buffers, which the slice's
-  port budgets do not cover.
+  port budgets do not cover. In shift mode it now carries the tree ahead of
+  each clock gate and reads -74.3 ps of hold at SS.
 - The routed hold ECO (`make slice-eco`) does not complete: its detailed
   route reports about a million violations in the first iteration.
 - The slice is 72,148 cells after synthesis against 22,000 planned; the top,
