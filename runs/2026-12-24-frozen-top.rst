@@ -125,9 +125,22 @@ What was read and ruled out so far:
   9,139 (1,023 hold buffers, 1,264 um2), 5% more cell area.
 * Global routing reported no overflow (M4 at 40.6% at most).
 
-The cause is not found. The next run reads the global route's congestion per
-tile in those bands, and the placement density at the spine's edges, before
-detailed routing starts again.
+The markers repeat along x with the M7 strap pitch. Between x = 130 and
+290 um, 3,777 of 4,035 marker boxes lie 0.3 to 2.7 um past a strap pair's
+origin (offset 2.0 um, pitch 10.8 um), that is over the grid's M2 to M7 via
+stacks, which drop onto the rails in the rows next to the slices. The stacks'
+metal is the same as before, but their cuts now stand 80 nm apart on every
+cut layer (``VIA23_1_7_80_80`` with 7 cuts where the release top had
+``VIA23_1_15_36_36`` with 15), while only V6 needs the wider pitch. This is
+the most likely cause, not yet proven by a run. The next run keeps the
+default arrays from V2 to V5 and the 80 nm pitch on V6 alone, and is judged
+on a short detailed route of the spine before a full one.
+
+.. image:: pictures/spu_top_frozen_route_markers.png
+
+Router markers after iteration 5 (black) on the global-route database: they
+sit along both edges of the spine, over the west pair of slices and, fewer,
+over the east pair.
 
 Static drop at the top: feed points and slice currents
 ------------------------------------------------------

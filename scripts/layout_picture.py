@@ -1,5 +1,6 @@
 # draws the text that layout_dump.tcl writes as a small PNG: cell density in
-# blue, macros in orange, pins in red
+# blue, macros in orange, pins in red, and router markers (drc_markers.py)
+# in black
 # usage: python3 layout_picture.py DUMP PNG WIDTH_PX
 import struct
 import sys
@@ -46,6 +47,14 @@ for kind, *values in rows[1:]:
         for x in range(x0, x1 + 1):
             edge = kind == "pin" or x in (x0, x1) or y in (y0, y1)
             image[height - 1 - y][x] = (120, 60, 0) if edge and kind == "macro" else colour
+
+for kind, *values in rows[1:]:
+    if kind != "marker":
+        continue
+    x0, x1, y0, y1 = pixels([int(value) for value in values])
+    for y in range(y0, y1 + 1):
+        for x in range(x0, x1 + 1):
+            image[height - 1 - y][x] = (0, 0, 0)
 
 raw = b"".join(b"\x00" + bytes(channel for pixel in row for channel in pixel) for row in image)
 

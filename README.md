@@ -132,7 +132,10 @@ Each miss stands in `signoff/pending` with its figures.
   route converged far more slowly than the release top's (2,996 violations
   after iteration 8, against 66), with the violations
   along both edges of the spine, and was stopped
-  (`runs/2026-12-24-frozen-top.rst`). The cause is not found yet.
+  (`runs/2026-12-24-frozen-top.rst`). The markers sit over the grid's M2 to
+  M7 via stacks, whose cuts now stand 80 nm apart on every cut layer,
+  although only V6 needs it. A grid with the default arrays below V6 has not
+  been built yet.
 - The top's static drop reads 4.44% in sign-off with the centred bump
   arrays, since sign-off joins each slice's current to the middle column of
   its stripes. The own spread check reads
