@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 # The stacks' default V6 arrays stand 34 nm apart, against the 45 nm that the
-# rules need (V6.S.1-2-3, 86,636 markers in the release run's top).
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
+# rules need (V6.S.1-2-3, 86,636 markers in the release run's top), so V6 is
+# split into single cuts 80 nm apart. An 80 nm cut pitch on every layer of
+# the stack left the router's markers at the stacks along the spine.
+add_pdn_connect -grid core -layers {M2 M7} -split_cuts {M6 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 # the default via arrays break V8 spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
