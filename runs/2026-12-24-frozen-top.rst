@@ -131,10 +131,38 @@ origin (offset 2.0 um, pitch 10.8 um), that is over the grid's M2 to M7 via
 stacks, which drop onto the rails in the rows next to the slices. The stacks'
 metal is the same as before, but their cuts now stand 80 nm apart on every
 cut layer (``VIA23_1_7_80_80`` with 7 cuts where the release top had
-``VIA23_1_15_36_36`` with 15), while only V6 needs the wider pitch. This is
-the most likely cause, not yet proven by a run. The next run keeps the
-default arrays from V2 to V5 and the 80 nm pitch on V6 alone, and is judged
-on a short detailed route of the spine before a full one.
+``VIA23_1_15_36_36`` with 15), while only V6 needs the wider pitch.
+
+To test this, the grid of the held global-route database was built again
+with ``-split_cuts {M6 0.08}`` in place of the cut pitch: pdngen then keeps
+the default arrays from V2 to V5 (``VIA23_1_15_36_36`` as in the release
+top) and splits V6 into single cuts 80 nm apart (48 nm of spacing against
+the 45 nm that V6.S.1-2-3 needs). Global routing was run again (no
+overflow) and detailed routing for two iterations, at 12 threads. These
+are the steps of ``make top-regrid-trial`` (``flow/spu_top/regrid.tcl``),
+and the split cuts are now the grid of ``flow/spu_top/pdn.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violations after iteration
+     - 0
+     - 1
+   * - release top, default stacks
+     - 36,903
+     - 7,984
+   * - frozen top, 80 nm cut pitch on every layer
+     - 54,611
+     - 20,430
+   * - frozen top, V6 split at 80 nm
+     - 39,722
+     - 8,619
+
+The trial follows the release top's count closely at both iterations. Of
+its 8,619 violations after iteration 1, 1,461 still lie in the spine's edge
+bands between x = 130 and 290 um, 958 of them over the stacks, so the stacks
+may not be the whole cause. Whether it converges is known only from a full
+route, which was not started in this session.
 
 .. image:: pictures/spu_top_frozen_route_markers.png
 

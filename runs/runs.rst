@@ -184,6 +184,16 @@ Runs
      - 0 (2,996 detailed-route violations after iteration 8, stopped)
      - not run
      - 37,833 cells after synthesis, 1,853 hold buffers added
+   * - same, grid trial (``make top-regrid-trial``)
+     - ``spu_top``
+     - cee2779 (frozen slice)
+     - V6 split into single cuts; two detailed-route iterations
+     - not read
+     - not read
+     - not read
+     - 0 (8,619 detailed-route violations after iteration 1)
+     - not run
+     - as above
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

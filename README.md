@@ -111,6 +111,7 @@ and KLayout.
 | `make reset-x-rtl`, `make reset-x-netlist` | four-state reset simulation of the control outputs |
 | `make verif-cases` | the scan and reset simulations shown failing on bad inputs |
 | `make slice-place`, `make top-place` | one level through detailed placement |
+| `make top-regrid-trial` | the top's current grid on its held global-route database, routed globally again and for two detailed-route iterations in a flow variant |
 | `make bench` | a local Verilator build of the bench and its runs |
 | `make unit` | unit benches of the expander, compactor, slice and top |
 | `make model` | the Murphi models, outside CI (about ten minutes) |
@@ -133,9 +134,11 @@ Each miss stands in `signoff/pending` with its figures.
   after iteration 8, against 66), with the violations
   along both edges of the spine, and was stopped
   (`runs/2026-12-24-frozen-top.rst`). The markers sit over the grid's M2 to
-  M7 via stacks, whose cuts now stand 80 nm apart on every cut layer,
-  although only V6 needs it. A grid with the default arrays below V6 has not
-  been built yet.
+  M7 via stacks, whose cuts stood 80 nm apart on every cut layer, although
+  only V6 needs it. With V6 alone split into single cuts 80 nm apart (now in
+  `pdn.tcl`), a trial on the same database (`make top-regrid-trial`) read
+  39,722 violations after iteration 0 and 8,619 after
+  iteration 1, against the release top's 36,903 and 7,984.
 - The top's static drop reads 4.44% in sign-off with the centred bump
   arrays, since sign-off joins each slice's current to the middle column of
   its stripes. The own spread check reads
