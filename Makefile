@@ -232,12 +232,15 @@ top-route: top-grt
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 # grid trial: the held global-route database with the current grid, routed
-# globally again, then two iterations of detailed routing in a flow variant
+# globally again, then detailed routing in a flow variant, two iterations
+# unless REGRID_END_ITERATION says otherwise
 REGRID_VARIANT = regrid
+REGRID_END_ITERATION = 1
 .PHONY: top-regrid-trial
 top-regrid-trial:
 	$(TOP_FLOW) run RUN_SCRIPT=flow/spu_top/regrid.tcl RUN_LOG_NAME_STEM=regrid REGRID_VARIANT=$(REGRID_VARIANT)
-	$(TOP_FLOW) FLOW_VARIANT=$(REGRID_VARIANT) NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=1 do-5_2_route
+	$(TOP_FLOW) FLOW_VARIANT=$(REGRID_VARIANT) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  DETAILED_ROUTE_END_ITERATION=$(REGRID_END_ITERATION) do-5_2_route
 
 top-final: top-route
 	$(TOP_FLOW) finish

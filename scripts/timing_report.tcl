@@ -1,7 +1,8 @@
 # Timing of a stage through the flow's make target 'run', with CORNERS set to
 # one corner: CHECK_DATABASE under RESULTS_DIR and CHECK_SDC for the mode.
 # Parasitics follow the stage: placement estimates up to the tree, global
-# routes after global routing, extraction once detailed routing is done.
+# routes after global routing (5_1_*), extraction once detailed routing is
+# done.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set database $::env(CHECK_DATABASE)
@@ -12,7 +13,8 @@ if {$stage >= 4} {
 }
 read_sdc $::env(CHECK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-if {$stage >= 6} {
+set routed [expr {$stage >= 6 || ($stage == 5 && ![string match 5_1_* $database])}]
+if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } elseif {$stage == 5} {
