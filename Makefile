@@ -127,12 +127,12 @@ slice-route: slice-grt
 	$(SLICE_FLOW) route
 
 # Hold repair on the routed slice with extracted parasitics, routing again
-# only the nets that it touches. It is not in the chain: its detailed route
-# reported 1.1 million violations in the first iteration and was stopped
-# (runs/2026-12-24-release-run.rst).
+# only the nets that it touches. It is not in the chain: its first band of
+# detailed routing still runs out of 14 GB (runs/2026-12-25-slice-eco.rst).
+# The typical corner joins the session so that hold is repaired at all three.
 .PHONY: slice-eco
 slice-eco: slice-route
-	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="slow typical fast"
 	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb
 
 slice-final: slice-route

@@ -1,8 +1,3 @@
-# Hold repair on the routed database, after detailed routing and before the
-# final stage. The flow repairs hold with placement and global-route
-# estimates. Timing from extracted wires reads some hold paths worse, so the
-# last misses are mended here with the routing's own parasitics, and only the
-# nets that the repair touches are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
@@ -10,9 +5,37 @@ read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
+# Extraction rewrites every wire without the router's patches (RECT in DEF),
+# so they are read from a DEF of the block first and written back into the
+# wires of the nets that are not routed again.
+set def $::env(RESULTS_DIR)/5_4_eco_patches.def
+write_def $def
+set patches [dict create]
+set stream [open $def]
+set net_pattern {^\s*- (\S+)}
+set patch_pattern {^\s*(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
+set in_nets 0
+while {[gets $stream line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[regexp $net_pattern $line -> name]} {
+    set current [string map {\\ {}} $name]
+  } elseif {[regexp $patch_pattern $line -> layer x y x1 y1 x2 y2]} {
+    dict lappend patches $current [list $layer $x $y $x1 $y1 $x2 $y2]
+  }
+}
+close $stream
+file delete $def
+puts "eco: patches on [dict size $patches] nets"
+
 # parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
 proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
@@ -24,9 +47,12 @@ eco_extract 5_4_eco_before
 
 proc eco_report {label} {
   puts "eco: timing $label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay min_max -scenes $corner -format end
+  }
+  report_tns -min
+  report_tns -max
+  report_check_types -max_slew -violators
 }
 eco_report before
 
@@ -36,17 +62,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The routed repair keeps a smaller margin than the flow's, enough for flat
-# timing across the levels. At the flow's 15 ps the slice took 6,307 changed
-# cells and the incremental global route overflowed.
-if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
-}
 remove_fillers
 global_route -start_incremental
+
+# slew misses first, then hold
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_timing_helper -hold
 
-# Cells that the repair left alone are locked while the new ones are
+# Cells that the repairs left alone are locked while the new ones are
 # legalized, so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
@@ -87,21 +111,222 @@ foreach net [dict values $nets] {
   }
 }
 puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route again"
-
-# routing of the touched nets
 global_route -end_incremental -allow_congestion
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
+# The detailed router takes every net with a route guide as unrouted and
+# routes the whole block again over the old wires. Every net that was not
+# touched is therefore held with its wire detached and its guides cleared,
+# which the router passes over, and its shapes near the work become
+# obstructions. Special nets crash the router when it writes access points.
+# The first pass needs memory for every tile with work (3,000 touched nets
+# ran out of 14 GB halfway), so the touched nets are routed in bands of rows.
+
+# patches back into the held wires
+set tech [ord::get_db_tech]
+set encoder [odb::new_dbWireEncoder]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getWire] eq "NULL" || [dict exists $nets $name] || ![dict exists $patches $name]} {
+    continue
+  }
+  $encoder append [$net getWire]
+  foreach patch [dict get $patches $name] {
+    lassign $patch layer x y x1 y1 x2 y2
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect $x1 $y1 $x2 $y2
+  }
+  $encoder end
 }
-detailed_route {*}$route_args
+
+# The path iterator leaves out patches, so those of nets routed in an
+# earlier band are read from a DEF again.
+proc eco_patches {def} {
+  set patches [dict create]
+  set stream [open $def]
+  set in_nets 0
+  while {[gets $stream line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set current [string map {\\ {}} $name]
+    } elseif {[regexp {^\s*(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+                $line -> layer x y x1 y1 x2 y2]} {
+      dict lappend patches $current [list $layer $x $y $x1 $y1 $x2 $y2]
+    }
+  }
+  close $stream
+  return $patches
+}
+
+proc eco_obstruct {block wire patches low high} {
+  set tech [[$block getDataBase] getTech]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set iterator [odb::new_dbWirePathItr]
+  set count 0
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape yMax] < $low || [$shape yMin] > $high} {
+        continue
+      }
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        foreach box [$via getBoxes] {
+          lappend ::eco_obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+            [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+          incr count
+        }
+      } else {
+        lappend ::eco_obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        incr count
+      }
+    }
+  }
+  foreach patch $patches {
+    lassign $patch layer x y x1 y1 x2 y2
+    if {$y + $y2 < $low || $y + $y1 > $high} {
+      continue
+    }
+    lappend ::eco_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    incr count
+  }
+  return $count
+}
+
+# touched nets by the centre of their guides, with their guides set aside
+set touched {}
+set guides [dict create]
+foreach net [dict values $nets] {
+  set saved {}
+  set sum 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    incr sum [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {$saved eq {}} {
+    continue
+  }
+  dict set guides [$net getName] $saved
+  lappend touched [list [expr {$sum / [llength $saved]}] $net]
+  $net clearGuides
+}
+set touched [lsort -integer -index 0 $touched]
+foreach net [$block getNets] {
+  if {![dict exists $nets [$net getName]]} {
+    $net clearGuides
+  }
+}
+
+set bands $::env(ECO_ROUTE_BANDS)
+set size [expr {([llength $touched] + $bands - 1) / $bands}]
+set reach [expr {int($::env(ECO_ROUTE_REACH) * [$block getDbUnitsPerMicron])}]
+set routed {}
+set violations 0
+for {set band 0} {$band < $bands} {incr band} {
+  set members [lrange $touched [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
+  if {$members eq {}} {
+    continue
+  }
+
+  # band nets get their guides back
+  set low Inf
+  set high -Inf
+  foreach member $members {
+    set net [lindex $member 1]
+    foreach saved [dict get $guides [$net getName]] {
+      lassign $saved layer via x1 y1 x2 y2 congested jumper term
+      set guide [odb::dbGuide_create $net $layer $via [odb::Rect eco_rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+      set low [expr {min($low, $y1)}]
+      set high [expr {max($high, $y2)}]
+    }
+  }
+  set low [expr {int($low) - $reach}]
+  set high [expr {int($high) + $reach}]
+
+  # every other wire is detached, within reach as obstructions
+  set earlier [dict create]
+  if {$routed ne {}} {
+    set def $::env(RESULTS_DIR)/5_4_eco_band.def
+    write_def $def
+    set earlier [eco_patches $def]
+    file delete $def
+  }
+  set detached {}
+  set ::eco_obstructions {}
+  set obstructions 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $earlier $name]} {
+      set own [dict get $earlier $name]
+    } elseif {[dict exists $patches $name] && ![dict exists $nets $name]} {
+      set own [dict get $patches $name]
+    } else {
+      set own {}
+    }
+    incr obstructions [eco_obstruct $block $wire $own $low $high]
+    $wire detach
+    lappend detached [list $net $wire]
+  }
+  puts "eco: band [expr {$band + 1}] of $bands, [llength $members] nets,\
+    y [expr {$low / 1000.0}] to [expr {$high / 1000.0}] um, $obstructions obstructions"
+
+  # Access points stay in the database after the first band, so later bands
+  # skip the pin access step, which takes most of a band's time.
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_[expr {$band + 1}].rpt \
+    -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
+  if {$band == 0 || [catch {detailed_route {*}$route_args -no_pin_access}]} {
+    detailed_route {*}$route_args
+  }
+  incr violations [detailed_route_num_drvs]
+
+  foreach obstruction $::eco_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach pair $detached {
+    lassign $pair net wire
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+  }
+  foreach member $members {
+    set net [lindex $member 1]
+    $net clearGuides
+    lappend routed $net
+  }
+}
+if {$violations > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  error "eco: $violations routing violations left"
+}
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 eco_extract 5_4_eco_after
 eco_report after
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

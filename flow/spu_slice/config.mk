@@ -44,3 +44,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing stops after 24 iterations: the first full pass is run for
 # its layout checks with its timing known to miss.
 export DETAILED_ROUTE_END_ITERATION = 24
+
+# routed hold repair (make slice-eco)
+# Hold is repaired to 3 ps on the extracted routing, whose worst slacks equal
+# sign-off's on this slice within 0.05 ps.
+export ECO_HOLD_MARGIN = 3
+export ECO_SLEW_MARGIN = 2
+export ECO_ROUTE_END_ITERATION = 12
+# touched nets routed in bands, with held wires obstructed within 5 um
+export ECO_ROUTE_BANDS = 4
+export ECO_ROUTE_REACH = 5
