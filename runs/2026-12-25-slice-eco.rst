@@ -118,8 +118,36 @@ without pin access.
 With four bands of 750 nets, band 1 took the rows from 13.2 to 87.7 um,
 since a few of its nets have guides that long, and 1,381,346 obstructions.
 Pin access took 18 min (5.9 GB), and the first iteration reached 8.3 GB at
-10% and 12.4 GB at 20% before it ran out of memory. No route iteration
-finished on the 2,999 nets, so there are no violation counts for them.
+10% and 12.4 GB at 20% before it ran out of memory.
+
+A last scratch session routed two bands of 150 nets, the lowest in the die,
+each with obstructions only inside its nets' guide box widened by 5 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Obstructions
+     - Pin access
+     - Violations after iterations 0 to 4
+     - Time, memory after the band
+   * - 1, 150 nets
+     - 217,316
+     - 17 min, all pins
+     - 46, 34, 25, 5, 5
+     - 21 min, 7.6 GB
+   * - 2, 150 nets
+     - 651,295
+     - skipped (``-no_pin_access``)
+     - 59, 13, 5, 5, 5
+     - 3 min, 6.7 GB
+
+Bands of this size fit (7.7 GB at the peak), memory does not pile up from
+one band to the next, and the access points
+that band 1 leaves in the database serve the later bands. Neither band
+reached zero within five iterations. The remaining markers were not read
+(that session wrote no DRC report). With the held wires fixed, the router
+cannot move a neighbour out of the way.
 
 Open
 ----
@@ -127,9 +155,9 @@ Open
 - ``make slice-eco`` still fails under 14 GB, and the slice was neither
   finished (``slice-final``), nor given views, nor signed off. Its
   ``5_route.odb`` is the frozen one.
-- The next trial should obstruct only around each net's own guides and use
-  many more bands (750 nets with 1.4 million obstructions reached 12.4 GB
-  by 20%). Pin access runs on all
-  pins once, 18 min, and the later bands are untried without it. The same
+- The committed stage still runs four bands of 750 nets with a 5 um reach
+  in rows. The next trial should take bands of about 150 nets with the
+  guide box as the obstruction window (20 bands in about 100 min), and then
+  route the leftover markers' nets with their neighbours released. The same
   script could instead run with the memory of a full route, about 24 GB.
 - Setup and hold after the ECO, and the slew pin, are unmeasured.
