@@ -10,7 +10,7 @@ each) and a top level (`spu_top`).
 
 ![Routed spu_slice of the frozen RTL: pins on the north edge, delta macros in two columns, the index macro between them](runs/pictures/spu_slice_frozen_routed.png)
 
-![Routed spu_top: eight slices around the spine and the centre column](runs/pictures/spu_top_routed.png)
+![Routed spu_top on the frozen slice: eight slices around the spine and the centre column, with the 51 routing markers left](runs/pictures/spu_top_frozen_routed.png)
 
 The design is **not signed off**. The open items are listed in
 `signoff/pending` and below.
@@ -22,12 +22,12 @@ The design is **not signed off**. The open items are listed in
 | Read latency at the slice boundary | at most 9 cycles | 7 | bench `+test=latency`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Host throughput while slices fold | at least 500 lines per 1000 cycles | 500 (seeds 1 to 100 at 500) | bench `+test=workload`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Per-slice burst rate | one line every 2 cycles | 2.00 cycles per line, every slice | bench `+test=latency` |
-| Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons) | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst` |
-| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20, slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac |
+| Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); top on the frozen RTL 99.83% of lines, 99.80% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, `runs/2026-12-25-frozen-top-route.rst` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20 (again on the frozen RTL), slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac and on aed1f4a (top) |
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | frozen RTL: setup -62.8 ps at SS (579 endpoints), met at TT and FF; hold -41.8 ps at FF (miss) | `runs/2026-12-24-frozen-slice.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-frozen-slice.rst` |
-| Top layout | routed, GDS, sign-off | release top routed with GDS: setup -97.0 ps at SS, hold -132.2 ps at FF, 2 routing and 86,636 DRC markers, LVS pass (miss); the top on the frozen slice reaches global routing at -25.3 ps setup (SS) and -29.7 ps hold (FF), and its detailed route did not converge | `runs/2026-12-24-top-route.rst`, `runs/2026-12-24-frozen-top.rst` |
+| Top layout | routed, GDS, sign-off | frozen top routed with GDS after 6 detailed-route iterations (51 routing violations, mostly M3 spacing at the grid's via stacks): setup +45.1 ps at SS, hold -97.8 ps at SS and -70.3 ps at FF, extracted (miss); release top: 86,636 DRC markers, LVS pass | `runs/2026-12-25-frozen-top-route.rst`, `runs/2026-12-24-top-route.rst` |
 | Flat timing, top with slices | met | release build: func setup -286.0 ps at SS, hold -82.0 ps at FF; shift hold -74.3 ps at SS, -82.0 ps at FF (miss) | `make checks`, `runs/2026-12-24-top-route.rst`, `runs/2026-12-24-frozen-top.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 72,148 after synthesis, 66,549 without buffers and ties (miss against the plan and the allowance) | `runs/2026-12-24-frozen-slice.rst` |
 | Top size | about 15,000 cells | 38,036 after synthesis (miss) | `runs/2026-12-24-release-run.rst` |
@@ -125,20 +125,14 @@ and KLayout.
 
 Each miss stands in `signoff/pending` with its figures.
 
-- The top has been routed to GDS and signed off once, in the release build
-  on the release slice (`runs/2026-12-24-top-route.rst`). The top on the
-  frozen slice, with the clock split, the grid's cut pitch, the slew margin
-  and the new hold step after global routing (`hold_grt.tcl`), reaches global
-  routing at -25.3 ps of setup at SS and -29.7 ps of hold at FF. Its detailed
-  route converged far more slowly than the release top's (2,996 violations
-  after iteration 8, against 66), with the violations
-  along both edges of the spine, and was stopped
-  (`runs/2026-12-24-frozen-top.rst`). The markers sit over the grid's M2 to
-  M7 via stacks, whose cuts stood 80 nm apart on every cut layer, although
-  only V6 needs it. With V6 alone split into single cuts 80 nm apart (now in
-  `pdn.tcl`), a trial on the same database (`make top-regrid-trial`) read
-  39,722 violations after iteration 0 and 8,619 after
-  iteration 1, against the release top's 36,903 and 7,984.
+- The top on the frozen slice, with V6 in the grid's via stacks split into
+  single cuts (`pdn.tcl`), was routed to GDS
+  (`runs/2026-12-25-frozen-top-route.rst`). Its detailed route fell to 51
+  violations after six iterations and then stalled near 40 at about 15
+  minutes an iteration, so it was run to iteration 5 and finished with those
+  51, most of them M3 spacing at the stacks along the spine's lower edge.
+  Extracted, setup is met at SS (+45.1 ps), and hold misses by 97.8 ps at SS
+  and 70.3 ps at FF on capture registers that the routed tree clocks late.
 - The top's static drop reads 4.44% in sign-off with the centred bump
   arrays, since sign-off joins each slice's current to the middle column of
   its stripes. The own spread check reads
@@ -146,15 +140,16 @@ Each miss stands in `signoff/pending` with its figures.
   the 2.2% share on VSS.
 - The frozen slice misses setup by 62.8 ps at SS and hold by up to 41.8 ps,
   its drop is 0.93% against 0.8%, and three pins miss the slew limit by
-  0.5 ps (`runs/2026-12-24-frozen-slice.rst`). The top built on it with the
-  new clock split reaches global routing without overflow at -23.4 ps of
-  setup at SS and -90.1 ps of hold at FF (host ports into port registers
-  clocked late); it has not been routed.
+  0.5 ps (`runs/2026-12-24-frozen-slice.rst`).
 - Flat timing of the release build reads -286.0 ps of setup at SS, on paths
   from the top's registers into the slices' input buffers, which the slice's
   port budgets do not cover. In shift mode it now carries the tree ahead of
   each clock gate and reads -74.3 ps of hold at SS.
-- The routed hold ECO (`make slice-eco`) does not complete: its detailed
-  route reports about a million violations in the first iteration.
+- The routed hold ECO (`make slice-eco`) does not complete. Its detailed
+  route takes every net with a guide as unrouted and reroutes the whole
+  slice, and its extraction drops the router's patches. The stage now keeps
+  the patches, holds the untouched nets out and routes the 2,999 touched
+  nets in bands, but its first band still runs out of 14 GB
+  (`runs/2026-12-25-slice-eco.rst`).
 - The slice is 72,148 cells after synthesis against 22,000 planned; the top,
   at 37,833 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
