@@ -111,46 +111,79 @@ The database was then finished without a further ECO (fill cells, density
 fill, final report and GDS in the base flow folder; the memory check
 passed).
 
-Timing after detailed routing
------------------------------
+Sign-off
+--------
 
-``scripts/timing_report.tcl`` now extracts the parasitics of a detailed
-route at stage 5 (``5_route.odb``), with the platform's rules as sign-off
-does. One corner a session, functional constraints:
+``signoff run signoff/spu_top.toml`` was run in three parts on the final
+database, each with its own output folder: the layout, timing and logic
+checks but ``gatesim``, ``equiv`` and ``rtl`` (``--record``), DRC alone, and
+the function checks (below). ``gatesim``, ``equiv`` and ``rtl`` were not run
+in the session, and the DRC run had finished 20 of its 2,880 windows when
+the session closed, so no DRC verdict was reached on this GDS. In those 20
+windows the deck found no V6.S.1-2-3 item, where the release top's run had
+found 287 to 350 in each of the same windows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Frozen top
-     - Setup SS
-     - Hold SS
-     - Hold TNS SS
-     - Hold FF
-     - Hold TNS FF
-   * - global route, held (``runs/2026-12-24-frozen-top.rst``)
-     - -25.3 ps
-     - met
-     - 0
-     - -29.7 ps
-     - -1.77 ns
-   * - detailed route, extracted (``timing_route_func_*.log``)
-     - +45.1 ps
-     - -97.8 ps
-     - -17.73 ns
-     - -70.3 ps
-     - -40.19 ns
+   * - Check
+     - Frozen top, split V6
+     - Release top (``runs/2026-12-24-top-route.rst``)
+   * - setup, func, SS
+     - -92.7 ps (902 endpoints, -40.61 ns), ``u_return_mux.u_pair0.in_ready[1]``
+       to ``skid_data[258]``
+     - -97.0 ps (623 endpoints, -13.75 ns)
+   * - hold, func, TT / FF
+     - -0.6 / -8.6 ps (1 and 18 endpoints), met at SS
+     - -125.8 / -132.2 ps
+   * - hold, shift, SS / TT / FF
+     - -49.2 / -32.6 / -28.0 ps, ``axil_awvalid`` to
+       ``u_control_regs.aw_hit``
+     - -118.7 / -125.8 / -132.2 ps
+   * - slew over 0.32 ns, SS / TT / FF
+     - 268 / 10 / 16 pins, worst 0.456 ns
+     - 597 / 24 / 16 pins, worst 0.538 ns
+   * - port-register skew, SS
+     - 74.8 ps (463 of 1,690 over 47.2 ps)
+     - 52.2 ps (6 of 1,692)
+   * - clock slew, TT
+     - 98.4 ps at ``slice_threshold[5]`` (7 pins over 60 ps)
+     - 474.3 ps
+   * - static drop, VDD / VSS
+     - 37.3% at ``place23237`` (444.15, 230.85 um) / 3.77% at ``u_slice4``
+     - 6.17% / 4.90% (old feed points)
+   * - LVS
+     - 3 shorts (VSS to two signal nets, two signal pairs)
+     - pass
+   * - crossings
+     - fail, both reset synchronizers
+     - pass
+   * - power (TT, workload)
+     - pass
+     - 321.7 mW
 
-Setup is met at SS once the wires are extracted. Hold is not. The worst
-paths are scan hops and short register-to-register paths whose capture
-register is clocked late by the routed tree: at SS
-``u_return_mux.u_half1.skid_data[214]`` (clock at 453.0 ps) into the scan
-input of ``slice_rst[7]`` (631.0 ps), and at both corners
-``u_fold_mux.u_fold_half0.out_data[154]`` into
-``u_fold_mux.u_fold_port.out_data[154]`` (280.4 and 397.5 ps at FF). The
-global route's estimates did not show these arrivals. A routed hold ECO on
-the top would meet the problem that the slice's ECO met
-(``runs/2026-12-25-slice-eco.rst``): the router takes every net with a
-guide as unrouted.
+The three LVS shorts are the router's unrepaired shorts among the 51
+violations. The VDD drop of 37.3% stands at one cell in the spine near the
+markers, which points to a supply shape cut off or joined through a thin
+path there. It was not analysed further in the session.
+
+The crossings check fails on both reset synchronizers
+(``u_clock_reset.u_core_sync`` and ``u_ctl_sync``): the first stage feeds
+``u_clock_reset.divide_q`` and ``ctl_rst`` besides its second stage. The
+cause is in the RTL, not in the layout. Commit 516a438 gave ``sync_reset``
+the output ``release_next = ~second_stage_n & first_stage_n``, which takes
+the first stage's output into logic. The release top was built before that
+commit and passed. The fix takes ``release_next`` from the second and a
+third stage, which lengthens each synchronized reset by one cycle, and needs
+a new synthesis of the top.
+
+``scripts/timing_report.tcl`` now extracts the parasitics of a detailed
+route at stage 5 (``5_route.odb``). On this database it read setup +45.1 ps
+at SS and hold -97.8 ps at SS and -70.3 ps at FF (TNS -17.73 and
+-40.19 ns), with capture registers such as ``slice_rst[7]`` clocked 178 ps
+after their launch. Sign-off, on ``6_final.odb``, reads the opposite
+tendency. The cause of the difference was not found in the session, so the
+own report's figures are not used.
 
 Picture
 -------

@@ -194,6 +194,27 @@ Runs
      - 0 (8,619 detailed-route violations after iteration 1)
      - not run
      - as above
+   * - ``runs/2026-12-25-frozen-top-route.rst``
+     - ``spu_top``
+     - cee2779 (frozen slice)
+     - split-V6 grid, detailed route to iteration 5, GDS and sign-off
+       without DRC
+     - -92.7 ps at SS
+     - -40.61 ns
+     - -8.6 ps at FF (func), -49.2 ps at SS (shift)
+     - 0 (51 detailed-route violations, 3 LVS shorts)
+     - not judged (20 of 2,880 windows run)
+     - 37,833 cells after synthesis
+   * - ``runs/2026-12-25-slice-eco.rst``
+     - ``spu_slice``
+     - a02be97 (frozen)
+     - routed hold ECO, not completed
+     - -62.8 ps at SS before
+     - not read
+     - 1,525 hold buffers placed, not routed
+     - 0
+     - not run
+     - as the frozen slice
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

@@ -27,14 +27,14 @@ The design is **not signed off**. The open items are listed in
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | frozen RTL: setup -62.8 ps at SS (579 endpoints), met at TT and FF; hold -41.8 ps at FF (miss) | `runs/2026-12-24-frozen-slice.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-frozen-slice.rst` |
-| Top layout | routed, GDS, sign-off | frozen top routed with GDS after 6 detailed-route iterations (51 routing violations, mostly M3 spacing at the grid's via stacks): setup +45.1 ps at SS, hold -97.8 ps at SS and -70.3 ps at FF, extracted (miss); release top: 86,636 DRC markers, LVS pass | `runs/2026-12-25-frozen-top-route.rst`, `runs/2026-12-24-top-route.rst` |
+| Top layout | routed, GDS, sign-off | frozen top routed with GDS after 6 detailed-route iterations: 51 routing violations, 3 LVS shorts, setup -92.7 ps at SS, hold -8.6 ps at FF (func) and -49.2 ps at SS (shift), reset crossings fail, DRC not judged (miss); release top: 86,636 DRC markers, LVS pass | `runs/2026-12-25-frozen-top-route.rst`, `runs/2026-12-24-top-route.rst` |
 | Flat timing, top with slices | met | release build: func setup -286.0 ps at SS, hold -82.0 ps at FF; shift hold -74.3 ps at SS, -82.0 ps at FF (miss) | `make checks`, `runs/2026-12-24-top-route.rst`, `runs/2026-12-24-frozen-top.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 72,148 after synthesis, 66,549 without buffers and ties (miss against the plan and the allowance) | `runs/2026-12-24-frozen-slice.rst` |
 | Top size | about 15,000 cells | 38,036 after synthesis (miss) | `runs/2026-12-24-release-run.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
 | SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make checks` on the release build |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.93% (frozen RTL); release top 4.44% on both rails in sign-off with the centred bump arrays (each slice joined at one column of its stripes), 1.998% on VDD and 2.467% on VSS in the own spread check (misses) | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-24-frozen-top.rst`, `make ir-spread` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.93% (frozen RTL); frozen top 37.3% on VDD at one spine cell and 3.77% on VSS in sign-off; release top 4.44% on both rails in sign-off with the centred bump arrays (each slice joined at one column of its stripes), 1.998% on VDD and 2.467% on VSS in the own spread check (misses) | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-frozen-top-route.rst`, `runs/2026-12-24-frozen-top.rst`, `make ir-spread` |
 | Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed release top (8 chains, 123,270 scan flops) | `make scan-shift-slice`, `make scan-shift-top` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
 | Power | none given | slice 39.19 mW (frozen RTL), top with its slices 321.7 mW, at TT on the workload | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-24-top-route.rst` |
@@ -131,8 +131,11 @@ Each miss stands in `signoff/pending` with its figures.
   violations after six iterations and then stalled near 40 at about 15
   minutes an iteration, so it was run to iteration 5 and finished with those
   51, most of them M3 spacing at the stacks along the spine's lower edge.
-  Extracted, setup is met at SS (+45.1 ps), and hold misses by 97.8 ps at SS
-  and 70.3 ps at FF on capture registers that the routed tree clocks late.
+  Sign-off reads setup -92.7 ps at SS and hold -8.6 ps at FF in func and
+  -49.2 ps at SS in shift, 3 LVS shorts from the router's leftover shorts, a
+  37.3% VDD drop at one spine cell, and a reset-crossing failure from the
+  RTL (`sync_reset` takes its first stage into `release_next`). The DRC run
+  on this GDS did not finish in the session.
 - The top's static drop reads 4.44% in sign-off with the centred bump
   arrays, since sign-off joins each slice's current to the middle column of
   its stripes. The own spread check reads
