@@ -111,7 +111,7 @@ and KLayout.
 | `make reset-x-rtl`, `make reset-x-netlist` | four-state reset simulation of the control outputs |
 | `make verif-cases` | the scan and reset simulations shown failing on bad inputs |
 | `make slice-place`, `make top-place` | one level through detailed placement |
-| `make top-regrid-trial` | the top's current grid on its held global-route database, routed globally again and for two detailed-route iterations in a flow variant |
+| `make top-regrid-trial` | the top's current grid on its held global-route database, routed globally again and in detail in a flow variant, for two iterations unless `REGRID_END_ITERATION` is given (the frozen top's route used `REGRID_VARIANT=v6split REGRID_END_ITERATION=5`) |
 | `make bench` | a local Verilator build of the bench and its runs |
 | `make unit` | unit benches of the expander, compactor, slice and top |
 | `make model` | the Murphi models, outside CI (about ten minutes) |
