@@ -107,9 +107,10 @@ stacks, as the old stacks' 2,996 did:
    * - V4 cut spacing, M5 end of line
      - 2
 
-The database was then finished without a further ECO (fill cells, density
-fill, final report and GDS in the base flow folder; the memory check
-passed).
+The variant's ``5_1_grt.odb`` and ``5_2_route.odb`` were copied into the
+base flow folder, and the flow's steps from ``do-5_3_fillcell`` to
+``do-gds`` finished the database there without a further ECO. The memory
+check passed on its netlist and GDS.
 
 Sign-off
 --------
