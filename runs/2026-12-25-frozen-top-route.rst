@@ -159,9 +159,19 @@ found 287 to 350 in each of the same windows.
    * - crossings
      - fail, both reset synchronizers
      - pass
+   * - routing
+     - 51 rule violations with 4 shorts, no open
+     - 2 M3 spacing
    * - power (TT, workload)
-     - pass
+     - 347.0 mW (each slice at its own 39.19 mW)
      - 321.7 mW
+
+Setup at TT and FF passes (+61.3 and +134.9 ps), as does hold at SS in
+func (+13.5 ps). The run's verdict is FAIL on crossings, LVS and goals, with
+routing, drop, slack, clocks, electrical and levels open. The goals check
+errs because the bench figure that it reads was measured in the function
+part, not in this one. The record row in ``runs/signoff.csv`` is this
+run's.
 
 The three LVS shorts are the router's unrepaired shorts among the 51
 violations. The VDD drop of 37.3% stands at one cell in the spine near the
