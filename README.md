@@ -37,7 +37,7 @@ The design is **not signed off**. The open items are listed in
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.93% (frozen RTL); frozen top 37.3% on VDD at one spine cell and 3.77% on VSS in sign-off; release top 4.44% on both rails in sign-off with the centred bump arrays (each slice joined at one column of its stripes), 1.998% on VDD and 2.467% on VSS in the own spread check (misses) | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-frozen-top-route.rst`, `runs/2026-12-24-frozen-top.rst`, `make ir-spread` |
 | Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed release top (8 chains, 123,270 scan flops) | `make scan-shift-slice`, `make scan-shift-top` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
-| Power | none given | slice 39.19 mW (frozen RTL), top with its slices 321.7 mW, at TT on the workload | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-24-top-route.rst` |
+| Power | none given | slice 39.19 mW (frozen RTL), frozen top with its slices 347.0 mW (release top 321.7 mW), at TT on the workload | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-frozen-top-route.rst`, `runs/2026-12-24-top-route.rst` |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
