@@ -119,10 +119,11 @@ Sign-off
 database, each with its own output folder: the layout, timing and logic
 checks but ``gatesim``, ``equiv`` and ``rtl`` (``--record``), DRC alone, and
 the function checks (below). ``gatesim``, ``equiv`` and ``rtl`` were not run
-in the session, and the DRC run had finished 20 of its 2,880 windows when
-the session closed, so no DRC verdict was reached on this GDS. In those 20
-windows the deck found no V6.S.1-2-3 item, where the release top's run had
-found 287 to 350 in each of the same windows.
+in the session, and the DRC run had finished 410 of its 2,880 windows when it
+was stopped at the session's close, so no DRC verdict was reached on this
+GDS. In those 410 windows the deck found no V6.S.1-2-3 item, where the
+release top's run had found such items in each of the same windows (287 to
+350 in each of the first 20).
 
 .. list-table::
    :header-rows: 1

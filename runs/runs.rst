@@ -203,7 +203,7 @@ Runs
      - -40.61 ns
      - -8.6 ps at FF (func), -49.2 ps at SS (shift)
      - 0 (51 detailed-route violations, 3 LVS shorts)
-     - not judged (20 of 2,880 windows run)
+     - not judged (410 of 2,880 windows run)
      - 37,833 cells after synthesis
    * - ``runs/2026-12-25-slice-eco.rst``
      - ``spu_slice``
