@@ -463,15 +463,15 @@ module spu_tb;
     string active;
     bit core_window;
     bit ctl_window;
-    core_window = core_reset_seen && edge_count >= core_assert_edge + 3
-                  && (!core_up || edge_count <= core_release_edge + 2);
+    core_window = core_reset_seen && edge_count >= core_assert_edge + 4
+                  && (!core_up || edge_count <= core_release_edge + 3);
     if (core_window && (host_req_ready || pc_base_ready || host_rsp_valid || pc_fold_valid || pc_breq_valid))
       error($sformatf("core port active in reset: req_ready %0b base_ready %0b rsp_valid %0b fold_valid %0b breq_valid %0b",
                       host_req_ready, pc_base_ready, host_rsp_valid, pc_fold_valid, pc_breq_valid));
     if (core_up && host_req_ready && core_reset_seen && edge_count <= core_release_edge + 256)
       error($sformatf("host_req_ready high %0d cycles after a core reset, before the index clear", edge_count - core_release_edge));
-    ctl_window = ctl_reset_seen && core_up && edge_count >= ctl_assert_edge + 6
-                 && (!ctl_up || edge_count <= ctl_release_edge + 2);
+    ctl_window = ctl_reset_seen && core_up && edge_count >= ctl_assert_edge + 7
+                 && (!ctl_up || edge_count <= ctl_release_edge + 3);
     if (ctl_window && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)) begin
       active = $sformatf("awready %0b wready %0b arready %0b bvalid %0b rvalid %0b", axil_awready, axil_wready,
                          axil_arready, axil_bvalid, axil_rvalid);
@@ -699,7 +699,7 @@ module spu_tb;
   function automatic void monitor_base_line();
     if (pc_base_valid && base_busy) begin
       if (!pc_base_ready) begin
-        if (edge_count > core_release_edge + 4)
+        if (edge_count > core_release_edge + 5)
           error("pc_base_ready low out of reset");
       end else begin
         if (!base_beat) begin

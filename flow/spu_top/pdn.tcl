@@ -23,13 +23,24 @@ add_pdn_connect -grid core -layers {M1 M2}
 # rules need (V6.S.1-2-3, 86,636 markers in the release run's top), so V6 is
 # split into single cuts 80 nm apart. An 80 nm cut pitch on every layer of
 # the stack left the router's markers at the stacks along the spine.
-add_pdn_connect -grid core -layers {M2 M7} -split_cuts {M6 0.08}
+# A stack sits on every rail under each strap, one every 0.54 um. Across the
+# strap's full width its M3 to M6 pads closed the 15 M3 tracks under every
+# M7 strap, and the frozen top's route stopped at 40 M3 spacing markers
+# between signal wires and those pads, where the slices' M3 pins leave the
+# spine's edges. Two cuts a layer keep the pads about 0.08 um wide; a stack
+# then carries about 10 uA, far below what two cuts pass.
+add_pdn_connect -grid core -layers {M2 M7} -split_cuts {M6 0.08} -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 # the default via arrays break V8 spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slice grid
 # The slices' M6 strap pins meet the M7 straps. V6 cuts need 80 nm of pitch.
+# The halo keeps the core grid's stacks away from the slices' edge pins. At
+# 2.0 um it took in the pad of the spine's top rail (y 230.85, 2.012 um
+# below the upper slices), which then had stacks only in the centre column:
+# the frozen top's sign-off read 37.3% of VDD drop at a buffer on that rail
+# (place23237). At 1.9 um every rail of the spine has stacks under each strap.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells spu_slice \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {1.9 1.9 1.9 1.9}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}

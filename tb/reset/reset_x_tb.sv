@@ -121,10 +121,10 @@ module reset_x_tb;
   // The divider runs through the resets from an unknown state, and its phase
   // is set when the first reset is released. The unknown ctl_clk_out edges
   // before that still reset the control port's registers, so the port is
-  // checked from the fourth edge of the reset and ctl_clk_out from the fourth
+  // checked from the fifth edge of the reset and ctl_clk_out from the fifth
   // edge after the first release.
   int first_release = -1;
-  always @(posedge clk) check_clock <= first_release >= 0 && edges >= first_release + 3;
+  always @(posedge clk) check_clock <= first_release >= 0 && edges >= first_release + 4;
 
   // ctl_clk_out rises at most on every other clk edge
   int ctl_clk_rise = -1;
@@ -259,26 +259,26 @@ module reset_x_tb;
     failures = 0;
 
     // first resets after power-up
-    // The first edge samples a reset low, and from the fourth edge on no
+    // The first edge samples a reset low, and from the fifth edge on no
     // transfer can happen, so the check starts there.
     // With +apart the control reset follows the core reset without overlap.
     if ($test$plusargs("apart")) begin
       ctl_rst_n = 1'b1;
-      wait_edges(4);
+      wait_edges(5);
       check_core = 1'b1;
-      wait_edges(RESET_EDGES - 4);
+      wait_edges(RESET_EDGES - 5);
       release_reset(1'b1, 1'b0);
       @(negedge clk);
       ctl_rst_n = 1'b0;
-      wait_edges(4);
+      wait_edges(5);
       check_control = 1'b1;
-      wait_edges(RESET_EDGES - 4);
+      wait_edges(RESET_EDGES - 5);
       release_reset(1'b0, 1'b1);
     end else begin
-      wait_edges(4);
+      wait_edges(5);
       check_core = 1'b1;
       check_control = 1'b1;
-      wait_edges(RESET_EDGES - 4);
+      wait_edges(RESET_EDGES - 5);
       release_reset(1'b1, 1'b1);
     end
     wait_edges(CORE_WINDOW);

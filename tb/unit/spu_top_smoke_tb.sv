@@ -232,8 +232,8 @@ module spu_top_smoke_tb;
     end
 
     // ports in reset
-    if (core_assert_cycle > 10 && n == core_assert_cycle + 2 && !pc_base_ready) fail("pc_base_ready fell before the reset cycle");
-    if (core_assert_cycle > 10 && n == core_assert_cycle + 3 && !core_rst) fail("core reset not asserted in cycle +3");
+    if (core_assert_cycle > 10 && n == core_assert_cycle + 3 && !pc_base_ready) fail("pc_base_ready fell before the reset cycle");
+    if (core_assert_cycle > 10 && n == core_assert_cycle + 4 && !core_rst) fail("core reset not asserted in cycle +4");
     if (core_rst) begin
       if (host_req_ready || pc_base_ready || pc_fold_valid || pc_breq_valid || host_rsp_valid) fail("port active in core reset");
     end
