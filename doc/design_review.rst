@@ -496,13 +496,25 @@ says.
        values.
      - serious
      - The divider never stops, and the control reset is set again in the
-       last cycle of its synchronized reset. The last cycle is seen on the
-       first synchronizer stage, which then feeds logic. A late resolution
-       there only misses or repeats the force, and either only delays a
-       ``ctl_clk`` edge.
+       last cycle of its synchronized reset. The last cycle was first seen
+       on the first synchronizer stage; F11 moves it to the second.
      - sign-off ``gatesim`` (seed2), ``+verilator+rand+reset+2`` runs of
        ``+test=registers``
      - fixed in the RTL, gate level not yet run
+   * - F11
+     - F10's fix read the last cycle of each synchronized reset from the
+       first synchronizer stage, which then fed logic (the divider's force
+       and the control reset). Sign-off's ``crossings`` check failed both
+       reset synchronizers on the frozen top (2026-12-25).
+     - serious
+     - ``sync_reset`` holds the synchronized reset in a third register, so
+       that its last cycle is read from the second stage, and the first
+       stage feeds the second alone. Each domain's reset asserts and
+       releases one ``clk`` edge later than before; the benches' reset
+       windows follow ``doc/interface.rst``.
+     - top sign-off ``crossings``; ``make bench``, ``make unit``,
+       ``make reset-x-rtl reset-x-rtl-apart``
+     - fixed in the RTL; the top's sign-off on it not yet run
 
 Changes against the architecture
 ================================

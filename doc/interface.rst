@@ -304,15 +304,15 @@ Resets
 
 Each reset is asserted low for at least 8 rising edges of ``clk`` with ``clk``
 running, and may change in any cycle. Let e0 be the first edge at which the
-reset input is sampled low. Two synchronizer registers and one more register
-make the internal reset of the domain high after edge e0 + 2, and the readies
+reset input is sampled low. Two synchronizer registers and two more registers
+make the internal reset of the domain high after edge e0 + 3, and the readies
 and valids of the domain's ports are gated by it. No transfer happens on those
-ports at edge e0 + 3 or later until the reset ends, and a transfer at edges e0
-to e0 + 2 is abandoned with the rest. The top's bus stages drain within three
+ports at edge e0 + 4 or later until the reset ends, and a transfer at edges e0
+to e0 + 3 is abandoned with the rest. The top's bus stages drain within three
 cycles, which the minimum length covers.
 
 Let r0 be the first edge at which ``rst_n`` is sampled high again. The core
-reset falls after edge r0 + 2, the slices clear their index in 256 cycles, and
+reset falls after edge r0 + 3, the slices clear their index in 256 cycles, and
 ``host_req_ready`` rises a few cycles later, about 260 cycles after r0. The
 control reset clears ``axil_bvalid`` and ``axil_rvalid`` at the first
 ``ctl_clk`` edge inside it. After ``ctl_rst_n`` is released the control domain
@@ -321,8 +321,8 @@ release.
 
 The AXI4-Lite port's readies and valids are registers on ``ctl_clk``. They
 close at the first ``ctl_clk`` edge after the synchronized control reset,
-which is edge e0 + 3 or e0 + 4 depending on the divider's phase, so no
-transfer happens on that port at edge e0 + 4 or later until the reset ends.
+which is edge e0 + 4 or e0 + 5 depending on the divider's phase, so no
+transfer happens on that port at edge e0 + 5 or later until the reset ends.
 A core reset released in the same cycles can delay that edge, and the bound,
 by one cycle.
 
@@ -330,10 +330,10 @@ by one cycle.
 reset the divider is held low, which sets its phase and stretches at most one
 ``ctl_clk`` period to three or four ``clk`` cycles. No period is shorter than
 two ``clk`` cycles. After a control reset released alone, the first
-``ctl_clk`` edge is edge r0 + 3 and the AXI4-Lite readies are high after edge
-r0 + 11. A four-state simulation from power-up cannot know the phase until the
+``ctl_clk`` edge is edge r0 + 4 and the AXI4-Lite readies are high after edge
+r0 + 12. A four-state simulation from power-up cannot know the phase until the
 first reset is released, and its testbench checks ``ctl_clk_out`` from edge
-r0 + 4 of that release.
+r0 + 5 of that release.
 
 Shift mode loads every register of both domains, including the AXI4-Lite
 slave and ``FOLD_THRESHOLD``. A return from shift to func must therefore be

@@ -169,7 +169,8 @@ does not follow a read, and sign-off names it as the macro's model.
 
 Clock gates and reset synchronizers also sit behind wrappers: ``clock_gate``
 (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``) on an ICG cell of
-the kit, and ``sync_reset``, a two-register synchronizer.
+the kit, and ``sync_reset``, a two-register synchronizer with a third
+register that holds its output.
 
 No slice input reaches a clock gate's enable in the same cycle. The clock
 tree reaches a gate's clock pin 100 to 200 ps ahead of the registers behind
@@ -716,7 +717,10 @@ Resets
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both
 are active low, may change at any time and are synchronized by two registers
-on ``clk``. One further register makes the core reset, which drives every
+on ``clk``. A third register in ``sync_reset`` holds the synchronized reset,
+so that its last cycle (``release_next``) is read from the second stage and
+the first stage feeds nothing but the second. One further register makes the
+core reset, which drives every
 slice's ``rst`` and the top's units alike. A slice registers ``rst`` once more
 at its pin, because the reset reaches about 860 of its registers, so the
 slice's units enter and leave reset a cycle after the top's. The index clear
@@ -831,7 +835,12 @@ about 31 um of the 80 um region.
 
 Top signals route on M1 to M7. M8 and M9 carry the power mesh, which reaches
 the slices' M6 straps and the spine's grid through M7. The slice's supply pins
-are its M6 straps, and the top's are its M9 straps.
+are its M6 straps, and the top's are its M9 straps. In the spine and the
+centre column each M7 strap pair (10.8 um pitch) drops onto every M1 and M2
+rail below it by a via stack two cuts wide, so that most M3 and M5 tracks
+under a strap stay free for the slices' edge pins. The core grid keeps 1.9 um
+from the slices, which leaves the rails of the spine's outer rows, 2.0 um
+from the slices, inside it.
 
 Timing budgets
 ==============
