@@ -839,8 +839,8 @@ are its M6 straps, and the top's are its M9 straps. In the spine and the
 centre column each M7 strap pair (10.8 um pitch) drops onto every M1 and M2
 rail below it by a via stack two cuts wide, so that most M3 and M5 tracks
 under a strap stay free for the slices' edge pins. The core grid keeps 1.9 um
-from the slices, which leaves the rails of the spine's outer rows, 2.0 um
-from the slices, inside it.
+from the slices, so that the rails of the spine's outer rows, 2.0 um from the
+slices, get their stacks too.
 
 Timing budgets
 ==============
