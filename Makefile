@@ -168,7 +168,6 @@ slice-clean:
 
 TOP_WORK = build/flow/spu_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/spu_top/base
-TOP_SHIFT_SDC = constraints/spu_top_shift.sdc
 # The top is built on the routed slice's views; 'make all' takes the placed
 # slice's views instead.
 TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
@@ -216,21 +215,14 @@ top-grt: top-cts
 	$(TOP_FLOW) grt
 	$(MAKE) $(TOP_RESULTS)/5_2_hold.odb
 
-# hold repair after global routing, a session a corner (hold_grt.tcl), and a
-# last pass in the shift mode at the slow corner: there the AXI4-Lite inputs
-# are timed from clk, and the frozen top's sign-off read -49.2 ps of shift
-# hold on them at SS (-28.0 at FF), where the flow's SDC had not looked; the
+# hold repair after global routing, a session a corner (hold_grt.tcl); the
 # result replaces 5_1_grt.odb with the same date, so that the flow's route
 # step reads it and make does not take the copy for a new global route
 $(TOP_RESULTS)/5_2_hold.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_slow CORNERS=slow \
 	  HOLD_GRT_SOURCE=5_1_grt.odb HOLD_GRT_RESULT=5_2_hold_slow.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_both CORNERS="slow fast" \
-	  HOLD_GRT_SOURCE=5_2_hold_slow.odb HOLD_GRT_RESULT=5_2_hold_both.odb HOLD_GRT_SKIP_CLOCKS="ctl_clk ctl_clk_out"
-	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/5_2_shift_mode.sdc
-	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_shift CORNERS=slow \
-	  HOLD_GRT_SOURCE=5_2_hold_both.odb HOLD_GRT_RESULT=5_2_hold.odb \
-	  HOLD_GRT_LOAD_SDC=5_2_shift_mode.sdc FLOW_SDC=$(TOP_SHIFT_SDC)
+	  HOLD_GRT_SOURCE=5_2_hold_slow.odb HOLD_GRT_RESULT=5_2_hold.odb HOLD_GRT_SKIP_CLOCKS="ctl_clk ctl_clk_out"
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_base.odb
 	cp -p $@ $(TOP_RESULTS)/5_1_grt.odb
 

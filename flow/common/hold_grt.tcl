@@ -13,15 +13,8 @@
 # corner alone, with its setup slack standing in for the slow corner's
 # (HOLD_SETUP_MARGIN, 300 ps), put delay cells on paths that the slow corner
 # needs: setup at SS fell from -23.4 to -221.6 ps after 43 buffers.
-# HOLD_GRT_LOAD_SDC names, under RESULTS_DIR, another mode's SDC to load in
-# place of the flow's (with FLOW_SDC set to the same mode), for a pass that
-# repairs that mode's hold.
 source $::env(SCRIPTS_DIR)/load.tcl
-if {[info exists ::env(HOLD_GRT_LOAD_SDC)]} {
-  load_design $::env(HOLD_GRT_SOURCE) $::env(HOLD_GRT_LOAD_SDC)
-} else {
-  load_design $::env(HOLD_GRT_SOURCE) 5_1_grt.sdc
-}
+load_design $::env(HOLD_GRT_SOURCE) 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
