@@ -126,13 +126,24 @@ slice-grt: slice-cts
 slice-route: slice-grt
 	$(SLICE_FLOW) route
 
-# Hold repair on the routed slice with extracted parasitics, routing again
-# only the nets that it touches. It is not in the chain: its first band of
-# detailed routing still runs out of 14 GB (runs/2026-12-25-slice-eco.rst).
-# The typical corner joins the session so that hold is repaired at all three.
-.PHONY: slice-eco
+# Hold repair on the routed slice with extracted parasitics. It is not in
+# the chain (runs/2026-12-25-slice-eco-full.rst). The typical corner joins
+# the session so that hold is repaired at all three. With ECO_ROUTE_MODE =
+# full the session stops at 5_4_eco_unrouted.odb, which slice-eco-route then
+# routes; in bands mode it routes the touched nets itself and 5_4_eco.odb is
+# newer than 5_4_eco_placed.odb.
+.PHONY: slice-eco slice-eco-route
 slice-eco: slice-route
 	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="slow typical fast"
+	if [ $(SLICE_RESULTS)/5_4_eco.odb -nt $(SLICE_RESULTS)/5_4_eco_placed.odb ]; then \
+	  cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb; fi
+
+# The full detailed route of the slice needs about 29 GB at 8 threads, like
+# the slice's own 5_2_route, so it must not share the machine with another
+# route of that size.
+slice-eco-route:
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+	  NUM_CORES=8 CORNERS="slow typical fast"
 	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb
 
 slice-final: slice-route

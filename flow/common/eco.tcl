@@ -5,33 +5,42 @@ read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
-# Extraction rewrites every wire without the router's patches (RECT in DEF),
-# so they are read from a DEF of the block first and written back into the
-# wires of the nets that are not routed again.
-set def $::env(RESULTS_DIR)/5_4_eco_patches.def
-write_def $def
-set patches [dict create]
-set stream [open $def]
-set net_pattern {^\s*- (\S+)}
-set patch_pattern {^\s*(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
-set in_nets 0
-while {[gets $stream line] >= 0} {
-  if {!$in_nets} {
-    set in_nets [string match "NETS *" $line]
-    continue
-  }
-  if {[string match "END NETS*" $line]} {
-    break
-  }
-  if {[regexp $net_pattern $line -> name]} {
-    set current [string map {\\ {}} $name]
-  } elseif {[regexp $patch_pattern $line -> layer x y x1 y1 x2 y2]} {
-    dict lappend patches $current [list $layer $x $y $x1 $y1 $x2 $y2]
-  }
+# Full mode routes the whole block again in a session of its own
+# (eco_route.tcl), bands mode routes only the touched nets here.
+set route_mode $::env(ECO_ROUTE_MODE)
+if {$route_mode ni {full bands}} {
+  error "eco: ECO_ROUTE_MODE is $route_mode, not full or bands"
 }
-close $stream
-file delete $def
-puts "eco: patches on [dict size $patches] nets"
+
+# Extraction rewrites every wire without the router's patches (RECT in DEF).
+# In bands mode they are read from a DEF of the block first and written back
+# into the wires of the nets that are not routed again.
+set patches [dict create]
+if {$route_mode eq "bands"} {
+  set def $::env(RESULTS_DIR)/5_4_eco_patches.def
+  write_def $def
+  set stream [open $def]
+  set net_pattern {^\s*- (\S+)}
+  set patch_pattern {^\s*(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
+  set in_nets 0
+  while {[gets $stream line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp $net_pattern $line -> name]} {
+      set current [string map {\\ {}} $name]
+    } elseif {[regexp $patch_pattern $line -> layer x y x1 y1 x2 y2]} {
+      dict lappend patches $current [list $layer $x $y $x1 $y1 $x2 $y2]
+    }
+  }
+  close $stream
+  file delete $def
+  puts "eco: patches on [dict size $patches] nets"
+}
 
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
@@ -39,6 +48,10 @@ proc eco_extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
+  # Nets that the repairs change are then estimated from placement, where
+  # they would otherwise be timed by wire load (EST-0027) and lose their
+  # wires' delay. The SPEF read afterwards keeps every other net as routed.
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -70,6 +83,34 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_timing_helper -hold
 
+# Endpoints that the repair leaves under the margin (RSZ-0064) get a buffer
+# at the pin itself, in up to three rounds. A buffer needs about 25 ps at SS,
+# so only pins with 50 ps of setup slack are mended.
+set mended 0
+for {set round 1} {$round <= 3} {incr round} {
+  set names [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    dict set names [get_full_name [[$path_end path] pin]] 1
+  }
+  set pins {}
+  foreach name [dict keys $names] {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] > 50} {
+      lappend pins $pin
+    }
+  }
+  puts "eco: round $round, [dict size $names] hold endpoints under the margin, [llength $pins] mended"
+  if {$pins eq {}} {
+    break
+  }
+  foreach pin $pins {
+    incr mended
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
+      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+  }
+}
+
 # Cells that the repairs left alone are locked while the new ones are
 # legalized, so that only new and resized cells move.
 set locked {}
@@ -86,6 +127,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+eco_report repaired
 
 # nets of new, moved or resized cells lose their wires
 set nets [dict create]
@@ -113,6 +155,34 @@ foreach net [dict values $nets] {
 puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
+# Full mode destroys every signal wire and keeps the guides, so that a plain
+# detailed route starts from the global route. A net with two pins or more
+# and no guide would stay unrouted.
+if {$route_mode eq "full"} {
+  set destroyed 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+      puts "eco: no guides on [$net getName]"
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    error "eco: $unguided nets without guides"
+  }
+  puts "eco: wires of $destroyed signal nets destroyed, guides kept"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+  exit
+}
 
 # The detailed router takes every net with a route guide as unrouted and
 # routes the whole block again over the old wires. Every net that was not

@@ -46,11 +46,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 24
 
 # routed hold repair (make slice-eco)
-# Hold is repaired to 3 ps on the extracted routing, whose worst slacks equal
-# sign-off's on this slice within 0.05 ps.
-export ECO_HOLD_MARGIN = 3
+# Hold is repaired to 8 ps on the extracted routing, whose worst slacks equal
+# sign-off's on this slice within 0.05 ps. The full reroute moves slack by up
+# to 7 ps, and the repair's own nets are timed by wire load until then.
+export ECO_HOLD_MARGIN = 8
 export ECO_SLEW_MARGIN = 2
+# buffer for the endpoints that repair_timing leaves
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+# every signal net routed again in make slice-eco-route
+export ECO_ROUTE_MODE = full
+# bands mode: touched nets routed in bands, with held wires obstructed
+# within 5 um
 export ECO_ROUTE_END_ITERATION = 12
-# touched nets routed in bands, with held wires obstructed within 5 um
 export ECO_ROUTE_BANDS = 4
 export ECO_ROUTE_REACH = 5
