@@ -161,3 +161,6 @@ Open
   route the leftover markers' nets with their neighbours released. The same
   script could instead run with the memory of a full route, about 24 GB.
 - Setup and hold after the ECO, and the slew pin, are unmeasured.
+- The slice has since moved to a full reroute after the repair
+  (``runs/2026-12-25-slice-eco-full.rst``), and the banded mode is kept as
+  ``ECO_ROUTE_MODE = bands``.

@@ -1,0 +1,155 @@
+Routed hold ECO on the frozen slice with a full reroute, 2026-12-25
+===================================================================
+
+The frozen slice misses hold at sign-off by -29.3 ps at SS, -34.7 ps at TT
+and -41.8 ps at FF. Routing only the nets that the repair touches never
+reached zero violations within 14 GB (``runs/2026-12-25-slice-eco.rst``),
+so ``flow/common/eco.tcl`` now has a second way to finish. With
+``ECO_ROUTE_MODE = full``, the slice's setting, the repair session destroys
+the wire of every signal net after the incremental global route, keeps all
+route guides and writes ``5_4_eco_unrouted.odb``. A separate session
+(``make slice-eco-route``, ``flow/common/eco_route.tcl``) then runs a plain
+``detailed_route`` with the flow's arguments for the slice
+(``-droute_end_iter 24 -verbose 1 -drc_report_iter_step 5``) and the
+flow's antenna repair, places the fillers, writes ``5_4_eco.odb`` and reports
+timing on newly extracted parasitics. The banded mode is kept as
+``ECO_ROUTE_MODE = bands``.
+
+The repair session was run up to the unrouted checkpoint. The route session,
+``slice-final``, the views and sign-off were not run.
+
+Repair
+------
+
+Each session started from a copy of the frozen ``5_route.odb`` at
+``NUM_CORES=4`` under a 14 GB limit on virtual memory. The last one took
+4 min 6 s and 4.7 GB at its peak (``/usr/bin/time``). Its timing before the
+repair is the same as in the earlier trials and in sign-off.
+
+The hold margin was raised from 3 to 8 ps. The session's worst slacks equal
+sign-off's within 0.05 ps, and the closing notes of ``signoff help closing``
+(asap7, at 20,000 cells and more) give up to 7 ps of change in slack from a
+full reroute after an ECO. One more picosecond covers the estimate of the
+nets that the repair changes until they are routed. At 8 ps,
+``repair_timing -hold`` found 3,864 endpoints under the margin, against
+1,639 at 3 ps.
+
+Two faults were found and fixed on the way:
+
+- Nets changed by the repair had no parasitics and were timed by wire load
+  (EST-0027), without the delay of their wires. The session now runs
+  ``estimate_parasitics -placement`` before it reads the SPEF, so that only
+  changed nets are estimated from placement. The timing before the repair
+  did not change.
+- ``repair_timing`` left ``u_slice_port.slot_be[3]$_DFFE_PP_/SI`` at
+  -4.92 ps at FF (RSZ-0064) with either estimate, although the pin has
+  188 ps of setup slack. Its path runs from ``scan_in[1]`` through a hold
+  buffer and the port buffer over 16.8 fF of wire. Endpoints that the repair
+  leaves under the margin now get a ``BUFx2_ASAP7_75t_R`` at the pin itself
+  (``insert_buffer -load_pins``, ``ECO_HOLD_CELL``), in up to three rounds,
+  where setup slack exceeds 50 ps. That took 69 buffers in the first round
+  and 3 in the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional constraints
+     - Before the repair
+     - After, nets by wire load, no pin buffers
+     - After, nets from placement, no pin buffers
+     - After, nets from placement, pin buffers
+   * - Hold SS
+     - -29.25 ps
+     - +13.91 ps
+     - +13.91 ps
+     - +13.91 ps
+   * - Hold TT
+     - -34.72 ps
+     - +3.62 ps
+     - +3.62 ps
+     - +12.56 ps
+   * - Hold FF
+     - -41.82 ps
+     - -4.92 ps
+     - -4.92 ps
+     - +8.00 ps
+   * - Hold TNS
+     - -7,263.4 ps
+     - -4.9 ps
+     - -4.9 ps
+     - 0
+   * - Setup SS
+     - -62.76 ps
+     - -62.76 ps
+     - -62.76 ps
+     - -62.76 ps
+   * - Setup TT
+     - +83.50 ps
+     - +83.50 ps
+     - +83.50 ps
+     - +83.50 ps
+   * - Setup FF
+     - +131.15 ps
+     - +131.15 ps
+     - +131.15 ps
+     - +131.15 ps
+   * - Setup TNS
+     - -7,369.4 ps
+     - -8,127.4 ps
+     - -9,914.7 ps
+     - -9,914.7 ps
+   * - Slew over 0.32 ns
+     - 3 pins, worst 0.3205 ns
+     - none
+     - none
+     - none
+   * - Hold buffers
+     - none
+     - 3,381
+     - 3,360
+     - 3,432 (3,360 and 72 at pins)
+   * - Log
+     - ``5_4_eco.log``
+     - ``5_4_eco_trial1_wireload.log``
+     - ``5_4_eco_trial2_unmended.log``
+     - ``5_4_eco.log``
+
+The logs are in ``build/flow/spu_slice/logs/asap7/spu_slice/base``. In the
+last session ``repair_design`` put one buffer on the net of the three slew
+pins. ``detailed_placement`` moved only the 3,433 new cells (14.4 um at
+most, 1% more HPWL) with every other cell locked, and ``check_placement``
+passed. The incremental global route of the 6,693 touched nets reported no
+congestion. The session then destroyed the wires of 85,818 signal nets and
+found no net of two pins or more without guides.
+
+The worst setup endpoint at SS is unchanged, but setup TNS grew by 2.5 ns.
+With wire load, which leaves out the wires of every changed net, it grew
+by 0.8 ns, so the routed value is expected between the two. Hold after the repair is an
+estimate until the slice is routed again. The router also reroutes the clock
+nets, so the clock tree's latencies move as well.
+
+Route session
+-------------
+
+``make slice-eco-route`` runs ``eco_route.tcl`` at ``NUM_CORES=8``. The
+slice's own detailed route took 1 h 37 min and 29.3 GB at its peak with
+the same arguments, and this one is expected to need as much. It cannot run
+beside the top's detailed route (about 27 GB of the machine's 47 GB). It
+stops with an error, and writes ``5_4_eco-failed.odb``, if any routing
+violation or unrouted net is left, and otherwise copies ``5_4_eco.odb`` over
+``5_route.odb``.
+
+In this build folder ``make slice-final`` must not be used. The folder holds
+only the frozen slice's stage results, so the flow's ``finish`` target would
+run synthesis and every stage again, including a full detailed route. The
+flow's ``do-finish`` and ``do-gds`` targets finish from ``5_route.odb``
+without checking the earlier stages, and ``make -o slice-final
+slice-final-views`` then writes the views.
+
+Open
+----
+
+- The route session, ``slice-final``, the views and sign-off were not run.
+  Setup and hold after the reroute are unmeasured.
+- Setup at SS still misses by 62.8 ps, and the repair adds up to 2.5 ns of
+  TNS.
