@@ -1,5 +1,5 @@
 Routed hold ECO on the frozen slice, 2026-12-25
-==============================================
+===============================================
 
 The frozen slice (``runs/2026-12-24-frozen-slice.rst``) is routed clean but
 misses hold at sign-off. ``make slice-eco`` (``flow/common/eco.tcl``) is
