@@ -205,6 +205,17 @@ Runs
      - 0 (51 detailed-route violations, 3 LVS shorts)
      - not judged (410 of 2,880 windows run)
      - 37,833 cells after synthesis
+   * - ``runs/2026-12-25-top-rebuild.rst``
+     - ``spu_top``
+     - 0f36f66 (frozen slice)
+     - reset synchronizer's third register, two-cut supply stacks, 1.9 um
+       slice halo; routed to GDS, sign-off without DRC
+     - -169.5 ps at SS
+     - -23.35 ns
+     - -23.7 ps at FF (func and shift)
+     - 0 (0 detailed-route violations after 10 iterations, LVS pass)
+     - not judged (73 of 2,880 windows run)
+     - 38,064 cells after synthesis
    * - ``runs/2026-12-25-slice-eco.rst``
      - ``spu_slice``
      - a02be97 (frozen)

@@ -10,7 +10,7 @@ each) and a top level (`spu_top`).
 
 ![Routed spu_slice of the frozen RTL: pins on the north edge, delta macros in two columns, the index macro between them](runs/pictures/spu_slice_frozen_routed.png)
 
-![Routed spu_top on the frozen slice: eight slices around the spine and the centre column, with the 51 routing markers left](runs/pictures/spu_top_frozen_routed.png)
+![Routed spu_top on the frozen slice: eight slices around the spine and the centre column](runs/pictures/spu_top_s8_routed.png)
 
 The design is **not signed off**. The open items are listed in
 `signoff/pending` and below.
@@ -22,22 +22,22 @@ The design is **not signed off**. The open items are listed in
 | Read latency at the slice boundary | at most 9 cycles | 7 | bench `+test=latency`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Host throughput while slices fold | at least 500 lines per 1000 cycles | 500 (seeds 1 to 100 at 500) | bench `+test=workload`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Per-slice burst rate | one line every 2 cycles | 2.00 cycles per line, every slice | bench `+test=latency` |
-| Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); top on the frozen RTL 99.83% of lines, 99.80% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, `runs/2026-12-25-frozen-top-route.rst` |
-| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20 (again on the frozen RTL), slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac and on aed1f4a (top) |
+| Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); top on 0f36f66 99.83% of lines, 99.80% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, `runs/2026-12-25-top-rebuild.rst` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20 (again on 0f36f66), slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac, aed1f4a and 0f36f66 (top) |
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | frozen RTL: setup -62.8 ps at SS (579 endpoints), met at TT and FF; hold -41.8 ps at FF (miss) | `runs/2026-12-24-frozen-slice.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-frozen-slice.rst` |
-| Top layout | routed, GDS, sign-off | frozen top routed with GDS after 6 detailed-route iterations: 51 routing violations, 3 LVS shorts, setup -92.7 ps at SS, hold -8.6 ps at FF (func) and -49.2 ps at SS (shift), reset crossings fail, DRC not judged (miss); release top: 86,636 DRC markers, LVS pass | `runs/2026-12-25-frozen-top-route.rst`, `runs/2026-12-24-top-route.rst` |
+| Top layout | routed, GDS, sign-off | rebuilt top (0f36f66) routed clean to GDS: routing, LVS, crossings, gatesim, equiv and rtl pass; setup -169.5 ps at SS, hold -23.7 ps at FF (func and shift), DRC not judged (73 of 2,880 windows run, M5.AUX.3 markers at the supply stacks) (miss) | `runs/2026-12-25-top-rebuild.rst` |
 | Flat timing, top with slices | met | release build: func setup -286.0 ps at SS, hold -82.0 ps at FF; shift hold -74.3 ps at SS, -82.0 ps at FF (miss) | `make checks`, `runs/2026-12-24-top-route.rst`, `runs/2026-12-24-frozen-top.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 72,148 after synthesis, 66,549 without buffers and ties (miss against the plan and the allowance) | `runs/2026-12-24-frozen-slice.rst` |
-| Top size | about 15,000 cells | 38,036 after synthesis (miss) | `runs/2026-12-24-release-run.rst` |
+| Top size | about 15,000 cells | 38,064 after synthesis (miss) | `runs/2026-12-25-top-rebuild.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
 | SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make checks` on the release build |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.93% (frozen RTL); frozen top 37.3% on VDD at one spine cell and 3.77% on VSS in sign-off; release top 4.44% on both rails in sign-off with the centred bump arrays (each slice joined at one column of its stripes), 1.998% on VDD and 2.467% on VSS in the own spread check (misses) | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-frozen-top-route.rst`, `runs/2026-12-24-frozen-top.rst`, `make ir-spread` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.93% (frozen RTL); rebuilt top 3.98% on VDD and 3.77% on VSS in sign-off, both at u_slice4; release top 4.44% on both rails in sign-off with the centred bump arrays (each slice joined at one column of its stripes), 1.998% on VDD and 2.467% on VSS in the own spread check (misses) | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-top-rebuild.rst`, `runs/2026-12-24-frozen-top.rst`, `make ir-spread` |
 | Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed release top (8 chains, 123,270 scan flops) | `make scan-shift-slice`, `make scan-shift-top` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
-| Power | none given | slice 39.19 mW (frozen RTL), frozen top with its slices 347.0 mW (release top 321.7 mW), at TT on the workload | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-frozen-top-route.rst`, `runs/2026-12-24-top-route.rst` |
+| Power | none given | slice 39.19 mW (frozen RTL), rebuilt top with its slices 346.9 mW (release top 321.7 mW), at TT on the workload | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-top-rebuild.rst`, `runs/2026-12-24-top-route.rst` |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
@@ -49,7 +49,8 @@ The RTL is frozen at commit 0eb636f. Later RTL changes need a reason from a
 report, a review finding or a failing test, named in the commit. Since the
 freeze, `clock_reset` and `sync_reset` changed for the failing gate-level
 simulation from a random start and the failing four-state run with the resets
-apart (commit 516a438). The outlines
+apart (commit 516a438), and `sync_reset` again for sign-off's failing
+`crossings` check on the top (commit 0f36f66). The outlines
 that the frozen RTL gives at the slice's 52% starting utilization are:
 
 | Level | Core | Die | Die area |
@@ -118,27 +119,24 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco` | hold repair on the routed slice with extracted parasitics; not in the chain, since its detailed route does not converge yet |
+| `make slice-eco`, `make slice-eco-route` | hold repair on the routed slice with extracted parasitics, then its full detailed route (about 29 GB); not in the chain |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figures.
 
-- The top on the frozen slice, with V6 in the grid's via stacks split into
-  single cuts (`pdn.tcl`), was routed to GDS
-  (`runs/2026-12-25-frozen-top-route.rst`). Its detailed route fell to 51
-  violations after six iterations and then stalled near 40 at about 15
-  minutes an iteration, so it was run to iteration 5 and finished with those
-  51, most of them M3 spacing at the stacks along the spine's lower edge.
-  Sign-off reads setup -92.7 ps at SS and hold -8.6 ps at FF in func and
-  -49.2 ps at SS in shift, 3 LVS shorts from the router's leftover shorts, a
-  37.3% VDD drop at one spine cell, and a reset-crossing failure from the
-  RTL (`sync_reset` takes its first stage into `release_next`). The DRC run
-  on this GDS did not finish in the session.
-- The top's static drop reads 4.44% in sign-off with the centred bump
-  arrays, since sign-off joins each slice's current to the middle column of
-  its stripes. The own spread check reads
+- The top was rebuilt on the frozen slice with the reset synchronizer's third
+  register and two-cut supply stacks (`runs/2026-12-25-top-rebuild.rst`). It
+  routes clean in ten iterations, and routing, LVS, crossings, gatesim, equiv
+  and rtl pass. Sign-off reads setup -169.5 ps at SS, on a host input path
+  through two hold buffers that the two-corner hold pass placed, and hold
+  -23.7 ps at FF. The DRC run was stopped after 73 of 2,880 windows; they
+  show the rule M5.AUX.3 (M5 may not bend) at the supply stacks, from an M5
+  box in the GDS that the database does not show.
+- The top's static drop reads 3.98% on VDD and 3.77% on VSS in sign-off with
+  the centred bump arrays, at u_slice4, since sign-off joins each slice's
+  current to the middle column of its stripes (4.44% on the release top). The own spread check reads
   1.998% on VDD and 2.467% on VSS with the centred bump arrays, still over
   the 2.2% share on VSS.
 - The frozen slice misses setup by 62.8 ps at SS and hold by up to 41.8 ps,
@@ -148,11 +146,11 @@ Each miss stands in `signoff/pending` with its figures.
   from the top's registers into the slices' input buffers, which the slice's
   port budgets do not cover. In shift mode it now carries the tree ahead of
   each clock gate and reads -74.3 ps of hold at SS.
-- The routed hold ECO (`make slice-eco`) does not complete. Its detailed
-  route takes every net with a guide as unrouted and reroutes the whole
-  slice, and its extraction drops the router's patches. The stage now keeps
-  the patches, holds the untouched nets out and routes the 2,999 touched
-  nets in bands, but its first band still runs out of 14 GB
-  (`runs/2026-12-25-slice-eco.rst`).
+- The routed hold ECO of the slice now repairs hold on the extracted routing
+  (3,432 buffers, hold +13.9 / +12.6 / +8.0 ps at SS / TT / FF by the
+  session's estimate) and removes every signal wire for a full detailed
+  route (`make slice-eco`, then `make slice-eco-route`, about 29 GB;
+  `runs/2026-12-25-slice-eco-full.rst`). The slice has not been finished or
+  signed off from it.
 - The slice is 72,148 cells after synthesis against 22,000 planned; the top,
-  at 37,833 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
+  at 38,064 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
