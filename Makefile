@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 export TMPDIR = /tmp
 
 RTL_FILES = rtl/spu_pkg.sv $(filter-out rtl/spu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -169,7 +170,7 @@ slice-final-views: slice-final
 	    CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_SOURCE=6_final.odb || exit 1; \
 	done
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/spu_slice.v
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/spu_slice.gds
+	$(PYTHON_EXE) scripts/gds_cell_prefix.py $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/spu_slice.gds spu_slice_
 	tclsh scripts/memory_check.tcl $(SLICE_VIEWS)/spu_slice.lef $(SLICE_VIEWS)/spu_slice.v $(SLICE_VIEWS)/spu_slice.gds
 
 slice-clean:
