@@ -143,12 +143,25 @@ DRC
 The DRC run was stopped after 73 of the 2,880 windows, at about one
 thread-minute a window, so the GDS has no verdict. In those windows the deck
 marked M5.AUX.3 ("M5 may not bend") 10,292 times in 65 windows, at the
-supply stacks. The GDS holds there an M5 box of 120 x 46 nm across the
-82 x 54 nm pad of the stack; the database shows the pad and the via's
-82 x 46 nm enclosure only. The box's origin was not found. The frozen top's
-410 windows held none of these but 111,646 markers of M6.S.2 in 394 windows,
-which that record did not report. Both rules lie outside the stock set that
-sign-off passes over.
+supply stacks. The GDS held there an M5 box of 120 x 46 nm across the
+82 x 54 nm pad of the stack, which the database does not have. It came from
+the slice: the top's two-cut stack via and one of the slice's vias are both
+named ``VIA45_1_2_58_58``, KLayout names both cells ``VIA_VIA45_1_2_58_58``,
+and the merge joined them, so the top's cell took the slice's wider M5 box.
+No other via cell of the top was built twice; the frozen top's GDS had no
+such cell.
+
+The slice's hand-off GDS now names its via cells ``spu_slice_VIA_*``
+(``scripts/gds_cell_prefix.py`` in ``slice-final-views``). With a renamed
+copy of the frozen slice's GDS the top's GDS was merged again from the same
+``6_final.def``. The deck on a 20 x 20 um clip at (525, 166) um then found no
+M5.AUX.3 marker, against 592 (536 away from the clip's edges) on the same
+clip of the first GDS, and the same counts of every other rule. That clip
+check is a diagnosis, not sign-off's DRC, which has not run on the new GDS.
+
+The frozen top's 410 windows held none of these but 111,646 markers of
+M6.S.2 in 394 windows, which that record did not report and whose cause was
+not read. Both rules lie outside the stock set that sign-off passes over.
 
 Not run or not finished
 -----------------------

@@ -27,7 +27,7 @@ The design is **not signed off**. The open items are listed in
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | frozen RTL: setup -62.8 ps at SS (579 endpoints), met at TT and FF; hold -41.8 ps at FF (miss) | `runs/2026-12-24-frozen-slice.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-frozen-slice.rst` |
-| Top layout | routed, GDS, sign-off | rebuilt top (0f36f66) routed clean to GDS: routing, LVS, crossings, gatesim, equiv and rtl pass; setup -169.5 ps at SS, hold -23.7 ps at FF (func and shift), DRC not judged (73 of 2,880 windows run, M5.AUX.3 markers at the supply stacks) (miss) | `runs/2026-12-25-top-rebuild.rst` |
+| Top layout | routed, GDS, sign-off | rebuilt top (0f36f66) routed clean to GDS: routing, LVS, crossings, gatesim, equiv and rtl pass; setup -169.5 ps at SS, hold -23.7 ps at FF (func and shift), DRC not judged (73 of 2,880 windows run, M5.AUX.3 markers at the supply stacks from a via-cell name clash in the GDS merge) (miss) | `runs/2026-12-25-top-rebuild.rst` |
 | Flat timing, top with slices | met | release build: func setup -286.0 ps at SS, hold -82.0 ps at FF; shift hold -74.3 ps at SS, -82.0 ps at FF (miss) | `make checks`, `runs/2026-12-24-top-route.rst`, `runs/2026-12-24-frozen-top.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 72,148 after synthesis, 66,549 without buffers and ties (miss against the plan and the allowance) | `runs/2026-12-24-frozen-slice.rst` |
 | Top size | about 15,000 cells | 38,064 after synthesis (miss) | `runs/2026-12-25-top-rebuild.rst` |
@@ -132,8 +132,10 @@ Each miss stands in `signoff/pending` with its figures.
   and rtl pass. Sign-off reads setup -169.5 ps at SS, on a host input path
   through two hold buffers that the two-corner hold pass placed, and hold
   -23.7 ps at FF. The DRC run was stopped after 73 of 2,880 windows; they
-  show the rule M5.AUX.3 (M5 may not bend) at the supply stacks, from an M5
-  box in the GDS that the database does not show.
+  show the rule M5.AUX.3 (M5 may not bend) at the supply stacks, where the
+  GDS merge had joined a slice via cell with the top's cell of the same
+  name. The slice's hand-off GDS now renames its via cells; sign-off's DRC
+  has not run on a GDS merged that way.
 - The top's static drop reads 3.98% on VDD and 3.77% on VSS in sign-off with
   the centred bump arrays, at u_slice4, since sign-off joins each slice's
   current to the middle column of its stripes (4.44% on the release top). The own spread check reads
