@@ -28,13 +28,13 @@ The design is **not signed off**. The open items are listed in
 | Core clock, routed slice | met | frozen RTL: setup -62.8 ps at SS (579 endpoints), met at TT and FF; hold -41.8 ps at FF (miss) | `runs/2026-12-24-frozen-slice.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-frozen-slice.rst` |
 | Top layout | routed, GDS, sign-off | rebuilt top (0f36f66) routed clean to GDS: routing, LVS, crossings, gatesim, equiv and rtl pass; setup -169.5 ps at SS, hold -23.7 ps at FF (func and shift), DRC not judged (73 of 2,880 windows run, M5.AUX.3 markers at the supply stacks from a via-cell name clash in the GDS merge) (miss) | `runs/2026-12-25-top-rebuild.rst` |
-| Flat timing, top with slices | met | release build: func setup -286.0 ps at SS, hold -82.0 ps at FF; shift hold -74.3 ps at SS, -82.0 ps at FF (miss) | `make checks`, `runs/2026-12-24-top-route.rst`, `runs/2026-12-24-frozen-top.rst` |
+| Flat timing, top with slices | met | rebuilt top: func setup -304.5 ps at SS, hold -44.7 ps at SS and -108.6 ps at FF (the same in shift); port-register skew 113.8 ps from the mean at SS (miss) | `make checks`, `runs/2026-12-25-top-rebuild.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 72,148 after synthesis, 66,549 without buffers and ties (miss against the plan and the allowance) | `runs/2026-12-24-frozen-slice.rst` |
 | Top size | about 15,000 cells | 38,064 after synthesis (miss) | `runs/2026-12-25-top-rebuild.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
-| SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make checks` on the release build |
+| SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make checks` on the rebuilt top and the frozen slice |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.93% (frozen RTL); rebuilt top 3.98% on VDD and 3.77% on VSS in sign-off, both at u_slice4; release top 4.44% on both rails in sign-off with the centred bump arrays (each slice joined at one column of its stripes), 1.998% on VDD and 2.467% on VSS in the own spread check (misses) | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-top-rebuild.rst`, `runs/2026-12-24-frozen-top.rst`, `make ir-spread` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.93% (frozen RTL); rebuilt top 3.98% on VDD and 3.77% on VSS in sign-off, both at u_slice4; release top 4.44% on both rails in sign-off with the centred bump arrays (each slice joined at one column of its stripes), 1.998% on VDD and 2.467% on VSS in the own spread check; rebuilt top 2.487% and 3.006% in the own spread check (misses) | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-top-rebuild.rst`, `runs/2026-12-24-frozen-top.rst`, `make ir-spread` |
 | Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed release top (8 chains, 123,270 scan flops) | `make scan-shift-slice`, `make scan-shift-top` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
 | Power | none given | slice 39.19 mW (frozen RTL), rebuilt top with its slices 346.9 mW (release top 321.7 mW), at TT on the workload | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-top-rebuild.rst`, `runs/2026-12-24-top-route.rst` |
@@ -144,10 +144,12 @@ Each miss stands in `signoff/pending` with its figures.
 - The frozen slice misses setup by 62.8 ps at SS and hold by up to 41.8 ps,
   its drop is 0.93% against 0.8%, and three pins miss the slew limit by
   0.5 ps (`runs/2026-12-24-frozen-slice.rst`).
-- Flat timing of the release build reads -286.0 ps of setup at SS, on paths
-  from the top's registers into the slices' input buffers, which the slice's
-  port budgets do not cover. In shift mode it now carries the tree ahead of
-  each clock gate and reads -74.3 ps of hold at SS.
+- Flat timing of the rebuilt top with its slices reads -304.5 ps of setup at
+  SS, on paths from the top's registers into the slices' input buffers, and
+  -108.6 ps of hold at FF, where a slice's registers are clocked about 200 ps
+  after the top's launching registers. The slices' mean clock arrivals lie up
+  to 120 ps apart, so the port registers of the whole block spread 113.8 ps
+  from their mean.
 - The routed hold ECO of the slice now repairs hold on the extracted routing
   (3,432 buffers, hold +13.9 / +12.6 / +8.0 ps at SS / TT / FF by the
   session's estimate) and removes every signal wire for a full detailed
