@@ -163,6 +163,48 @@ The frozen top's 410 windows held none of these but 111,646 markers of
 M6.S.2 in 394 windows, which that record did not report and whose cause was
 not read. Both rules lie outside the stock set that sign-off passes over.
 
+Own checks
+----------
+
+``make -k checks`` on this run's sign-off layouts, with the frozen slice's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release top
+     - Rebuilt top
+   * - flat setup, func, SS
+     - -286.0 ps
+     - -304.5 ps (TNS -424.5 ns)
+   * - flat hold, func, SS / FF
+     - -81.0 / -82.0 ps
+     - -44.7 / -108.6 ps
+   * - flat hold, shift, SS / FF
+     - -74.3 / -82.0 ps
+     - -44.7 / -108.6 ps
+   * - port registers from the mean, SS
+     - 110.9 ps
+     - 113.8 ps (limit 47.2 ps)
+   * - own drop spread VDD / VSS
+     - 1.998% / 2.467%
+     - 2.487% / 3.006%
+   * - SLVT share, top / slice
+     - 0% / 0%
+     - 0% / 0%
+   * - slice utilization
+     - 61.0%
+     - 61.0% (same slice)
+
+The worst flat hold runs from ``slice_rst[3]`` into ``u_slice3/reset``:
+the top's register is clocked at 522.7 ps and the slice's at 724.0 ps at
+FF, while the slice's fast view gives its ``rst`` pin a hold constraint of
+104 to 112 ps. The slices' mean arrivals lie up to 120 ps apart (0.879 ns
+for ``u_slice6`` and 0.999 ns for ``u_slice7`` at SS). The spread check's
+worst points are the spine's own (``input183`` on VDD,
+``clkbuf_leaf_84_clk_regs`` on VSS): the two-cut stacks raised the spine's
+drop where the clock leaf buffers sit.
+
 Not run or not finished
 -----------------------
 
