@@ -158,6 +158,7 @@ copy of the frozen slice's GDS the top's GDS was merged again from the same
 M5.AUX.3 marker, against 592 (536 away from the clip's edges) on the same
 clip of the first GDS, and the same counts of every other rule. That clip
 check is a diagnosis, not sign-off's DRC, which has not run on the new GDS.
+Sign-off's ``lvs`` and ``macros`` pass on it (``--only lvs,macros``).
 
 The frozen top's 410 windows held none of these but 111,646 markers of
 M6.S.2 in 394 windows, which that record did not report and whose cause was
