@@ -36,6 +36,11 @@ that shape. No netlist, LEF or GDS of either level refers to it. The SRAM
 timing views are typical only, so timing that rests on them carries a 10%
 derate and is an estimate.
 
+The slice's GDS names its via cells ``spu_slice_VIA_*``. KLayout names the
+vias of a DEF ``VIA_<name>``, and a merge joins cells of one name, so a via
+of the same name in the level above would otherwise take the slice's shapes
+as well.
+
 Clocks and resets
 =================
 
