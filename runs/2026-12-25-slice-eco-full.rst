@@ -146,10 +146,53 @@ flow's ``do-finish`` and ``do-gds`` targets finish from ``5_route.odb``
 without checking the earlier stages, and ``make -o slice-final
 slice-final-views`` then writes the views.
 
+Route run
+---------
+
+``make slice-eco-route`` ran in the same build folder at 8 threads, beside
+the top's sign-off and own checks. Detailed routing went 25,404 / 2,804 /
+1,836 / 51 / 7 / 7 / 5 / 0 violations in 95 min (the frozen slice's own
+route: 24,557 / 3,018 / 1,797 / 32 / 4 / 3 / 3 / 0), antenna checks found
+none, and ``5_4_eco.odb`` replaced ``5_route.odb`` in that folder. The
+session's own extraction, with the slow, typical and fast corners loaded
+together, then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen slice, func
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+     - Setup TNS
+   * - sign-off before the ECO
+     - -62.8 ps
+     - +71.0 ps
+     - +120.2 ps
+     - -29.3 ps
+     - -34.7 ps
+     - -41.8 ps
+     - -7.69 ns
+   * - ECO session after the route (``5_4_eco_route.log``)
+     - -93.1 ps
+     - +63.6 ps
+     - +127.6 ps
+     - +15.0 ps
+     - +11.6 ps
+     - +3.4 ps
+     - -19.36 ns
+
+Hold is met at every corner by the session's reading, and setup at SS lost
+30 ps (worst ``u_slice_port.g_buffer[0].g_half[0].base[12]``, as before the
+ECO). The slice was not finished, given views or signed off, so these are
+not sign-off figures.
+
 Open
 ----
 
-- The route session, ``slice-final``, the views and sign-off were not run.
-  Setup and hold after the reroute are unmeasured.
+- ``slice-final``, the views and sign-off were not run after the route.
 - Setup at SS still misses by 62.8 ps, and the repair adds up to 2.5 ns of
   TNS.

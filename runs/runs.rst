@@ -216,6 +216,16 @@ Runs
      - 0 (0 detailed-route violations after 10 iterations, LVS pass)
      - not judged (73 of 2,880 windows run)
      - 38,064 cells after synthesis
+   * - ``runs/2026-12-25-slice-eco-full.rst``
+     - ``spu_slice``
+     - a02be97 (frozen)
+     - routed hold ECO with a full detailed route, not finished to GDS
+     - -93.1 ps at SS (ECO session)
+     - -19.36 ns
+     - +3.4 ps at FF (ECO session)
+     - 0 (0 detailed-route violations after 8 iterations)
+     - not run
+     - 3,432 hold buffers added
    * - ``runs/2026-12-25-slice-eco.rst``
      - ``spu_slice``
      - a02be97 (frozen)

@@ -154,7 +154,8 @@ Each miss stands in `signoff/pending` with its figures.
   (3,432 buffers, hold +13.9 / +12.6 / +8.0 ps at SS / TT / FF by the
   session's estimate) and removes every signal wire for a full detailed
   route (`make slice-eco`, then `make slice-eco-route`, about 29 GB;
-  `runs/2026-12-25-slice-eco-full.rst`). The slice has not been finished or
-  signed off from it.
+  `runs/2026-12-25-slice-eco-full.rst`). The route ran clean in 95 minutes,
+  and the session read hold +3.4 ps at FF and setup -93.1 ps at SS (-62.8 ps
+  before). The slice has not been finished or signed off from it.
 - The slice is 72,148 cells after synthesis against 22,000 planned; the top,
   at 38,064 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
