@@ -254,6 +254,23 @@ top-regrid-trial:
 	$(TOP_FLOW) FLOW_VARIANT=$(REGRID_VARIANT) NUM_CORES=$(TOP_ROUTE_CORES) \
 	  DETAILED_ROUTE_END_ITERATION=$(REGRID_END_ITERATION) do-5_2_route
 
+# Routed ECO of the top (flow/spu_top/config.mk): top-eco writes
+# 5_4_eco_unrouted.odb, top-eco-route routes it in full (about 26 GB at 12
+# threads) and puts it in place of 5_route.odb. Neither is in the chain.
+.PHONY: top-eco top-eco-route
+top-eco: top-route
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco1 CORNERS="slow typical fast" \
+	  ECO_STEM=5_4_eco1 ECO_STEPS="trim design setup hold mend" ECO_ROUTE_MODE=placed \
+	  ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out"
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 CORNERS=fast \
+	  ECO_SOURCE=5_4_eco1_placed.odb ECO_STEM=5_4_eco ECO_STEPS="hold mend" ECO_ROUTE_MODE=full \
+	  ECO_HOLD_CLOCKS_ONLY="ctl_clk ctl_clk_out" ECO_HOLD_SETUP_MARGIN=300 ECO_MEND_SETUP=300
+
+top-eco-route:
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+	  NUM_CORES=$(TOP_ROUTE_CORES) CORNERS="slow typical fast"
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+
 top-final: top-route
 	$(TOP_FLOW) finish
 	tclsh scripts/memory_check.tcl $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds

@@ -60,3 +60,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # a block a few ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 15
 export ECO_HOLD_MARGIN = 8
+# routed ECO (flow/common/eco.tcl): setup slack a pin needs before the
+# mend step buffers it for hold
+export ECO_MEND_SETUP = 50

@@ -1,15 +1,53 @@
+# Repairs on a routed database with extracted parasitics.
+#   ECO_SOURCE     database read under RESULTS_DIR (5_route.odb)
+#   ECO_STEM       stem of what is written (5_4_eco): STEM_placed.odb,
+#                  STEM_unrouted.odb, STEM.odb and the SPEF files
+#   ECO_STEPS      in this order: trim (hold buffers off the setup misses),
+#                  design (slew), setup, hold, mend (default design hold mend)
+#   ECO_ROUTE_MODE full, bands, or placed (stop at STEM_placed.odb, for a
+#                  further session)
+#   ECO_SKIP_HOLD_CLOCKS  clocks whose hold paths this session leaves alone
+#   ECO_HOLD_CLOCKS_ONLY  clocks to which this session's hold repair is held
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route.odb"}]
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_4_eco"}]
+set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "design hold mend"}]
+foreach step $steps {
+  if {$step ni {trim design setup hold mend}} {
+    error "eco: unknown step $step in ECO_STEPS"
+  }
+}
+load_design $source 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
+puts "eco: $source to $stem, steps $steps, corners $::env(CORNERS)"
 
 # Full mode routes the whole block again in a session of its own
 # (eco_route.tcl), bands mode routes only the touched nets here.
 set route_mode $::env(ECO_ROUTE_MODE)
-if {$route_mode ni {full bands}} {
-  error "eco: ECO_ROUTE_MODE is $route_mode, not full or bands"
+if {$route_mode ni {full bands placed}} {
+  error "eco: ECO_ROUTE_MODE is $route_mode, not full, bands or placed"
+}
+
+# With several corners loaded, a divided clock's latency mixes them, so its
+# hold paths are repaired in a session of the fast corner alone.
+if {[info exists ::env(ECO_SKIP_HOLD_CLOCKS)]} {
+  foreach clock $::env(ECO_SKIP_HOLD_CLOCKS) {
+    set_false_path -hold -from [get_clocks $clock]
+    set_false_path -hold -to [get_clocks $clock]
+  }
+}
+if {[info exists ::env(ECO_HOLD_CLOCKS_ONLY)]} {
+  set kept $::env(ECO_HOLD_CLOCKS_ONLY)
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      if {[get_name $from] ni $kept && [get_name $to] ni $kept} {
+        set_false_path -hold -from $from -to $to
+      }
+    }
+  }
 }
 
 # Extraction rewrites every wire without the router's patches (RECT in DEF).
@@ -17,7 +55,7 @@ if {$route_mode ni {full bands}} {
 # into the wires of the nets that are not routed again.
 set patches [dict create]
 if {$route_mode eq "bands"} {
-  set def $::env(RESULTS_DIR)/5_4_eco_patches.def
+  set def $::env(RESULTS_DIR)/${stem}_patches.def
   write_def $def
   set stream [open $def]
   set net_pattern {^\s*- (\S+)}
@@ -56,7 +94,7 @@ proc eco_extract {name} {
     read_spef -corner $corner $spef
   }
 }
-eco_extract 5_4_eco_before
+eco_extract ${stem}_before
 
 proc eco_report {label} {
   puts "eco: timing $label"
@@ -78,16 +116,56 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# slew misses first, then hold
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+# Hold buffers that a setup miss passes through are taken off, and the hold
+# repair below puts back what the fast corner needs with setup guarded.
+# remove_buffers with no argument would strip every buffer.
+if {"trim" in $steps} {
+  set trimmed [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_TRIM_SLACK) \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[string match $::env(ECO_TRIM_PATTERN) $name]} {
+        dict set trimmed $name 1
+      }
+    }
+  }
+  puts "eco: trim, [dict size $trimmed] hold buffers on setup paths under $::env(ECO_TRIM_SLACK) ps"
+  if {[dict size $trimmed] > 0} {
+    remove_buffers {*}[lmap name [dict keys $trimmed] {get_cells $name}]
+  }
+  eco_report trimmed
+}
+
+# slew misses first, then setup, then hold
+if {"design" in $steps} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+if {"setup" in $steps} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+  repair_timing_helper -setup
+  unset ::env(SETUP_SLACK_MARGIN)
+  eco_report setup
+}
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
-repair_timing_helper -hold
+if {"hold" in $steps} {
+  # setup that the hold repair must leave, at the corners loaded
+  if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_HOLD_SETUP_MARGIN)
+  }
+  repair_timing_helper -hold
+  eco_report hold
+}
 
 # Endpoints that the repair leaves under the margin (RSZ-0064) get a buffer
 # at the pin itself, in up to three rounds. A buffer needs about 25 ps at SS,
-# so only pins with 50 ps of setup slack are mended.
+# so only pins with ECO_MEND_SETUP of setup slack (50 ps) are mended.
 set mended 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {"mend" in $steps && $round <= 3} {incr round} {
   set names [dict create]
   foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
                       -group_path_count 100000 -endpoint_path_count 1] {
@@ -96,7 +174,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set pins {}
   foreach name [dict keys $names] {
     set pin [get_pins $name]
-    if {[get_property $pin slack_max] > 50} {
+    if {[get_property $pin slack_max] > $::env(ECO_MEND_SETUP)} {
       lappend pins $pin
     }
   }
@@ -107,7 +185,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach pin $pins {
     incr mended
     insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
-      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+      -buffer_name ${stem}_hold_$mended -net_name ${stem}_hold_net_$mended
   }
 }
 
@@ -154,7 +232,10 @@ foreach net [dict values $nets] {
 }
 puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+orfs_write_db $::env(RESULTS_DIR)/${stem}_placed.odb
+if {$route_mode eq "placed"} {
+  exit
+}
 
 # Full mode destroys every signal wire and keeps the guides, so that a plain
 # detailed route starts from the global route. A net with two pins or more
@@ -180,7 +261,7 @@ if {$route_mode eq "full"} {
     error "eco: $unguided nets without guides"
   }
   puts "eco: wires of $destroyed signal nets destroyed, guides kept"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_unrouted.odb
   exit
 }
 
@@ -333,7 +414,7 @@ for {set band 0} {$band < $bands} {incr band} {
   # every other wire is detached, within reach as obstructions
   set earlier [dict create]
   if {$routed ne {}} {
-    set def $::env(RESULTS_DIR)/5_4_eco_band.def
+    set def $::env(RESULTS_DIR)/${stem}_band.def
     write_def $def
     set earlier [eco_patches $def]
     file delete $def
@@ -363,7 +444,7 @@ for {set band 0} {$band < $bands} {incr band} {
 
   # Access points stay in the database after the first band, so later bands
   # skip the pin access step, which takes most of a band's time.
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_[expr {$band + 1}].rpt \
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc_[expr {$band + 1}].rpt \
     -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
   if {$band == 0 || [catch {detailed_route {*}$route_args -no_pin_access}]} {
     detailed_route {*}$route_args
@@ -387,7 +468,7 @@ for {set band 0} {$band < $bands} {incr band} {
   }
 }
 if {$violations > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  orfs_write_db $::env(RESULTS_DIR)/${stem}-failed.odb
   error "eco: $violations routing violations left"
 }
 if {![design_is_routed]} {
@@ -396,7 +477,7 @@ if {![design_is_routed]} {
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
 
-eco_extract 5_4_eco_after
+eco_extract ${stem}_after
 eco_report after

@@ -114,3 +114,20 @@ export SLEW_MARGIN = 20
 export DETAILED_ROUTE_END_ITERATION = 24
 # final report: narrow row pieces of an older floorplan are removed first
 export PRE_FINAL_REPORT_TCL = flow/spu_top/final_rows.tcl
+
+# routed ECO (make top-eco, flow/common/eco.tcl), two sessions. The first
+# loads all three corners: hold buffers on the worst path of each setup miss
+# at SS are taken off (the two-corner hold pass after global routing put
+# 275 ps of them on host inputs that needed 13 ps at FF; rebuilt top of
+# 2026-12-25), then slews, setup to 10 ps and hold to 8 ps, with the control
+# clocks' hold paths left out. The second, at the fast corner alone, repairs
+# the control clocks' hold paths, whose latency mixes the corners when more
+# are loaded, and keeps 300 ps of fast-corner setup as the slow corner's
+# stand-in; it then destroys every signal wire for a full route
+# (make top-eco-route).
+export ECO_TRIM_SLACK = 0
+export ECO_TRIM_PATTERN = hold*
+export ECO_SETUP_MARGIN = 10
+export ECO_SLEW_MARGIN = 20
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+export ECO_ROUTE_MODE = full
