@@ -116,9 +116,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Hold buffers that a setup miss passes through are taken off, and the hold
-# repair below puts back what the fast corner needs with setup guarded.
-# remove_buffers with no argument would strip every buffer.
+# Hold buffers that a setup miss passes through become the plain buffer
+# ECO_TRIM_CELL, and the hold repair below puts back what the fast corner
+# needs with setup guarded. (remove_buffers stops here with GRT-0703 once
+# the incremental global route has started.)
 if {"trim" in $steps} {
   set trimmed [dict create]
   foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_TRIM_SLACK) \
@@ -129,14 +130,20 @@ if {"trim" in $steps} {
         continue
       }
       set name [get_full_name $inst]
-      if {[string match $::env(ECO_TRIM_PATTERN) $name]} {
+      if {[string match $::env(ECO_TRIM_PATTERN) $name] &&
+          [get_name [get_lib_cells -of_objects $inst]] ne $::env(ECO_TRIM_CELL)} {
         dict set trimmed $name 1
       }
     }
   }
-  puts "eco: trim, [dict size $trimmed] hold buffers on setup paths under $::env(ECO_TRIM_SLACK) ps"
-  if {[dict size $trimmed] > 0} {
-    remove_buffers {*}[lmap name [dict keys $trimmed] {get_cells $name}]
+  puts "eco: trim, [dict size $trimmed] hold buffers on setup paths under $::env(ECO_TRIM_SLACK) ps\
+    become $::env(ECO_TRIM_CELL)"
+  set trim_cell [lindex [get_lib_cells */$::env(ECO_TRIM_CELL)] 0]
+  if {$trim_cell eq ""} {
+    error "eco: trim cell $::env(ECO_TRIM_CELL) is in no library"
+  }
+  foreach name [dict keys $trimmed] {
+    replace_cell [get_cells $name] $trim_cell
   }
   eco_report trimmed
 }

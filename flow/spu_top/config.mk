@@ -117,7 +117,7 @@ export PRE_FINAL_REPORT_TCL = flow/spu_top/final_rows.tcl
 
 # routed ECO (make top-eco, flow/common/eco.tcl), two sessions. The first
 # loads all three corners: hold buffers on the worst path of each setup miss
-# at SS are taken off (the two-corner hold pass after global routing put
+# at SS become plain BUFx2 (the two-corner hold pass after global routing put
 # 275 ps of them on host inputs that needed 13 ps at FF; rebuilt top of
 # 2026-12-25), then slews, setup to 10 ps and hold to 8 ps, with the control
 # clocks' hold paths left out. The second, at the fast corner alone, repairs
@@ -127,6 +127,7 @@ export PRE_FINAL_REPORT_TCL = flow/spu_top/final_rows.tcl
 # (make top-eco-route).
 export ECO_TRIM_SLACK = 0
 export ECO_TRIM_PATTERN = hold*
+export ECO_TRIM_CELL = BUFx2_ASAP7_75t_R
 export ECO_SETUP_MARGIN = 10
 export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
