@@ -113,13 +113,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-remove_fillers
-global_route -start_incremental
-
 # Hold buffers that a setup miss passes through become the plain buffer
 # ECO_TRIM_CELL, and the hold repair below puts back what the fast corner
-# needs with setup guarded. (remove_buffers stops here with GRT-0703 once
-# the incremental global route has started.)
+# needs with setup guarded. The masters are swapped ahead of the
+# incremental global route (inside it, remove_buffers stopped with GRT-0703
+# and replace_cell left the parasitics inconsistent, EST-0104).
 if {"trim" in $steps} {
   set trimmed [dict create]
   foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_TRIM_SLACK) \
@@ -138,15 +136,23 @@ if {"trim" in $steps} {
   }
   puts "eco: trim, [dict size $trimmed] hold buffers on setup paths under $::env(ECO_TRIM_SLACK) ps\
     become $::env(ECO_TRIM_CELL)"
-  set trim_cell [lindex [get_lib_cells */$::env(ECO_TRIM_CELL)] 0]
-  if {$trim_cell eq ""} {
+  set trim_master [[ord::get_db] findMaster $::env(ECO_TRIM_CELL)]
+  if {$trim_master eq "NULL"} {
     error "eco: trim cell $::env(ECO_TRIM_CELL) is in no library"
   }
   foreach name [dict keys $trimmed] {
-    replace_cell [get_cells $name] $trim_cell
+    [$block findInst $name] swapMaster $trim_master
+  }
+  # the nets are unchanged: the parasitics are set again as after extraction
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_before.spef
   }
   eco_report trimmed
 }
+
+remove_fillers
+global_route -start_incremental
 
 # slew misses first, then setup, then hold
 if {"design" in $steps} {
