@@ -261,10 +261,11 @@ top-regrid-trial:
 top-eco: top-route
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco1 CORNERS="slow typical fast" \
 	  ECO_STEM=5_4_eco1 ECO_STEPS="trim design setup hold mend" ECO_ROUTE_MODE=placed \
-	  ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out"
+	  ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_GLOBAL_ROUTE=full
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 CORNERS=fast \
 	  ECO_SOURCE=5_4_eco1_placed.odb ECO_STEM=5_4_eco ECO_STEPS="hold mend" ECO_ROUTE_MODE=full \
-	  ECO_HOLD_CLOCKS_ONLY="ctl_clk ctl_clk_out" ECO_HOLD_SETUP_MARGIN=300 ECO_MEND_SETUP=300
+	  ECO_HOLD_CLOCKS_ONLY="ctl_clk ctl_clk_out" ECO_HOLD_SETUP_MARGIN=300 ECO_MEND_SETUP=300 \
+	  ECO_GLOBAL_ROUTE=full
 
 top-eco-route:
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \

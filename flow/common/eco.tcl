@@ -151,8 +151,17 @@ if {"trim" in $steps} {
   eco_report trimmed
 }
 
+# ECO_GLOBAL_ROUTE = full: no incremental global route in this session (on
+# the top, repair inside it stopped with GRT-0703 on nets into the slices);
+# the database is routed globally afresh before a full detailed route.
+set incremental [expr {![info exists ::env(ECO_GLOBAL_ROUTE)] || $::env(ECO_GLOBAL_ROUTE) ne "full"}]
+if {!$incremental && $route_mode eq "bands"} {
+  error "eco: bands mode needs the incremental global route"
+}
 remove_fillers
-global_route -start_incremental
+if {$incremental} {
+  global_route -start_incremental
+}
 
 # slew misses first, then setup, then hold
 if {"design" in $steps} {
@@ -244,10 +253,17 @@ foreach net [dict values $nets] {
   }
 }
 puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route again"
-global_route -end_incremental -allow_congestion
+if {$incremental} {
+  global_route -end_incremental -allow_congestion
+}
 orfs_write_db $::env(RESULTS_DIR)/${stem}_placed.odb
 if {$route_mode eq "placed"} {
   exit
+}
+if {!$incremental} {
+  source $::env(FASTROUTE_TCL)
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_${stem}.rpt
 }
 
 # Full mode destroys every signal wire and keeps the guides, so that a plain
