@@ -190,9 +190,57 @@ Hold is met at every corner by the session's reading, and setup at SS lost
 ECO). The slice was not finished, given views or signed off, so these are
 not sign-off figures.
 
+Finish, views and sign-off (2026-12-25, afternoon)
+--------------------------------------------------
+
+The routed database went through the flow's finish and GDS steps
+(``do-finish do-gds``, 3 min), the memory check, and
+``make -o slice-final slice-final-views`` (three view sessions, one a
+corner, and the hand-off GDS with its via cells renamed). The abstract LEF
+equals the frozen slice's. The views change the top's budgets: the slow
+view's input setup constraints rose by 37 ps on average and by up to
+138 ps (``req_data[42]``), its input hold constraints fell by 19 ps on
+average, and ``rsp_last``'s clock-to-output rose by 73 ps, since the hold
+buffers sit on the input and output paths.
+
+``signoff run signoff/spu_slice.toml -j 8 --record`` (22 min, from the
+ECO worktree, so the lock check had no lock to compare and said N/A):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO'd slice, func
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+     - Setup TNS
+   * - sign-off
+     - -104.6 ps
+     - +51.1 ps
+     - +116.3 ps
+     - +15.0 ps
+     - +11.6 ps
+     - +4.7 ps
+     - -25.18 ns (1,398 endpoints)
+
+Shift mode: setup +3,527.0 / +3,684.8 / +3,750.0 ps, hold as in func. Other
+checks: DRC 0 judged (20,991 stock markers), LVS, routing (0 violations),
+crossings, gatesim, equiv, rtl, power (39.45 mW) pass; electrical now
+passes (the frozen slice had three slew pins over); clocks fails on
+clock-pin slew at TT, 60.6 ps against 60 ps on 4 of 14,038 pins (worst
+``u_slice_port.slot_tag[32]``); drop 0.88% on VDD and 0.92% on VSS against
+0.8%; size open as before. The worst setup path is the input
+``req_base[12]`` into ``u_slice_port.g_buffer[0].g_half[0].base[12]``
+through ``hold28157`` (HB4xp67, 126 ps at SS); 448 of the misses start at
+``req_base``, 170 at ``req_data``, 638 inside ``u_slice_port``.
+
 Open
 ----
 
-- ``slice-final``, the views and sign-off were not run after the route.
-- Setup at SS still misses by 62.8 ps, and the repair adds up to 2.5 ns of
-  TNS.
+- Setup at SS misses by 104.6 ps (-62.8 ps before the ECO); the hold
+  buffers on the inputs take most of it. No setup ECO has been run on the
+  slice.
+- Clock-pin slew at TT is 0.6 ps over on four pins.
