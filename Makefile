@@ -127,27 +127,27 @@ slice-grt: slice-cts
 slice-route: slice-grt
 	$(SLICE_FLOW) route
 
-# Hold repair on the routed slice with extracted parasitics. It is not in
-# the chain (runs/2026-12-25-slice-eco-full.rst). The typical corner joins
-# the session so that hold is repaired at all three. With ECO_ROUTE_MODE =
-# full the session stops at 5_4_eco_unrouted.odb, which slice-eco-route then
-# routes; in bands mode it routes the touched nets itself and 5_4_eco.odb is
-# newer than 5_4_eco_placed.odb.
-.PHONY: slice-eco slice-eco-route
+# Hold repair on the routed slice with extracted parasitics
+# (runs/2026-12-25-slice-eco-full.rst), from the routed database before any
+# ECO (5_3_fillcell.odb, which the flow copies to 5_route.odb), so that the
+# step gives the same result when it is run again. The typical corner joins
+# the session so that hold is repaired at all three. ECO_ROUTE_MODE = full:
+# the session stops at 5_4_eco_unrouted.odb, and a second session routes it
+# in full. That route needs about 29 GB at 8 threads, like the slice's own
+# 5_2_route, so it must not share the machine with another route of that
+# size. The result takes the place of 5_route.odb.
+.PHONY: slice-eco
 slice-eco: slice-route
-	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="slow typical fast"
-	if [ $(SLICE_RESULTS)/5_4_eco.odb -nt $(SLICE_RESULTS)/5_4_eco_placed.odb ]; then \
-	  cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb; fi
+	$(MAKE) $(SLICE_RESULTS)/5_4_eco.odb
 
-# The full detailed route of the slice needs about 29 GB at 8 threads, like
-# the slice's own 5_2_route, so it must not share the machine with another
-# route of that size.
-slice-eco-route:
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="slow typical fast" \
+	  ECO_SOURCE=5_3_fillcell.odb ECO_ROUTE_MODE=full
 	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
 	  NUM_CORES=8 CORNERS="slow typical fast"
-	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb
+	cp $@ $(SLICE_RESULTS)/5_route.odb
 
-slice-final: slice-route
+slice-final: slice-eco
 	$(SLICE_FLOW) finish
 	tclsh scripts/memory_check.tcl $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.gds
 
@@ -254,25 +254,27 @@ top-regrid-trial:
 	$(TOP_FLOW) FLOW_VARIANT=$(REGRID_VARIANT) NUM_CORES=$(TOP_ROUTE_CORES) \
 	  DETAILED_ROUTE_END_ITERATION=$(REGRID_END_ITERATION) do-5_2_route
 
-# Routed ECO of the top (flow/spu_top/config.mk): top-eco writes
-# 5_4_eco_unrouted.odb, top-eco-route routes it in full (about 26 GB at 12
-# threads) and puts it in place of 5_route.odb. Neither is in the chain.
-.PHONY: top-eco top-eco-route
+# Routed ECO of the top (flow/spu_top/config.mk), from the routed database
+# before any ECO (5_3_fillcell.odb): a session of all corners and one of the
+# fast corner alone write 5_4_eco_unrouted.odb, which a third routes in full
+# (about 26 GB at 12 threads). The result takes the place of 5_route.odb.
+.PHONY: top-eco
 top-eco: top-route
+	$(MAKE) $(TOP_RESULTS)/5_4_eco.odb
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco1 CORNERS="slow typical fast" \
-	  ECO_STEM=5_4_eco1 ECO_STEPS="trim design setup hold mend" ECO_ROUTE_MODE=placed \
-	  ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_GLOBAL_ROUTE=full
+	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_4_eco1 ECO_STEPS="trim design setup hold mend" \
+	  ECO_ROUTE_MODE=placed ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_GLOBAL_ROUTE=full
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 CORNERS=fast \
 	  ECO_SOURCE=5_4_eco1_placed.odb ECO_STEM=5_4_eco ECO_STEPS="hold mend" ECO_ROUTE_MODE=full \
 	  ECO_HOLD_CLOCKS_ONLY="ctl_clk ctl_clk_out" ECO_HOLD_SETUP_MARGIN=300 ECO_MEND_SETUP=300 \
 	  ECO_GLOBAL_ROUTE=full
-
-top-eco-route:
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
 	  NUM_CORES=$(TOP_ROUTE_CORES) CORNERS="slow typical fast"
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $@ $(TOP_RESULTS)/5_route.odb
 
-top-final: top-route
+top-final: top-eco
 	$(TOP_FLOW) finish
 	tclsh scripts/memory_check.tcl $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds
 
