@@ -204,7 +204,12 @@ average, and ``rsp_last``'s clock-to-output rose by 73 ps, since the hold
 buffers sit on the input and output paths.
 
 ``signoff run signoff/spu_slice.toml -j 8 --record`` (22 min, from the
-ECO worktree, so the lock check had no lock to compare and said N/A):
+ECO worktree, so the lock check had no lock to compare and said N/A). It
+said SIGNOFF FAIL on clocks (below) and on electrical, whose pending row no
+longer matched a miss. With the pending rows brought up to date, a second
+full run (``-j 3``, 50 min, ``build/signoff/spu_slice_b`` in the ECO
+worktree, the report that the top's sign-off reads) said SIGNOFF OPEN:
+23 passed; open: size, ir, slack, clocks. Its figures equal the first's:
 
 .. list-table::
    :header-rows: 1
