@@ -206,8 +206,9 @@ for {set round 1} {"mend" in $steps && $round <= 3} {incr round} {
   }
   foreach pin $pins {
     incr mended
+    # Verilog names may not start with a digit, as the stems do
     insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
-      -buffer_name ${stem}_hold_$mended -net_name ${stem}_hold_net_$mended
+      -buffer_name eco_${stem}_hold_$mended -net_name eco_${stem}_hold_net_$mended
   }
 }
 
