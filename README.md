@@ -126,36 +126,35 @@ and KLayout.
 
 Each miss stands in `signoff/pending` with its figures.
 
-- The top was rebuilt on the frozen slice with the reset synchronizer's third
-  register and two-cut supply stacks (`runs/2026-12-25-top-rebuild.rst`). It
-  routes clean in ten iterations, and routing, LVS, crossings, gatesim, equiv
-  and rtl pass. Sign-off reads setup -169.5 ps at SS, on a host input path
-  through two hold buffers that the two-corner hold pass placed, and hold
-  -23.7 ps at FF. The DRC run was stopped after 73 of 2,880 windows; they
-  show the rule M5.AUX.3 (M5 may not bend) at the supply stacks, where the
-  GDS merge had joined a slice via cell with the top's cell of the same
-  name. The slice's hand-off GDS now renames its via cells; sign-off's DRC
-  has not run on a GDS merged that way.
+- The top was rebuilt on the frozen slice (`runs/2026-12-25-top-rebuild.rst`)
+  and then repaired in place by a routed ECO on the ECO'd slice's views and
+  routed again in full (`make top-eco`, `runs/2026-12-25-top-eco.rst`). It
+  routes clean, and routing, LVS, crossings, gatesim, equiv, rtl and power
+  pass. Hold is met in func mode at every corner; shift mode misses hold by
+  0.9 ps at FF on one endpoint. Setup misses by 111.6 ps at SS (-169.5 ps
+  before the ECO), on the slices' inputs, whose setup the slice's own hold
+  buffers raised, on `host_rsp_ready` into the return mux's 256 enables, and
+  on the return mux's skid selects. Slews (39 pins at SS), the port
+  registers' spread (64.7 ps against 47.2 ps) and the clock-pin slew of one
+  gated branch (124.0 ps against 60 ps at TT) miss.
+- DRC: sign-off's drc on the top's GDS, merged with the renamed slice vias,
+  is in the record; its remaining rules sit on the edges of its 10 um
+  windows (see `signoff/pending`).
 - The top's static drop reads 3.98% on VDD and 3.77% on VSS in sign-off with
   the centred bump arrays, at u_slice4, since sign-off joins each slice's
   current to the middle column of its stripes (4.44% on the release top). The own spread check reads
   1.998% on VDD and 2.467% on VSS with the centred bump arrays, still over
   the 2.2% share on VSS.
-- The frozen slice misses setup by 62.8 ps at SS and hold by up to 41.8 ps,
-  its drop is 0.93% against 0.8%, and three pins miss the slew limit by
-  0.5 ps (`runs/2026-12-24-frozen-slice.rst`).
+- The slice now carries its routed hold ECO (`make slice-eco`,
+  `runs/2026-12-25-slice-eco-full.rst`): sign-off says OPEN, with hold met at
+  every corner (+15.0 / +11.6 / +4.7 ps), setup -104.6 ps at SS on input
+  paths through hold buffers, drop 0.92% against 0.8%, and four clock pins
+  0.6 ps over the 60 ps slew limit at TT.
 - Flat timing of the rebuilt top with its slices reads -304.5 ps of setup at
   SS, on paths from the top's registers into the slices' input buffers, and
   -108.6 ps of hold at FF, where a slice's registers are clocked about 200 ps
   after the top's launching registers. The slices' mean clock arrivals lie up
   to 120 ps apart, so the port registers of the whole block spread 113.8 ps
   from their mean.
-- The routed hold ECO of the slice now repairs hold on the extracted routing
-  (3,432 buffers, hold +13.9 / +12.6 / +8.0 ps at SS / TT / FF by the
-  session's estimate) and removes every signal wire for a full detailed
-  route (`make slice-eco`, then `make slice-eco-route`, about 29 GB;
-  `runs/2026-12-25-slice-eco-full.rst`). The route ran clean in 95 minutes,
-  and the session read hold +3.4 ps at FF and setup -93.1 ps at SS (-62.8 ps
-  before). The slice has not been finished or signed off from it.
 - The slice is 72,148 cells after synthesis against 22,000 planned; the top,
   at 38,064 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
