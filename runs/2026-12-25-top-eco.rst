@@ -158,3 +158,70 @@ exceptions and power (349.1 mW) pass; clock-pin slew at TT is 124.0 ps
 against 60 ps on 29 pins (the gated branch of ``u_fold_mux.u_breq_half1``);
 the drop is 4.01% on VDD and 3.79% on VSS at ``u_slice4``; levels reads the
 slice's report, which says OPEN.
+
+DRC
+---
+
+``signoff run signoff/spu_top.toml -j 7 --only drc`` on the GDS merged with
+the ECO'd slice's hand-off GDS (via cells renamed ``spu_slice_VIA_*``):
+63 min at 7 threads, 584 of the die's 2,920 windows, no judged marker;
+297,697 markers lie in 17 rules that stock blocks break too
+(V7.M8.AUX.2 72,758, V5.M6.AUX.2 69,815, V2.M3.AUX.2 35,412, V6.M7.AUX.2
+31,736, V4.M5.AUX.2 22,682, M1.S.2 20,816, LIG.S.4-5 20,202, M4.S.5 11,248,
+M5.S.5 6,574, V1.S.4 3,747, GATE.S.1 2,101 and six smaller). M5.AUX.3,
+which the rebuilt top's merged GDS broke 10,292 times in 73 windows, is
+gone. The deck's own window reports also hold GCUT.AUX.1, M4.W.5,
+V1.M2.EN.2, M2.A.1, M3.A.1, M3.W.1 and M2.W.1 markers on the windows'
+edges, which sign-off does not count; the same deck on flattened clips of
+20 and 28 um around four of them found none of those rules away from the
+clips' own edges (own diagnosis, not a check). The run's only failing item
+was the stale pending row, now removed. No drc run covers the other 2,336
+windows.
+
+Own checks
+----------
+
+``make -k checks`` on the sign-off layouts (the top's and the ECO'd
+slice's), 41 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func, SS
+     - FAIL: setup -622.5 ps (TNS -713.1 ns), hold -32.0 ps
+   * - flat timing, func, FF
+     - FAIL: setup -61.6 ps, hold -87.6 ps (TNS -6.47 ns)
+   * - flat timing, shift, SS / FF
+     - FAIL: setup +3,955.1 / +4,363.2 ps, hold -32.0 / -87.6 ps
+   * - port-register skew (flat), SS / FF
+     - FAIL: 121.0 / 100.7 ps from the mean (47.2 ps allowed)
+   * - drop spread, VDD / VSS
+     - FAIL: 2.518% (``input183``) / 3.022% (``clkbuf_leaf_84_clk_regs``)
+   * - SLVT share, slice / top
+     - PASS: 0% / 0% (28% allowed)
+   * - slice utilization
+     - PASS: 62.69% of the free area (52% to 68%)
+
+The flat setup miss runs from ``u_req_west.out_data[256]`` over the top's
+repeaters into ``u_slice0``'s input ``req_be[0]``, where the slice's hold
+buffer ``hold27351`` (HB4xp67) takes 899.7 ps with the top's long net
+driving it; the slice's slow view gives the same pin -111.6 ps. The flat
+hold miss runs from ``u_base_west.out_data[196]`` into ``u_slice3``'s
+``base_line_data[196]``: the slice's register is clocked 208 ps after the
+top's at FF. The slices' mean clock arrivals lie from 0.861 ns
+(``u_slice0``) to 1.028 ns (``u_slice3``) at SS; the top's tree allows for
+one insertion, the views', for all eight.
+
+Open
+----
+
+- Setup at SS: the slices' inputs (the slice's input hold buffers against
+  the top's nets; the slice's port budget and hold repair at its inputs
+  decide it), ``host_rsp_ready`` into 256 enables, and the return mux's
+  skid selects.
+- Hold: 0.9 ps at FF in shift mode on one endpoint; flat hold -87.6 ps at
+  FF from the slices' spread of clock arrivals.
+- Slews on 39 pins at SS; the port registers' spread; the clock-pin slew of
+  one gated branch at TT; drop at the slices.

@@ -236,6 +236,26 @@ Runs
      - 0
      - not run
      - as the frozen slice
+   * - ``runs/2026-12-25-slice-eco-full.rst``, finish and sign-off
+     - ``spu_slice``
+     - a02be97 (frozen)
+     - GDS, views, full sign-off (OPEN)
+     - -104.6 ps at SS
+     - -25.18 ns
+     - met at every corner (+4.7 ps at FF)
+     - 0
+     - 0 judged (20,991 stock markers)
+     - utilization 64.7% in sign-off
+   * - ``runs/2026-12-25-top-eco.rst``
+     - ``spu_top``
+     - 0f36f66
+     - routed ECO, full reroute, GDS, sign-off (drc in its own run)
+     - -111.6 ps at SS
+     - -23.00 ns
+     - met in func; -0.9 ps at FF in shift
+     - 0 (0 detailed-route violations after 17 iterations)
+     - 0 judged on 584 of 2,920 windows
+     - 1,608 cells new, moved or resized
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

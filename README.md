@@ -137,24 +137,26 @@ Each miss stands in `signoff/pending` with its figures.
   on the return mux's skid selects. Slews (39 pins at SS), the port
   registers' spread (64.7 ps against 47.2 ps) and the clock-pin slew of one
   gated branch (124.0 ps against 60 ps at TT) miss.
-- DRC: sign-off's drc on the top's GDS, merged with the renamed slice vias,
-  is in the record; its remaining rules sit on the edges of its 10 um
-  windows (see `signoff/pending`).
-- The top's static drop reads 3.98% on VDD and 3.77% on VSS in sign-off with
+- Sign-off's drc passes on the ECO'd top's GDS, merged with the slice's
+  renamed via cells: no judged marker on the 584 of the die's 2,920 windows
+  that it draws (297,697 markers in 17 rules that stock blocks break too).
+  No drc run covers the other windows.
+- The top's static drop reads 4.01% on VDD and 3.79% on VSS in sign-off with
   the centred bump arrays, at u_slice4, since sign-off joins each slice's
-  current to the middle column of its stripes (4.44% on the release top). The own spread check reads
-  1.998% on VDD and 2.467% on VSS with the centred bump arrays, still over
-  the 2.2% share on VSS.
+  current to the middle column of its stripes. The own spread check, with
+  each slice's current spread over its stripes, reads 2.518% on VDD and
+  3.022% on VSS against the 2.2% share.
 - The slice now carries its routed hold ECO (`make slice-eco`,
   `runs/2026-12-25-slice-eco-full.rst`): sign-off says OPEN, with hold met at
   every corner (+15.0 / +11.6 / +4.7 ps), setup -104.6 ps at SS on input
   paths through hold buffers, drop 0.92% against 0.8%, and four clock pins
   0.6 ps over the 60 ps slew limit at TT.
-- Flat timing of the rebuilt top with its slices reads -304.5 ps of setup at
-  SS, on paths from the top's registers into the slices' input buffers, and
-  -108.6 ps of hold at FF, where a slice's registers are clocked about 200 ps
-  after the top's launching registers. The slices' mean clock arrivals lie up
-  to 120 ps apart, so the port registers of the whole block spread 113.8 ps
-  from their mean.
+- Flat timing of the ECO'd top with its slices reads -622.5 ps of setup at
+  SS, where a slice's input hold buffer (HB4xp67) takes 900 ps behind the
+  top's long net, against -111.6 ps through the slice's view; and -87.6 ps
+  of hold at FF, where a slice's registers are clocked about 200 ps after
+  the top's launching registers. The slices' mean clock arrivals lie from
+  0.861 to 1.028 ns at SS, so the port registers of the whole block spread
+  121.0 ps from their mean.
 - The slice is 72,148 cells after synthesis against 22,000 planned; the top,
   at 38,064 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
