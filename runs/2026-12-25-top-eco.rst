@@ -97,6 +97,10 @@ Two faults on the way to GDS
   the 186 cells and 186 nets in ``5_route.odb`` and ``5_4_eco.odb`` to those
   names before the finish ran again.
 
+The layout picture is ``runs/pictures/spu_top_s9_eco.png``
+(``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py`` on
+``6_final.odb``).
+
 Sign-off
 --------
 

@@ -10,7 +10,7 @@ each) and a top level (`spu_top`).
 
 ![Routed spu_slice of the frozen RTL: pins on the north edge, delta macros in two columns, the index macro between them](runs/pictures/spu_slice_frozen_routed.png)
 
-![Routed spu_top on the frozen slice: eight slices around the spine and the centre column](runs/pictures/spu_top_s8_routed.png)
+![Routed spu_top after its ECO, on the ECO'd slice: eight slices around the spine and the centre column (runs/2026-12-25-top-eco.rst)](runs/pictures/spu_top_s9_eco.png)
 
 The design is **not signed off**. The open items are listed in
 `signoff/pending` and below.
