@@ -193,6 +193,10 @@ not sign-off figures.
 Finish, views and sign-off (2026-12-25, afternoon)
 --------------------------------------------------
 
+(``make slice-eco-route`` is now the second step of ``make slice-eco``,
+which reads ``5_3_fillcell.odb``, equal to the ``5_route.odb`` that this ECO
+read.)
+
 The routed database went through the flow's finish and GDS steps
 (``do-finish do-gds``, 3 min), the memory check, and
 ``make -o slice-final slice-final-views`` (three view sessions, one a

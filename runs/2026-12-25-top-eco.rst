@@ -12,7 +12,8 @@ of ``u_return_mux.u_host``, -44.9 ps; ``u_return_mux`` internal, -103.5 ps)
 and paths into the slices. The delay derates (5% each way) on the top's
 0.9 ns of clock insertion take about 90 ps of each port path's window at SS.
 
-This run repairs the routed top in place (``make top-eco``, with
+This run repairs the routed top in place (``make top-eco``, then a target
+of its own for the route, with
 ``flow/common/eco.tcl`` and the settings in ``flow/spu_top/config.mk``), in
 the rebuilt top's clone (``build/`` under ``/var/cache``), on the ECO'd
 slice (``runs/2026-12-25-slice-eco-full.rst``): its views, its GDS with
@@ -20,6 +21,10 @@ renamed via cells, and its sign-off report.
 
 ECO sessions
 ------------
+
+The sessions read ``5_route.odb``, which equalled ``5_3_fillcell.odb``
+byte for byte; the chain's ``make top-eco`` now reads the latter, so that a
+second run starts from the same database.
 
 Both sessions read the extracted routing (estimates from placement for the
 nets that the repairs change). The first loads SS, TT and FF; the control
@@ -69,7 +74,8 @@ repair.
 Detailed route
 --------------
 
-``make top-eco-route`` (``flow/common/eco_route.tcl``, 12 threads): 34,563 /
+``make top-eco-route`` (``flow/common/eco_route.tcl``, 12 threads; now the
+last step of ``make top-eco``): 34,563 /
 6,740 / 4,459 / 756 / 360 / 227 / 140 / 105 / 68 / 21 / 21 / 6 / 5 / 5 / 2 /
 2 / 0 violations in about 2 h, at up to 23.4 GB. The last iterations worked
 on two spots where the slices' fold data pins leave the spine's edges

@@ -53,7 +53,7 @@ export ECO_HOLD_MARGIN = 8
 export ECO_SLEW_MARGIN = 2
 # buffer for the endpoints that repair_timing leaves
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
-# every signal net routed again in make slice-eco-route
+# every signal net routed again in the second step of make slice-eco
 export ECO_ROUTE_MODE = full
 # bands mode: touched nets routed in bands, with held wires obstructed
 # within 5 um

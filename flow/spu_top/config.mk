@@ -124,7 +124,7 @@ export PRE_FINAL_REPORT_TCL = flow/spu_top/final_rows.tcl
 # the control clocks' hold paths, whose latency mixes the corners when more
 # are loaded, and keeps 300 ps of fast-corner setup as the slow corner's
 # stand-in; it then destroys every signal wire for a full route
-# (make top-eco-route).
+# (the last step of make top-eco).
 export ECO_TRIM_SLACK = 0
 export ECO_TRIM_PATTERN = hold*
 export ECO_TRIM_CELL = BUFx2_ASAP7_75t_R
