@@ -3,7 +3,10 @@
 #   ECO_STEM       stem of what is written (5_4_eco): STEM_placed.odb,
 #                  STEM_unrouted.odb, STEM.odb and the SPEF files
 #   ECO_STEPS      in this order: trim (hold buffers off the setup misses),
-#                  design (slew), setup, hold, mend (default design hold mend)
+#                  clocks (the design's ECO_CLOCKS_TCL), design (slew),
+#                  setup, hold, mend (default design hold mend)
+#   ECO_TNS_END_PERCENT  share of the setup misses that repair_timing takes
+#                  on (the flow's TNS_END_PERCENT otherwise)
 #   ECO_ROUTE_MODE full, bands, or placed (stop at STEM_placed.odb, for a
 #                  further session)
 #   ECO_SKIP_HOLD_CLOCKS  clocks whose hold paths this session leaves alone
@@ -13,7 +16,7 @@ set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_rout
 set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_4_eco"}]
 set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "design hold mend"}]
 foreach step $steps {
-  if {$step ni {trim design setup hold mend}} {
+  if {$step ni {trim clocks design setup hold mend}} {
     error "eco: unknown step $step in ECO_STEPS"
   }
 }
@@ -96,6 +99,15 @@ proc eco_extract {name} {
 }
 eco_extract ${stem}_before
 
+# Every net is estimated from placement and the routed ones then read back,
+# so that nets that a step added or changed keep an estimate of their wires.
+proc eco_parasitics_again {} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${::stem}_before.spef
+  }
+}
+
 proc eco_report {label} {
   puts "eco: timing $label"
   foreach corner $::env(CORNERS) {
@@ -144,10 +156,7 @@ if {"trim" in $steps} {
     [$block findInst $name] swapMaster $trim_master
   }
   # the nets are unchanged: the parasitics are set again as after extraction
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_before.spef
-  }
+  eco_parasitics_again
   eco_report trimmed
 }
 
@@ -163,12 +172,22 @@ if {$incremental} {
   global_route -start_incremental
 }
 
+# clock repairs of the design's own (ECO_CLOCKS_TCL)
+if {"clocks" in $steps} {
+  source $::env(ECO_CLOCKS_TCL)
+  eco_parasitics_again
+  eco_report clocks
+}
+
 # slew misses first, then setup, then hold
 if {"design" in $steps} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 }
 if {"setup" in $steps} {
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+  if {[info exists ::env(ECO_TNS_END_PERCENT)]} {
+    set ::env(TNS_END_PERCENT) $::env(ECO_TNS_END_PERCENT)
+  }
   repair_timing_helper -setup
   unset ::env(SETUP_SLACK_MARGIN)
   eco_report setup

@@ -72,16 +72,11 @@ proc split_candidates {limit leaf_limit} {
   return $found
 }
 
-set added 0
-for {set round 0} {$round < 2} {incr round} {
-  # Slews read pin by pin after insert_buffer were partly stale (those of
-  # the round before), so every delay is found again first.
-  estimate_parasitics -placement
-  sta::find_delays
-  set candidates [split_candidates $split_slew $split_leaf_slew]
-  if {[llength $candidates] == 0} {
-    break
-  }
+# One round: each candidate net is cut into groups, and each group away from
+# the driver gets a buffer of the given cell. Returns the number of buffers.
+proc split_nets {candidates span cell round} {
+  set block [ord::get_db_block]
+  set added 0
   foreach entry $candidates {
     lassign $entry net worst
     set name [$net getName]
@@ -97,7 +92,7 @@ for {set round 0} {$round < 2} {incr round} {
       }
       lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
     }
-    set groups [split_groups $loads $split_span]
+    set groups [split_groups $loads $span]
 
     # A net whose loads form one group gets a single buffer at their centre,
     # which moves the drive point next to them. A lone far load gets a
@@ -112,7 +107,7 @@ for {set round 0} {$round < 2} {incr round} {
         set cx [expr {($cx + $dx) / 2}]
         set cy [expr {($cy + $dy) / 2}]
       }
-      if {abs($cx - $dx) + abs($cy - $dy) < $split_span / 2} {
+      if {abs($cx - $dx) + abs($cy - $dy) < $span / 2} {
         continue
       }
       set location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
@@ -123,7 +118,7 @@ for {set round 0} {$round < 2} {incr round} {
           lappend where -net $name
         }
       }
-      set buffer [insert_buffer -buffer_cell $split_cell {*}$where -location $location \
+      set buffer [insert_buffer -buffer_cell $cell {*}$where -location $location \
         -buffer_name clksplit_$round -net_name ${name}_split$round]
       set inst [$block findInst [get_full_name $buffer]]
       [[$inst findITerm Y] getNet] setSigType CLOCK
@@ -132,6 +127,25 @@ for {set round 0} {$round < 2} {incr round} {
     incr added $number
     puts [format "clock split: %s %.1f ps, %d loads in %d groups, %d buffers" $name $worst [llength $loads] [llength $groups] $number]
   }
+  return $added
+}
+
+# The routed ECO (eco_clocks.tcl) sources this file for its procedures only.
+if {[info exists ::clock_split_procs_only] && $::clock_split_procs_only} {
+  return
+}
+
+set added 0
+for {set round 0} {$round < 2} {incr round} {
+  # Slews read pin by pin after insert_buffer were partly stale (those of
+  # the round before), so every delay is found again first.
+  estimate_parasitics -placement
+  sta::find_delays
+  set candidates [split_candidates $split_slew $split_leaf_slew]
+  if {[llength $candidates] == 0} {
+    break
+  }
+  incr added [split_nets $candidates $split_span $split_cell $round]
 }
 estimate_parasitics -placement
 sta::find_delays
