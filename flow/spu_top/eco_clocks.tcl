@@ -1,6 +1,11 @@
 # Clock repairs of the routed top (flow/common/eco.tcl, step 'clocks')
 #
-# 1. Slice clock pins. A slice's port registers are clocked
+# 1. Clock nets whose slowest load slew at SS exceeds ECO_CLOCK_SPLIT_SLEW_PS
+#    (ECO_CLOCK_SPLIT_LEAF_SLEW_PS on nets that reach a register or slice
+#    clock pin) are cut into groups no wider than ECO_CLOCK_SPLIT_SPAN_UM,
+#    each behind its own buffer, as after the tree (clock_split.tcl), here
+#    with the routed wires' slews.
+# 2. Slice clock pins. A slice's port registers are clocked
 #    ECO_SLICE_INSERTION_PS after its clk pin at SS, so the pin must be
 #    reached that much before the top's registers. On the top of
 #    2026-12-25 (runs/2026-12-25-top-eco.rst) the pins were reached from
@@ -13,15 +18,17 @@
 #    source is far; a buffer that is left without loads goes. The target is
 #    the median of the top's registers, which send to and take from the
 #    slices.
-# 2. Clock nets whose slowest load slew at SS exceeds ECO_CLOCK_SPLIT_SLEW_PS
-#    (ECO_CLOCK_SPLIT_LEAF_SLEW_PS on nets that reach a register or slice
-#    clock pin) are cut into groups no wider than ECO_CLOCK_SPLIT_SPAN_UM,
-#    each behind its own buffer, as after the tree (clock_split.tcl), here
-#    with the routed wires' slews.
 #
 # Slews and arrivals are the routed database's, with all corners loaded; the
-# late arrival of the rising edge is the slow corner's.
+# late arrival of the rising edge is the slow corner's. New clock nets are
+# estimated with the wire RC of ECO_CLOCK_WIRE_LAYER, since the router takes
+# nets that reach clock pins down to M2 and M3 like signals. A source net
+# that gains a feed keeps its routed parasitics in the session, which lack
+# the new branch, so that branch is timed with no wire: in the first trial
+# (runs/2026-12-25-top-eco-clocks.rst) the slices' pins came out 60 to
+# 116 ps later once routed than in the session.
 set block [ord::get_db_block]
+set_wire_rc -clock -layer $::env(ECO_CLOCK_WIRE_LAYER)
 set clock_cell $::env(ECO_CLOCK_CELL)
 set clock_master [[ord::get_db] findMaster $clock_cell]
 if {$clock_master eq "NULL"} {
@@ -46,6 +53,29 @@ proc eco_location {inst} {
 # A path query on a vertex does not start the search by itself.
 sta::worst_slack_cmd max
 
+# 1. long clock nets first, so that the slices' sources below are chosen on
+# the split tree
+set ::clock_split_procs_only 1
+source $::env(CLOCK_SPLIT_TCL)
+set ::clock_split_procs_only 0
+# The second round halves the span, for nets whose loads formed one group
+# next to the driver in the first.
+set added 0
+set span $::env(ECO_CLOCK_SPLIT_SPAN_UM)
+for {set round 0} {$round < 2} {incr round} {
+  sta::find_delays
+  set candidates [split_candidates $::env(ECO_CLOCK_SPLIT_SLEW_PS) $::env(ECO_CLOCK_SPLIT_LEAF_SLEW_PS)]
+  if {[llength $candidates] == 0} {
+    break
+  }
+  incr added [split_nets $candidates [ord::microns_to_dbu $span] $clock_cell eco$round]
+  set span [expr {$span / 2.0}]
+}
+puts "eco clocks: $added clock split buffers"
+eco_parasitics_again
+sta::worst_slack_cmd max
+
+# 2. slice clock pins
 # nets of the ungated clk tree: from the clock port through buffers only
 set tree {}
 set queue [list [$block findNet $::env(ECO_SLICE_CLOCK_ROOT)]]
@@ -212,24 +242,6 @@ puts "eco clocks: $moved slice clock pins moved"
 # finds inconsistent (EST-0104): the parasitics are set up again first.
 eco_parasitics_again
 
-# 2. long clock nets
-set ::clock_split_procs_only 1
-source $::env(CLOCK_SPLIT_TCL)
-set ::clock_split_procs_only 0
-# The second round halves the span, for nets whose loads formed one group
-# next to the driver in the first.
-set added 0
-set span $::env(ECO_CLOCK_SPLIT_SPAN_UM)
-for {set round 0} {$round < 2} {incr round} {
-  sta::find_delays
-  set candidates [split_candidates $::env(ECO_CLOCK_SPLIT_SLEW_PS) $::env(ECO_CLOCK_SPLIT_LEAF_SLEW_PS)]
-  if {[llength $candidates] == 0} {
-    break
-  }
-  incr added [split_nets $candidates [ord::microns_to_dbu $span] $clock_cell eco$round]
-  set span [expr {$span / 2.0}]
-}
-puts "eco clocks: $added clock split buffers"
 sta::find_delays
 sta::worst_slack_cmd max
 foreach inst [$block getInsts] {

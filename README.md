@@ -119,7 +119,7 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: hold; top: hold buffers off the setup misses, slews, setup, hold, and the control clocks' hold at the fast corner alone), then its full detailed route (about 29 GB for the slice, 26 GB for the top); part of the chain to GDS |
+| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: hold; top: hold buffers off the setup misses, long clock nets split and a buffer of its own at each slice's clock pin, slews, setup, hold, and the control clocks' hold at the fast corner alone), then its full detailed route (about 29 GB for the slice, 26 GB for the top); part of the chain to GDS |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
