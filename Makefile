@@ -264,7 +264,7 @@ top-eco: top-route
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco1 CORNERS="slow typical fast" \
-	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_4_eco1 ECO_STEPS="trim clocks design setup hold mend" \
+	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_4_eco1 ECO_STEPS="trim design setup hold mend" \
 	  ECO_ROUTE_MODE=placed ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_GLOBAL_ROUTE=full
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 CORNERS=fast \
 	  ECO_SOURCE=5_4_eco1_placed.odb ECO_STEM=5_4_eco ECO_STEPS="hold mend" ECO_ROUTE_MODE=full \

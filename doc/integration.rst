@@ -151,19 +151,24 @@ controller keep these rules, which the interface description states in full.
 Sign-off status
 ===============
 
-No level has passed sign-off yet, and the figures in these notes are budgets
-or estimates until one full run passes at both levels. The run table in
-``runs/`` records what was run and what failed. At first synthesis:
+No level has passed sign-off yet. The run table in ``runs/`` records what
+was run and what failed, and ``signoff/pending`` lists every miss with its
+figures. On the latest layouts of both levels, the ECO'd slice
+(``runs/2026-12-25-slice-eco-full.rst``) and the top after its routed ECO
+(``runs/2026-12-25-top-eco.rst``):
 
-* the slice has 74,035 cells, above the sign-off cell limit of 66,000,
-* the slice's placed timing misses at SS, with the worst paths from the
-  input buffer head through the issue decision to the response slots and the
-  fold-line buffers, and with logic between some slice inputs and their first
-  registers,
-* the top has not completed placement with the synthesized slice, so the
-  centre column's register placement, the bus hops and the top's timing, IR
-  drop and power are not checked,
-* no testbench run returns from shift mode.
+* both levels route clean, and routing, LVS, crossings, gatesim, equiv and
+  rtl pass at each; the slice's drc passes, and the top's passes on the 584
+  of its 2,920 windows that the run drew,
+* the slice misses setup by 104.6 ps at SS on input paths through its hold
+  buffers, and meets hold at every corner; the top misses setup by
+  111.6 ps at SS and meets hold in func mode,
+* static drop misses at both levels (slice 0.92% against 0.8%, top 4.01%
+  against 2.2% at the slices),
+* the slice is 72,148 cells after synthesis against 22,000 planned, and the
+  top 38,064 against 15,000,
+* the slices' inputs are held to no slew limit at the top, since their
+  views carry none.
 
 Besides the sign-off command, ``make checks`` runs the project's own checks on
 the sign-off layouts of both levels. The top is timed flat with its eight
@@ -174,4 +179,5 @@ ceiling of 68% of the free core area. The clock insertion at the port
 registers of both levels is read flat from the top's clock port, and every
 such register must lie within 5% of the period or 30 ps, whichever is larger,
 of their common mean, because each level counts its port budgets from its own
-mean arrival. These checks have not yet run on routed layouts.
+mean arrival. These checks run on the routed layouts of both levels; their
+latest figures are in ``runs/2026-12-25-top-eco.rst``.

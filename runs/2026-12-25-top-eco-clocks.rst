@@ -173,5 +173,136 @@ routing did not keep. The session's wire estimate for new clock nets was
 also M5's (``flow/common/rc.tcl``), while the router takes nets that reach
 clock pins down to M2 and M3.
 
+Own checks of the first trial (``make -k checks`` on its sign-off layout
+and the ECO'd slice's, 55 min beside the second trial's ECO; the last
+sessions read the top's SDCs without the slew line, which enters none of
+these figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - first ECO
+     - first trial of the clock step
+   * - flat timing, func, SS
+     - setup -622.5 ps (TNS -713.1 ns), hold -32.0 ps
+     - setup -340.4 ps (TNS -492.9 ns, ``u_slice2``'s ``fold_valid`` into
+       ``u_fold_mux.u_fold_pair1``), hold -30.9 ps
+   * - flat timing, func, FF
+     - setup -61.6 ps, hold -87.6 ps
+     - setup +93.7 ps, hold -77.8 ps (the sign-off miss on
+       ``event_q[13]``'s scan input)
+   * - flat timing, shift, SS / FF
+     - hold -32.0 / -87.6 ps
+     - setup +3,978.7 / +4,383.6 ps, hold -30.9 / -77.8 ps
+   * - port-register skew (flat), SS / FF
+     - 121.0 / 100.7 ps
+     - 113.2 / 90.2 ps
+   * - slices' mean register arrival at SS
+     - 0.861 to 1.028 ns
+     - 0.887 to 0.941 ns, ``u_slice7`` 1.025 ns; the top's port
+       registers 0.886 ns
+   * - drop spread, VDD / VSS
+     - 2.518% / 3.022%
+     - 2.493% / 2.719%
+   * - SLVT share, slice utilization
+     - 0% / 0%, 62.69%
+     - 0% / 0%, 62.69%
+
+The slew limit at the slices' pins took flat setup at SS from -622.5 to
+-340.4 ps and at FF from -61.6 to +93.7 ps, and the slice feeds took the
+slices' clock spread from 167 to 54 ps (``u_slice7`` aside) and the flat
+hold miss between top and slices away; sign-off through the views saw
+none of that and read the repairs' misses instead. A drc run on this GDS
+was stopped unfinished after 81 min, to free its threads for the second
+trial's route.
+
 Since sign-off read worse on setup, hold, slews and port skew, this trial
 is not the landed top.
+
+Second trial
+------------
+
+Changes (commit f4cf524): the top's SDCs and the ECO's margins as in the
+first ECO (no slew limit on the design, setup to 10 ps on the worst 5%,
+slews 20% under the limit); in the clock step, the clock nets are split
+first and the slices' sources chosen on the split tree, and new clock nets
+are estimated on M3. The run repeats ``make top-eco`` from
+``5_3_fillcell.odb``, route at 14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (first session)
+     - Result
+   * - before, trim
+     - as in the first trial: setup -140.4 ps at SS, TNS -13.12 ns after
+       the trim
+   * - clocks: split nets
+     - 44 buffers in two rounds (``clknet_leaf_8_clk`` 261.3 ps at SS, the
+       slices' leaf nets ``clknet_leaf_15_clk`` and ``clknet_leaf_16_clk``
+       among them)
+   * - clocks: slice pins
+     - median 922.5 ps, target 626.5 ps; after the split six slices lay
+       within 15 ps (617.5 to 627.4 ps) and were kept; ``u_slice0``
+       (569.6 ps) fed from ``delaynet_133_clk`` over 108 um, 624.4 ps
+       estimated, 575.3 ps in the session; ``u_slice6`` (579.3 ps) from
+       ``clknet_leaf_14_clk`` over 89 um, 626.1 ps estimated, 590.5 ps in
+       the session
+   * - after the clock step
+     - setup -135.0 ps at SS (TNS -12.02 ns), hold -49.5 ps at FF (TNS
+       -6.04 ns)
+   * - slews, setup (5%), hold, pin buffers
+     - 532 buffers for 990 slew misses; setup -34.5 ps at SS, TNS
+       -6.98 ns; hold -0.45 ps at FF; 1,870 cells new, moved or resized
+
+The session's 575.3 ps at ``u_slice0`` against 624.4 ps estimated is the
+missing source branch of the first trial again: 108 um of wire added 6 ps.
+
+Detailed route: 34,522 / 6,771 / 4,258 / 728 / 262 / 179 / 143 / 86 / 78 /
+22 / 21 / 8 / 7 / 7 / 0 violations in 15 iterations, 1 h 44 min at 14
+threads beside the first trial's checks and drc, 25.4 GB at the peak.
+
+Sign-off (the same partial run, ``build/signoff/spu_top`` of the clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - spu_top
+     - first ECO
+     - second trial
+   * - func setup SS
+     - -111.6 ps (939 endpoints, -23.00 ns)
+     - -130.5 ps (1,147 endpoints, -33.87 ns), ``u_return_mux.u_half0``'s
+       skid valid into its ``out_data[28]``
+   * - func hold SS / TT / FF
+     - +17.0 / +9.1 / +2.5 ps
+     - -22.3 / -22.5 / -21.8 ps (34 endpoints at FF, ``scan_in`` into the
+       register file's scan inputs)
+   * - shift hold SS / TT / FF
+     - +2.2 / +2.8 / -0.9 ps
+     - -1.0 / -2.6 / -14.6 ps
+   * - slew over 0.32 ns at SS / TT / FF
+     - 39 / 8 / 4 pins
+     - 143 / 21 / 3 pins (worst ``_31868_/A`` 0.6945 ns)
+   * - capacitance
+     - pass
+     - 5 pins over 23.04 fF (``hold41807/Y`` 29.6 fF)
+
+Sign-off read worse than after the first ECO on setup, hold and slews, so
+the second trial is not the landed top either, and the clock step is kept
+out of ``make top-eco`` (``flow/spu_top/config.mk``). In all three ECO
+runs the full reroute took setup at SS 77 to 145 ps below the session's
+estimate and left 39 to 168 pins over the slew limit that the session had
+repaired.
+
+Open
+----
+
+- A source net that gains a feed must be timed with its new branch in the
+  session: its SPEF entry should be left out when the routed parasitics are
+  read back, so that placement estimates it whole.
+- The slew limit at the slices' pins belongs in the repairs before routing
+  of the next rebuild (``signoff/pending``, ``slice_pin_slew``).
+- The landed top stays the first ECO's (``runs/2026-12-25-top-eco.rst``),
+  which ``make top-eco`` gives again.

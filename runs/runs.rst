@@ -256,6 +256,28 @@ Runs
      - 0 (0 detailed-route violations after 17 iterations)
      - 0 judged on 584 of 2,920 windows
      - 1,608 cells new, moved or resized
+   * - ``runs/2026-12-25-top-eco-clocks.rst``, first trial
+     - ``spu_top``
+     - 0f36f66
+     - routed ECO with the clock step and the slew limit on every pin, full
+       reroute, GDS, sign-off (drc stopped unfinished)
+     - -175.6 ps at SS
+     - -80.4 ns
+     - -77.8 ps at FF (340 endpoints)
+     - 0 (0 detailed-route violations after 7 iterations)
+     - not judged
+     - 8,925 cells new, moved or resized; not landed
+   * - ``runs/2026-12-25-top-eco-clocks.rst``, second trial
+     - ``spu_top``
+     - 0f36f66
+     - routed ECO with the clock step (splits first), full reroute, GDS,
+       sign-off
+     - -130.5 ps at SS
+     - -33.87 ns
+     - -21.8 ps at FF (34 endpoints)
+     - 0 (0 detailed-route violations after 15 iterations)
+     - not judged
+     - 1,870 cells new, moved or resized; not landed
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

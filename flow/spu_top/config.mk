@@ -119,8 +119,8 @@ export PRE_FINAL_REPORT_TCL = flow/spu_top/final_rows.tcl
 # loads all three corners: hold buffers on the worst path of each setup miss
 # at SS become plain BUFx2 (the two-corner hold pass after global routing put
 # 275 ps of them on host inputs that needed 13 ps at FF; rebuilt top of
-# 2026-12-25), then the clock step below, slews, setup to 10 ps and hold to
-# 8 ps, with the control clocks' hold paths left out. The second, at the fast corner alone, repairs
+# 2026-12-25), then slews, setup to 10 ps and hold to 8 ps, with the control
+# clocks' hold paths left out. The second, at the fast corner alone, repairs
 # the control clocks' hold paths, whose latency mixes the corners when more
 # are loaded, and keeps 300 ps of fast-corner setup as the slow corner's
 # stand-in; it then destroys every signal wire for a full route
@@ -130,19 +130,19 @@ export ECO_TRIM_PATTERN = hold*
 export ECO_TRIM_CELL = BUFx2_ASAP7_75t_R
 export ECO_SETUP_MARGIN = 10
 export ECO_SLEW_MARGIN = 20
-# clock step (flow/spu_top/eco_clocks.tcl): clock nets over 100 ps of slew
-# at SS, or 70 ps where they reach clock pins of registers or slices, are
-# split into groups of 60 um, then 30 um (the sign-off limit is 60 ps at TT,
-# about 78 ps at SS); then each slice's clock pin is fed by a buffer of its
-# own, or a chain of them every 150 um, so that its port registers, 296 ps
-# behind the pin at SS (u_slice0 in the flat check of the ECO of
-# 2026-12-25: 0.861 ns against 0.565 ns at its pin), meet the median of the
-# top's registers. New clock nets are estimated on M3, since the router
-# takes nets that reach clock pins down to M2 and M3. In the step's first
-# trial (runs/2026-12-25-top-eco-clocks.rst) the slices' pins came out 60 to
-# 116 ps later once routed than in the session, whose source nets kept the
-# routed parasitics without their new branch, and sign-off read worse than
-# before the step.
+# The clock step (flow/spu_top/eco_clocks.tcl) is not in make top-eco: in
+# both of its trials (runs/2026-12-25-top-eco-clocks.rst) sign-off read
+# worse than after the ECO without it. A source net that gains a feed keeps
+# its routed parasitics in the session, without the new branch, so the
+# repairs were made against clock arrivals that the routing did not keep.
+# Its settings: clock nets over 100 ps of slew at SS, or 70 ps where they
+# reach clock pins of registers or slices, are split into groups of 60 um,
+# then 30 um; then each slice's clock pin is fed by a buffer of its own, or
+# a chain of them every 150 um, so that its port registers, 296 ps behind
+# the pin at SS (u_slice0 in the flat check of the ECO of 2026-12-25:
+# 0.861 ns against 0.565 ns at its pin), meet the median of the top's
+# registers; new clock nets are estimated on M3, since the router takes
+# nets that reach clock pins down to M2 and M3.
 export ECO_CLOCKS_TCL = flow/spu_top/eco_clocks.tcl
 export ECO_CLOCK_CELL = BUFx12_ASAP7_75t_L
 export ECO_CLOCK_WIRE_LAYER = M3

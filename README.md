@@ -119,7 +119,7 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: hold; top: hold buffers off the setup misses, long clock nets split and a buffer of its own at each slice's clock pin, slews, setup, hold, and the control clocks' hold at the fast corner alone), then its full detailed route (about 29 GB for the slice, 26 GB for the top); part of the chain to GDS |
+| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: hold; top: hold buffers off the setup misses, slews, setup, hold, and the control clocks' hold at the fast corner alone; a clock step, `flow/spu_top/eco_clocks.tcl`, is kept out of the chain after two trials), then its full detailed route (about 29 GB for the slice, 26 GB for the top); part of the chain to GDS |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
@@ -158,5 +158,17 @@ Each miss stands in `signoff/pending` with its figures.
   the top's launching registers. The slices' mean clock arrivals lie from
   0.861 to 1.028 ns at SS, so the port registers of the whole block spread
   121.0 ps from their mean.
+- Two trials of a clock step in the top's ECO (`flow/spu_top/eco_clocks.tcl`,
+  `runs/2026-12-25-top-eco-clocks.rst`) fed each late slice's clock pin
+  from the tree by a buffer of its own and split the clock nets with slow
+  slews. The first, with the 320 ps slew limit set on every pin, took flat
+  setup at SS from -622.5 to -340.4 ps and the slices' clock spread from
+  167 to 54 ps (one slice aside), but sign-off read worse (setup -175.6 ps,
+  hold -77.8 ps at FF, 168 slew pins), since the session timed the new
+  feeds without the wire from their source nets. The second, without the
+  slew limit and with the nets split first, read setup -130.5 ps and hold
+  -21.8 ps at FF. Neither is the landed top, and the step is kept out of
+  `make top-eco`. The slices' inputs are held to no slew limit
+  (`signoff/pending`, `slice_pin_slew`).
 - The slice is 72,148 cells after synthesis against 22,000 planned; the top,
   at 38,064 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
