@@ -261,7 +261,9 @@ missing source branch of the first trial again: 108 um of wire added 6 ps.
 
 Detailed route: 34,522 / 6,771 / 4,258 / 728 / 262 / 179 / 143 / 86 / 78 /
 22 / 21 / 8 / 7 / 7 / 0 violations in 15 iterations, 1 h 44 min at 14
-threads beside the first trial's checks and drc, 25.4 GB at the peak.
+threads beside the first trial's checks and drc, 25.4 GB at the peak. A
+drc run on its GDS was stopped after 11 minutes, unfinished, to free
+threads for a CI run.
 
 Sign-off (the same partial run, ``build/signoff/spu_top`` of the clone):
 
@@ -288,9 +290,27 @@ Sign-off (the same partial run, ``build/signoff/spu_top`` of the clone):
    * - capacitance
      - pass
      - 5 pins over 23.04 fF (``hold41807/Y`` 29.6 fF)
+   * - port-register skew SS
+     - 64.7 ps (2 registers)
+     - 72.2 ps (77 registers)
+   * - clock-pin slew at TT
+     - 124.0 ps (29 pins)
+     - 70.5 ps (1 pin, ``u_req_centre.out_data[294]``)
+   * - drop VDD / VSS
+     - 4.01% / 3.79%
+     - 4.01% / 3.79%
+   * - flat timing, func, SS (own check)
+     - setup -622.5 ps, hold -32.0 ps
+     - setup -563.0 ps, hold +11.2 ps
+   * - flat timing, func, FF (own check)
+     - setup -61.6 ps, hold -87.6 ps
+     - setup -31.2 ps, hold -17.5 ps
 
-Sign-off read worse than after the first ECO on setup, hold and slews, so
-the second trial is not the landed top either, and the clock step is kept
+The own checks above ran beside the sign-off (``make flat-timing-slow-func
+flat-timing-fast-func``); flat timing shows what the slice feeds are worth
+(flat hold at FF from -87.6 to -17.5 ps), and the missing slew limit keeps
+flat setup at SS near -563 ps. Sign-off read worse than after the first ECO
+on setup, hold and slews, so the second trial is not the landed top either, and the clock step is kept
 out of ``make top-eco`` (``flow/spu_top/config.mk``). In all three ECO
 runs the full reroute took setup at SS 77 to 145 ps below the session's
 estimate and left 39 to 168 pins over the slew limit that the session had

@@ -167,7 +167,8 @@ Each miss stands in `signoff/pending` with its figures.
   hold -77.8 ps at FF, 168 slew pins), since the session timed the new
   feeds without the wire from their source nets. The second, without the
   slew limit and with the nets split first, read setup -130.5 ps and hold
-  -21.8 ps at FF. Neither is the landed top, and the step is kept out of
+  -21.8 ps at FF in sign-off, and flat hold -17.5 ps at FF against -87.6 ps.
+  Neither is the landed top, and the step is kept out of
   `make top-eco`. The slices' inputs are held to no slew limit
   (`signoff/pending`, `slice_pin_slew`).
 - The slice is 72,148 cells after synthesis against 22,000 planned; the top,
