@@ -35,11 +35,13 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
 # slice port budgets: the top's bus stage takes 60% of the period less setup
-# uncertainty from its launch register to the slice pin
+# uncertainty from its launch register to the slice pin, and inputs change no
+# earlier than 25 ps after the mean arrival (the launch register's least
+# clock-to-output at FF is 27.6 ps)
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5492]
+input_ns = [0.025, 0.5492]
 output_ns = [0.0, 0.5492]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0

@@ -51,6 +51,19 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # to 7 ps, and the repair's own nets are timed by wire load until then.
 export ECO_HOLD_MARGIN = 8
 export ECO_SLEW_MARGIN = 2
+# With inputs held 25 ps after the edge, the hold buffers that the tree and
+# global-route repairs put on input paths for a budget of 0 are partly spare.
+# Those on setup paths under 40 ps at SS become plain BUFx2, setup is then
+# repaired to 30 ps over every miss (the last full reroute cost 30 ps at SS),
+# and hold repair puts back what the fast corner needs.
+export ECO_STEPS = trim design setup hold mend
+export ECO_TRIM_SLACK = 40
+export ECO_TRIM_PATTERN = hold*
+export ECO_TRIM_CELL = BUFx2_ASAP7_75t_R
+export ECO_SETUP_MARGIN = 30
+export ECO_TNS_END_PERCENT = 100
+# hold buffers leave 20 ps of setup at the corners loaded
+export ECO_HOLD_SETUP_MARGIN = 20
 # buffer for the endpoints that repair_timing leaves
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 # every signal net routed again in the second step of make slice-eco
