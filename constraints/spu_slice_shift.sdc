@@ -37,50 +37,54 @@ set_load 5 [all_outputs]
 set bus_budget [expr {0.6 * (10000 - 28)}]
 set outside [at_mean_arrival clk]
 
+# Inputs change no earlier than 25 ps after the edge, as in functional mode,
+# since the same registers launch them.
+set input_hold 25
+
 # reset
 set_input_delay {*}$outside -max $bus_budget [get_ports rst]
-set_input_delay {*}$outside -min 0 [get_ports rst]
+set_input_delay {*}$outside -min $input_hold [get_ports rst]
 
 # request beats
 set_input_delay {*}$outside -max $bus_budget [get_ports req_* -filter "direction == input"]
-set_input_delay {*}$outside -min 0 [get_ports req_* -filter "direction == input"]
+set_input_delay {*}$outside -min $input_hold [get_ports req_* -filter "direction == input"]
 set_output_delay {*}$outside -max $bus_budget [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
 # retire tokens
 set_input_delay {*}$outside -max $bus_budget [get_ports tok_* -filter "direction == input"]
-set_input_delay {*}$outside -min 0 [get_ports tok_* -filter "direction == input"]
+set_input_delay {*}$outside -min $input_hold [get_ports tok_* -filter "direction == input"]
 
 # responses
 set_output_delay {*}$outside -max $bus_budget [get_ports {rsp_valid rsp_op rsp_tag* rsp_last rsp_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_op rsp_tag* rsp_last rsp_data*}]
 set_input_delay {*}$outside -max $bus_budget [get_ports rsp_ready]
-set_input_delay {*}$outside -min 0 [get_ports rsp_ready]
+set_input_delay {*}$outside -min $input_hold [get_ports rsp_ready]
 
 # base requests
 set_output_delay {*}$outside -max $bus_budget [get_ports {breq_valid breq_slot* breq_line*}]
 set_output_delay {*}$outside -min 0 [get_ports {breq_valid breq_slot* breq_line*}]
 set_input_delay {*}$outside -max $bus_budget [get_ports breq_ready]
-set_input_delay {*}$outside -min 0 [get_ports breq_ready]
+set_input_delay {*}$outside -min $input_hold [get_ports breq_ready]
 
 # base lines
 set_input_delay {*}$outside -max $bus_budget [get_ports base_* -filter "direction == input"]
-set_input_delay {*}$outside -min 0 [get_ports base_* -filter "direction == input"]
+set_input_delay {*}$outside -min $input_hold [get_ports base_* -filter "direction == input"]
 
 # fold lines
 set_output_delay {*}$outside -max $bus_budget [get_ports {fold_valid fold_slot* fold_line* fold_last fold_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {fold_valid fold_slot* fold_line* fold_last fold_data*}]
 set_input_delay {*}$outside -max $bus_budget [get_ports fold_ready]
-set_input_delay {*}$outside -min 0 [get_ports fold_ready]
+set_input_delay {*}$outside -min $input_hold [get_ports fold_ready]
 
 # configuration and statistics
 set_input_delay {*}$outside -max $bus_budget [get_ports cfg_*]
-set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_input_delay {*}$outside -min $input_hold [get_ports cfg_*]
 set_output_delay {*}$outside -max $bus_budget [get_ports stat_*]
 set_output_delay {*}$outside -min 0 [get_ports stat_*]
 
 # scan ports
 set_input_delay {*}$outside -max $bus_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min $input_hold [get_ports scan_in*]
 set_output_delay {*}$outside -max $bus_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

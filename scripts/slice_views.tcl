@@ -16,8 +16,11 @@ if {$routed} {
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 if {$stage >= 6} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # extract_parasitics fills the database but annotates no net for the
+  # timer, so views written after it had no wire delay (the routed slice's
+  # port registers 198 ps behind its clock pin at SS in the view, 355 ps
+  # with its parasitics); the flow's final SPEF is read instead
+  read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
   estimate_parasitics -placement
 }

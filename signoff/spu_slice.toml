@@ -49,7 +49,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.983]
+input_ns = [0.025, 5.983]
 output_ns = [0.0, 5.983]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
