@@ -246,6 +246,17 @@ Runs
      - 0
      - 0 judged (20,991 stock markers)
      - utilization 64.7% in sign-off
+   * - ``runs/2026-12-26-slice-input-budget.rst``
+     - ``spu_slice``
+     - a02be97 (frozen)
+     - routed setup and hold ECO with a 25 ps input hold budget, full
+       reroute, GDS, views with parasitics, full sign-off (OPEN)
+     - -4.0 ps at SS
+     - -0.005 ns
+     - met at every corner in both modes (+3.4 ps at FF)
+     - 0 (0 detailed-route violations after 7 iterations)
+     - 0 judged (20,844 stock markers)
+     - utilization 64.6% in sign-off; 2,948 hold buffers added
    * - ``runs/2026-12-25-top-eco.rst``
      - ``spu_top``
      - 0f36f66
