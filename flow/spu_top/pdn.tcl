@@ -15,9 +15,52 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# The spine's cells reach the stacks along 18 nm rails, and with straps
+# 10.8 um apart the rails and the stacks gave most of their drop. M7 is
+# 0.544 um wide at most (its width table), so the straps stand 7.2 um apart
+# instead. The offset keeps every pair clear of the slices' centre straps.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 7.2 -offset 6.342 \
+  -starts_with GROUND
+
+# slice centre straps
+# Sign-off draws each slice's current at the middle of its M6 stripes. Two
+# straps of each net stand over that column, so the current enters M7 within
+# 0.34 um instead of running along the stripes to the regular straps.
+set block [ord::get_db_block]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "spu_slice"} {
+    set box [$inst getBBox]
+    lappend centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+foreach centre [lsort -unique -real $centres] {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 1.344 \
+    -offset [format %.3f [expr {$centre - $core_left - 1.008}]] -number_of_straps 2 \
+    -starts_with GROUND
+}
+
+# mesh
+# The bumps stand 50 um apart on each rail, the VSS array half a pitch from
+# the VDD array (scripts/ir_sources.tcl). At a 10 um pitch a strap of each
+# net runs under every bump site of its rail, so no bump is moved off its
+# site. M8 is at its 2.0 um maximum width.
+set die [$block getDieArea]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set bump_pitch 50.0
+foreach axis {x y} {
+  set span [ord::dbu_to_microns [expr {$axis eq "x" ? [$die dx] : [$die dy]}]]
+  set sites [expr {int(floor(($span - $bump_pitch / 2) / $bump_pitch)) + 1}]
+  set bump_origin($axis) [expr {($span - ($sites - 1) * $bump_pitch - $bump_pitch / 2) / 2}]
+}
+# VSS straps first, 5 um before the VDD straps
+set m8_offset [expr {fmod($bump_origin(y) + 5.0 - $core_bottom, 10.0)}]
+set m9_offset [expr {fmod($bump_origin(x) + 5.0 - $core_left, 10.0)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 \
+  -offset [format %.3f $m8_offset] -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 1.8 -pitch 10.0 \
+  -offset [format %.3f $m9_offset] -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 # The stacks' default V6 arrays stand 34 nm apart, against the 45 nm that the
 # rules need (V6.S.1-2-3, 86,636 markers in the release run's top), so V6 is
