@@ -223,9 +223,9 @@ Not run
 
 - No sign-off run, route or DRC of the new grid. M9 at 3.2 um has no
   width limit in the technology LEF, and M8 at 2.0 um sits at its limit.
-  The V7 and V8 arrays on the wider straps, the stacks under the added M7 straps and the
-  slices' M3 pins at the spine's edges are unchecked until the rebuilt top
-  is routed.
+  The V7 and V8 arrays on the wider straps, the stacks under the added M7
+  straps and the slices' M3 pins at the spine's edges are unchecked until
+  the rebuilt top is routed.
 - All figures are estimates on the placed database with the landed run's
   power. The rebuilt top's placement and power will differ.
 - ``scripts/ir_sources.tcl`` keeps its 21.6 um strap pitch setting. The
