@@ -37,6 +37,13 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# slew limit
+# The slices' views carry no slew limit on their inputs, so the kit's 320 ps
+# is set on the whole design, and the repairs from placement on hold it at the
+# slices' pins too (0.78 ns at u_slice0/req_be[0] at SS on the top of
+# 2026-12-25, where the slice's first cell then took 900 ps in flat timing).
+set_max_transition 320 [current_design]
+
 set core_side [at_mean_arrival clk]
 
 # scan chains
