@@ -2,9 +2,11 @@
 # 1. the memories' clock pins join the leaf net of the nearest register that
 #    shared their clock net before the tree (cts_pre.tcl);
 # 2. long clock nets are split (CLOCK_SPLIT_TCL) and the clock gates aligned;
-# 3. the constraints are read again with the tree built, so that the port
+# 3. the slices' clock pins get feeds of their own (SLICE_CLOCK_TCL), timed
+#    against the registers' arrivals once these are settled;
+# 4. the constraints are read again with the tree built, so that the port
 #    budgets count from the clocks' mean arrival at the registers;
-# 4. timing is repaired and the cells legalized.
+# 5. timing is repaired and the cells legalized.
 global memory_clock_pins
 set block [ord::get_db_block]
 foreach entry $memory_clock_pins {
@@ -48,6 +50,9 @@ if {[info exists ::env(CLOCK_GATE_ALIGN)]} {
 }
 if {[info exists ::env(CLOCK_GATE_BALANCE)]} {
   source flow/common/gate_balance.tcl
+}
+if {[info exists ::env(SLICE_CLOCK_TCL)]} {
+  source $::env(SLICE_CLOCK_TCL)
 }
 
 set ::clock_tree_built 1

@@ -36,6 +36,29 @@ foreach inst [$block getInsts] {
 }
 puts "memory clocks: [llength $memory_clock_pins] memory clock pins held off the tree"
 
+# Slice clock pins before the clock tree
+# The tree builder gave the hardened slices a macro tree of their own, which
+# reached their pins 565 to 675 ps at SS, so the slices' registers were
+# clocked up to 150 ps after the top's. Their clock pins are taken off the
+# net here, the tree is built for the registers alone, and each pin gets a
+# feed of its own after the tree (slice_clocks.tcl).
+global slice_clock_pins
+set slice_clock_pins {}
+if {[info exists ::env(SLICE_CLOCK_TCL)]} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $::env(SLICE_CLOCK_PATTERN) [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm $::env(SLICE_CLOCK_PIN)]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "slice clocks: [$inst getName] has no clock pin on a net"
+    }
+    lappend slice_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  puts "slice clocks: [llength $slice_clock_pins] slice clock pins held off the tree"
+}
+
 if {[info exists ::env(ICG_GROUP_SIZE)] && $::env(ICG_GROUP_SIZE) > 0} {
   source flow/common/icg_split.tcl
 }

@@ -92,6 +92,28 @@ export CLOCK_SPLIT_TCL = flow/spu_top/clock_split.tcl
 export CLOCK_SPLIT_SLEW_PS = 150
 export CLOCK_SPLIT_LEAF_SLEW_PS = 100
 export CLOCK_SPLIT_SPAN_UM = 120
+# The slices' clock pins are held off the tree, which then serves the
+# registers alone, and each pin is fed after the gate hooks by a chain of
+# its own from the ungated tree (slice_clocks.tcl). The insertion to the
+# slice's port registers is their mean late arrival at SS (early at FF)
+# behind the pin, from the routed slice's own parasitics with 30 ps (20 ps)
+# of slew at the pin. The view's clock tree paths (161 to 267 ps at SS)
+# miss it by about 100 ps.
+export SLICE_CLOCK_TCL = flow/spu_top/slice_clocks.tcl
+export SLICE_CLOCK_PATTERN = u_slice*
+export SLICE_CLOCK_PIN = clk
+export SLICE_CLOCK_ROOT = clk
+export SLICE_CLOCK_INSERTION_SLOW_PS = 383
+export SLICE_CLOCK_INSERTION_FAST_PS = 193
+export SLICE_CLOCK_TOLERANCE_PS = 15
+export SLICE_CLOCK_STAGE_UM = 150
+export SLICE_CLOCK_REACH_UM = 600
+export SLICE_CLOCK_ROUNDS = 4
+export SLICE_CLOCK_MAX_PADDING = 3
+# first estimate of a chain stage at SS: the buffer, and the wire after it
+# as a distributed line on M5 (0.5 r c per um squared)
+export SLICE_CLOCK_CELL_PS = 44
+export SLICE_CLOCK_WIRE_PS_UM2 = 0.0017
 # Only setup is repaired in the tree step, up to the worst 5% of endpoints;
 # hold follows in a session of the fast corner (make top-cts). With both
 # corners loaded, hold repair stopped at the buffer limit (RSZ-0060, 11,016

@@ -1,0 +1,258 @@
+# Slice clock feeds after the tree (POST_CTS_TCL, after the gate hooks)
+# The slices' clock pins were held off the tree (cts_pre.tcl). A slice's port
+# registers are clocked SLICE_CLOCK_INSERTION_SLOW_PS after its pin at SS
+# (late arrival, from the routed slice's own parasitics), so each pin is fed
+# to arrive that much before the median of the top's registers. Each slice
+# gets a chain of its own from a net of the ungated tree: the first buffer
+# next to a pin of the source net, so that the source net gains little wire,
+# the last in front of the slice's pin, and buffers in between at most
+# SLICE_CLOCK_STAGE_UM apart. The arrival is measured with the chain in place
+# and the choice corrected until every pin lies within
+# SLICE_CLOCK_TOLERANCE_PS of its target.
+global slice_clock_pins
+set block [ord::get_db_block]
+set slice_cell [lindex $::env(CTS_BUF_LIST) 0]
+set ::slice_master [[ord::get_db] findMaster $slice_cell]
+set ::slice_stage_dbu [ord::microns_to_dbu $::env(SLICE_CLOCK_STAGE_UM)]
+set reach_dbu [ord::microns_to_dbu $::env(SLICE_CLOCK_REACH_UM)]
+set tolerance $::env(SLICE_CLOCK_TOLERANCE_PS)
+set slice_gap [ord::microns_to_dbu 3]
+# A buffer this close to the source net's pin drives the slice pin alone.
+set ::slice_near_dbu [ord::microns_to_dbu 20]
+
+proc slice_median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# the top's registers: late rising arrival at SS and early at FF
+proc slice_register_medians {} {
+  set late {}
+  set early {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match *DF* [$master getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend late $arrival
+      lappend early [get_property $pin arrival_min_rise]
+    }
+  }
+  return [list [llength $late] [slice_median $late] [slice_median $early]]
+}
+
+# Attach points: every pin of the ungated tree of SLICE_CLOCK_ROOT (the
+# clock port's net and the nets behind buffers only), with its late arrival.
+# Gated nets and the feeds themselves are left out.
+proc slice_attach_points {} {
+  set block [ord::get_db_block]
+  set points {}
+  set queue [list [$block findNet $::env(SLICE_CLOCK_ROOT)]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+      } elseif {[string match BUF* [[$inst getMaster] getName]] && ![string match slice_clk_* [$inst getName]]} {
+        set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+      } else {
+        continue
+      }
+      if {$arrival eq ""} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [$inst getLocation] x y
+      }
+      lappend points [list $net $arrival $x $y]
+    }
+  }
+  return $points
+}
+
+# A chain's buffers from the attach point to the slice's pin: one beside a
+# near source, else one at each end and more every stage_dbu between them.
+# Padding buffers stand at the pin's end.
+proc slice_chain_places {sx sy px py padding} {
+  set distance [expr {abs($sx - $px) + abs($sy - $py)}]
+  set places {}
+  if {$distance <= $::slice_near_dbu} {
+    lappend places [list $px $py]
+  } else {
+    set legs [expr {max(1, int(ceil(double($distance) / $::slice_stage_dbu)))}]
+    for {set index 0} {$index <= $legs} {incr index} {
+      lappend places [list [expr {round($sx + ($px - $sx) * double($index) / $legs)}] \
+        [expr {round($sy + ($py - $sy) * double($index) / $legs)}]]
+    }
+  }
+  for {set index 0} {$index < $padding} {incr index} {
+    lappend places [list $px $py]
+  }
+  return $places
+}
+
+# Estimate of the pin's late arrival at SS behind a chain: a buffer stage of
+# SLICE_CLOCK_CELL_PS and the wire after it as a distributed line on the
+# clock layer. The correction of each round is added per slice.
+proc slice_chain_estimate {arrival places px py} {
+  set estimate $arrival
+  set count [llength $places]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $places $index] x y
+    if {$index + 1 < $count} {
+      lassign [lindex $places [expr {$index + 1}]] nx ny
+    } else {
+      set nx $px
+      set ny $py
+    }
+    set length [ord::dbu_to_microns [expr {abs($nx - $x) + abs($ny - $y)}]]
+    set estimate [expr {$estimate + $::env(SLICE_CLOCK_CELL_PS) + $::env(SLICE_CLOCK_WIRE_PS_UM2) * $length * $length}]
+  }
+  return $estimate
+}
+
+proc slice_remove_chain {name iterm} {
+  set block [ord::get_db_block]
+  set prefix [string map {. _ / _} "slice_clk_${name}_"]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}* [$inst getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net $nets {
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc slice_build_chain {name iterm source places round} {
+  set block [ord::get_db_block]
+  set prefix [string map {. _ / _} "slice_clk_${name}_"]
+  set feed $source
+  set index 0
+  foreach place $places {
+    set buffer [odb::dbInst_create $block $::slice_master ${prefix}${round}_$index]
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${prefix}${round}_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set feed $net
+    incr index
+  }
+  $iterm connect $feed
+}
+
+# slices, their pins and the spot in front of each pin
+set slices {}
+foreach entry $slice_clock_pins {
+  lassign $entry name old_net
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $::env(SLICE_CLOCK_PIN)]
+  lassign [$iterm getAvgXY] found px py
+  if {!$found} {
+    error "slice clocks: $name/$::env(SLICE_CLOCK_PIN) has no shape"
+  }
+  set box [$inst getBBox]
+  if {abs($py - [$box yMax]) < abs($py - [$box yMin])} {
+    set py [expr {[$box yMax] + $slice_gap}]
+  } else {
+    set py [expr {[$box yMin] - $slice_gap}]
+  }
+  dict set slices $name [list $iterm $px $py]
+}
+
+estimate_parasitics -placement
+lassign [slice_register_medians] count median_late median_early
+set target [expr {$median_late - $::env(SLICE_CLOCK_INSERTION_SLOW_PS)}]
+puts [format "slice clocks: %d registers, median %.1f ps at SS, slice pin target %.1f ps" $count $median_late $target]
+set points [slice_attach_points]
+
+# choice, build, measure and correct
+set correction [dict create]
+set chosen [dict create]
+set pending [dict keys $slices]
+for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0} {incr round} {
+  foreach name $pending {
+    lassign [dict get $slices $name] iterm px py
+    set bias [expr {[dict exists $correction $name] ? [dict get $correction $name] : 0.0}]
+    set best ""
+    foreach point $points {
+      lassign $point net arrival sx sy
+      if {abs($sx - $px) + abs($sy - $py) > $reach_dbu || $arrival > $target} {
+        continue
+      }
+      for {set padding 0} {$padding <= $::env(SLICE_CLOCK_MAX_PADDING)} {incr padding} {
+        set places [slice_chain_places $sx $sy $px $py $padding]
+        set estimate [slice_chain_estimate $arrival $places $px $py]
+        # Each buffer costs 2 ps of the score, so a short chain wins a tie.
+        set score [expr {abs($estimate + $bias - $target) + 2.0 * [llength $places]}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+          set distance [ord::dbu_to_microns [expr {abs($sx - $px) + abs($sy - $py)}]]
+          set best [list $score $net $places $estimate $arrival $distance]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "slice clocks: no tree pin within reach of $name"
+    }
+    lassign $best score net places estimate source_arrival distance
+    slice_remove_chain $name $iterm
+    slice_build_chain $name $iterm $net $places $round
+    dict set chosen $name [list $net [llength $places] $estimate $source_arrival $distance]
+  }
+
+  estimate_parasitics -placement
+  sta::find_delays
+  set pending {}
+  # Loads on the upper tree nets move the registers, so the target is
+  # measured again every round.
+  lassign [slice_register_medians] count median_late median_early
+  set target [expr {$median_late - $::env(SLICE_CLOCK_INSERTION_SLOW_PS)}]
+  foreach name [dict keys $slices] {
+    lassign [dict get $chosen $name] net stages estimate source_arrival distance
+    set arrival [get_property [sta::find_pin $name/$::env(SLICE_CLOCK_PIN)] arrival_max_rise]
+    dict set correction $name [expr {$arrival - $estimate}]
+    set state kept
+    if {abs($arrival - $target) > $tolerance} {
+      lappend pending $name
+      set state again
+    }
+    puts [format "slice clocks: round %d %s from %s (%.1f ps, %.0f um) by %d %s, %.1f ps (estimate %.1f, target %.1f), %s" \
+      $round $name [$net getName] $source_arrival $distance $stages $slice_cell $arrival $estimate $target $state]
+  }
+}
+
+set fast_target [expr {$median_early - $::env(SLICE_CLOCK_INSERTION_FAST_PS)}]
+foreach name [dict keys $slices] {
+  set pin [sta::find_pin $name/$::env(SLICE_CLOCK_PIN)]
+  puts [format "slice clocks: %s at %.1f ps at SS (target %.1f), %.1f ps at FF (target %.1f), slew %.1f ps" $name \
+    [get_property $pin arrival_max_rise] $target [get_property $pin arrival_min_rise] $fast_target \
+    [get_property $pin slew_max]]
+}
+if {[llength $pending] > 0} {
+  puts "slice clocks: [llength $pending] pins outside $tolerance ps of the target: $pending"
+}
