@@ -108,8 +108,9 @@ export SLICE_CLOCK_INSERTION_FAST_PS = 193
 export SLICE_CLOCK_TOLERANCE_PS = 15
 export SLICE_CLOCK_STAGE_UM = 150
 export SLICE_CLOCK_REACH_UM = 600
-export SLICE_CLOCK_ROUNDS = 4
+export SLICE_CLOCK_ROUNDS = 6
 export SLICE_CLOCK_MAX_PADDING = 3
+export SLICE_CLOCK_ROOT_DELAYS = 4
 # first estimate of a chain stage at SS: the buffer, and the wire after it
 # as a distributed line on M5 (0.5 r c per um squared)
 export SLICE_CLOCK_CELL_PS = 44

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 set slice_cell [lindex $::env(CTS_BUF_LIST) 0]
 set ::slice_master [[ord::get_db] findMaster $slice_cell]
 set ::slice_stage_dbu [ord::microns_to_dbu $::env(SLICE_CLOCK_STAGE_UM)]
-set reach_dbu [ord::microns_to_dbu $::env(SLICE_CLOCK_REACH_UM)]
+set ::slice_reach_dbu [ord::microns_to_dbu $::env(SLICE_CLOCK_REACH_UM)]
 set tolerance $::env(SLICE_CLOCK_TOLERANCE_PS)
 set slice_gap [ord::microns_to_dbu 3]
 # A buffer this close to the source net's pin drives the slice pin alone.
@@ -166,6 +166,60 @@ proc slice_build_chain {name iterm source places round} {
   $iterm connect $feed
 }
 
+# the best estimate a slice can reach with no padding, from any attach point
+proc slice_earliest {points px py bias target} {
+  set earliest ""
+  foreach point $points {
+    lassign $point net arrival sx sy
+    if {abs($sx - $px) + abs($sy - $py) > $::slice_reach_dbu || $arrival > $target} {
+      continue
+    }
+    set estimate [expr {[slice_chain_estimate $arrival [slice_chain_places $sx $sy $px $py 0] $px $py] + $bias}]
+    if {$earliest eq "" || $estimate < $earliest} {
+      set earliest $estimate
+    }
+  }
+  return $earliest
+}
+
+# The net where the tree parts: from the clock port down through buffers
+# while a net has one load other than the feeds.
+proc slice_tree_top {} {
+  set block [ord::get_db_block]
+  set net [$block findNet $::env(SLICE_CLOCK_ROOT)]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match slice_clk_* [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return [list $net $loads]
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+}
+
+# one delay buffer between the tree's top net and all of its loads but the
+# feeds
+proc slice_root_delay {index} {
+  set block [ord::get_db_block]
+  lassign [slice_tree_top] net loads
+  set buffer [odb::dbInst_create $block $::slice_master slice_root_delay_$index]
+  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block slice_root_delay_${index}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return [$net getName]
+}
+
 # slices, their pins and the spot in front of each pin
 set slices {}
 foreach entry $slice_clock_pins {
@@ -194,6 +248,7 @@ set points [slice_attach_points]
 # choice, build, measure and correct
 set correction [dict create]
 set chosen [dict create]
+set root_delays 0
 set pending [dict keys $slices]
 for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0} {incr round} {
   foreach name $pending {
@@ -202,7 +257,7 @@ for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0
     set best ""
     foreach point $points {
       lassign $point net arrival sx sy
-      if {abs($sx - $px) + abs($sy - $py) > $reach_dbu || $arrival > $target} {
+      if {abs($sx - $px) + abs($sy - $py) > $::slice_reach_dbu || $arrival > $target} {
         continue
       }
       for {set padding 0} {$padding <= $::env(SLICE_CLOCK_MAX_PADDING)} {incr padding} {
@@ -243,6 +298,40 @@ for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0
     }
     puts [format "slice clocks: round %d %s from %s (%.1f ps, %.0f um) by %d %s, %.1f ps (estimate %.1f, target %.1f), %s" \
       $round $name [$net getName] $source_arrival $distance $stages $slice_cell $arrival $estimate $target $state]
+  }
+  set points [slice_attach_points]
+
+  # The clock port is on the west edge, and a slice at the east end may be
+  # reached after its target even from the port's own net. The tree below
+  # the net where it parts is then delayed, which moves every register of
+  # the top and leaves the feeds taken above it where they are.
+  set worst ""
+  foreach name $pending {
+    lassign [dict get $slices $name] iterm px py
+    set earliest [slice_earliest $points $px $py [dict get $correction $name] $target]
+    if {$earliest ne "" && $earliest - $target > $tolerance && ($worst eq "" || $earliest > $worst)} {
+      set worst $earliest
+    }
+  }
+  while {$worst ne "" && $worst - $target > $tolerance / 2.0 && $root_delays < $::env(SLICE_CLOCK_ROOT_DELAYS)} {
+    set top [slice_root_delay $root_delays]
+    incr root_delays
+    estimate_parasitics -placement
+    sta::find_delays
+    lassign [slice_register_medians] count median_late median_early
+    set target [expr {$median_late - $::env(SLICE_CLOCK_INSERTION_SLOW_PS)}]
+    puts [format "slice clocks: delay buffer %d below %s, registers' median %.1f ps, target %.1f ps, earliest late slice %.1f ps" \
+      $root_delays $top $median_late $target $worst]
+  }
+  if {$root_delays > 0} {
+    set points [slice_attach_points]
+    set pending {}
+    foreach name [dict keys $slices] {
+      set arrival [get_property [sta::find_pin $name/$::env(SLICE_CLOCK_PIN)] arrival_max_rise]
+      if {abs($arrival - $target) > $tolerance} {
+        lappend pending $name
+      }
+    }
   }
 }
 
