@@ -51,6 +51,12 @@ if {[info exists ::env(CLOCK_GATE_ALIGN)]} {
 if {[info exists ::env(CLOCK_GATE_BALANCE)]} {
   source flow/common/gate_balance.tcl
 }
+# The gate hooks can move a gate's clock pin onto a far net (the control
+# gate read 146 ps of slew at TT on a register tree net 155 um away once the
+# slices had left the tree), so long nets are split once more.
+if {[info exists ::env(CLOCK_SPLIT_TCL)]} {
+  source $::env(CLOCK_SPLIT_TCL)
+}
 if {[info exists ::env(SLICE_CLOCK_TCL)]} {
   source $::env(SLICE_CLOCK_TCL)
 }
