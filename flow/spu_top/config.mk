@@ -94,17 +94,17 @@ export CLOCK_SPLIT_LEAF_SLEW_PS = 100
 export CLOCK_SPLIT_SPAN_UM = 120
 # The slices' clock pins are held off the tree, which then serves the
 # registers alone, and each pin is fed after the gate hooks by a chain of
-# its own from the ungated tree (slice_clocks.tcl). The insertion to the
-# slice's port registers is their mean late arrival at SS (early at FF)
-# behind the pin, from the routed slice's own parasitics with 30 ps (20 ps)
-# of slew at the pin. The view's clock tree paths (161 to 267 ps at SS)
-# miss it by about 100 ps.
+# its own from the ungated tree (slice_clocks.tcl). The insertion behind the
+# pin is read from the slice's views, the midpoint of their clock tree paths
+# (214 ps at SS), so that the tree agrees with the timing that the flow and
+# sign-off read through them. The routed slice's own parasitics put its port
+# registers 383 ps (late) behind the pin at SS and 193 ps (early) at FF, since
+# the views lack the slice's wires; SLICE_CLOCK_INSERTION_SLOW_PS and
+# SLICE_CLOCK_INSERTION_FAST_PS override the views.
 export SLICE_CLOCK_TCL = flow/spu_top/slice_clocks.tcl
 export SLICE_CLOCK_PATTERN = u_slice*
 export SLICE_CLOCK_PIN = clk
 export SLICE_CLOCK_ROOT = clk
-export SLICE_CLOCK_INSERTION_SLOW_PS = 383
-export SLICE_CLOCK_INSERTION_FAST_PS = 193
 export SLICE_CLOCK_TOLERANCE_PS = 15
 export SLICE_CLOCK_STAGE_UM = 150
 export SLICE_CLOCK_REACH_UM = 600

@@ -1,11 +1,10 @@
 # Slice clock feeds after the tree (POST_CTS_TCL, after the gate hooks)
-# The slices' clock pins were held off the tree (cts_pre.tcl). A slice's port
-# registers are clocked SLICE_CLOCK_INSERTION_SLOW_PS after its pin at SS
-# (late arrival, from the routed slice's own parasitics), so each pin is fed
-# to arrive that much before the median of the top's registers. Each slice
-# gets a chain of its own from a net of the ungated tree: the first buffer
-# next to a pin of the source net, so that the source net gains little wire,
-# the last in front of the slice's pin, and buffers in between at most
+# The slices' clock pins were held off the tree (cts_pre.tcl). Each pin is
+# fed to arrive the slice's insertion ahead of the median late arrival of the
+# top's registers at SS, so that the slice's registers are clocked with the
+# top's. Each slice gets a chain of its own from a pin of the ungated tree:
+# the first buffer beside that pin, so that the source net gains little wire,
+# the last in front of the slice's pin, and others at most
 # SLICE_CLOCK_STAGE_UM apart. The arrival is measured with the chain in place
 # and the choice corrected until every pin lies within
 # SLICE_CLOCK_TOLERANCE_PS of its target.
@@ -19,6 +18,32 @@ set tolerance $::env(SLICE_CLOCK_TOLERANCE_PS)
 set slice_gap [ord::microns_to_dbu 3]
 # A buffer this close to the source net's pin drives the slice pin alone.
 set ::slice_near_dbu [ord::microns_to_dbu 20]
+
+# Insertion behind a slice's pin, in ps: SLICE_CLOCK_INSERTION_<CORNER>_PS
+# where set, else the midpoint of the clock tree paths (rising) in the view
+# of that corner, which the flow and sign-off time the slice with.
+proc slice_insertion {master corner} {
+  set name SLICE_CLOCK_INSERTION_[string toupper $corner]_PS
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  set variable [string toupper $corner]_LIB_FILES
+  set path [lsearch -inline -glob $::env($variable) *${master}_$corner.lib]
+  if {$path eq ""} {
+    error "slice clocks: no $corner view of $master in $variable"
+  }
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$::env(SLICE_CLOCK_PIN)\")" $text]
+  set section [string range $text $start [expr {$start + 2000}]]
+  if {$start < 0 ||
+      ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $section -> low] ||
+      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $section -> high]} {
+    error "slice clocks: no clock tree paths on $::env(SLICE_CLOCK_PIN) in $path"
+  }
+  return [expr {($low + $high) / 2.0}]
+}
 
 proc slice_median {values} {
   set sorted [lsort -real $values]
@@ -239,10 +264,14 @@ foreach entry $slice_clock_pins {
   dict set slices $name [list $iterm $px $py]
 }
 
+set slice_master_name [[[$block findInst [lindex $slice_clock_pins 0 0]] getMaster] getName]
+set slow_insertion [slice_insertion $slice_master_name slow]
+set fast_insertion [slice_insertion $slice_master_name fast]
 estimate_parasitics -placement
 lassign [slice_register_medians] count median_late median_early
-set target [expr {$median_late - $::env(SLICE_CLOCK_INSERTION_SLOW_PS)}]
-puts [format "slice clocks: %d registers, median %.1f ps at SS, slice pin target %.1f ps" $count $median_late $target]
+set target [expr {$median_late - $slow_insertion}]
+puts [format "slice clocks: %d registers, median %.1f ps at SS, insertion %.1f ps, slice pin target %.1f ps" \
+  $count $median_late $slow_insertion $target]
 set points [slice_attach_points]
 
 # choice, build, measure and correct
@@ -286,7 +315,7 @@ for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0
   # Loads on the upper tree nets move the registers, so the target is
   # measured again every round.
   lassign [slice_register_medians] count median_late median_early
-  set target [expr {$median_late - $::env(SLICE_CLOCK_INSERTION_SLOW_PS)}]
+  set target [expr {$median_late - $slow_insertion}]
   foreach name [dict keys $slices] {
     lassign [dict get $chosen $name] net stages estimate source_arrival distance
     set arrival [get_property [sta::find_pin $name/$::env(SLICE_CLOCK_PIN)] arrival_max_rise]
@@ -319,7 +348,7 @@ for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0
     estimate_parasitics -placement
     sta::find_delays
     lassign [slice_register_medians] count median_late median_early
-    set target [expr {$median_late - $::env(SLICE_CLOCK_INSERTION_SLOW_PS)}]
+    set target [expr {$median_late - $slow_insertion}]
     puts [format "slice clocks: delay buffer %d below %s, registers' median %.1f ps, target %.1f ps, earliest late slice %.1f ps" \
       $root_delays $top $median_late $target $worst]
   }
@@ -335,7 +364,7 @@ for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0
   }
 }
 
-set fast_target [expr {$median_early - $::env(SLICE_CLOCK_INSERTION_FAST_PS)}]
+set fast_target [expr {$median_early - $fast_insertion}]
 foreach name [dict keys $slices] {
   set pin [sta::find_pin $name/$::env(SLICE_CLOCK_PIN)]
   puts [format "slice clocks: %s at %.1f ps at SS (target %.1f), %.1f ps at FF (target %.1f), slew %.1f ps" $name \
