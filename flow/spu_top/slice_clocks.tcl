@@ -112,8 +112,8 @@ proc slice_attach_points {} {
 }
 
 # A chain's buffers from the attach point to the slice's pin: one beside a
-# near source, else one at each end and more every stage_dbu between them.
-# Padding buffers stand at the pin's end.
+# near source, else one at each end and others at most SLICE_CLOCK_STAGE_UM
+# apart. Padding buffers stand at the pin's end.
 proc slice_chain_places {sx sy px py padding} {
   set distance [expr {abs($sx - $px) + abs($sy - $py)}]
   set places {}
