@@ -134,7 +134,7 @@ proc slice_chain_places {sx sy px py padding} {
 
 # Estimate of the pin's late arrival at SS behind a chain: a buffer stage of
 # SLICE_CLOCK_CELL_PS and the wire after it as a distributed line on the
-# clock layer. The correction of each round is added per slice.
+# clock layer. The slice's mean correction is added by the caller.
 proc slice_chain_estimate {arrival places px py} {
   set estimate $arrival
   set count [llength $places]
@@ -274,15 +274,25 @@ puts [format "slice clocks: %d registers, median %.1f ps at SS, insertion %.1f p
   $count $median_late $slow_insertion $target]
 set points [slice_attach_points]
 
-# choice, build, measure and correct
+# Choice, build, measure and correct. A chain that was measured once is
+# timed again by its measured delay behind the source. Otherwise the estimate
+# takes the mean of the slice's corrections so far, since the last one alone
+# made neighbouring slices trade sources round after round. The last round
+# chooses among measured chains only.
 set correction [dict create]
+set measured [dict create]
 set chosen [dict create]
 set root_delays 0
 set pending [dict keys $slices]
 for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0} {incr round} {
   foreach name $pending {
     lassign [dict get $slices $name] iterm px py
-    set bias [expr {[dict exists $correction $name] ? [dict get $correction $name] : 0.0}]
+    set bias 0.0
+    if {[dict exists $correction $name]} {
+      set errors [dict get $correction $name]
+      set bias [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+    }
+    set last [expr {$round == $::env(SLICE_CLOCK_ROUNDS) - 1}]
     set best ""
     foreach point $points {
       lassign $point net arrival sx sy
@@ -291,22 +301,31 @@ for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0
       }
       for {set padding 0} {$padding <= $::env(SLICE_CLOCK_MAX_PADDING)} {incr padding} {
         set places [slice_chain_places $sx $sy $px $py $padding]
-        set estimate [slice_chain_estimate $arrival $places $px $py]
+        set key [list $name [$net getName] $sx $sy $padding]
+        if {[dict exists $measured $key]} {
+          set estimate [expr {$arrival + [dict get $measured $key]}]
+          set expected $estimate
+        } elseif {$last} {
+          continue
+        } else {
+          set estimate [slice_chain_estimate $arrival $places $px $py]
+          set expected [expr {$estimate + $bias}]
+        }
         # Each buffer costs 2 ps of the score, so a short chain wins a tie.
-        set score [expr {abs($estimate + $bias - $target) + 2.0 * [llength $places]}]
+        set score [expr {abs($expected - $target) + 2.0 * [llength $places]}]
         if {$best eq "" || $score < [lindex $best 0]} {
           set distance [ord::dbu_to_microns [expr {abs($sx - $px) + abs($sy - $py)}]]
-          set best [list $score $net $places $estimate $arrival $distance]
+          set best [list $score $net $places $estimate $arrival $distance $key]
         }
       }
     }
     if {$best eq ""} {
       error "slice clocks: no tree pin within reach of $name"
     }
-    lassign $best score net places estimate source_arrival distance
+    lassign $best score net places estimate source_arrival distance key
     slice_remove_chain $name $iterm
     slice_build_chain $name $iterm $net $places $round
-    dict set chosen $name [list $net [llength $places] $estimate $source_arrival $distance]
+    dict set chosen $name [list $net [llength $places] $estimate $source_arrival $distance $key]
   }
 
   estimate_parasitics -placement
@@ -317,9 +336,12 @@ for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0
   lassign [slice_register_medians] count median_late median_early
   set target [expr {$median_late - $slow_insertion}]
   foreach name [dict keys $slices] {
-    lassign [dict get $chosen $name] net stages estimate source_arrival distance
+    lassign [dict get $chosen $name] net stages estimate source_arrival distance key
     set arrival [get_property [sta::find_pin $name/$::env(SLICE_CLOCK_PIN)] arrival_max_rise]
-    dict set correction $name [expr {$arrival - $estimate}]
+    if {![dict exists $measured $key]} {
+      dict lappend correction $name [expr {$arrival - $estimate}]
+    }
+    dict set measured $key [expr {$arrival - $source_arrival}]
     set state kept
     if {abs($arrival - $target) > $tolerance} {
       lappend pending $name
@@ -337,7 +359,9 @@ for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0
   set worst ""
   foreach name $pending {
     lassign [dict get $slices $name] iterm px py
-    set earliest [slice_earliest $points $px $py [dict get $correction $name] $target]
+    set errors [dict get $correction $name]
+    set bias [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+    set earliest [slice_earliest $points $px $py $bias $target]
     if {$earliest ne "" && $earliest - $target > $tolerance && ($worst eq "" || $earliest > $worst)} {
       set worst $earliest
     }
