@@ -59,7 +59,8 @@ clock tree paths, 214.0 ps at SS), so that the tree agrees with the views;
   214.0 ps from the views).
 
 Run A needed three delay buffers at the tree's top (70 ps at SS) to bring
-``u_slice5`` (598 um from the port's first buffer) in. Run B needed none.
+the east pair in, whose chains run 520 and 540 um from the port's buffers.
+Run B needed none.
 
 Results at the tree step
 ------------------------
@@ -138,7 +139,7 @@ and run A, and with the views' for run B.
      - +5.7
 
 Against the views' insertion the landed top's slices were 56 to 139 ps
-early at SS. Run A's east pair hangs on chains of 540 and 598 um, mostly
+early at SS. Run A's east pair hangs on chains of 520 and 540 um, mostly
 wire, which does not speed up at FF as the tree's buffers do.
 
 .. list-table:: Clocks and timing at the tree step
@@ -189,11 +190,159 @@ the views' doing: they put the slices' registers 158 ps early at SS and
 are the clone ``u_fold_mux.u_base_gate.u_cell_split5`` on ``net29116`` (75
 ps) and ``u_fold_mux.u_breq_half1.u_out_gate.u_cell`` (62 ps).
 
+Committed setting
+-----------------
+
+Runs A and B corrected each estimate by the slice's last error. With the
+214.0 ps read from the views, ``u_slice1`` and ``u_slice3`` then traded
+sources for all six rounds and ended 55 and 18 ps off. The step now times a
+chain it has measured by its measured delay, a new one by the slice's mean
+error, and the last round chooses among measured chains only. Run C, with
+the committed files and nothing set on the command line, settled in three
+rounds.
+
+.. list-table:: Run C at the tree step, error against the target (ps)
+   :header-rows: 1
+
+   * - Slice
+     - SS
+     - FF
+     - slew at TT
+   * - ``u_slice0``
+     - +11.8
+     - +6.9
+     - 12.0
+   * - ``u_slice1``
+     - +11.7
+     - +6.8
+     - 12.0
+   * - ``u_slice2``
+     - -5.0
+     - -1.5
+     - 13.0
+   * - ``u_slice3``
+     - -13.8
+     - -8.7
+     - 11.9
+   * - ``u_slice4``
+     - -13.8
+     - -4.7
+     - 13.1
+   * - ``u_slice5``
+     - -9.5
+     - +5.1
+     - 13.3
+   * - ``u_slice6``
+     - -12.1
+     - -14.9
+     - 9.8
+   * - ``u_slice7``
+     - -4.5
+     - +17.3
+     - 13.4
+
+The errors count the views' insertion. After the step's repair setup read
+-13.4 ps (203 endpoints, -0.67 ns) with both corners; alone, SS setup read
+-17.7 ps (-2.58 ns) and FF hold -102.3 ps (-84.7 ns). The top's port
+registers spread 77.3 ps at SS and 61.5 ps at FF.
+
+Results at global routing
+-------------------------
+
+Run B went on through the fast-corner hold pass and ``do-5_1_grt`` (global
+route without overflow, 2.07 m of wire, then ``grt_repair.tcl``). It is
+compared with the landed top's ``5_1_grt_base.odb`` (global route and its
+repair, before the hold passes after it). The sessions estimate from the
+global routes, one corner each.
+
+.. list-table:: Slice clock pins at global routing, error against the target (ps)
+   :header-rows: 1
+
+   * - Slice
+     - landed, SS
+     - B, SS
+     - landed, FF
+     - B, FF
+   * - ``u_slice0``
+     - +11.8
+     - -12.4
+     - +19.6
+     - -8.7
+   * - ``u_slice1``
+     - +54.8
+     - -19.3
+     - +33.8
+     - -12.3
+   * - ``u_slice2``
+     - +61.9
+     - -30.9
+     - +58.6
+     - -18.1
+   * - ``u_slice3``
+     - +93.4
+     - -32.0
+     - +89.4
+     - -18.9
+   * - ``u_slice4``
+     - +59.7
+     - -38.7
+     - +34.8
+     - -20.9
+   * - ``u_slice5``
+     - +88.8
+     - +8.5
+     - +84.0
+     - +23.4
+   * - ``u_slice6``
+     - +29.9
+     - -29.8
+     - +25.0
+     - -29.0
+   * - ``u_slice7``
+     - +100.4
+     - +12.2
+     - +95.7
+     - +27.7
+
+The landed top's errors count the slice's own insertion, run B's the
+views'. The global routes slow the register tree more than the
+chains: the top's registers' median moved from 720.7 to 846.8 ps at SS, so
+the other six chains come out 12 to 39 ps early. The east pair, on chains
+of 277 and 316 um, slowed with it. The landed figures at global routing
+come from the morning build's tree, and the spread of the top's port
+registers is the tree's, which the step does not touch.
+
+.. list-table:: Clocks and timing at global routing
+   :header-rows: 1
+
+   * - Figure
+     - landed top
+     - run B
+   * - slice pin slew, worst at SS
+     - 273.3 ps (``u_slice3``)
+     - 25.1 ps (``u_slice5``)
+   * - top port registers' spread, SS / FF
+     - 84.8 / 71.0 ps
+     - 105.3 / 75.1 ps
+   * - setup at SS, worst / total
+     - -130.2 ps / -20.66 ns
+     - -52.0 ps / -13.02 ns (``u_slice2/req_base[132]``)
+   * - hold at FF, worst / total
+     - -85.9 ps / -13.74 ns
+     - -100.0 ps / -11.01 ns
+   * - hold into slice inputs at FF
+     - +19.0 ps
+     - +28.6 ps
+
 Not run, and open
 -----------------
 
-- Detailed routing, sign-off and flat timing were not run. All figures are
-  estimates from placement or global routes.
+- The hold passes after global routing, detailed routing, sign-off and
+  flat timing were not run. All figures are estimates from placement or
+  global routes.
+- The tree step estimates clock wires on M5. The global routes make the
+  register tree 20 to 40 ps slower than the chains, which the step does
+  not see.
 - With the views as written, run B clocks the real slices' registers about
   158 ps after the top's at SS, so flat hold into the slices gets worse.
   The views must carry the slice's wires. ``scripts/slice_views.tcl``
