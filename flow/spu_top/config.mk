@@ -96,11 +96,8 @@ export CLOCK_SPLIT_SPAN_UM = 120
 # registers alone, and each pin is fed after the gate hooks by a chain of
 # its own from the ungated tree (slice_clocks.tcl). The insertion behind the
 # pin is read from the slice's views, the midpoint of their clock tree paths
-# (214 ps at SS), so that the tree agrees with the timing that the flow and
-# sign-off read through them. The routed slice's own parasitics put its port
-# registers 383 ps (late) behind the pin at SS and 193 ps (early) at FF, since
-# the views lack the slice's wires; SLICE_CLOCK_INSERTION_SLOW_PS and
-# SLICE_CLOCK_INSERTION_FAST_PS override the views.
+# (about 360 ps at SS and 210 ps at FF with the routed slice's parasitics);
+# SLICE_CLOCK_INSERTION_SLOW_PS and SLICE_CLOCK_INSERTION_FAST_PS override it.
 export SLICE_CLOCK_TCL = flow/spu_top/slice_clocks.tcl
 export SLICE_CLOCK_PATTERN = u_slice*
 export SLICE_CLOCK_PIN = clk
