@@ -15,8 +15,12 @@ read_sdc $::env(CHECK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set routed [expr {$stage >= 6 || ($stage == 5 && ![string match 5_1_* $database])}]
 if {$routed} {
+  # extraction alone annotates no net for the timer, so its SPEF is read back
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) timing_report_$::env(CORNERS).spef]
+  write_spef $spef
+  read_spef $spef
 } elseif {$stage == 5} {
   estimate_parasitics -global_routing
 } else {
