@@ -353,3 +353,17 @@ Not run, and open
   skew limit (47.2 ps from the mean) cannot be met by the slice feeds
   alone.
 - The second clock split leaves two gate clock pins above 60 ps at TT.
+
+Views with the slice's wires
+----------------------------
+
+``extract_parasitics`` fills the database's parasitic network but annotates
+no net for the timer, which is why the views matched the slice without its
+wires. ``scripts/slice_views.tcl`` now reads the routed slice's SPEF
+(``runs/2026-12-26-slice-input-budget.rst``). The views' clock tree paths
+then span 309.0 to 412.2 ps at SS and 174.2 to 244.6 ps at FF, and the step
+reads about 360 ps at SS. On the rebuilt top of 2026-12-26
+(``runs/2026-12-26-top-rebuild.rst``) the tree step placed every slice pin
+within 11 ps of its target at SS (440.3 to 462.1 ps against 451.1 ps) with
+25 to 29 ps of slew, and 23 to 68 ps after its target at FF, where the
+chains' long wires slow them more than the register tree.
