@@ -278,6 +278,28 @@ Runs
      - 0 (0 detailed-route violations after 15 iterations)
      - not judged
      - 1,870 cells new, moved or resized; not landed
+   * - ``runs/2026-12-26-top-rebuild.rst``, landed top on the new views
+     - ``spu_top``
+     - 0f36f66
+     - the ECO'd top of 2026-12-25 timed on the slice views with wires
+       (sign-off slack, clocks, electrical)
+     - -229.2 ps at SS
+     - -231.3 ns
+     - -92.3 ps at FF (230 endpoints)
+     - 0 (unchanged layout)
+     - not run
+     - 152 slew pins at SS
+   * - ``runs/2026-12-26-top-rebuild.rst``
+     - ``spu_top``
+     - 0f36f66
+     - rebuilt with the slice clock feeds, the new grid and the slew limit;
+       detailed routing unfinished (6,994 violations after 4 iterations)
+     - -144.1 ps at SS (global routes)
+     - -69.9 ns
+     - -11.4 ps (global routes, both corners)
+     - 0 in global routing
+     - not run
+     - 38,072 cells after synthesis
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

@@ -8,7 +8,7 @@ cache when its record area fills. The block is built on ASAP7 at 1.06 GHz
 (943.4 ps) as eight hardened slices (`spu_slice`, five `fakeram_256x64` macros
 each) and a top level (`spu_top`).
 
-![Routed spu_slice of the frozen RTL: pins on the north edge, delta macros in two columns, the index macro between them](runs/pictures/spu_slice_frozen_routed.png)
+![Routed spu_slice with its input hold budget and routed ECO: pins on the north edge, delta macros in two columns, the index macro between them (runs/2026-12-26-slice-input-budget.rst)](runs/pictures/spu_slice_input_budget.png)
 
 ![Routed spu_top after its ECO, on the ECO'd slice: eight slices around the spine and the centre column (runs/2026-12-25-top-eco.rst)](runs/pictures/spu_top_s9_eco.png)
 
@@ -25,19 +25,19 @@ The design is **not signed off**. The open items are listed in
 | Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); top on 0f36f66 99.83% of lines, 99.80% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, `runs/2026-12-25-top-rebuild.rst` |
 | Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20 (again on 0f36f66), slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac, aed1f4a and 0f36f66 (top) |
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
-| Core clock, routed slice | met | frozen RTL: setup -62.8 ps at SS (579 endpoints), met at TT and FF; hold -41.8 ps at FF (miss) | `runs/2026-12-24-frozen-slice.rst` |
-| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, LVS and routing clean) | `runs/2026-12-24-frozen-slice.rst` |
-| Top layout | routed, GDS, sign-off | rebuilt top (0f36f66) routed clean to GDS: routing, LVS, crossings, gatesim, equiv and rtl pass; setup -169.5 ps at SS, hold -23.7 ps at FF (func and shift), DRC not judged (73 of 2,880 windows run, M5.AUX.3 markers at the supply stacks from a via-cell name clash in the GDS merge) (miss) | `runs/2026-12-25-top-rebuild.rst` |
-| Flat timing, top with slices | met | rebuilt top: func setup -304.5 ps at SS, hold -44.7 ps at SS and -108.6 ps at FF (the same in shift); port-register skew 113.8 ps from the mean at SS (miss) | `make checks`, `runs/2026-12-25-top-rebuild.rst` |
+| Core clock, routed slice | met | slice of the input hold budget: setup -4.0 ps at SS (2 endpoints), +79.3 ps at TT, +125.6 ps at FF; hold met at every corner in both modes (+3.4 ps at FF) (miss) | `runs/2026-12-26-slice-input-budget.rst` |
+| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 20,844 stock markers; LVS and routing clean) | `runs/2026-12-26-slice-input-budget.rst` |
+| Top layout | routed, GDS, sign-off | top ECO of 2026-12-25 routed clean to GDS (routing, LVS, crossings, gatesim, equiv, rtl pass; DRC 0 judged on 584 of 2,920 windows); on the slice views with wires setup -229.2 ps at SS and hold -92.3 ps at FF; the rebuild of 2026-12-26 (new grid, slice clock feeds, slew limit) did not finish detailed routing (misses) | `runs/2026-12-25-top-eco.rst`, `runs/2026-12-26-top-rebuild.rst` |
+| Flat timing, top with slices | met | top ECO of 2026-12-25 with the ECO'd slices: func setup -622.5 ps at SS, hold -87.6 ps at FF; port-register skew 121.0 ps from the mean at SS; not run with the slice of 2026-12-26 (miss) | `make checks`, `runs/2026-12-25-top-eco.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 72,148 after synthesis, 66,549 without buffers and ties (miss against the plan and the allowance) | `runs/2026-12-24-frozen-slice.rst` |
 | Top size | about 15,000 cells | 38,064 after synthesis (miss) | `runs/2026-12-25-top-rebuild.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
 | SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make checks` on the rebuilt top and the frozen slice |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.93% (frozen RTL); rebuilt top 3.98% on VDD and 3.77% on VSS in sign-off, both at u_slice4; release top 4.44% on both rails in sign-off with the centred bump arrays (each slice joined at one column of its stripes), 1.998% on VDD and 2.467% on VSS in the own spread check; rebuilt top 2.487% and 3.006% in the own spread check (misses) | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-top-rebuild.rst`, `runs/2026-12-24-frozen-top.rst`, `make ir-spread` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.88% on VDD and 0.92% on VSS; top ECO 4.01% and 3.79% in sign-off at u_slice4 (each slice joined at the middle of its stripes), 2.518% and 3.022% in the own spread check; the grid of 2026-12-26 estimated at 1.33% and 1.38% on the placed database, not yet routed (misses) | `runs/2026-12-26-slice-input-budget.rst`, `runs/2026-12-25-top-eco.rst`, `runs/2026-12-26-top-grid.rst`, `make ir-spread` |
 | Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed release top (8 chains, 123,270 scan flops) | `make scan-shift-slice`, `make scan-shift-top` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
-| Power | none given | slice 39.19 mW (frozen RTL), rebuilt top with its slices 346.9 mW (release top 321.7 mW), at TT on the workload | `runs/2026-12-24-frozen-slice.rst`, `runs/2026-12-25-top-rebuild.rst`, `runs/2026-12-24-top-route.rst` |
+| Power | none given | slice 39.39 mW, top ECO with its slices 349.1 mW, at TT on the workload | `runs/2026-12-26-slice-input-budget.rst`, `runs/2026-12-25-top-eco.rst` |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
@@ -126,50 +126,28 @@ and KLayout.
 
 Each miss stands in `signoff/pending` with its figures.
 
-- The top was rebuilt on the frozen slice (`runs/2026-12-25-top-rebuild.rst`)
-  and then repaired in place by a routed ECO on the ECO'd slice's views and
-  routed again in full (`make top-eco`, `runs/2026-12-25-top-eco.rst`). It
-  routes clean, and routing, LVS, crossings, gatesim, equiv, rtl and power
-  pass. Hold is met in func mode at every corner; shift mode misses hold by
-  0.9 ps at FF on one endpoint. Setup misses by 111.6 ps at SS (-169.5 ps
-  before the ECO), on the slices' inputs, whose setup the slice's own hold
-  buffers raised, on `host_rsp_ready` into the return mux's 256 enables, and
-  on the return mux's skid selects. Slews (39 pins at SS), the port
-  registers' spread (64.7 ps against 47.2 ps) and the clock-pin slew of one
-  gated branch (124.0 ps against 60 ps at TT) miss.
-- Sign-off's drc passes on the ECO'd top's GDS, merged with the slice's
-  renamed via cells: no judged marker on the 584 of the die's 2,920 windows
-  that it draws (297,697 markers in 17 rules that stock blocks break too).
-  No drc run covers the other windows.
-- The top's static drop reads 4.01% on VDD and 3.79% on VSS in sign-off with
-  the centred bump arrays, at u_slice4, since sign-off joins each slice's
-  current to the middle column of its stripes. The own spread check, with
-  each slice's current spread over its stripes, reads 2.518% on VDD and
-  3.022% on VSS against the 2.2% share.
-- The slice now carries its routed hold ECO (`make slice-eco`,
-  `runs/2026-12-25-slice-eco-full.rst`): sign-off says OPEN, with hold met at
-  every corner (+15.0 / +11.6 / +4.7 ps), setup -104.6 ps at SS on input
-  paths through hold buffers, drop 0.92% against 0.8%, and four clock pins
-  0.6 ps over the 60 ps slew limit at TT.
-- Flat timing of the ECO'd top with its slices reads -622.5 ps of setup at
-  SS, where a slice's input hold buffer (HB4xp67) takes 900 ps behind the
-  top's long net, against -111.6 ps through the slice's view; and -87.6 ps
-  of hold at FF, where a slice's registers are clocked about 200 ps after
-  the top's launching registers. The slices' mean clock arrivals lie from
-  0.861 to 1.028 ns at SS, so the port registers of the whole block spread
-  121.0 ps from their mean.
-- Two trials of a clock step in the top's ECO (`flow/spu_top/eco_clocks.tcl`,
-  `runs/2026-12-25-top-eco-clocks.rst`) fed each late slice's clock pin
-  from the tree by a buffer of its own and split the clock nets with slow
-  slews. The first, with the 320 ps slew limit set on every pin, took flat
-  setup at SS from -622.5 to -340.4 ps and the slices' clock spread from
-  167 to 54 ps (one slice aside), but sign-off read worse (setup -175.6 ps,
-  hold -77.8 ps at FF, 168 slew pins), since the session timed the new
-  feeds without the wire from their source nets. The second, without the
-  slew limit and with the nets split first, read setup -130.5 ps and hold
-  -21.8 ps at FF in sign-off, and flat hold -17.5 ps at FF against -87.6 ps.
-  Neither is the landed top, and the step is kept out of
-  `make top-eco`. The slices' inputs are held to no slew limit
-  (`signoff/pending`, `slice_pin_slew`).
+- The slice (`runs/2026-12-26-slice-input-budget.rst`) holds its inputs to
+  25 ps after the mean clock arrival, which the top's launch registers
+  give, and carries a routed setup and hold ECO. Sign-off says OPEN: setup
+  misses by 4.0 ps at SS on two endpoints from `fold_ready`, the drop reads
+  0.88% and 0.92% against 0.8%, and the frozen RTL's synthesis is 549 cells
+  over the size allowance. Hold, clocks, DRC and LVS pass.
+- The slice's views now carry its wires. Those written before read no
+  parasitics, so every top so far was balanced and repaired against a
+  slice without wires. The landed top (`runs/2026-12-25-top-eco.rst`),
+  built with the grid, tree and constraints of commit 70df9b6 and timed
+  again on the new views, misses setup by 229.2 ps at SS and hold by
+  92.3 ps at FF (flat timing read -87.6 ps of hold); 152 pins break the
+  slew limit at SS. Its port registers spread 64.7 ps against 47.2 ps, one gated
+  branch has 124.0 ps of clock-pin slew at TT, and its drop is 4.01% and
+  3.79% against 2.2%.
+- The top was rebuilt on the new views with the slices' clock pins fed at
+  the tree step (`runs/2026-12-26-top-slice-clocks.rst`), the new power
+  grid (`runs/2026-12-26-top-grid.rst`) and the 320 ps slew limit on every
+  pin (`runs/2026-12-26-top-rebuild.rst`). Global routing had no overflow
+  and setup read -144.1 ps at SS. Detailed routing converged slowly (6,994
+  violations after four iterations, against 944 on the landed top) and had
+  not finished, so that build has no GDS or sign-off.
+- Sign-off's drc on the landed top judged 584 of the die's 2,920 windows.
 - The slice is 72,148 cells after synthesis against 22,000 planned; the top,
   at 38,064 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
