@@ -87,27 +87,35 @@ views it now reads close to what flat timing read before:
    * - Figure
      - Views without wires
      - Views with wires
-     - Flat timing, 2026-12-25
+     - Flat timing, slices of 2026-12-25
+     - Flat timing, slices of 2026-12-26
    * - setup at SS
      - -111.6 ps (939 endpoints)
      - -229.2 ps (2,783 endpoints, -231.3 ns)
      - -622.5 ps
+     - -395.4 ps (-350.3 ns)
    * - hold SS / TT / FF
      - +17.0 / +9.1 / +2.5 ps
      - -45.6 / -75.1 / -92.3 ps
      - -32.0 ps at SS, -87.6 ps at FF
+     - -32.5 ps at SS, -91.2 ps at FF
    * - slew pins over 0.32 ns at SS
      - 39
      - 152
+     -
      -
    * - port-register skew at SS
      - 64.7 ps
      - 64.7 ps
      - 121.0 ps (both levels)
+     - 121.0 ps (both levels)
 
-The worst hold path is ``u_base_west.out_data[177]`` into
-``u_slice3/base_data[177]``, the same pair of registers that flat timing
-named. The new views give each slice input the capacitance of its wire
+The flat runs read the sign-off layouts of both levels
+(``make flat-timing-slow-func flat-timing-fast-func port-skew-slow``, func
+mode only). Through the views the worst hold path runs from
+``u_base_west.out_data[177]`` into ``u_slice3/base_data[177]``, and in flat
+timing from ``u_base_west.out_data[205]`` into ``u_slice3``'s
+``base_line_data[205]`` (-91.2 ps), the same bus into the same slice. The new views give each slice input the capacitance of its wire
 inside the slice (``req_be[0]`` 15.99 fF against 0.68 fF), which accounts
 for the new slew misses. Flat setup still reads worse than the views, since
 a slow slew at a slice input slows the slice's first cell, which the views

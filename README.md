@@ -28,7 +28,7 @@ The design is **not signed off**. The open items are listed in
 | Core clock, routed slice | met | slice of the input hold budget: setup -4.0 ps at SS (2 endpoints), +79.3 ps at TT, +125.6 ps at FF; hold met at every corner in both modes (+3.4 ps at FF) (miss) | `runs/2026-12-26-slice-input-budget.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 20,844 stock markers; LVS and routing clean) | `runs/2026-12-26-slice-input-budget.rst` |
 | Top layout | routed, GDS, sign-off | top ECO of 2026-12-25 routed clean to GDS (routing, LVS, crossings, gatesim, equiv, rtl pass; DRC 0 judged on 584 of 2,920 windows); on the slice views with wires setup -229.2 ps at SS and hold -92.3 ps at FF; the rebuild of 2026-12-26 (new grid, slice clock feeds, slew limit) did not finish detailed routing (misses) | `runs/2026-12-25-top-eco.rst`, `runs/2026-12-26-top-rebuild.rst` |
-| Flat timing, top with slices | met | top ECO of 2026-12-25 with the ECO'd slices: func setup -622.5 ps at SS, hold -87.6 ps at FF; port-register skew 121.0 ps from the mean at SS; not run with the slice of 2026-12-26 (miss) | `make checks`, `runs/2026-12-25-top-eco.rst` |
+| Flat timing, top with slices | met | top ECO of 2026-12-25 with the slices of 2026-12-26: func setup -395.4 ps at SS, hold -91.2 ps at FF; port-register skew 121.0 ps from the mean at SS (miss) | `make checks` (flat timing and port skew at SS), `runs/2026-12-26-top-rebuild.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 72,148 after synthesis, 66,549 without buffers and ties (miss against the plan and the allowance) | `runs/2026-12-24-frozen-slice.rst` |
 | Top size | about 15,000 cells | 38,064 after synthesis (miss) | `runs/2026-12-25-top-rebuild.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
