@@ -41,6 +41,13 @@ vias of a DEF ``VIA_<name>``, and a merge joins cells of one name, so a via
 of the same name in the level above would otherwise take the slice's shapes
 as well.
 
+The slice's Liberty models are written from its routed database with its
+own SPEF, one session a corner, so that each keeps its corner's
+clock-to-output and the wires inside the slice. Models written after
+extraction alone had no wire delay, since extraction annotates no net for
+the timer. The slice expects its inputs to change no earlier than 25 ps
+after its registers' mean clock arrival, in both modes.
+
 Clocks and resets
 =================
 
@@ -153,22 +160,24 @@ Sign-off status
 
 No level has passed sign-off yet. The run table in ``runs/`` records what
 was run and what failed, and ``signoff/pending`` lists every miss with its
-figures. On the latest layouts of both levels, the ECO'd slice
-(``runs/2026-12-25-slice-eco-full.rst``) and the top after its routed ECO
-(``runs/2026-12-25-top-eco.rst``):
+figures. On the latest layouts of both levels, the slice of
+``runs/2026-12-26-slice-input-budget.rst`` and the top after its routed ECO
+(``runs/2026-12-25-top-eco.rst``), timed again on that slice's views:
 
 * both levels route clean, and routing, LVS, crossings, gatesim, equiv and
   rtl pass at each; the slice's drc passes, and the top's passes on the 584
   of its 2,920 windows that the run drew,
-* the slice misses setup by 104.6 ps at SS on input paths through its hold
-  buffers, and meets hold at every corner; the top misses setup by
-  111.6 ps at SS and meets hold in func mode,
+* the slice misses setup by 4.0 ps at SS on two endpoints and meets hold at
+  every corner in both modes; the top misses setup by 229.2 ps at SS and
+  hold by 92.3 ps at FF, where flat timing reads -395.4 ps and -91.2 ps,
 * static drop misses at both levels (slice 0.92% against 0.8%, top 4.01%
   against 2.2% at the slices),
 * the slice is 72,148 cells after synthesis against 22,000 planned, and the
   top 38,064 against 15,000,
-* the slices' inputs are held to no slew limit at the top, since their
-  views carry none.
+* the landed top was built with no slew limit at the slices' inputs; the
+  top's constraints now set the 320 ps limit on the whole design, and the
+  top's rebuild with it (``runs/2026-12-26-top-rebuild.rst``) has not been
+  routed to the end.
 
 Besides the sign-off command, ``make checks`` runs the project's own checks on
 the sign-off layouts of both levels. The top is timed flat with its eight
@@ -180,4 +189,4 @@ registers of both levels is read flat from the top's clock port, and every
 such register must lie within 5% of the period or 30 ps, whichever is larger,
 of their common mean, because each level counts its port budgets from its own
 mean arrival. These checks run on the routed layouts of both levels; their
-latest figures are in ``runs/2026-12-25-top-eco.rst``.
+latest figures are in ``runs/2026-12-26-top-rebuild.rst``.

@@ -63,6 +63,8 @@ route went 36,953 / 8,349 / 5,543 / 944 and reached 0 after 14 iterations:
    [INFO DRT-0199]   Number of violations = 16258.
    [INFO DRT-0199]   Number of violations = 13764.
    [INFO DRT-0199]   Number of violations = 6994.
+   [INFO DRT-0199]   Number of violations = 5848.
+   [INFO DRT-0199]   Number of violations = 5043.
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
    Metal Spacing        5    201      0    223      0    177      0     43      0    314      0

@@ -304,7 +304,7 @@ Runs
      - ``spu_top``
      - 0f36f66
      - rebuilt with the slice clock feeds, the new grid and the slew limit;
-       detailed routing unfinished (6,994 violations after 4 iterations)
+       detailed routing unfinished (5,043 violations after 6 iterations)
      - -144.1 ps at SS (global routes)
      - -69.9 ns
      - -11.4 ps (global routes, both corners)

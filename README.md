@@ -145,8 +145,8 @@ Each miss stands in `signoff/pending` with its figures.
   the tree step (`runs/2026-12-26-top-slice-clocks.rst`), the new power
   grid (`runs/2026-12-26-top-grid.rst`) and the 320 ps slew limit on every
   pin (`runs/2026-12-26-top-rebuild.rst`). Global routing had no overflow
-  and setup read -144.1 ps at SS. Detailed routing converged slowly (6,994
-  violations after four iterations, against 944 on the landed top) and had
+  and setup read -144.1 ps at SS. Detailed routing converged slowly (5,043
+  violations after six iterations, against 300 on the landed top) and had
   not finished, so that build has no GDS or sign-off.
 - Sign-off's drc on the landed top judged 584 of the die's 2,920 windows.
 - The slice is 72,148 cells after synthesis against 22,000 planned; the top,
