@@ -417,5 +417,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan chains: chain $chain, [llength $members] flops"
 }
 
+# port buffers next to their pins (flow/common/port_buffers.tcl)
+if {[info exists ::env(PORT_BUFFERS_TCL)] && $::env(PORT_BUFFERS_TCL) ne ""} {
+  source $::env(PORT_BUFFERS_TCL)
+}
+
 # supply pins of the port and placement buffers
 global_connect

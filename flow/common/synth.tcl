@@ -23,6 +23,14 @@ clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+
+# mapping with one round of delay restructuring
+# The platform's speed script runs five rounds. The last four added 2,977
+# cells to the slice (NAND2, OA211 and inverters above all) and no setup
+# slack at placement, where the worst paths start at input pins whose delay
+# ABC does not see.
+set abc_script {+&get,-n;&st;&dch;&nf;&st;&syn2;&if,-g,-K,6;&synch2;&nf;&put;buffer,-c;topo;stime,-c;upsize,-c;dnsize,-c}
+lset abc_args [expr {[lsearch -exact $abc_args -script] + 1}] $abc_script
 abc {*}$abc_args
 splitnets
 opt_clean -purge

@@ -26,6 +26,8 @@ export M6_PAIR_OFFSET = 1.0
 
 # placement
 export PLACE_DENSITY = 0.62
+# port buffers go back next to their pins after global placement
+export PORT_BUFFERS_TCL = flow/common/port_buffers.tcl
 
 # floorplan targets held by the floorplan check
 export CORE_UTILIZATION_MAX = 68

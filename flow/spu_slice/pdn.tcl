@@ -20,7 +20,11 @@ set m6_spacing 0.096
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 strap pairs every 3.6 um (75 M5 tracks): the M1 and M2 rails carry most
+# of the drop between stacks. On the routed slice of 2026-12-26 with its grid
+# rebuilt and solved as sign-off solves it (runs/2026-12-26-slice-rebuild.rst),
+# 5.4 um read 0.88% / 0.92% (as sign-off), 3.6 um 0.58% / 0.63%, against 0.8%.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_period -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
