@@ -136,15 +136,25 @@ slice-route: slice-grt
 # in full. That route needs about 29 GB at 8 threads, like the slice's own
 # 5_2_route, so it must not share the machine with another route of that
 # size. The result takes the place of 5_route.odb.
+# A last session on the rerouted slice swaps threshold-voltage flavours on
+# the remaining setup misses (ECO_ROUTE_MODE=swap), which keeps every wire.
+# Its result takes the place of 5_route.odb.
+SLICE_SWAP_SETUP_MARGIN = 15
+
 .PHONY: slice-eco
 slice-eco: slice-route
-	$(MAKE) $(SLICE_RESULTS)/5_4_eco.odb
+	$(MAKE) $(SLICE_RESULTS)/5_5_swap.odb
 
 $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb
 	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="slow typical fast" \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_ROUTE_MODE=full
 	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
 	  NUM_CORES=8 CORNERS="slow typical fast"
+
+$(SLICE_RESULTS)/5_5_swap.odb: $(SLICE_RESULTS)/5_4_eco.odb
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS="slow typical fast" \
+	  ECO_SOURCE=5_4_eco.odb ECO_STEM=5_5_swap ECO_STEPS=setup ECO_SETUP_MARGIN=$(SLICE_SWAP_SETUP_MARGIN) \
+	  ECO_ROUTE_MODE=swap
 	cp $@ $(SLICE_RESULTS)/5_route.odb
 
 slice-final: slice-eco

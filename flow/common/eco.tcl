@@ -30,8 +30,33 @@ puts "eco: $source to $stem, steps $steps, corners $::env(CORNERS)"
 # Full mode routes the whole block again in a session of its own
 # (eco_route.tcl), bands mode routes only the touched nets here.
 set route_mode $::env(ECO_ROUTE_MODE)
-if {$route_mode ni {full bands placed}} {
-  error "eco: ECO_ROUTE_MODE is $route_mode, not full, bands or placed"
+if {$route_mode ni {full bands placed swap}} {
+  error "eco: ECO_ROUTE_MODE is $route_mode, not full, bands, placed or swap"
+}
+
+# A threshold-voltage swap keeps the cell's footprint and pin shapes, so
+# such a cell keeps its place and its nets keep their wires.
+proc eco_same_footprint {old new} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base
+  regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_base
+  if {$old eq $new} {
+    return 1
+  }
+  set old_master [[ord::get_db] findMaster $old]
+  set new_master [[ord::get_db] findMaster $new]
+  return [expr {$old_base eq $new_base && $old_master ne "NULL" &&
+    [$old_master getWidth] == [$new_master getWidth]}]
+}
+
+# Swap mode changes only threshold-voltage flavours in place, which keeps
+# every wire, so the routed database needs no routing afterwards.
+if {$route_mode eq "swap"} {
+  foreach step $steps {
+    if {$step ni {setup}} {
+      error "eco: step $step changes wires, which swap mode does not route"
+    }
+  }
+  set ::env(SETUP_MOVE_SEQUENCE) vt_swap
 }
 
 # With several corners loaded, a divided clock's latency mixes them, so its
@@ -167,9 +192,17 @@ set incremental [expr {![info exists ::env(ECO_GLOBAL_ROUTE)] || $::env(ECO_GLOB
 if {!$incremental && $route_mode eq "bands"} {
   error "eco: bands mode needs the incremental global route"
 }
-remove_fillers
+if {$route_mode ne "swap"} {
+  remove_fillers
+}
 if {$incremental} {
   global_route -start_incremental
+}
+# The incremental global route is started even in swap mode, since a swap
+# calls back into the global router (a segfault in addDirtyNet without it),
+# and the routed parasitics are read again after it (EST-0104 otherwise).
+if {$route_mode eq "swap"} {
+  eco_parasitics_again
 }
 
 # clock repairs of the design's own (ECO_CLOCKS_TCL)
@@ -191,6 +224,30 @@ if {"setup" in $steps} {
   repair_timing_helper -setup
   unset ::env(SETUP_SLACK_MARGIN)
   eco_report setup
+}
+if {$route_mode eq "swap"} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "eco: swap mode added $name"
+    }
+    lassign [dict get $before $name] location master
+    if {$location ne [$inst getLocation] || ![eco_same_footprint $master [[$inst getMaster] getName]]} {
+      error "eco: swap mode moved or resized $name"
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    error "eco: swap mode removed cells"
+  }
+  puts "eco: $swapped cells swapped in place, wires kept"
+  orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
+  eco_extract ${stem}_after
+  eco_report after
+  exit
 }
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 if {"hold" in $steps} {
@@ -237,7 +294,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      [eco_same_footprint [lindex [dict get $before $name] 1] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -252,11 +309,18 @@ eco_report repaired
 # nets of new, moved or resized cells lose their wires
 set nets [dict create]
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {$location eq [$inst getLocation] && [eco_same_footprint $master [[$inst getMaster] getName]]} {
+      incr swapped
+      continue
+    }
   }
   incr changed
   foreach iterm [$inst getITerms] {
@@ -272,7 +336,7 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route again"
+puts "eco: $changed cells new, moved or resized, $swapped swapped in place, [dict size $nets] nets to route again"
 if {$incremental} {
   global_route -end_incremental -allow_congestion
 }
