@@ -155,6 +155,8 @@ $(SLICE_RESULTS)/5_5_swap.odb: $(SLICE_RESULTS)/5_4_eco.odb
 	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS="slow typical fast" \
 	  ECO_SOURCE=5_4_eco.odb ECO_STEM=5_5_swap ECO_STEPS=setup ECO_SETUP_MARGIN=$(SLICE_SWAP_SETUP_MARGIN) \
 	  ECO_ROUTE_MODE=swap
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
+	  ECO_SOURCE=5_4_eco.odb ECO_STEM=5_5_swap
 	cp $@ $(SLICE_RESULTS)/5_route.odb
 
 slice-final: slice-eco

@@ -198,9 +198,10 @@ if {$route_mode ne "swap"} {
 if {$incremental} {
   global_route -start_incremental
 }
-# The incremental global route is started even in swap mode, since a swap
-# calls back into the global router (a segfault in addDirtyNet without it),
-# and the routed parasitics are read again after it (EST-0104 otherwise).
+# The incremental global route is started even in swap mode, since the
+# resizer's swaps call back into the global router (a segfault in
+# addDirtyNet without it), and the routed parasitics are read again after it
+# (EST-0104 otherwise).
 if {$route_mode eq "swap"} {
   eco_parasitics_again
 }
@@ -243,10 +244,18 @@ if {$route_mode eq "swap"} {
   if {[llength [$block getInsts]] != [dict size $before]} {
     error "eco: swap mode removed cells"
   }
-  puts "eco: $swapped cells swapped in place, wires kept"
-  orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
-  eco_extract ${stem}_after
-  eco_report after
+  # The resizer's swaps leave the nets of each swapped cell without wires,
+  # so they are only listed here, and eco_swap.tcl applies them to the
+  # routed database in a session without the resizer.
+  set stream [open $::env(RESULTS_DIR)/${stem}_swaps.txt w]
+  foreach inst [$block getInsts] {
+    set master [lindex [dict get $before [$inst getName]] 1]
+    if {$master ne [[$inst getMaster] getName]} {
+      puts $stream "[$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  close $stream
+  puts "eco: $swapped cells to swap in place, listed in ${stem}_swaps.txt"
   exit
 }
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
