@@ -318,18 +318,11 @@ eco_report repaired
 # nets of new, moved or resized cells lose their wires
 set nets [dict create]
 set changed 0
-set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] location master
-    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
-      continue
-    }
-    if {$location eq [$inst getLocation] && [eco_same_footprint $master [[$inst getMaster] getName]]} {
-      incr swapped
-      continue
-    }
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
   }
   incr changed
   foreach iterm [$inst getITerms] {
@@ -345,7 +338,7 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed cells new, moved or resized, $swapped swapped in place, [dict size $nets] nets to route again"
+puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route again"
 if {$incremental} {
   global_route -end_incremental -allow_congestion
 }
