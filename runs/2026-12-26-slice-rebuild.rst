@@ -115,3 +115,80 @@ wires. The ECO session now only lists its swaps, and
 session without the resizer and stops if a swap changes a net's wire.
 In the other ECO modes a swapped cell stays locked during legalization,
 and its nets are routed again as before.
+
+Sign-off
+--------
+
+``signoff run signoff/spu_slice.toml -j 8 --record`` on the swapped slice
+(19 min 50 s) reads::
+
+    SIGNOFF PASS spu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice of 2026-12-26 (input budget)
+     - This rebuild
+     - Limit
+   * - logic cells after synthesis
+     - 66,549
+     - 63,572
+     - 66,000
+   * - setup at SS / TT / FF (func)
+     - -4.0 / +79.3 / +125.6 ps
+     - +14.3 / +125.1 / +170.8 ps
+     - 0
+   * - hold at SS / TT / FF (func)
+     - +14.9 / +8.4 / +3.4 ps
+     - +8.5 / +8.5 / +3.1 ps
+     - 0
+   * - static drop VDD / VSS
+     - 0.88% / 0.92%
+     - 0.491% / 0.487%
+     - 0.8%
+   * - port-register skew
+     - 36.5 ps
+     - 35.2 ps
+     - 47.2 ps
+   * - clock-pin slew at TT
+     - 58.2 ps
+     - 51.1 ps
+     - 60 ps
+   * - die
+     - 161.68 x 161.73 um
+     - 160.49 x 160.65 um (25,782 um2)
+     -
+   * - utilization (sign-off)
+     - 64.6%
+     - 64.4%
+     -
+   * - power on the workload at TT
+     - 39.39 mW
+     - 39.21 mW
+     -
+   * - DRC
+     - 0 judged (20,844 stock)
+     - 0 judged (26,487 stock)
+     - 0
+
+The worst drop is at ``clkbuf_leaf_129_clk_regs`` (140.1, 41.3 um), 3.44 mV.
+The own checks on the same database pass: ``make scan-shift-slice`` (4
+chains, 7,084 cycles), ``make reset-x-slice-netlist`` (13 control outputs
+known), ``make slvt-share-slice`` (0.00% SLVT; the swaps went to LVT) and
+``make slice-utilization`` (62.25% of the free area).
+
+The first sign-off of this build, on the database with the resizer's
+swaps, failed ``lvs`` (15 open nets), ``parasitics`` and
+``gds/wires``; the rows for size and slack in ``signoff/pending`` were
+still present then. It was stopped once the cause was found.
+
+Open
+----
+
+- The slice is 160.49 x 160.65 um, 1.2 um smaller on each side than the
+  slice in the landed top's layout, so the top must be rebuilt around it.
+  The top built on these views up to global routing is in
+  ``runs/2026-12-26-top-on-rebuilt-slice.rst``.
+- The slice's clock insertion at its port registers is 365 ps at SS, and
+  the top's tree must be balanced against it.
