@@ -96,14 +96,18 @@ proc split_nets {candidates span cell round} {
 
     # A net whose loads form one group gets a single buffer at their centre,
     # which moves the drive point next to them. A lone far load gets a
-    # repeater halfway along its wire.
+    # repeater halfway along its wire, except a register's clock pin, whose
+    # repeater stands beside the pin. The router takes a net that reaches a
+    # register's clock pin down to M2 and M3, and there the half left after a
+    # midway repeater detoured (u_fold_mux.base_in_valid, 62.6 ps of slew at
+    # TT after global routing against 54.3 ps estimated).
     set number 0
     foreach group $groups {
       set xs [lmap load $group {lindex $load 1}]
       set ys [lmap load $group {lindex $load 2}]
       set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
       set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-      if {[llength $group] == 1} {
+      if {[llength $group] == 1 && ![get_property [get_pins [lindex $group 0 0]] is_register_clock]} {
         set cx [expr {($cx + $dx) / 2}]
         set cy [expr {($cy + $dy) / 2}]
       }
@@ -130,12 +134,90 @@ proc split_nets {candidates span cell round} {
   return $added
 }
 
+# Wide leaf nets
+# The router also sent leaf nets along the spine's register rows on detours
+# of up to 100 um through M2 and M3, which the estimate at placement cannot
+# see (return mux skid registers: 105 ps of slew at TT after global routing,
+# 24 ps estimated). Every net whose register clock pins span more than the
+# given width plus height is cut into groups no wider than that, each behind
+# a buffer of its own at its centre. The net then reaches buffers only and
+# keeps the clock layers.
+proc split_wide_leaves {span cell} {
+  set block [ord::get_db_block]
+  set added 0
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {![get_property [sta::find_pin $name] is_register_clock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads [list $name $x $y]
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span} {
+      continue
+    }
+    set name [$net getName]
+    set groups [split_groups $loads $span]
+    foreach group $groups {
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set where [list -load_pins [lmap load $group {get_pins [lindex $load 0]}]]
+      if {[llength $group] > 1} {
+        lappend where -net $name
+      }
+      set buffer [insert_buffer -buffer_cell $cell {*}$where \
+        -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+        -buffer_name clkleaf -net_name ${name}_leaf]
+      set inst [$block findInst [get_full_name $buffer]]
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      incr added
+    }
+    incr count
+    puts [format "clock split: %s %d registers over %.1f um, %d groups" $name [llength $loads] \
+      [ord::dbu_to_microns [expr {$width + $height}]] [llength $groups]]
+  }
+  puts "clock split: $count leaf nets wider than [ord::dbu_to_microns $span] um, $added buffers"
+  return $added
+}
+
 # The routed ECO (eco_clocks.tcl) sources this file for its procedures only.
 if {[info exists ::clock_split_procs_only] && $::clock_split_procs_only} {
   return
 }
 
 set added 0
+if {[info exists ::env(CLOCK_SPLIT_LEAF_SPAN_UM)]} {
+  set added [split_wide_leaves [ord::microns_to_dbu $::env(CLOCK_SPLIT_LEAF_SPAN_UM)] $split_cell]
+}
 for {set round 0} {$round < 2} {incr round} {
   # Slews read pin by pin after insert_buffer were partly stale (those of
   # the round before), so every delay is found again first.
