@@ -95,7 +95,7 @@ export CLOCK_SPLIT_SPAN_UM = 120
 # Leaf nets whose register clock pins span more than this (width plus
 # height) are cut into groups behind buffers of their own, since the router
 # detoured the wide ones (clock_split.tcl).
-export CLOCK_SPLIT_LEAF_SPAN_UM = 30
+export CLOCK_SPLIT_LEAF_SPAN_UM = 24
 # The slices' clock pins are held off the tree, which then serves the
 # registers alone, and each pin is fed after the gate hooks by a chain of
 # its own from the ungated tree (slice_clocks.tcl). The insertion behind the
