@@ -124,7 +124,7 @@ Change
   clock pins span more than ``CLOCK_SPLIT_LEAF_SPAN_UM`` (width plus
   height, 24 um in ``flow/spu_top/config.mk``) into groups no wider than
   that, each behind a BUFx12 of its own at its centre. The net then reaches
-  buffers only and keeps the clock layers. This runs once, ahead of the
+  no register clock pin and keeps the clock layers. This runs once, ahead of the
   slew rounds and the gate hooks, so that the gate balance counts the new
   stage. In F24 it cut 162 nets with 364 buffers (F30: 84 nets, 186
   buffers).

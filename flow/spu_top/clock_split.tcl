@@ -140,8 +140,8 @@ proc split_nets {candidates span cell round} {
 # see (return mux skid registers: 105 ps of slew at TT after global routing,
 # 24 ps estimated). Every net whose register clock pins span more than the
 # given width plus height is cut into groups no wider than that, each behind
-# a buffer of its own at its centre. The net then reaches buffers only and
-# keeps the clock layers.
+# a buffer of its own at its centre. The net then reaches no register clock
+# pin and keeps the clock layers.
 proc split_wide_leaves {span cell} {
   set block [ord::get_db_block]
   set added 0
