@@ -68,6 +68,13 @@ export PIN_LAYERS = M4 M5 M6 M7
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/spu_slice.gds
 
 # clock tree and routing
+# Clock nets above the leaves are routed on M6 and M7 and estimated as the
+# global routes of the rebuild of 2026-12-26 came out there: 15 ohm/um and
+# 0.22 fF/um (flow/spu_top/cts_rc.tcl).
+export LAYER_PARASITICS_FILE = flow/spu_top/cts_rc.tcl
+export CLOCK_ROUTING_LAYERS = M6-M7
+export CLOCK_WIRE_RESISTANCE = 1.5E-02
+export CLOCK_WIRE_CAPACITANCE = 2.2E-01
 # The tree builder strings delay buffers ahead of the control clock gate; its
 # clock pin is moved back up the chain after the tree (gate_latency.tcl).
 # The gates whose enables come from input ports are split by location, so
@@ -82,6 +89,10 @@ export ICG_SPLIT_ONLY = u_fold_mux.u_fold_port.* u_fold_mux.u_breq_port.* u_fold
 export CLOCK_GATE_ALIGN = u_clock_reset.u_ctl_gate.u_cell
 export CLOCK_GATE_CLOCK = ctl_clk
 export CLOCK_GATE_BALANCE = clk
+# Delay buffers of the tree builder above gates whose registers lie late are
+# removed first, and the balance buffers are counted to the nearest step.
+export CLOCK_GATE_REMOVE_DELAYS = 1
+export CLOCK_GATE_ROUNDING = 0.5
 # The H-tree wires its last branch points straight to the leaf buffers, and
 # along the sparse east spine one such net spanned 134 x 62 um (0.59 ns of
 # slew at the slow corner after global routing). Clock nets over 150 ps at
