@@ -177,11 +177,13 @@ if {[info exists ::env(CLOCK_GATE_REMOVE_DELAYS)] && $::env(CLOCK_GATE_REMOVE_DE
   }
   estimate_parasitics -placement
   puts "gate balance: $removed delay buffers of the tree builder removed above late gates"
+}
 
-  # A gate still late takes its clock from an earlier net of its driver
-  # chain through a buffer of its own, placed where that net reaches the
-  # chain, so that the earlier net gains one pin and no long wire.
-  set tap_delay [expr {[info exists ::env(CLOCK_GATE_TAP_PS)] ? $::env(CLOCK_GATE_TAP_PS) : 30.0}]
+# A gate still late takes its clock from an earlier net of its driver chain
+# through a buffer of its own, placed where that net reaches the chain, so
+# that the earlier net gains one pin and no long wire.
+if {[info exists ::env(CLOCK_GATE_FEED_LATE)] && $::env(CLOCK_GATE_FEED_LATE)} {
+  set tap_delay $::env(CLOCK_GATE_FEED_PS)
   set moved 0
   foreach entry $gates {
     lassign $entry gate sinks
@@ -269,10 +271,14 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 set worst 0.0
+set worst_gate ""
 foreach entry $gates {
   lassign $entry gate sinks
   set shortfall [expr {$target - [balance_median [balance_arrivals $sinks]]}]
-  set worst [expr {max($worst, abs($shortfall))}]
+  if {abs($shortfall) > $worst} {
+    set worst [expr {abs($shortfall)}]
+    set worst_gate [$gate getName]
+  }
 }
-puts [format "gate balance: %d buffers added, worst gate median %.1f ps from the free registers' median" $total $worst]
+puts [format "gate balance: %d buffers added, worst gate median %.1f ps from the free registers' median (%s)" $total $worst $worst_gate]
 

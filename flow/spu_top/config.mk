@@ -92,6 +92,8 @@ export CLOCK_GATE_BALANCE = clk
 # Delay buffers of the tree builder above gates whose registers lie late are
 # removed first, and the balance buffers are counted to the nearest step.
 export CLOCK_GATE_REMOVE_DELAYS = 1
+export CLOCK_GATE_FEED_LATE = 1
+export CLOCK_GATE_FEED_PS = 30
 export CLOCK_GATE_ROUNDING = 0.5
 # The H-tree wires its last branch points straight to the leaf buffers, and
 # along the sparse east spine one such net spanned 134 x 62 um (0.59 ns of
