@@ -111,11 +111,11 @@ set step 24.0
 
 # late gates
 # The tree builder strings delay buffers of its own (delaybuf_*) ahead of
-# some gates, and the counter gates' registers were clocked 74 ps after the
-# free registers at SS, so hold failed from the free count_rst registers. A
-# delay buffer is removed where every gate below it lies late by at least its
-# delay less half a step. Free registers and other gates below it keep it.
-# Delays are read once, and removals go from the root down.
+# some gates, whose registers then lie late (74 ps at SS behind the top's
+# counter gates). A delay buffer is removed where every gate below it lies
+# late by at least its delay less half a step, and kept where a free
+# register or another gate hangs below it. Delays are read once, and the
+# removals go from the root down.
 if {[info exists ::env(CLOCK_GATE_REMOVE_DELAYS)] && $::env(CLOCK_GATE_REMOVE_DELAYS)} {
   set excess [dict create kept 0.0]
   set starts {}

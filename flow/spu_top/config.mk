@@ -68,9 +68,9 @@ export PIN_LAYERS = M4 M5 M6 M7
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/spu_slice.gds
 
 # clock tree and routing
-# Clock nets above the leaves are routed on M6 and M7 and estimated as the
-# global routes of the rebuild of 2026-12-26 came out there: 15 ohm/um and
-# 0.22 fF/um (flow/spu_top/cts_rc.tcl).
+# Clock nets above the leaves are routed on M6 and M7, which the global
+# router leaves almost free, and the tree is estimated as such routes came
+# out: 15 ohm/um and 0.22 fF/um (flow/spu_top/cts_rc.tcl).
 export LAYER_PARASITICS_FILE = flow/spu_top/cts_rc.tcl
 export CLOCK_ROUTING_LAYERS = M6-M7
 export CLOCK_WIRE_RESISTANCE = 1.5E-02
@@ -89,8 +89,10 @@ export ICG_SPLIT_ONLY = u_fold_mux.u_fold_port.* u_fold_mux.u_breq_port.* u_fold
 export CLOCK_GATE_ALIGN = u_clock_reset.u_ctl_gate.u_cell
 export CLOCK_GATE_CLOCK = ctl_clk
 export CLOCK_GATE_BALANCE = clk
-# Delay buffers of the tree builder above gates whose registers lie late are
-# removed first, and the balance buffers are counted to the nearest step.
+# Gates whose registers lie late lose the tree builder's delay buffers above
+# them, or else take their clock from an earlier net through a buffer of
+# their own (counted at 30 ps). The balance buffers of early gates are
+# counted to the nearest step.
 export CLOCK_GATE_REMOVE_DELAYS = 1
 export CLOCK_GATE_FEED_LATE = 1
 export CLOCK_GATE_FEED_PS = 30
