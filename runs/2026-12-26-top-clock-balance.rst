@@ -203,9 +203,8 @@ Change
   buffers of early gates to the nearest step of 24 ps instead of down.
 
 In T the balance removed 16 delay buffers, fed 44 gates from earlier nets
-and added 70 buffers ahead of early gates. It ended with
-``u_return_mux.u_pair1.u_skid_gate.u_cell`` 65.5 ps from the free
-registers' median. Two variants of the tree step were run for hold at FF,
+and added 70 buffers ahead of early gates. It ended with one gate's median
+65.5 ps from the free registers' median. Two variants of the tree step were run for hold at FF,
 each on B's ``3_place.odb`` with the new layers and estimate: with the
 balance as before (4,228 endpoints, -125.5 ps) and with the removal and
 rounding but no feeds (4,004, -124.4 ps).
@@ -272,8 +271,9 @@ In T the medians of all branches moved by 14 to 23 ps, and its route needed
 fell from 467 endpoints at -73.0 ps to 177 at -53.2 ps.
 
 The earliest port registers in both runs are ``u_page_distributor``'s
-request registers, the latest ``u_fold_mux.base_in_valid`` in T (873.1 ps
-against a mean of 820.5 ps). Slew at the slices' clock pins was 33.0 ps in
+request registers, the latest ``u_control_regs.count[453]`` in B (969.2 ps
+against a mean of 904.9 ps) and ``u_fold_mux.base_in_valid`` in T (873.1 ps
+against 820.5 ps). Slew at the slices' clock pins was 33.0 ps in
 B and 32.8 ps in T.
 
 Setup is worse. The worst paths at SS in T:
@@ -300,8 +300,8 @@ against -71.3 ps). Two more causes add to it:
   stage nets of 150 to 225 um, and on ``u_slice2`` the two long ones slowed
   by 36 and 19 ps. Long chain nets suffer from the detours that remain.
 - ``u_pair1.u_skid_gate`` was fed from an earlier net so that its registers
-  meet the median, and its clock pin is now reached at 673.9 ps against
-  862.2 ps in B, which takes that time from its enable.
+  meet the median. Its clock pin now lies 205 ps before the registers'
+  median, against 121 ps in B, which takes 84 ps from its enable.
 
 Open
 ----
