@@ -212,8 +212,10 @@ rounding but no feeds (4,004, -124.4 ps).
 Results
 -------
 
-Global routing of T had no overflow. The clock nets took M6 (18.1% used)
-and M7 (1.0%), and the wire length grew from 2,088,792 to 2,131,692 um.
+Global routing of T had no overflow, with M6 18.1% and M7 1.0% used, and
+the wire length grew from 2,088,792 to 2,131,692 um. Of the guides of the
+clock nets above the leaves, 71% lie on M6 and M7 (6% in B). The range is
+not kept everywhere: ``slice_clk_u_slice7_2_1_net`` runs 100 um on M4.
 The global route itself took 11 minutes against 4 in B, and the whole step
 34 minutes against 20. On T's ``5_1_grt_base.odb`` the arrivals moved from
 the tree step's estimate to the global routes by -21 ps on the register
