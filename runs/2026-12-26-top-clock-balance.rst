@@ -29,6 +29,9 @@ Runs
      - this branch (commit 0220055): ``do-4_1_cts`` on B's ``3_place.odb``,
        the fast-corner hold pass, ``do-5_1_grt`` and the two hold passes of
        ``make top-grt``, slice views of ``spu-slicenext`` (``views_cts``)
+   * - V
+     - as T with ``CLOCK_GATE_FEED_LATE=0`` on the command line, which is
+       the committed setting
 
 Every figure comes from a session of one corner, with
 ``constraints/spu_top_func.sdc`` read after ``set ::clock_tree_built 1``.
@@ -202,12 +205,17 @@ Change
   ``CLOCK_GATE_FEED_PS``). ``CLOCK_GATE_ROUNDING`` of 0.5 counts the balance
   buffers of early gates to the nearest step of 24 ps instead of down.
 
+Run T had the feed on. It cost setup at the gates' enables and on the
+return mux's inputs (below), so the committed config turns it off, as in
+run V.
+
 In T the balance removed 16 delay buffers, fed 44 gates from earlier nets
 and added 70 buffers ahead of early gates. It ended with one gate's median
-65.5 ps from the free registers' median. Two variants of the tree step were run for hold at FF,
-each on B's ``3_place.odb`` with the new layers and estimate: with the
-balance as before (4,228 endpoints, -125.5 ps) and with the removal and
-rounding but no feeds (4,004, -124.4 ps).
+65.5 ps from the free registers' median. In V it removed the same 16, added
+69 and ended with ``u_return_mux.u_pair1.u_skid_gate.u_cell`` 82.0 ps
+late. With the balance as before and the new layers and estimate, the tree
+step read 4,228 hold endpoints at FF (-125.5 ps); that variant was not
+routed.
 
 Results
 -------
@@ -228,42 +236,54 @@ control clock.
    * - Figure
      - B
      - T
+     - V
    * - register arrivals at SS, global routes: min, 10th percentile,
        median, 90th percentile, max
      - 902.2, 938.1, 982.7, 1042.3, 1097.1 ps
      - 821.2, 852.6, 878.8, 901.7, 1008.9 ps
+     - 843.5, 884.1, 912.2, 950.7, 1069.6 ps
    * - 10th to 90th percentile
      - 104.2 ps
      - 49.1 ps
+     - 66.6 ps
    * - spread of the gates' medians at SS, global routes
      - 142.3 ps
      - 92.3 ps
+     - 157.1 ps
    * - port registers of ``clk`` at SS, global routes: spread, largest
        distance from the mean, registers beyond 47.2 ps
      - 107.7 ps, 64.3 ps, 35
      - 83.7 ps, 52.6 ps, 1
+     - 109.3 ps, 71.6 ps, 1
    * - port registers of ``ctl_clk``, same
      - 6.7 ps, 4.3 ps, 0
      - 6.4 ps, 4.1 ps, 0
+     - 6.3 ps, 4.1 ps, 0
    * - slice clock pins at SS, global routes, against the registers'
        median less the views' insertion (406.5 ps)
      - -77.3 to -13.3 ps
      - -16.6 to +73.0 ps
+     - -39.7 to +63.3 ps
    * - clock-pin slew at TT, global routes, worst (pins over 60 ps)
      - 60.0 ps (1)
      - 46.9 ps (0)
+     - 53.3 ps (0)
    * - hold at FF after the tree step, before its repair
      - 3,529 endpoints, -120.1 ps, -67.3 ns
      - 3,984 endpoints, -126.2 ps, -91.1 ns
+     - 4,004 endpoints, -124.4 ps, -104.2 ns
    * - hold buffers: tree step, after global routing at SS, both corners
      - 5,989 + 149 + 2,656 = 8,794
      - 6,724 + 76 + 933 = 7,733
+     - 6,604 + 51 + 1,069 = 7,724
    * - setup at SS, global routes, before the hold passes
      - -79.1 ps, 920 endpoints, -33.29 ns
      - -103.1 ps, 1,811 endpoints, -69.07 ns
+     - -82.1 ps, 933 endpoints, -32.70 ns
    * - setup at SS, global routes, after the hold passes
      - -79.1 ps, 916 endpoints, -33.23 ns
      - -103.1 ps, 1,813 endpoints, -69.37 ns
+     - -82.1 ps, 947 endpoints, -33.34 ns
 
 B's hold figure at FF counts its own estimate (clock wires on M5), under
 which the gate branches lay about 40 ps earlier against the register tree
@@ -278,7 +298,7 @@ against a mean of 904.9 ps) and ``u_fold_mux.base_in_valid`` in T (873.1 ps
 against 820.5 ps). Slew at the slices' clock pins was 33.0 ps in
 B and 32.8 ps in T.
 
-Setup is worse. The worst paths at SS in T:
+Setup is worse in T. Its worst paths at SS:
 
 .. code-block:: text
 
@@ -305,18 +325,31 @@ against -71.3 ps). Two more causes add to it:
   meet the median. Its clock pin now lies 205 ps before the registers'
   median, against 121 ps in B, which takes 84 ps from its enable.
 
+Run V, without the feeds, keeps setup near B's (-82.1 ps, TNS -32.70 ns,
+worst ``host_rsp_ready -> u_return_mux.u_host.out_data``), and the hold
+buffers fall as in T. Its register spread lies between B's and T's. The
+return mux's pair gates stay late in V (``u_pair1.u_skid_gate``'s
+registers at 1036.3 ps against 884.4 ps for the free registers), which
+gives the slices' paths into them their time back and makes most of the
+gates' 157.1 ps. Its one port register beyond the limit is
+``u_control_regs.count[453]`` (918.5 ps against a mean of 847.0 ps). The
+two routes also differ: on V's global routes the branches moved by +1 to
++17 ps from the estimate, on T's by -14 to -23 ps.
+
 Open
 ----
 
-- Setup at SS after global routing, -103.1 ps against -79.1 ps. The return
-  mux's input paths from the slices and from ``host_rsp_ready`` need the
-  time that the late capture gave them in B, either in their logic or as a
-  planned offset of those gates. The slice feeds need shorter stages
-  (``SLICE_CLOCK_STAGE_UM``) or an estimate of their own.
-- Some gates are still late at the global routes: ``_56568_`` (935.5 ps),
-  the control gate's registers (935.3 ps), ``u_return_mux.u_pair3.u_skid_gate``
-  (922.8 ps) and ``u_control_regs.g_counter[4]`` to ``[7]`` (about 905 ps),
-  against 882.3 ps for the free registers. The balance buffers ahead of
+- Setup at SS after global routing, -82.1 ps in V against -79.1 ps in B,
+  and -103.1 ps in T. The return mux's input paths from the slices and
+  from ``host_rsp_ready`` rely on late capture. Balancing those gates needs
+  time in their logic or a planned offset of the gates. The slice feeds
+  need shorter stages (``SLICE_CLOCK_STAGE_UM``) or an estimate of their
+  own; in V ``u_slice7`` was fed 63 ps after its target.
+- Some gates are still late at the global routes. In T: ``_56568_``
+  (935.5 ps), the control gate's registers (935.3 ps),
+  ``u_return_mux.u_pair3.u_skid_gate`` (922.8 ps) and
+  ``u_control_regs.g_counter[4]`` to ``[7]`` (about 905 ps), against
+  882.3 ps for the free registers. The balance buffers ahead of
   ``u_pair3.u_skid_gate`` came out slower than the balance counted them.
 - Hold at FF after the tree step reads more endpoints than in B
   (3,984 against 3,529), although the hold buffers of the whole route fell
@@ -325,5 +358,5 @@ Open
 - The port-register skew was computed on the databases as
   ``scripts/port_skew.tcl`` computes it. The script itself, which reads the
   sign-off layouts flat, was not run. Detailed routing, extraction, sign-off
-  and flat timing across the levels were not run, nor hold at FF on T's
-  global routes.
+  and flat timing across the levels were not run, nor hold at FF on the
+  global routes of T and V.

@@ -90,11 +90,12 @@ export CLOCK_GATE_ALIGN = u_clock_reset.u_ctl_gate.u_cell
 export CLOCK_GATE_CLOCK = ctl_clk
 export CLOCK_GATE_BALANCE = clk
 # Gates whose registers lie late lose the tree builder's delay buffers above
-# them, or else take their clock from an earlier net through a buffer of
-# their own (counted at 30 ps). The balance buffers of early gates are
-# counted to the nearest step.
+# them, and the balance buffers of early gates are counted to the nearest
+# step. Feeding the gates still late from an earlier net is left off: it
+# took the time of their enables, and setup at SS after global routing read
+# -103.1 ps with it against -82.1 ps without.
 export CLOCK_GATE_REMOVE_DELAYS = 1
-export CLOCK_GATE_FEED_LATE = 1
+export CLOCK_GATE_FEED_LATE = 0
 export CLOCK_GATE_FEED_PS = 30
 export CLOCK_GATE_ROUNDING = 0.5
 # The H-tree wires its last branch points straight to the leaf buffers, and
