@@ -225,7 +225,8 @@ the wire length grew from 2,088,792 to 2,131,692 um. Of the guides of the
 clock nets above the leaves, 71% lie on M6 and M7 (6% in B). The range is
 not kept everywhere: ``slice_clk_u_slice7_2_1_net`` runs 100 um on M4.
 The global route itself took 11 minutes against 4 in B, and the whole step
-34 minutes against 20. On T's ``5_1_grt_base.odb`` the arrivals moved from
+34 minutes against 20. V's global routing was alike: no overflow,
+2,134,769 um of wire and 29 minutes for the step. On T's ``5_1_grt_base.odb`` the arrivals moved from
 the tree step's estimate to the global routes by -21 ps on the register
 tree, -14 ps on the gate branches, -23 ps on the clones and -21 ps on the
 control clock.
