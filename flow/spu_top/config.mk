@@ -68,6 +68,13 @@ export PIN_LAYERS = M4 M5 M6 M7
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/spu_slice.gds
 
 # clock tree and routing
+# Clock nets above the leaves are routed on M6 and M7, which the global
+# router leaves almost free, and the tree is estimated as such routes came
+# out: 15 ohm/um and 0.22 fF/um (flow/spu_top/cts_rc.tcl).
+export LAYER_PARASITICS_FILE = flow/spu_top/cts_rc.tcl
+export CLOCK_ROUTING_LAYERS = M6-M7
+export CLOCK_WIRE_RESISTANCE = 1.5E-02
+export CLOCK_WIRE_CAPACITANCE = 2.2E-01
 # The tree builder strings delay buffers ahead of the control clock gate; its
 # clock pin is moved back up the chain after the tree (gate_latency.tcl).
 # The gates whose enables come from input ports are split by location, so
@@ -82,6 +89,15 @@ export ICG_SPLIT_ONLY = u_fold_mux.u_fold_port.* u_fold_mux.u_breq_port.* u_fold
 export CLOCK_GATE_ALIGN = u_clock_reset.u_ctl_gate.u_cell
 export CLOCK_GATE_CLOCK = ctl_clk
 export CLOCK_GATE_BALANCE = clk
+# Gates whose registers lie late lose the tree builder's delay buffers above
+# them, and the balance buffers of early gates are counted to the nearest
+# step. Feeding the gates still late from an earlier net is left off: it
+# took the time of their enables, and setup at SS after global routing read
+# -103.1 ps with it against -82.1 ps without.
+export CLOCK_GATE_REMOVE_DELAYS = 1
+export CLOCK_GATE_FEED_LATE = 0
+export CLOCK_GATE_FEED_PS = 30
+export CLOCK_GATE_ROUNDING = 0.5
 # The H-tree wires its last branch points straight to the leaf buffers, and
 # along the sparse east spine one such net spanned 134 x 62 um (0.59 ns of
 # slew at the slow corner after global routing). Clock nets over 150 ps at
@@ -92,6 +108,10 @@ export CLOCK_SPLIT_TCL = flow/spu_top/clock_split.tcl
 export CLOCK_SPLIT_SLEW_PS = 150
 export CLOCK_SPLIT_LEAF_SLEW_PS = 100
 export CLOCK_SPLIT_SPAN_UM = 120
+# Leaf nets whose register clock pins span more than this (width plus
+# height) are cut into groups behind buffers of their own, since the router
+# detoured the wide ones (clock_split.tcl).
+export CLOCK_SPLIT_LEAF_SPAN_UM = 24
 # The slices' clock pins are held off the tree, which then serves the
 # registers alone, and each pin is fed after the gate hooks by a chain of
 # its own from the ungated tree (slice_clocks.tcl). The insertion behind the
