@@ -158,26 +158,26 @@ controller keep these rules, which the interface description states in full.
 Sign-off status
 ===============
 
-No level has passed sign-off yet. The run table in ``runs/`` records what
-was run and what failed, and ``signoff/pending`` lists every miss with its
-figures. On the latest layouts of both levels, the slice of
-``runs/2026-12-26-slice-input-budget.rst`` and the top after its routed ECO
-(``runs/2026-12-25-top-eco.rst``), timed again on that slice's views:
+The slice passes sign-off (``runs/2026-12-26-slice-rebuild.rst``): setup
++14.3 ps at SS, hold +3.1 ps at FF, a drop of 0.491%, 63,572 logic cells
+against the 66,000 allowed, and DRC and LVS clean. The top does not pass.
+The run table in ``runs/`` records what was run and what failed, and
+``signoff/pending`` lists every miss with its figures.
 
-* both levels route clean, and routing, LVS, crossings, gatesim, equiv and
-  rtl pass at each; the slice's drc passes, and the top's passes on the 584
-  of its 2,920 windows that the run drew,
-* the slice misses setup by 4.0 ps at SS on two endpoints and meets hold at
-  every corner in both modes; the top misses setup by 229.2 ps at SS and
-  hold by 92.3 ps at FF, where flat timing reads -395.4 ps and -91.2 ps,
-* static drop misses at both levels (slice 0.92% against 0.8%, top 4.01%
-  against 2.2% at the slices),
-* the slice is 72,148 cells after synthesis against 22,000 planned, and the
-  top 38,064 against 15,000,
-* the landed top was built with no slew limit at the slices' inputs; the
-  top's constraints now set the 320 ps limit on the whole design, and the
-  top's rebuild with it (``runs/2026-12-26-top-rebuild.rst``) has not been
-  routed to the end.
+* The landed top (``runs/2026-12-25-top-eco.rst``) holds the slice of
+  ``runs/2026-12-26-slice-input-budget.rst``, which is 161.68 x 161.73 um.
+  The rebuilt slice is 160.49 x 160.65 um, and no top has yet been routed
+  around it.
+* On its own slice's views the landed top misses setup by 229.2 ps at SS
+  and hold by 92.3 ps at FF, and its drop is 4.01% against 2.2%.
+* The top built on the rebuilt slice's views reaches global routing
+  without overflow at -128.7 ps of setup at SS and -7.5 ps of hold at FF
+  (``runs/2026-12-26-top-on-rebuilt-slice.rst``).
+* The top is 37,387 cells after synthesis against 15,000 planned.
+
+The rebuilt slice places each port buffer next to its pin, so an input
+presents about 1 fF (1.17 fF at ``req_be[0]`` in the routed slow view,
+against 15.99 fF before) and the wire to the logic is the slice's own.
 
 Besides the sign-off command, ``make checks`` runs the project's own checks on
 the sign-off layouts of both levels. The top is timed flat with its eight

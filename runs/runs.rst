@@ -311,6 +311,40 @@ Runs
      - 0 in global routing
      - not run
      - 38,072 cells after synthesis
+   * - ``runs/2026-12-26-slice-rebuild.rst``
+     - ``spu_slice``
+     - a02be97 (frozen)
+     - rebuilt from synthesis (one ABC round, port buffers at their pins,
+       M5 pairs every 3.6 um), routed ECO, full reroute, swap session, GDS,
+       views, full sign-off (SIGNOFF PASS)
+     - +14.3 ps at SS
+     - 0 ns
+     - met at every corner in both modes (+3.1 ps at FF)
+     - 0 (0 detailed-route violations after the reroute)
+     - 0 judged (26,487 stock markers)
+     - 69,060 cells after synthesis; utilization 64.4% in sign-off;
+       drop 0.491%
+   * - ``runs/2026-12-26-top-on-rebuilt-slice.rst``, tree-step views
+     - ``spu_top``
+     - 0f36f66
+     - global routing on the rebuilt slice's tree-step views
+     - -79.1 ps at SS (global routes)
+     - -33.2 ns
+     - -4.8 ps at FF (global routes)
+     - 0 in global routing
+     - not run
+     - 37,387 cells after synthesis; 8,794 hold buffers
+   * - ``runs/2026-12-26-top-on-rebuilt-slice.rst``, routed views
+     - ``spu_top``
+     - 0f36f66
+     - global routing on the rebuilt slice's routed views, with the
+       clock split of ``runs/2026-12-26-top-clock-pins.rst``
+     - -128.7 ps at SS (global routes)
+     - -91.5 ns
+     - -7.5 ps at FF (global routes)
+     - 0 in global routing
+     - not run
+     - 7,833 hold buffers
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

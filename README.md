@@ -8,12 +8,14 @@ cache when its record area fills. The block is built on ASAP7 at 1.06 GHz
 (943.4 ps) as eight hardened slices (`spu_slice`, five `fakeram_256x64` macros
 each) and a top level (`spu_top`).
 
-![Routed spu_slice with its input hold budget and routed ECO: pins on the north edge, delta macros in two columns, the index macro between them (runs/2026-12-26-slice-input-budget.rst)](runs/pictures/spu_slice_input_budget.png)
+![Routed spu_slice of the rebuild, signed off: pins on the north edge, delta macros in two columns, the index macro between them (runs/2026-12-26-slice-rebuild.rst)](runs/pictures/spu_slice_rebuild.png)
 
 ![Routed spu_top after its ECO, on the ECO'd slice: eight slices around the spine and the centre column (runs/2026-12-25-top-eco.rst)](runs/pictures/spu_top_s9_eco.png)
 
-The design is **not signed off**. The open items are listed in
-`signoff/pending` and below.
+The design is **not signed off**. The slice passes sign-off on its own
+(`SIGNOFF PASS spu_slice`, `runs/2026-12-26-slice-rebuild.rst`); the top
+does not, and its layout has not yet been rebuilt around that slice. The
+open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -25,19 +27,19 @@ The design is **not signed off**. The open items are listed in
 | Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); top on 0f36f66 99.83% of lines, 99.80% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, `runs/2026-12-25-top-rebuild.rst` |
 | Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20 (again on 0f36f66), slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac, aed1f4a and 0f36f66 (top) |
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
-| Core clock, routed slice | met | slice of the input hold budget: setup -4.0 ps at SS (2 endpoints), +79.3 ps at TT, +125.6 ps at FF; hold met at every corner in both modes (+3.4 ps at FF) (miss) | `runs/2026-12-26-slice-input-budget.rst` |
-| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 20,844 stock markers; LVS and routing clean) | `runs/2026-12-26-slice-input-budget.rst` |
-| Top layout | routed, GDS, sign-off | top ECO of 2026-12-25 routed clean to GDS (routing, LVS, crossings, gatesim, equiv, rtl pass; DRC 0 judged on 584 of 2,920 windows); on the slice views with wires setup -229.2 ps at SS and hold -92.3 ps at FF; the rebuild of 2026-12-26 (new grid, slice clock feeds, slew limit) did not finish detailed routing (misses) | `runs/2026-12-25-top-eco.rst`, `runs/2026-12-26-top-rebuild.rst` |
+| Core clock, routed slice | met | rebuilt slice: setup +14.3 ps at SS, +125.1 ps at TT, +170.8 ps at FF; hold met at every corner in both modes (+3.1 ps at FF) | `runs/2026-12-26-slice-rebuild.rst` |
+| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,487 stock markers; LVS and routing clean) | `runs/2026-12-26-slice-rebuild.rst` |
+| Top layout | routed, GDS, sign-off | top ECO of 2026-12-25 routed clean to GDS (routing, LVS, crossings, gatesim, equiv, rtl pass; DRC 0 judged on 584 of 2,920 windows), built around the slice before the rebuild; on those slice views with wires setup -229.2 ps at SS and hold -92.3 ps at FF; on the rebuilt slice's routed views the top reaches global routing without overflow at -128.7 ps of setup at SS and -7.5 ps of hold at FF, not routed in detail (misses) | `runs/2026-12-25-top-eco.rst`, `runs/2026-12-26-top-on-rebuilt-slice.rst` |
 | Flat timing, top with slices | met | top ECO of 2026-12-25 with the slices of 2026-12-26: func setup -395.4 ps at SS, hold -91.2 ps at FF; port-register skew 121.0 ps from the mean at SS (miss) | `make checks` (flat timing and port skew at SS), `runs/2026-12-26-top-rebuild.rst` |
-| Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 72,148 after synthesis, 66,549 without buffers and ties (miss against the plan and the allowance) | `runs/2026-12-24-frozen-slice.rst` |
-| Top size | about 15,000 cells | 38,064 after synthesis (miss) | `runs/2026-12-25-top-rebuild.rst` |
+| Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 69,060 after synthesis, 63,572 without buffers and ties (within the allowance, a miss against the plan) | `runs/2026-12-26-slice-rebuild.rst` |
+| Top size | about 15,000 cells | 37,387 after synthesis (miss) | `runs/2026-12-26-top-on-rebuilt-slice.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
-| SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make checks` on the rebuilt top and the frozen slice |
+| SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make slvt-share-slice` on the rebuilt slice, `make checks` on the rebuilt top of 2026-12-25 |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.88% on VDD and 0.92% on VSS; top ECO 4.01% and 3.79% in sign-off at u_slice4 (each slice joined at the middle of its stripes), 2.518% and 3.022% in the own spread check; the grid of 2026-12-26 estimated at 1.33% and 1.38% on the placed database, not yet routed (misses) | `runs/2026-12-26-slice-input-budget.rst`, `runs/2026-12-25-top-eco.rst`, `runs/2026-12-26-top-grid.rst`, `make ir-spread` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | rebuilt slice 0.491% on VDD and 0.487% on VSS; top ECO 4.01% and 3.79% in sign-off at u_slice4 (each slice joined at the middle of its stripes), 2.518% and 3.022% in the own spread check; the grid of 2026-12-26 estimated at 1.33% and 1.38% on the placed database, not yet routed (misses) | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-25-top-eco.rst`, `runs/2026-12-26-top-grid.rst`, `make ir-spread` |
 | Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed release top (8 chains, 123,270 scan flops) | `make scan-shift-slice`, `make scan-shift-top` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
-| Power | none given | slice 39.39 mW, top ECO with its slices 349.1 mW, at TT on the workload | `runs/2026-12-26-slice-input-budget.rst`, `runs/2026-12-25-top-eco.rst` |
+| Power | none given | rebuilt slice 39.21 mW, top ECO with its slices 349.1 mW, at TT on the workload | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-25-top-eco.rst` |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
@@ -119,19 +121,29 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: hold; top: hold buffers off the setup misses, slews, setup, hold, and the control clocks' hold at the fast corner alone; a clock step, `flow/spu_top/eco_clocks.tcl`, is kept out of the chain after two trials), then its full detailed route (about 29 GB for the slice, 26 GB for the top); part of the chain to GDS |
+| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: setup and hold, a full detailed route, then threshold-voltage swaps in place on the rerouted slice; top: hold buffers off the setup misses, slews, setup, hold, and the control clocks' hold at the fast corner alone; a clock step, `flow/spu_top/eco_clocks.tcl`, is kept out of the chain after two trials), then its full detailed route (about 29 GB for the slice, 26 GB for the top); part of the chain to GDS |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figures.
 
-- The slice (`runs/2026-12-26-slice-input-budget.rst`) holds its inputs to
-  25 ps after the mean clock arrival, which the top's launch registers
-  give, and carries a routed setup and hold ECO. Sign-off says OPEN: setup
-  misses by 4.0 ps at SS on two endpoints from `fold_ready`, the drop reads
-  0.88% and 0.92% against 0.8%, and the frozen RTL's synthesis is 549 cells
-  over the size allowance. Hold, clocks, DRC and LVS pass.
+- The rebuilt slice (`runs/2026-12-26-slice-rebuild.rst`) passes sign-off:
+  synthesis with one round of ABC restructuring, port buffers next to
+  their pins, M5 strap pairs every 3.6 um, the routed ECO and a last
+  session of threshold-voltage swaps. It is 160.49 x 160.65 um, 1.2 um a
+  side smaller than the slice in the landed top, which must therefore be
+  rebuilt around it.
+- The top on the rebuilt slice's routed views
+  (`runs/2026-12-26-top-on-rebuilt-slice.rst`) reaches global routing
+  without overflow at -128.7 ps of setup at SS (1,763 endpoints) and
+  -7.5 ps of hold at FF. The worst paths run from `host_rsp_ready` and the
+  slices' `rsp_valid` into the return mux's skid enables. On the tree-step
+  views the top's register clock pins spread over 195 ps at SS after
+  global routing. The clock layers,
+  wire estimate and gate balance of `runs/2026-12-26-top-clock-balance.rst`
+  and the leaf split of `runs/2026-12-26-top-clock-pins.rst` are in the
+  flow; the balance has been judged on the tree-step views only.
 - The slice's views now carry its wires. Those written before read no
   parasitics, so every top so far was balanced and repaired against a
   slice without wires. The landed top (`runs/2026-12-25-top-eco.rst`),
@@ -149,5 +161,6 @@ Each miss stands in `signoff/pending` with its figures.
   violations after six iterations, against 300 on the landed top) and had
   not finished, so that build has no GDS or sign-off.
 - Sign-off's drc on the landed top judged 584 of the die's 2,920 windows.
-- The slice is 72,148 cells after synthesis against 22,000 planned; the top,
-  at 38,064 cells, is more than twice its plan. `DATAPATH_BYTES` is 32.
+- The slice is 69,060 cells after synthesis (63,572 without buffers and
+  ties) against 22,000 planned; the top, at 37,387 cells, is more than twice
+  its plan. `DATAPATH_BYTES` is 32.
