@@ -47,6 +47,16 @@ passes.
      - none
      - -128.7 ps, TNS -91.5 ns (1,763 endpoints)
      - -7.5 ps, TNS -53.2 ps
+   * - the same, on the signed-off slice's routed views, with the clock
+       layers, wire estimate and gate balance of
+       ``runs/2026-12-26-top-clock-balance.rst``
+     - 37,387
+     - 270 after the tree step, 79 in the slow pass; the two-corner pass
+       was stopped unfinished at landing
+     - none (after 23 extra iterations)
+     - -73.8 ps, TNS -18.6 ns (1,067 endpoints), read before the hold
+       passes
+     - not read
 
 The setup misses fall into three groups::
 
@@ -74,6 +84,13 @@ repair, 3,529 endpoints miss hold, at worst -120.1 ps, nearly all between
 registers of the top (467 endpoints ``u_control_regs.count_rst`` into
 ``u_control_regs.count`` at -73.0 ps). They take the 8,794 hold buffers.
 The slices' inputs are not among the worst hold misses.
+
+With the clock balance on the signed-off slice's views the worst setup
+path is ``u_slice7/fold_valid`` into the enable of
+``u_fold_mux.u_fold_pair3.u_out_gate`` (-73.8 ps), then ``host_rsp_ready``
+into ``u_return_mux.u_host.out_data`` (268 endpoints at -45.5 ps) and the
+slices' ``rsp_valid`` into the pair skids (-35.6 ps). That die is
+718.146 x 393.930 um.
 
 Full setup repair at global routing
 -----------------------------------

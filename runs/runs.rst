@@ -345,6 +345,18 @@ Runs
      - 0 in global routing
      - not run
      - 7,833 hold buffers
+   * - ``runs/2026-12-26-top-on-rebuilt-slice.rst``, signed-off slice
+     - ``spu_top``
+     - 0f36f66
+     - global routing on the signed-off slice's views with the clock
+       balance of ``runs/2026-12-26-top-clock-balance.rst``; hold passes
+       stopped unfinished
+     - -73.8 ps at SS (global routes, before the hold passes)
+     - -18.6 ns
+     - not read
+     - 0 in global routing
+     - not run
+     - die 718.146 x 393.930 um
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

@@ -143,7 +143,9 @@ Each miss stands in `signoff/pending` with its figures.
   global routing. The clock layers,
   wire estimate and gate balance of `runs/2026-12-26-top-clock-balance.rst`
   and the leaf split of `runs/2026-12-26-top-clock-pins.rst` are in the
-  flow; the balance has been judged on the tree-step views only.
+  flow. With them, on the signed-off slice's views, setup at SS after
+  global routing reads -73.8 ps (1,067 endpoints) before the hold passes,
+  which were stopped unfinished.
 - The slice's views now carry its wires. Those written before read no
   parasitics, so every top so far was balanced and repaired against a
   slice without wires. The landed top (`runs/2026-12-25-top-eco.rst`),
