@@ -239,6 +239,11 @@ top-grt: top-cts
 	$(TOP_FLOW) grt
 	$(MAKE) $(TOP_RESULTS)/5_2_hold.odb
 
+# The two-corner pass first buffers the pins of hold endpoints with 60 ps of
+# setup slack at SS, then lets repair_timing take ten repairs a pass.
+HOLD_GRT_MEND_SETUP = 60
+HOLD_GRT_REPAIRS_PER_PASS = 10
+
 # hold repair after global routing, a session a corner (hold_grt.tcl); the
 # result replaces 5_1_grt.odb with the same date, so that the flow's route
 # step reads it and make does not take the copy for a new global route
@@ -246,7 +251,8 @@ $(TOP_RESULTS)/5_2_hold.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_slow CORNERS=slow \
 	  HOLD_GRT_SOURCE=5_1_grt.odb HOLD_GRT_RESULT=5_2_hold_slow.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_both CORNERS="slow fast" \
-	  HOLD_GRT_SOURCE=5_2_hold_slow.odb HOLD_GRT_RESULT=5_2_hold.odb HOLD_GRT_SKIP_CLOCKS="ctl_clk ctl_clk_out"
+	  HOLD_GRT_SOURCE=5_2_hold_slow.odb HOLD_GRT_RESULT=5_2_hold.odb HOLD_GRT_SKIP_CLOCKS="ctl_clk ctl_clk_out" \
+	  HOLD_GRT_MEND_SETUP=$(HOLD_GRT_MEND_SETUP) HOLD_GRT_REPAIRS_PER_PASS=$(HOLD_GRT_REPAIRS_PER_PASS)
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_base.odb
 	cp -p $@ $(TOP_RESULTS)/5_1_grt.odb
 

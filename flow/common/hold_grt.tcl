@@ -43,7 +43,78 @@ if {[info exists ::env(HOLD_GRT_SLOW_SETUP_MARGIN)]} {
   set ::env(SETUP_SLACK_MARGIN) $::env(HOLD_GRT_SLOW_SETUP_MARGIN)
 }
 global_route -start_incremental
-repair_timing_helper -hold
+
+# Many endpoints at the slices' inputs miss hold by 20 to 40 ps at FF, and
+# repair_timing took two buffers a pass there (about 40 s a pass at the top).
+# With HOLD_GRT_MEND_SETUP set, each hold endpoint whose setup slack exceeds
+# it first gets a buffer (HOLD_GRT_MEND_CELL) at its pin, in up to three
+# rounds, and repair_timing takes what remains.
+# a buffer for a slice's pin goes 1 um outside the slice's nearest edge
+proc hold_grt_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return {}
+  }
+  set box [$inst getBBox]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set shape [$iterm getBBox]
+  set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+  set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+  set margin $micron
+  set left [expr {$x - [$box xMin]}]
+  set right [expr {[$box xMax] - $x}]
+  set bottom [expr {$y - [$box yMin]}]
+  set top [expr {[$box yMax] - $y}]
+  set nearest [tcl::mathfunc::min $left $right $bottom $top]
+  if {$nearest == $left} {
+    set x [expr {[$box xMin] - $margin}]
+  } elseif {$nearest == $right} {
+    set x [expr {[$box xMax] + $margin}]
+  } elseif {$nearest == $bottom} {
+    set y [expr {[$box yMin] - $margin}]
+  } else {
+    set y [expr {[$box yMax] + $margin}]
+  }
+  return [list -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]]
+}
+
+if {[info exists ::env(HOLD_GRT_MEND_SETUP)]} {
+  # insert_buffer legalizes each buffer with the detailed placer's grid,
+  # which only a detailed placement sets up (else a floating-point exception)
+  detailed_placement
+  set mended 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set names [dict create]
+    foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      dict set names [get_full_name [[$path_end path] pin]] 1
+    }
+    set pins {}
+    foreach name [dict keys $names] {
+      set pin [get_pins $name]
+      if {[get_property $pin slack_max] > $::env(HOLD_GRT_MEND_SETUP)} {
+        lappend pins $pin
+      }
+    }
+    puts "hold_grt: round $round, [dict size $names] hold endpoints, [llength $pins] mended"
+    if {$pins eq {}} {
+      break
+    }
+    foreach pin $pins {
+      incr mended
+      insert_buffer -buffer_cell $::env(HOLD_GRT_MEND_CELL) -load_pins [list $pin] \
+        -buffer_name hold_grt_mend_$mended -net_name hold_grt_mend_net_$mended \
+        {*}[hold_grt_location $pin]
+    }
+    estimate_parasitics -global_routing
+  }
+}
+if {[info exists ::env(HOLD_GRT_REPAIRS_PER_PASS)]} {
+  repair_timing_helper -hold -max_repairs_per_pass $::env(HOLD_GRT_REPAIRS_PER_PASS)
+} else {
+  repair_timing_helper -hold
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file \
   $::env(REPORTS_DIR)/congestion_hold_grt_[join $::env(CORNERS) _].rpt

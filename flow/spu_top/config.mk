@@ -144,6 +144,7 @@ export HOLD_SETUP_MARGIN = 300
 # After global routing hold is repaired again
 # (hold_grt.tcl, make top-grt), with setup read at the slow corner.
 export HOLD_GRT_SLOW_SETUP_MARGIN = 10
+export HOLD_GRT_MEND_CELL = BUFx2_ASAP7_75t_R
 export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
