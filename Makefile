@@ -256,8 +256,8 @@ $(TOP_RESULTS)/5_2_hold.odb: $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_base.odb
 	cp -p $@ $(TOP_RESULTS)/5_1_grt.odb
 
-# The top's detailed route took 3 hours at 8 threads; it runs alone at 12.
-TOP_ROUTE_CORES = 12
+# The top's detailed route runs at 11 threads, beside work of four.
+TOP_ROUTE_CORES = 11
 top-route: top-grt
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) route
 
@@ -272,15 +272,30 @@ top-regrid-trial:
 	$(TOP_FLOW) FLOW_VARIANT=$(REGRID_VARIANT) NUM_CORES=$(TOP_ROUTE_CORES) \
 	  DETAILED_ROUTE_END_ITERATION=$(REGRID_END_ITERATION) do-5_2_route
 
-# Routed ECO of the top (flow/spu_top/config.mk), from the routed database
-# before any ECO (5_3_fillcell.odb): a session of all corners and one of the
-# fast corner alone write 5_4_eco_unrouted.odb, which a third routes in full
-# (about 26 GB at 12 threads). The result takes the place of 5_route.odb.
-.PHONY: top-eco
-top-eco: top-route
-	$(MAKE) $(TOP_RESULTS)/5_4_eco.odb
+# Routed ECO of the top: threshold-voltage swaps on the routed database
+# (5_3_fillcell.odb) for the remaining setup misses, which keep every wire
+# (flow/common/eco.tcl with ECO_ROUTE_MODE=swap, then eco_swap.tcl). The
+# control clocks' hold paths are left out of the session, whose three corners
+# mix their latency. The result takes the place of 5_route.odb.
+TOP_SWAP_SETUP_MARGIN = 10
 
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
+.PHONY: top-eco top-eco-full
+top-eco: top-route
+	$(MAKE) $(TOP_RESULTS)/5_5_swap.odb
+
+$(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS="slow typical fast" \
+	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap ECO_STEPS=setup ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
+	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out"
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
+	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+# The full routed ECO of 2026-12-25 (runs/2026-12-25-top-eco.rst), kept for
+# a later round: a session of all corners and one of the fast corner alone
+# write 5_4_eco_unrouted.odb, which a third routes in full (about 2 h and
+# 26 GB at 12 threads). The current build does not run it.
+top-eco-full: top-route
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco1 CORNERS="slow typical fast" \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_4_eco1 ECO_STEPS="trim design setup hold mend" \
 	  ECO_ROUTE_MODE=placed ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_GLOBAL_ROUTE=full
@@ -290,7 +305,7 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	  ECO_GLOBAL_ROUTE=full
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
 	  NUM_CORES=$(TOP_ROUTE_CORES) CORNERS="slow typical fast"
-	cp $@ $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
 top-final: top-eco
 	$(TOP_FLOW) finish
