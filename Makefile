@@ -286,7 +286,7 @@ top-eco: top-route
 $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS="slow typical fast" \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap ECO_STEPS=setup ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
-	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out"
+	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_SKIP_SETUP_CLOCKS="ctl_clk ctl_clk_out"
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap
 	cp $@ $(TOP_RESULTS)/5_route.odb

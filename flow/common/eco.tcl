@@ -10,6 +10,7 @@
 #   ECO_ROUTE_MODE full, bands, or placed (stop at STEM_placed.odb, for a
 #                  further session)
 #   ECO_SKIP_HOLD_CLOCKS  clocks whose hold paths this session leaves alone
+#   ECO_SKIP_SETUP_CLOCKS clocks whose setup paths this session leaves alone
 #   ECO_HOLD_CLOCKS_ONLY  clocks to which this session's hold repair is held
 source $::env(SCRIPTS_DIR)/load.tcl
 set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route.odb"}]
@@ -57,6 +58,17 @@ if {$route_mode eq "swap"} {
     }
   }
   set ::env(SETUP_MOVE_SEQUENCE) vt_swap
+  # pin swaps change connections, which the swap list does not carry
+  set ::env(SKIP_PIN_SWAP) 1
+}
+
+# With several corners loaded a divided clock's latency mixes them, so its
+# setup paths can be left out of a session too.
+if {[info exists ::env(ECO_SKIP_SETUP_CLOCKS)]} {
+  foreach clock $::env(ECO_SKIP_SETUP_CLOCKS) {
+    set_false_path -setup -from [get_clocks $clock]
+    set_false_path -setup -to [get_clocks $clock]
+  }
 }
 
 # With several corners loaded, a divided clock's latency mixes them, so its
@@ -234,8 +246,14 @@ if {$route_mode eq "swap"} {
       error "eco: swap mode added $name"
     }
     lassign [dict get $before $name] location master
-    if {$location ne [$inst getLocation] || ![eco_same_footprint $master [[$inst getMaster] getName]]} {
-      error "eco: swap mode moved or resized $name"
+    if {$location ne [$inst getLocation]} {
+      error "eco: swap mode moved $name"
+    }
+    # a flavour of another width would need new wires, so it is taken back
+    if {![eco_same_footprint $master [[$inst getMaster] getName]]} {
+      puts "eco: [$inst getName] to [[$inst getMaster] getName] changes the footprint, kept as $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
     }
     if {$master ne [[$inst getMaster] getName]} {
       incr swapped
