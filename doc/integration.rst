@@ -164,15 +164,15 @@ against the 66,000 allowed, and DRC and LVS clean. The top does not pass.
 The run table in ``runs/`` records what was run and what failed, and
 ``signoff/pending`` lists every miss with its figures.
 
-* The landed top (``runs/2026-12-25-top-eco.rst``) holds the slice of
-  ``runs/2026-12-26-slice-input-budget.rst``, which is 161.68 x 161.73 um.
-  The rebuilt slice is 160.49 x 160.65 um, and no top has yet been routed
-  around it.
-* On its own slice's views the landed top misses setup by 229.2 ps at SS
-  and hold by 92.3 ps at FF, and its drop is 4.01% against 2.2%.
-* The top built on the rebuilt slice's views reaches global routing
-  without overflow at -128.7 ps of setup at SS and -7.5 ps of hold at FF
-  (``runs/2026-12-26-top-on-rebuilt-slice.rst``).
+* The top routed around the rebuilt slice
+  (``runs/2026-12-26-top-routed-on-rebuilt-slice.rst``, 718.146 x
+  393.930 um) misses setup by 72.8 ps at SS on the fold and return muxes'
+  input paths, and its port registers spread 57.1 ps against 47.2 ps.
+  Hold misses by 0.54 ps at FF in func mode and by 92.7 ps in shift mode.
+  Its drop is 1.28% on VDD and 1.49% on VSS.
+* Detailed routing left two shorts to VDD north of ``u_slice1``'s pins.
+* Flat timing with the slices reads -128.6 ps of setup at SS and -31.9 ps
+  of hold at SS in func mode.
 * The top is 37,387 cells after synthesis against 15,000 planned.
 
 The rebuilt slice places each port buffer next to its pin, so an input
@@ -189,4 +189,4 @@ registers of both levels is read flat from the top's clock port, and every
 such register must lie within 5% of the period or 30 ps, whichever is larger,
 of their common mean, because each level counts its port budgets from its own
 mean arrival. These checks run on the routed layouts of both levels; their
-latest figures are in ``runs/2026-12-26-top-rebuild.rst``.
+latest figures are in ``runs/2026-12-26-top-routed-on-rebuilt-slice.rst``.

@@ -357,6 +357,18 @@ Runs
      - 0 in global routing
      - not run
      - die 718.146 x 393.930 um
+   * - ``runs/2026-12-26-top-routed-on-rebuilt-slice.rst``
+     - ``spu_top``
+     - e30d310
+     - GDS and sign-off around the signed-off slice (hold pass with pin
+       buffers, detailed route at 11 threads, 543 threshold-voltage swaps)
+     - -72.8 ps at SS (sign-off, func)
+     - -8.38 ns
+     - -0.54 ps at FF (func), -92.7 ps at SS (shift)
+     - 0 in global routing
+     - 2 shorts left by detailed routing; 2 judged markers (M4.AUX.3 at the
+       M4 short) on 576 of 2,880 windows
+     - die 718.146 x 393.930 um
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

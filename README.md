@@ -10,12 +10,14 @@ each) and a top level (`spu_top`).
 
 ![Routed spu_slice of the rebuild, signed off: pins on the north edge, delta macros in two columns, the index macro between them (runs/2026-12-26-slice-rebuild.rst)](runs/pictures/spu_slice_rebuild.png)
 
-![Routed spu_top after its ECO, on the ECO'd slice: eight slices around the spine and the centre column (runs/2026-12-25-top-eco.rst)](runs/pictures/spu_top_s9_eco.png)
+![Routed spu_top around the rebuilt slice: eight slices around the spine and the centre column (runs/2026-12-26-top-routed-on-rebuilt-slice.rst)](runs/pictures/spu_top_rebuilt_slice.png)
 
 The design is **not signed off**. The slice passes sign-off on its own
-(`SIGNOFF PASS spu_slice`, `runs/2026-12-26-slice-rebuild.rst`); the top
-does not, and its layout has not yet been rebuilt around that slice. The
-open items are listed in `signoff/pending` and below.
+(`SIGNOFF PASS spu_slice`, `runs/2026-12-26-slice-rebuild.rst`). The top,
+routed around that slice (`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`),
+does not: setup misses by 72.8 ps at SS, port-register skew by 9.9 ps, and
+two shorts remain from detailed routing. The open items are listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
@@ -29,17 +31,17 @@ open items are listed in `signoff/pending` and below.
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | rebuilt slice: setup +14.3 ps at SS, +125.1 ps at TT, +170.8 ps at FF; hold met at every corner in both modes (+3.1 ps at FF) | `runs/2026-12-26-slice-rebuild.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,487 stock markers; LVS and routing clean) | `runs/2026-12-26-slice-rebuild.rst` |
-| Top layout | routed, GDS, sign-off | top ECO of 2026-12-25 routed clean to GDS (routing, LVS, crossings, gatesim, equiv, rtl pass; DRC 0 judged on 584 of 2,920 windows), built around the slice before the rebuild; on those slice views with wires setup -229.2 ps at SS and hold -92.3 ps at FF; on the rebuilt slice's routed views the top reaches global routing without overflow at -128.7 ps of setup at SS and -7.5 ps of hold at FF, not routed in detail (misses) | `runs/2026-12-25-top-eco.rst`, `runs/2026-12-26-top-on-rebuilt-slice.rst` |
-| Flat timing, top with slices | met | top ECO of 2026-12-25 with the slices of 2026-12-26: func setup -395.4 ps at SS, hold -91.2 ps at FF; port-register skew 121.0 ps from the mean at SS (miss) | `make checks` (flat timing and port skew at SS), `runs/2026-12-26-top-rebuild.rst` |
+| Top layout | routed, GDS, sign-off | routed to GDS around the rebuilt slice and run through sign-off: setup -72.8 ps at SS, hold -0.54 ps at FF (func) and -92.7 ps at SS (shift), port-register skew 57.1 ps against 47.2 ps, 30 pins over the slew limit, two shorts left by detailed routing (routing, LVS and 2 DRC markers at that spot); 22 checks pass (misses) | `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
+| Flat timing, top with slices | met | func setup -128.6 ps at SS, hold -31.9 ps at SS and -23.4 ps at FF; port-register insertion 137.0 ps from the mean at SS, the slices' mean arrivals 160 ps apart (misses) | `make flat-timing port-skew-slow`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 69,060 after synthesis, 63,572 without buffers and ties (within the allowance, a miss against the plan) | `runs/2026-12-26-slice-rebuild.rst` |
 | Top size | about 15,000 cells | 37,387 after synthesis (miss) | `runs/2026-12-26-top-on-rebuilt-slice.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
-| SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make slvt-share-slice` on the rebuilt slice, `make checks` on the rebuilt top of 2026-12-25 |
+| SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make slvt-share-slice` on the rebuilt slice, `make slvt-share-top`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | rebuilt slice 0.491% on VDD and 0.487% on VSS; top ECO 4.01% and 3.79% in sign-off at u_slice4 (each slice joined at the middle of its stripes), 2.518% and 3.022% in the own spread check; the grid of 2026-12-26 estimated at 1.33% and 1.38% on the placed database, not yet routed (misses) | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-25-top-eco.rst`, `runs/2026-12-26-top-grid.rst`, `make ir-spread` |
-| Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed release top (8 chains, 123,270 scan flops) | `make scan-shift-slice`, `make scan-shift-top` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | rebuilt slice 0.491% on VDD and 0.487% on VSS; top 1.28% on VDD and 1.49% on VSS at its bump points (the item failed in that run only for its pending row, since removed); the own spread check (`make ir-spread`) was not run on this top | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
+| Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed top (8 chains) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
-| Power | none given | rebuilt slice 39.21 mW, top ECO with its slices 349.1 mW, at TT on the workload | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-25-top-eco.rst` |
+| Power | none given | rebuilt slice 39.21 mW, top with its slices 349.63 mW, at TT on the workload | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
@@ -121,7 +123,7 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: setup and hold, a full detailed route, then threshold-voltage swaps in place on the rerouted slice; top: hold buffers off the setup misses, slews, setup, hold, and the control clocks' hold at the fast corner alone; a clock step, `flow/spu_top/eco_clocks.tcl`, is kept out of the chain after two trials), then its full detailed route (about 29 GB for the slice, 26 GB for the top); part of the chain to GDS |
+| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place on the rerouted slice; top: threshold-voltage swaps in place on the routed top, with the control clocks left out); part of the chain to GDS. `make top-eco-full` keeps the top's earlier ECO with its full detailed route (about 26 GB), outside the chain |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
@@ -131,38 +133,30 @@ Each miss stands in `signoff/pending` with its figures.
 - The rebuilt slice (`runs/2026-12-26-slice-rebuild.rst`) passes sign-off:
   synthesis with one round of ABC restructuring, port buffers next to
   their pins, M5 strap pairs every 3.6 um, the routed ECO and a last
-  session of threshold-voltage swaps. It is 160.49 x 160.65 um, 1.2 um a
-  side smaller than the slice in the landed top, which must therefore be
-  rebuilt around it.
-- The top on the rebuilt slice's routed views
-  (`runs/2026-12-26-top-on-rebuilt-slice.rst`) reaches global routing
-  without overflow at -128.7 ps of setup at SS (1,763 endpoints) and
-  -7.5 ps of hold at FF. The worst paths run from `host_rsp_ready` and the
-  slices' `rsp_valid` into the return mux's skid enables. On the tree-step
-  views the top's register clock pins spread over 195 ps at SS after
-  global routing. The clock layers,
-  wire estimate and gate balance of `runs/2026-12-26-top-clock-balance.rst`
-  and the leaf split of `runs/2026-12-26-top-clock-pins.rst` are in the
-  flow. With them, on the signed-off slice's views, setup at SS after
-  global routing reads -73.8 ps (1,067 endpoints) before the hold passes,
-  which were stopped unfinished.
-- The slice's views now carry its wires. Those written before read no
-  parasitics, so every top so far was balanced and repaired against a
-  slice without wires. The landed top (`runs/2026-12-25-top-eco.rst`),
-  built with the grid, tree and constraints of commit 70df9b6 and timed
-  again on the new views, misses setup by 229.2 ps at SS and hold by
-  92.3 ps at FF (flat timing read -87.6 ps of hold); 152 pins break the
-  slew limit at SS. Its port registers spread 64.7 ps against 47.2 ps, one gated
-  branch has 124.0 ps of clock-pin slew at TT, and its drop is 4.01% and
-  3.79% against 2.2%.
-- The top was rebuilt on the new views with the slices' clock pins fed at
-  the tree step (`runs/2026-12-26-top-slice-clocks.rst`), the new power
-  grid (`runs/2026-12-26-top-grid.rst`) and the 320 ps slew limit on every
-  pin (`runs/2026-12-26-top-rebuild.rst`). Global routing had no overflow
-  and setup read -144.1 ps at SS. Detailed routing converged slowly (5,043
-  violations after six iterations, against 300 on the landed top) and had
-  not finished, so that build has no GDS or sign-off.
-- Sign-off's drc on the landed top judged 584 of the die's 2,920 windows.
+  session of threshold-voltage swaps. It is 160.49 x 160.65 um, and the top
+  around it 718.146 x 393.930 um.
+- The top routed around it (`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`)
+  misses setup by 72.8 ps at SS (602 endpoints): `u_slice7/fold_valid` into
+  a fold pair's clock-gate enable, then `host_rsp_ready` and the slices'
+  `rsp_valid` into the return mux's skid registers. Its port registers
+  spread 57.1 ps against 47.2 ps at SS, 30 pins break the slew limit at SS,
+  and hold in shift mode misses by 92.7 ps on the register interface's
+  inputs. Func hold misses by 0.54 ps at FF on one endpoint. The drop now
+  passes (1.28% and 1.49%).
+- Detailed routing left two shorts to VDD just north of `u_slice1`'s pins,
+  where the hold pass after global routing put a row of pin buffers.
+  Those buffers need to stand further from the slices' pin edges.
+- Flat timing of that top with its slices reads -128.6 ps of setup at SS
+  and -31.9 ps of hold at SS and -23.4 ps at FF in func mode; hold inside
+  the slices is not yet margined for it.
+- A restructured `merge_stage` and `grant_merge_stage` (branch `retmux`,
+  `runs/2026-12-26-return-mux-rtl.rst` there) removes the late valid and
+  ready inputs from the wide selects and the gate enables, and reads
+  -1.1 ps at placement, but its top did not route globally (618 overflow
+  in the channels where the slices' response and fold data cross) and one
+  mutant survives the bench. It is not merged. As a change after the RTL
+  freeze its reason is this sign-off's setup misses, and it waits for a
+  top that routes and a bench that kills the mutant.
 - The slice is 69,060 cells after synthesis (63,572 without buffers and
   ties) against 22,000 planned; the top, at 37,387 cells, is more than twice
   its plan. `DATAPATH_BYTES` is 32.
