@@ -55,17 +55,19 @@ freeze, `clock_reset` and `sync_reset` changed for the failing gate-level
 simulation from a random start and the failing four-state run with the resets
 apart (commit 516a438), and `sync_reset` again for sign-off's failing
 `crossings` check on the top (commit 0f36f66). The outlines
-that the frozen RTL gives at the slice's 52% starting utilization are:
+that the frozen RTL gives at the slice's 52% starting utilization, with the
+slice synthesized as in `runs/2026-12-26-slice-rebuild.rst`, are:
 
 | Level | Core | Die | Die area |
 | --- | --- | --- | --- |
-| `spu_slice` | 159.52 x 159.57 um | 161.68 x 161.73 um | 26,149 um2 |
-| `spu_top` | 720.74 x 393.93 um | 722.90 x 396.09 um | 286,333 um2 |
+| `spu_slice` | 158.328 x 158.490 um | 160.488 x 160.650 um | 25,782 um2 |
+| `spu_top` | 715.99 x 391.77 um | 718.146 x 393.930 um | 282,899 um2 |
 
-The slice's outline comes from its synthesized cell area (10,747.6 um2) and
-its five macros with halos (4,765.6 um2), the top's from four slices a row,
-two 6 um pair channels, the 60 um centre column and the 70 um spine, with
-1.08 um margins.
+The slice's outline comes from its synthesized cell area and its five
+macros with halos, the top's (`flow/spu_top/outline.tcl`) from four slices
+a row, two 6 um pair channels, the 60 um centre column and the 70 um spine,
+with 1.08 um margins. Before the slice's rebuild the outlines were
+161.68 x 161.73 um and 722.90 x 396.09 um.
 
 ## Test command
 
