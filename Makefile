@@ -289,7 +289,20 @@ $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_SKIP_SETUP_CLOCKS="ctl_clk ctl_clk_out"
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap
-	cp $@ $(TOP_RESULTS)/5_route.odb
+	$(MAKE) $(TOP_RESULTS)/5_6_patch.odb
+	cp $(TOP_RESULTS)/5_6_patch.odb $(TOP_RESULTS)/5_route.odb
+
+# Patch of the swapped top with every untouched wire kept (eco_patch.tcl):
+# the two shorts of its detailed route, the slices' clock feeds, chains for
+# shift-mode hold on inputs, slew and setup repair; only the touched nets are
+# routed again. Its timing reads the swapped top's extracted parasitics.
+$(TOP_RESULTS)/5_6_patch.odb: $(TOP_RESULTS)/5_5_swap.odb
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract \
+	  ECO_SOURCE=5_5_swap.odb ECO_STEM=5_5_swap
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_6_patch CORNERS="slow fast" \
+	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_SOURCE=5_5_swap.odb ECO_STEM=5_6_patch \
+	  ECO_PATCH_TCL="flow/spu_top/eco_patch.tcl flow/spu_top/eco_timing.tcl" \
+	  ECO_SPEF="slow $(abspath $(TOP_RESULTS))/5_5_swap.spef fast $(abspath $(TOP_RESULTS))/5_5_swap.spef"
 
 # The full routed ECO of 2026-12-25 (runs/2026-12-25-top-eco.rst), kept for
 # a later round: a session of all corners and one of the fast corner alone

@@ -1,0 +1,131 @@
+# Small edits on a routed database, with every untouched wire kept.
+#   ECO_SOURCE       database read under RESULTS_DIR (5_5_swap.odb)
+#   ECO_STEM         stem of what is written (5_6_patch): STEM.odb
+#   ECO_PATCH_TCL    the design's edits, sourced in turn; they may move,
+#                    add or resize cells and append net names to ::eco_reroute
+#   ECO_REROUTE_NETS nets whose wires are routed again without other edits
+#   ECO_SPEF         corner and SPEF pairs of the source's routing
+#                    (eco_extract.tcl), for edits that read timing
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE) 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set stem $::env(ECO_STEM)
+set block [ord::get_db_block]
+
+# cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Nets are first estimated from placement, so that nets that the edits add
+# or change keep an estimate of their wires, and the routed ones are then
+# read back. Extraction here would rewrite every wire without the router's
+# patches, so the parasitics come from a session of their own.
+proc eco_parasitics {} {
+  if {![env_var_exists_and_non_empty ECO_SPEF]} {
+    return
+  }
+  estimate_parasitics -placement
+  foreach {corner spef} $::env(ECO_SPEF) {
+    read_spef -corner $corner $spef
+  }
+}
+eco_parasitics
+
+set ::eco_reroute {}
+if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
+  lappend ::eco_reroute {*}$::env(ECO_REROUTE_NETS)
+}
+if {[env_var_exists_and_non_empty ECO_PATCH_TCL]} {
+  foreach script $::env(ECO_PATCH_TCL) {
+    source $script
+  }
+}
+
+# Only new and moved cells are legalized: the others are locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets of new, moved or resized cells, and the listed nets, lose their wires
+set nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach name $::eco_reroute {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco patch: no net $name"
+  }
+  dict set nets $name $net
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco patch: $changed cells new, moved or resized, [dict size $nets] nets to route again"
+global_route -end_incremental
+if {[env_var_exists_and_non_empty ECO_PATCH_STOP]} {
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_placed.odb
+  exit
+}
+set_propagated_clock [all_clocks]
+
+# the arguments of the flow's detail_route.tcl
+set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/${stem}_maze.log]
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend arguments -verbose 1
+log_cmd detailed_route {*}$arguments
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/${stem}-failed.odb
+  error "eco patch: $violations routing violations left"
+}
+if {![design_is_routed]} {
+  error "eco patch: nets left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
