@@ -160,6 +160,29 @@ eco_parasitics
 repair_timing -setup -sequence "sizeup,vt_swap" -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -setup_margin 10 -repair_tns 100 -max_passes 50 -verbose
 eco_parasitics
+
+# Hold endpoints that the edits leave under 5 ps (the sizing and the feeds'
+# new loads) get a buffer at the pin where setup has 50 ps to spare.
+set mended 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [[$path_end path] pin]
+    if {[get_property $pin slack_max] > 50} {
+      lappend pins $pin
+    }
+  }
+  puts "eco timing: hold round $round, [llength $pins] pins mended"
+  if {$pins eq {}} {
+    break
+  }
+  foreach pin $pins {
+    incr mended
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
+      -buffer_name eco_hold_mend_$mended -net_name eco_hold_mend_net_$mended
+  }
+  eco_parasitics
+}
 eco_report_slices "after the repairs"
 report_tns
 report_wns
