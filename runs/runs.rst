@@ -369,6 +369,18 @@ Runs
      - 2 shorts left by detailed routing; 2 judged markers (M4.AUX.3 at the
        M4 short) on 576 of 2,880 windows
      - die 718.146 x 393.930 um
+   * - ``runs/2026-12-26-top-patch-eco.rst``
+     - ``spu_top``
+     - e30d310
+     - patch of the routed top: shorts, slice clock feeds, shift-hold
+       chains, slew and sizing; incremental routing stopped (DRT-1231), full
+       route started
+     - -41.7 ps at SS (patch session, extracted parasitics)
+     - -4.72 ns
+     - +5.00 ps (patch session, func)
+     - 0 in global routing
+     - not run
+     - die 718.146 x 393.930 um
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

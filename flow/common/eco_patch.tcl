@@ -4,6 +4,8 @@
 #   ECO_PATCH_TCL    the design's edits, sourced in turn; they may move,
 #                    add or resize cells and append net names to ::eco_reroute
 #   ECO_REROUTE_NETS nets whose wires are routed again without other edits
+#   ECO_ROUTE_MODE   incremental (the touched nets alone, default) or full
+#                    (every signal net routed again from a new global route)
 #   ECO_SPEF         corner and SPEF pairs of the source's routing
 #                    (eco_extract.tcl), for edits that read timing
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -21,7 +23,10 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+set ::eco_full [expr {[env_var_exists_and_non_empty ECO_ROUTE_MODE] && $::env(ECO_ROUTE_MODE) eq "full"}]
+if {!$::eco_full} {
+  global_route -start_incremental
+}
 
 # Nets are first estimated from placement, so that nets that the edits add
 # or change keep an estimate of their wires, and the routed ones are then
@@ -88,14 +93,32 @@ foreach name $::eco_reroute {
   }
   dict set nets $name $net
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "eco patch: $changed cells new, moved or resized, [dict size $nets] nets touched"
+
+# In incremental mode the router stopped in its third pass with DRT-1231 (a
+# pin without access point) on a net that was not touched, so full mode
+# routes every signal net again from a new global route.
+if {$::eco_full} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$arguments
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_${stem}.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
 }
-puts "eco patch: $changed cells new, moved or resized, [dict size $nets] nets to route again"
-global_route -end_incremental
 if {[env_var_exists_and_non_empty ECO_PATCH_STOP]} {
   orfs_write_db $::env(RESULTS_DIR)/${stem}_placed.odb
   exit

@@ -155,10 +155,16 @@ eco_parasitics
 repair_design -slew_margin 5 -verbose
 eco_parasitics
 # setup
-# Sizing alone: buffering inside the incremental global route stops with
-# GRT-0703 (no routing segment at a pin), also with the slices' nets held.
-repair_timing -setup -sequence "sizeup,vt_swap" -skip_buffering -skip_gate_cloning -skip_pin_swap \
-  -setup_margin 10 -repair_tns 100 -max_passes 50 -verbose
+# Buffering inside the incremental global route stops with GRT-0703 (no
+# routing segment at a pin), also with the slices' nets held, so only full
+# mode buffers.
+if {$::eco_full} {
+  repair_timing -setup -sequence "unbuffer,sizeup,vt_swap,buffer" -skip_gate_cloning -skip_pin_swap \
+    -setup_margin 10 -repair_tns 100 -max_passes 50 -verbose
+} else {
+  repair_timing -setup -sequence "sizeup,vt_swap" -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -setup_margin 10 -repair_tns 100 -max_passes 50 -verbose
+}
 eco_parasitics
 
 # Hold endpoints that the edits leave under 5 ps (the sizing and the feeds'

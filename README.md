@@ -16,8 +16,10 @@ The design is **not signed off**. The slice passes sign-off on its own
 (`SIGNOFF PASS spu_slice`, `runs/2026-12-26-slice-rebuild.rst`). The top,
 routed around that slice (`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`),
 does not: setup misses by 72.8 ps at SS, port-register skew by 9.9 ps, and
-two shorts remain from detailed routing. The open items are listed in
-`signoff/pending` and below.
+two shorts remain from detailed routing. A patch of that top for the
+shorts, the slices' clock feeds, shift-mode hold, slew and sizing
+(`runs/2026-12-26-top-patch-eco.rst`) is in routing and has not been run
+through sign-off. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -125,7 +127,7 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place on the rerouted slice; top: threshold-voltage swaps in place on the routed top, with the control clocks left out); part of the chain to GDS. `make top-eco-full` keeps the top's earlier ECO with its full detailed route (about 26 GB), outside the chain |
+| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place on the rerouted slice; top: threshold-voltage swaps in place on the routed top, with the control clocks left out, then a patch with every untouched wire kept, `flow/common/eco_patch.tcl` with `flow/spu_top/eco_patch.tcl` and `eco_timing.tcl`, whose touched nets alone are routed again); part of the chain to GDS. `make top-eco-full` keeps the top's earlier ECO with its full detailed route (about 26 GB), outside the chain |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
@@ -146,8 +148,15 @@ Each miss stands in `signoff/pending` with its figures.
   inputs. Func hold misses by 0.54 ps at FF on one endpoint. The drop now
   passes (1.28% and 1.49%).
 - Detailed routing left two shorts to VDD just north of `u_slice1`'s pins,
-  where the hold pass after global routing put a row of pin buffers.
-  Those buffers need to stand further from the slices' pin edges.
+  where a pin buffer of the hold pass after global routing stands under
+  the grid's via stacks. The patch (`runs/2026-12-26-top-patch-eco.rst`)
+  moves it, takes `u_slice7`'s and `u_slice2`'s clock feeds from earlier
+  points of the tree (placement estimate: `u_slice7` from 601.9 to 500.2 ps
+  at SS), puts buffer chains on the register interface's inputs for
+  shift-mode hold and repairs slew. Its session reads setup -41.7 ps at
+  SS, led by `host_rsp_ready` into the host stage, which sizing cannot
+  reach. Routing only the touched nets stopped in the router's third pass
+  (DRT-1231 on an untouched net), so the patch routes the whole top again.
 - Flat timing of that top with its slices reads -128.6 ps of setup at SS
   and -31.9 ps of hold at SS and -23.4 ps at FF in func mode; hold inside
   the slices is not yet margined for it.
