@@ -292,16 +292,18 @@ $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(MAKE) $(TOP_RESULTS)/5_6_patch.odb
 	cp $(TOP_RESULTS)/5_6_patch.odb $(TOP_RESULTS)/5_route.odb
 
-# Patch of the swapped top with every untouched wire kept (eco_patch.tcl):
+# Patch of the swapped top (eco_patch.tcl):
 # the two shorts of its detailed route, the slices' clock feeds, chains for
-# shift-mode hold on inputs, slew and setup repair; only the touched nets are
-# routed again. Its timing reads the swapped top's extracted parasitics.
+# shift-mode hold on inputs, slew and setup repair. Routing only the touched
+# nets stopped with DRT-1231 on an untouched net, so every signal net is
+# routed again (ECO_ROUTE_MODE=full, about 2 h at 11 threads). Its timing
+# reads the swapped top's extracted parasitics.
 $(TOP_RESULTS)/5_6_patch.odb: $(TOP_RESULTS)/5_5_swap.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract \
 	  ECO_SOURCE=5_5_swap.odb ECO_STEM=5_5_swap
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_6_patch CORNERS="slow fast" \
 	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_SOURCE=5_5_swap.odb ECO_STEM=5_6_patch \
-	  ECO_PATCH_TCL="flow/spu_top/eco_patch.tcl flow/spu_top/eco_timing.tcl" \
+	  ECO_PATCH_TCL="flow/spu_top/eco_patch.tcl flow/spu_top/eco_timing.tcl" ECO_ROUTE_MODE=full \
 	  ECO_SPEF="slow $(abspath $(TOP_RESULTS))/5_5_swap.spef fast $(abspath $(TOP_RESULTS))/5_5_swap.spef"
 
 # The full routed ECO of 2026-12-25 (runs/2026-12-25-top-eco.rst), kept for
