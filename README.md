@@ -162,12 +162,16 @@ Each miss stands in `signoff/pending` with its figures.
   the slices is not yet margined for it.
 - A restructured `merge_stage` and `grant_merge_stage` (branch `retmux`,
   `runs/2026-12-26-return-mux-rtl.rst` there) removes the late valid and
-  ready inputs from the wide selects and the gate enables, and reads
-  -1.1 ps at placement, but its top did not route globally (618 overflow
-  in the channels where the slices' response and fold data cross) and one
-  mutant survives the bench. It is not merged. As a change after the RTL
-  freeze its reason is this sign-off's setup misses, and it waits for a
-  top that routes and a bench that kills the mutant.
+  ready inputs from the wide selects and the gate enables. Its top routes
+  globally without overflow once M6 and M7 keep 10% of their tracks in
+  reserve instead of 25% (the merge stages' clock trunks had overflowed
+  M7 beside the straps). With the slices' clock feeds calibrated against
+  routed delays and offset per slice, it reads -16.7 ps of setup at SS after
+  global routing and the hold passes (15 endpoints, 14 of them input
+  ports), hold met at SS and FF. A bench change on that branch catches the
+  mutant that had survived. It is not merged: detailed routing and
+  sign-off of that top have not been run. As a change after the RTL freeze
+  its reason is the setup misses of this top's sign-off.
 - The slice is 69,060 cells after synthesis (63,572 without buffers and
   ties) against 22,000 planned; the top, at 37,387 cells, is more than twice
   its plan. `DATAPATH_BYTES` is 32.
