@@ -135,4 +135,20 @@ buffers, inserted 4 and resized 518 cells (226 up, 292 by threshold
 voltage), for -41.7 ps and TNS -4.72 ns at SS and +5.00 ps of hold, with
 556 cells new, moved or resized. The new global route ended without
 overflow (M2 to M4 at 39.4 to 39.8%), and detailed routing of the whole
-top started at 11 threads.
+top started at 11 threads. Its first pass ended with 33,951 violations
+(39,527 in the top's own route). The run was stopped in its second pass,
+40 minutes in, to give the machine to the detailed route of the
+restructured top of branch ``retmux``, which reads -3.1 ps of setup at SS
+after global routing against -41.7 ps here, and which a routed patch of
+this top could not have reached. Neither route can be signed off in this
+session.
+
+Not run
+-------
+
+Detailed routing of the patched top to the end, its GDS, sign-off and the
+own checks. The setup figures above are the patch session's, from the
+swapped top's extraction (estimates from placement for the nets that the
+edits changed), and the new slice feed nets were never routed. The shift
+mode was not timed in the session (the chains' lengths come from the
+sign-off's misses and the input buffers' delays), nor was TT.

@@ -374,7 +374,7 @@ Runs
      - e30d310
      - patch of the routed top: shorts, slice clock feeds, shift-hold
        chains, slew and sizing; incremental routing stopped (DRT-1231), full
-       route started
+       route stopped in its second pass
      - -41.7 ps at SS (patch session, extracted parasitics)
      - -4.72 ns
      - +5.00 ps (patch session, func)

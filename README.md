@@ -18,8 +18,9 @@ routed around that slice (`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`),
 does not: setup misses by 72.8 ps at SS, port-register skew by 9.9 ps, and
 two shorts remain from detailed routing. A patch of that top for the
 shorts, the slices' clock feeds, shift-mode hold, slew and sizing
-(`runs/2026-12-26-top-patch-eco.rst`) is in routing and has not been run
-through sign-off. The open items are listed in `signoff/pending` and below.
+(`runs/2026-12-26-top-patch-eco.rst`) reads -41.7 ps of setup at SS in its
+own session; its routing was stopped, and it has not been run through
+sign-off. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -156,7 +157,8 @@ Each miss stands in `signoff/pending` with its figures.
   shift-mode hold and repairs slew. Its session reads setup -41.7 ps at
   SS, led by `host_rsp_ready` into the host stage, which sizing cannot
   reach. Routing only the touched nets stopped in the router's third pass
-  (DRT-1231 on an untouched net), so the patch routes the whole top again.
+  (DRT-1231 on an untouched net), so the patch now routes the whole top
+  again; that route was stopped in favour of the `retmux` top below.
 - Flat timing of that top with its slices reads -128.6 ps of setup at SS
   and -31.9 ps of hold at SS and -23.4 ps at FF in func mode; hold inside
   the slices is not yet margined for it.
