@@ -168,11 +168,13 @@ Each miss stands in `signoff/pending` with its figures.
   globally without overflow once M6 and M7 keep 10% of their tracks in
   reserve instead of 25% (the merge stages' clock trunks had overflowed
   M7 beside the straps). With the slices' clock feeds calibrated against
-  routed delays and offset per slice, it reads -16.7 ps of setup at SS after
-  global routing and the hold passes (15 endpoints, 14 of them input
-  ports), hold met at SS and FF. A bench change on that branch catches the
-  mutant that had survived. It is not merged: detailed routing and
-  sign-off of that top have not been run. As a change after the RTL freeze
+  routed delays and offset per slice, and with the hold buffers that the
+  two-corner hold pass put on setup-critical input paths stepped down one
+  size, it reads -3.1 ps of setup at SS after global routing and the hold
+  passes (one endpoint, `u_slice2/rsp_valid`), hold met at SS and FF
+  (+7.6 ps at FF). A bench change on that branch catches the mutant that
+  had survived. It is not merged: its detailed route was started at the
+  end of this session, and it has not been through sign-off. As a change after the RTL freeze
   its reason is the setup misses of this top's sign-off.
 - The slice is 69,060 cells after synthesis (63,572 without buffers and
   ties) against 22,000 planned; the top, at 37,387 cells, is more than twice
