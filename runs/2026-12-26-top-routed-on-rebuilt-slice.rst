@@ -134,6 +134,11 @@ port-skew-fast slvt-share-top reset-x-netlist scan-shift-top``):
      - pass, 13 control outputs known
    * - scan shift
      - pass, 8 chains
+   * - static drop with the slices' currents spread over their stripes
+       (``make ir-spread``, run in a later session on the same sign-off
+       outputs)
+     - pass, 0.843% on VDD and 0.872% on VSS against 2.2% (worst VSS node
+       at ``slice_clk_u_slice5_1_0``, 269.7 and 229.0 um)
 
 Sign-off's slack reads each slice through its Liberty view, so the top's
 tree balances the slices' clock pins against that view. Flat timing shows

@@ -41,7 +41,7 @@ sign-off. The open items are listed in `signoff/pending` and below.
 | Slice starting utilization | 52% | 52% start | flow settings |
 | SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make slvt-share-slice` on the rebuilt slice, `make slvt-share-top`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | rebuilt slice 0.491% on VDD and 0.487% on VSS; top 1.28% on VDD and 1.49% on VSS at its bump points (the item failed in that run only for its pending row, since removed); the own spread check (`make ir-spread`) was not run on this top | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | rebuilt slice 0.491% on VDD and 0.487% on VSS; top 1.28% on VDD and 1.49% on VSS at its bump points (the item failed in that run only for its pending row, since removed); the own check with the slices' currents spread over their stripes (`make ir-spread`) reads 0.843% on VDD and 0.872% on VSS on that sign-off's layout | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
 | Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed top (8 chains) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
 | Power | none given | rebuilt slice 39.21 mW, top with its slices 349.63 mW, at TT on the workload | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
