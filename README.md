@@ -174,7 +174,11 @@ Each miss stands in `signoff/pending` with its figures.
   passes (one endpoint, `u_slice2/rsp_valid`), hold met at SS and FF
   (+7.6 ps at FF). A bench change on that branch catches the mutant that
   had survived. It is not merged: its detailed route was started at the
-  end of this session, and it has not been through sign-off. As a change after the RTL freeze
+  end of this session, and it has not been through sign-off. Branch
+  `retnext` holds it merged with this branch and a patch for its routed top
+  (shift-mode hold chains sized from shift-mode sessions, output buffers
+  moved next to their ports, slew, sizing and hold mend), so far tried only
+  up to placement on its global-routed database. As a change after the RTL freeze
   its reason is the setup misses of this top's sign-off.
 - The slice is 69,060 cells after synthesis (63,572 without buffers and
   ties) against 22,000 planned; the top, at 37,387 cells, is more than twice
