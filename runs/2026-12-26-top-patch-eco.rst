@@ -140,8 +140,9 @@ top started at 11 threads. Its first pass ended with 33,951 violations
 40 minutes in, to give the machine to the detailed route of the
 restructured top of branch ``retmux``, which reads -3.1 ps of setup at SS
 after global routing against -41.7 ps here, and which a routed patch of
-this top could not have reached. Neither route can be signed off in this
-session.
+this top could not have reached. That route ended with no violation after
+1 h 34 min at 11 threads (35,494, 5,858, 3,697, 384 and 54 violations
+after the first five passes); neither top was signed off in this session.
 
 Not run
 -------

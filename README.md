@@ -173,8 +173,12 @@ Each miss stands in `signoff/pending` with its figures.
   size, it reads -3.1 ps of setup at SS after global routing and the hold
   passes (one endpoint, `u_slice2/rsp_valid`), hold met at SS and FF
   (+7.6 ps at FF). A bench change on that branch catches the mutant that
-  had survived. It is not merged: its detailed route was started at the
-  end of this session, and it has not been through sign-off. Branch
+  had survived. Its detailed route at 11 threads ended with no violation
+  after 1 h 34 min (35,494, 5,858, 3,697, 384 and 54 violations after the
+  first five passes). A session a corner on it with extracted parasitics
+  (func) reads no setup miss at SS or FF, and hold misses of -102.8 ps at SS
+  and -74.6 ps at FF whose paths were not yet read. It is not merged: its
+  GDS, ECO and sign-off have not been run. Branch
   `retnext` holds it merged with this branch and a patch for its routed top
   (shift-mode hold chains sized from shift-mode sessions, output buffers
   moved next to their ports, slew, sizing and hold mend), so far tried only
