@@ -130,11 +130,11 @@ module return_mux
     .out_data  (half_beat[1])
   );
 
-  // host output register
+  // host output stage
   // The stage's valid drives the port alone, so the stage also resets in the
   // cycle before the core reset asserts, which closes the port for the whole
   // reset.
-  merge_stage #(.WIDTH(WIDTH), .LATE_READY(1'b1)) u_host (
+  merge_stage #(.WIDTH(WIDTH)) u_host (
     .clk       (clk),
     .rst       (rst | rst_next),
     .scan_en   (scan_en),

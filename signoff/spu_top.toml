@@ -98,8 +98,3 @@ reason = "the state register holds only the eleven named codes after reset and e
 module = "slice_port"
 text = ["if (buffer_fetching[entry]) begin"]
 reason = "a refetch leaves only outside the line's fold window or with the token that closes it; a later fold's base request queues behind the refetch and base lines return in request order, so no token for the line arrives while its refetch is outstanding"
-
-[[coverage.exclude]]
-module = "merge_stage"
-text = ["if (in_last[current]) begin"]
-reason = "a line is parked only behind a first beat that is not the last, so the open line is a two-beat read response and its next beat is always its last"
