@@ -24,7 +24,6 @@ module grant_merge_stage #(
 
   logic             take;
   logic             take_last;
-  logic             pop;
   logic             out_valid_next;
   logic             open_next;
   logic             grant_next;
@@ -34,7 +33,6 @@ module grant_merge_stage #(
   // one input is granted at a time
   assign take = |(in_valid & ready_q);
   assign take_last = |(in_last & ready_q);
-  assign pop = out_valid_q & out_ready;
 
   // line-atomic round robin, switching only between lines
   assign open_next = take ? ~take_last : open;
@@ -94,26 +92,54 @@ module grant_merge_stage #(
     assign out_last = entry_last;
     assign out_data = entry_data;
   end else begin : g_double
+    localparam int GROUPS = (WIDTH + 15) / 16;
+
     logic [1:0]            entry_valid;
     logic                  head;
+    logic [GROUPS-1:0]     head_copy;
     logic [1:0][1:0]       write_mask;
     logic [1:0]            entry_last;
     logic [1:0][WIDTH-1:0] entry_data;
     logic [1:0]            write;
+    logic [1:0][1:0]       valid_case;
+    logic [1:0]            head_case;
+    logic [1:0]            out_valid_case;
+    logic [1:0]            room_case;
+    logic [1:0][1:0][1:0]  mask_case;
     logic [1:0]            entry_valid_next;
     logic                  head_next;
-    logic                  target_next;
+    logic [1:0]            ready_after;
+    logic [1:0][1:0]       write_mask_next;
 
-    // A beat goes to the entry that the registered state shows free, and
-    // out_ready only moves the head, so neither valid nor ready selects data.
+    // A beat goes to an entry that the registered state shows free, so the
+    // input's valid only enables the write and the data select is a register.
     assign write[0] = |(write_mask[0] & in_valid);
     assign write[1] = |(write_mask[1] & in_valid);
-    assign head_next = head ^ pop;
-    assign entry_valid_next[0] = write[0] | (entry_valid[0] & ~(pop & ~head));
-    assign entry_valid_next[1] = write[1] | (entry_valid[1] & ~(pop & head));
-    assign out_valid_next = entry_valid_next[head_next];
-    assign room_next = ~&entry_valid_next;
-    assign target_next = entry_valid_next[head_next] ? ~head_next : head_next;
+
+    // outcomes with out_ready low and high, picked by out_ready last
+    // the granted input goes to the head entry if it is free, else to the other
+    assign ready_after = grant_next ? 2'b10 : 2'b01;
+
+    for (genvar accept = 0; accept < 2; accept++) begin : g_outcome
+      logic pop;
+      logic target;
+
+      assign pop = (accept == 1) & out_valid_q;
+      assign valid_case[accept][0] = write[0] | (entry_valid[0] & ~(pop & ~head));
+      assign valid_case[accept][1] = write[1] | (entry_valid[1] & ~(pop & head));
+      assign head_case[accept] = head ^ pop;
+      assign out_valid_case[accept] = valid_case[accept][head_case[accept]];
+      assign room_case[accept] = ~&valid_case[accept];
+      assign target = out_valid_case[accept] ? ~head_case[accept] : head_case[accept];
+      assign mask_case[accept][0] = (room_case[accept] & ~target) ? ready_after : 2'b00;
+      assign mask_case[accept][1] = (room_case[accept] & target) ? ready_after : 2'b00;
+    end
+
+    assign entry_valid_next = out_ready ? valid_case[1] : valid_case[0];
+    assign head_next = out_ready ? head_case[1] : head_case[0];
+    assign out_valid_next = out_ready ? out_valid_case[1] : out_valid_case[0];
+    assign room_next = out_ready ? room_case[1] : room_case[0];
+    assign write_mask_next = out_ready ? mask_case[1] : mask_case[0];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -123,8 +149,7 @@ module grant_merge_stage #(
       end else begin
         entry_valid <= entry_valid_next;
         head <= head_next;
-        write_mask[0] <= target_next ? 2'b00 : ready_next;
-        write_mask[1] <= target_next ? ready_next : 2'b00;
+        write_mask <= write_mask_next;
       end
     end
 
@@ -149,8 +174,23 @@ module grant_merge_stage #(
       assign entry_data[entry] = data_q;
     end
 
+    // each group of 16 output bits is selected by its own copy of the head
+    for (genvar group = 0; group < GROUPS; group++) begin : g_head
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          head_copy[group] <= 1'b0;
+        end else begin
+          head_copy[group] <= head_next;
+        end
+      end
+    end
+
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_out
+      assign out_data[bit_index] = head_copy[bit_index / 16] ? entry_data[1][bit_index] : entry_data[0][bit_index];
+    end
+
     assign out_last = entry_last[head];
-    assign out_data = entry_data[head];
   end
 
   assign in_ready = ready_q;

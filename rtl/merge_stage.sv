@@ -16,15 +16,18 @@ module merge_stage #(
   output logic [WIDTH-1:0]      out_data
 );
 
+  localparam int GROUPS = (WIDTH + 15) / 16;
+
   logic [1:0]            ready_q;
   logic [1:0]            entry_valid;
   logic                  head;
+  logic [GROUPS-1:0]     head_copy;
+  logic [1:0][1:0]       write_mask;
   logic                  out_valid_q;
   logic                  parked;
   logic                  open;
   logic                  current;
   logic                  favour;
-  logic [1:0][1:0]       write_mask;
   logic [1:0]            entry_source;
   logic [1:0]            entry_last;
   logic [1:0][WIDTH-1:0] entry_data;
@@ -33,19 +36,24 @@ module merge_stage #(
   logic                  both;
   logic                  first;
   logic                  arrive;
-  logic                  pop;
   logic                  skid_valid;
   logic                  skid_source;
   logic                  skid_last;
   logic [1:0]            write;
-  logic [1:0]            entry_valid_next;
-  logic                  head_next;
-  logic                  target_next;
   logic                  parked_next;
   logic                  open_next;
   logic                  current_next;
   logic                  favour_next;
   logic [1:0]            waiting;
+  logic [1:0][1:0]       valid_case;
+  logic [1:0]            head_case;
+  logic [1:0]            out_valid_case;
+  logic [1:0]            target_case;
+  logic [1:0][1:0]       ready_case;
+  logic [1:0][1:0][1:0]  mask_case;
+  logic [1:0]            entry_valid_next;
+  logic                  head_next;
+  logic                  out_valid_next;
   logic [1:0]            ready_next;
   logic [1:0][1:0]       write_mask_next;
 
@@ -56,7 +64,6 @@ module merge_stage #(
   assign both = &take;
   assign first = both ? favour : take[1];
   assign arrive = |take;
-  assign pop = out_valid_q & out_ready;
 
   // the entry behind the head
   assign skid_valid = entry_valid[~head];
@@ -100,25 +107,11 @@ module merge_stage #(
     end
   end
 
-  // entries
+  // entry writes
   // A beat is written into an entry that the registered state shows free,
-  // and out_ready only moves the head, so neither in_valid nor out_ready
-  // selects data. From the empty stage the favoured arrival becomes the head.
+  // so in_valid only enables the write and the data select is a register.
   assign write[0] = |(write_mask[0] & in_valid);
   assign write[1] = |(write_mask[1] & in_valid);
-
-  always_comb begin
-    if (&ready_q) begin
-      head_next = first;
-    end else if (pop & ~parked) begin
-      head_next = ~head;
-    end else begin
-      head_next = head;
-    end
-  end
-
-  assign entry_valid_next[0] = write[0] | (entry_valid[0] & ~(pop & ~head));
-  assign entry_valid_next[1] = write[1] | (entry_valid[1] & ~(pop & head));
 
   // grants for the next cycle
   // with one entry free a single input is granted: the open line, else an
@@ -126,66 +119,93 @@ module merge_stage #(
   // slice's line stream at full rate
   assign waiting = in_valid & ~take;
 
-  always_comb begin
-    if (&entry_valid_next) begin
-      ready_next = 2'b00;
-    end else if (open_next) begin
-      ready_next = current_next ? 2'b10 : 2'b01;
-    end else if (~|entry_valid_next) begin
-      ready_next = 2'b11;
-    end else if (&waiting) begin
-      ready_next = favour_next ? 2'b10 : 2'b01;
-    end else if (|waiting) begin
-      ready_next = waiting;
-    end else if (arrive) begin
-      ready_next = first ? 2'b10 : 2'b01;
-    end else begin
-      ready_next = favour_next ? 2'b10 : 2'b01;
+  // outcomes with out_ready low and high
+  // The head moves only on an accepted beat, except that the favoured
+  // arrival heads an empty stage and a parked entry never becomes the head.
+  for (genvar accept = 0; accept < 2; accept++) begin : g_outcome
+    logic pop;
+
+    assign pop = (accept == 1) & out_valid_q;
+    assign valid_case[accept][0] = write[0] | (entry_valid[0] & ~(pop & ~head));
+    assign valid_case[accept][1] = write[1] | (entry_valid[1] & ~(pop & head));
+
+    always_comb begin
+      if (&ready_q) begin
+        head_case[accept] = first;
+      end else if (pop & ~parked) begin
+        head_case[accept] = ~head;
+      end else begin
+        head_case[accept] = head;
+      end
+    end
+
+    assign out_valid_case[accept] = valid_case[accept][head_case[accept]];
+    assign target_case[accept] = out_valid_case[accept] ? ~head_case[accept] : head_case[accept];
+
+    always_comb begin
+      if (&valid_case[accept]) begin
+        ready_case[accept] = 2'b00;
+      end else if (open_next) begin
+        ready_case[accept] = current_next ? 2'b10 : 2'b01;
+      end else if (~|valid_case[accept]) begin
+        ready_case[accept] = 2'b11;
+      end else if (&waiting) begin
+        ready_case[accept] = favour_next ? 2'b10 : 2'b01;
+      end else if (|waiting) begin
+        ready_case[accept] = waiting;
+      end else if (arrive) begin
+        ready_case[accept] = first ? 2'b10 : 2'b01;
+      end else begin
+        ready_case[accept] = favour_next ? 2'b10 : 2'b01;
+      end
+    end
+
+    // with both inputs granted each entry takes its own input, otherwise the
+    // granted input goes to the head entry if it is free, else to the other
+    always_comb begin
+      if (&ready_case[accept]) begin
+        mask_case[accept][0] = 2'b01;
+        mask_case[accept][1] = 2'b10;
+      end else begin
+        mask_case[accept][0] = target_case[accept] ? 2'b00 : ready_case[accept];
+        mask_case[accept][1] = target_case[accept] ? ready_case[accept] : 2'b00;
+      end
     end
   end
 
-  // write masks for the next cycle
-  // with both inputs granted each entry takes its own input, otherwise the
-  // granted input goes to the head entry if it is free, else to the other
-  assign target_next = entry_valid_next[head_next] ? ~head_next : head_next;
-
-  always_comb begin
-    if (&ready_next) begin
-      write_mask_next[0] = 2'b01;
-      write_mask_next[1] = 2'b10;
-    end else begin
-      write_mask_next[0] = target_next ? 2'b00 : ready_next;
-      write_mask_next[1] = target_next ? ready_next : 2'b00;
-    end
-  end
+  // out_ready picks an outcome last, so that a late ready passes one
+  // multiplexer on its way to the control registers
+  assign entry_valid_next = out_ready ? valid_case[1] : valid_case[0];
+  assign head_next = out_ready ? head_case[1] : head_case[0];
+  assign out_valid_next = out_ready ? out_valid_case[1] : out_valid_case[0];
+  assign ready_next = out_ready ? ready_case[1] : ready_case[0];
+  assign write_mask_next = out_ready ? mask_case[1] : mask_case[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 2'b00;
       entry_valid <= 2'b00;
       head <= 1'b0;
+      write_mask <= '0;
       out_valid_q <= 1'b0;
       parked <= 1'b0;
       open <= 1'b0;
       current <= 1'b0;
       favour <= 1'b0;
-      write_mask <= '0;
     end else begin
       ready_q <= ready_next;
       entry_valid <= entry_valid_next;
       head <= head_next;
-      out_valid_q <= entry_valid_next[head_next];
+      write_mask <= write_mask_next;
+      out_valid_q <= out_valid_next;
       parked <= parked_next;
       open <= open_next;
       current <= current_next;
       favour <= favour_next;
-      write_mask <= write_mask_next;
     end
   end
 
   // entry registers
-  // The gate enable is one and-or gate of in_valid, and the data select
-  // comes from the registered write mask.
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic             entry_clk;
     logic             source_q;
@@ -210,11 +230,27 @@ module merge_stage #(
     assign entry_data[entry] = data_q;
   end
 
-  // output
+  // output select
+  // Each group of 16 output bits is selected by its own copy of the head,
+  // so that the select needs no buffer tree on its way to the port.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_head
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_copy[group] <= 1'b0;
+      end else begin
+        head_copy[group] <= head_next;
+      end
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_out
+    assign out_data[bit_index] = head_copy[bit_index / 16] ? entry_data[1][bit_index] : entry_data[0][bit_index];
+  end
+
   // out_valid has a register of its own, so that it drives the port alone
   assign in_ready = ready_q;
   assign out_valid = out_valid_q;
   assign out_last = entry_last[head];
-  assign out_data = entry_data[head];
 
 endmodule
