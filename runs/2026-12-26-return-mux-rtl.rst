@@ -103,9 +103,13 @@ and 147 on M6, in the channels where the slices' response and fold-line
 buses cross, ``slice_rsp_data`` at y = 162 um). A second run of the
 ``grt`` step with ``-allow_congestion`` and 20 iterations (overflow 635)
 stopped at the step's incremental route after power recovery, which does
-not allow congestion, so no global-route database was written and setup
-at SS after global routing was not read. The design of e30d310 needed 23
-extra iterations to route, so the margin was already small.
+not allow congestion, so no global-route database was written. A scratch
+session that allowed congestion in every route (10 iterations) turned to
+dropping the non-default rules of clock nets one at a time
+(``GRT-0273``, the entry clocks of ``u_half0``, ``u_half1`` and
+``u_pair3`` first) and was stopped after 28 min. Setup at SS after global
+routing was therefore not read. The design of e30d310 needed 23 extra
+iterations to route, so the margin was already small.
 
 .. list-table:: Path classes of e30d310 after global routing, and this
    version after the tree step, SS
