@@ -605,7 +605,8 @@ Module               Function
                      and ``pc_breq_*``, base lines to their slice, acceptance
                      events to the distributor
 ``bus_stage``        register stages on the request, token and base-line buses
-``merge_stage``      two-input merge with a skid entry for each input
+``merge_stage``      two-input merge with two entries behind a registered
+                     head, written through registered write masks
 ``control_regs``     AXI4-Lite slave, fold threshold, statistics counters
 ``clock_reset``      control-clock divider, reset synchronizers, core and
                      control resets

@@ -79,10 +79,12 @@ export CLOCK_WIRE_CAPACITANCE = 2.2E-01
 # clock pin is moved back up the chain after the tree (gate_latency.tcl).
 # The gates whose enables come from input ports are split by location, so
 # that each clone is a leaf driver and its clock pin is reached late enough
-# for the port's budget. The host ports reach no gate enable (the host
-# response stage takes host_rsp_ready on its data pins, and the host input
-# stage is ungated). Every gate of clk then gets delay buffers until its
-# registers' median meets the free registers' median (gate_balance.tcl).
+# for the port's budget. The host ports reach no gate enable. In the host
+# response stage host_rsp_ready only picks the next state of the control
+# registers and head copies, and the entry gates are enabled by the inputs'
+# valids through registered write masks. The host input stage is ungated.
+# Every gate of clk then gets delay buffers until its registers' median meets
+# the free registers' median (gate_balance.tcl).
 export ICG_GROUP_SIZE = 24
 export ICG_SPLIT_CELL = ICGx1_ASAP7_75t_L
 export ICG_SPLIT_ONLY = u_fold_mux.u_fold_port.* u_fold_mux.u_breq_port.* u_fold_mux.u_base_gate.*
