@@ -36,6 +36,7 @@ export POST_TAPCELL_TCL = flow/spu_top/channels.tcl
 export MIN_ROW_PIECE_UM = 3
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = flow/spu_top/fastroute.tcl
 
 # power grid
 export PDN_TCL = flow/spu_top/pdn.tcl
@@ -75,6 +76,14 @@ export LAYER_PARASITICS_FILE = flow/spu_top/cts_rc.tcl
 export CLOCK_ROUTING_LAYERS = M6-M7
 export CLOCK_WIRE_RESISTANCE = 1.5E-02
 export CLOCK_WIRE_CAPACITANCE = 2.2E-01
+# The global router reserves 10% of M6 and M7 rather than the platform's 25%
+# (grt_layers.tcl, read with the floorplan and again before global routing).
+# Clock nets above the leaves may use no other layer, and where the return
+# and fold merge stages share the spine their trunks overflowed M7 beside the
+# supply straps by one or two tracks a gcell (445 of an overflow of 618),
+# while 1.4% of M7 was in use over the whole die.
+export CLOCK_LAYER_ADJUSTMENT = 0.10
+export PRE_GLOBAL_ROUTE_TCL = flow/spu_top/grt_layers.tcl
 # The tree builder strings delay buffers ahead of the control clock gate; its
 # clock pin is moved back up the chain after the tree (gate_latency.tcl).
 # The gates whose enables come from input ports are split by location, so
