@@ -193,14 +193,177 @@ line in ``u_pair3`` with the open slice's ``rsp_last`` high and its
 the branch it named is now reached. The comparison bench was a scratch file
 and is not committed.
 
+Global routing
+--------------
+
+The overflow of the failed run (``top_grt.log``, 618 after 30 extra
+iterations) lay mostly in two parts of the spine, x = 210 to 260 um and
+x = 480 to 545 um. The routing-congestion map of ``5_1_grt-failed.odb``
+showed 387 gcells over capacity on M7, 125 on M6 and 19 on M4, almost all
+by one or two tracks, and 314 of the M7 gcells lie within 0.9 um of an M7
+supply strap. Every net with a guide in those M7 gcells was a clock net,
+and 137 of the 147 were tree nets above the leaves, which the top routes on
+M6 and M7 alone (``CLOCK_ROUTING_LAYERS``).
+
+The merge stages were placed differently from the top of e30d310.
+``u_fold_half1`` moved from beside the centre column (x = 365 to 417 um) to
+x = 477 to 564 um, on top of ``u_return_mux.u_pair2``, ``u_pair3`` and
+``u_half1``, and ``u_fold_half0`` moved to x = 256 to 318 um, beside
+``u_return_mux.u_pair0`` and ``u_half0``. The middle of the spine
+(y = 176 to 216 um between x = 150 and 580 um), which was thinly filled on
+e30d310, holds 16,046 cells with 54,211 pins against 9,356 cells with 31,043
+pins. The local density did not rise, since the fullest 20 x 10 um bins hold
+about 1,800 pins on both, but the return and fold stages now overlap. Their
+entry clock trees have the same sizes as before (two trees of 271 sinks a
+stage), and the head copies add 220 registers to the ungated tree (1,138
+sinks against 918). The guides of the stages' clock nets are about 2.2
+times as long on M7 (5,540 um against 2,510 um) and 1.4 times on M6 (9,760
+um against 6,880 um). Nothing in the reports points to the RTL forcing the
+crossing.
+
+.. image:: pictures/spu_top_e30d310_placed.png
+
+.. image:: pictures/spu_top_retmux_placed.png
+
+The pictures (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py``
+on ``4_cts.odb``) show the top of e30d310 first and this version second.
+On e30d310 the fold halves sit beside the centre column. On this version
+they sit among the return stages in the middle of the spine, west and east.
+
+The global router now reserves 10% of M6 and M7 instead of the platform's
+25% (``CLOCK_LAYER_ADJUSTMENT``). ``flow/spu_top/fastroute.tcl`` sets it
+for the floorplan and the ECO sessions, and ``flow/spu_top/grt_layers.tcl``
+sets it again before global routing, so that a database from an older
+floorplan gets it too. Placement padding, a lower density target and
+regions for the merge stages were not tried, because each needs a new
+placement, and the overflow was a matter of one or two tracks on layers
+that are little used over the die. ``make top-grt`` ran from the saved
+``4_cts.odb`` with ``NUM_CORES=4`` and ended with no overflow:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 11/30
+   M6             2324794        449261           19.32%             0 /  0 /  0
+   M7             2851644         27503            0.96%             0 /  0 /  0
+   Total         13972273       3450192           24.69%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:05:25
+
+.. list-table:: Global routing of this version, before and after the reserve
+   :header-rows: 1
+
+   * - Figure
+     - 25% on M6 and M7
+     - 10% on M6 and M7
+   * - overflow (M2, M4, M6, M7)
+     - 618 (2, 24, 147, 445)
+     - 0
+   * - extra iterations
+     - 30, limit reached
+     - 11
+   * - resources on M6 / M7
+     - 1,916,944 / 2,200,589
+     - 2,324,794 / 2,851,644
+   * - demand on M6 / M7
+     - 365,620 / 31,122
+     - 449,261 / 27,503
+   * - total wirelength
+     - 2,172,151 um
+     - 2,122,462 um
+   * - run time of the global route
+     - about 47 min
+     - 5 min 25 s
+
+The flow's repair after global routing and the hold passes of
+``make top-grt`` followed (125 hold buffers at SS, then 1,165 with both
+corners loaded), and their incremental routes ended without congestion.
+Timing was read on each corner alone, with the project's constraints and
+global-route parasitics. The databases are kept in the build folder under
+``saved/retmux_grt``.
+
+.. list-table:: Timing after global routing
+   :header-rows: 1
+
+   * - Database, corner
+     - Setup WNS
+     - Setup TNS
+     - Setup endpoints
+     - Hold WNS
+     - Hold endpoints
+   * - ``5_1_grt_base.odb`` (before hold passes), SS
+     - -45.5 ps
+     - -225.4 ps
+     - 9
+     - -96.0 ps
+     - 33
+   * - ``5_1_grt_base.odb``, FF
+     - met
+     - 0
+     - 0
+     - -72.9 ps
+     - 347
+   * - ``5_1_grt.odb`` (after hold passes), SS
+     - -45.5 ps
+     - -259.3 ps
+     - 17
+     - +23.7 ps
+     - 0
+   * - ``5_1_grt.odb``, FF
+     - +152.2 ps
+     - 0
+     - 0
+     - +4.4 ps
+     - 0
+
+Every setup miss is in the group of ``clk``. The group of ``ctl_clk`` is
+met by 22.0 ps at SS and the reset synchronizers by 498.6 ps. The e30d310
+top missed by 73.8 ps at 1,067 endpoints at this stage.
+
+.. list-table:: Setup misses at SS after the hold passes
+   :header-rows: 1
+
+   * - Path class
+     - Worst
+     - Endpoints
+   * - ``u_slice7/rsp_valid`` into the write masks and entry gate enables
+       of ``u_return_mux.u_pair3``
+     - -45.5 ps
+     - 6
+   * - ``u_slice7/stat_fold`` into ``u_control_regs.event_q[30]``
+     - -18.1 ps
+     - 1
+   * - ``scan_in[2]`` into ``u_control_regs.count[379]`` (scan input)
+     - -14.3 ps
+     - 1
+   * - ``u_slice2/rsp_valid`` into the enable of
+       ``u_return_mux.u_pair1.g_entry[0].u_gate``
+     - -11.1 ps
+     - 1
+   * - ``u_control_regs.count[372]`` to ``scan_out[1]``
+     - -6.9 ps
+     - 1
+   * - ``u_fold_mux.u_fold_pair2.in_ready[1]`` into its data registers
+     - -6.4 ps
+     - 7
+
+On the worst path ``rsp_valid`` leaves ``u_slice7`` 671.6 ps after the
+slice's clock pin, two buffers take 124 ps, and nine gates of the next
+state reach ``write_mask[1]`` at 1,718.7 ps against 1,673.2 ps required.
+The hold pass with both corners loaded could not bring every hold check to
+its 15 ps margin (``RSZ-0064``), and the worst at FF is +4.4 ps on
+``host_req_data[93]`` into ``u_page_distributor``.
+
+Detailed routing was not run, so whether the smaller reserve leaves the
+detailed router enough room on M6 and M7 in the spine is not known, and
+the router moved signal wiring onto M6 (demand 449,261 against 365,620).
+The floorplan step with the new ``fastroute.tcl`` was not run, since this
+run kept the floorplan, and the ECO and grid-trial sessions, which read the
+same file, were not run either. The clock-net estimate of
+``flow/spu_top/cts_rc.tcl`` was not compared with these routes.
+
 Open
 ----
 
-Setup at SS after global routing is not read, because the global route
-did not finish (see Results). The worst endpoints at the tree step are
-the host request inputs of ``u_page_distributor``, which this change does
-not touch, and the tree-step figures are estimates from placement.
-The comment in ``flow/spu_top/config.mk`` that says the host response stage
-takes ``host_rsp_ready`` on its data pins no longer holds, and the table
-line for ``merge_stage`` in ``doc/spec.rst`` still names a skid entry for
-each input.
+Setup at SS after global routing misses by 45.5 ps at 17 endpoints (see
+Global routing), most of it on the slices' ``rsp_valid`` into the control
+registers and entry gates of ``u_pair3``. Detailed routing and sign-off of
+this version have not been run.
