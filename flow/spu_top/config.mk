@@ -134,15 +134,35 @@ export SLICE_CLOCK_PATTERN = u_slice*
 export SLICE_CLOCK_PIN = clk
 export SLICE_CLOCK_ROOT = clk
 export SLICE_CLOCK_TOLERANCE_PS = 15
-export SLICE_CLOCK_STAGE_UM = 150
+# With stages of up to 150 um, those the router took through the spine on M2
+# to M5 came out up to 44 ps slower than placement parasitics gave, and whole
+# chains -31 to +66 ps off. Stages of 100 um kept them within -27 and +36 ps.
+export SLICE_CLOCK_STAGE_UM = 100
 export SLICE_CLOCK_REACH_UM = 600
-export SLICE_CLOCK_ROUNDS = 6
+export SLICE_CLOCK_ROUNDS = 8
 export SLICE_CLOCK_MAX_PADDING = 3
-export SLICE_CLOCK_ROOT_DELAYS = 4
-# first estimate of a chain stage at SS: the buffer, and the wire after it
-# as a distributed line on M5 (0.5 r c per um squared)
-export SLICE_CLOCK_CELL_PS = 44
-export SLICE_CLOCK_WIRE_PS_UM2 = 0.0017
+# The tree is not delayed at its top for the east slices. With one to three
+# delay buffers there, input ports lost up to 79 ps of setup at SS after
+# global routing (host_rsp_ready into u_return_mux.u_host, 91 port endpoints
+# failing). The port budgets count from a reference register, whose late
+# arrival moved 130 ps while the registers' median moved 74 ps.
+export SLICE_CLOCK_ROOT_DELAYS = 0
+# A chain stage at SS: the buffer, and the wire after it as a distributed
+# line, fitted to the 24 stages of the retmux top's chains with global-route
+# parasitics (12.5 ps rms a stage). Stages of about 115 um that the router
+# took through the spine on M2 to M5 were up to 37 ps slower than those on
+# M6 and M7, so each um of chain also costs 0.05 ps in the choice, about the
+# spread that routing adds to a chain of a few stages.
+export SLICE_CLOCK_CELL_PS = 50
+export SLICE_CLOCK_WIRE_PS_UM2 = 0.0013
+export SLICE_CLOCK_LENGTH_PS_UM = 0.05
+# On five runs of the retmux top, global routes put the registers' median
+# at SS 9 to 43 ps before placement parasitics did on the same database, and
+# the step aims 20 ps earlier. Chains of 100 um stages came out within -27
+# and +36 ps of their placement delay, +1.3 and +1.7 ps in the mean on two
+# runs, which is left uncorrected.
+export SLICE_CLOCK_TREE_ROUTE_PS = -20
+export SLICE_CLOCK_CHAIN_ROUTE_PS_UM = 0
 # Only setup is repaired in the tree step, up to the worst 5% of endpoints;
 # hold follows in a session of the fast corner (make top-cts). With both
 # corners loaded, hold repair stopped at the buffer limit (RSZ-0060, 11,016

@@ -1,20 +1,16 @@
 # Slice clock feeds after the tree (POST_CTS_TCL, after the gate hooks)
 # The slices' clock pins were held off the tree (cts_pre.tcl). Each pin is
-# fed to arrive the slice's insertion ahead of the median late arrival of the
-# top's registers at SS, so that the slice's registers are clocked with the
-# top's. Each slice gets a chain of its own from a pin of the ungated tree:
-# the first buffer beside that pin, so that the source net gains little wire,
-# the last in front of the slice's pin, and others at most
-# SLICE_CLOCK_STAGE_UM apart. The arrival is measured with the chain in place
-# and the choice corrected until every pin lies within
-# SLICE_CLOCK_TOLERANCE_PS of its target.
+# fed by a chain of its own from a pin of the ungated tree, to arrive the
+# slice's insertion ahead of the median late arrival of the top's registers
+# at SS. The first buffer stands beside the source pin, the last in front of
+# the slice's pin, and others at most SLICE_CLOCK_STAGE_UM apart.
 global slice_clock_pins
 set block [ord::get_db_block]
-set slice_cell [lindex $::env(CTS_BUF_LIST) 0]
-set ::slice_master [[ord::get_db] findMaster $slice_cell]
+set ::slice_cell [lindex $::env(CTS_BUF_LIST) 0]
+set ::slice_master [[ord::get_db] findMaster $::slice_cell]
 set ::slice_stage_dbu [ord::microns_to_dbu $::env(SLICE_CLOCK_STAGE_UM)]
 set ::slice_reach_dbu [ord::microns_to_dbu $::env(SLICE_CLOCK_REACH_UM)]
-set tolerance $::env(SLICE_CLOCK_TOLERANCE_PS)
+set ::slice_tolerance $::env(SLICE_CLOCK_TOLERANCE_PS)
 set slice_gap [ord::microns_to_dbu 3]
 # A buffer this close to the source net's pin drives the slice pin alone.
 set ::slice_near_dbu [ord::microns_to_dbu 20]
@@ -73,6 +69,30 @@ proc slice_register_medians {} {
   return [list [llength $late] [slice_median $late] [slice_median $early]]
 }
 
+# Placement parasitics, then the common target. Global routes made the
+# registers' median at SS SLICE_CLOCK_TREE_ROUTE_PS earlier than placement
+# parasitics do, so the target moves by as much.
+proc slice_measure {} {
+  estimate_parasitics -placement
+  sta::find_delays
+  lassign [slice_register_medians] count ::slice_median_late ::slice_median_early
+  set ::slice_common [expr {$::slice_median_late + $::env(SLICE_CLOCK_TREE_ROUTE_PS) - $::slice_slow_insertion}]
+  return $count
+}
+
+# A pin's arrival at SS as global routes would give it: the chain's wires
+# come out SLICE_CLOCK_CHAIN_ROUTE_PS_UM slower for each um than placement
+# parasitics give them.
+proc slice_routed {name} {
+  lassign [dict get $::slice_chosen $name] net places estimate length key
+  set arrival [get_property [sta::find_pin $name/$::env(SLICE_CLOCK_PIN)] arrival_max_rise]
+  return [expr {$arrival + $::env(SLICE_CLOCK_CHAIN_ROUTE_PS_UM) * $length}]
+}
+
+proc slice_target {name} {
+  return $::slice_common
+}
+
 # Attach points: every pin of the ungated tree of SLICE_CLOCK_ROOT (the
 # clock port's net and the nets behind buffers only), with its late arrival.
 # Gated nets and the feeds themselves are left out.
@@ -105,7 +125,7 @@ proc slice_attach_points {} {
       if {!$found} {
         lassign [$inst getLocation] x y
       }
-      lappend points [list $net $arrival $x $y]
+      lappend points [list $net $arrival $x $y $name]
     }
   }
   return $points
@@ -133,8 +153,9 @@ proc slice_chain_places {sx sy px py padding} {
 }
 
 # Estimate of the pin's late arrival at SS behind a chain: a buffer stage of
-# SLICE_CLOCK_CELL_PS and the wire after it as a distributed line on the
-# clock layer. The slice's mean correction is added by the caller.
+# SLICE_CLOCK_CELL_PS and the wire after it as a distributed line, both
+# fitted to global routes. The slice's mean correction is added by the
+# caller.
 proc slice_chain_estimate {arrival places px py} {
   set estimate $arrival
   set count [llength $places]
@@ -172,16 +193,17 @@ proc slice_remove_chain {name iterm} {
   }
 }
 
-proc slice_build_chain {name iterm source places round} {
+proc slice_build_chain {name iterm source places} {
   set block [ord::get_db_block]
-  set prefix [string map {. _ / _} "slice_clk_${name}_"]
+  set prefix [string map {. _ / _} "slice_clk_${name}_${::slice_builds}"]
+  incr ::slice_builds
   set feed $source
   set index 0
   foreach place $places {
-    set buffer [odb::dbInst_create $block $::slice_master ${prefix}${round}_$index]
+    set buffer [odb::dbInst_create $block $::slice_master ${prefix}_$index]
     $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${prefix}${round}_${index}_net]
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
@@ -189,6 +211,76 @@ proc slice_build_chain {name iterm source places round} {
     incr index
   }
   $iterm connect $feed
+}
+
+# The best feed for a slice. A chain measured once is timed by its measured
+# delay behind the source, a new one by the estimate and the mean of the
+# slice's corrections. Each buffer adds 2 ps to the score and each um of
+# chain SLICE_CLOCK_LENGTH_PS_UM, so that a near source wins over a long
+# chain from the port.
+proc slice_choose {name points bias measured_only} {
+  lassign [dict get $::slice_slices $name] iterm px py
+  set target [slice_target $name]
+  set best ""
+  foreach point $points {
+    lassign $point net arrival sx sy source
+    set distance [expr {abs($sx - $px) + abs($sy - $py)}]
+    if {$distance > $::slice_reach_dbu || $arrival > $target} {
+      continue
+    }
+    set length [ord::dbu_to_microns $distance]
+    for {set padding 0} {$padding <= $::env(SLICE_CLOCK_MAX_PADDING)} {incr padding} {
+      set places [slice_chain_places $sx $sy $px $py $padding]
+      set key [list $name $source $padding]
+      if {[dict exists $::slice_measured $key]} {
+        set estimate [expr {$arrival + [dict get $::slice_measured $key]}]
+        set expected $estimate
+      } elseif {$measured_only} {
+        continue
+      } else {
+        set estimate [slice_chain_estimate $arrival $places $px $py]
+        set expected [expr {$estimate + $bias}]
+      }
+      set score [expr {abs($expected - $target) + 2.0 * [llength $places] + $::env(SLICE_CLOCK_LENGTH_PS_UM) * $length}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $net $places $estimate $length $key]
+      }
+    }
+  }
+  return $best
+}
+
+proc slice_bias {name} {
+  if {![dict exists $::slice_corrections $name]} {
+    return 0.0
+  }
+  set errors [dict get $::slice_corrections $name]
+  return [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+}
+
+# Arrival of each pin against its target. A new chain records its delay
+# and its error against the estimate.
+proc slice_check {round} {
+  set pending {}
+  foreach name [dict keys $::slice_slices] {
+    lassign [dict get $::slice_slices $name] iterm px py
+    lassign [dict get $::slice_chosen $name] net places estimate length key
+    set source_arrival [get_property [sta::find_pin [lindex $key 1]] arrival_max_rise]
+    set arrival [slice_routed $name]
+    if {![dict exists $::slice_measured $key]} {
+      dict lappend ::slice_corrections $name [expr {$arrival - [slice_chain_estimate $source_arrival $places $px $py]}]
+    }
+    dict set ::slice_measured $key [expr {$arrival - $source_arrival}]
+    set target [slice_target $name]
+    set state kept
+    if {abs($arrival - $target) > $::slice_tolerance} {
+      lappend pending $name
+      set state again
+    }
+    puts [format "slice clocks: round %d %s from %s (%.1f ps, %.0f um) by %d %s, %.1f ps routed (estimate %.1f, target %.1f), %s" \
+      $round $name [lindex $key 1] $source_arrival $length [llength $places] $::slice_cell $arrival $estimate $target $state]
+  }
+  return $pending
 }
 
 # the best estimate a slice can reach with no padding, from any attach point
@@ -245,8 +337,72 @@ proc slice_root_delay {index} {
   return [$net getName]
 }
 
+# Choice, build, measure and correct, for the slices in pending. The last
+# round chooses among measured chains only.
+proc slice_rounds {rounds pending} {
+  for {set round 0} {$round < $rounds && [llength $pending] > 0} {incr round} {
+    set last [expr {$round == $rounds - 1}]
+    set points [slice_attach_points]
+    foreach name $pending {
+      lassign [dict get $::slice_slices $name] iterm px py
+      set best [slice_choose $name $points [slice_bias $name] $last]
+      if {$best eq ""} {
+        set best [slice_choose $name $points [slice_bias $name] 0]
+      }
+      if {$best eq ""} {
+        error "slice clocks: no tree pin within reach of $name"
+      }
+      lassign $best score net places estimate length key
+      slice_remove_chain $name $iterm
+      slice_build_chain $name $iterm $net $places
+      dict set ::slice_chosen $name [list $net $places $estimate $length $key]
+    }
+    slice_measure
+    set pending [slice_check $round]
+    if {$round >= $rounds - 2} {
+      continue
+    }
+
+    # The clock port is on the west edge, and a slice at the east end may be
+    # reached after its target even from the port's own net. The tree below
+    # the net where it parts is then delayed, which moves every register of
+    # the top and leaves the feeds taken above it where they are. The last
+    # two rounds add none, so that they settle the chains on the new targets.
+    set points [slice_attach_points]
+    set worst ""
+    set over 0.0
+    foreach name $pending {
+      lassign [dict get $::slice_slices $name] iterm px py
+      set target [slice_target $name]
+      set earliest [slice_earliest $points $px $py [slice_bias $name] $target]
+      if {$earliest ne "" && $earliest - $target > $::slice_tolerance && ($worst eq "" || $earliest - $target > $over)} {
+        set worst $earliest
+        set over [expr {$earliest - $target}]
+      }
+    }
+    while {$worst ne "" && $over > $::slice_tolerance / 2.0 && $::slice_root_delays < $::env(SLICE_CLOCK_ROOT_DELAYS)} {
+      set before $::slice_common
+      set top [slice_root_delay $::slice_root_delays]
+      incr ::slice_root_delays
+      slice_measure
+      set over [expr {$over - ($::slice_common - $before)}]
+      puts [format "slice clocks: delay buffer %d below %s, registers' median %.1f ps, target %.1f ps, earliest late slice %.1f ps over" \
+        $::slice_root_delays $top $::slice_median_late $::slice_common $over]
+    }
+    if {$::slice_root_delays > 0} {
+      set pending {}
+      foreach name [dict keys $::slice_slices] {
+        if {abs([slice_routed $name] - [slice_target $name]) > $::slice_tolerance} {
+          lappend pending $name
+        }
+      }
+    }
+  }
+  return $pending
+}
+
 # slices, their pins and the spot in front of each pin
-set slices {}
+set ::slice_slices {}
 foreach entry $slice_clock_pins {
   lassign $entry name old_net
   set inst [$block findInst $name]
@@ -261,140 +417,30 @@ foreach entry $slice_clock_pins {
   } else {
     set py [expr {[$box yMin] - $slice_gap}]
   }
-  dict set slices $name [list $iterm $px $py]
+  dict set ::slice_slices $name [list $iterm $px $py]
 }
 
 set slice_master_name [[[$block findInst [lindex $slice_clock_pins 0 0]] getMaster] getName]
-set slow_insertion [slice_insertion $slice_master_name slow]
+set ::slice_slow_insertion [slice_insertion $slice_master_name slow]
 set fast_insertion [slice_insertion $slice_master_name fast]
-estimate_parasitics -placement
-lassign [slice_register_medians] count median_late median_early
-set target [expr {$median_late - $slow_insertion}]
+set ::slice_builds 0
+set ::slice_root_delays 0
+set ::slice_measured [dict create]
+set ::slice_corrections [dict create]
+set ::slice_chosen [dict create]
+set count [slice_measure]
 puts [format "slice clocks: %d registers, median %.1f ps at SS, insertion %.1f ps, slice pin target %.1f ps" \
-  $count $median_late $slow_insertion $target]
-set points [slice_attach_points]
+  $count $::slice_median_late $::slice_slow_insertion $::slice_common]
 
-# Choice, build, measure and correct. A chain that was measured once is
-# timed again by its measured delay behind the source. Otherwise the estimate
-# takes the mean of the slice's corrections so far, since the last one alone
-# made neighbouring slices trade sources round after round. The last round
-# chooses among measured chains only.
-set correction [dict create]
-set measured [dict create]
-set chosen [dict create]
-set root_delays 0
-set pending [dict keys $slices]
-for {set round 0} {$round < $::env(SLICE_CLOCK_ROUNDS) && [llength $pending] > 0} {incr round} {
-  foreach name $pending {
-    lassign [dict get $slices $name] iterm px py
-    set bias 0.0
-    if {[dict exists $correction $name]} {
-      set errors [dict get $correction $name]
-      set bias [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
-    }
-    set last [expr {$round == $::env(SLICE_CLOCK_ROUNDS) - 1}]
-    set best ""
-    foreach point $points {
-      lassign $point net arrival sx sy
-      if {abs($sx - $px) + abs($sy - $py) > $::slice_reach_dbu || $arrival > $target} {
-        continue
-      }
-      for {set padding 0} {$padding <= $::env(SLICE_CLOCK_MAX_PADDING)} {incr padding} {
-        set places [slice_chain_places $sx $sy $px $py $padding]
-        set key [list $name [$net getName] $sx $sy $padding]
-        if {[dict exists $measured $key]} {
-          set estimate [expr {$arrival + [dict get $measured $key]}]
-          set expected $estimate
-        } elseif {$last} {
-          continue
-        } else {
-          set estimate [slice_chain_estimate $arrival $places $px $py]
-          set expected [expr {$estimate + $bias}]
-        }
-        # Each buffer costs 2 ps of the score, so a short chain wins a tie.
-        set score [expr {abs($expected - $target) + 2.0 * [llength $places]}]
-        if {$best eq "" || $score < [lindex $best 0]} {
-          set distance [ord::dbu_to_microns [expr {abs($sx - $px) + abs($sy - $py)}]]
-          set best [list $score $net $places $estimate $arrival $distance $key]
-        }
-      }
-    }
-    if {$best eq ""} {
-      error "slice clocks: no tree pin within reach of $name"
-    }
-    lassign $best score net places estimate source_arrival distance key
-    slice_remove_chain $name $iterm
-    slice_build_chain $name $iterm $net $places $round
-    dict set chosen $name [list $net [llength $places] $estimate $source_arrival $distance $key]
-  }
+set pending [slice_rounds $::env(SLICE_CLOCK_ROUNDS) [dict keys $::slice_slices]]
 
-  estimate_parasitics -placement
-  sta::find_delays
-  set pending {}
-  # Loads on the upper tree nets move the registers, so the target is
-  # measured again every round.
-  lassign [slice_register_medians] count median_late median_early
-  set target [expr {$median_late - $slow_insertion}]
-  foreach name [dict keys $slices] {
-    lassign [dict get $chosen $name] net stages estimate source_arrival distance key
-    set arrival [get_property [sta::find_pin $name/$::env(SLICE_CLOCK_PIN)] arrival_max_rise]
-    if {![dict exists $measured $key]} {
-      dict lappend correction $name [expr {$arrival - $estimate}]
-    }
-    dict set measured $key [expr {$arrival - $source_arrival}]
-    set state kept
-    if {abs($arrival - $target) > $tolerance} {
-      lappend pending $name
-      set state again
-    }
-    puts [format "slice clocks: round %d %s from %s (%.1f ps, %.0f um) by %d %s, %.1f ps (estimate %.1f, target %.1f), %s" \
-      $round $name [$net getName] $source_arrival $distance $stages $slice_cell $arrival $estimate $target $state]
-  }
-  set points [slice_attach_points]
-
-  # The clock port is on the west edge, and a slice at the east end may be
-  # reached after its target even from the port's own net. The tree below
-  # the net where it parts is then delayed, which moves every register of
-  # the top and leaves the feeds taken above it where they are.
-  set worst ""
-  foreach name $pending {
-    lassign [dict get $slices $name] iterm px py
-    set errors [dict get $correction $name]
-    set bias [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
-    set earliest [slice_earliest $points $px $py $bias $target]
-    if {$earliest ne "" && $earliest - $target > $tolerance && ($worst eq "" || $earliest > $worst)} {
-      set worst $earliest
-    }
-  }
-  while {$worst ne "" && $worst - $target > $tolerance / 2.0 && $root_delays < $::env(SLICE_CLOCK_ROOT_DELAYS)} {
-    set top [slice_root_delay $root_delays]
-    incr root_delays
-    estimate_parasitics -placement
-    sta::find_delays
-    lassign [slice_register_medians] count median_late median_early
-    set target [expr {$median_late - $slow_insertion}]
-    puts [format "slice clocks: delay buffer %d below %s, registers' median %.1f ps, target %.1f ps, earliest late slice %.1f ps" \
-      $root_delays $top $median_late $target $worst]
-  }
-  if {$root_delays > 0} {
-    set points [slice_attach_points]
-    set pending {}
-    foreach name [dict keys $slices] {
-      set arrival [get_property [sta::find_pin $name/$::env(SLICE_CLOCK_PIN)] arrival_max_rise]
-      if {abs($arrival - $target) > $tolerance} {
-        lappend pending $name
-      }
-    }
-  }
-}
-
-set fast_target [expr {$median_early - $fast_insertion}]
-foreach name [dict keys $slices] {
+set fast_target [expr {$::slice_median_early - $fast_insertion}]
+foreach name [dict keys $::slice_slices] {
   set pin [sta::find_pin $name/$::env(SLICE_CLOCK_PIN)]
-  puts [format "slice clocks: %s at %.1f ps at SS (target %.1f), %.1f ps at FF (target %.1f), slew %.1f ps" $name \
-    [get_property $pin arrival_max_rise] $target [get_property $pin arrival_min_rise] $fast_target \
-    [get_property $pin slew_max]]
+  puts [format "slice clocks: %s at %.1f ps at SS, %.1f ps routed (target %.1f), %.1f ps at FF (registers' median less insertion %.1f), slew %.1f ps" \
+    $name [get_property $pin arrival_max_rise] [slice_routed $name] [slice_target $name] \
+    [get_property $pin arrival_min_rise] $fast_target [get_property $pin slew_max]]
 }
 if {[llength $pending] > 0} {
-  puts "slice clocks: [llength $pending] pins outside $tolerance ps of the target: $pending"
+  puts "slice clocks: [llength $pending] pins outside $::slice_tolerance ps of the target: $pending"
 }
