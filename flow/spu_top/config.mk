@@ -156,6 +156,22 @@ export SLICE_CLOCK_ROOT_DELAYS = 0
 export SLICE_CLOCK_CELL_PS = 50
 export SLICE_CLOCK_WIRE_PS_UM2 = 0.0013
 export SLICE_CLOCK_LENGTH_PS_UM = 0.05
+# Slices whose pins are aimed off the common target (name and ps at SS,
+# positive for later). Each offset is half the difference between the worst
+# setup slack through the slice's outputs and into its inputs, with the pin
+# on the target, read on the retmux top after global routing: u_slice0 28.0
+# and -17.5 ps (req_base from u_req_west), u_slice2 46.8 and -27.3 ps,
+# u_slice5 10.6 and 35.9 ps. The other slices keep over 120 ps on the worse
+# side, or differ by less than the tolerance (u_slice7 33.8 and 40.8 ps).
+# An offset is held to 30 ps, the port-register skew limit (47.2 ps from the
+# mean, 5% of the period) less the feed's tolerance, and to what leaves 15
+# ps of hold at FF on the other side, counting a ps at SS as a ps at FF. The
+# slices named keep at least 36 ps there. Scan hops are left out, since the
+# hold passes delay them at no cost to setup. The tree step cannot read these
+# slacks itself, because it runs ahead of its own setup repair: there
+# u_slice7's rsp_valid read -127.6 ps, and 12.7 ps on the database written
+# after the repair.
+export SLICE_CLOCK_OFFSETS = u_slice0 23 u_slice2 30 u_slice5 -13
 # On five runs of the retmux top, global routes put the registers' median
 # at SS 9 to 43 ps before placement parasitics did on the same database, and
 # the step aims 20 ps earlier. Chains of 100 um stages came out within -27

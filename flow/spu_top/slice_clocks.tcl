@@ -2,8 +2,9 @@
 # The slices' clock pins were held off the tree (cts_pre.tcl). Each pin is
 # fed by a chain of its own from a pin of the ungated tree, to arrive the
 # slice's insertion ahead of the median late arrival of the top's registers
-# at SS. The first buffer stands beside the source pin, the last in front of
-# the slice's pin, and others at most SLICE_CLOCK_STAGE_UM apart.
+# at SS, moved by the slice's offset (SLICE_CLOCK_OFFSETS). The first buffer
+# stands beside the source pin, the last in front of the slice's pin, and
+# others at most SLICE_CLOCK_STAGE_UM apart.
 global slice_clock_pins
 set block [ord::get_db_block]
 set ::slice_cell [lindex $::env(CTS_BUF_LIST) 0]
@@ -90,7 +91,7 @@ proc slice_routed {name} {
 }
 
 proc slice_target {name} {
-  return $::slice_common
+  return [expr {$::slice_common + [dict get $::slice_offsets $name]}]
 }
 
 # Attach points: every pin of the ungated tree of SLICE_CLOCK_ROOT (the
@@ -418,6 +419,13 @@ foreach entry $slice_clock_pins {
     set py [expr {[$box yMin] - $slice_gap}]
   }
   dict set ::slice_slices $name [list $iterm $px $py]
+  dict set ::slice_offsets $name 0.0
+}
+foreach {name offset} $::env(SLICE_CLOCK_OFFSETS) {
+  if {![dict exists $::slice_slices $name]} {
+    error "slice clocks: offset for $name, which is no slice"
+  }
+  dict set ::slice_offsets $name $offset
 }
 
 set slice_master_name [[[$block findInst [lindex $slice_clock_pins 0 0]] getMaster] getName]
