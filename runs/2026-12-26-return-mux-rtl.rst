@@ -367,3 +367,409 @@ Setup at SS after global routing misses by 45.5 ps at 17 endpoints (see
 Global routing), most of it on the slices' ``rsp_valid`` into the control
 registers and entry gates of ``u_pair3``. Detailed routing and sign-off of
 this version have not been run.
+
+Slice clock feeds
+-----------------
+
+After global routing and the hold passes (``saved/retmux_grt/5_1_grt.odb``)
+the slices' clock pins arrived 8.0 to 79.3 ps after their target at SS,
+although the tree step had put every pin within 15 ps of its own target.
+The target at global routing is the median of the top's 11,641 registers
+(851.3 ps late at SS, 442.6 ps early at FF) less the views' insertion
+(371.5 ps at SS, 216.8 ps at FF), so 479.8 ps at SS and 225.8 ps at FF.
+``u_slice7``, the latest, launches ``rsp_valid`` into the write masks of
+``u_return_mux.u_pair3``, the worst path of the top (-45.5 ps).
+
+Cause
+~~~~~
+
+Two errors add up. The tree step aims at the registers' median with
+placement parasitics, and on the same database these put the median at
+880.0 ps against 851.3 ps with global routes, so every pin is aimed 28.7 ps
+late. The chains themselves come out close to the step's estimate on
+average but far from it one by one:
+
+.. list-table:: Chains of the retmux top, delay behind the source at SS (ps)
+   :header-rows: 1
+
+   * - Slice
+     - Source
+     - Length
+     - Buffers
+     - Step's estimate
+     - Placement
+     - Global routes
+     - Error a buffer
+     - Error a um
+   * - ``u_slice0``
+     - ``clknet_1_0_1_clk``
+     - 131 um
+     - 2
+     - 117.3
+     - 119.4
+     - 118.9
+     - +0.8
+     - +0.012
+   * - ``u_slice1``
+     - ``clknet_1_1_0_clk``
+     - 129 um
+     - 3
+     - 160.1
+     - 144.3
+     - 173.4
+     - +4.4
+     - +0.103
+   * - ``u_slice2``
+     - ``delaynet_105_clk``
+     - 228 um
+     - 3
+     - 176.3
+     - 177.6
+     - 211.3
+     - +11.7
+     - +0.154
+   * - ``u_slice3``
+     - ``delaynet_108_clk``
+     - 91 um
+     - 2
+     - 102.0
+     - 98.7
+     - 104.4
+     - +1.2
+     - +0.026
+   * - ``u_slice4``
+     - ``delaynet_106_clk``
+     - 213 um
+     - 3
+     - 170.6
+     - 165.4
+     - 145.8
+     - -8.3
+     - -0.116
+   * - ``u_slice5``
+     - ``net37323``
+     - 398 um
+     - 4
+     - 266.0
+     - 282.1
+     - 272.2
+     - +1.6
+     - +0.016
+   * - ``u_slice6``
+     - ``delaynet_106_clk``
+     - 165 um
+     - 3
+     - 155.0
+     - 146.6
+     - 149.5
+     - -1.8
+     - -0.033
+   * - ``u_slice7``
+     - ``net37322``
+     - 350 um
+     - 4
+     - 245.4
+     - 263.7
+     - 302.5
+     - +14.3
+     - +0.163
+
+The estimate is the step's own from its log (44 ps a buffer and 0.0017
+ps/um2 of wire, with the slice's correction), the placement figure is the
+step's measurement. Over all eight chains the estimate is 85.3 ps short in
+1,705 um and 24 buffers, +3.6 ps a buffer and +0.05 ps/um, but single
+chains range from -24.8 to +57.1 ps. Stage by stage:
+
+- Stages routed on M6 and M7 came out 5 to 19 ps faster than estimated.
+  The estimate uses the clock RC of ``flow/spu_top/cts_rc.tcl`` (15 ohm/um,
+  0.22 fF/um), while M6 has 11.9 ohm/um and 0.176 fF/um.
+- Stages that the router took down to M2 to M5 in the crowded parts of the
+  spine came out 10 to 38 ps slower. ``u_slice7``'s third stage joins
+  buffers 116 um apart at y = 226 and 229 um. Its guides run down to
+  y = 193 um and along it on M4 (95 um), M3 (41 um) and M2 (15 um), the
+  wire takes 58.9 ps, and the next buffer sees 179 ps of slew and takes
+  60 ps instead of 45. Across the design 10% of the guides of clock nets
+  above the leaves lie on M2 to M5, although ``CLOCK_ROUTING_LAYERS`` is
+  M6-M7.
+- The last buffer, which drives the slice's pin after a long stage, takes
+  51 ps on average against the 44 ps of the estimate.
+- Via stacks add little. Each stage climbs from M1 to M6 or M7 and back
+  down, about 0.17 kohm of cuts against 1.4 kohm of wire on a stage of
+  116 um.
+- The east slices are fed over long hops from the trunk near the port. No
+  pin of the ungated tree within 200 um of ``u_slice5``'s pin arrives before
+  its target. The earliest within 250 um is ``clkbuf_2_3_0_clk/A`` at
+  441.9 ps, 221 um away, and the leaf buffers within 140 um arrive at
+  566 ps and later.
+
+Change
+~~~~~~
+
+``flow/spu_top/slice_clocks.tcl`` and the step's settings in
+``flow/spu_top/config.mk``:
+
+- A chain stage is estimated as 50 ps and 0.0013 ps/um2 of wire at SS,
+  fitted to the 24 stages above with global-route parasitics (12.5 ps rms a
+  stage).
+- The target is taken 20 ps before the registers' median at placement
+  (``SLICE_CLOCK_TREE_ROUTE_PS``). Over the five runs below, global routes
+  put the median 28.7, 20.5, 20.1, 8.6 and 43.0 ps earlier than placement
+  parasitics on the same database.
+- Chains are cut into stages of at most 100 um in place of 150 um.
+- Each um of chain costs 0.05 ps in the choice of a source, so that a near
+  pin of the tree wins over a long chain from the port when both reach the
+  target.
+- A slice may be aimed off the common target by ``SLICE_CLOCK_OFFSETS``
+  (see below).
+- The tree is no longer delayed at its top for the slices
+  (``SLICE_CLOCK_ROOT_DELAYS`` 0, see the runs below). Where delay buffers
+  are allowed, they are added only before the last two rounds, which then
+  settle the chains on the new targets. The rounds went from 6 to 8.
+
+Measuring the chains with global routes in the step was tried in a session
+on the tree step's database. A global route with 15 iterations and
+congestion allowed, without pin access, ran 6 min, dropped the
+non-default rules of clock nets and stopped with ``GRT-0183`` (heap
+underflow in 3D maze routing on ``slice_rsp_data[933]``). The flow's own
+global route takes 199 s of pin access and 324 s of routing, against a
+tree step of about 5.5 min, so this was not pursued.
+
+Slice offsets
+~~~~~~~~~~~~~
+
+On the retmux top, moved onto the target, ``u_slice0`` would keep 28.0 ps
+of setup through its outputs and miss by 17.5 ps into its inputs
+(``req_base`` from ``u_req_west``), ``u_slice2`` 46.8 and -27.3 ps, and
+``u_slice5`` 10.6 and 35.9 ps. Each is set halfway to equal slack, at
++23, +30 and -13 ps. The offset is held to 30 ps, the port-register skew limit
+(47.2 ps from the mean) less the feed's tolerance, and to what leaves 15 ps
+of hold at FF on the other side, counting a ps at SS as a ps at FF. The
+other slices keep over 120 ps on the worse side, or differ by less than the
+tolerance (``u_slice7`` 33.8 and 40.8 ps).
+
+The tree step runs ahead of its own setup repair, so it cannot read these
+slacks itself. Run A below let it do so, and ``u_slice7``'s ``rsp_valid`` read
+-127.6 ps there, against 12.7 ps in a session on the earlier tree step's
+database, written after the repair. Six of the eight slices were moved
+earlier, three of them by the full 30 ps.
+
+Runs
+~~~~
+
+Each run repeats ``make top-cts`` and ``make top-grt`` (4 threads) on the
+branch's ``3_place.odb``. Figures are read on ``5_1_grt.odb`` after the
+hold passes, one corner a session, with global-route parasitics. The pin
+error is the slice's late arrival at SS less its target (registers' median
+less the insertion, plus the offset). Runs A to C were steps on the way,
+run D is the committed state.
+
+.. list-table:: Runs of the tree step and global routing
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - Delay buffers at the top
+     - Pin error at SS
+     - Setup at SS
+     - Hold at FF
+   * - before (910811a)
+     - 44 ps and 0.0017 ps/um2, stages of 150 um
+     - 0
+     - +8.0 to +79.3 ps (mean +35.4)
+     - -45.5 ps, TNS -259.3 ps, 17 endpoints
+     - met
+   * - A
+     - fitted model, target 29 ps earlier, +0.05 ps/um on chains, offsets
+       read in the step
+     - 3
+     - -71.7 to +44.7 ps (mean -6.7)
+     - -35.5 ps, TNS -118.3 ps, 9 endpoints
+     - met
+   * - B
+     - as A with the offsets of ``config.mk``, target 25 ps earlier,
+       +0.04 ps/um
+     - 1
+     - -27.8 to +54.2 ps (mean +19.7)
+     - -60.4 ps, TNS -438.5 ps, 24 endpoints
+     - -3.5 ps, 23 endpoints
+   * - C
+     - as B with stages of 100 um, target 23 ps earlier, +0.06 ps/um
+     - 2
+     - -58.1 to -2.5 ps (mean -25.8)
+     - -69.5 ps, TNS -2,051.4 ps, 123 endpoints
+     - -25.3 ps, 71 endpoints
+   * - D
+     - as C with the target 20 ps earlier, no chain term, no delay buffers
+     - 0
+     - -2.2 to +40.3 ps (mean +16.7)
+     - -16.7 ps, TNS -80.3 ps, 15 endpoints
+     - met
+
+Runs A to C missed on their chains and on the input ports. In B a chain
+stage of ``u_slice7`` ran 196 um on M2 to M5 and the pin landed 40 ps
+late, so ``rsp_valid`` into ``u_pair3`` read -60.4 ps again. With stages
+of 100 um (C and D) the chains came out within -27 and +36 ps of their
+placement delay, against -31 to +66 ps with 150 um. In C every slice port
+met setup at SS, but 91 paths from input ports failed, led by
+``host_rsp_ready`` into ``u_return_mux.u_host`` (-69.5 ps, +9.4 ps before).
+The port budgets count from a reference register whose late arrival moved
+from 852.1 to 982.0 ps, while the registers' median moved 74 ps and the
+capture register 51 ps. A and B showed the same on ``scan_in[2]`` and
+``pc_base_valid``. Without the delay buffers (D) the worst of them is
+``scan_in[2]`` at -16.7 ps, against -14.3 ps before. The tree step took
+5.1 to 5.6 min in every run, as before.
+
+.. list-table:: Slice clock pins after global routing, before and in run D (ps)
+   :header-rows: 1
+
+   * - Slice
+     - SS before
+     - SS after
+     - error at SS before
+     - error at SS after
+     - FF before
+     - FF after
+   * - ``u_slice0``
+     - 506.7
+     - 529.1
+     - +26.9
+     - +40.3
+     - 271.3
+     - 289.8
+   * - ``u_slice1``
+     - 515.9
+     - 484.3
+     - +36.1
+     - +18.5
+     - 281.5
+     - 253.1
+   * - ``u_slice2``
+     - 537.7
+     - 505.6
+     - +57.9
+     - +9.8
+     - 302.7
+     - 270.1
+   * - ``u_slice3``
+     - 511.2
+     - 488.2
+     - +31.4
+     - +22.4
+     - 274.2
+     - 257.0
+   * - ``u_slice4``
+     - 499.8
+     - 470.0
+     - +20.0
+     - +4.2
+     - 268.7
+     - 244.0
+   * - ``u_slice5``
+     - 487.8
+     - 468.7
+     - +8.0
+     - +15.9
+     - 278.7
+     - 255.8
+   * - ``u_slice6``
+     - 503.5
+     - 490.1
+     - +23.7
+     - +24.3
+     - 271.3
+     - 261.1
+   * - ``u_slice7``
+     - 559.1
+     - 463.6
+     - +79.3
+     - -2.2
+     - 319.1
+     - 251.7
+
+The targets are 479.8 ps at SS and 225.8 ps at FF before, and 465.8 and
+214.4 ps in run D (registers' median 837.3 and 431.2 ps), plus the offsets
+of ``u_slice0`` (+23), ``u_slice2`` (+30) and ``u_slice5`` (-13). At FF
+every pin lies 30 to 75 ps after the registers' median less the insertion,
+since the chains' wires speed up less than the tree from SS to FF.
+
+.. list-table:: Worst slack of the slices' port paths after global routing (ps)
+   :header-rows: 1
+
+   * - Slice
+     - setup out, SS
+     - setup in, SS
+     - hold out, FF
+     - hold in, FF
+   * - ``u_slice0``
+     - +1.1 / +5.8
+     - +9.4 / +37.4
+     - 38.1 / 81.9
+     - 58.6 / 22.7
+   * - ``u_slice1``
+     - +105.2 / +132.0
+     - +233.3 / +203.2
+     - 42.4 / 31.4
+     - 13.0 / 15.8
+   * - ``u_slice2``
+     - -11.1 / -3.1
+     - +30.6 / +8.8
+     - 61.2 / 51.1
+     - 35.4 / 46.4
+   * - ``u_slice3``
+     - +126.9 / +160.0
+     - +218.2 / +204.7
+     - 15.0 / 16.1
+     - 15.4 / 24.8
+   * - ``u_slice4``
+     - +103.3 / +141.9
+     - +269.6 / +241.3
+     - 31.4 / 29.7
+     - 19.6 / 48.1
+   * - ``u_slice5``
+     - +2.6 / +2.5
+     - +43.9 / +7.8
+     - 46.9 / 31.4
+     - 114.5 / 130.6
+   * - ``u_slice6``
+     - +117.9 / +81.7
+     - +298.0 / +304.9
+     - 45.4 / 37.8
+     - 15.1 / 15.5
+   * - ``u_slice7``
+     - -45.5 / +3.7
+     - +120.1 / +7.8
+     - 77.6 / 55.7
+     - 38.4 / 107.7
+
+Each cell gives the figure before and in run D. Paths through a slice's
+outputs and into its inputs are counted, those that start and end on the
+same slice are not. In run D, setup at SS after the hold passes misses by
+16.7 ps at 15 endpoints, 14 of them from input ports (``scan_in[2]`` into
+``u_control_regs.count[379]`` at -16.7 ps, against -14.3 ps before, and
+``host_req_*`` into ``u_page_distributor`` from -8.0 ps) and one from
+``u_slice2/rsp_valid`` into ``u_pair1.write_mask[3]`` (-3.1 ps). Hold is met
+at SS and FF. Before the hold passes setup read -3.1 ps at SS. The
+databases of runs A to D are kept in the build folder under
+``saved/sliceclk_run1`` to ``saved/sliceclk_run4``, those from before
+under ``saved/retmux_cts`` and ``saved/retmux_grt``.
+
+Not checked, and open
+~~~~~~~~~~~~~~~~~~~~~
+
+- Detailed routing, sign-off, flat timing and the project's port-register
+  skew check were not run. The offsets move ``u_slice0`` and ``u_slice2``
+  23 and 30 ps later, which that check counts.
+- Each setting was run once. The shift of the registers' median from
+  placement to global routes varied from 8.6 to 43.0 ps between runs, as
+  much as the settings changed, so the pin errors of run D (-2.2 to
+  +40.3 ps) are not known to repeat.
+- The step still ends with pins outside its tolerance. In run D
+  ``u_slice5`` by 34 ps (its -13 ps offset cannot be reached from any pin
+  of the tree without delay buffers at the top) and ``u_slice1`` by 17 ps.
+- The offsets were read on the top from before the change and were not
+  read again on run D, where ``u_slice0`` now lies 40 ps after its target.
+- Why the router puts 10% of the guides of clock nets above the leaves on
+  M2 to M5, although ``CLOCK_ROUTING_LAYERS`` is M6-M7, was not looked
+  into.
+- The input-port misses of run D (``scan_in[2]``, ``host_req_*``) were not
+  looked into.
