@@ -1259,6 +1259,7 @@ module spu_tb;
     int group;
     bit [63:0] positions;
     line_t pattern;
+    int record_lines [SLICES];
     set_traffic_defaults();
     for (int s = 0; s < SLICES; s++) begin
       for (int words = 1; words <= 3; words++) begin
@@ -1297,6 +1298,25 @@ module spu_tb;
       if (groups[group].last_accept - groups[group].first_accept != 2 * (groups[group].lines - 1))
         error($sformatf("slice %0d took %0d cycles for a burst of %0d lines, one line every two cycles needs %0d", s,
                         groups[group].last_accept - groups[group].first_accept + 2, groups[group].lines, 2 * groups[group].lines));
+    end
+
+    // both slices of a pair starting a line in the same cycle
+    // Reads of a line with a three-word record issue three cycles apart, because each takes three delta read
+    // slots. The third or fourth read of such a run then leaves its slice together with a read of the other
+    // slice of the pair presented right after the run, and one of the two lines waits behind the other.
+    for (int s = 0; s < SLICES; s++) begin
+      record_lines[s] = slice_addr(s, 3, pick(0, 63));
+      pattern = sparse_pattern(pick(57, 64), positions);
+      push(store_request(record_lines[s], 1, pattern, '1));
+    end
+    wait_quiet(20);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int run = 3; run <= 4; run++) begin
+        for (int i = 0; i < run; i++)
+          push(read_request(record_lines[s]));
+        push(read_request(record_lines[s ^ 1]));
+        wait_quiet(20);
+      end
     end
     check_counters("latency");
   endtask

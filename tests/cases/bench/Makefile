@@ -28,10 +28,11 @@ capture_always = slice_port corners
 entry_fields_open = slice_port corners
 present_left_bit = slice_port corners
 ctl_clk_forced_high = clock_reset reset_ctl
+unpark_without_beat = merge_stage latency
 
 CASES ?= reset_window third_base_line latency_cycle park_no_store park_no_stale region_live_tail \
   space_bound_low map_bit_stuck covered_count_low copy_entry_length capture_always entry_fields_open \
-  present_left_bit ctl_clk_forced_high
+  present_left_bit ctl_clk_forced_high unpark_without_beat
 
 .PHONY: all $(CASES)
 all: $(CASES)

@@ -1,0 +1,1 @@
+s/if (arrive & in_last\[current\]) begin/if (~arrive \& in_last[current]) begin/
