@@ -204,3 +204,99 @@ The comment in ``flow/spu_top/config.mk`` that says the host response stage
 takes ``host_rsp_ready`` on its data pins no longer holds, and the table
 line for ``merge_stage`` in ``doc/spec.rst`` still names a skid entry for
 each input.
+
+Mutant 106
+----------
+
+Mutant 106 inverts ``arrive`` in the release condition of
+``u_return_mux.u_pair3`` (``rtl/merge_stage.sv:83``). A parked line is then
+released in a cycle in which the open line's input shows ``last`` and no
+beat is taken, instead of in the cycle that takes the open line's last
+beat. In the top this happens in the cycle after every park. Both entries
+are full then, no input is granted, and the open slice holds its beat 1
+with ``rsp_last`` set. The stage turns to the parked slice a beat early and
+writes that slice's beat 1 into the head entry, which the open line's beat
+0 has just left. The host port shows the open line's beat 0, the parked
+line's beat 1 and beat 0, and then the open line's beat 1. A correct return
+path delivers the open line whole and the parked line after it, because
+the beats of one line are never interleaved at the host port and a stage
+acts only on beats that it takes.
+
+The bench never parked a line in ``u_pair3``. A park needs both slices of
+a pair to present a first beat to an empty stage in the same cycle. A
+probe in a scratch copy of the RTL counted no park of ``u_pair3`` in any of
+the twelve runs, and the other pair stages parked only in ``corners``,
+``workload`` and ``reset_both``. A slice drives ``rsp_last`` high with
+``rsp_valid`` low, but only between lines (62,847 cycles at the inputs of
+``u_pair3`` over the twelve runs). ``slice_port.sv:1290`` loads
+``response_last`` whenever the response gate is open and no beat is held,
+so the edge that takes a line's last beat loads the store flag of the next
+response slot. A read line has no gap, since beat 1 is produced in the
+cycle after beat 0 and reaches the output register through the bypass in
+``response_available`` (``slice_port.sv:1232``). The probe found no cycle
+in any run with a pair-stage input inside a line and its valid low.
+
+The ``latency`` run now ends with lines of both slices of a pair starting
+in the same cycle. Each slice first takes one store of 57 to 64 changed
+bytes on page slot 3, which leaves a three-word record and five free words,
+so no fold starts. Then, for each slice and for runs of three and of four
+reads, a run of reads of that slice's line is followed by one read of the
+other slice's line. Reads of a line with a three-word record take three
+delta read slots each and issue three cycles apart, while the host port
+takes a line every two cycles. For each order, the last read of one of the
+two runs leaves its slice in the same cycle as the other slice's read. The
+probe counted two parks at every pair stage, one with each input opening,
+and the bench's checks of beat order and data at the host port do the
+rest. The bench case ``unpark_without_beat`` (``make -C tests/cases/bench``)
+applies the inversion to every merge stage and expects the ``latency`` run
+to fail. Without the new reads that run passes with the inversion.
+
+In a scratch copy with the inversion in ``u_pair3`` alone, the ``latency``
+run failed and the other eleven runs passed. Sign-off's mutant run gave the
+same lines.
+
+.. code-block:: text
+
+   ERROR cycle 4575: read tag 3587 beat 1 expected, got tag 241 op 0 last 1
+   ERROR cycle 4577: read tag 241 beat 1 expected, got tag 3587 op 0 last 1
+   ERROR cycle 4669: read tag 2541 beat 1 expected, got tag 917 op 0 last 1
+   ERROR cycle 4671: read tag 917 beat 1 expected, got tag 2541 op 0 last 1
+   latency: 4895 cycles, 536 lines, 4 errors
+   BENCH FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 3e9a72f
+     - this change
+   * - parks of ``u_pair3`` over the twelve runs
+     - 0
+     - 2 (``latency``)
+   * - ``latency`` run
+     - 4,089 cycles, 456 lines
+     - 4,895 cycles, 536 lines
+   * - mutant 106 in ``signoff run --only mutants``
+     - survived
+     - caught by ``latency``
+   * - mutants caught (all, control)
+     - 30 of 30, 16 of 20
+     - 30 of 30, 17 of 20
+   * - coverage of lines and branches
+     - 99.832 %, 99.812 %
+     - 99.832 %, 99.812 %
+   * - wall time of the twelve runs in sign-off
+     - 10.5 s
+     - 10.3 s
+
+``signoff run --only lock,design,bench,coverage,mutants`` passed every
+check (bench 15 of 15, coverage 5 of 5) with the same draw as before. The
+control survivors left are 90, 108 and 110, in ``fold_sequencer`` and
+``slice_port``, which this change does not address.
+
+A stage input that shows ``last`` with its valid low inside an open line is
+still not driven by any bench, because no slice leaves a gap inside a line
+and no unit bench of ``merge_stage`` exists. The new reads park a line only
+while the slice issues reads of three-word records three cycles apart. A
+change to that timing can stop the parks without failing any run, and only
+the mutant check or a probe would show it.
