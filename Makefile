@@ -239,14 +239,17 @@ top-grt: top-cts
 	$(TOP_FLOW) grt
 	$(MAKE) $(TOP_RESULTS)/5_2_hold.odb
 
-# hold repair after global routing, a session a corner (hold_grt.tcl); the
+# hold repair after global routing, a session a corner (hold_grt.tcl), then
+# smaller hold buffers on the slow corner's setup misses (hold_trim.tcl); the
 # result replaces 5_1_grt.odb with the same date, so that the flow's route
 # step reads it and make does not take the copy for a new global route
 $(TOP_RESULTS)/5_2_hold.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_slow CORNERS=slow \
 	  HOLD_GRT_SOURCE=5_1_grt.odb HOLD_GRT_RESULT=5_2_hold_slow.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_both CORNERS="slow fast" \
-	  HOLD_GRT_SOURCE=5_2_hold_slow.odb HOLD_GRT_RESULT=5_2_hold.odb HOLD_GRT_SKIP_CLOCKS="ctl_clk ctl_clk_out"
+	  HOLD_GRT_SOURCE=5_2_hold_slow.odb HOLD_GRT_RESULT=5_2_hold_both.odb HOLD_GRT_SKIP_CLOCKS="ctl_clk ctl_clk_out"
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_trim.tcl RUN_LOG_NAME_STEM=5_2_hold_trim CORNERS=slow \
+	  HOLD_TRIM_SOURCE=5_2_hold_both.odb HOLD_TRIM_RESULT=5_2_hold.odb
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_base.odb
 	cp -p $@ $(TOP_RESULTS)/5_1_grt.odb
 

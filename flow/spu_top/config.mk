@@ -191,6 +191,14 @@ export HOLD_SETUP_MARGIN = 300
 # After global routing hold is repaired again
 # (hold_grt.tcl, make top-grt), with setup read at the slow corner.
 export HOLD_GRT_SLOW_SETUP_MARGIN = 10
+# That margin did not hold in the session with both corners loaded: hold
+# buffers of 109 to 167 ps at SS went onto input paths with 114 to 135 ps of
+# setup slack there, for 41 to 61 ps of hold at FF. A last session at SS
+# alone steps the hold buffers on each setup miss down these sizes
+# (hold_trim.tcl). Each is narrower than the one before, so that a swapped
+# cell never overlaps its neighbour.
+export HOLD_TRIM_PATTERN = hold*
+export HOLD_TRIM_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
