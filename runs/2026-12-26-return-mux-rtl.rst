@@ -871,3 +871,163 @@ and no unit bench of ``merge_stage`` exists. The new reads park a line only
 while the slice issues reads of three-word records three cycles apart. A
 change to that timing can stop the parks without failing any run, and only
 the mutant check or a probe would show it.
+
+Input ports
+-----------
+
+On the top of run D, 14 of the 15 setup misses at SS after the hold passes
+start at input ports. Before the hold passes (``5_1_grt_base.odb``) the same
+paths had 114 to 135 ps of setup slack at SS. Every one of them lost it to a
+hold buffer from the pass with both corners loaded. Figures below are read
+on each corner alone with global-route parasitics.
+
+.. list-table:: Input paths that miss setup at SS after the hold passes of run D (ps)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Setup at SS before the passes
+     - Setup at SS after
+     - Hold at FF before the passes
+     - Hold at FF after
+   * - ``host_req_*`` into ``u_page_distributor``
+     - 11
+     - +113.6 to +121.0
+     - -8.0 to -0.2
+     - +4.2 to +8.1
+     - +44.6 to +48.4
+   * - ``pc_base_valid`` into enables of ``u_fold_mux.u_base_gate``
+     - 2
+     - +129.5, +130.7
+     - -6.3, -5.1
+     - +106.5, +107.5
+     - +152.3, +153.2
+   * - ``scan_in[2]`` into ``u_control_regs.count[379]``
+     - 1
+     - +134.7
+     - -16.7
+     - +9.5
+     - +70.6
+
+Cause
+~~~~~
+
+Port budgets count from the reference register
+``u_req_west.out_data[116]``, whose clock arrives between 743.1 and 844.0 ps
+at SS and between 435.4 and 493.0 ps at FF (registers' mean 790.4 and
+462.8 ps). The timer credits no common clock path between the reference
+and the capture register, so setup takes the reference's late arrival and
+hold its early one. A host input runs from its pin to a register of
+``u_page_distributor`` within 8 um, but that register is clocked at up to
+513.4 ps at FF, so the path needs about 96 ps of delay at FF to meet hold
+with the 15 ps margin. The tree step's hold pass put two HB4xp67 on each
+host path, which left 4 to 8 ps of hold at FF after global routing.
+
+The pass with both corners loaded then added a third HB4xp67 at the pin.
+It gave 41 ps at FF and cost 123 ps of setup at SS (+115.4 to -8.0 ps
+on ``host_req_data[78]``), although the pass guards setup by 10 ps. On ``scan_in[2]`` a buffer of 167 ps at SS bought 61 ps at FF.
+On ``pc_base_valid`` the hold miss was on one branch only
+(``u_fold_mux.base_in_valid`` at -14.3 ps at FF), but the buffer went on
+the pin's net ahead of the port buffer, which also feeds the 16 clock gate
+enables of ``u_fold_mux.u_base_gate``. They lost 136 ps of setup at SS for
+53 ps of hold on ``base_in_valid``. The figures fit a guard that weighs a
+buffer's delay at FF against the slack at SS. The repair's source was not
+read.
+
+Two of the paths also run long wires. The port buffer of ``scan_in[2]``
+(``input882``) stands 68 um east of its pin, while the scan flop lies 10 um
+from the west edge and 36 um south of the pin, so the buffer drives 16.5 fF
+back towards the edge (111 ps and 33 ps of wire at SS). The port buffer of
+``pc_base_valid`` stands 48 um north of its pin, and the net returns to the
+clock gates at y = 5 um through two wire buffers. Port buffers beside their
+pins, as in the slice (``flow/common/port_buffers.tcl``), would shorten both,
+but they need a new placement, which was not run.
+
+The 15th miss, ``u_slice2/rsp_valid`` into
+``u_return_mux.u_pair1.write_mask[3]`` (-3.1 ps), is not a port path. It
+misses by the same amount before the hold passes and carries no hold
+buffer. The slice's clock pin lands 9.8 ps after its target (which includes
+the +30 ps offset), the output leaves the slice 699.2 ps after the pin, and
+the pin drives 21.1 fF to a buffer 69 um east and 20 um south of it.
+
+Change
+~~~~~~
+
+A third session follows the two hold passes in ``make top-grt``
+(``flow/common/hold_trim.tcl``). At SS alone, each path that misses setup
+gives its slowest hold buffer one size less (HB4xp67, HB3xp67, HB2xp67,
+HB1xp67), a round at a time, until it meets setup or no smaller size is
+left. Each size is narrower than the one before, so the swapped cell keeps
+its origin, the placement stays legal and the global routes are kept. Only
+paths that miss setup are touched, so every other hold buffer stays as the
+passes left it.
+
+The hold rule ran from run D's database before the hold passes, with
+``NUM_CORES=4``. The first two sessions gave the same figures as in run D,
+and the third took 35 s and one round:
+
+.. code-block:: text
+
+   hold_trim: before
+   worst slack max -16.66
+   hold_trim: round 1, hold48189 HB4xp67_ASAP7_75t_R (167.4 ps) to HB3xp67_ASAP7_75t_R
+   hold_trim: round 1, hold37875 HB4xp67_ASAP7_75t_R (120.3 ps) to HB3xp67_ASAP7_75t_R
+   hold_trim: round 1, hold47734 HB4xp67_ASAP7_75t_R (131.4 ps) to HB3xp67_ASAP7_75t_R
+   hold_trim: 13 hold buffers made smaller
+   hold_trim: after
+   worst slack max -3.08
+
+Eleven of the 13 buffers came from the tree step's hold pass (host inputs),
+and the ones on ``scan_in[2]`` and ``pc_base_valid`` from the pass with both
+corners loaded.
+
+.. list-table:: Timing after global routing and the hold passes
+   :header-rows: 1
+
+   * - Figure
+     - Run D
+     - With the trim
+   * - setup at SS
+     - -16.7 ps, TNS -80.3 ps, 15 endpoints (14 from ports)
+     - -3.1 ps, TNS -3.1 ps, 1 endpoint (``u_slice2/rsp_valid``)
+   * - hold at SS
+     - +22.4 ps
+     - +22.4 ps
+   * - setup at FF
+     - +195.9 ps
+     - +195.9 ps
+   * - hold at FF
+     - +7.6 ps (``host_req_data[212]``)
+     - +7.6 ps (``host_req_data[212]``)
+   * - setup at SS of the 14 port paths
+     - -16.7 to -0.2 ps
+     - +5.3 to +29.8 ps
+   * - hold at FF of the 14 port paths
+     - +44.6 to +153.2 ps
+     - +35.9 to +143.9 ps
+   * - ``base_in_valid`` from ``pc_base_valid``, hold at FF
+     - +38.6 ps
+     - +26.8 ps
+   * - HB4xp67 / HB3xp67 hold buffers
+     - 10,362 / 0
+     - 10,349 / 13
+
+The databases are kept under ``saved/inports_trim``.
+
+Not checked, and open
+~~~~~~~~~~~~~~~~~~~~~
+
+- Detailed routing, sign-off, flat timing and the routed ECO were not run
+  after the change.
+- The guard of the pass with both corners loaded is not mended. Hold buffers
+  that it puts on paths that still meet setup keep their cost at SS, and
+  that cost was not measured.
+- ``scan_in[2]`` keeps only 5.3 ps of setup at SS, and its port buffer and
+  that of ``pc_base_valid`` stay away from their pins until a new placement
+  with port buffers at the pins.
+- ``u_slice2/rsp_valid`` still misses by 3.1 ps at SS.
+- The trim reads SS alone, so a smaller buffer can leave a hold miss at FF
+  that only a reading at FF shows. On run D the trimmed paths kept 26.8 ps
+  or more, and a later run needs the same reading.
+- Hold at FF stays under the 15 ps margin on ``host_req_data[212]``
+  (+7.6 ps), as in run D.
