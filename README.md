@@ -10,12 +10,17 @@ each) and a top level (`spu_top`).
 
 ![Routed spu_slice of the rebuild, signed off: pins on the north edge, delta macros in two columns, the index macro between them (runs/2026-12-26-slice-rebuild.rst)](runs/pictures/spu_slice_rebuild.png)
 
-![Routed spu_top after its ECO, on the ECO'd slice: eight slices around the spine and the centre column (runs/2026-12-25-top-eco.rst)](runs/pictures/spu_top_s9_eco.png)
+![Routed spu_top around the rebuilt slice: eight slices around the spine and the centre column (runs/2026-12-26-top-routed-on-rebuilt-slice.rst)](runs/pictures/spu_top_rebuilt_slice.png)
 
 The design is **not signed off**. The slice passes sign-off on its own
-(`SIGNOFF PASS spu_slice`, `runs/2026-12-26-slice-rebuild.rst`); the top
-does not, and its layout has not yet been rebuilt around that slice. The
-open items are listed in `signoff/pending` and below.
+(`SIGNOFF PASS spu_slice`, `runs/2026-12-26-slice-rebuild.rst`). The top,
+routed around that slice (`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`),
+does not: setup misses by 72.8 ps at SS, port-register skew by 9.9 ps, and
+two shorts remain from detailed routing. A patch of that top for the
+shorts, the slices' clock feeds, shift-mode hold, slew and sizing
+(`runs/2026-12-26-top-patch-eco.rst`) reads -41.7 ps of setup at SS in its
+own session; its routing was stopped, and it has not been run through
+sign-off. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -29,17 +34,17 @@ open items are listed in `signoff/pending` and below.
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | rebuilt slice: setup +14.3 ps at SS, +125.1 ps at TT, +170.8 ps at FF; hold met at every corner in both modes (+3.1 ps at FF) | `runs/2026-12-26-slice-rebuild.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,487 stock markers; LVS and routing clean) | `runs/2026-12-26-slice-rebuild.rst` |
-| Top layout | routed, GDS, sign-off | top ECO of 2026-12-25 routed clean to GDS (routing, LVS, crossings, gatesim, equiv, rtl pass; DRC 0 judged on 584 of 2,920 windows), built around the slice before the rebuild; on those slice views with wires setup -229.2 ps at SS and hold -92.3 ps at FF; on the rebuilt slice's routed views the top reaches global routing without overflow at -128.7 ps of setup at SS and -7.5 ps of hold at FF, not routed in detail (misses) | `runs/2026-12-25-top-eco.rst`, `runs/2026-12-26-top-on-rebuilt-slice.rst` |
-| Flat timing, top with slices | met | top ECO of 2026-12-25 with the slices of 2026-12-26: func setup -395.4 ps at SS, hold -91.2 ps at FF; port-register skew 121.0 ps from the mean at SS (miss) | `make checks` (flat timing and port skew at SS), `runs/2026-12-26-top-rebuild.rst` |
+| Top layout | routed, GDS, sign-off | routed to GDS around the rebuilt slice and run through sign-off: setup -72.8 ps at SS, hold -0.54 ps at FF (func) and -92.7 ps at SS (shift), port-register skew 57.1 ps against 47.2 ps, 30 pins over the slew limit, two shorts left by detailed routing (routing, LVS and 2 DRC markers at that spot); 22 checks pass (misses) | `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
+| Flat timing, top with slices | met | func setup -128.6 ps at SS, hold -31.9 ps at SS and -23.4 ps at FF; port-register insertion 137.0 ps from the mean at SS, the slices' mean arrivals 160 ps apart (misses) | `make flat-timing port-skew-slow`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 69,060 after synthesis, 63,572 without buffers and ties (within the allowance, a miss against the plan) | `runs/2026-12-26-slice-rebuild.rst` |
 | Top size | about 15,000 cells | 37,387 after synthesis (miss) | `runs/2026-12-26-top-on-rebuilt-slice.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
-| SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make slvt-share-slice` on the rebuilt slice, `make checks` on the rebuilt top of 2026-12-25 |
+| SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make slvt-share-slice` on the rebuilt slice, `make slvt-share-top`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | rebuilt slice 0.491% on VDD and 0.487% on VSS; top ECO 4.01% and 3.79% in sign-off at u_slice4 (each slice joined at the middle of its stripes), 2.518% and 3.022% in the own spread check; the grid of 2026-12-26 estimated at 1.33% and 1.38% on the placed database, not yet routed (misses) | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-25-top-eco.rst`, `runs/2026-12-26-top-grid.rst`, `make ir-spread` |
-| Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed release top (8 chains, 123,270 scan flops) | `make scan-shift-slice`, `make scan-shift-top` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | rebuilt slice 0.491% on VDD and 0.487% on VSS; top 1.28% on VDD and 1.49% on VSS at its bump points (the item failed in that run only for its pending row, since removed); the own spread check (`make ir-spread`) was not run on this top | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
+| Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed top (8 chains) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
-| Power | none given | rebuilt slice 39.21 mW, top ECO with its slices 349.1 mW, at TT on the workload | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-25-top-eco.rst` |
+| Power | none given | rebuilt slice 39.21 mW, top with its slices 349.63 mW, at TT on the workload | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
@@ -53,17 +58,19 @@ freeze, `clock_reset` and `sync_reset` changed for the failing gate-level
 simulation from a random start and the failing four-state run with the resets
 apart (commit 516a438), and `sync_reset` again for sign-off's failing
 `crossings` check on the top (commit 0f36f66). The outlines
-that the frozen RTL gives at the slice's 52% starting utilization are:
+that the frozen RTL gives at the slice's 52% starting utilization, with the
+slice synthesized as in `runs/2026-12-26-slice-rebuild.rst`, are:
 
 | Level | Core | Die | Die area |
 | --- | --- | --- | --- |
-| `spu_slice` | 159.52 x 159.57 um | 161.68 x 161.73 um | 26,149 um2 |
-| `spu_top` | 720.74 x 393.93 um | 722.90 x 396.09 um | 286,333 um2 |
+| `spu_slice` | 158.328 x 158.490 um | 160.488 x 160.650 um | 25,782 um2 |
+| `spu_top` | 715.99 x 391.77 um | 718.146 x 393.930 um | 282,899 um2 |
 
-The slice's outline comes from its synthesized cell area (10,747.6 um2) and
-its five macros with halos (4,765.6 um2), the top's from four slices a row,
-two 6 um pair channels, the 60 um centre column and the 70 um spine, with
-1.08 um margins.
+The slice's outline comes from its synthesized cell area and its five
+macros with halos, the top's (`flow/spu_top/outline.tcl`) from four slices
+a row, two 6 um pair channels, the 60 um centre column and the 70 um spine,
+with 1.08 um margins. Before the slice's rebuild the outlines were
+161.68 x 161.73 um and 722.90 x 396.09 um.
 
 ## Test command
 
@@ -121,7 +128,7 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: setup and hold, a full detailed route, then threshold-voltage swaps in place on the rerouted slice; top: hold buffers off the setup misses, slews, setup, hold, and the control clocks' hold at the fast corner alone; a clock step, `flow/spu_top/eco_clocks.tcl`, is kept out of the chain after two trials), then its full detailed route (about 29 GB for the slice, 26 GB for the top); part of the chain to GDS |
+| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place on the rerouted slice; top: threshold-voltage swaps in place on the routed top, with the control clocks left out; the patch of `flow/common/eco_patch.tcl` has no edits for this top yet); part of the chain to GDS. `make top-eco-full` keeps the top's earlier ECO with its full detailed route (about 26 GB), outside the chain |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
@@ -131,38 +138,44 @@ Each miss stands in `signoff/pending` with its figures.
 - The rebuilt slice (`runs/2026-12-26-slice-rebuild.rst`) passes sign-off:
   synthesis with one round of ABC restructuring, port buffers next to
   their pins, M5 strap pairs every 3.6 um, the routed ECO and a last
-  session of threshold-voltage swaps. It is 160.49 x 160.65 um, 1.2 um a
-  side smaller than the slice in the landed top, which must therefore be
-  rebuilt around it.
-- The top on the rebuilt slice's routed views
-  (`runs/2026-12-26-top-on-rebuilt-slice.rst`) reaches global routing
-  without overflow at -128.7 ps of setup at SS (1,763 endpoints) and
-  -7.5 ps of hold at FF. The worst paths run from `host_rsp_ready` and the
-  slices' `rsp_valid` into the return mux's skid enables. On the tree-step
-  views the top's register clock pins spread over 195 ps at SS after
-  global routing. The clock layers,
-  wire estimate and gate balance of `runs/2026-12-26-top-clock-balance.rst`
-  and the leaf split of `runs/2026-12-26-top-clock-pins.rst` are in the
-  flow. With them, on the signed-off slice's views, setup at SS after
-  global routing reads -73.8 ps (1,067 endpoints) before the hold passes,
-  which were stopped unfinished.
-- The slice's views now carry its wires. Those written before read no
-  parasitics, so every top so far was balanced and repaired against a
-  slice without wires. The landed top (`runs/2026-12-25-top-eco.rst`),
-  built with the grid, tree and constraints of commit 70df9b6 and timed
-  again on the new views, misses setup by 229.2 ps at SS and hold by
-  92.3 ps at FF (flat timing read -87.6 ps of hold); 152 pins break the
-  slew limit at SS. Its port registers spread 64.7 ps against 47.2 ps, one gated
-  branch has 124.0 ps of clock-pin slew at TT, and its drop is 4.01% and
-  3.79% against 2.2%.
-- The top was rebuilt on the new views with the slices' clock pins fed at
-  the tree step (`runs/2026-12-26-top-slice-clocks.rst`), the new power
-  grid (`runs/2026-12-26-top-grid.rst`) and the 320 ps slew limit on every
-  pin (`runs/2026-12-26-top-rebuild.rst`). Global routing had no overflow
-  and setup read -144.1 ps at SS. Detailed routing converged slowly (5,043
-  violations after six iterations, against 300 on the landed top) and had
-  not finished, so that build has no GDS or sign-off.
-- Sign-off's drc on the landed top judged 584 of the die's 2,920 windows.
+  session of threshold-voltage swaps. It is 160.49 x 160.65 um, and the top
+  around it 718.146 x 393.930 um.
+- The top routed around it (`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`)
+  misses setup by 72.8 ps at SS (602 endpoints): `u_slice7/fold_valid` into
+  a fold pair's clock-gate enable, then `host_rsp_ready` and the slices'
+  `rsp_valid` into the return mux's skid registers. Its port registers
+  spread 57.1 ps against 47.2 ps at SS, 30 pins break the slew limit at SS,
+  and hold in shift mode misses by 92.7 ps on the register interface's
+  inputs. Func hold misses by 0.54 ps at FF on one endpoint. The drop now
+  passes (1.28% and 1.49%).
+- Detailed routing left two shorts to VDD just north of `u_slice1`'s pins,
+  where a pin buffer of the hold pass after global routing stands under
+  the grid's via stacks. The patch (`runs/2026-12-26-top-patch-eco.rst`)
+  moves it, takes `u_slice7`'s and `u_slice2`'s clock feeds from earlier
+  points of the tree (placement estimate: `u_slice7` from 601.9 to 500.2 ps
+  at SS), puts buffer chains on the register interface's inputs for
+  shift-mode hold and repairs slew. Its session reads setup -41.7 ps at
+  SS, led by `host_rsp_ready` into the host stage, which sizing cannot
+  reach. Routing only the touched nets stopped in the router's third pass
+  (DRT-1231 on an untouched net), so the patch now routes the whole top
+  again; that route was stopped in favour of the `retmux` top below.
+- Flat timing of that top with its slices reads -128.6 ps of setup at SS
+  and -31.9 ps of hold at SS and -23.4 ps at FF in func mode; hold inside
+  the slices is not yet margined for it.
+- A restructured `merge_stage` and `grant_merge_stage` (branch `retmux`,
+  `runs/2026-12-26-return-mux-rtl.rst` there) removes the late valid and
+  ready inputs from the wide selects and the gate enables. Its top routes
+  globally without overflow once M6 and M7 keep 10% of their tracks in
+  reserve instead of 25% (the merge stages' clock trunks had overflowed
+  M7 beside the straps). With the slices' clock feeds calibrated against
+  routed delays and offset per slice, and with the hold buffers that the
+  two-corner hold pass put on setup-critical input paths stepped down one
+  size, it reads -3.1 ps of setup at SS after global routing and the hold
+  passes (one endpoint, `u_slice2/rsp_valid`), hold met at SS and FF
+  (+7.6 ps at FF). A bench change on that branch catches the mutant that
+  had survived. It is not merged: its detailed route was started at the
+  end of this session, and it has not been through sign-off. As a change after the RTL freeze
+  its reason is the setup misses of this top's sign-off.
 - The slice is 69,060 cells after synthesis (63,572 without buffers and
   ties) against 22,000 planned; the top, at 37,387 cells, is more than twice
   its plan. `DATAPATH_BYTES` is 32.
