@@ -286,7 +286,34 @@ $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_SKIP_SETUP_CLOCKS="ctl_clk ctl_clk_out"
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap
-	cp $@ $(TOP_RESULTS)/5_route.odb
+	$(MAKE) $(TOP_RESULTS)/5_6_patch.odb
+	cp $(TOP_RESULTS)/5_6_patch.odb $(TOP_RESULTS)/5_route.odb
+
+# Patch of the swapped top (eco_timing.tcl): chains for the inputs' hold in
+# shift mode, output buffers far from their ports, slew, setup and hold
+# mends. The misses in shift mode come from a session a corner with the
+# shift SDC alone (shift_hold.tcl), and every session reads the swapped top's
+# extracted parasitics. Routing only the touched nets stopped with DRT-1231
+# on an untouched net on main's top, so every signal net is routed again
+# (ECO_ROUTE_MODE=full, about 2 h at 11 threads).
+SHIFT_HOLD_CORNERS = slow typical fast
+SHIFT_HOLD_SETTINGS = SHIFT_HOLD_SDC=constraints/spu_top_shift.sdc SHIFT_HOLD_MARGIN=15 \
+  SHIFT_HOLD_CELL=BUFx2_ASAP7_75t_R SHIFT_HOLD_TRIAL_STAGES=4
+ECO_PORT_SETTINGS = ECO_PORT_REACH_UM=100 ECO_PORT_OFFSET_UM=5 ECO_PORT_BUFFER_CELL=BUFx6f_ASAP7_75t_R
+
+$(TOP_RESULTS)/5_6_patch.odb: $(TOP_RESULTS)/5_5_swap.odb
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract \
+	  ECO_SOURCE=5_5_swap.odb ECO_STEM=5_5_swap
+	for corner in $(SHIFT_HOLD_CORNERS); do \
+	  $(TOP_FLOW) run RUN_SCRIPT=flow/spu_top/shift_hold.tcl RUN_LOG_NAME_STEM=5_6_shift_hold_$$corner \
+	    CORNERS=$$corner $(SHIFT_HOLD_SETTINGS) SHIFT_HOLD_SOURCE=5_5_swap.odb \
+	    SHIFT_HOLD_SPEF=$(abspath $(TOP_RESULTS))/5_5_swap.spef SHIFT_HOLD_FILE=5_6_shift_hold_$$corner.txt || exit 1; \
+	done
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_6_patch CORNERS="slow fast" \
+	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_SOURCE=5_5_swap.odb ECO_STEM=5_6_patch \
+	  ECO_PATCH_TCL=flow/spu_top/eco_timing.tcl ECO_ROUTE_MODE=full $(ECO_PORT_SETTINGS) \
+	  ECO_SPEF="slow $(abspath $(TOP_RESULTS))/5_5_swap.spef fast $(abspath $(TOP_RESULTS))/5_5_swap.spef" \
+	  ECO_SHIFT_HOLD_FILES="$(foreach corner,$(SHIFT_HOLD_CORNERS),$(abspath $(TOP_RESULTS))/5_6_shift_hold_$(corner).txt)"
 
 # The full routed ECO of 2026-12-25 (runs/2026-12-25-top-eco.rst), kept for
 # a later round: a session of all corners and one of the fast corner alone
