@@ -152,3 +152,173 @@ swapped top's extraction (estimates from placement for the nets that the
 edits changed), and the new slice feed nets were never routed. The shift
 mode was not timed in the session (the chains' lengths come from the
 sign-off's misses and the input buffers' delays), nor was TT.
+
+Patch for the restructured top
+------------------------------
+
+The edits above name cells of main's top, so the restructured top of branch
+``retmux`` gets a patch that finds its targets from ports, paths and
+margins (``flow/spu_top/eco_timing.tcl``). In ``make top-eco`` it follows
+the swap ECO. The swapped top is extracted, then ``flow/spu_top/shift_hold.tcl``
+times the shift mode in one session a corner (SS, TT and FF) with the shift
+SDC alone, and the patch session reads the three files of misses and routes
+the top in full mode.
+
+The shift session sets the clock gates' test enables to don't care after
+the constraints. With SE held at 1, OpenSTA disables the CLK to GCLK arcs,
+so gated clocks start at their gates with no latency. The first session
+without it read -695.0 ps of hold at SS on scan hops out of gated registers
+and no input port under 15 ps, since the registers behind the control clock
+gate then captured early. Each session also puts a trial chain of four
+BUFx2 behind every port under 15 ps and reads a stage's delay on the
+earliest path. A stage added 21.6 to 23.4 ps at SS, 14.7 to 16.2 ps at TT
+and 10.8 to 13.1 ps at FF.
+
+The patch then acts as follows:
+
+- A port that misses at any corner gets a BUFx2 chain long enough for its
+  miss and 15 ps at every corner, sized with that corner's measured stage.
+  The chain is placed behind the input buffer, or in front of the one
+  endpoint under 15 ps where the port also feeds other pins, and ports that
+  share such an endpoint share its chain.
+- An output buffer more than 100 um from its port moves to 5 um inside the
+  core opposite the port, and one whose port slew at SS stays over the
+  limit less the slew margin becomes BUFx6f.
+- ``repair_design`` with the 20% slew margin, ``repair_timing -setup`` as
+  on main's top, ``repair_design`` again, since the setup repair removes
+  buffers, and pin buffers for hold endpoints under 5 ps where setup has
+  50 ps to spare.
+
+Shift-mode hold misses of the input ports on the global-routed database
+after the hold passes and the hold trim (global-route estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - SS
+     - TT
+     - FF
+     - Chain
+   * - ``axil_wvalid``
+     - -59.4 ps
+     - -43.9 ps
+     - -37.2 ps
+     - 5 stages behind the input buffer
+   * - ``axil_arvalid``
+     - -48.6 ps
+     - -38.1 ps
+     - -33.7 ps
+     - 5 stages
+   * - ``axil_awaddr[2]``, ``axil_awaddr[3]``
+     - -48.4, -47.4 ps
+     - -36.8, -36.0 ps
+     - -32.3, -31.6 ps
+     - 5 stages each
+   * - ``axil_bready``
+     - -48.0 ps
+     - -36.2 ps
+     - -32.3 ps
+     - 5 stages
+   * - ``axil_awaddr[4]`` to ``axil_awaddr[11]``
+     - -29.3 to -31.9 ps
+     - -22.9 to -24.9 ps
+     - -21.6 to -23.2 ps
+     - 4 stages each
+   * - ``axil_awvalid``
+     - +14.7 ps
+     - +4.2 ps
+     - -2.9 ps
+     - 2 stages
+   * - ``axil_rready``
+     - over 15 ps
+     - +5.2 ps
+     - -2.1 ps
+     - 2 stages
+   * - ``axil_araddr[6]``
+     - -2.4 ps
+     - +3.4 ps
+     - +3.3 ps
+     - 2 stages in front of its one endpoint
+
+At FF 43 more ports read 0.4 to 14.9 ps (``axil_wdata[0]`` to
+``axil_wdata[3]``, ``axil_wstrb[0]``, ``axil_araddr[8]`` and host request
+inputs), and they get no chain.
+
+The patch was run with ``ECO_PATCH_STOP=1`` on a copy of that database,
+without SPEF. Full mode estimates the nets from placement there, which read
+hold 10.9 ps short where the global routes had met it. After the chains and
+the moved buffers, setup at SS was met with the control clocks left out.
+The session with both corners loaded read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - chains
+     - 16 chains of 63 stages; func setup through them +12.2 ps
+       (``axil_araddr[6]``) to +614.6 ps, with ``ctl_clk`` captured at the
+       fast corner's latency
+   * - output buffers
+     - 5 moved (``pc_breq_valid`` 132.8 um, ``scan_out[1]``, ``[3]``,
+       ``[4]`` and ``[5]`` 104.7 to 151.2 um), none resized; port slew
+       16.1 to 39.8 ps at SS afterwards
+   * - slew repair
+     - 3 nets, 4 buffers and 1 resize; after the setup repair 3 nets and
+       6 buffers more; no slew or capacitance violation left
+   * - setup repair, margin 10 ps
+     - 6 endpoints, 3 buffers removed and 6 cells resized (5 by threshold
+       voltage); setup at SS from -5.6 ps after the slew repair to +10.3 ps
+   * - hold pins
+     - 118 and 17 pins in two rounds; hold +5.1 ps
+   * - after
+     - no setup or hold endpoint under 0 ps; 220 cells new, moved or
+       resized, 373 nets
+   * - global route of every signal net
+     - no overflow after 13 extra iterations (M2 to M4 at 34.3 to 39.8%),
+       6 min 17 s
+
+The 135 hold pins follow from placement estimates and are not expected
+with the swapped top's SPEF.
+
+The shift sessions were run again on the patched database with its new
+global routes. No input port misses hold in shift mode any more. The
+chained ports read over 15 ps at every corner, and the closest ports are
+``host_req_addr[9]`` at +6.7 ps and ``axil_wdata[3]`` at +7.2 ps at FF.
+Scan hops into the entries of ``u_return_mux.u_half0`` and
+``u_return_mux.u_pair1`` still miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift mode after the patch
+     - SS
+     - TT
+     - FF
+   * - worst hold
+     - +7.6 ps
+     - -1.1 ps
+     - -5.5 ps
+   * - worst endpoint
+     -
+     - ``u_half0.g_entry[1].data_q[15]`` SI
+     - ``u_half0.g_entry[1].data_q[15]`` SI (also ``u_pair1.g_entry[1].data_q[205]`` at -4.1 ps)
+   * - input ports under 15 ps
+     - none
+     - 5, from +13.4 ps
+     - 9, from +6.7 ps
+
+Not run
+~~~~~~~
+
+The rule itself (extraction of the swapped top, the three shift sessions on
+its SPEF and the patch in full mode) was not run, since the swap ECO of the
+restructured top waits for its detailed route, and no detailed route of the
+patch was started. The chains' setup was read with ``ctl_clk`` timed in a
+session of both corners, and TT was timed in shift mode only. The scan
+hops that miss in shift mode are not mended by the patch, and the
+database before the patch was not read for them, so whether the edits
+caused them is open. The shift session's stops (a gate whose test enable
+is not held at 1, a port without a single input buffer) have not been
+seen to fail on a bad input.
