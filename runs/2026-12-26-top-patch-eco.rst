@@ -309,6 +309,13 @@ Scan hops into the entries of ``u_return_mux.u_half0`` and
      - 5, from +13.4 ps
      - 9, from +6.7 ps
 
+At FF the shift mode had 17 hold misses before the patch, all from input
+ports, and has 5 after it, all scan hops. Before the patch the two worst
+hops read +15.8 and +15.2 ps. Their capture clock now arrives 12.8 ps later
+(``u_half0``) and their data 8.5 ps earlier, with the new global routes of
+every net and the patch's edits, so the misses come from the patch session
+and its full route, not from the top.
+
 Not run
 ~~~~~~~
 
@@ -317,8 +324,7 @@ its SPEF and the patch in full mode) was not run, since the swap ECO of the
 restructured top waits for its detailed route, and no detailed route of the
 patch was started. The chains' setup was read with ``ctl_clk`` timed in a
 session of both corners, and TT was timed in shift mode only. The scan
-hops that miss in shift mode are not mended by the patch, and the
-database before the patch was not read for them, so whether the edits
-caused them is open. The shift session's stops (a gate whose test enable
+hops that miss in shift mode after the patch are not mended by it, since
+the patch reads the shift mode only before its edits. The shift session's stops (a gate whose test enable
 is not held at 1, a port without a single input buffer) have not been
 seen to fail on a bad input.
