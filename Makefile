@@ -273,7 +273,8 @@ top-regrid-trial:
 # (5_3_fillcell.odb) for the remaining setup misses, which keep every wire
 # (flow/common/eco.tcl with ECO_ROUTE_MODE=swap, then eco_swap.tcl). The
 # control clocks' hold paths are left out of the session, whose three corners
-# mix their latency. The result takes the place of 5_route.odb.
+# mix their latency. The patch below follows, and its result takes the place
+# of 5_route.odb.
 TOP_SWAP_SETUP_MARGIN = 10
 
 .PHONY: top-eco top-eco-full
