@@ -298,7 +298,8 @@ $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 # on an untouched net on main's top, so every signal net is routed again
 # (ECO_ROUTE_MODE=full, about 2 h at 11 threads).
 SHIFT_HOLD_CORNERS = slow typical fast
-SHIFT_HOLD_SETTINGS = SHIFT_HOLD_SDC=constraints/spu_top_shift.sdc SHIFT_HOLD_MARGIN=15 \
+SHIFT_HOLD_SDC = constraints/spu_top_shift.sdc
+SHIFT_HOLD_SETTINGS = SHIFT_HOLD_SDC=$(SHIFT_HOLD_SDC) SHIFT_HOLD_MARGIN=15 \
   SHIFT_HOLD_CELL=BUFx2_ASAP7_75t_R SHIFT_HOLD_TRIAL_STAGES=4
 ECO_PORT_SETTINGS = ECO_PORT_REACH_UM=100 ECO_PORT_OFFSET_UM=5 ECO_PORT_BUFFER_CELL=BUFx6f_ASAP7_75t_R
 
@@ -315,6 +316,27 @@ $(TOP_RESULTS)/5_6_patch.odb: $(TOP_RESULTS)/5_5_swap.odb
 	  ECO_PATCH_TCL=flow/spu_top/eco_timing.tcl ECO_ROUTE_MODE=full $(ECO_PORT_SETTINGS) \
 	  ECO_SPEF="slow $(abspath $(TOP_RESULTS))/5_5_swap.spef fast $(abspath $(TOP_RESULTS))/5_5_swap.spef" \
 	  ECO_SHIFT_HOLD_FILES="$(foreach corner,$(SHIFT_HOLD_CORNERS),$(abspath $(TOP_RESULTS))/5_6_shift_hold_$(corner).txt)"
+
+# bad inputs of the shift session
+# Shift constraints that leave the control clock gate's test enable free, and
+# a top whose axil_wvalid port drives one of its input buffer's loads itself.
+# Each case is a session at FF on the global-routed top (5_1_grt.odb), and
+# each must stop with its own message. Both take under a minute.
+# 'make shift-hold-case' alone runs the same session on the intact inputs.
+SHIFT_HOLD_CASE_SOURCE = 5_1_grt.odb
+
+.PHONY: shift-hold-case shift-hold-cases
+shift-hold-case:
+	$(TOP_FLOW) NUM_CORES=2 run RUN_SCRIPT=flow/spu_top/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold_case \
+	  CORNERS=fast $(SHIFT_HOLD_SETTINGS) SHIFT_HOLD_SOURCE=$(SHIFT_HOLD_CASE_SOURCE) SHIFT_HOLD_FILE=shift_hold_case.txt
+
+shift-hold-cases:
+	mkdir -p $(CASES_DIR)
+	$(call expect_failure,shift-hold-case SHIFT_HOLD_SDC=tests/cases/shift_hold/free_gate_enable.sdc,shift_free_gate_enable,shift hold: test enable of u_clock_reset.u_ctl_gate.u_cell is not held at 1)
+	$(TOP_FLOW) NUM_CORES=2 run RUN_SCRIPT=tests/cases/shift_hold/port_second_load.tcl RUN_LOG_NAME_STEM=case_port_second_load \
+	  CASE_SOURCE=$(SHIFT_HOLD_CASE_SOURCE) CASE_DATABASE=case_port_second_load.odb CASE_PORT=axil_wvalid
+	$(call expect_failure,shift-hold-case SHIFT_HOLD_CASE_SOURCE=case_port_second_load.odb,shift_port_second_load,shift hold: axil_wvalid has 2 loads)
+	rm -f $(TOP_RESULTS)/case_port_second_load.odb
 
 # The full routed ECO of 2026-12-25 (runs/2026-12-25-top-eco.rst), kept for
 # a later round: a session of all corners and one of the fast corner alone
