@@ -277,18 +277,36 @@ top-regrid-trial:
 # of 5_route.odb.
 TOP_SWAP_SETUP_MARGIN = 10
 
+# From the routed top on, the repairs may also take SLVT cells (at most 28%
+# of cells at each level; the swaps change some hundreds of 60,000). Earlier
+# stages keep LVT and RVT, so that their results stand as built. The filler
+# list stays the one of LVT and RVT.
+TOP_ECO_VT = LVT RVT SLVT
+TOP_ECO_FILL = $(shell $(TOP_FLOW) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
+TOP_ECO_FLOW = $(TOP_FLOW) ASAP7_USE_VT="$(TOP_ECO_VT)" FILL_CELLS="$(TOP_ECO_FILL)"
+
 .PHONY: top-eco top-eco-full
 top-eco: top-route
 	$(MAKE) $(TOP_RESULTS)/5_5_swap.odb
 
 $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
-	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS="slow typical fast" \
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS="slow typical fast" \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap ECO_STEPS=setup ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
 	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_SKIP_SETUP_CLOCKS="ctl_clk ctl_clk_out"
-	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap
-	$(MAKE) $(TOP_RESULTS)/5_6_patch.odb
-	cp $(TOP_RESULTS)/5_6_patch.odb $(TOP_RESULTS)/5_route.odb
+	$(MAKE) $(TOP_RESULTS)/5_7_swap.odb
+	cp $(TOP_RESULTS)/5_7_swap.odb $(TOP_RESULTS)/5_route.odb
+
+# The patch routes every signal net again, which moves setup by tens of ps
+# (the first route of this top: -3.1 ps at SS after global routing, -80.6 ps
+# on its extracted wires), so a second swap follows on the patched wires.
+$(TOP_RESULTS)/5_7_swap.odb: $(TOP_RESULTS)/5_6_patch.odb
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_7_swap CORNERS="slow typical fast" \
+	  ECO_SOURCE=5_6_patch.odb ECO_STEM=5_7_swap ECO_STEPS=setup ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
+	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_SKIP_SETUP_CLOCKS="ctl_clk ctl_clk_out"
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_7_swap_apply \
+	  ECO_SOURCE=5_6_patch.odb ECO_STEM=5_7_swap
 
 # Patch of the swapped top (eco_timing.tcl): chains for the inputs' hold in
 # shift mode, output buffers far from their ports, slew, setup and hold
@@ -304,14 +322,14 @@ SHIFT_HOLD_SETTINGS = SHIFT_HOLD_SDC=$(SHIFT_HOLD_SDC) SHIFT_HOLD_MARGIN=15 \
 ECO_PORT_SETTINGS = ECO_PORT_REACH_UM=100 ECO_PORT_OFFSET_UM=5 ECO_PORT_BUFFER_CELL=BUFx6f_ASAP7_75t_R
 
 $(TOP_RESULTS)/5_6_patch.odb: $(TOP_RESULTS)/5_5_swap.odb
-	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract \
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract \
 	  ECO_SOURCE=5_5_swap.odb ECO_STEM=5_5_swap
 	for corner in $(SHIFT_HOLD_CORNERS); do \
-	  $(TOP_FLOW) run RUN_SCRIPT=flow/spu_top/shift_hold.tcl RUN_LOG_NAME_STEM=5_6_shift_hold_$$corner \
+	  $(TOP_ECO_FLOW) run RUN_SCRIPT=flow/spu_top/shift_hold.tcl RUN_LOG_NAME_STEM=5_6_shift_hold_$$corner \
 	    CORNERS=$$corner $(SHIFT_HOLD_SETTINGS) SHIFT_HOLD_SOURCE=5_5_swap.odb \
 	    SHIFT_HOLD_SPEF=$(abspath $(TOP_RESULTS))/5_5_swap.spef SHIFT_HOLD_FILE=5_6_shift_hold_$$corner.txt || exit 1; \
 	done
-	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_6_patch CORNERS="slow fast" \
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_6_patch CORNERS="slow fast" \
 	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_SOURCE=5_5_swap.odb ECO_STEM=5_6_patch \
 	  ECO_PATCH_TCL=flow/spu_top/eco_timing.tcl ECO_ROUTE_MODE=full $(ECO_PORT_SETTINGS) \
 	  ECO_SPEF="slow $(abspath $(TOP_RESULTS))/5_5_swap.spef fast $(abspath $(TOP_RESULTS))/5_5_swap.spef" \
@@ -355,7 +373,7 @@ top-eco-full: top-route
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
 top-final: top-eco
-	$(TOP_FLOW) finish
+	$(TOP_ECO_FLOW) finish
 	tclsh scripts/memory_check.tcl $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds
 
 top-clean:

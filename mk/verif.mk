@@ -18,7 +18,7 @@ verif-cells: $(VERIF_CELLS)
 
 $(VERIF_CELLS): scripts/cell_models.py
 	mkdir -p $(VERIF_DIR)
-	python3 scripts/cell_models.py $(PLATFORM_DIR) $@
+	python3 scripts/cell_models.py $(PLATFORM_DIR) $@ --vt LVT RVT SLVT
 
 # scan shift
 # The chains are traced on the netlist, and the bench shifts a pseudo-random
