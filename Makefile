@@ -277,10 +277,12 @@ top-regrid-trial:
 # of 5_route.odb.
 TOP_SWAP_SETUP_MARGIN = 10
 
-# From the routed top on, the repairs may also take SLVT cells (at most 28%
-# of cells at each level; the swaps change some hundreds of 60,000). Earlier
-# stages keep LVT and RVT, so that their results stand as built. The filler
-# list stays the one of LVT and RVT.
+# From the routed top on, the sessions load SLVT timing too (at most 28% of
+# cells at each level may be SLVT). The routed database holds only the LVT
+# and RVT masters that it was built with, so no swap takes an SLVT cell until
+# their LEF is read into it (runs/2026-12-26-restructured-top-eco.rst).
+# Earlier stages keep LVT and RVT, so that their results stand as built. The
+# filler list stays the one of LVT and RVT.
 TOP_ECO_VT = LVT RVT SLVT
 TOP_ECO_FILL = $(shell $(TOP_FLOW) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
 TOP_ECO_FLOW = $(TOP_FLOW) ASAP7_USE_VT="$(TOP_ECO_VT)" FILL_CELLS="$(TOP_ECO_FILL)"

@@ -12,6 +12,8 @@
 #   ECO_SKIP_HOLD_CLOCKS  clocks whose hold paths this session leaves alone
 #   ECO_SKIP_SETUP_CLOCKS clocks whose setup paths this session leaves alone
 #   ECO_HOLD_CLOCKS_ONLY  clocks to which this session's hold repair is held
+#   ECO_SWAP_FALLBACK     in swap mode, flavours (SL L) that a cell takes
+#                  where the repair gave it a size of another footprint
 source $::env(SCRIPTS_DIR)/load.tcl
 set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route.odb"}]
 set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_4_eco"}]
@@ -251,8 +253,27 @@ if {$route_mode eq "swap"} {
     }
     # a flavour of another width would need new wires, so it is taken back
     if {![eco_same_footprint $master [[$inst getMaster] getName]]} {
-      puts "eco: [$inst getName] to [[$inst getMaster] getName] changes the footprint, kept as $master"
-      $inst swapMaster [[ord::get_db] findMaster $master]
+      # ECO_SWAP_FALLBACK lists flavours (SL, L) in order of preference: a
+      # cell that the repair wanted larger takes the first faster flavour
+      # of its old size instead of its old master.
+      set kept $master
+      if {[info exists ::env(ECO_SWAP_FALLBACK)]} {
+        regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base old_flavour
+        set speed {R 0 L 1 SL 2}
+        foreach flavour $::env(ECO_SWAP_FALLBACK) {
+          set candidate ${base}_ASAP7_75t_$flavour
+          if {[dict get $speed $flavour] > [dict get $speed $old_flavour] &&
+              [[ord::get_db] findMaster $candidate] ne "NULL" && [eco_same_footprint $master $candidate]} {
+            set kept $candidate
+            break
+          }
+        }
+      }
+      puts "eco: [$inst getName] to [[$inst getMaster] getName] changes the footprint, kept as $kept"
+      $inst swapMaster [[ord::get_db] findMaster $kept]
+      if {$kept ne $master} {
+        incr swapped
+      }
       continue
     }
     if {$master ne [[$inst getMaster] getName]} {
@@ -262,6 +283,9 @@ if {$route_mode eq "swap"} {
   if {[llength [$block getInsts]] != [dict size $before]} {
     error "eco: swap mode removed cells"
   }
+  # timing as swapped, after the footprint rule above
+  eco_parasitics_again
+  eco_report swapped
   # The resizer's swaps leave the nets of each swapped cell without wires,
   # so they are only listed here, and eco_swap.tcl applies them to the
   # routed database in a session without the resizer.
