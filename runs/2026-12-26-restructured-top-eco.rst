@@ -249,6 +249,12 @@ failed: levels.
      - 34,644 cells after synthesis (30,000 in the locked limit at the top
        with its allowance), 61,594 placed, pass
 
+The slice's sign-off, run again on its unchanged layout with the current
+RTL and bench (``signoff run signoff/spu_slice.toml -j 14 --record``,
+2026-12-27, 22 minutes): SIGNOFF PASS spu_slice, 28 checks pass. The top's
+``levels`` check then passes on its own (``--only levels``, own output
+folder).
+
 Own checks on the sign-off outputs (``make slvt-share-top scan-shift-top
 reset-x-netlist flat-timing-* port-skew-slow port-skew-fast ir-spread``):
 

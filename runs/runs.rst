@@ -381,6 +381,17 @@ Runs
      - 0 in global routing
      - not run
      - die 718.146 x 393.930 um
+   * - ``runs/2026-12-26-restructured-top-eco.rst``
+     - ``spu_top``
+     - restructured merge stages (``runs/2026-12-26-return-mux-rtl.rst``)
+     - routed, swap ECO, patch with a full route, second swap, GDS,
+       sign-off (SIGNOFF FAIL: slack, clocks, electrical open; levels)
+     - -96.1 ps at SS (sign-off, func)
+     - -0.375 ns
+     - -18.8 ps at FF (func and shift)
+     - 0 in global routing
+     - 0 routing violations; DRC and LVS pass on 576 of 2,880 windows
+     - die 718.146 x 393.930 um
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

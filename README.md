@@ -10,17 +10,17 @@ each) and a top level (`spu_top`).
 
 ![Routed spu_slice of the rebuild, signed off: pins on the north edge, delta macros in two columns, the index macro between them (runs/2026-12-26-slice-rebuild.rst)](runs/pictures/spu_slice_rebuild.png)
 
-![Routed spu_top around the rebuilt slice: eight slices around the spine and the centre column (runs/2026-12-26-top-routed-on-rebuilt-slice.rst)](runs/pictures/spu_top_rebuilt_slice.png)
+![Routed spu_top with the restructured merge stages, after its routed ECO: eight slices around the spine and the centre column (runs/2026-12-26-restructured-top-eco.rst)](runs/pictures/spu_top_restructured.png)
 
 The design is **not signed off**. The slice passes sign-off on its own
 (`SIGNOFF PASS spu_slice`, `runs/2026-12-26-slice-rebuild.rst`). The top,
-routed around that slice (`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`),
-does not: setup misses by 72.8 ps at SS, port-register skew by 9.9 ps, and
-two shorts remain from detailed routing. A patch of that top for the
-shorts, the slices' clock feeds, shift-mode hold, slew and sizing
-(`runs/2026-12-26-top-patch-eco.rst`) reads -41.7 ps of setup at SS in its
-own session; its routing was stopped, and it has not been run through
-sign-off. The open items are listed in `signoff/pending` and below.
+with the restructured merge stages of the return and fold multiplexers,
+routed around that slice and patched by a routed ECO
+(`runs/2026-12-26-restructured-top-eco.rst`), does not: setup misses by
+96.1 ps at SS at 20 endpoints, hold by 18.8 ps at FF, 50 pins break the
+slew limit at SS, and port-register skew is 79.4 ps against 47.2 ps.
+Routing, DRC, LVS, the drop, power and the function checks pass. The open
+items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -30,21 +30,21 @@ sign-off. The open items are listed in `signoff/pending` and below.
 | Host throughput while slices fold | at least 500 lines per 1000 cycles | 500 (seeds 1 to 100 at 500) | bench `+test=workload`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Per-slice burst rate | one line every 2 cycles | 2.00 cycles per line, every slice | bench `+test=latency` |
 | Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); top on 0f36f66 99.83% of lines, 99.80% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, `runs/2026-12-25-top-rebuild.rst` |
-| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20 (again on 0f36f66), slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac, aed1f4a and 0f36f66 (top) |
+| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20 (again on the restructured merge stages), slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac, aed1f4a and 0f36f66 (top); top sign-off of `runs/2026-12-26-restructured-top-eco.rst` |
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | rebuilt slice: setup +14.3 ps at SS, +125.1 ps at TT, +170.8 ps at FF; hold met at every corner in both modes (+3.1 ps at FF) | `runs/2026-12-26-slice-rebuild.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,487 stock markers; LVS and routing clean) | `runs/2026-12-26-slice-rebuild.rst` |
-| Top layout | routed, GDS, sign-off | routed to GDS around the rebuilt slice and run through sign-off: setup -72.8 ps at SS, hold -0.54 ps at FF (func) and -92.7 ps at SS (shift), port-register skew 57.1 ps against 47.2 ps, 30 pins over the slew limit, two shorts left by detailed routing (routing, LVS and 2 DRC markers at that spot); 22 checks pass (misses) | `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
-| Flat timing, top with slices | met | func setup -128.6 ps at SS, hold -31.9 ps at SS and -23.4 ps at FF; port-register insertion 137.0 ps from the mean at SS, the slices' mean arrivals 160 ps apart (misses) | `make flat-timing port-skew-slow`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
+| Top layout | routed, GDS, sign-off | restructured top routed to GDS and run through sign-off: setup -96.1 ps at SS (20 endpoints, TNS -0.375 ns), hold -18.8 ps at FF, 50 pins over the slew limit at SS, port-register skew 79.4 ps against 47.2 ps (misses); routing, DRC, LVS pass; 25 checks pass | `runs/2026-12-26-restructured-top-eco.rst` |
+| Flat timing, top with slices | met | func setup -95.2 ps at SS, hold -40.6 ps at SS and -34.4 ps at FF; port-register insertion 78.6 ps from the mean at SS and 49.5 ps at FF (misses) | `make flat-timing port-skew-slow port-skew-fast`, `runs/2026-12-26-restructured-top-eco.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 69,060 after synthesis, 63,572 without buffers and ties (within the allowance, a miss against the plan) | `runs/2026-12-26-slice-rebuild.rst` |
-| Top size | about 15,000 cells | 37,387 after synthesis (miss) | `runs/2026-12-26-top-on-rebuilt-slice.rst` |
+| Top size | about 15,000 cells | 34,644 after synthesis with the restructured merge stages (miss) | `runs/2026-12-26-restructured-top-eco.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
-| SLVT share | at most 28% of cells | 0% at both levels (LVT and RVT only) | `make slvt-share-slice` on the rebuilt slice, `make slvt-share-top`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
+| SLVT share | at most 28% of cells | 0% at both levels; the top's routed ECO reads SLVT timing, but its database holds no SLVT masters yet | `make slvt-share-slice` on the rebuilt slice, `make slvt-share-top`, `runs/2026-12-26-restructured-top-eco.rst` |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | rebuilt slice 0.491% on VDD and 0.487% on VSS; top 1.28% on VDD and 1.49% on VSS at its bump points (the item failed in that run only for its pending row, since removed); the own spread check (`make ir-spread`) was not run on this top | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
-| Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed top (8 chains) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | rebuilt slice 0.491% on VDD and 0.487% on VSS; top 1.29% on VDD and 1.49% on VSS at its bump points; own spread check (`make ir-spread`) 0.911% and 1.064%, pass | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-restructured-top-eco.rst` |
+| Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed top (8 chains, 123,945 scan flops) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-26-restructured-top-eco.rst` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
-| Power | none given | rebuilt slice 39.21 mW, top with its slices 349.63 mW, at TT on the workload | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-top-routed-on-rebuilt-slice.rst` |
+| Power | none given | rebuilt slice 39.21 mW, top with its slices 355.06 mW, at TT on the workload | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-restructured-top-eco.rst` |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
@@ -57,7 +57,12 @@ report, a review finding or a failing test, named in the commit. Since the
 freeze, `clock_reset` and `sync_reset` changed for the failing gate-level
 simulation from a random start and the failing four-state run with the resets
 apart (commit 516a438), and `sync_reset` again for sign-off's failing
-`crossings` check on the top (commit 0f36f66). The outlines
+`crossings` check on the top (commit 0f36f66). `merge_stage` and
+`grant_merge_stage` were restructured (`runs/2026-12-26-return-mux-rtl.rst`)
+for the setup misses of the top's sign-off
+(`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`), where the slices'
+late valid and ready signals reached the stages' wide selects and gate
+enables. The outlines
 that the frozen RTL gives at the slice's 52% starting utilization, with the
 slice synthesized as in `runs/2026-12-26-slice-rebuild.rst`, are:
 
@@ -128,7 +133,7 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place on the rerouted slice; top: threshold-voltage swaps in place on the routed top, with the control clocks left out; the patch of `flow/common/eco_patch.tcl` has no edits for this top yet); part of the chain to GDS. `make top-eco-full` keeps the top's earlier ECO with its full detailed route (about 26 GB), outside the chain |
+| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place on the rerouted slice; top: threshold-voltage swaps in place with SLVT allowed, then the patch of `flow/spu_top/eco_timing.tcl`: shift-mode hold chains on the inputs, output buffers moved to their ports, slew, setup and hold, with every signal net routed again, about 1 h 40 min at 11 threads, then a second swap); part of the chain to GDS. `make top-eco-full` keeps the top's earlier ECO with its full detailed route (about 26 GB), outside the chain |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
@@ -140,42 +145,28 @@ Each miss stands in `signoff/pending` with its figures.
   their pins, M5 strap pairs every 3.6 um, the routed ECO and a last
   session of threshold-voltage swaps. It is 160.49 x 160.65 um, and the top
   around it 718.146 x 393.930 um.
-- The top routed around it (`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`)
-  misses setup by 72.8 ps at SS (602 endpoints): `u_slice7/fold_valid` into
-  a fold pair's clock-gate enable, then `host_rsp_ready` and the slices'
-  `rsp_valid` into the return mux's skid registers. Its port registers
-  spread 57.1 ps against 47.2 ps at SS, 30 pins break the slew limit at SS,
-  and hold in shift mode misses by 92.7 ps on the register interface's
-  inputs. Func hold misses by 0.54 ps at FF on one endpoint. The drop now
-  passes (1.28% and 1.49%).
-- Detailed routing left two shorts to VDD just north of `u_slice1`'s pins,
-  where a pin buffer of the hold pass after global routing stands under
-  the grid's via stacks. The patch (`runs/2026-12-26-top-patch-eco.rst`)
-  moves it, takes `u_slice7`'s and `u_slice2`'s clock feeds from earlier
-  points of the tree (placement estimate: `u_slice7` from 601.9 to 500.2 ps
-  at SS), puts buffer chains on the register interface's inputs for
-  shift-mode hold and repairs slew. Its session reads setup -41.7 ps at
-  SS, led by `host_rsp_ready` into the host stage, which sizing cannot
-  reach. Routing only the touched nets stopped in the router's third pass
-  (DRT-1231 on an untouched net), so the patch now routes the whole top
-  again; that route was stopped in favour of the `retmux` top below.
-- Flat timing of that top with its slices reads -128.6 ps of setup at SS
-  and -31.9 ps of hold at SS and -23.4 ps at FF in func mode; hold inside
-  the slices is not yet margined for it.
-- A restructured `merge_stage` and `grant_merge_stage` (branch `retmux`,
-  `runs/2026-12-26-return-mux-rtl.rst` there) removes the late valid and
-  ready inputs from the wide selects and the gate enables. Its top routes
-  globally without overflow once M6 and M7 keep 10% of their tracks in
-  reserve instead of 25% (the merge stages' clock trunks had overflowed
-  M7 beside the straps). With the slices' clock feeds calibrated against
-  routed delays and offset per slice, and with the hold buffers that the
-  two-corner hold pass put on setup-critical input paths stepped down one
-  size, it reads -3.1 ps of setup at SS after global routing and the hold
-  passes (one endpoint, `u_slice2/rsp_valid`), hold met at SS and FF
-  (+7.6 ps at FF). A bench change on that branch catches the mutant that
-  had survived. It is not merged: its detailed route was started at the
-  end of this session, and it has not been through sign-off. As a change after the RTL freeze
-  its reason is the setup misses of this top's sign-off.
+- The top around it, with the restructured merge stages, routed with no
+  violation (1 h 34 min at 11 threads) and was patched by the routed ECO
+  of `make top-eco` (`runs/2026-12-26-restructured-top-eco.rst`): a swap
+  (-80.6 to -13.3 ps of setup at SS on its extracted wires), shift-mode
+  hold chains on 23 inputs, five output buffers moved next to their
+  ports, slew, setup and hold repairs, a full route again and a second
+  swap. Sign-off then reads setup -96.1 ps at SS at 20 endpoints
+  (`u_slice7/rsp_valid` into the clock-gate enable of `u_return_mux.u_pair3`
+  entry 0, which sizing cannot reach), hold -18.8 ps at FF at 51
+  endpoints (the patch's hold buffers were sized on the previous routes),
+  50 pins over the slew limit at SS (worst `pc_breq_valid`'s moved output
+  buffer, whose INVx1 driver now drives 130 um of wire), and
+  port-register skew 79.4 ps against 47.2 ps. Shift-mode hold at the
+  ports, routing, DRC and LVS now pass.
+- The previous top (`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`,
+  merge stages before the restructuring) missed setup by 72.8 ps at SS at
+  602 endpoints (TNS -8.38 ns), hold in shift mode by 92.7 ps, port-register
+  skew by 9.9 ps, and kept two shorts from detailed routing; its patch
+  (`runs/2026-12-26-top-patch-eco.rst`) was not routed to the end.
+- Flat timing of the current top with its slices reads -95.2 ps of setup at
+  SS and -40.6 ps of hold at SS and -34.4 ps at FF in func mode; hold
+  inside the slices is not yet margined for it.
 - The slice is 69,060 cells after synthesis (63,572 without buffers and
-  ties) against 22,000 planned; the top, at 37,387 cells, is more than twice
+  ties) against 22,000 planned; the top, at 34,644 cells, is more than twice
   its plan. `DATAPATH_BYTES` is 32.
