@@ -239,20 +239,17 @@ top-grt: top-cts
 	$(TOP_FLOW) grt
 	$(MAKE) $(TOP_RESULTS)/5_2_hold.odb
 
-# The two-corner pass first buffers the pins of hold endpoints with 60 ps of
-# setup slack at SS, then lets repair_timing take ten repairs a pass.
-HOLD_GRT_MEND_SETUP = 60
-HOLD_GRT_REPAIRS_PER_PASS = 10
-
-# hold repair after global routing, a session a corner (hold_grt.tcl); the
+# hold repair after global routing, a session a corner (hold_grt.tcl), then
+# smaller hold buffers on the slow corner's setup misses (hold_trim.tcl); the
 # result replaces 5_1_grt.odb with the same date, so that the flow's route
 # step reads it and make does not take the copy for a new global route
 $(TOP_RESULTS)/5_2_hold.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_slow CORNERS=slow \
 	  HOLD_GRT_SOURCE=5_1_grt.odb HOLD_GRT_RESULT=5_2_hold_slow.odb
 	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_grt.tcl RUN_LOG_NAME_STEM=5_2_hold_both CORNERS="slow fast" \
-	  HOLD_GRT_SOURCE=5_2_hold_slow.odb HOLD_GRT_RESULT=5_2_hold.odb HOLD_GRT_SKIP_CLOCKS="ctl_clk ctl_clk_out" \
-	  HOLD_GRT_MEND_SETUP=$(HOLD_GRT_MEND_SETUP) HOLD_GRT_REPAIRS_PER_PASS=$(HOLD_GRT_REPAIRS_PER_PASS)
+	  HOLD_GRT_SOURCE=5_2_hold_slow.odb HOLD_GRT_RESULT=5_2_hold_both.odb HOLD_GRT_SKIP_CLOCKS="ctl_clk ctl_clk_out"
+	$(TOP_FLOW) run RUN_SCRIPT=flow/common/hold_trim.tcl RUN_LOG_NAME_STEM=5_2_hold_trim CORNERS=slow \
+	  HOLD_TRIM_SOURCE=5_2_hold_both.odb HOLD_TRIM_RESULT=5_2_hold.odb
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_base.odb
 	cp -p $@ $(TOP_RESULTS)/5_1_grt.odb
 
@@ -276,35 +273,90 @@ top-regrid-trial:
 # (5_3_fillcell.odb) for the remaining setup misses, which keep every wire
 # (flow/common/eco.tcl with ECO_ROUTE_MODE=swap, then eco_swap.tcl). The
 # control clocks' hold paths are left out of the session, whose three corners
-# mix their latency. The result takes the place of 5_route.odb.
+# mix their latency. The patch below follows, and its result takes the place
+# of 5_route.odb.
 TOP_SWAP_SETUP_MARGIN = 10
+
+# From the routed top on, the sessions load SLVT timing too (at most 28% of
+# cells at each level may be SLVT). The routed database holds only the LVT
+# and RVT masters that it was built with, so no swap takes an SLVT cell until
+# their LEF is read into it (runs/2026-12-26-restructured-top-eco.rst).
+# Earlier stages keep LVT and RVT, so that their results stand as built. The
+# filler list stays the one of LVT and RVT.
+TOP_ECO_VT = LVT RVT SLVT
+TOP_ECO_FILL = $(shell $(TOP_FLOW) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
+TOP_ECO_FLOW = $(TOP_FLOW) ASAP7_USE_VT="$(TOP_ECO_VT)" FILL_CELLS="$(TOP_ECO_FILL)"
 
 .PHONY: top-eco top-eco-full
 top-eco: top-route
 	$(MAKE) $(TOP_RESULTS)/5_5_swap.odb
 
 $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
-	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS="slow typical fast" \
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS="slow typical fast" \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap ECO_STEPS=setup ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
 	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_SKIP_SETUP_CLOCKS="ctl_clk ctl_clk_out"
-	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap
-	$(MAKE) $(TOP_RESULTS)/5_6_patch.odb
-	cp $(TOP_RESULTS)/5_6_patch.odb $(TOP_RESULTS)/5_route.odb
+	$(MAKE) $(TOP_RESULTS)/5_7_swap.odb
+	cp $(TOP_RESULTS)/5_7_swap.odb $(TOP_RESULTS)/5_route.odb
 
-# Patch of the swapped top (eco_patch.tcl):
-# the two shorts of its detailed route, the slices' clock feeds, chains for
-# shift-mode hold on inputs, slew and setup repair. Routing only the touched
-# nets stopped with DRT-1231 on an untouched net, so every signal net is
-# routed again (ECO_ROUTE_MODE=full, about 2 h at 11 threads). Its timing
-# reads the swapped top's extracted parasitics.
+# The patch routes every signal net again, which moves setup by tens of ps
+# (the first route of this top: -3.1 ps at SS after global routing, -80.6 ps
+# on its extracted wires), so a second swap follows on the patched wires.
+$(TOP_RESULTS)/5_7_swap.odb: $(TOP_RESULTS)/5_6_patch.odb
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_7_swap CORNERS="slow typical fast" \
+	  ECO_SOURCE=5_6_patch.odb ECO_STEM=5_7_swap ECO_STEPS=setup ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
+	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_SKIP_SETUP_CLOCKS="ctl_clk ctl_clk_out"
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_7_swap_apply \
+	  ECO_SOURCE=5_6_patch.odb ECO_STEM=5_7_swap
+
+# Patch of the swapped top (eco_timing.tcl): chains for the inputs' hold in
+# shift mode, output buffers far from their ports, slew, setup and hold
+# mends. The misses in shift mode come from a session a corner with the
+# shift SDC alone (shift_hold.tcl), and every session reads the swapped top's
+# extracted parasitics. Routing only the touched nets stopped with DRT-1231
+# on an untouched net on main's top, so every signal net is routed again
+# (ECO_ROUTE_MODE=full, about 2 h at 11 threads).
+SHIFT_HOLD_CORNERS = slow typical fast
+SHIFT_HOLD_SDC = constraints/spu_top_shift.sdc
+SHIFT_HOLD_SETTINGS = SHIFT_HOLD_SDC=$(SHIFT_HOLD_SDC) SHIFT_HOLD_MARGIN=15 \
+  SHIFT_HOLD_CELL=BUFx2_ASAP7_75t_R SHIFT_HOLD_TRIAL_STAGES=4
+ECO_PORT_SETTINGS = ECO_PORT_REACH_UM=100 ECO_PORT_OFFSET_UM=5 ECO_PORT_BUFFER_CELL=BUFx6f_ASAP7_75t_R
+
 $(TOP_RESULTS)/5_6_patch.odb: $(TOP_RESULTS)/5_5_swap.odb
-	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract \
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract \
 	  ECO_SOURCE=5_5_swap.odb ECO_STEM=5_5_swap
-	$(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_6_patch CORNERS="slow fast" \
+	for corner in $(SHIFT_HOLD_CORNERS); do \
+	  $(TOP_ECO_FLOW) run RUN_SCRIPT=flow/spu_top/shift_hold.tcl RUN_LOG_NAME_STEM=5_6_shift_hold_$$corner \
+	    CORNERS=$$corner $(SHIFT_HOLD_SETTINGS) SHIFT_HOLD_SOURCE=5_5_swap.odb \
+	    SHIFT_HOLD_SPEF=$(abspath $(TOP_RESULTS))/5_5_swap.spef SHIFT_HOLD_FILE=5_6_shift_hold_$$corner.txt || exit 1; \
+	done
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_6_patch CORNERS="slow fast" \
 	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_SOURCE=5_5_swap.odb ECO_STEM=5_6_patch \
-	  ECO_PATCH_TCL="flow/spu_top/eco_patch.tcl flow/spu_top/eco_timing.tcl" ECO_ROUTE_MODE=full \
-	  ECO_SPEF="slow $(abspath $(TOP_RESULTS))/5_5_swap.spef fast $(abspath $(TOP_RESULTS))/5_5_swap.spef"
+	  ECO_PATCH_TCL=flow/spu_top/eco_timing.tcl ECO_ROUTE_MODE=full $(ECO_PORT_SETTINGS) \
+	  ECO_SPEF="slow $(abspath $(TOP_RESULTS))/5_5_swap.spef fast $(abspath $(TOP_RESULTS))/5_5_swap.spef" \
+	  ECO_SHIFT_HOLD_FILES="$(foreach corner,$(SHIFT_HOLD_CORNERS),$(abspath $(TOP_RESULTS))/5_6_shift_hold_$(corner).txt)"
+
+# bad inputs of the shift session
+# Shift constraints that leave the control clock gate's test enable free, and
+# a top whose axil_wvalid port drives one of its input buffer's loads itself.
+# Each case is a session at FF on the global-routed top (5_1_grt.odb), and
+# each must stop with its own message. Both take under a minute.
+# 'make shift-hold-case' alone runs the same session on the intact inputs.
+SHIFT_HOLD_CASE_SOURCE = 5_1_grt.odb
+
+.PHONY: shift-hold-case shift-hold-cases
+shift-hold-case:
+	$(TOP_FLOW) NUM_CORES=2 run RUN_SCRIPT=flow/spu_top/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold_case \
+	  CORNERS=fast $(SHIFT_HOLD_SETTINGS) SHIFT_HOLD_SOURCE=$(SHIFT_HOLD_CASE_SOURCE) SHIFT_HOLD_FILE=shift_hold_case.txt
+
+shift-hold-cases:
+	mkdir -p $(CASES_DIR)
+	$(call expect_failure,shift-hold-case SHIFT_HOLD_SDC=tests/cases/shift_hold/free_gate_enable.sdc,shift_free_gate_enable,shift hold: test enable of u_clock_reset.u_ctl_gate.u_cell is not held at 1)
+	$(TOP_FLOW) NUM_CORES=2 run RUN_SCRIPT=tests/cases/shift_hold/port_second_load.tcl RUN_LOG_NAME_STEM=case_port_second_load \
+	  CASE_SOURCE=$(SHIFT_HOLD_CASE_SOURCE) CASE_DATABASE=case_port_second_load.odb CASE_PORT=axil_wvalid
+	$(call expect_failure,shift-hold-case SHIFT_HOLD_CASE_SOURCE=case_port_second_load.odb,shift_port_second_load,shift hold: axil_wvalid has 2 loads)
+	rm -f $(TOP_RESULTS)/case_port_second_load.odb
 
 # The full routed ECO of 2026-12-25 (runs/2026-12-25-top-eco.rst), kept for
 # a later round: a session of all corners and one of the fast corner alone
@@ -323,7 +375,7 @@ top-eco-full: top-route
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
 top-final: top-eco
-	$(TOP_FLOW) finish
+	$(TOP_ECO_FLOW) finish
 	tclsh scripts/memory_check.tcl $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds
 
 top-clean:

@@ -21,31 +21,18 @@ module grant_merge_stage #(
   logic             grant;
   logic             open;
   logic             out_valid_q;
-  logic             out_last_q;
-  logic [WIDTH-1:0] out_data_q;
-  logic             skid_valid;
-  logic             skid_last;
-  logic [WIDTH-1:0] skid_data;
 
   logic             take;
   logic             take_last;
-  logic [WIDTH-1:0] take_data;
-  logic             space;
-  logic             load_out;
-  logic             load_skid;
   logic             out_valid_next;
-  logic             skid_valid_next;
   logic             open_next;
   logic             grant_next;
   logic             room_next;
-  logic             out_clk;
-  logic             skid_clk;
+  logic [1:0]       ready_next;
 
-  // one input is granted at a time, so the arrival is a plain select
+  // one input is granted at a time
   assign take = |(in_valid & ready_q);
-  assign take_last = ready_q[1] ? in_last[1] : in_last[0];
-  assign take_data = ({WIDTH{ready_q[1]}} & in_data[1]) | ({WIDTH{ready_q[0]}} & in_data[0]);
-  assign space = ~out_valid_q | out_ready;
+  assign take_last = |(in_last & ready_q);
 
   // line-atomic round robin, switching only between lines
   assign open_next = take ? ~take_last : open;
@@ -60,45 +47,7 @@ module grant_merge_stage #(
     end
   end
 
-  // storage
-  // with one entry the input is granted only while the stage will be empty,
-  // which gives one beat every two cycles; a skid entry gives one a cycle
-  if (ENTRIES == 1) begin : g_single
-    assign load_out = take;
-    assign load_skid = 1'b0;
-    assign out_valid_next = take | (out_valid_q & ~out_ready);
-    assign skid_valid_next = 1'b0;
-    assign room_next = ~out_valid_next;
-    assign skid_valid = 1'b0;
-    assign skid_last = 1'b0;
-    assign skid_data = '0;
-  end else begin : g_double
-    assign load_out = space & (skid_valid | take);
-    assign load_skid = take & ~space;
-    assign out_valid_next = skid_valid | take | (out_valid_q & ~out_ready);
-    assign skid_valid_next = (skid_valid | take) & ~space;
-    assign room_next = ~skid_valid_next;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        skid_valid <= 1'b0;
-      end else begin
-        skid_valid <= skid_valid_next;
-      end
-    end
-
-    clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (load_skid),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-      skid_last <= take_last;
-      skid_data <= take_data;
-    end
-  end
+  assign ready_next = room_next ? (grant_next ? 2'b10 : 2'b01) : 2'b00;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -107,32 +56,144 @@ module grant_merge_stage #(
       open <= 1'b0;
       out_valid_q <= 1'b0;
     end else begin
-      ready_q[0] <= room_next & ~grant_next;
-      ready_q[1] <= room_next & grant_next;
+      ready_q <= ready_next;
       grant <= grant_next;
       open <= open_next;
       out_valid_q <= out_valid_next;
     end
   end
 
-  // output register
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (load_out),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
+  // storage
+  // with one entry the input is granted only while the stage will be empty,
+  // which gives one beat every two cycles; two entries give one a cycle
+  if (ENTRIES == 1) begin : g_single
+    logic             entry_clk;
+    logic             entry_last;
+    logic [WIDTH-1:0] entry_data;
 
-  always_ff @(posedge out_clk) begin
-    out_last_q <= skid_valid ? skid_last : take_last;
-    out_data_q <= ({WIDTH{skid_valid}} & skid_data)
-                | ({WIDTH{~skid_valid & ready_q[1]}} & in_data[1])
-                | ({WIDTH{~skid_valid & ready_q[0]}} & in_data[0]);
+    assign out_valid_next = take | (out_valid_q & ~out_ready);
+    assign room_next = ~out_valid_next;
+
+    // The entry is clocked in every granted cycle, whether or not the input
+    // is valid, because a slice's valid comes too late for a gate enable. An
+    // empty stage is the only one granted, so the entry holds nothing then.
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|ready_q),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_last <= take_last;
+      entry_data <= ({WIDTH{ready_q[1]}} & in_data[1]) | ({WIDTH{ready_q[0]}} & in_data[0]);
+    end
+
+    assign out_last = entry_last;
+    assign out_data = entry_data;
+  end else begin : g_double
+    localparam int GROUPS = (WIDTH + 15) / 16;
+
+    logic [1:0]            entry_valid;
+    logic                  head;
+    logic [GROUPS-1:0]     head_copy;
+    logic [1:0][1:0]       write_mask;
+    logic [1:0]            entry_last;
+    logic [1:0][WIDTH-1:0] entry_data;
+    logic [1:0]            write;
+    logic [1:0][1:0]       valid_case;
+    logic [1:0]            head_case;
+    logic [1:0]            out_valid_case;
+    logic [1:0]            room_case;
+    logic [1:0][1:0][1:0]  mask_case;
+    logic [1:0]            entry_valid_next;
+    logic                  head_next;
+    logic [1:0]            ready_after;
+    logic [1:0][1:0]       write_mask_next;
+
+    // A beat goes to an entry that the registered state shows free, so the
+    // input's valid only enables the write and the data select is a register.
+    assign write[0] = |(write_mask[0] & in_valid);
+    assign write[1] = |(write_mask[1] & in_valid);
+
+    // outcomes with out_ready low and high, picked by out_ready last
+    // the granted input goes to the head entry if it is free, else to the other
+    assign ready_after = grant_next ? 2'b10 : 2'b01;
+
+    for (genvar accept = 0; accept < 2; accept++) begin : g_outcome
+      logic pop;
+      logic target;
+
+      assign pop = (accept == 1) & out_valid_q;
+      assign valid_case[accept][0] = write[0] | (entry_valid[0] & ~(pop & ~head));
+      assign valid_case[accept][1] = write[1] | (entry_valid[1] & ~(pop & head));
+      assign head_case[accept] = head ^ pop;
+      assign out_valid_case[accept] = valid_case[accept][head_case[accept]];
+      assign room_case[accept] = ~&valid_case[accept];
+      assign target = out_valid_case[accept] ? ~head_case[accept] : head_case[accept];
+      assign mask_case[accept][0] = (room_case[accept] & ~target) ? ready_after : 2'b00;
+      assign mask_case[accept][1] = (room_case[accept] & target) ? ready_after : 2'b00;
+    end
+
+    assign entry_valid_next = out_ready ? valid_case[1] : valid_case[0];
+    assign head_next = out_ready ? head_case[1] : head_case[0];
+    assign out_valid_next = out_ready ? out_valid_case[1] : out_valid_case[0];
+    assign room_next = out_ready ? room_case[1] : room_case[0];
+    assign write_mask_next = out_ready ? mask_case[1] : mask_case[0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_valid <= 2'b00;
+        head <= 1'b0;
+        write_mask <= '0;
+      end else begin
+        entry_valid <= entry_valid_next;
+        head <= head_next;
+        write_mask <= write_mask_next;
+      end
+    end
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      logic             entry_clk;
+      logic             last_q;
+      logic [WIDTH-1:0] data_q;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        last_q <= |(write_mask[entry] & in_last);
+        data_q <= ({WIDTH{write_mask[entry][1]}} & in_data[1]) | ({WIDTH{write_mask[entry][0]}} & in_data[0]);
+      end
+
+      assign entry_last[entry] = last_q;
+      assign entry_data[entry] = data_q;
+    end
+
+    // each group of 16 output bits is selected by its own copy of the head
+    for (genvar group = 0; group < GROUPS; group++) begin : g_head
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          head_copy[group] <= 1'b0;
+        end else begin
+          head_copy[group] <= head_next;
+        end
+      end
+    end
+
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_out
+      assign out_data[bit_index] = head_copy[bit_index / 16] ? entry_data[1][bit_index] : entry_data[0][bit_index];
+    end
+
+    assign out_last = entry_last[head];
   end
 
   assign in_ready = ready_q;
   assign out_valid = out_valid_q;
-  assign out_last = out_last_q;
-  assign out_data = out_data_q;
 
 endmodule

@@ -36,6 +36,7 @@ export POST_TAPCELL_TCL = flow/spu_top/channels.tcl
 export MIN_ROW_PIECE_UM = 3
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = flow/spu_top/fastroute.tcl
 
 # power grid
 export PDN_TCL = flow/spu_top/pdn.tcl
@@ -75,14 +76,24 @@ export LAYER_PARASITICS_FILE = flow/spu_top/cts_rc.tcl
 export CLOCK_ROUTING_LAYERS = M6-M7
 export CLOCK_WIRE_RESISTANCE = 1.5E-02
 export CLOCK_WIRE_CAPACITANCE = 2.2E-01
+# The global router reserves 10% of M6 and M7 rather than the platform's 25%
+# (grt_layers.tcl, read with the floorplan and again before global routing).
+# Clock nets above the leaves may use no other layer, and where the return
+# and fold merge stages share the spine their trunks overflowed M7 beside the
+# supply straps by one or two tracks a gcell (445 of an overflow of 618),
+# while 1.4% of M7 was in use over the whole die.
+export CLOCK_LAYER_ADJUSTMENT = 0.10
+export PRE_GLOBAL_ROUTE_TCL = flow/spu_top/grt_layers.tcl
 # The tree builder strings delay buffers ahead of the control clock gate; its
 # clock pin is moved back up the chain after the tree (gate_latency.tcl).
 # The gates whose enables come from input ports are split by location, so
 # that each clone is a leaf driver and its clock pin is reached late enough
-# for the port's budget. The host ports reach no gate enable (the host
-# response stage takes host_rsp_ready on its data pins, and the host input
-# stage is ungated). Every gate of clk then gets delay buffers until its
-# registers' median meets the free registers' median (gate_balance.tcl).
+# for the port's budget. The host ports reach no gate enable. In the host
+# response stage host_rsp_ready only picks the next state of the control
+# registers and head copies, and the entry gates are enabled by the inputs'
+# valids through registered write masks. The host input stage is ungated.
+# Every gate of clk then gets delay buffers until its registers' median meets
+# the free registers' median (gate_balance.tcl).
 export ICG_GROUP_SIZE = 24
 export ICG_SPLIT_CELL = ICGx1_ASAP7_75t_L
 export ICG_SPLIT_ONLY = u_fold_mux.u_fold_port.* u_fold_mux.u_breq_port.* u_fold_mux.u_base_gate.*
@@ -123,15 +134,51 @@ export SLICE_CLOCK_PATTERN = u_slice*
 export SLICE_CLOCK_PIN = clk
 export SLICE_CLOCK_ROOT = clk
 export SLICE_CLOCK_TOLERANCE_PS = 15
-export SLICE_CLOCK_STAGE_UM = 150
+# With stages of up to 150 um, those the router took through the spine on M2
+# to M5 came out up to 44 ps slower than placement parasitics gave, and whole
+# chains -31 to +66 ps off. Stages of 100 um kept them within -27 and +36 ps.
+export SLICE_CLOCK_STAGE_UM = 100
 export SLICE_CLOCK_REACH_UM = 600
-export SLICE_CLOCK_ROUNDS = 6
+export SLICE_CLOCK_ROUNDS = 8
 export SLICE_CLOCK_MAX_PADDING = 3
-export SLICE_CLOCK_ROOT_DELAYS = 4
-# first estimate of a chain stage at SS: the buffer, and the wire after it
-# as a distributed line on M5 (0.5 r c per um squared)
-export SLICE_CLOCK_CELL_PS = 44
-export SLICE_CLOCK_WIRE_PS_UM2 = 0.0017
+# The tree is not delayed at its top for the east slices. With one to three
+# delay buffers there, input ports lost up to 79 ps of setup at SS after
+# global routing (host_rsp_ready into u_return_mux.u_host, 91 port endpoints
+# failing). The port budgets count from a reference register, whose late
+# arrival moved 130 ps while the registers' median moved 74 ps.
+export SLICE_CLOCK_ROOT_DELAYS = 0
+# A chain stage at SS: the buffer, and the wire after it as a distributed
+# line, fitted to the 24 stages of the retmux top's chains with global-route
+# parasitics (12.5 ps rms a stage). Stages of about 115 um that the router
+# took through the spine on M2 to M5 were up to 37 ps slower than those on
+# M6 and M7, so each um of chain also costs 0.05 ps in the choice, about the
+# spread that routing adds to a chain of a few stages.
+export SLICE_CLOCK_CELL_PS = 50
+export SLICE_CLOCK_WIRE_PS_UM2 = 0.0013
+export SLICE_CLOCK_LENGTH_PS_UM = 0.05
+# Slices whose pins are aimed off the common target (name and ps at SS,
+# positive for later). Each offset is half the difference between the worst
+# setup slack through the slice's outputs and into its inputs, with the pin
+# on the target, read on the retmux top after global routing: u_slice0 28.0
+# and -17.5 ps (req_base from u_req_west), u_slice2 46.8 and -27.3 ps,
+# u_slice5 10.6 and 35.9 ps. The other slices keep over 120 ps on the worse
+# side, or differ by less than the tolerance (u_slice7 33.8 and 40.8 ps).
+# An offset is held to 30 ps, the port-register skew limit (47.2 ps from the
+# mean, 5% of the period) less the feed's tolerance, and to what leaves 15
+# ps of hold at FF on the other side, counting a ps at SS as a ps at FF. The
+# slices named keep at least 36 ps there. Scan hops are left out, since the
+# hold passes delay them at no cost to setup. The tree step cannot read these
+# slacks itself, because it runs ahead of its own setup repair: there
+# u_slice7's rsp_valid read -127.6 ps, and 12.7 ps on the database written
+# after the repair.
+export SLICE_CLOCK_OFFSETS = u_slice0 23 u_slice2 30 u_slice5 -13
+# On five runs of the retmux top, global routes put the registers' median
+# at SS 9 to 43 ps before placement parasitics did on the same database, and
+# the step aims 20 ps earlier. Chains of 100 um stages came out within -27
+# and +36 ps of their placement delay, +1.3 and +1.7 ps in the mean on two
+# runs, which is left uncorrected.
+export SLICE_CLOCK_TREE_ROUTE_PS = -20
+export SLICE_CLOCK_CHAIN_ROUTE_PS_UM = 0
 # Only setup is repaired in the tree step, up to the worst 5% of endpoints;
 # hold follows in a session of the fast corner (make top-cts). With both
 # corners loaded, hold repair stopped at the buffer limit (RSZ-0060, 11,016
@@ -144,7 +191,14 @@ export HOLD_SETUP_MARGIN = 300
 # After global routing hold is repaired again
 # (hold_grt.tcl, make top-grt), with setup read at the slow corner.
 export HOLD_GRT_SLOW_SETUP_MARGIN = 10
-export HOLD_GRT_MEND_CELL = BUFx2_ASAP7_75t_R
+# That margin did not hold in the session with both corners loaded: hold
+# buffers of 109 to 167 ps at SS went onto input paths with 114 to 135 ps of
+# setup slack there, for 41 to 61 ps of hold at FF. A last session at SS
+# alone steps the hold buffers on each setup miss down these sizes
+# (hold_trim.tcl). Each is narrower than the one before, so that a swapped
+# cell never overlaps its neighbour.
+export HOLD_TRIM_PATTERN = hold*
+export HOLD_TRIM_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 export TNS_END_PERCENT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
