@@ -207,7 +207,10 @@ Sign-off (``signoff run signoff/spu_top.toml -j 12 --record``, 2026-12-27)
 settings, then the memory check, which passes), ``make top-ir-sources``
 (the bump points are the same as before), then the run, 52 minutes.
 Verdict: SIGNOFF FAIL, 25 checks pass; open: slack, clocks, electrical;
-failed: levels.
+failed: levels. After the slice's sign-off was run again (below), the top's
+run was repeated on the same layout (2026-12-27, 52 minutes): SIGNOFF OPEN
+spu_top, 26 checks pass, open: slack, clocks, electrical, with the figures
+below unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +227,8 @@ failed: levels.
      - port-register skew 79.4 ps at SS against 47.2 ps (73 of 2,008 port
        registers, worst ``u_fold_mux.u_fold_port.g_double.head_copy[13]``
        at 844.7 ps against a mean of 765.3 ps), 59.1 ps at TT, 47.4 ps at FF;
-       clock-pin slew 63.8 ps at TT, pass
+       clock-pin slew 63.8 ps at TT against 60 ps on one of 11,641 clock
+       pins (``slice_threshold[5]``), a miss
    * - electrical
      - slew over 0.32 ns on 50 pins at SS, 10 at TT, 3 at FF, worst
        ``output1214/A`` 0.5387 ns at SS

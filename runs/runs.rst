@@ -385,7 +385,8 @@ Runs
      - ``spu_top``
      - restructured merge stages (``runs/2026-12-26-return-mux-rtl.rst``)
      - routed, swap ECO, patch with a full route, second swap, GDS,
-       sign-off (SIGNOFF FAIL: slack, clocks, electrical open; levels)
+       sign-off (SIGNOFF OPEN: slack, clocks, electrical; a first run failed
+       levels before the slice was signed off again)
      - -96.1 ps at SS (sign-off, func)
      - -0.375 ns
      - -18.8 ps at FF (func and shift)

@@ -18,8 +18,10 @@ with the restructured merge stages of the return and fold multiplexers,
 routed around that slice and patched by a routed ECO
 (`runs/2026-12-26-restructured-top-eco.rst`), does not: setup misses by
 96.1 ps at SS at 20 endpoints, hold by 18.8 ps at FF, 50 pins break the
-slew limit at SS, and port-register skew is 79.4 ps against 47.2 ps.
-Routing, DRC, LVS, the drop, power and the function checks pass. The open
+slew limit at SS, port-register skew is 79.4 ps against 47.2 ps, and one
+clock pin's slew is 63.8 ps against 60 ps at TT (`SIGNOFF OPEN spu_top`,
+26 checks pass). Routing, DRC, LVS, the drop, power and the function checks
+pass. The open
 items are listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -34,7 +36,7 @@ items are listed in `signoff/pending` and below.
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | rebuilt slice: setup +14.3 ps at SS, +125.1 ps at TT, +170.8 ps at FF; hold met at every corner in both modes (+3.1 ps at FF) | `runs/2026-12-26-slice-rebuild.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,487 stock markers; LVS and routing clean) | `runs/2026-12-26-slice-rebuild.rst` |
-| Top layout | routed, GDS, sign-off | restructured top routed to GDS and run through sign-off: setup -96.1 ps at SS (20 endpoints, TNS -0.375 ns), hold -18.8 ps at FF, 50 pins over the slew limit at SS, port-register skew 79.4 ps against 47.2 ps (misses); routing, DRC, LVS pass; 25 checks pass | `runs/2026-12-26-restructured-top-eco.rst` |
+| Top layout | routed, GDS, sign-off | restructured top routed to GDS and run through sign-off: setup -96.1 ps at SS (20 endpoints, TNS -0.375 ns), hold -18.8 ps at FF, 50 pins over the slew limit at SS, port-register skew 79.4 ps against 47.2 ps, one clock pin at 63.8 ps against 60 ps at TT (misses, `SIGNOFF OPEN`); routing, DRC, LVS pass; 26 checks pass | `runs/2026-12-26-restructured-top-eco.rst` |
 | Flat timing, top with slices | met | func setup -95.2 ps at SS, hold -40.6 ps at SS and -34.4 ps at FF; port-register insertion 78.6 ps from the mean at SS and 49.5 ps at FF (misses) | `make flat-timing port-skew-slow port-skew-fast`, `runs/2026-12-26-restructured-top-eco.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 69,060 after synthesis, 63,572 without buffers and ties (within the allowance, a miss against the plan) | `runs/2026-12-26-slice-rebuild.rst` |
 | Top size | about 15,000 cells | 34,644 after synthesis with the restructured merge stages (miss) | `runs/2026-12-26-restructured-top-eco.rst` |
