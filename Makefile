@@ -280,7 +280,8 @@ TOP_SWAP_SETUP_MARGIN = 10
 # From the routed top on, the sessions load SLVT timing too (at most 28% of
 # cells at each level may be SLVT). The routed database holds only the LVT
 # and RVT masters that it was built with, so no swap takes an SLVT cell until
-# their LEF is read into it (runs/2026-12-26-restructured-top-eco.rst).
+# their LEF is read into it (ECO_EXTRA_LEFS of flow/common/eco.tcl, not yet
+# set here; runs/2026-12-26-restructured-top-eco.rst).
 # Earlier stages keep LVT and RVT, so that their results stand as built. The
 # filler list stays the one of LVT and RVT.
 TOP_ECO_VT = LVT RVT SLVT

@@ -310,7 +310,10 @@ Open
   final ``5_route.odb`` (``5_8_trial``, not applied) with
   ``ECO_SWAP_FALLBACK="SL L"`` and every endpoint taken on
   (``ECO_TNS_END_PERCENT=100``): setup at SS -96.1 to -62.0 ps, TNS -0.375 to
-  -0.236 ns, 7 swaps (all LVT, for the reason above); hold unchanged. The
-  SLVT masters have to be read into the database (its LEF) before SLVT can
-  serve.
+  -0.236 ns, 7 swaps (all LVT, for the reason above); hold unchanged. A
+  second trial (``5_9_trial``, not applied) also read the kit's SLVT cell
+  LEF into the database (``ECO_EXTRA_LEFS``, in ``eco.tcl`` and
+  ``eco_swap.tcl``): setup at SS -96.1 to -41.1 ps, TNS -0.124 ns, 15 swaps
+  (10 to SLVT, 5 to LVT); hold and slew unchanged. Applying it needs the
+  swap session, GDS and a new sign-off, which this run did not reach.
 - Port-register skew: the port registers' clocks spread over 131.9 ps at SS.

@@ -24,6 +24,13 @@ foreach step $steps {
   }
 }
 load_design $source 5_route.sdc
+# ECO_EXTRA_LEFS: cell libraries read into the database after it is loaded,
+# so that swaps can take masters that it was not built with (SLVT).
+if {[info exists ::env(ECO_EXTRA_LEFS)]} {
+  foreach lef $::env(ECO_EXTRA_LEFS) {
+    read_lef -library $lef
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)

@@ -1,6 +1,13 @@
 # threshold-voltage swaps of ECO_STEM_swaps.txt on the routed ECO_SOURCE
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE) 5_route.sdc
+# ECO_EXTRA_LEFS: cell libraries read into the database after it is loaded,
+# so that swaps can take masters that it was not built with (SLVT).
+if {[info exists ::env(ECO_EXTRA_LEFS)]} {
+  foreach lef $::env(ECO_EXTRA_LEFS) {
+    read_lef -library $lef
+  }
+}
 set stem $::env(ECO_STEM)
 set block [ord::get_db_block]
 
