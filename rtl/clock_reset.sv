@@ -46,9 +46,9 @@ module clock_reset (
   // the last cycle of either synchronized reset. A forced cycle holds
   // divide_q low, which can only delay the next ctl_clk edge, so no period
   // is shorter than two clk cycles.
-  // The release is taken from the first synchronizer stage. If that stage
-  // resolves late, the force is missed or repeated, and either only delays
-  // an edge.
+  // The release is the last cycle of the synchronized reset, read from the
+  // second synchronizer stage and the register after it, so each release
+  // forces one cycle.
   assign divide_force = core_release_next | ctl_release_next;
 
   always_ff @(posedge clk) begin

@@ -135,6 +135,17 @@ module slice_port
     return (7'(octets[0]) + 7'(octets[1]) + (7'(octets[2]) + 7'(octets[3]))) + (7'(octets[4]) + 7'(octets[5]) + (7'(octets[6]) + 7'(octets[7])));
   endfunction
 
+  // bytes that a record of the given length can hold: 0, 24, 56, or the whole line for three
+  // words (also the bound of a forwarded, stale or hazard store)
+  function automatic logic [7:0] record_capacity(input logic [1:0] words);
+    case (words)
+      2'd0: return 8'd0;
+      2'd1: return 8'(WORD0_BYTES);
+      2'd2: return 8'(WORD0_BYTES + WORD1_BYTES);
+      default: return 8'(BEAT_BYTES * 2);
+    endcase
+  endfunction
+
   function automatic logic [1:0] words_for(input logic [7:0] count);
     if (count == 8'd0) begin
       return 2'd0;
@@ -865,7 +876,7 @@ module slice_port
     end
     park_octets_held <= park_octets;
     park_be_count <= octet_total(park_octets_held);
-    park_need <= words_for(8'(park_be_count) + (park_old == 2'd0 ? 8'd0 : park_old == 2'd1 ? 8'(WORD0_BYTES) : 8'(WORD0_BYTES + WORD1_BYTES)));
+    park_need <= words_for(8'(park_be_count) + record_capacity(park_old));
   end
 
   always_ff @(posedge clk) begin
