@@ -43,7 +43,6 @@ set_load 5 [all_outputs]
 set_max_transition 320 [current_design]
 
 set core_side [at_mean_arrival clk]
-set control_side [at_mean_arrival ctl_clk]
 
 # host request and response
 set_input_delay {*}$core_side -max 425 [get_ports host_* -filter "direction == input"]
@@ -58,6 +57,9 @@ set_output_delay {*}$core_side -max 330 [get_ports pc_* -filter "direction == ou
 set_output_delay {*}$core_side -min 0 [get_ports pc_* -filter "direction == output"]
 
 # AXI4-Lite
+# The master runs on ctl_clk_out, so the budgets count from that clock at its
+# pin, not from the control registers' mean arrival.
+set control_side [list -clock ctl_clk_out -reference_pin [get_ports ctl_clk_out]]
 set_input_delay {*}$control_side -max 940 [get_ports axil_* -filter "direction == input"]
 set_input_delay {*}$control_side -min 0 [get_ports axil_* -filter "direction == input"]
 set_output_delay {*}$control_side -max 940 [get_ports axil_* -filter "direction == output"]

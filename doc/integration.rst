@@ -99,12 +99,12 @@ Port timing budgets
      - 330 ps
      - south
    * - ``axil_*``
-     - ``ctl_clk``
+     - ``ctl_clk_out``
      - 940 ps
      - west
 
-The AXI4-Lite delays are against ``ctl_clk``, which the master receives on
-``ctl_clk_out``. The minimum input and output delay is 0 ps, and hold is
+The AXI4-Lite delays count from ``ctl_clk_out`` at its pin, the clock that
+the master receives. The minimum input and output delay is 0 ps, and hold is
 checked at the FF corner with 8 ps of uncertainty. Each port is modelled with
 a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The page-cache budget assumes
 a controller that abuts the south edge. ``host_req_ready`` comes from a

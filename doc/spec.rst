@@ -856,7 +856,9 @@ corners                               setup at SS, 0.63 V, 100 C, hold also
                                       at FF
 ``host_*`` on ``clk``                 425 ps outside, 490 ps inside
 ``pc_*`` on ``clk``                   330 ps outside, 585 ps inside
-``axil_*`` on ``ctl_clk``             940 ps outside, 918.8 ps inside
+``axil_*`` on ``ctl_clk_out``         940 ps outside, 918.8 ps inside
+slice input hold                      changes no earlier than 25 ps after
+                                      the slice's mean clock arrival
 slice register to register            about 780 ps of logic at SS
 slice port to its first or last       about 350 ps
 register
@@ -869,6 +871,17 @@ setup uncertainty (943.4 - 425 - 28 = 490 ps for the host ports). Each top port
 is registered close to its pin, and the inside budget covers the wire between
 them. The page-cache budget is tighter outside because its controller abuts
 the south edge.
+
+The AXI4-Lite master is clocked by ``ctl_clk_out``, so the control port's
+budgets count from that clock at its pin.
+
+A slice input is launched by a register of the top, whose clock-to-output is
+at least 27.6 ps at FF. The slice's hold budget of 25 ps therefore holds where
+that register is clocked no more than 2.6 ps before the slice's mean arrival,
+or where the top adds the difference on the path. The top's port-register
+limit of 47.2 ps either side of the mean would need up to 44.6 ps of delay
+on such a path. The top's own hold check against the slice's timing views and
+flat timing of the top with its slices hold the top to the budget.
 
 A register-to-register stage of the slice keeps about 150 ps of the period for
 derates, uncertainty and scan. A top bus hop takes about 60% of the period, so
