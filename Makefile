@@ -279,14 +279,17 @@ TOP_SWAP_SETUP_MARGIN = 10
 
 # From the routed top on, the sessions load SLVT timing too (at most 28% of
 # cells at each level may be SLVT). The routed database holds only the LVT
-# and RVT masters that it was built with, so no swap takes an SLVT cell until
-# their LEF is read into it (ECO_EXTRA_LEFS of flow/common/eco.tcl, not yet
-# set here; runs/2026-12-26-restructured-top-eco.rst).
+# and RVT masters that it was built with, so the swap sessions read the SLVT
+# cell LEF into it first, and a cell whose size the footprint rule sets back
+# takes a faster flavour of its old size (runs/2026-12-26-restructured-top-eco.rst,
+# trial: -96.1 to -41.1 ps at SS).
 # Earlier stages keep LVT and RVT, so that their results stand as built. The
 # filler list stays the one of LVT and RVT.
 TOP_ECO_VT = LVT RVT SLVT
 TOP_ECO_FILL = $(shell $(TOP_FLOW) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
 TOP_ECO_FLOW = $(TOP_FLOW) ASAP7_USE_VT="$(TOP_ECO_VT)" FILL_CELLS="$(TOP_ECO_FILL)"
+TOP_SWAP_SETTINGS = ECO_EXTRA_LEFS=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  ECO_SWAP_FALLBACK="SL L" ECO_TNS_END_PERCENT=100
 
 .PHONY: top-eco top-eco-full
 top-eco: top-route
@@ -295,9 +298,10 @@ top-eco: top-route
 $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS="slow typical fast" \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap ECO_STEPS=setup ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
-	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_SKIP_SETUP_CLOCKS="ctl_clk ctl_clk_out"
+	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_SKIP_SETUP_CLOCKS="ctl_clk ctl_clk_out" \
+	  $(TOP_SWAP_SETTINGS)
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
-	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap
+	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap $(TOP_SWAP_SETTINGS)
 	$(MAKE) $(TOP_RESULTS)/5_7_swap.odb
 	cp $(TOP_RESULTS)/5_7_swap.odb $(TOP_RESULTS)/5_route.odb
 
@@ -307,9 +311,10 @@ $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 $(TOP_RESULTS)/5_7_swap.odb: $(TOP_RESULTS)/5_6_patch.odb
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_7_swap CORNERS="slow typical fast" \
 	  ECO_SOURCE=5_6_patch.odb ECO_STEM=5_7_swap ECO_STEPS=setup ECO_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
-	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_SKIP_SETUP_CLOCKS="ctl_clk ctl_clk_out"
+	  ECO_ROUTE_MODE=swap ECO_SKIP_HOLD_CLOCKS="ctl_clk ctl_clk_out" ECO_SKIP_SETUP_CLOCKS="ctl_clk ctl_clk_out" \
+	  $(TOP_SWAP_SETTINGS)
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_7_swap_apply \
-	  ECO_SOURCE=5_6_patch.odb ECO_STEM=5_7_swap
+	  ECO_SOURCE=5_6_patch.odb ECO_STEM=5_7_swap $(TOP_SWAP_SETTINGS)
 
 # Patch of the swapped top (eco_timing.tcl): chains for the inputs' hold in
 # shift mode, output buffers far from their ports, slew, setup and hold
