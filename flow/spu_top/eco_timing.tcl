@@ -157,6 +157,11 @@ foreach clock {ctl_clk ctl_clk_out} {
 # moved to within ECO_PORT_OFFSET_UM of the port, inside the core, and
 # detailed placement finds it a site. One still over the slew limit at the
 # port, less the margin, is then sized up.
+# The wire that the move leaves behind gets a driver of the port buffer's
+# size at the old place. Its own driver kept its size on the restructured
+# top (an INVx1 on 130 um, 0.539 ns of slew at SS), and the routed
+# source's SPEF, which this session times with, holds no wire for a moved
+# cell, so repair_design did not see it.
 set core [$block getCoreArea]
 set offset [expr {round($::env(ECO_PORT_OFFSET_UM) * $micron)}]
 set reach [expr {$::env(ECO_PORT_REACH_UM) * $micron}]
@@ -194,6 +199,10 @@ foreach bterm [$block getBTerms] {
   }
   set target_x [expr {min(max($port_x, [$core xMin] + $offset), [$core xMax] - $offset)}]
   set target_y [expr {min(max($port_y, [$core yMin] + $offset), [$core yMax] - $offset)}]
+  set repeater [insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER_CELL) \
+    -load_pins [get_pins [$driver getName]/A] -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name eco_port_drive_[llength $moved] -net_name eco_port_drive_net_[llength $moved]]
+  puts "eco timing: [$bterm getName] wire driven by [get_full_name $repeater]"
   $driver setLocation [expr {$target_x - [$box getDX] / 2}] [expr {$target_y - [$box getDY] / 2}]
   lappend moved [$bterm getName]
   puts [format "eco timing: %s buffer %s moved %.1f um towards the port" [$bterm getName] [$driver getName] \
@@ -241,9 +250,11 @@ eco_timing_parasitics
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 eco_timing_parasitics
 
-# Hold endpoints that the edits leave under 5 ps get a buffer at the pin
-# where setup has ECO_MEND_SETUP to spare.
-set mend_hold 5
+# Hold endpoints that the edits leave under ECO_MEND_HOLD get a buffer at
+# the pin where setup has ECO_MEND_SETUP to spare. The full route after the
+# patch took up to 24 ps of hold from such pins on the restructured top
+# (+5 to -18.8 ps at FF), so the margin covers it.
+set mend_hold [expr {[env_var_exists_and_non_empty ECO_MEND_HOLD] ? $::env(ECO_MEND_HOLD) : 5}]
 set mended 0
 for {set round 1} {$round <= 3} {incr round} {
   # Path ends go stale once a slack is read, so the pins are named first.
