@@ -3,14 +3,13 @@ Canopus-SPU integration notes
 ===============================
 
 ``spu_top`` is a hard block on ASAP7 with 40 ``fakeram_256x64`` macros inside
-eight placed instances of the hardened slice ``spu_slice``. The outline that
-the first placement used, derived from the first synthesis, is a die of about
-689.7 x 389.6 um (a 687.5 x 387.5 um core) holding slices of 158.4 x 158.5 um.
-The outline follows the synthesized area, so it changes when the cell count
-does. The block connects to the host side on its north edge, to the
-page-cache controller on its south edge, and to the AXI4-Lite control master,
-clocks, resets and scan on its west edge. The port list and the rules at the
-ports are in the interface description.
+eight placed instances of the hardened slice ``spu_slice``. Its die is
+718.146 x 393.930 um (a 715.99 x 391.77 um core) and holds slices of
+160.488 x 160.650 um. The outline follows the synthesized area, so it changes
+when the cell count does. The block connects to the host side on its north
+edge, to the page-cache controller on its south edge, and to the AXI4-Lite
+control master, clocks, resets and scan on its west edge. The port list and
+the rules at the ports are in the interface description.
 
 Hand-off views
 ==============
@@ -76,8 +75,9 @@ synchronizes both resets itself. The two clocks are synchronous, and the chip
 needs no synchronizer between ``clk`` and ``ctl_clk_out`` logic. A return from
 shift to func must be followed by both resets, because shift mode loads every
 register of both domains, the AXI4-Lite slave included. After a core reset the
-host waits for ``host_req_ready``, which rises once the slices have cleared
-their index memories, about 260 cycles after the release.
+host waits for ``host_req_ready``, which is first high once the slices have
+cleared their index memories, 263 cycles after the first ``clk`` edge that
+samples ``rst_n`` high.
 
 Port timing budgets
 ===================
@@ -121,8 +121,16 @@ M6 straps and the spine's grid through M7.
 The planned estimate is about 180 mW (about 21 mW in each slice, each SRAM
 counted at 1.5 mW when active), about 260 mA at 0.7 V. It was made before
 synthesis, which found more than three times the planned cells, so the power
-analysis of sign-off replaces it. Of the 3% static IR drop allowed on each rail, 0.8% is the slice's
-share and 2.2% the top's, measured from the top's M9 pins.
+analysis of sign-off replaces it. Of the 3% static IR drop allowed on each
+rail, 0.8% is the slice's share and 2.2% the top's, measured from the top's M9
+pins.
+
+The top's drop of 1.29% on VDD and 1.49% on VSS is computed with feed points
+from flip-chip bumps, and the chip must provide the same array for that drop.
+Each rail has 14 by 8 bumps at a 50 um pitch, centred on the die, with the VSS
+array offset from the VDD array by half a pitch in x and y (first bumps at
+21.573, 9.465 um and 46.573, 34.465 um from the die's south-west corner). Each
+bump has a 16 um pad on the M9 straps below it.
 
 Scan
 ====
@@ -154,6 +162,10 @@ controller keep these rules, which the interface description states in full.
   so a dependence on the host ports can deadlock the block.
 * A sender holds valid and the payload stable until ready, and a line's two
   beats are never interleaved with another line's.
+
+The host throughput of 500 lines per 1,000 cycles also needs the page-cache
+controller to return every base line on ``pc_base`` within 10 cycles of its
+request on ``pc_breq``.
 
 Sign-off status
 ===============

@@ -155,7 +155,8 @@ request's address on both beats. Lines for addresses owned by one slice are
 returned in the order of their requests, and lines for different slices may be
 returned in any order. The block routes a base line by ``pc_base_addr[13:6]``
 alone and places it by request order. A line that answers no outstanding
-request is dropped.
+request is dropped. The controller sends such a line only for a request
+abandoned by a core reset, before ``host_req_ready`` rises again.
 
 ``pc_fold`` carries the merged lines of folds. The page-cache controller
 writes each one to its copy of the line. It accepts fold lines on ``pc_fold``,
@@ -174,7 +175,9 @@ K = 3 the host and the page-cache controller guarantee both rules below.
 #. The base in both beats of a host line presented in cycle p includes the
    fold-line writes accepted in cycles up to p - K, and no later ones.
 #. A base line returned on ``pc_base`` includes every fold-line write accepted
-   before the cycle in which its request was accepted on ``pc_breq``.
+   before the cycle in which its request was accepted on ``pc_breq``. No
+   fold-line write of a line is accepted while a base request for that line is
+   outstanding.
 
 A page-cache controller that applies each fold-line write accepted in cycle a
 to its copy in cycle a + K, with a host that takes the base from that copy when
@@ -211,7 +214,9 @@ Outcomes where requests meet
        folded line. Requests to other lines pass it while it waits.
    * - Read in a line's fold window
      - Returns the line's value. It refetches only if it still waits in its
-       slice's input buffer when the token arrives.
+       slice's input buffer when the token arrives. Whether it still waits
+       there, and so whether it refetches and counts in ``REFETCHES_s``, is
+       free.
    * - Stale line (accepted with a base older than a fold write of that line,
        which the retire token overtook)
      - The slice refetches the base on ``pc_breq`` and counts the refetch. A
@@ -227,8 +232,8 @@ Outcomes where requests meet
        ends. Folds start at a threshold of 5 by default, which makes this
        rare.
    * - Fold lines of several slices on ``pc_fold``
-     - Line-atomic round robin between slices. The order between slices is
-       free, and the order of one slice's fold lines is its walk order.
+     - Line-atomic round robin between slices. The order between slices and
+       the order of one slice's fold lines are free.
    * - Base requests of several slices on ``pc_breq``
      - Order between slices is free.
    * - Responses from several slices
@@ -237,8 +242,11 @@ Outcomes where requests meet
      - Fold decisions use the old or the new value for a few cycles around the
        write. The order is free.
    * - Counter read while events occur
-     - An event in the cycles around the read may or may not be counted. The
-       order is free. Counters are exact once traffic has drained.
+     - A read or store whose last response beat was taken on ``host_rsp`` at
+       or before the edge that takes ``axil_araddr`` is counted, and one whose
+       beat 0 is accepted after that edge is not. For other reads and stores,
+       and for folds and refetches, the cycle is free. Counters are exact once
+       traffic has drained.
 
 The distributor marks a line stale when a retire token is stamped in cycle
 a + K while the line is presented, was presented before a + K and had not had
@@ -313,11 +321,10 @@ cycles, which the minimum length covers.
 
 Let r0 be the first edge at which ``rst_n`` is sampled high again. The core
 reset falls after edge r0 + 3, the slices clear their index in 256 cycles, and
-``host_req_ready`` rises a few cycles later, about 260 cycles after r0. The
-control reset clears ``axil_bvalid`` and ``axil_rvalid`` at the first
-``ctl_clk`` edge inside it. After ``ctl_rst_n`` is released the control domain
-stays in reset until four ``ctl_clk`` edges have passed after the synchronized
-release.
+``host_req_ready`` is first high in cycle r0 + 263. The control reset clears
+``axil_bvalid`` and ``axil_rvalid`` at the first ``ctl_clk`` edge inside it.
+After ``ctl_rst_n`` is released the control domain stays in reset until four
+``ctl_clk`` edges have passed after the synchronized release.
 
 The AXI4-Lite port's readies and valids are registers on ``ctl_clk``. They
 close at the first ``ctl_clk`` edge after the synchronized control reset,
@@ -350,14 +357,14 @@ followed by both resets.
    * - ``rst_n`` alone
      - The core domain resets. Records are discarded, the slices clear their
        index (256 cycles) and the counters clear. ``FOLD_THRESHOLD`` and the
-       AXI4-Lite port keep working.
+       AXI4-Lite port keep working, and the slices fold by
+       ``FOLD_THRESHOLD`` from the end of the reset.
      - Abandoned on the host and page-cache ports by both sides. A line cut
        after beat 0 is dropped, accepted requests get no response and a base
        line arriving afterwards for an old request is dropped.
      - A host beat 0 presented in the first cycle after the reset is held
-       until ``host_req_ready`` rises after the index clear, a little more
-       than 256 cycles later. ``pc_base_ready`` is high from the end of the
-       reset.
+       until ``host_req_ready`` is first high, in cycle r0 + 263.
+       ``pc_base_ready`` is high from the end of the reset.
    * - ``ctl_rst_n`` alone
      - The register file and the AXI4-Lite slave reset, ``FOLD_THRESHOLD``
        returns to 5 and the slices use 5. The core keeps running, and the
@@ -403,9 +410,9 @@ These depths are fixed, and a testbench can rely on them.
    * - Slice read latency
      - From the edge that registers a read's beat 0 in the slice to the edge
        after which its first response beat is valid at the slice output.
-       7 in the RTL, required at most 9, for a line with a one-word record,
-       beats back to back and no contention. The second beat follows one
-       cycle later.
+       7 in the RTL, required at most 9, for a line with no record or a
+       record of any length, beats back to back and no contention. The
+       second beat follows one cycle later.
    * - Latency at the host port
      - The slice read latency equals the edge at which ``host_rsp_valid``
        first shows the read's first response beat, less the edge that
@@ -419,7 +426,9 @@ The testbench prints ``FIGURE read_latency_cycles N``, the worst slice read
 latency over all eight slices, and ``FIGURE host_lines_per_kcycle N``, the
 lines accepted at the host port per 1,000 cycles in the steady-state window of
 the workload (reads and stores half and half over all slices' pages, with
-slices folding). The targets are at most 9 and at least 500.
+slices folding). The targets are at most 9 and at least 500, the second
+with every base line returned on ``pc_base`` within 10 cycles of its request
+on ``pc_breq``.
 
 Slice ports
 ===========

@@ -392,10 +392,11 @@ Rate
 
 A slice accepts one line every two cycles while the records fit one word and
 no fold runs in it. Stores whose length bound is three words run at one every
-three cycles, and a longer read record takes a delta slot for each word. The
+four cycles, and a longer read record takes a delta slot for each word. The
 host port delivers one line every two cycles. The block keeps that rate while
-slices fold because traffic spreads over the eight slices, each of which then
-has slots to spare for its fold.
+slices fold, with every base line returned within 10 cycles of its request,
+because traffic spreads over the eight slices, each of which then has slots to
+spare for its fold.
 
 Back-to-back stores to one line are correct and do not wait for the record
 write, but each appends a record, so the page's area fills after a few stores
@@ -750,33 +751,34 @@ Slice
 
 The slice outline is derived from the synthesized cell area with scan flops at
 52% starting utilization, plus the macros with their halos. Each of the five
-macros is 16.72 x 42 um and takes 20.72 x 46 um with its 2 um halo. The trial
-figures below, from the first synthesis, are the ones the first placement
-used, and they replace the planned 110 x 110 um.
+macros is 16.72 x 42 um and takes 20.72 x 46 um with its 2 um halo. The
+figures below are those of the current netlist and replace the planned
+110 x 110 um.
 
 ================================================ ==========================
 Slice outline                                    Size
 ================================================ ==========================
-standard cells with scan flops                   10,208 um2
-cell area at 52% (10,208 / 0.52)                 19,630 um2
+standard cells with scan flops                   10,556 um2
+cell area at 52% (10,556 / 0.52)                 20,299 um2
 macros with halos (5 x 20.72 x 46)               4,766 um2
-core                                             24,396 um2, 156.2 x 156.3 um
-                                                 on the site and row grids
-die, with a 1.08 um margin                       158.4 x 158.5 um
-                                                 (158.38 x 158.49 um)
+core                                             25,065 um2, 158.328 x
+                                                 158.490 um on the site and
+                                                 row grids
+die, with a 1.08 um margin                       160.488 x 160.650 um
+                                                 (25,782 um2)
 ================================================ ==========================
 
 The four delta macros stand in two columns of two on the west and east sides,
 with their pin edges facing the datapath between them (the west column
 mirrored). A column with halos is 20.72 um wide and 92 um tall, which leaves
-about 115 um between the columns. The index macro lies between the columns at
+about 117 um between the columns. The index macro lies between the columns at
 the edge far from the spine, with its pin edge toward the port logic. The port
 logic and the fold sequencer lie along the spine-facing edge, and the expander
 and compactor between the delta columns, close to the macro pins.
 
 All 1,417 signal pins sit on the spine-facing edge, on M3 and M5. At every
 second track of each layer the edge holds about 24 pins per um, so the pins
-need about 58 um of the 158.4 um edge.
+need about 58 um of the 160.5 um edge.
 
 The slice routes on M1 to M6. The macros block M1 to M4 only, so M5 and M6
 pass over them. One third of the M6 tracks over the whole slice (about 825 of
@@ -787,26 +789,28 @@ whole slice, the index macro included.
 Top
 ---
 
-The slices stand in two rows of four. ``u_slice0`` to ``u_slice3`` form the
-south row and ``u_slice4`` to ``u_slice7`` the north row, west to east, and the
-north row is mirrored about the x axis so that the pin edges of all slices
+The slices stand in two rows of four. ``u_slice0``, ``u_slice1``,
+``u_slice4`` and ``u_slice5`` form the south row and ``u_slice2``,
+``u_slice3``, ``u_slice6`` and ``u_slice7`` the north row, west to east, and
+the north row is mirrored about the x axis so that the pin edges of all slices
 face the spine. A row holds four slices, two channels and the centre column,
-and the height holds two slices and the spine. The trial outline below, which
-the first placement used, replaces the planned 510 x 290 um.
+and the height holds two slices and the spine. The outline below is derived
+from the current slice and replaces the planned 510 x 290 um.
 
 ================================================ ==========================
 Top outline                                      Size
 ================================================ ==========================
-width (4 x 158.38 + 2 x 6 + 40, plus 2 um for    687.5 um
+width (4 x 160.488 + 2 x 6 + 60, plus 2 um for   715.99 um
 the track grids)
-height (2 x 158.49 + 70, plus one row)           387.5 um
-core area                                        0.266 mm2
-die, with a 1.08 um margin                       689.7 x 389.6 um
+height (2 x 160.65 + 70, plus one row)           391.77 um
+core area                                        0.281 mm2
+die, with a 1.08 um margin                       718.146 x 393.930 um
+                                                 (282,899 um2)
 channel between the slices of a pair             6 um (12 um at most)
 ================================================ ==========================
 
 The spine runs between the rows and holds the distributor, the bus stages and
-the multiplexer trees. The centre column, 40 um wide, joins the spine to the
+the multiplexer trees. The centre column, 60 um wide, joins the spine to the
 host pins on the north edge and to the page-cache pins on the south edge and
 splits each row into two pairs. It holds the host input stage, the response
 register and the page-cache port registers, and these are spread along its
@@ -823,21 +827,21 @@ a row of slices add about 825 tracks per slice.
 ====== ===== ================================================================
 Edge   Pins  Placement
 ====== ===== ================================================================
-north  846   host request and response, within 40 um of the centre column's
+north  846   host request and response, within 30 um of the centre column's
              middle
-south  562   page-cache port, within 40 um of the centre column's middle
+south  562   page-cache port, within 30 um of the centre column's middle
 west   128   clocks, resets, test, AXI4-Lite, beside the west end of the
              spine
 ====== ===== ================================================================
 
 The north and south pins use M5 and M7. At every second track an edge holds
 about 18 pins per um, so the host pins need about 46 um and the page-cache pins
-about 31 um of the 80 um region.
+about 31 um of the 60 um region.
 
 Top signals route on M1 to M7. M8 and M9 carry the power mesh, which reaches
 the slices' M6 straps and the spine's grid through M7. The slice's supply pins
 are its M6 straps, and the top's are its M9 straps. In the spine and the
-centre column each M7 strap pair (10.8 um pitch) drops onto every M1 and M2
+centre column each M7 strap pair (7.2 um pitch) drops onto every M1 and M2
 rail below it by a via stack two cuts wide, so that most M3 and M5 tracks
 under a strap stay free for the slices' edge pins. The core grid keeps 1.9 um
 from the slices, so that the rails of the spine's outer rows, 2.0 um from the
@@ -883,9 +887,8 @@ register-to-macro path. The macro's output slew grows with its load (up to
 227 ps at 0.5 pF), so the load on the index macro's outputs is kept small.
 
 Each top bus crosses at most about 200 um between registers in one period.
-With the trial outline the host input stage at the north end of the centre
-column is about 195 um from the spine centre, and a pair's channel is about
-180 um from the spine centre.
+With the current outline the host input stage at the north end of the centre
+column and a pair's channel are each about 195 um from the spine centre.
 
 Power and IR drop
 =================
