@@ -205,6 +205,7 @@ module spu_tb;
   int few_bytes;
   int wide_pct;
   int revert_pct;
+  int empty_pct;
   int pages [$];
   int hot_pages [$];
   int hot_pct;
@@ -241,6 +242,7 @@ module spu_tb;
   bit fold_was_taken;
   logic [270:0] fold_was_payload;
   longint fold_accept_edge [int];
+  line_t fold_value [int];
   int breq_ready_pct;
   bit breq_was_valid;
   bit breq_was_taken;
@@ -381,11 +383,32 @@ module spu_tb;
   endfunction
 
   // a store that always leaves a record, since it changes bytes against the base it carries
-  function automatic request_t changing_store(int addr, int count, longint at = -1);
+  function automatic request_t changing_store(int addr, int count, longint at = -1, int group = 0);
     bit [63:0] positions;
     line_t pattern;
     pattern = sparse_pattern(count, positions);
-    return store_request(addr, 1, pattern, positions, at);
+    return store_request(addr, 1, pattern, positions, at, group);
+  endfunction
+
+  // count enabled bytes from byte first on, wrapping at byte 63
+  function automatic bit [63:0] byte_run(int first, int count);
+    bit [63:0] run;
+    run = count >= 64 ? '1 : (64'd1 << count) - 64'd1;
+    return first == 0 ? run : (run << first) | (run >> (64 - first));
+  endfunction
+
+  function automatic request_t masked_store(int addr, bit [63:0] enable, longint at = -1, int group = 0);
+    line_t pattern;
+    pattern = '0;
+    for (int b = 0; b < 64; b++)
+      if (enable[b])
+        pattern[8*b +: 8] = 8'(pick(1, 255));
+    return store_request(addr, 1, pattern, enable, at, group);
+  endfunction
+
+  // a store with no enabled byte, whose data differs from the base in every byte
+  function automatic request_t empty_store(int addr, longint at = -1, int group = 0);
+    return store_request(addr, 1, random_line() | {64{8'h01}}, '0, at, group);
   endfunction
 
   function automatic request_t random_store(int addr);
@@ -393,6 +416,8 @@ module spu_tb;
     line_t pattern;
     int kind;
     kind = pick(0, 99);
+    if (kind >= 100 - empty_pct)
+      return empty_store(addr);
     if (kind < revert_pct)
       return store_request(addr, 1, '0, '1);
     if (kind < revert_pct + wide_pct) begin
@@ -656,6 +681,7 @@ module spu_tb;
         model.fold_write(int'(fold_first_addr), value, edge_count);
         tokens.push_back('{accepted: edge_count, addr: int'(fold_first_addr)});
         fold_accept_edge[int'(fold_first_addr)] = edge_count;
+        fold_value[int'(fold_first_addr)] = value;
         fold_beat = 1'b0;
       end
     end
@@ -1176,6 +1202,7 @@ module spu_tb;
     few_bytes = 4;
     wide_pct = 4;
     revert_pct = 3;
+    empty_pct = 0;
     pages.delete();
     hot_pages.delete();
     hot_pct = 0;
@@ -2476,6 +2503,126 @@ module spu_tb;
     end
   endtask
 
+  // stores with no enabled byte
+  // Such a store changes nothing, but on a line with a record it appends a record of the same difference,
+  // so a parked one needs the whole capacity of the old record as its length bound.
+
+  // lines y and x share an index word of page 4. The first fold takes y and leaves x's second three-word
+  // record, a three-word store to y then brings the page to six words used, and the empty store to y right
+  // behind it is parked with two free words. Cycles count from the release of rst_n as edge 10.
+  task automatic empty_store_page();
+    int x;
+    int y;
+    int group;
+    longint origin;
+    line_t x_base;
+    x = 14'h0137;
+    y = 14'h0136;
+    group = 1500;
+    origin = core_release_edge - 10;
+    set_traffic_defaults();
+    base_latency_min = 2;
+    base_latency_max = 2;
+    x_base = model.logical[x];
+    if (edge_count >= origin + 280)
+      error($sformatf("host port ready only %0d cycles after the release of rst_n, too late for the stores to page 4",
+                      edge_count - core_release_edge));
+    push(changing_store(y, 4, origin + 280, group));
+    push(changing_store(x, 61, origin + 342, group));
+    push(changing_store(x, 1, origin + 344, group));
+    push(changing_store(y, 58, origin + 491, group));
+    push(empty_store(y, origin + 493, group));
+    set_threshold(5);
+
+    while (edge_count < origin + 491)
+      @(tick);
+    if (!fold_accept_edge.exists(y) || fold_accept_edge[y] < origin + 344)
+      error("page 4 did not fold line 0136 before the three-word store to it, so the page is not filled as planned");
+    if (fold_accept_edge.exists(x) && fold_accept_edge[x] >= origin)
+      error("page 4 folded line 0137 before the three-word store to 0136, so its record is not left as planned");
+    wait_answers(group, 5, 400);
+    if (answers(group) < 5)
+      error($sformatf("%0d of the 5 stores to page 4 answered within 400 cycles", answers(group)));
+
+    wait_fold_accept(x, origin + 493);
+    if (fold_value[x] == x_base)
+      error("fold line 0137 after the store with no enabled byte to 0136 holds its base, so both stores to 0137 were lost");
+    else if (fold_value[x] != model.logical[x])
+      error($sformatf("fold line 0137 after the store with no enabled byte to 0136 is %h, expected %h", fold_value[x],
+                      model.logical[x]));
+    wait_quiet(30);
+    push(read_request(x));
+    push(read_request(y));
+    wait_quiet(30);
+  endtask
+
+  // ten stores to slice 5 at threshold 12, so that page cf is queued for a fold whenever it holds a record.
+  // The ninth, with no enabled byte, follows a three-word store to its line, so it is parked with a
+  // three-word old record.
+  task automatic empty_store_slice();
+    int lines [$];
+    int firsts [$];
+    int counts [$];
+    int gaps [$];
+    int group;
+    longint at;
+    group = 1600;
+    lines = '{14'h2e00, 14'h33c1, 14'h2e00, 14'h33c0, 14'h33c0, 14'h2e00, 14'h33c0, 14'h33c0};
+    firsts = '{42, 2, 57, 0, 12, 25, 38, 21};
+    counts = '{11, 7, 25, 30, 19, 61, 48, 59};
+    gaps = '{7, 7, 7, 5, 6, 4, 2, 3};
+    set_traffic_defaults();
+    base_latency_min = 2;
+    base_latency_max = 2;
+    set_threshold(12);
+    at = edge_count + 10;
+    foreach (lines[i]) begin
+      at += gaps[i];
+      push(masked_store(lines[i], byte_run(firsts[i], counts[i]), at, group));
+    end
+    push(empty_store(14'h33c0, at + 8, group));
+    push(masked_store(14'h33c1, byte_run(33, 50), at + 25, group));
+    wait_answers(group, 10, 400);
+    if (answers(group) < 10) begin
+      error($sformatf("%0d of the 10 stores to slice 5 answered 400 cycles after the store with no enabled byte to 33c0",
+                      answers(group)));
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+    wait_quiet(30);
+    push(read_request(14'h33c0));
+    push(read_request(14'h33c1));
+    push(read_request(14'h2e00));
+    wait_quiet(30);
+  endtask
+
+  // random traffic with back-pressure on three lines of each page at threshold 12, mostly wide stores and
+  // one store in twenty with no enabled byte
+  task automatic empty_store_traffic();
+    set_traffic_defaults();
+    choose_hot_pages(1);
+    hot_pct = 80;
+    line_choices = '{0, 1, 2};
+    read_pct = 30;
+    few_bytes = 6;
+    wide_pct = 60;
+    empty_pct = 5;
+    set_backpressure(30);
+    set_threshold(12);
+    random_lines = 800;
+    wait_quiet();
+  endtask
+
+  task automatic run_empty_store();
+    empty_store_page();
+    check_counters("stores with no enabled byte on page 4");
+    pulse_reset(1'b1, 1'b0, 8);
+    wait_core_ready();
+    empty_store_slice();
+    empty_store_traffic();
+    check_counters("stores with no enabled byte");
+  endtask
+
   // folds queued by one case may start long after its last fold line, so each case ends on a long quiet
   task automatic run_corners();
     set_traffic_defaults();
@@ -2500,6 +2647,12 @@ module spu_tb;
     corner_buffer_full();
     wait_quiet(150);
     check_counters("corners");
+
+    // the sequence on page 4 is timed from the release of rst_n
+    pulse_reset(1'b1, 1'b0, 8);
+    wait_core_ready();
+    step(4);
+    run_empty_store();
   endtask
 
   // random traffic with back-pressure on every port
@@ -2628,6 +2781,7 @@ module spu_tb;
       "registers": run_registers();
       "backpressure": run_backpressure();
       "corners": run_corners();
+      "empty_store": run_empty_store();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 

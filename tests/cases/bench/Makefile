@@ -29,10 +29,11 @@ entry_fields_open = slice_port corners
 present_left_bit = slice_port corners
 ctl_clk_forced_high = clock_reset reset_ctl
 unpark_without_beat = merge_stage latency
+park_bound_three_words = slice_port empty_store
 
 CASES ?= reset_window third_base_line latency_cycle park_no_store park_no_stale region_live_tail \
   space_bound_low map_bit_stuck covered_count_low copy_entry_length capture_always entry_fields_open \
-  present_left_bit ctl_clk_forced_high unpark_without_beat
+  present_left_bit ctl_clk_forced_high unpark_without_beat park_bound_three_words
 
 .PHONY: all $(CASES)
 all: $(CASES)
