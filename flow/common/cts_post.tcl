@@ -1,6 +1,7 @@
 # After the clock tree (POST_CTS_TCL), with SKIP_CTS_REPAIR_TIMING = 1:
-# 1. the memories' clock pins join the leaf net of the nearest register that
-#    shared their clock net before the tree (cts_pre.tcl);
+# 1. the memories' clock pins and the forwarded clocks' port buffers join the
+#    leaf net of the nearest register that shared their clock net before the
+#    tree (cts_pre.tcl);
 # 2. long clock nets are split (CLOCK_SPLIT_TCL) and the clock gates aligned;
 # 3. the slices' clock pins get feeds of their own (SLICE_CLOCK_TCL), timed
 #    against the registers' arrivals once these are settled;
@@ -10,7 +11,10 @@
 global memory_clock_pins
 set block [ord::get_db_block]
 foreach entry $memory_clock_pins {
-  lassign $entry name net_name registers
+  lassign $entry name net_name registers pin
+  if {$pin eq ""} {
+    set pin clk
+  }
   set inst [$block findInst $name]
   lassign [$inst getLocation] mx my
   set best ""
@@ -38,7 +42,7 @@ foreach entry $memory_clock_pins {
   if {$leaf eq "" || $leaf eq "NULL"} {
     error "memory clocks: register [$best getName] has no clock net"
   }
-  [$inst findITerm clk] connect $leaf
+  [$inst findITerm $pin] connect $leaf
   puts "memory clocks: $name on [$leaf getName] of [$best getName], [ord::dbu_to_microns $best_distance] um away"
 }
 

@@ -36,6 +36,45 @@ foreach inst [$block getInsts] {
 }
 puts "memory clocks: [llength $memory_clock_pins] memory clock pins held off the tree"
 
+# Forwarded clock ports before the clock tree
+# The tree builder balanced the buffer of ctl_clk_out like a deep sink, with
+# 39 delay buffers, so the port's clock reached it about 1 ns after the
+# control registers at SS. The port buffer's input is taken off its net like
+# a memory's clock pin and joined after the tree to the leaf net of the
+# nearest register on that net, so that the forwarded clock leaves with the
+# registers' arrival.
+if {[info exists ::env(FORWARDED_CLOCK_PORTS)]} {
+  foreach port $::env(FORWARDED_CLOCK_PORTS) {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "forwarded clocks: no net on port $port"
+    }
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "forwarded clocks: $port is not driven by a port buffer"
+    }
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set registers {}
+    foreach other [$net getITerms] {
+      if {[string match *DF* [[[$other getInst] getMaster] getName]]} {
+        lappend registers [[$other getInst] getName]
+      }
+    }
+    if {[llength $registers] == 0} {
+      error "forwarded clocks: the net [$net getName] of $port has no register"
+    }
+    lappend memory_clock_pins [list [$driver getName] [$net getName] $registers A]
+    $input disconnect
+    puts "forwarded clocks: [$driver getName] of $port held off the tree, beside [llength $registers] registers of [$net getName]"
+  }
+}
+
 # Slice clock pins before the clock tree
 # The tree builder gave the hardened slices a macro tree of their own, which
 # reached their pins 565 to 675 ps at SS, so the slices' registers were

@@ -130,6 +130,8 @@ export CLOCK_SPLIT_LEAF_SPAN_UM = 24
 # (about 360 ps at SS and 210 ps at FF with the routed slice's parasitics);
 # SLICE_CLOCK_INSERTION_SLOW_PS and SLICE_CLOCK_INSERTION_FAST_PS override it.
 export SLICE_CLOCK_TCL = flow/spu_top/slice_clocks.tcl
+# ctl_clk_out leaves with the control registers' clock (cts_pre.tcl)
+export FORWARDED_CLOCK_PORTS = ctl_clk_out
 export SLICE_CLOCK_PATTERN = u_slice*
 export SLICE_CLOCK_PIN = clk
 export SLICE_CLOCK_ROOT = clk
