@@ -45,6 +45,11 @@ foreach entry $memory_clock_pins {
   [$inst findITerm $pin] connect $leaf
   puts "memory clocks: $name on [$leaf getName] of [$best getName], [ord::dbu_to_microns $best_distance] um away"
 }
+# A port buffer joined to a leaf net left the estimator's state inconsistent
+# for the next timing query (EST-0104), so the nets are estimated again.
+if {[lsearch -index 3 $memory_clock_pins A] >= 0} {
+  estimate_parasitics -placement
+}
 
 if {[info exists ::env(CLOCK_SPLIT_TCL)]} {
   source $::env(CLOCK_SPLIT_TCL)
