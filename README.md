@@ -64,7 +64,10 @@ apart (commit 516a438), and `sync_reset` again for sign-off's failing
 for the setup misses of the top's sign-off
 (`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`), where the slices'
 late valid and ready signals reached the stages' wide selects and gate
-enables. The outlines
+enables. `slice_port` changed for the bench's failing `empty_store` run
+(commit b92bcfa): a parked store's length bound counted 56 bytes for an old
+record of three words, so a store with no enabled byte overran its page's
+record area. The outlines
 that the frozen RTL gives at the slice's 52% starting utilization, with the
 slice synthesized as in `runs/2026-12-26-slice-rebuild.rst`, are:
 
