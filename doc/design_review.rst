@@ -515,6 +515,27 @@ says.
      - top sign-off ``crossings``; ``make bench``, ``make unit``,
        ``make reset-x-rtl reset-x-rtl-apart``
      - fixed in the RTL; the top's sign-off on it not yet run
+   * - F12
+     - A parked store's length bound counted 56 bytes for an old record of
+       three words (and for a forwarded, stale or hazard store). A store
+       with no enabled byte then waited for two free words, appended three,
+       overwrote the oldest word of its page's ring (another line's map, whose
+       stores were lost) and wrapped the page's used count, so that no fold
+       was queued and the slice stopped.
+     - serious
+     - The bound counts the whole line for three words.
+     - ``+test=empty_store``, ``+test=corners``
+     - fixed in the RTL
+   * - F13
+     - The tree builder balanced the buffer of ``ctl_clk_out`` like a deep
+       sink, with 39 delay buffers, so the forwarded clock left about 1 ns
+       after the control registers at SS. Timed against that pin, the
+       AXI4-Lite inputs missed setup by 526 ps.
+     - serious
+     - The port buffer is held off the tree and joined after it to the leaf
+       net of the nearest control register.
+     - top ``slack``, AXI4-Lite ports
+     - fixed in the flow
 
 Changes against the architecture
 ================================
