@@ -4,8 +4,8 @@ Canopus-SPU integration notes
 
 ``spu_top`` is a hard block on ASAP7 with 40 ``fakeram_256x64`` macros inside
 eight placed instances of the hardened slice ``spu_slice``. Its die is
-718.146 x 393.930 um (a 715.99 x 391.77 um core) and holds slices of
-160.488 x 160.650 um. The outline follows the synthesized area, so it changes
+718.794 x 393.930 um (a 716.634 x 391.77 um core) and holds slices of
+160.650 x 160.650 um. The outline follows the synthesized area, so it changes
 when the cell count does. The block connects to the host side on its north
 edge, to the page-cache controller on its south edge, and to the AXI4-Lite
 control master, clocks, resets and scan on its west edge. The port list and

@@ -758,14 +758,14 @@ figures below are those of the current netlist and replace the planned
 ================================================ ==========================
 Slice outline                                    Size
 ================================================ ==========================
-standard cells with scan flops                   10,556 um2
-cell area at 52% (10,556 / 0.52)                 20,299 um2
+standard cells with scan flops                   10,578 um2
+cell area at 52% (10,578 / 0.52)                 20,342 um2
 macros with halos (5 x 20.72 x 46)               4,766 um2
-core                                             25,065 um2, 158.328 x
+core                                             25,119 um2, 158.490 x
                                                  158.490 um on the site and
                                                  row grids
-die, with a 1.08 um margin                       160.488 x 160.650 um
-                                                 (25,782 um2)
+die, with a 1.08 um margin                       160.650 x 160.650 um
+                                                 (25,809 um2)
 ================================================ ==========================
 
 The four delta macros stand in two columns of two on the west and east sides,
@@ -800,12 +800,12 @@ from the current slice and replaces the planned 510 x 290 um.
 ================================================ ==========================
 Top outline                                      Size
 ================================================ ==========================
-width (4 x 160.488 + 2 x 6 + 60, plus 2 um for   715.99 um
+width (4 x 160.65 + 2 x 6 + 60, plus 2 um for    716.634 um
 the track grids)
 height (2 x 160.65 + 70, plus one row)           391.77 um
 core area                                        0.281 mm2
-die, with a 1.08 um margin                       718.146 x 393.930 um
-                                                 (282,899 um2)
+die, with a 1.08 um margin                       718.794 x 393.930 um
+                                                 (283,155 um2)
 channel between the slices of a pair             6 um (12 um at most)
 ================================================ ==========================
 

@@ -73,14 +73,17 @@ slice synthesized as in `runs/2026-12-26-slice-rebuild.rst`, are:
 
 | Level | Core | Die | Die area |
 | --- | --- | --- | --- |
-| `spu_slice` | 158.328 x 158.490 um | 160.488 x 160.650 um | 25,782 um2 |
-| `spu_top` | 715.99 x 391.77 um | 718.146 x 393.930 um | 282,899 um2 |
+| `spu_slice` | 158.490 x 158.490 um | 160.650 x 160.650 um | 25,809 um2 |
+| `spu_top` | 716.634 x 391.77 um | 718.794 x 393.930 um | 283,155 um2 |
 
 The slice's outline comes from its synthesized cell area and its five
 macros with halos, the top's (`flow/spu_top/outline.tcl`) from four slices
 a row, two 6 um pair channels, the 60 um centre column and the 70 um spine,
-with 1.08 um margins. Before the slice's rebuild the outlines were
-161.68 x 161.73 um and 722.90 x 396.09 um.
+with 1.08 um margins. The `slice_port` change gave 10,578 um2 of cells
+against 10,556 um2, which widened the slice's core on the site grid from 158.328 um
+to 158.490 um; before it the dies were 160.488 x 160.650 um and
+718.146 x 393.930 um, and before the slice's rebuild 161.68 x 161.73 um and
+722.90 x 396.09 um.
 
 ## Test command
 
