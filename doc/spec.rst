@@ -688,7 +688,9 @@ A toggle register enables the gate ``u_ctl_gate`` in every other cycle, so
 ``clk`` high phase (a 25% duty cycle). The domains are synchronous, and all
 paths between them are timed with one ``clk`` period. ``ctl_clk`` is driven
 out on ``ctl_clk_out`` to clock the AXI4-Lite master, so the control port gets
-the clock it is timed against at the boundary.
+the clock it is timed against at the boundary. The port's buffer is fed from
+the leaf net of a control register, so the clock leaves with the registers'
+arrival.
 
 ====== =========== ============= ==============================================
 Mode   ``scan_en`` ``test_mode`` Clocks
