@@ -170,22 +170,19 @@ request on ``pc_breq``.
 Sign-off status
 ===============
 
-The slice passes sign-off (``runs/2026-12-26-slice-rebuild.rst``): setup
-+14.3 ps at SS, hold +3.1 ps at FF, a drop of 0.491%, 63,572 logic cells
-against the 66,000 allowed, and DRC and LVS clean. The top does not pass.
-The run table in ``runs/`` records what was run and what failed, and
-``signoff/pending`` lists every miss with its figures.
-
-* The top routed around the rebuilt slice
-  (``runs/2026-12-26-top-routed-on-rebuilt-slice.rst``, 718.146 x
-  393.930 um) misses setup by 72.8 ps at SS on the fold and return muxes'
-  input paths, and its port registers spread 57.1 ps against 47.2 ps.
-  Hold misses by 0.54 ps at FF in func mode and by 92.7 ps in shift mode.
-  Its drop is 1.28% on VDD and 1.49% on VSS.
-* Detailed routing left two shorts to VDD north of ``u_slice1``'s pins.
-* Flat timing with the slices reads -128.6 ps of setup at SS and -31.9 ps
-  of hold at SS in func mode.
-* The top is 37,387 cells after synthesis against 15,000 planned.
+Neither level is signed off. The slice on the current RTL
+(``runs/2026-12-27-empty-store-layout.rst``) passes 26 checks and misses hold
+by 0.99 ps at SS on one input path and port-register skew by 7.2 ps at SS,
+with its input hold counted from 25 ps after its mean clock arrival. Its drop
+is 0.413% on VDD and 0.405% on VSS, DRC and LVS are clean, and it has 63,590
+logic cells against the 66,000 allowed. The top on the current RTL has been
+taken to global routing only. The last top sign-off
+(``runs/2026-12-26-restructured-top-eco.rst``) was on the RTL before the
+current slice and read setup -96.1 ps at SS, hold -18.8 ps at FF, 50 pins
+over the slew limit and port-register skew of 79.4 ps against 47.2 ps, with a
+drop of 1.29% on VDD and 1.49% on VSS. The run table in ``runs/`` records
+what was run and what failed, and ``signoff/pending`` lists every miss with
+its figures.
 
 The rebuilt slice places each port buffer next to its pin, so an input
 presents about 1 fF (1.17 fF at ``req_be[0]`` in the routed slow view,

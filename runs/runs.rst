@@ -393,6 +393,29 @@ Runs
      - 0 in global routing
      - 0 routing violations; DRC and LVS pass on 576 of 2,880 windows
      - die 718.146 x 393.930 um
+   * - ``runs/2026-12-27-empty-store-layout.rst``
+     - ``spu_slice``
+     - ``slice_port`` length bound (b92bcfa)
+     - rebuilt from synthesis on a new machine, routed ECO, full reroute,
+       swap session, GDS, views, full sign-off (SIGNOFF FAIL: hold and
+       port-register skew, now listed as pending)
+     - +15.8 ps at SS
+     - 0 ns
+     - -0.99 ps at SS in func mode (1 endpoint), met elsewhere
+     - 0 (0 detailed-route violations after the reroute)
+     - 0 judged (26,784 stock markers)
+     - die 160.650 x 160.650 um, 12,543 um2 of cells
+   * - same
+     - ``spu_top``
+     - same, AXI4-Lite ports against ``ctl_clk_out``
+     - global route on the slice's clock-tree views, then restarted on its
+       final views (not finished in the session)
+     - -31.1 ps at SS (global route)
+     - -0.135 ns
+     - met at SS and FF (global route)
+     - 0
+     - not run
+     - die 718.794 x 393.930 um
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

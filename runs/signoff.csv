@@ -3,18 +3,18 @@ spu_slice,bench_host_lines_per_kcycle,500
 spu_slice,bench_read_latency_cycles,7
 spu_slice,bench_workload_window_end_ns,7816
 spu_slice,bench_workload_window_start_ns,3099
-spu_slice,cell_area_um2,12572.7
-spu_slice,core_area_um2,25093.4
-spu_slice,die_area_um2,25782.4
+spu_slice,cell_area_um2,12543.3
+spu_slice,core_area_um2,25119.1
+spu_slice,die_area_um2,25808.4
 spu_slice,excepted_endpoints,0
 spu_slice,exceptions,4
-spu_slice,hold_slack_ns,0.003123
+spu_slice,hold_slack_ns,-0.000988
 spu_slice,period_ns,0.9434
-spu_slice,power_mw,39.207
-spu_slice,setup_slack_ns,0.014309
-spu_slice,synth_cells,69060
+spu_slice,power_mw,39.1701
+spu_slice,setup_slack_ns,0.015767
+spu_slice,synth_cells,69108
 spu_slice,timed_endpoints,58208
-spu_slice,wire_length_um,562176
+spu_slice,wire_length_um,557372
 spu_top,bench_host_lines_per_kcycle,500
 spu_top,bench_read_latency_cycles,7
 spu_top,bench_workload_window_end_ns,7816

@@ -8,21 +8,26 @@ cache when its record area fills. The block is built on ASAP7 at 1.06 GHz
 (943.4 ps) as eight hardened slices (`spu_slice`, five `fakeram_256x64` macros
 each) and a top level (`spu_top`).
 
-![Routed spu_slice of the rebuild, signed off: pins on the north edge, delta macros in two columns, the index macro between them (runs/2026-12-26-slice-rebuild.rst)](runs/pictures/spu_slice_rebuild.png)
+![Routed spu_slice on the slice_port change: delta macros in two columns, the index macro between them (runs/2026-12-27-empty-store-layout.rst)](runs/pictures/spu_slice_empty_store.png)
 
-![Routed spu_top with the restructured merge stages, after its routed ECO: eight slices around the spine and the centre column (runs/2026-12-26-restructured-top-eco.rst)](runs/pictures/spu_top_restructured.png)
+![Routed spu_top with the restructured merge stages, after its routed ECO, on the RTL before the slice_port change: eight slices around the spine and the centre column (runs/2026-12-26-restructured-top-eco.rst)](runs/pictures/spu_top_restructured.png)
 
-The design is **not signed off**. The slice passes sign-off on its own
-(`SIGNOFF PASS spu_slice`, `runs/2026-12-26-slice-rebuild.rst`). The top,
-with the restructured merge stages of the return and fold multiplexers,
-routed around that slice and patched by a routed ECO
-(`runs/2026-12-26-restructured-top-eco.rst`), does not: setup misses by
-96.1 ps at SS at 20 endpoints, hold by 18.8 ps at FF, 50 pins break the
-slew limit at SS, port-register skew is 79.4 ps against 47.2 ps, and one
-clock pin's slew is 63.8 ps against 60 ps at TT (`SIGNOFF OPEN spu_top`,
-26 checks pass). Routing, DRC, LVS, the drop, power and the function checks
-pass. The open
-items are listed in `signoff/pending` and below.
+The design is **not signed off**. The slice was built again on the
+`slice_port` change (`runs/2026-12-27-empty-store-layout.rst`): its sign-off
+reads `SIGNOFF FAIL spu_slice` with 26 checks passed and two small misses,
+hold -0.99 ps at SS on one input path (`req_line[2]`) and port-register
+skew 54.4 ps against 47.2 ps at SS, both now in `signoff/pending`. Its hold
+also rests on an input hold budget of 25 ps after its mean clock arrival,
+which the top's flat timing does not yet meet (`slice_input_hold`). The top
+on this RTL, with the AXI4-Lite ports timed against `ctl_clk_out`, has been
+taken to global routing only; its detailed route, routed ECO, GDS and
+sign-off are not yet run. The last top sign-off
+(`runs/2026-12-26-restructured-top-eco.rst`, RTL before the `slice_port`
+change, AXI4-Lite ports against the control registers' mean) read setup
+-96.1 ps at SS at 20 endpoints, hold -18.8 ps at FF, 50 pins over the slew
+limit at SS, port-register skew 79.4 ps against 47.2 ps and one clock pin's
+slew 63.8 ps against 60 ps at TT (`SIGNOFF OPEN spu_top`, 26 checks pass).
+The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -31,22 +36,22 @@ items are listed in `signoff/pending` and below.
 | Read latency at the slice boundary | at most 9 cycles | 7 | bench `+test=latency`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Host throughput while slices fold | at least 500 lines per 1000 cycles | 500 (seeds 1 to 100 at 500) | bench `+test=workload`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Per-slice burst rate | one line every 2 cycles | 2.00 cycles per line, every slice | bench `+test=latency` |
-| Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); top on 0f36f66 99.83% of lines, 99.80% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, `runs/2026-12-25-top-rebuild.rst` |
-| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20 (again on the restructured merge stages), slice 28 of 30 and 19 of 20 | `signoff run --only mutants` on 9b527ac, aed1f4a and 0f36f66 (top); top sign-off of `runs/2026-12-26-restructured-top-eco.rst` |
+| Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); slice on the `slice_port` change 99.77% of lines, 99.74% of branches; top on 0f36f66 99.83% of lines, 99.80% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, `runs/2026-12-25-top-rebuild.rst`, `runs/2026-12-27-empty-store-layout.rst` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20 (on the restructured merge stages), slice 29 of 30 and 19 of 20 (on the `slice_port` change) | `signoff run --only mutants` on 9b527ac, aed1f4a and 0f36f66 (top); top sign-off of `runs/2026-12-26-restructured-top-eco.rst`; slice sign-off of `runs/2026-12-27-empty-store-layout.rst` |
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
-| Core clock, routed slice | met | rebuilt slice: setup +14.3 ps at SS, +125.1 ps at TT, +170.8 ps at FF; hold met at every corner in both modes (+3.1 ps at FF) | `runs/2026-12-26-slice-rebuild.rst` |
-| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,487 stock markers; LVS and routing clean) | `runs/2026-12-26-slice-rebuild.rst` |
-| Top layout | routed, GDS, sign-off | restructured top routed to GDS and run through sign-off: setup -96.1 ps at SS (20 endpoints, TNS -0.375 ns), hold -18.8 ps at FF, 50 pins over the slew limit at SS, port-register skew 79.4 ps against 47.2 ps, one clock pin at 63.8 ps against 60 ps at TT (misses, `SIGNOFF OPEN`); routing, DRC, LVS pass; 26 checks pass | `runs/2026-12-26-restructured-top-eco.rst` |
-| Flat timing, top with slices | met | func setup -95.2 ps at SS, hold -40.6 ps at SS and -34.4 ps at FF; port-register insertion 78.6 ps from the mean at SS and 49.5 ps at FF (misses) | `make flat-timing port-skew-slow port-skew-fast`, `runs/2026-12-26-restructured-top-eco.rst` |
-| Slice size | about 22,000 cells (66,000 allowed) | frozen RTL: 69,060 after synthesis, 63,572 without buffers and ties (within the allowance, a miss against the plan) | `runs/2026-12-26-slice-rebuild.rst` |
-| Top size | about 15,000 cells | 34,644 after synthesis with the restructured merge stages (miss) | `runs/2026-12-26-restructured-top-eco.rst` |
+| Core clock, routed slice | met | setup +15.8 ps at SS, +126.0 ps at TT, +173.9 ps at FF; hold -0.99 ps at SS in func mode on one input path (miss), +2.6 ps at FF, +3.6 ps at FF in shift mode | `runs/2026-12-27-empty-store-layout.rst` |
+| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,784 stock markers; LVS and routing clean) | `runs/2026-12-27-empty-store-layout.rst` |
+| Top layout | routed, GDS, sign-off | on this RTL: global route only (setup -31.1 ps at SS, no overflow); the restructured top before the `slice_port` change, routed to GDS and run through sign-off: setup -96.1 ps at SS (20 endpoints, TNS -0.375 ns), hold -18.8 ps at FF, 50 pins over the slew limit at SS, port-register skew 79.4 ps against 47.2 ps, one clock pin at 63.8 ps against 60 ps at TT (misses, `SIGNOFF OPEN`); routing, DRC, LVS pass; 26 checks pass | `runs/2026-12-26-restructured-top-eco.rst` |
+| Flat timing, top with slices | met | on the top before the `slice_port` change: func setup -95.2 ps at SS, hold -40.6 ps at SS and -34.4 ps at FF; port-register insertion 78.6 ps from the mean at SS and 49.5 ps at FF (misses) | `make flat-timing port-skew-slow port-skew-fast`, `runs/2026-12-26-restructured-top-eco.rst` |
+| Slice size | about 22,000 cells (66,000 allowed) | 69,108 after synthesis, 63,590 without buffers and ties (within the allowance, a miss against the plan) | `runs/2026-12-27-empty-store-layout.rst` |
+| Top size | about 15,000 cells | 34,652 after synthesis on this RTL, 34,644 before (miss) | `runs/2026-12-27-empty-store-layout.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
-| SLVT share | at most 28% of cells | 0% at both levels; the top's routed ECO reads SLVT timing, but its database holds no SLVT masters yet | `make slvt-share-slice` on the rebuilt slice, `make slvt-share-top`, `runs/2026-12-26-restructured-top-eco.rst` |
+| SLVT share | at most 28% of cells | 0% at both levels; the top's swap sessions now read the SLVT cell LEF, not yet run on this RTL | `make slvt-share-slice` on the slice of `runs/2026-12-27-empty-store-layout.rst`, `make slvt-share-top` on the top of `runs/2026-12-26-restructured-top-eco.rst` |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | rebuilt slice 0.491% on VDD and 0.487% on VSS; top 1.29% on VDD and 1.49% on VSS at its bump points; own spread check (`make ir-spread`) 0.911% and 1.064%, pass | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-restructured-top-eco.rst` |
-| Scan shift | every chain shifts | passes on the routed slice (4 chains) and the routed top (8 chains, 123,945 scan flops) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-26-restructured-top-eco.rst` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.413% on VDD and 0.405% on VSS; top 1.29% on VDD and 1.49% on VSS at its bump points, own spread check (`make ir-spread`) 0.911% and 1.064%, on the top before the `slice_port` change | `runs/2026-12-27-empty-store-layout.rst`, `runs/2026-12-26-restructured-top-eco.rst` |
+| Scan shift | every chain shifts | passes on the routed slice (4 chains, `runs/2026-12-27-empty-store-layout.rst`) and on the routed top before the `slice_port` change (8 chains, 123,945 scan flops) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-26-restructured-top-eco.rst` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
-| Power | none given | rebuilt slice 39.21 mW, top with its slices 355.06 mW, at TT on the workload | `runs/2026-12-26-slice-rebuild.rst`, `runs/2026-12-26-restructured-top-eco.rst` |
+| Power | none given | slice 39.17 mW, top with its slices 355.06 mW (before the `slice_port` change), at TT on the workload | `runs/2026-12-27-empty-store-layout.rst`, `runs/2026-12-26-restructured-top-eco.rst` |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
@@ -148,12 +153,24 @@ and KLayout.
 
 Each miss stands in `signoff/pending` with its figures.
 
-- The rebuilt slice (`runs/2026-12-26-slice-rebuild.rst`) passes sign-off:
-  synthesis with one round of ABC restructuring, port buffers next to
-  their pins, M5 strap pairs every 3.6 um, the routed ECO and a last
-  session of threshold-voltage swaps. It is 160.49 x 160.65 um, and the top
-  around it 718.146 x 393.930 um.
-- The top around it, with the restructured merge stages, routed with no
+- The slice on the `slice_port` change (`runs/2026-12-27-empty-store-layout.rst`)
+  misses hold by 0.99 ps at SS on `req_line[2]` into
+  `u_slice_port.buffer_line[2]`, an input path whose capture clock arrives
+  74.6 ps after the register that the input budget counts from, and
+  port-register skew by 7.2 ps at SS (`u_fold_sequencer.fold_data[70]`,
+  54 ps early). The ECO sessions, with three corners loaded, read both as
+  met. Its hold holds only if each input changes no earlier than 25 ps after
+  the slice's mean clock arrival, which the top must provide (specification,
+  Timing budgets).
+- The top on this RTL has not been routed. The AXI4-Lite ports are now
+  timed against `ctl_clk_out` at its pin, and the tree step feeds the
+  port's buffer from a control register's leaf net (the tree builder had
+  put it about 1 ns behind the control registers). The swap sessions read
+  the SLVT cell LEF, the patch drives the wire behind a moved output buffer
+  with a buffer of its size, and hold is mended to 25 ps; none of these has
+  run on a routed top yet.
+- The last routed top (before the `slice_port` change), with the
+  restructured merge stages, routed with no
   violation (1 h 34 min at 11 threads) and was patched by the routed ECO
   of `make top-eco` (`runs/2026-12-26-restructured-top-eco.rst`): a swap
   (-80.6 to -13.3 ps of setup at SS on its extracted wires), shift-mode
@@ -167,14 +184,10 @@ Each miss stands in `signoff/pending` with its figures.
   buffer, whose INVx1 driver now drives 130 um of wire), and
   port-register skew 79.4 ps against 47.2 ps. Shift-mode hold at the
   ports, routing, DRC and LVS now pass.
-- The previous top (`runs/2026-12-26-top-routed-on-rebuilt-slice.rst`,
-  merge stages before the restructuring) missed setup by 72.8 ps at SS at
-  602 endpoints (TNS -8.38 ns), hold in shift mode by 92.7 ps, port-register
-  skew by 9.9 ps, and kept two shorts from detailed routing; its patch
-  (`runs/2026-12-26-top-patch-eco.rst`) was not routed to the end.
-- Flat timing of the current top with its slices reads -95.2 ps of setup at
-  SS and -40.6 ps of hold at SS and -34.4 ps at FF in func mode; hold
-  inside the slices is not yet margined for it.
-- The slice is 69,060 cells after synthesis (63,572 without buffers and
-  ties) against 22,000 planned; the top, at 34,644 cells, is more than twice
+- Flat timing of the last routed top with its slices reads -95.2 ps of
+  setup at SS and -40.6 ps of hold at SS and -34.4 ps at FF in func mode,
+  into slice inputs; the slices' input hold budget of 25 ps is therefore not
+  yet met.
+- The slice is 69,108 cells after synthesis (63,590 without buffers and
+  ties) against 22,000 planned; the top, at 34,652 cells, is more than twice
   its plan. `DATAPATH_BYTES` is 32.
