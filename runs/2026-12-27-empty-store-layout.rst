@@ -153,7 +153,11 @@ and FF. Port registers at the tree step stood within -25.7 and +43.9 ps of
 the mean at SS (placement parasitics).
 
 That top was set aside once the slice's final views were written, and the
-top was started again from synthesis on them. Its detailed route, routed
+top was built again from synthesis on them (34,652 cells) through global
+routing and its hold sessions: no overflow; setup -52.1 ps at SS (TNS
+-0.361 ns), worst ``host_rsp_ready`` into ``u_return_mux.u_host.write_mask[0]``
+and then the same ``u_slice7/rsp_valid`` paths, met at FF; hold met at SS
+and FF (sessions a corner on ``5_1_grt.odb``). Its detailed route, routed
 ECO, GDS and sign-off were not run in this session, so there is no sign-off
 of the top on this RTL and these constraints. The last top sign-off
 (``runs/2026-12-26-restructured-top-eco.rst``) was on the RTL before the

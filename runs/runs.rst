@@ -408,10 +408,11 @@ Runs
    * - same
      - ``spu_top``
      - same, AXI4-Lite ports against ``ctl_clk_out``
-     - global route on the slice's clock-tree views, then restarted on its
-       final views (not finished in the session)
-     - -31.1 ps at SS (global route)
-     - -0.135 ns
+     - global route on the slice's clock-tree views, then again from
+       synthesis on its final views
+     - -52.1 ps at SS (global route, final views; -31.1 ps on the
+       clock-tree views)
+     - -0.361 ns
      - met at SS and FF (global route)
      - 0
      - not run

@@ -41,7 +41,7 @@ The open items are listed in `signoff/pending` and below.
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | setup +15.8 ps at SS, +126.0 ps at TT, +173.9 ps at FF; hold -0.99 ps at SS in func mode on one input path (miss), +2.6 ps at FF, +3.6 ps at FF in shift mode | `runs/2026-12-27-empty-store-layout.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,784 stock markers; LVS and routing clean) | `runs/2026-12-27-empty-store-layout.rst` |
-| Top layout | routed, GDS, sign-off | on this RTL: global route only (setup -31.1 ps at SS, no overflow); the restructured top before the `slice_port` change, routed to GDS and run through sign-off: setup -96.1 ps at SS (20 endpoints, TNS -0.375 ns), hold -18.8 ps at FF, 50 pins over the slew limit at SS, port-register skew 79.4 ps against 47.2 ps, one clock pin at 63.8 ps against 60 ps at TT (misses, `SIGNOFF OPEN`); routing, DRC, LVS pass; 26 checks pass | `runs/2026-12-26-restructured-top-eco.rst` |
+| Top layout | routed, GDS, sign-off | on this RTL: global route only, on the slice's final views (setup -52.1 ps at SS, hold met, no overflow); the restructured top before the `slice_port` change, routed to GDS and run through sign-off: setup -96.1 ps at SS (20 endpoints, TNS -0.375 ns), hold -18.8 ps at FF, 50 pins over the slew limit at SS, port-register skew 79.4 ps against 47.2 ps, one clock pin at 63.8 ps against 60 ps at TT (misses, `SIGNOFF OPEN`); routing, DRC, LVS pass; 26 checks pass | `runs/2026-12-26-restructured-top-eco.rst` |
 | Flat timing, top with slices | met | on the top before the `slice_port` change: func setup -95.2 ps at SS, hold -40.6 ps at SS and -34.4 ps at FF; port-register insertion 78.6 ps from the mean at SS and 49.5 ps at FF (misses) | `make flat-timing port-skew-slow port-skew-fast`, `runs/2026-12-26-restructured-top-eco.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | 69,108 after synthesis, 63,590 without buffers and ties (within the allowance, a miss against the plan) | `runs/2026-12-27-empty-store-layout.rst` |
 | Top size | about 15,000 cells | 34,652 after synthesis on this RTL, 34,644 before (miss) | `runs/2026-12-27-empty-store-layout.rst` |
