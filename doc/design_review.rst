@@ -536,6 +536,20 @@ says.
        net of the nearest control register.
      - top ``slack``, AXI4-Lite ports
      - fixed in the flow
+   * - F14
+     - The slice's timing models counted the BUFx2 that its constraints put
+       on every input into every arc, the clock pin's too: the clock tree
+       paths were 61 ps longer at SS and 21 ps at FF than with the pin
+       driven by the top's net. The top balanced its slice clock feeds and
+       read its hold into and out of the slices on those arcs. The line
+       ``set_drive 0`` that was meant to remove the cell does not remove a
+       driving cell in OpenSTA.
+     - serious
+     - The models are written from a copy of the slice's constraints whose
+       driving cell leaves out the clock port; the top is built again from
+       synthesis on them.
+     - top ``slack`` and ``clocks``
+     - fixed in the flow
 
 Changes against the architecture
 ================================

@@ -44,7 +44,9 @@ The slice's Liberty models are written from its routed database with its
 own SPEF, one session a corner, so that each keeps its corner's
 clock-to-output and the wires inside the slice. Models written after
 extraction alone had no wire delay, since extraction annotates no net for
-the timer. The slice expects its inputs to change no earlier than 25 ps
+the timer. The models count from the slice's clock pin with no cell driving
+it: their clock tree paths and every arc begin at the pin, and the level
+above adds its own clock net and driver. The slice expects its inputs to change no earlier than 25 ps
 after its registers' mean clock arrival, in both modes.
 
 Clocks and resets

@@ -13,7 +13,23 @@ read_db $::env(RESULTS_DIR)/$source
 if {$routed} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC_FILE)
+# The clock port gets no driving cell: write_timing_model counts a driving
+# cell into every arc of the model, and set_drive does not remove it (the
+# fast view's clock port kept 29.7 ps of BUFx2 delay). The slice's constraints
+# are read from a copy whose set_driving_cell leaves out the clock port.
+set sdc_channel [open $::env(SDC_FILE) r]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+set drives [regsub -all {(set_driving_cell [^\n]*)\[all_inputs\]} $sdc_text {\1[all_inputs -no_clocks]} sdc_text]
+if {$drives != 1} {
+  error "slice views: found $drives set_driving_cell lines on all_inputs in $::env(SDC_FILE), expected 1"
+}
+set view_sdc $::env(RESULTS_DIR)/views_[pid].sdc
+set sdc_channel [open $view_sdc w]
+puts -nonewline $sdc_channel $sdc_text
+close $sdc_channel
+read_sdc $view_sdc
+file delete $view_sdc
 source $::env(LAYER_PARASITICS_FILE)
 if {$stage >= 6} {
   # extract_parasitics fills the database but annotates no net for the
@@ -27,8 +43,6 @@ if {$stage >= 6} {
 set corner $::env(CORNERS)
 file mkdir $::env(VIEW_DIR)
 
-# The clock port's driving cell would count into every arc of the model.
-set_drive 0 [get_ports clk]
 # write_timing_model adds a clock's source latency to the model
 set_clock_latency -source 0 [all_clocks]
 

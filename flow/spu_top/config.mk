@@ -127,7 +127,8 @@ export CLOCK_SPLIT_LEAF_SPAN_UM = 24
 # registers alone, and each pin is fed after the gate hooks by a chain of
 # its own from the ungated tree (slice_clocks.tcl). The insertion behind the
 # pin is read from the slice's views, the midpoint of their clock tree paths
-# (about 360 ps at SS and 210 ps at FF with the routed slice's parasitics);
+# (about 300 ps at SS and 190 ps at FF with the routed slice's parasitics
+# and no cell driving the slice's clock pin);
 # SLICE_CLOCK_INSERTION_SLOW_PS and SLICE_CLOCK_INSERTION_FAST_PS override it.
 export SLICE_CLOCK_TCL = flow/spu_top/slice_clocks.tcl
 # ctl_clk_out leaves with the control registers' clock (cts_pre.tcl)
