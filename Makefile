@@ -143,7 +143,7 @@ SLICE_SWAP_SETUP_MARGIN = 15
 
 .PHONY: slice-eco
 slice-eco: slice-route
-	$(MAKE) $(SLICE_RESULTS)/5_5_swap.odb
+	$(MAKE) $(SLICE_RESULTS)/5_6_vt_swap.odb
 
 $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb
 	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="slow typical fast" \
@@ -157,6 +157,38 @@ $(SLICE_RESULTS)/5_5_swap.odb: $(SLICE_RESULTS)/5_4_eco.odb
 	  ECO_ROUTE_MODE=swap
 	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
 	  ECO_SOURCE=5_4_eco.odb ECO_STEM=5_5_swap
+
+# Threshold-voltage swaps in a session of the slow corner alone, in
+# functional mode, as sign-off times it (flow/common/vt_swap.tcl): the
+# buffers that clock port registers further than VT_SWAP_SKEW_PS from the
+# mean arrival (the limit is 47.2 ps, 5% of the period), then the data cells
+# nearest hold endpoints under VT_SWAP_HOLD_PS. The session lists the swaps,
+# and eco_swap.tcl applies them to the routed database. With both corners
+# loaded, the port budgets count from another register than sign-off's, and
+# the session read hold on input paths up to 16 ps better. Sessions at the
+# other corners, and at each corner with the scan controls free, then report
+# the result without changing it. Hold does not depend on the period, so the
+# scan paths there stand for shift mode: a session with the shift SDC gives
+# its gate clocks no latency ahead of the gates (their test enable is held
+# at 1, and OpenSTA passes no edge through such a gate), and read -290 ps on
+# scan inputs that sign-off passes.
+# Its result takes the place of 5_route.odb.
+SLICE_VT_SWAP = VT_SWAP_SKEW_PS=42 VT_SWAP_HOLD_PS=5 VT_SWAP_SETUP_PS=20 VT_SWAP_ROUNDS=3
+$(SLICE_RESULTS)/5_6_vt_swap.odb: $(SLICE_RESULTS)/5_5_swap.odb
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap CORNERS=slow \
+	  SCAN_CONTROLS_FREE=0 VT_SWAP_SOURCE=5_5_swap.odb VT_SWAP_STEM=5_6_vt_swap $(SLICE_VT_SWAP)
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap_apply \
+	  ECO_SOURCE=5_5_swap.odb ECO_STEM=5_6_vt_swap
+	for corner in typical fast; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap_func_$$corner \
+	    CORNERS=$$corner SCAN_CONTROLS_FREE=0 VT_SWAP_SOURCE=5_6_vt_swap.odb VT_SWAP_STEM= \
+	    $(SLICE_VT_SWAP) VT_SWAP_ROUNDS=0 || exit 1; \
+	done
+	for corner in slow typical fast; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap_scan_$$corner \
+	    CORNERS=$$corner SCAN_CONTROLS_FREE=1 VT_SWAP_SOURCE=5_6_vt_swap.odb VT_SWAP_STEM= \
+	    $(SLICE_VT_SWAP) VT_SWAP_ROUNDS=0 || exit 1; \
+	done
 	cp $@ $(SLICE_RESULTS)/5_route.odb
 
 slice-final: slice-eco
@@ -273,8 +305,12 @@ top-regrid-trial:
 # (5_3_fillcell.odb) for the remaining setup misses, which keep every wire
 # (flow/common/eco.tcl with ECO_ROUTE_MODE=swap, then eco_swap.tcl). The
 # control clocks' hold paths are left out of the session, whose three corners
-# mix their latency. The patch below follows, and its result takes the place
-# of 5_route.odb.
+# mix their latency. Swaps in sessions of one corner follow (vt_swap.tcl, as
+# on the slice): at SS the clock buffers of port registers far from the mean
+# arrival and the data cells nearest hold endpoints under 5 ps, at FF the
+# same hold swaps, where the fast corner's setup slack stands in for the slow
+# one's with a margin of TOP_VT_SWAP_FAST_SETUP_PS. The result takes the
+# place of 5_route.odb.
 TOP_SWAP_SETUP_MARGIN = 10
 
 # From the routed top on, the sessions load SLVT timing too (at most 28% of
@@ -291,9 +327,31 @@ TOP_ECO_FLOW = $(TOP_FLOW) ASAP7_USE_VT="$(TOP_ECO_VT)" FILL_CELLS="$(TOP_ECO_FI
 TOP_SWAP_SETTINGS = ECO_EXTRA_LEFS=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   ECO_SWAP_FALLBACK="SL L" ECO_TNS_END_PERCENT=100
 
-.PHONY: top-eco top-eco-full
+.PHONY: top-eco top-eco-patch top-eco-full
 top-eco: top-route
-	$(MAKE) $(TOP_RESULTS)/5_5_swap.odb
+	$(MAKE) $(TOP_RESULTS)/5_6_vt_swap.odb
+	cp $(TOP_RESULTS)/5_6_vt_swap.odb $(TOP_RESULTS)/5_route.odb
+
+TOP_VT_SWAP = VT_SWAP_SKEW_PS=42 VT_SWAP_HOLD_PS=5 VT_SWAP_ROUNDS=3
+TOP_VT_SWAP_FAST_SETUP_PS = 250
+$(TOP_RESULTS)/5_6_vt_swap.odb: $(TOP_RESULTS)/5_5_swap.odb
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_slow CORNERS=slow \
+	  SCAN_CONTROLS_FREE=0 VT_SWAP_SOURCE=5_5_swap.odb VT_SWAP_STEM=5_6_vt_slow $(TOP_VT_SWAP) \
+	  VT_SWAP_SETUP_PS=20
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_slow_apply \
+	  ECO_SOURCE=5_5_swap.odb ECO_STEM=5_6_vt_slow
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_fast CORNERS=fast \
+	  SCAN_CONTROLS_FREE=0 VT_SWAP_SOURCE=5_6_vt_slow.odb VT_SWAP_STEM=5_6_vt_swap $(TOP_VT_SWAP) \
+	  VT_SWAP_SKEW_PS=1000 VT_SWAP_SETUP_PS=$(TOP_VT_SWAP_FAST_SETUP_PS)
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_fast_apply \
+	  ECO_SOURCE=5_6_vt_slow.odb ECO_STEM=5_6_vt_swap
+
+# The patch of the swapped top and a second swap (below), which the layout
+# of runs/2026-12-26-restructured-top-eco.rst ran; the current build does
+# not run them: 'make top-eco-patch' takes their result as 5_route.odb.
+top-eco-patch: top-route
+	$(MAKE) $(TOP_RESULTS)/5_7_swap.odb
+	cp $(TOP_RESULTS)/5_7_swap.odb $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_swap CORNERS="slow typical fast" \
@@ -302,8 +360,6 @@ $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	  $(TOP_SWAP_SETTINGS)
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap_apply \
 	  ECO_SOURCE=5_3_fillcell.odb ECO_STEM=5_5_swap $(TOP_SWAP_SETTINGS)
-	$(MAKE) $(TOP_RESULTS)/5_7_swap.odb
-	cp $(TOP_RESULTS)/5_7_swap.odb $(TOP_RESULTS)/5_route.odb
 
 # The patch routes every signal net again, which moves setup by tens of ps
 # (the first route of this top: -3.1 ps at SS after global routing, -80.6 ps

@@ -1,0 +1,231 @@
+# Threshold-voltage swaps on a routed database in a session of one corner
+# (CORNERS), as sign-off times a corner: the register that the port budgets
+# count from (at_mean_arrival) is then the one that sign-off takes. A swap
+# keeps the cell's footprint and pins, so every wire stays.
+#   VT_SWAP_SOURCE  routed database under RESULTS_DIR
+#   VT_SWAP_STEM    the swaps are listed in RESULTS_DIR/STEM_swaps.txt, which
+#                   eco_swap.tcl applies to the routed database in a session
+#                   of its own: extraction rewrites the wires of this session's
+#                   database without the router's patches, so it is not
+#                   written. With VT_SWAP_STEM empty the session only reports.
+#   VT_SWAP_SKEW_PS port registers whose clock arrives further than this from
+#                   the mean arrival of all registers (ps) have the buffer
+#                   that drives their clock pin swapped one flavour slower
+#                   (early) or faster (late)
+#   VT_SWAP_HOLD_PS hold endpoints with less slack than this (ps) have the
+#                   data cell nearest them with VT_SWAP_SETUP_PS of setup
+#                   slack swapped one flavour slower
+#   VT_SWAP_SETUP_PS setup slack that a swapped data cell must keep (ps)
+#   VT_SWAP_ROUNDS  rounds of each kind at most
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(VT_SWAP_SOURCE) 5_route.sdc
+if {[llength $::env(CORNERS)] != 1} {
+  error "vt swap: CORNERS is '$::env(CORNERS)', one corner expected"
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+# as sign-off times them; the shift mode's gate clocks are created on pins
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set stem $::env(VT_SWAP_STEM)
+set skew_limit [expr {$::env(VT_SWAP_SKEW_PS) * 1e-12}]
+set hold_limit $::env(VT_SWAP_HOLD_PS)
+set setup_limit $::env(VT_SWAP_SETUP_PS)
+set rounds $::env(VT_SWAP_ROUNDS)
+
+# parasitics of the routed wires; extract_parasitics annotates no net for
+# the timer, so its SPEF is written and read
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/vt_swap_[pid].spef
+write_spef $spef
+read_spef $spef
+file delete $spef
+
+# one flavour slower (R after L after SL) or faster, of the same width
+proc vt_swap_twin {master slower} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavour]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [lsearch $order $flavour]
+  set index [expr {$slower ? $index + 1 : $index - 1}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_[lindex $order $index]
+  set old [[ord::get_db] findMaster $master]
+  set new [[ord::get_db] findMaster $twin]
+  if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+    return ""
+  }
+  return $twin
+}
+
+set swaps {}
+proc vt_swap_apply {inst twin} {
+  set wires {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend wires [list $net [[$net getWire] count]]
+    }
+  }
+  set old [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+  foreach pair $wires {
+    lassign $pair net count
+    if {[$net getWire] eq "NULL" || [[$net getWire] count] != $count} {
+      error "vt swap: the swap of [$inst getName] changed the wire of [$net getName]"
+    }
+  }
+  lappend ::swaps [list [$inst getName] $old $twin]
+  puts "vt swap: [$inst getName] $old to $twin"
+}
+
+# registers on port paths: those that an input reaches or that reach an
+# output, as sign-off's port-register skew counts them
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set port_registers [dict create]
+# Inputs: the endpoints of the timed paths from them, so that ports that case
+# analysis holds (scan enable) reach no register. Outputs: the registers that
+# start their fan-in.
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+  set inst [[$path_end path] pin]
+  set inst [$inst instance]
+  if {$inst ne "NULL" && [dict exists $registers [get_full_name $inst]]} {
+    dict set port_registers [get_full_name $inst] 1
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && [dict exists $registers [get_full_name $inst]]} {
+      dict set port_registers [get_full_name $inst] 1
+    }
+  }
+}
+puts "vt swap: [dict size $port_registers] port registers"
+
+proc vt_swap_skew_report {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [lindex [dict values $means] 0]
+  set early {}
+  set late {}
+  set worst 0
+  dict for {pin corners} $pins {
+    set inst [get_full_name [$pin instance]]
+    if {![dict exists $::port_registers $inst]} {
+      continue
+    }
+    set off [expr {[lindex [dict values $corners] 0] - $mean}]
+    set worst [expr {max($worst, abs($off))}]
+    if {$off < -$::skew_limit} {
+      lappend early $pin
+    } elseif {$off > $::skew_limit} {
+      lappend late $pin
+    }
+  }
+  puts [format "vt swap: mean arrival %.4f ns, worst port register %.4f ns off, %d early and %d late past %.4f ns" \
+    [expr {$mean * 1e9}] [expr {$worst * 1e9}] [llength $early] [llength $late] [expr {$::skew_limit * 1e9}]]
+  return [list $early $late]
+}
+
+# port-register skew: the buffer that drives the clock pin
+for {set round 1} {$round <= $rounds} {incr round} {
+  lassign [vt_swap_skew_report] early late
+  set drivers [dict create]
+  foreach {pins slower} [list $early 1 $late 0] {
+    foreach pin $pins {
+      set net [$pin net]
+      set driver ""
+      foreach driver_pin [get_pins -of_objects $net -filter "direction==output"] {
+        set driver [$driver_pin instance]
+      }
+      if {$driver eq ""} {
+        puts "vt swap: no driver on the clock pin of [get_full_name $pin]"
+        continue
+      }
+      dict set drivers [get_full_name $driver] [list [sta::sta_to_db_inst $driver] $slower]
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  set changed 0
+  dict for {name entry} $drivers {
+    lassign $entry inst slower
+    set twin [vt_swap_twin [[$inst getMaster] getName] $slower]
+    if {$twin eq ""} {
+      puts "vt swap: $name ([[$inst getMaster] getName]) has no [expr {$slower ? "slower" : "faster"}] twin"
+      continue
+    }
+    vt_swap_apply $inst $twin
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+vt_swap_skew_report
+
+# hold: the data cell nearest the endpoint that keeps setup
+for {set round 1} {$round <= $rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_limit \
+              -group_path_count 100000 -endpoint_path_count 1]
+  puts "vt swap: hold round $round, [llength $ends] endpoints under $hold_limit ps"
+  # the path ends are read out before any slack query, which would free them
+  set paths {}
+  foreach path_end $ends {
+    lappend paths [lreverse [[$path_end path] pins]]
+  }
+  set ends {}
+  set chosen [dict create]
+  foreach pins $paths {
+    foreach pin [lrange $pins 1 end] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $inst]
+      set odb_inst [sta::sta_to_db_inst $inst]
+      if {[dict exists $registers $name] || [dict exists $chosen $name]} {
+        break
+      }
+      set twin [vt_swap_twin [[$odb_inst getMaster] getName] 1]
+      if {$twin ne "" && [get_property $pin slack_max] > $setup_limit} {
+        dict set chosen $name [list $odb_inst $twin]
+        break
+      }
+    }
+  }
+  if {[dict size $chosen] == 0} {
+    break
+  }
+  dict for {name entry} $chosen {
+    puts "vt swap: hold swap of $name"
+    vt_swap_apply {*}$entry
+  }
+}
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -violators
+vt_swap_skew_report
+puts "vt swap: [llength $swaps] cells swapped in place, wires kept"
+if {$stem ne ""} {
+  set stream [open $::env(RESULTS_DIR)/${stem}_swaps.txt w]
+  foreach swap $swaps {
+    lassign $swap name old new
+    puts $stream [list $name $new]
+  }
+  close $stream
+}
