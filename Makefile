@@ -85,6 +85,9 @@ slice-check-flow-cases: slice-global-place
 	  CHECK_SOURCE=3_3_place_gp.odb CHECK_DATABASE=case_broken_macro_supply.odb
 	! $(SLICE_FLOW) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_case_broken \
 	  CHECK_DATABASE=case_broken_macro_supply.odb CHECK_SDC=constraints/spu_slice_func.sdc SCAN_CONTROLS_FREE=0
+	! $(SLICE_FLOW) run RUN_SCRIPT=scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_case_no_drive CORNERS=fast \
+	  SDC_FILE=tests/cases/flow/clock_only.sdc VIEW_DIR=$(SLICE_WORK)/views_case VIEW_SOURCE=3_3_place_gp.odb
+	grep "slice views: found 0 set_driving_cell lines" $(SLICE_WORK)/logs/asap7/spu_slice/base/views_case_no_drive.log
 
 slice-place: slice-global-place
 	$(SLICE_FLOW) place
