@@ -188,13 +188,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set chosen [dict create]
   foreach pins $paths {
     foreach pin [lrange $pins 1 end] {
+      # The data path ends at its input port or launch register; beyond
+      # them the path holds the clock network of the launch or of the
+      # register that an input delay counts from.
+      if {[$pin is_top_level_port]} {
+        break
+      }
       set inst [$pin instance]
-      if {$inst eq "NULL" || [$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      if {$inst eq "NULL" || [get_property $pin direction] ne "output"} {
         continue
       }
       set name [get_full_name $inst]
       set odb_inst [sta::sta_to_db_inst $inst]
-      if {[dict exists $registers $name] || [dict exists $chosen $name]} {
+      set odb_net [[sta::sta_to_db_pin $pin] getNet]
+      if {[dict exists $registers $name] || [dict exists $chosen $name] ||
+          ($odb_net ne "NULL" && [$odb_net getSigType] eq "CLOCK")} {
         break
       }
       set twin [vt_swap_twin [[$odb_inst getMaster] getName] 1]
