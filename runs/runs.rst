@@ -417,6 +417,29 @@ Runs
      - 0
      - not run
      - die 718.794 x 393.930 um
+   * - ``runs/2026-12-27-clock-pin-views.rst``
+     - ``spu_slice``
+     - same
+     - views without a clock driver; swaps in a session of SS alone
+       (2 clock leaves, 2 input buffers to RVT), GDS, views, full sign-off
+       (SIGNOFF PASS)
+     - +15.8 ps at SS
+     - 0 ns
+     - +2.5 ps at SS, +3.6 ps at FF in func mode
+     - 0
+     - 0 judged (26,784 stock markers)
+     - die 160.650 x 160.650 um, 12,543 um2 of cells
+   * - same
+     - ``spu_top``
+     - same
+     - rebuilt from synthesis on those views, routed (no violation), swap
+       ECO, swaps of one corner, GDS, sign-off (misses listed as pending)
+     - -65.3 ps at SS (51 endpoints)
+     - -0.387 ns
+     - -8.2 ps at FF (57 endpoints), -32.1 ps at SS in shift mode
+     - 0 (0 detailed-route violations)
+     - 0 judged (613,787 stock markers)
+     - die 718.794 x 393.930 um
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

@@ -8,26 +8,23 @@ cache when its record area fills. The block is built on ASAP7 at 1.06 GHz
 (943.4 ps) as eight hardened slices (`spu_slice`, five `fakeram_256x64` macros
 each) and a top level (`spu_top`).
 
-![Routed spu_slice on the slice_port change: delta macros in two columns, the index macro between them (runs/2026-12-27-empty-store-layout.rst)](runs/pictures/spu_slice_empty_store.png)
+![Routed spu_slice on the slice_port change: delta macros in two columns, the index macro between them (runs/2026-12-27-empty-store-layout.rst; the swaps of runs/2026-12-27-clock-pin-views.rst change no cell's place)](runs/pictures/spu_slice_empty_store.png)
 
-![Routed spu_top with the restructured merge stages, after its routed ECO, on the RTL before the slice_port change: eight slices around the spine and the centre column (runs/2026-12-26-restructured-top-eco.rst)](runs/pictures/spu_top_restructured.png)
+![Routed spu_top on this RTL, on the slice views without a clock driver, after its swap ECO: eight slices around the spine and the centre column (runs/2026-12-27-clock-pin-views.rst)](runs/pictures/spu_top_clock_pin_views.png)
 
-The design is **not signed off**. The slice was built again on the
-`slice_port` change (`runs/2026-12-27-empty-store-layout.rst`): its sign-off
-reads `SIGNOFF FAIL spu_slice` with 26 checks passed and two small misses,
-hold -0.99 ps at SS on one input path (`req_line[2]`) and port-register
-skew 54.4 ps against 47.2 ps at SS, both now in `signoff/pending`. Its hold
-also rests on an input hold budget of 25 ps after its mean clock arrival,
-which the top's flat timing does not yet meet (`slice_input_hold`). The top
-on this RTL, with the AXI4-Lite ports timed against `ctl_clk_out`, has been
-taken to global routing only; its detailed route, routed ECO, GDS and
-sign-off are not yet run. The last top sign-off
-(`runs/2026-12-26-restructured-top-eco.rst`, RTL before the `slice_port`
-change, AXI4-Lite ports against the control registers' mean) read setup
--96.1 ps at SS at 20 endpoints, hold -18.8 ps at FF, 50 pins over the slew
-limit at SS, port-register skew 79.4 ps against 47.2 ps and one clock pin's
-slew 63.8 ps against 60 ps at TT (`SIGNOFF OPEN spu_top`, 26 checks pass).
-The open items are listed in `signoff/pending` and below.
+The design is **not signed off**. Both levels were built on this RTL
+(`runs/2026-12-27-clock-pin-views.rst`). The slice's sign-off reads
+`SIGNOFF PASS spu_slice` (28 checks pass); its hold rests on an input hold
+budget of 25 ps after its mean clock arrival, which the top's flat timing
+does not yet meet (`slice_input_hold` in `signoff/pending`), so the slice is
+not presented as signed off. The top, built again from synthesis on the
+slice's timing views written without a clock driver (design review F14),
+was routed with no violation and given a swap ECO; its sign-off misses setup
+by 65.3 ps at SS (`u_slice7/rsp_valid` into a clock-gate enable of the
+return mux), hold by 8.2 ps at FF on scan hops and by 32.1 ps at SS in shift
+mode on AXI4-Lite inputs, slew at SS on 20 pins, and port-register skew at
+SS (51.2 ps against 47.2 ps); routing, DRC, LVS, IR drop and the function
+checks pass. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -36,20 +33,20 @@ The open items are listed in `signoff/pending` and below.
 | Read latency at the slice boundary | at most 9 cycles | 7 | bench `+test=latency`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Host throughput while slices fold | at least 500 lines per 1000 cycles | 500 (seeds 1 to 100 at 500) | bench `+test=workload`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Per-slice burst rate | one line every 2 cycles | 2.00 cycles per line, every slice | bench `+test=latency` |
-| Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); slice on the `slice_port` change 99.77% of lines, 99.74% of branches; top on 0f36f66 99.83% of lines, 99.80% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, `runs/2026-12-25-top-rebuild.rst`, `runs/2026-12-27-empty-store-layout.rst` |
-| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20 (on the restructured merge stages), slice 29 of 30 and 19 of 20 (on the `slice_port` change) | `signoff run --only mutants` on 9b527ac, aed1f4a and 0f36f66 (top); top sign-off of `runs/2026-12-26-restructured-top-eco.rst`; slice sign-off of `runs/2026-12-27-empty-store-layout.rst` |
+| Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); slice 99.77% of lines, 99.74% of branches; top 99.83% of lines, 99.81% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, sign-offs of `runs/2026-12-27-clock-pin-views.rst` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20, slice 29 of 30 and 19 of 20 | sign-offs of `runs/2026-12-27-clock-pin-views.rst` |
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
-| Core clock, routed slice | met | setup +15.8 ps at SS, +126.0 ps at TT, +173.9 ps at FF; hold -0.99 ps at SS in func mode on one input path (miss), +2.6 ps at FF, +3.6 ps at FF in shift mode | `runs/2026-12-27-empty-store-layout.rst` |
-| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,784 stock markers; LVS and routing clean) | `runs/2026-12-27-empty-store-layout.rst` |
-| Top layout | routed, GDS, sign-off | on this RTL: global route only, on the slice's final views (setup -52.1 ps at SS, hold met, no overflow); the restructured top before the `slice_port` change, routed to GDS and run through sign-off: setup -96.1 ps at SS (20 endpoints, TNS -0.375 ns), hold -18.8 ps at FF, 50 pins over the slew limit at SS, port-register skew 79.4 ps against 47.2 ps, one clock pin at 63.8 ps against 60 ps at TT (misses, `SIGNOFF OPEN`); routing, DRC, LVS pass; 26 checks pass | `runs/2026-12-26-restructured-top-eco.rst` |
-| Flat timing, top with slices | met | on the top before the `slice_port` change: func setup -95.2 ps at SS, hold -40.6 ps at SS and -34.4 ps at FF; port-register insertion 78.6 ps from the mean at SS and 49.5 ps at FF (misses) | `make flat-timing port-skew-slow port-skew-fast`, `runs/2026-12-26-restructured-top-eco.rst` |
+| Core clock, routed slice | met | setup +15.8 ps at SS, +129.8 ps at TT, +179.0 ps at FF; hold +2.5 ps at SS, +4.6 ps at TT, +3.6 ps at FF in func mode, +8.2 / +6.7 / +3.6 ps in shift mode, on the 25 ps input hold budget | `runs/2026-12-27-clock-pin-views.rst` |
+| DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,784 stock markers; LVS and routing clean) | `runs/2026-12-27-clock-pin-views.rst` |
+| Top layout | routed, GDS, sign-off | routed, GDS, sign-off with misses: setup -65.3 ps at SS (51 endpoints, TNS -0.387 ns), hold -8.2 ps at FF (57 endpoints) and -32.1 ps at SS in shift mode (AXI4-Lite inputs), 20 pins over the slew limit at SS, port-register skew 51.2 ps against 47.2 ps at SS; routing, DRC, LVS, IR drop pass | `runs/2026-12-27-clock-pin-views.rst` |
+| Flat timing, top with slices | met | func setup -69.5 ps at SS (TNS -4.97 ns) and +142.3 ps at FF; func hold +13.5 ps at SS and -10.4 ps at FF (TNS -0.288 ns, top registers into `u_slice6` inputs); shift hold +12.7 ps at SS and -10.4 ps at FF (misses) | `make flat-timing`, `runs/2026-12-27-clock-pin-views.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | 69,108 after synthesis, 63,590 without buffers and ties (within the allowance, a miss against the plan) | `runs/2026-12-27-empty-store-layout.rst` |
 | Top size | about 15,000 cells | 34,652 after synthesis on this RTL, 34,644 before (miss) | `runs/2026-12-27-empty-store-layout.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
-| SLVT share | at most 28% of cells | 0% at both levels; the top's swap sessions now read the SLVT cell LEF, not yet run on this RTL | `make slvt-share-slice` on the slice of `runs/2026-12-27-empty-store-layout.rst`, `make slvt-share-top` on the top of `runs/2026-12-26-restructured-top-eco.rst` |
+| SLVT share | at most 28% of cells | slice 0%, top 0.01% (the swap ECO took a few SLVT cells) | `make slvt-share-slice`, `make slvt-share-top`, `runs/2026-12-27-clock-pin-views.rst` |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.413% on VDD and 0.405% on VSS; top 1.29% on VDD and 1.49% on VSS at its bump points, own spread check (`make ir-spread`) 0.911% and 1.064%, on the top before the `slice_port` change | `runs/2026-12-27-empty-store-layout.rst`, `runs/2026-12-26-restructured-top-eco.rst` |
-| Scan shift | every chain shifts | passes on the routed slice (4 chains, `runs/2026-12-27-empty-store-layout.rst`) and on the routed top before the `slice_port` change (8 chains, 123,945 scan flops) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-26-restructured-top-eco.rst` |
+| Scan shift | every chain shifts | passes on the routed slice (4 chains) and on the routed top (8 chains) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-27-clock-pin-views.rst` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
 | Power | none given | slice 39.17 mW, top with its slices 355.06 mW (before the `slice_port` change), at TT on the workload | `runs/2026-12-27-empty-store-layout.rst`, `runs/2026-12-26-restructured-top-eco.rst` |
 
@@ -146,48 +143,45 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place on the rerouted slice; top: threshold-voltage swaps in place with SLVT allowed, then the patch of `flow/spu_top/eco_timing.tcl`: shift-mode hold chains on the inputs, output buffers moved to their ports, slew, setup and hold, with every signal net routed again, about 1 h 40 min at 11 threads, then a second swap); part of the chain to GDS. `make top-eco-full` keeps the top's earlier ECO with its full detailed route (about 26 GB), outside the chain |
+| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics, part of the chain to GDS (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place; top: threshold-voltage swaps in place with SLVT allowed); then at both levels swaps in sessions of one corner (`flow/common/vt_swap.tcl`): clock buffers of port registers far from the mean arrival, and data cells on hold endpoints under 5 ps. `make top-eco-patch` runs the top's earlier patch (`flow/spu_top/eco_timing.tcl`: shift-mode hold chains on the inputs, output buffers moved to their ports, slew, setup and hold, with every signal net routed again, about 1 h 40 min at 11 threads, then a second swap), which the current build does not run; `make top-eco-full` keeps the ECO before it with its full detailed route (about 26 GB); both are outside the chain and run at this commit. The patch last ran at e37a140 (`runs/2026-12-26-restructured-top-eco.rst`); its changes of 23583f9 have not run |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figures.
 
-- The slice on the `slice_port` change (`runs/2026-12-27-empty-store-layout.rst`)
-  misses hold by 0.99 ps at SS on `req_line[2]` into
-  `u_slice_port.buffer_line[2]`, an input path whose capture clock arrives
-  74.6 ps after the register that the input budget counts from, and
-  port-register skew by 7.2 ps at SS (`u_fold_sequencer.fold_data[70]`,
-  54 ps early). The ECO sessions, with three corners loaded, read both as
-  met. Its hold holds only if each input changes no earlier than 25 ps after
-  the slice's mean clock arrival, which the top must provide (specification,
-  Timing budgets).
-- The top on this RTL has not been routed. The AXI4-Lite ports are now
-  timed against `ctl_clk_out` at its pin, and the tree step feeds the
-  port's buffer from a control register's leaf net (the tree builder had
-  put it about 1 ns behind the control registers). The swap sessions read
-  the SLVT cell LEF, the patch drives the wire behind a moved output buffer
-  with a buffer of its size, and hold is mended to 25 ps; none of these has
-  run on a routed top yet.
-- The last routed top (before the `slice_port` change), with the
-  restructured merge stages, routed with no
-  violation (1 h 34 min at 11 threads) and was patched by the routed ECO
-  of `make top-eco` (`runs/2026-12-26-restructured-top-eco.rst`): a swap
-  (-80.6 to -13.3 ps of setup at SS on its extracted wires), shift-mode
-  hold chains on 23 inputs, five output buffers moved next to their
-  ports, slew, setup and hold repairs, a full route again and a second
-  swap. Sign-off then reads setup -96.1 ps at SS at 20 endpoints
-  (`u_slice7/rsp_valid` into the clock-gate enable of `u_return_mux.u_pair3`
-  entry 0, which sizing cannot reach), hold -18.8 ps at FF at 51
-  endpoints (the patch's hold buffers were sized on the previous routes),
-  50 pins over the slew limit at SS (worst `pc_breq_valid`'s moved output
-  buffer, whose INVx1 driver now drives 130 um of wire), and
-  port-register skew 79.4 ps against 47.2 ps. Shift-mode hold at the
-  ports, routing, DRC and LVS now pass.
-- Flat timing of the last routed top with its slices reads -95.2 ps of
-  setup at SS and -40.6 ps of hold at SS and -34.4 ps at FF in func mode,
-  into slice inputs; the slices' input hold budget of 25 ps is therefore not
-  yet met.
+- The slice's hold is met only under its input hold budget: each input must
+  change no earlier than 25 ps after the slice's mean clock arrival, which
+  the top must provide (specification, Timing budgets). Sign-off of the
+  slice (`runs/2026-12-27-clock-pin-views.rst`) reads hold +2.5 ps at SS,
+  +4.6 ps at TT and +3.6 ps at FF in func mode on that budget.
+- Top setup at SS: -65.3 ps at 51 endpoints (TNS -0.387 ns). The worst is
+  `u_slice7/rsp_valid`, which leaves the slice 636.6 ps after its clock pin
+  at a slew of 228 ps, into the enable of the clock gate of
+  `u_return_mux.u_pair3` entry 0, which needs 79.8 ps of setup; threshold
+  swaps took the top from -108.7 ps and do not reach it.
+- Top hold at FF: -8.2 ps at 57 endpoints, scan hops from register to
+  register with no cell on them that a swap could slow. In shift mode the
+  AXI4-Lite inputs miss hold by up to 32.1 ps at SS (`axil_wstrb[0]` into
+  `u_control_regs.w_strobe`), since their capture clock passes the control
+  clock gate later in that mode. The patch of `make top-eco-patch` adds
+  delay chains for both kinds and routes every net again (about 2 h); it did
+  not run on this layout.
+- Top slew at SS: 20 pins over the 320 ps limit (worst 355.6 ps), one of them
+  a slice input (`u_slice3/req_base[152]`, 324.7 ps).
+- Top port-register skew at SS: 51.2 ps against 47.2 ps (32 of 2,007 port
+  registers early against the mean); swaps of 47 clock buffers to RVT took
+  it from 61.0 ps.
+- Flat timing of the top with its slices (`make flat-timing`, `make
+  port-skew`, on the sign-off layouts) reads setup -69.5 ps at SS (TNS
+  -4.97 ns) and hold -10.4 ps at FF (TNS -0.288 ns, the top's
+  `u_req_east` registers into `u_slice6` inputs) in func mode, and hold
+  -10.4 ps at FF in shift mode; hold at SS is met (+13.5 ps func, +12.7 ps
+  shift). The slice's input hold budget of 25 ps is therefore not yet met
+  at FF. Port-register insertion across both levels is 86.5 ps from the
+  mean at SS and 77.5 ps at FF against 47.2 ps, since the slices' means run
+  from 0.810 to 0.888 ns at SS and the top's own port registers from 0.774
+  to 0.866 ns.
 - The slice is 69,108 cells after synthesis (63,590 without buffers and
   ties) against 22,000 planned; the top, at 34,652 cells, is more than twice
   its plan. `DATAPATH_BYTES` is 32.
