@@ -127,7 +127,7 @@ analysis of sign-off replaces it. Of the 3% static IR drop allowed on each
 rail, 0.8% is the slice's share and 2.2% the top's, measured from the top's M9
 pins.
 
-The top's drop of 1.29% on VDD and 1.49% on VSS is computed with feed points
+The top's drop of 1.28% on VDD and 1.66% on VSS is computed with feed points
 from flip-chip bumps, and the chip must provide the same array for that drop.
 Each rail has 14 by 8 bumps at a 50 um pitch, centred on the die, with the VSS
 array offset from the VDD array by half a pitch in x and y (first bumps at
@@ -173,18 +173,17 @@ Sign-off status
 ===============
 
 Neither level is signed off. The slice on the current RTL
-(``runs/2026-12-27-empty-store-layout.rst``) passes 26 checks and misses hold
-by 0.99 ps at SS on one input path and port-register skew by 7.2 ps at SS,
-with its input hold counted from 25 ps after its mean clock arrival. Its drop
+(``runs/2026-12-27-clock-pin-views.rst``) reads ``SIGNOFF PASS``, with its
+input hold counted from 25 ps after its mean clock arrival, which flat timing
+of the top with its slices meets at SS and misses by 10.4 ps at FF. Its drop
 is 0.413% on VDD and 0.405% on VSS, DRC and LVS are clean, and it has 63,590
-logic cells against the 66,000 allowed. The top on the current RTL has been
-taken to global routing only. The last top sign-off
-(``runs/2026-12-26-restructured-top-eco.rst``) was on the RTL before the
-current slice and read setup -96.1 ps at SS, hold -18.8 ps at FF, 50 pins
-over the slew limit and port-register skew of 79.4 ps against 47.2 ps, with a
-drop of 1.29% on VDD and 1.49% on VSS. The run table in ``runs/`` records
-what was run and what failed, and ``signoff/pending`` lists every miss with
-its figures.
+logic cells against the 66,000 allowed. The top on the current RTL misses
+setup by 65.3 ps at SS, hold by 8.2 ps at FF and by 32.1 ps at SS in shift
+mode (AXI4-Lite inputs), the slew limit on 20 pins at SS, and port-register
+skew at SS (51.2 ps against 47.2 ps); its drop is 1.28% on VDD and 1.66% on
+VSS at 355.49 mW, and routing, DRC and LVS pass. The run table in ``runs/``
+records what was run and what failed, and ``signoff/pending`` lists every
+miss with its figures.
 
 The rebuilt slice places each port buffer next to its pin, so an input
 presents about 1 fF (1.17 fF at ``req_be[0]`` in the routed slow view,
@@ -200,4 +199,4 @@ registers of both levels is read flat from the top's clock port, and every
 such register must lie within 5% of the period or 30 ps, whichever is larger,
 of their common mean, because each level counts its port budgets from its own
 mean arrival. These checks run on the routed layouts of both levels; their
-latest figures are in ``runs/2026-12-26-top-routed-on-rebuilt-slice.rst``.
+latest figures are in ``runs/2026-12-27-clock-pin-views.rst``.

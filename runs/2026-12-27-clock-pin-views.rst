@@ -193,14 +193,16 @@ pending rows as they now stand; its verdict is given below.
    * - clock-pin slew, TT
      - met
    * - AXI4-Lite, func
-     - input setup +325.5 ps at SS and +560.8 ps at FF, output setup
-       +656.3 ps and +790.9 ps, output hold +74.6 ps at SS and +37.0 ps at
-       FF, among the paths the reports list; the input hold paths are not
-       among them
+     - input setup +325.5 ps at SS and +560.8 ps at FF, input hold
+       +105.9 ps and +41.5 ps, output setup +656.3 ps and +790.9 ps, output
+       hold +74.6 ps and +37.0 ps (the endpoints' worst paths in the timing
+       tables, ``timing/func/CORNER/sta.tsv``, whose start is an
+       ``axil_*`` port)
    * - routing, DRC, LVS
      - pass (613,787 stock markers in 17 rules not judged)
-   * - IR drop
-     - 0.888% VDD, 1.043% VSS
+   * - IR drop, power
+     - 0.888% VDD, 1.043% VSS at 42.13 mW: the slices' power was left out,
+       since ``levels`` found no run of the slice (see the second run)
    * - coverage, mutants
      - 99.83% / 99.81%; 30 of 30 and 17 of 20
 
@@ -212,12 +214,22 @@ views written with the driver (``runs/2026-12-26-restructured-top-eco.rst``)
 had read -40.6 and -34.4 ps. Port-register insertion 86.5 ps at SS and 77.5
 ps at FF from the mean of both levels; the top's own port registers spread
 from 0.774 to 0.866 ns at SS, the slices' means from 0.810 to 0.888 ns.
-``make ir-spread`` 0.906% VDD and 1.059% VSS (pass); SLVT share 0.01% of the
+``make ir-spread`` on the second run's IR scripts 0.993% VDD and 1.108% VSS
+(pass; 0.906% and 1.059% on the first run's, which left out the slices'
+power); SLVT share 0.01% of the
 top's cells; scan shift through the top's 8 chains passes; the slice's own
 checks (SLVT 0%, utilization 62.05%, scan shift over 4 chains, four-state
 reset on its netlist) pass.
 
-SECOND_RUN_PLACEHOLDER
+Second run (``signoff run signoff/spu_top.toml -j 6 --out
+build/signoff/spu_top_final``, 2026-12-27, 82 min beside other work): SIGNOFF
+FAIL spu_top, 26 checks passed; open (every failing item under a pending
+row): slack, clocks, electrical; ``levels`` passes (the slice's run reads
+PASS on the same GDS and RTL); failed ``record`` alone: power 355.49 mW
+against the 42.131 mW that the first run recorded in ``runs/signoff.csv``.
+With the slices' power counted, the drop is 1.28% on VDD and 1.66% on VSS
+(limit 2.2%). The timing, electrical and clock figures equal the first
+run's. THIRD_RUN_PLACEHOLDER
 
 Not run
 -------

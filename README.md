@@ -23,8 +23,8 @@ was routed with no violation and given a swap ECO; its sign-off misses setup
 by 65.3 ps at SS (`u_slice7/rsp_valid` into a clock-gate enable of the
 return mux), hold by 8.2 ps at FF on scan hops and by 32.1 ps at SS in shift
 mode on AXI4-Lite inputs, slew at SS on 20 pins, and port-register skew at
-SS (51.2 ps against 47.2 ps); routing, DRC, LVS, IR drop and the function
-checks pass. The open items are listed in `signoff/pending` and below.
+SS (51.2 ps against 47.2 ps), all listed as pending; routing, DRC, LVS, IR
+drop and the function checks pass. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -45,10 +45,10 @@ checks pass. The open items are listed in `signoff/pending` and below.
 | Slice starting utilization | 52% | 52% start | flow settings |
 | SLVT share | at most 28% of cells | slice 0%, top 0.01% (the swap ECO took a few SLVT cells) | `make slvt-share-slice`, `make slvt-share-top`, `runs/2026-12-27-clock-pin-views.rst` |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.413% on VDD and 0.405% on VSS; top 1.29% on VDD and 1.49% on VSS at its bump points, own spread check (`make ir-spread`) 0.911% and 1.064%, on the top before the `slice_port` change | `runs/2026-12-27-empty-store-layout.rst`, `runs/2026-12-26-restructured-top-eco.rst` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.413% on VDD and 0.405% on VSS; top 1.28% on VDD and 1.66% on VSS at its bump points, own spread check (`make ir-spread`) 0.993% and 1.108% | `runs/2026-12-27-clock-pin-views.rst` |
 | Scan shift | every chain shifts | passes on the routed slice (4 chains) and on the routed top (8 chains) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-27-clock-pin-views.rst` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
-| Power | none given | slice 39.17 mW, top with its slices 355.06 mW (before the `slice_port` change), at TT on the workload | `runs/2026-12-27-empty-store-layout.rst`, `runs/2026-12-26-restructured-top-eco.rst` |
+| Power | none given | slice 39.17 mW, top with its slices 355.49 mW, at TT on the workload | `runs/2026-12-27-clock-pin-views.rst` |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
