@@ -229,7 +229,10 @@ PASS on the same GDS and RTL); failed ``record`` alone: power 355.49 mW
 against the 42.131 mW that the first run recorded in ``runs/signoff.csv``.
 With the slices' power counted, the drop is 1.28% on VDD and 1.66% on VSS
 (limit 2.2%). The timing, electrical and clock figures equal the first
-run's. THIRD_RUN_PLACEHOLDER
+run's. A third run with ``--record`` (``signoff run
+signoff/spu_top.toml -j 6 --record --out build/signoff/spu_top``, 81 min)
+wrote the figures of this layout into ``runs/signoff.csv``: SIGNOFF OPEN
+spu_top, 26 checks passed; open: slack, clocks, electrical.
 
 Not run
 -------

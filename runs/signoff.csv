@@ -27,7 +27,7 @@ spu_top,exceptions,8
 spu_top,hold_slack_ns,-0.032125
 spu_top,max_delays_ns,10.9434
 spu_top,period_ns,0.9434
-spu_top,power_mw,42.1307
+spu_top,power_mw,355.492
 spu_top,setup_slack_ns,-0.06529
 spu_top,synth_cells,34644
 spu_top,timed_endpoints,61670

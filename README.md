@@ -23,7 +23,8 @@ was routed with no violation and given a swap ECO; its sign-off misses setup
 by 65.3 ps at SS (`u_slice7/rsp_valid` into a clock-gate enable of the
 return mux), hold by 8.2 ps at FF on scan hops and by 32.1 ps at SS in shift
 mode on AXI4-Lite inputs, slew at SS on 20 pins, and port-register skew at
-SS (51.2 ps against 47.2 ps), all listed as pending; routing, DRC, LVS, IR
+SS (51.2 ps against 47.2 ps), all listed as pending (`SIGNOFF OPEN spu_top`,
+26 checks pass); routing, DRC, LVS, IR
 drop and the function checks pass. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
