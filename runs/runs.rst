@@ -433,7 +433,8 @@ Runs
      - ``spu_top``
      - same
      - rebuilt from synthesis on those views, routed (no violation), swap
-       ECO, swaps of one corner, GDS, sign-off (misses listed as pending)
+       ECO, swaps of one corner, GDS, sign-off (SIGNOFF OPEN: slack, clocks,
+       electrical under their pending rows)
      - -65.3 ps at SS (51 endpoints)
      - -0.387 ns
      - -8.2 ps at FF (57 endpoints), -32.1 ps at SS in shift mode
