@@ -19,14 +19,6 @@ lef = "$slice_views/spu_slice.lef"
 gds = "build/flow/spu_slice/results/asap7/spu_slice/base/6_final.gds"
 lib = { slow = "$slice_views/spu_slice_slow.lib", typical = "$slice_views/spu_slice_typical.lib", fast = "$slice_views/spu_slice_fast.lib" }
 
-# ctl_clk forwarded on its port, against which the AXI4-Lite ports are
-# timed: the control clock's own period and uncertainty
-[[timing.clock]]
-name = "ctl_clk_out"
-modes = ["func"]
-period_ns = 1.8868
-uncertainty_ns = [0.008, 0.028]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/spu_top_func.sdc"]
