@@ -332,22 +332,76 @@ TOP_SWAP_SETTINGS = ECO_EXTRA_LEFS=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_2201
 
 .PHONY: top-eco top-eco-patch top-eco-full
 top-eco: top-route
-	$(MAKE) $(TOP_RESULTS)/5_6_vt_swap.odb
-	cp $(TOP_RESULTS)/5_6_vt_swap.odb $(TOP_RESULTS)/5_route.odb
+	$(MAKE) $(TOP_RESULTS)/5_8_vt_swap.odb
+	cp $(TOP_RESULTS)/5_8_vt_swap.odb $(TOP_RESULTS)/5_route.odb
 
 TOP_VT_SWAP = VT_SWAP_SKEW_PS=42 VT_SWAP_HOLD_PS=5 VT_SWAP_ROUNDS=3
 TOP_VT_SWAP_FAST_SETUP_PS = 250
-$(TOP_RESULTS)/5_6_vt_swap.odb: $(TOP_RESULTS)/5_5_swap.odb
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_slow CORNERS=slow \
-	  SCAN_CONTROLS_FREE=0 VT_SWAP_SOURCE=5_5_swap.odb VT_SWAP_STEM=5_6_vt_slow $(TOP_VT_SWAP) \
+# swaps of one corner at a time (vt_swap.tcl): SS, applied to the routed
+# database, then FF on the result; $(1) source stem, $(2) stage stem
+define top_vt_swaps
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=$(2)_slow CORNERS=slow \
+	  SCAN_CONTROLS_FREE=0 VT_SWAP_SOURCE=$(1).odb VT_SWAP_STEM=$(2)_slow $(TOP_VT_SWAP) \
 	  VT_SWAP_SETUP_PS=20
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_slow_apply \
-	  ECO_SOURCE=5_5_swap.odb ECO_STEM=5_6_vt_slow
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_fast CORNERS=fast \
-	  SCAN_CONTROLS_FREE=0 VT_SWAP_SOURCE=5_6_vt_slow.odb VT_SWAP_STEM=5_6_vt_swap $(TOP_VT_SWAP) \
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=$(2)_slow_apply \
+	  ECO_SOURCE=$(1).odb ECO_STEM=$(2)_slow
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=$(2)_fast CORNERS=fast \
+	  SCAN_CONTROLS_FREE=0 VT_SWAP_SOURCE=$(2)_slow.odb VT_SWAP_STEM=$(3) $(TOP_VT_SWAP) \
 	  VT_SWAP_SKEW_PS=1000 VT_SWAP_SETUP_PS=$(TOP_VT_SWAP_FAST_SETUP_PS)
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_fast_apply \
-	  ECO_SOURCE=5_6_vt_slow.odb ECO_STEM=5_6_vt_swap
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=$(2)_fast_apply \
+	  ECO_SOURCE=$(2)_slow.odb ECO_STEM=$(3)
+endef
+$(TOP_RESULTS)/5_6_vt_swap.odb: $(TOP_RESULTS)/5_5_swap.odb
+	$(call top_vt_swaps,5_5_swap,5_6_vt,5_6_vt_swap)
+
+# Closing patch of the swapped top (flow/spu_top/eco_close.tcl), routed
+# incrementally: only the nets that it touches lose their wires, and a
+# session of its own routes them (eco_patch_route.tcl). It reads
+# the swapped top's extraction, the shift-mode hold of the inputs from a
+# session a corner (shift_hold.tcl) and the port registers still early at SS
+# from a session of that corner alone (vt_swap.tcl reporting only), and it
+# puts chains on those inputs, moves the first buffer of slow slice outputs
+# to the pin, puts a clock buffer in front of early port registers, repairs
+# slew and mends hold at FF.
+TOP_CLOSE_SKEW_PS = 44
+CLOSE_SHIFT_SETTINGS = SHIFT_HOLD_SDC=$(SHIFT_HOLD_SDC) SHIFT_HOLD_MARGIN=10 \
+  SHIFT_HOLD_CELL=BUFx2_ASAP7_75t_R SHIFT_HOLD_TRIAL_STAGES=4
+TOP_CLOSE_SETTINGS = ECO_SKEW_CELL=BUFx4f_ASAP7_75t_R ECO_SLICE_OUTPUT_SETUP=20 ECO_SLICE_OUTPUT_REACH_UM=20 \
+  ECO_SLEW_MARGIN=10 ECO_MEND_HOLD=5 ECO_MEND_SETUP=60
+TOP_CLOSE_SPEF = $(abspath $(TOP_RESULTS))/5_6_vt_swap.spef
+TOP_CLOSE_LISTS = $(foreach corner,$(SHIFT_HOLD_CORNERS),$(TOP_RESULTS)/5_7_shift_hold_$(corner).txt) \
+  $(TOP_RESULTS)/5_7_skew.txt
+$(TOP_RESULTS)/5_6_vt_swap.spef: $(TOP_RESULTS)/5_6_vt_swap.odb
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract \
+	  ECO_SOURCE=5_6_vt_swap.odb ECO_STEM=5_6_vt_swap
+$(TOP_RESULTS)/5_7_shift_hold_%.txt: $(TOP_RESULTS)/5_6_vt_swap.spef
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/spu_top/shift_hold.tcl RUN_LOG_NAME_STEM=5_7_shift_hold_$* \
+	  CORNERS=$* $(CLOSE_SHIFT_SETTINGS) SHIFT_HOLD_SOURCE=5_6_vt_swap.odb \
+	  SHIFT_HOLD_SPEF=$(TOP_CLOSE_SPEF) SHIFT_HOLD_FILE=5_7_shift_hold_$*.txt
+$(TOP_RESULTS)/5_7_skew.txt: $(TOP_RESULTS)/5_6_vt_swap.odb
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_7_skew CORNERS=slow \
+	  SCAN_CONTROLS_FREE=0 VT_SWAP_SOURCE=5_6_vt_swap.odb VT_SWAP_STEM= VT_SWAP_SKEW_PS=$(TOP_CLOSE_SKEW_PS) \
+	  VT_SWAP_HOLD_PS=0 VT_SWAP_SETUP_PS=0 VT_SWAP_ROUNDS=0 VT_SWAP_SKEW_FILE=$(abspath $@)
+$(TOP_RESULTS)/5_7_close.odb: $(TOP_RESULTS)/5_6_vt_swap.spef $(TOP_CLOSE_LISTS)
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_7_close CORNERS="slow fast" \
+	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_SOURCE=5_6_vt_swap.odb ECO_STEM=5_7_close ECO_ROUTE_MODE=incremental \
+	  ECO_PATCH_TCL=flow/spu_top/eco_close.tcl $(TOP_CLOSE_SETTINGS) \
+	  ECO_SPEF="slow $(TOP_CLOSE_SPEF) fast $(TOP_CLOSE_SPEF)" ECO_SKEW_FILE=$(abspath $(TOP_RESULTS))/5_7_skew.txt \
+	  ECO_SHIFT_HOLD_FILES="$(foreach corner,$(SHIFT_HOLD_CORNERS),$(abspath $(TOP_RESULTS))/5_7_shift_hold_$(corner).txt)"
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_7_close_route \
+	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_STEM=5_7_close ECO_ACCESS_RETRIES=3
+
+# Setup swaps on the routed patch in a session of SS and FF (setup_swap.tcl;
+# the control clocks left out), then swaps of one corner, as after the first
+# swap.
+TOP_SETUP_SWAP = SETUP_SWAP_SLACK_PS=10 SETUP_SWAP_HOLD_PS=5 SETUP_SWAP_ROUNDS=3 \
+  SETUP_SWAP_SKIP_CLOCKS="ctl_clk ctl_clk_out"
+$(TOP_RESULTS)/5_8_vt_swap.odb: $(TOP_RESULTS)/5_7_close.odb
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/setup_swap.tcl RUN_LOG_NAME_STEM=5_8_setup CORNERS="slow fast" \
+	  SETUP_SWAP_SOURCE=5_7_close.odb SETUP_SWAP_STEM=5_8_setup $(TOP_SETUP_SWAP)
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_8_setup_apply \
+	  ECO_SOURCE=5_7_close.odb ECO_STEM=5_8_setup
+	$(call top_vt_swaps,5_8_setup,5_8_vt,5_8_vt_swap)
 
 # The patch of the swapped top and a second swap (below), which the layout
 # of runs/2026-12-26-restructured-top-eco.rst ran; the current build does

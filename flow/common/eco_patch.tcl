@@ -4,8 +4,10 @@
 #   ECO_PATCH_TCL    the design's edits, sourced in turn; they may move,
 #                    add or resize cells and append net names to ::eco_reroute
 #   ECO_REROUTE_NETS nets whose wires are routed again without other edits
-#   ECO_ROUTE_MODE   incremental (the touched nets alone, default) or full
-#                    (every signal net routed again from a new global route)
+#   ECO_ROUTE_MODE   incremental (the touched nets alone, which
+#                    eco_patch_route.tcl routes from STEM_guided.odb) or full
+#                    (every signal net routed again from a new global route,
+#                    here)
 #   ECO_SPEF         corner and SPEF pairs of the source's routing
 #                    (eco_extract.tcl), for edits that read timing
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -25,6 +27,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 set ::eco_full [expr {[env_var_exists_and_non_empty ECO_ROUTE_MODE] && $::env(ECO_ROUTE_MODE) eq "full"}]
 if {!$::eco_full} {
+  # the layer adjustments of the flow's global route
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+  }
   global_route -start_incremental
 }
 
@@ -69,13 +77,33 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets of new, moved or resized cells, and the listed nets, lose their wires
+# nets of new, moved or resized cells, and the listed nets, lose their wires;
+# a cell that only took another threshold-voltage flavour of its master keeps
+# its place and pins, and its wires stay
+proc eco_patch_flavour_only {old new} {
+  lassign $old old_location old_master
+  lassign $new new_location new_master
+  if {$old_location ne $new_location ||
+      ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $old_master -> old_base] ||
+      ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $new_master -> new_base] || $old_base ne $new_base} {
+    return 0
+  }
+  set db [ord::get_db]
+  set a [$db findMaster $old_master]
+  set b [$db findMaster $new_master]
+  expr {[$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]}
+}
 set nets [dict create]
 set changed 0
+set flavours 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  if {[dict exists $before $name] && [eco_patch_flavour_only [dict get $before $name] $now]} {
+    incr flavours
     continue
   }
   incr changed
@@ -93,7 +121,7 @@ foreach name $::eco_reroute {
   }
   dict set nets $name $net
 }
-puts "eco patch: $changed cells new, moved or resized, [dict size $nets] nets touched"
+puts "eco patch: $changed cells new, moved or resized, $flavours of another flavour only, [dict size $nets] nets touched"
 
 # In incremental mode the router stopped in its third pass with DRT-1231 (a
 # pin without access point) on a net that was not touched, so full mode
@@ -121,6 +149,21 @@ if {$::eco_full} {
 }
 if {[env_var_exists_and_non_empty ECO_PATCH_STOP]} {
   orfs_write_db $::env(RESULTS_DIR)/${stem}_placed.odb
+  exit
+}
+
+# The global route gives every net a guide. Incremental mode stops here: it
+# writes the database, the guides and the touched nets, and
+# eco_patch_route.tcl routes in a session of its own in which only the
+# touched nets get their guides, so that every other wire stays.
+if {!$::eco_full} {
+  write_guides $::env(RESULTS_DIR)/${stem}.guide
+  set stream [open $::env(RESULTS_DIR)/${stem}_nets.txt w]
+  foreach name [lsort [dict keys $nets]] {
+    puts $stream $name
+  }
+  close $stream
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_guided.odb
   exit
 }
 set_propagated_clock [all_clocks]

@@ -17,6 +17,8 @@
 #                   slack swapped one flavour slower
 #   VT_SWAP_SETUP_PS setup slack that a swapped data cell must keep (ps)
 #   VT_SWAP_ROUNDS  rounds of each kind at most
+#   VT_SWAP_SKEW_FILE if set, the port registers still past VT_SWAP_SKEW_PS
+#                   after the swaps are listed there
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VT_SWAP_SOURCE) 5_route.sdc
 if {[llength $::env(CORNERS)] != 1} {
@@ -28,7 +30,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
-set stem $::env(VT_SWAP_STEM)
+set stem [expr {[info exists ::env(VT_SWAP_STEM)] ? $::env(VT_SWAP_STEM) : ""}]
 set skew_limit [expr {$::env(VT_SWAP_SKEW_PS) * 1e-12}]
 set hold_limit $::env(VT_SWAP_HOLD_PS)
 set setup_limit $::env(VT_SWAP_SETUP_PS)
@@ -172,7 +174,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
 }
-vt_swap_skew_report
+lassign [vt_swap_skew_report] early late
+# The port registers still past the limit, for a patch that delays or
+# speeds their clock (VT_SWAP_SKEW_FILE): kind, clock pin, offset from the
+# mean (ps) and the net that clocks it.
+if {[env_var_exists_and_non_empty VT_SWAP_SKEW_FILE]} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [lindex [dict values $means] 0]
+  set channel [open $::env(VT_SWAP_SKEW_FILE) w]
+  puts $channel "# $::env(CORNERS) port registers past [expr {$::env(VT_SWAP_SKEW_PS)}] ps of the mean arrival"
+  foreach {kind list} [list early $early late $late] {
+    foreach pin $list {
+      set off [expr {([lindex [dict values [dict get $pins $pin]] 0] - $mean) * 1e12}]
+      puts $channel [format "%s %s %.1f %s" $kind [get_full_name $pin] $off [get_full_name [$pin net]]]
+    }
+  }
+  close $channel
+}
 
 # hold: the data cell nearest the endpoint that keeps setup
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -182,7 +200,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # the path ends are read out before any slack query, which would free them
   set paths {}
   foreach path_end $ends {
-    lappend paths [lreverse [[$path_end path] pins]]
+    # endpoint first
+    lappend paths [[$path_end path] pins]
   }
   set ends {}
   set chosen [dict create]

@@ -1,0 +1,122 @@
+# Detailed routing of an incremental patch (eco_patch.tcl) in a session of
+# its own: only the nets that the patch touched get a guide, so the router
+# keeps every other wire.
+#   ECO_STEM           the patch's stem: STEM_guided.odb, STEM.guide (every
+#                      net's global route) and STEM_nets.txt (the touched
+#                      nets) in, STEM.odb out
+#   ECO_ACCESS_RETRIES how often the router may start again after a pin
+#                      without access point (DRT-1231), with that pin's net
+#                      routed again too (default 0)
+source $::env(SCRIPTS_DIR)/load.tcl
+set stem $::env(ECO_STEM)
+load_design ${stem}_guided.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+set stream [open $::env(RESULTS_DIR)/${stem}_nets.txt]
+set touched [dict create]
+foreach name [split [string trim [read $stream]] "\n"] {
+  dict set touched $name 1
+}
+close $stream
+
+# the global routes of the named nets, from the patch's guide file
+proc eco_route_guides {names file} {
+  set in [open $::env(RESULTS_DIR)/${::stem}.guide]
+  set out [open $file w]
+  set found 0
+  set keep 0
+  while {[gets $in line] >= 0} {
+    if {$line eq "("} {
+      if {$keep} { puts $out $line }
+      continue
+    }
+    if {$line eq ")"} {
+      if {$keep} { puts $out $line }
+      set keep 0
+      continue
+    }
+    if {[llength $line] == 1} {
+      set keep [dict exists $names $line]
+      if {$keep} {
+        puts $out $line
+        incr found
+      }
+      continue
+    }
+    if {$keep} { puts $out $line }
+  }
+  close $in
+  close $out
+  if {$found != [dict size $names]} {
+    error "eco patch route: [dict size $names] nets named, $found of them in ${::stem}.guide"
+  }
+}
+
+set untouched 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    $net clearGuides
+    if {![dict exists $touched [$net getName]]} {
+      if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "eco patch route: [$net getName] was not touched and has no wires"
+      }
+      incr untouched
+    }
+  }
+}
+set guides $::env(RESULTS_DIR)/${stem}_touched.guide
+eco_route_guides $touched $guides
+read_guides $guides
+puts "eco patch route: [dict size $touched] nets to route, $untouched keep their wires"
+
+# the arguments of the flow's detail_route.tcl
+set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/${stem}_maze.log]
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend arguments -verbose 1
+
+# The router stopped with DRT-1231, a pin without an access point, on a net
+# that was not touched, in an earlier patch of the top. That net's wires are
+# then removed too, it gets its global route, and the router starts again.
+set retries [expr {[env_var_exists_and_non_empty ECO_ACCESS_RETRIES] ? $::env(ECO_ACCESS_RETRIES) : 0}]
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {log_cmd detailed_route {*}$arguments} message]} {
+    break
+  }
+  if {$attempt >= $retries || ![regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name term_name]} {
+    error "eco patch route: detailed routing stopped: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    error "eco patch route: detailed routing stopped on $inst_name/$term_name, which has no net: $message"
+  }
+  puts "eco patch route: no access point for $inst_name/$term_name, net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set extra $::env(RESULTS_DIR)/${stem}_retry.guide
+  eco_route_guides [dict create [$net getName] 1] $extra
+  read_guides $extra
+}
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/${stem}-failed.odb
+  error "eco patch route: $violations routing violations left"
+}
+if {![design_is_routed]} {
+  error "eco patch route: nets left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
