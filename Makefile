@@ -389,7 +389,8 @@ $(TOP_RESULTS)/5_7_close.odb: $(TOP_RESULTS)/5_6_vt_swap.spef $(TOP_CLOSE_LISTS)
 	  ECO_SPEF="slow $(TOP_CLOSE_SPEF) fast $(TOP_CLOSE_SPEF)" ECO_SKEW_FILE=$(abspath $(TOP_RESULTS))/5_7_skew.txt \
 	  ECO_SHIFT_HOLD_FILES="$(foreach corner,$(SHIFT_HOLD_CORNERS),$(abspath $(TOP_RESULTS))/5_7_shift_hold_$(corner).txt)"
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_7_close_route \
-	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_STEM=5_7_close ECO_ACCESS_RETRIES=3
+	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_STEM=5_7_close ECO_ACCESS_RETRIES=3 \
+	  ECO_ROUTE_EXTRA_PINS=flow/spu_top/close_route_pins.txt
 
 # Setup swaps on the routed patch in a session of SS and FF (setup_swap.tcl;
 # the control clocks left out), then swaps of one corner, as after the first

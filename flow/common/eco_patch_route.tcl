@@ -4,6 +4,7 @@
 #   ECO_STEM           the patch's stem: STEM_guided.odb, STEM.guide (every
 #                      net's global route) and STEM_nets.txt (the touched
 #                      nets) in, STEM.odb out
+#   ECO_ROUTE_EXTRA_PINS file of pins whose nets are routed again too
 #   ECO_ACCESS_RETRIES how often the router may start again after a pin
 #                      without access point (DRT-1231), with that pin's net
 #                      routed again too (default 0)
@@ -19,6 +20,16 @@ foreach name [split [string trim [read $stream]] "\n"] {
   dict set touched $name 1
 }
 close $stream
+
+# an instance by its name, as written or with its brackets escaped, as the
+# database keeps names from the netlist
+proc eco_route_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
 
 # the global routes of the named nets, from the patch's guide file
 proc eco_route_guides {names file} {
@@ -50,6 +61,34 @@ proc eco_route_guides {names file} {
   close $out
   if {$found != [dict size $names]} {
     error "eco patch route: [dict size $names] nets named, $found of them in ${::stem}.guide"
+  }
+}
+
+# ECO_ROUTE_EXTRA_PINS: a file of pins (instance/terminal, a line each, #
+# for comments) whose nets are routed again too, where an earlier session of
+# this stage stopped on them
+if {[env_var_exists_and_non_empty ECO_ROUTE_EXTRA_PINS]} {
+  set stream [open $::env(ECO_ROUTE_EXTRA_PINS)]
+  set extra_pins {}
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend extra_pins $line
+    }
+  }
+  close $stream
+  foreach pin_name $extra_pins {
+    set slash [string last / $pin_name]
+    set inst [eco_route_inst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL" ||
+        [set net [$iterm getNet]] eq "NULL"} {
+      error "eco patch route: no net on $pin_name"
+    }
+    dict set touched [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco patch route: [$net getName] of $pin_name routed again"
   }
 }
 
@@ -91,10 +130,25 @@ for {set attempt 0} {1} {incr attempt} {
   if {![catch {log_cmd detailed_route {*}$arguments} message]} {
     break
   }
-  if {$attempt >= $retries || ![regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name term_name]} {
-    error "eco patch route: detailed routing stopped: $message"
+  # The error's text names the pin only in the log.
+  set pin_text ""
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {[file exists $log_file]} {
+    set stream [open $log_file]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> found]} {
+        set pin_text $found
+      }
+    }
+    close $stream
   }
-  set inst [$block findInst $inst_name]
+  set slash [string last / $pin_text]
+  if {$attempt >= $retries || $slash < 0} {
+    error "eco patch route: detailed routing stopped: $message [expr {$pin_text ne "" ? "on $pin_text" : ""}]"
+  }
+  set inst_name [string map {\\ {}} [string range $pin_text 0 [expr {$slash - 1}]]]
+  set term_name [string range $pin_text [expr {$slash + 1}] end]
+  set inst [eco_route_inst $inst_name]
   if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
     error "eco patch route: detailed routing stopped on $inst_name/$term_name, which has no net: $message"
   }
