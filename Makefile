@@ -330,8 +330,14 @@ TOP_ECO_FLOW = $(TOP_FLOW) ASAP7_USE_VT="$(TOP_ECO_VT)" FILL_CELLS="$(TOP_ECO_FI
 TOP_SWAP_SETTINGS = ECO_EXTRA_LEFS=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   ECO_SWAP_FALLBACK="SL L" ECO_TNS_END_PERCENT=100
 
-.PHONY: top-eco top-eco-patch top-eco-full
+.PHONY: top-eco top-eco-close top-eco-patch top-eco-full
 top-eco: top-route
+	$(MAKE) $(TOP_RESULTS)/5_6_vt_swap.odb
+	cp $(TOP_RESULTS)/5_6_vt_swap.odb $(TOP_RESULTS)/5_route.odb
+
+# The closing patch and its swaps (below), outside the chain until its
+# route ends clean: 'make top-eco-close' takes their result as 5_route.odb.
+top-eco-close: top-route
 	$(MAKE) $(TOP_RESULTS)/5_8_vt_swap.odb
 	cp $(TOP_RESULTS)/5_8_vt_swap.odb $(TOP_RESULTS)/5_route.odb
 
@@ -390,7 +396,7 @@ $(TOP_RESULTS)/5_7_close.odb: $(TOP_RESULTS)/5_6_vt_swap.spef $(TOP_CLOSE_LISTS)
 	  ECO_SHIFT_HOLD_FILES="$(foreach corner,$(SHIFT_HOLD_CORNERS),$(abspath $(TOP_RESULTS))/5_7_shift_hold_$(corner).txt)"
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_7_close_route \
 	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_STEM=5_7_close ECO_ACCESS_RETRIES=3 \
-	  ECO_ROUTE_EXTRA_PINS=flow/spu_top/close_route_pins.txt
+	  ECO_ROUTE_EXTRA_PINS=flow/spu_top/close_route_pins.txt ECO_ROUTE_NEIGHBOUR_UM=1
 
 # Setup swaps on the routed patch in a session of SS and FF (setup_swap.tcl;
 # the control clocks left out), then swaps of one corner, as after the first

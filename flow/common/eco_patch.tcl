@@ -95,6 +95,7 @@ proc eco_patch_flavour_only {old new} {
 }
 set nets [dict create]
 set changed 0
+set changed_cells {}
 set flavours 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -107,6 +108,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
+  lappend changed_cells $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -153,13 +155,19 @@ if {[env_var_exists_and_non_empty ECO_PATCH_STOP]} {
 }
 
 # The global route gives every net a guide. Incremental mode stops here: it
-# writes the database, the guides and the touched nets, and
+# writes the database, the guides, the touched nets and the new, moved or
+# resized cells, and
 # eco_patch_route.tcl routes in a session of its own in which only the
 # touched nets get their guides, so that every other wire stays.
 if {!$::eco_full} {
   write_guides $::env(RESULTS_DIR)/${stem}.guide
   set stream [open $::env(RESULTS_DIR)/${stem}_nets.txt w]
   foreach name [lsort [dict keys $nets]] {
+    puts $stream $name
+  }
+  close $stream
+  set stream [open $::env(RESULTS_DIR)/${stem}_cells.txt w]
+  foreach name [lsort $changed_cells] {
     puts $stream $name
   }
   close $stream

@@ -5,6 +5,7 @@
 #                      net's global route) and STEM_nets.txt (the touched
 #                      nets) in, STEM.odb out
 #   ECO_ROUTE_EXTRA_PINS file of pins whose nets are routed again too
+#   ECO_ROUTE_NEIGHBOUR_UM nets of cells this near a changed one get guides
 #   ECO_ACCESS_RETRIES how often the router may start again after a pin
 #                      without access point (DRT-1231), with that pin's net
 #                      routed again too (default 0)
@@ -92,6 +93,69 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_EXTRA_PINS]} {
   }
 }
 
+# ECO_ROUTE_NEIGHBOUR_UM: the nets of every cell within this distance of a
+# new, moved or resized cell (STEM_cells.txt) get their guides too, with
+# their wires kept, so that the router may move them. Without it the first
+# session of the top's closing patch stopped at 1,483 violations (526 of M1
+# and 825 of M2 spacing) over three passes, since the wires next to the new
+# cells were fixed.
+if {[env_var_exists_and_non_empty ECO_ROUTE_NEIGHBOUR_UM]} {
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(ECO_ROUTE_NEIGHBOUR_UM) * $micron)}]
+  set bin [expr {10 * $micron}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend bins $bx,$by $inst
+      }
+    }
+  }
+  set stream [open $::env(RESULTS_DIR)/${stem}_cells.txt]
+  set cells [split [string trim [read $stream]] "\n"]
+  close $stream
+  set neighbours [dict create]
+  foreach name $cells {
+    set inst [eco_route_inst $name]
+    if {$inst eq "NULL"} {
+      error "eco patch route: no cell $name of ${stem}_cells.txt"
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach other [dict get $bins $bx,$by] {
+          set ob [$other getBBox]
+          if {[$ob xMax] >= $x0 && [$ob xMin] <= $x1 && [$ob yMax] >= $y0 && [$ob yMin] <= $y1} {
+            dict set neighbours [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  set added 0
+  dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        incr added
+      }
+    }
+  }
+  puts "eco patch route: [llength $cells] cells changed, [dict size $neighbours] cells within $::env(ECO_ROUTE_NEIGHBOUR_UM) um, $added of their nets get guides"
+}
+
 set untouched 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -107,7 +171,7 @@ foreach net [$block getNets] {
 set guides $::env(RESULTS_DIR)/${stem}_touched.guide
 eco_route_guides $touched $guides
 read_guides $guides
-puts "eco patch route: [dict size $touched] nets to route, $untouched keep their wires"
+puts "eco patch route: [dict size $touched] nets with guides, $untouched without"
 
 # the arguments of the flow's detail_route.tcl
 set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \

@@ -144,7 +144,7 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics, part of the chain to GDS (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place; top: threshold-voltage swaps in place with SLVT allowed); then at both levels swaps in sessions of one corner (`flow/common/vt_swap.tcl`): clock buffers of port registers far from the mean arrival, and data cells on hold endpoints under 5 ps. `make top-eco-patch` runs the top's earlier patch (`flow/spu_top/eco_timing.tcl`: shift-mode hold chains on the inputs, output buffers moved to their ports, slew, setup and hold, with every signal net routed again, about 1 h 40 min at 11 threads, then a second swap), which the current build does not run; `make top-eco-full` keeps the ECO before it with its full detailed route (about 26 GB); both are outside the chain and run at this commit. The patch last ran at e37a140 (`runs/2026-12-26-restructured-top-eco.rst`); its changes of 23583f9 have not run |
+| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics, part of the chain to GDS (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place; top: threshold-voltage swaps in place with SLVT allowed); then at both levels swaps in sessions of one corner (`flow/common/vt_swap.tcl`): clock buffers of port registers far from the mean arrival, and data cells on hold endpoints under 5 ps. `make top-eco-close` runs the top's closing patch on the swapped top (`flow/spu_top/eco_close.tcl`, stage `5_7_close`: shift-mode hold chains on the AXI4-Lite inputs, the first buffer of slow slice outputs moved to the pin, clock buffers in front of early port registers, slew repair and hold mends at FF; only the touched nets and their neighbours' nets are routed again, by `flow/common/eco_patch_route.tcl` in a session of its own), then setup swaps (`flow/common/setup_swap.tcl`) and swaps of one corner; its detailed route has not yet ended clean (`runs/2026-12-28-top-close.rst`), so it stays outside the chain. `make top-eco-patch` runs the top's earlier patch (`flow/spu_top/eco_timing.tcl`: shift-mode hold chains on the inputs, output buffers moved to their ports, slew, setup and hold, with every signal net routed again, about 1 h 40 min at 11 threads, then a second swap), which the current build does not run; `make top-eco-full` keeps the ECO before it with its full detailed route (about 26 GB); both are outside the chain and run at this commit. The patch last ran at e37a140 (`runs/2026-12-26-restructured-top-eco.rst`); its changes of 23583f9 have not run |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
@@ -160,14 +160,30 @@ Each miss stands in `signoff/pending` with its figures.
   `u_slice7/rsp_valid`, which leaves the slice 636.6 ps after its clock pin
   at a slew of 228 ps, into the enable of the clock gate of
   `u_return_mux.u_pair3` entry 0, which needs 79.8 ps of setup; threshold
-  swaps took the top from -108.7 ps and do not reach it.
+  swaps took the top from -108.7 ps and do not reach it. Of the other 50
+  endpoints, 44 are host inputs into `u_page_distributor` (-10.5 ps at
+  worst, paths with up to three HB4xp67 hold buffers).
+- The closing patch of `make top-eco-close` (`runs/2026-12-28-top-close.rst`)
+  takes on these misses: it moves the first buffer of five slow slice
+  outputs to the pin (the slice's output costs 3.2 ps for each fF at SS), puts
+  delay chains on the AXI4-Lite inputs and hold buffers on the scan hops and
+  `u_slice6` inputs, clock buffers in front of the 87 port registers more
+  than 44 ps early, and repairs slew. Its detailed route, of the touched nets
+  alone, stopped twice on pins without access point (DRT-1231) and then held
+  at 1,483 violations (M1 and M2 spacing beside the new cells); a session
+  that also gives the nets of the cells within 1 um of a changed one their
+  guides ran at the end of the session (figures in the run record). No
+  layout of the patch is signed off.
+- At this head `flow/common/vt_swap.tcl` walks a hold path from its endpoint
+  (it walked from the launch clock before), so a build from scratch can swap
+  other cells at FF in `5_6_vt_swap` than the signed-off layout, which was
+  built at 2f0b4e7; the chain has not been run end to end since.
 - Top hold at FF: -8.2 ps at 57 endpoints, scan hops from register to
   register with no cell on them that a swap could slow. In shift mode the
   AXI4-Lite inputs miss hold by up to 32.1 ps at SS (`axil_wstrb[0]` into
   `u_control_regs.w_strobe`), since their capture clock passes the control
-  clock gate later in that mode. The patch of `make top-eco-patch` adds
-  delay chains for both kinds and routes every net again (about 2 h); it did
-  not run on this layout.
+  clock gate later in that mode. The closing patch above adds chains and
+  hold buffers for both kinds.
 - Top slew at SS: 20 pins over the 320 ps limit (worst 355.6 ps), one of them
   a slice input (`u_slice3/req_base[152]`, 324.7 ps).
 - Top port-register skew at SS: 51.2 ps against 47.2 ps (32 of 2,007 port
