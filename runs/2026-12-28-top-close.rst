@@ -89,7 +89,13 @@ Routing
 - Third router session: the nets of the 3,243 cells within 1 um of the 373
   changed ones get their guides too, with their wires kept
   (``ECO_ROUTE_NEIGHBOUR_UM = 1``; 5,860 nets with guides, 60,313 without).
-  RESULT_ROUTE
+  10,075 violations after the first pass, then 897, 799, 634, 633 and 633
+  (M1 spacing 245, M2 spacing 382, M2 shorts 5, M3 spacing 1); the count
+  held again and the session was stopped in its seventh pass. With the
+  neighbours' nets free the count fell further than before, but what is left
+  lies on M1 and M2, where cells' pins and the first vias are; where those
+  marks stand and what holds them has not been looked at. The router writes
+  no database or report until it ends, so none is kept.
 
 Not run
 -------

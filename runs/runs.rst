@@ -446,12 +446,13 @@ Runs
      - same
      - closing patch of the swapped top (373 cells new or moved, 675 nets);
        detailed route of the touched nets stopped twice (DRT-1231) and held
-       at 1,483 violations; not signed off
+       at 1,483 violations, and at 633 with the neighbours' nets free; not
+       signed off
      - not timed after routing
      - not timed
      - +5.3 ps at FF in the patch session (placement estimates for new nets)
      - not reported by the incremental global route
-     - 1,483 detailed-route violations (router's count)
+     - 633 detailed-route violations left (router's count)
      - die 718.794 x 393.930 um
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),

@@ -11,6 +11,7 @@
 #   ECO_SPEF         corner and SPEF pairs of the source's routing
 #                    (eco_extract.tcl), for edits that read timing
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_route_common.tcl]
 load_design $::env(ECO_SOURCE) 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -176,30 +177,7 @@ if {!$::eco_full} {
 }
 set_propagated_clock [all_clocks]
 
-# the arguments of the flow's detail_route.tcl
-set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/${stem}_maze.log]
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend arguments -verbose 1
+set arguments [eco_route_arguments $stem]
 log_cmd detailed_route {*}$arguments
 
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/${stem}-failed.odb
-  error "eco patch: $violations routing violations left"
-}
-if {![design_is_routed]} {
-  error "eco patch: nets left unrouted"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
+eco_route_finish $stem "eco patch"

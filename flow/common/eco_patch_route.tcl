@@ -10,6 +10,7 @@
 #                      without access point (DRT-1231), with that pin's net
 #                      routed again too (default 0)
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_route_common.tcl]
 set stem $::env(ECO_STEM)
 load_design ${stem}_guided.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -95,10 +96,10 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_EXTRA_PINS]} {
 
 # ECO_ROUTE_NEIGHBOUR_UM: the nets of every cell within this distance of a
 # new, moved or resized cell (STEM_cells.txt) get their guides too, with
-# their wires kept, so that the router may move them. Without it the first
-# session of the top's closing patch stopped at 1,483 violations (526 of M1
-# and 825 of M2 spacing) over three passes, since the wires next to the new
-# cells were fixed.
+# their wires kept, so that the router may move them. Without it the router
+# of the top's closing patch held at 1,483 violations (526 of M1 and 825 of
+# M2 spacing); with 1 um it held at 633 (245 and 382) after six passes
+# (runs/2026-12-28-top-close.rst).
 if {[env_var_exists_and_non_empty ECO_ROUTE_NEIGHBOUR_UM]} {
   set micron [$block getDbUnitsPerMicron]
   set reach [expr {round($::env(ECO_ROUTE_NEIGHBOUR_UM) * $micron)}]
@@ -173,18 +174,7 @@ eco_route_guides $touched $guides
 read_guides $guides
 puts "eco patch route: [dict size $touched] nets with guides, $untouched without"
 
-# the arguments of the flow's detail_route.tcl
-set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/${stem}_maze.log]
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend arguments -verbose 1
+set arguments [eco_route_arguments $stem]
 
 # The router stopped with DRT-1231, a pin without an access point, on a net
 # that was not touched, in an earlier patch of the top. That net's wires are
@@ -225,16 +215,4 @@ for {set attempt 0} {1} {incr attempt} {
   read_guides $extra
 }
 
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/${stem}-failed.odb
-  error "eco patch route: $violations routing violations left"
-}
-if {![design_is_routed]} {
-  error "eco patch route: nets left unrouted"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
+eco_route_finish $stem "eco patch route"

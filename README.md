@@ -170,10 +170,10 @@ Each miss stands in `signoff/pending` with its figures.
   `u_slice6` inputs, clock buffers in front of the 87 port registers more
   than 44 ps early, and repairs slew. Its detailed route, of the touched nets
   alone, stopped twice on pins without access point (DRT-1231) and then held
-  at 1,483 violations (M1 and M2 spacing beside the new cells); a session
-  that also gives the nets of the cells within 1 um of a changed one their
-  guides ran at the end of the session (figures in the run record). No
-  layout of the patch is signed off.
+  at 1,483 violations (M1 and M2 spacing beside the new cells); with the
+  nets of the cells within 1 um of a changed one given their guides too, it
+  held at 633 (M1 and M2 spacing) after six passes. No layout of the patch
+  is routed clean or signed off.
 - At this head `flow/common/vt_swap.tcl` walks a hold path from its endpoint
   (it walked from the launch clock before), so a build from scratch can swap
   other cells at FF in `5_6_vt_swap` than the signed-off layout, which was
