@@ -60,7 +60,7 @@ Routing
 -------
 
 - The top's ``config.mk`` exports ``ECO_ROUTE_MODE = full``, so the first
-  three sessions of this patch (and a trial that moved one buffer) removed
+  sessions of this patch (and a trial that moved one buffer) removed
   every wire and routed the whole top again: 757,809 guides, 15,577
   violations at 40% of the first pass. They were stopped. The stage now sets
   ``ECO_ROUTE_MODE=incremental``.
@@ -68,7 +68,7 @@ Routing
   the touched nets, and ``eco_patch_route.tcl`` routes in a session of its
   own in which only those nets have guides (14,275 guides; 65,498 nets keep
   their wires). A trial of the same kind on the slice (one buffer, two nets,
-  4 threads) read 594 violations after the first pass, counted as the pass
+  4 threads, a scratch script not kept) read 594 violations after the first pass, counted as the pass
   went over the die (none by 20%, 247 by 30%, 521 by 80%).
 - First router session: 10,611 violations after the first pass (15 min),
   889 after the second (17 min), then DRT-1231 on
@@ -111,9 +111,9 @@ Fixes to the flow found on the way
 - ``vt_swap.tcl``'s hold walk reversed a path's pins, which come endpoint
   first, and so walked from the launch clock: with the stop at clock nets it
   found hardly a data cell (``5_6`` of the previous run swapped two wire
-  buffers at FF). It now walks from the endpoint. A build
-  from scratch at this commit therefore makes other hold swaps in ``5_6``
-  than the layout above, which was built at 2f0b4e7.
+  buffers at FF). It now walks from the endpoint. A build from scratch at
+  this commit can therefore make other hold swaps in ``5_6`` than the layout
+  above, which was built at 2f0b4e7.
 - A first patch session that swapped cells of failing setup paths one
   flavour faster walked the same wrong way and swapped clock buffers of the
   slices' feeds and the root; it was stopped before routing. Setup swaps now
