@@ -323,9 +323,10 @@ TOP_SWAP_SETUP_MARGIN = 10
 # takes a faster flavour of its old size (runs/2026-12-26-restructured-top-eco.rst,
 # trial: -96.1 to -41.1 ps at SS).
 # Earlier stages keep LVT and RVT, so that their results stand as built. The
-# filler list stays the one of LVT and RVT.
+# filler list is the one of all three flavours: the placer fills beside an
+# SLVT cell only with an SLVT filler (DPL-0050).
 TOP_ECO_VT = LVT RVT SLVT
-TOP_ECO_FILL = $(shell $(TOP_FLOW) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
+TOP_ECO_FILL = $(shell $(TOP_FLOW) ASAP7_USE_VT="$(TOP_ECO_VT)" print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
 TOP_ECO_FLOW = $(TOP_FLOW) ASAP7_USE_VT="$(TOP_ECO_VT)" FILL_CELLS="$(TOP_ECO_FILL)"
 TOP_SWAP_SETTINGS = ECO_EXTRA_LEFS=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   ECO_SWAP_FALLBACK="SL L" ECO_TNS_END_PERCENT=100
@@ -395,8 +396,7 @@ $(TOP_RESULTS)/5_7_close.odb: $(TOP_RESULTS)/5_6_vt_swap.spef $(TOP_CLOSE_LISTS)
 	  ECO_SPEF="slow $(TOP_CLOSE_SPEF) fast $(TOP_CLOSE_SPEF)" ECO_SKEW_FILE=$(abspath $(TOP_RESULTS))/5_7_skew.txt \
 	  ECO_SHIFT_HOLD_FILES="$(foreach corner,$(SHIFT_HOLD_CORNERS),$(abspath $(TOP_RESULTS))/5_7_shift_hold_$(corner).txt)"
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_7_close_route \
-	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_STEM=5_7_close ECO_ACCESS_RETRIES=3 \
-	  ECO_ROUTE_EXTRA_PINS=flow/spu_top/close_route_pins.txt ECO_ROUTE_NEIGHBOUR_UM=1
+	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_STEM=5_7_close ECO_ACCESS_RETRIES=3 ECO_ROUTE_ALL=1
 
 # Setup swaps on the routed patch in a session of SS and FF (setup_swap.tcl;
 # the control clocks left out), then swaps of one corner, as after the first

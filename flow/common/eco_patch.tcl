@@ -177,6 +177,7 @@ if {!$::eco_full} {
 }
 set_propagated_clock [all_clocks]
 
+eco_route_check_fillers "eco patch"
 set arguments [eco_route_arguments $stem]
 log_cmd detailed_route {*}$arguments
 

@@ -9,6 +9,9 @@
 #   ECO_ACCESS_RETRIES how often the router may start again after a pin
 #                      without access point (DRT-1231), with that pin's net
 #                      routed again too (default 0)
+#   ECO_ROUTE_ALL      1: every signal wire is destroyed and every net routed
+#                      again from its global route in STEM.guide (the other
+#                      settings then add nothing)
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route_common.tcl]
 set stem $::env(ECO_STEM)
@@ -157,7 +160,27 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_NEIGHBOUR_UM]} {
   puts "eco patch route: [llength $cells] cells changed, [dict size $neighbours] cells within $::env(ECO_ROUTE_NEIGHBOUR_UM) um, $added of their nets get guides"
 }
 
+# ECO_ROUTE_ALL: the guides of every net, none of the old wires. With the
+# touched nets and their neighbours' alone, the router of the top's closing
+# patch held at 633 violations (runs/2026-12-28-top-close.rst).
+if {[env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      $net clearGuides
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+  }
+  read_guides $::env(RESULTS_DIR)/${stem}.guide
+  puts "eco patch route: every net from ${stem}.guide, $destroyed nets' wires destroyed"
+  set touched {}
+}
+
 set untouched 0
+if {[dict size $touched] > 0} {
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     $net clearGuides
@@ -173,7 +196,9 @@ set guides $::env(RESULTS_DIR)/${stem}_touched.guide
 eco_route_guides $touched $guides
 read_guides $guides
 puts "eco patch route: [dict size $touched] nets with guides, $untouched without"
+}
 
+eco_route_check_fillers "eco patch route"
 set arguments [eco_route_arguments $stem]
 
 # The router stopped with DRT-1231, a pin without an access point, on a net

@@ -17,7 +17,32 @@ proc eco_route_arguments {stem} {
   return $arguments
 }
 
-# no violation and nothing unrouted, then fillers and STEM.odb
+# Every flavour of placed cell needs a filler of its own in FILL_CELLS, or
+# the fillers after routing fail (DPL-0050): checked before the router
+# starts.
+proc eco_route_check_fillers {label} {
+  set flavours [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} {
+      dict set flavours $flavour 1
+    }
+  }
+  foreach flavour [dict keys $flavours] {
+    set found 0
+    foreach name $::env(FILL_CELLS) {
+      if {[string match *_ASAP7_75t_$flavour $name] && [[ord::get_db] findMaster $name] ne "NULL"} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      error "$label: cells of flavour $flavour are placed and FILL_CELLS has no filler of it in the database"
+    }
+  }
+  puts "$label: fillers for flavours [lsort [dict keys $flavours]]"
+}
+
+# no violation and nothing unrouted, then the routed database
+# (STEM_routed.odb), fillers and STEM.odb
 proc eco_route_finish {stem label} {
   set violations [detailed_route_num_drvs]
   if {$violations > 0} {
@@ -27,6 +52,7 @@ proc eco_route_finish {stem label} {
   if {![design_is_routed]} {
     error "$label: nets left unrouted"
   }
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_routed.odb
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
