@@ -336,8 +336,8 @@ top-eco: top-route
 	$(MAKE) $(TOP_RESULTS)/5_6_vt_swap.odb
 	cp $(TOP_RESULTS)/5_6_vt_swap.odb $(TOP_RESULTS)/5_route.odb
 
-# The closing patch and its swaps (below), outside the chain until its
-# route ends clean: 'make top-eco-close' takes their result as 5_route.odb.
+# The closing patch and its swaps (below), whose result takes the place of
+# 5_route.odb; 'make top-eco' ends on the swaps before the patch.
 top-eco-close: top-route
 	$(MAKE) $(TOP_RESULTS)/5_8_vt_swap.odb
 	cp $(TOP_RESULTS)/5_8_vt_swap.odb $(TOP_RESULTS)/5_route.odb
@@ -361,15 +361,20 @@ endef
 $(TOP_RESULTS)/5_6_vt_swap.odb: $(TOP_RESULTS)/5_5_swap.odb
 	$(call top_vt_swaps,5_5_swap,5_6_vt,5_6_vt_swap)
 
-# Closing patch of the swapped top (flow/spu_top/eco_close.tcl), routed
-# incrementally: only the nets that it touches lose their wires, and a
-# session of its own routes them (eco_patch_route.tcl). It reads
+# Closing patch of the swapped top (flow/spu_top/eco_close.tcl): the patch
+# session writes the database with every net's global route (incremental
+# global route), and a session of its own (eco_patch_route.tcl) destroys
+# every signal wire and routes each net again from its guide. It reads
 # the swapped top's extraction, the shift-mode hold of the inputs from a
 # session a corner (shift_hold.tcl) and the port registers still early at SS
 # from a session of that corner alone (vt_swap.tcl reporting only), and it
 # puts chains on those inputs, moves the first buffer of slow slice outputs
 # to the pin, puts a clock buffer in front of early port registers, repairs
 # slew and mends hold at FF.
+# shift-mode hold sessions, a corner each (shift_hold.tcl); defined ahead of
+# the rules whose prerequisites name their lists
+SHIFT_HOLD_CORNERS = slow typical fast
+SHIFT_HOLD_SDC = constraints/spu_top_shift.sdc
 TOP_CLOSE_SKEW_PS = 44
 CLOSE_SHIFT_SETTINGS = SHIFT_HOLD_SDC=$(SHIFT_HOLD_SDC) SHIFT_HOLD_MARGIN=10 \
   SHIFT_HOLD_CELL=BUFx2_ASAP7_75t_R SHIFT_HOLD_TRIAL_STAGES=4
@@ -410,6 +415,42 @@ $(TOP_RESULTS)/5_8_vt_swap.odb: $(TOP_RESULTS)/5_7_close.odb
 	  ECO_SOURCE=5_7_close.odb ECO_STEM=5_8_setup
 	$(call top_vt_swaps,5_8_setup,5_8_vt,5_8_vt_swap)
 
+# Second closing patch (flow/spu_top/eco_close2.tcl), on the routed and
+# swapped first one: shift-mode hold chains, slew repair and hold mends at
+# FF from that layout's own extraction, every net routed again, then the
+# swaps of 5_8 again. Outside the chain: 'make top-eco-close2' takes its
+# result as 5_route.odb; it has not yet been routed
+# (runs/2026-12-28-top-close.rst).
+.PHONY: top-eco-close2
+top-eco-close2: top-eco-close
+	$(MAKE) $(TOP_RESULTS)/5_10_vt_swap.odb
+	cp $(TOP_RESULTS)/5_10_vt_swap.odb $(TOP_RESULTS)/5_route.odb
+
+TOP_CLOSE2_SPEF = $(abspath $(TOP_RESULTS))/5_8_vt_swap.spef
+TOP_CLOSE2_SETTINGS = ECO_SLEW_MARGIN=10 ECO_MEND_HOLD=5 ECO_MEND_SETUP=60 ECO_NAME_PREFIX=eco2
+$(TOP_RESULTS)/5_8_vt_swap.spef: $(TOP_RESULTS)/5_8_vt_swap.odb
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_extract \
+	  ECO_SOURCE=5_8_vt_swap.odb ECO_STEM=5_8_vt_swap
+$(TOP_RESULTS)/5_9_shift_hold_%.txt: $(TOP_RESULTS)/5_8_vt_swap.spef
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/spu_top/shift_hold.tcl RUN_LOG_NAME_STEM=5_9_shift_hold_$* \
+	  CORNERS=$* $(CLOSE_SHIFT_SETTINGS) SHIFT_HOLD_SOURCE=5_8_vt_swap.odb SHIFT_HOLD_PARASITICS_FIRST=1 \
+	  SHIFT_HOLD_SPEF=$(TOP_CLOSE2_SPEF) SHIFT_HOLD_FILE=5_9_shift_hold_$*.txt
+$(TOP_RESULTS)/5_9_close2.odb: $(TOP_RESULTS)/5_8_vt_swap.spef \
+  $(foreach corner,$(SHIFT_HOLD_CORNERS),$(TOP_RESULTS)/5_9_shift_hold_$(corner).txt)
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_9_close2 CORNERS="slow fast" \
+	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_SOURCE=5_8_vt_swap.odb ECO_STEM=5_9_close2 ECO_ROUTE_MODE=incremental \
+	  ECO_PATCH_TCL=flow/spu_top/eco_close2.tcl $(TOP_CLOSE2_SETTINGS) \
+	  ECO_SPEF="slow $(TOP_CLOSE2_SPEF) fast $(TOP_CLOSE2_SPEF)" \
+	  ECO_SHIFT_HOLD_FILES="$(foreach corner,$(SHIFT_HOLD_CORNERS),$(abspath $(TOP_RESULTS))/5_9_shift_hold_$(corner).txt)"
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_9_close2_route \
+	  NUM_CORES=$(TOP_ROUTE_CORES) ECO_STEM=5_9_close2 ECO_ACCESS_RETRIES=3 ECO_ROUTE_ALL=1
+$(TOP_RESULTS)/5_10_vt_swap.odb: $(TOP_RESULTS)/5_9_close2.odb
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/setup_swap.tcl RUN_LOG_NAME_STEM=5_10_setup CORNERS="slow fast" \
+	  SETUP_SWAP_SOURCE=5_9_close2.odb SETUP_SWAP_STEM=5_10_setup $(TOP_SETUP_SWAP)
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_10_setup_apply \
+	  ECO_SOURCE=5_9_close2.odb ECO_STEM=5_10_setup
+	$(call top_vt_swaps,5_10_setup,5_10_vt,5_10_vt_swap)
+
 # The patch of the swapped top and a second swap (below), which the layout
 # of runs/2026-12-26-restructured-top-eco.rst ran; the current build does
 # not run them: 'make top-eco-patch' takes their result as 5_route.odb.
@@ -443,8 +484,6 @@ $(TOP_RESULTS)/5_7_swap.odb: $(TOP_RESULTS)/5_6_patch.odb
 # extracted parasitics. Routing only the touched nets stopped with DRT-1231
 # on an untouched net on main's top, so every signal net is routed again
 # (ECO_ROUTE_MODE=full, about 2 h at 11 threads).
-SHIFT_HOLD_CORNERS = slow typical fast
-SHIFT_HOLD_SDC = constraints/spu_top_shift.sdc
 SHIFT_HOLD_SETTINGS = SHIFT_HOLD_SDC=$(SHIFT_HOLD_SDC) SHIFT_HOLD_MARGIN=15 \
   SHIFT_HOLD_CELL=BUFx2_ASAP7_75t_R SHIFT_HOLD_TRIAL_STAGES=4
 ECO_PORT_SETTINGS = ECO_PORT_REACH_UM=100 ECO_PORT_OFFSET_UM=5 ECO_PORT_BUFFER_CELL=BUFx6f_ASAP7_75t_R ECO_MEND_HOLD=25
@@ -500,7 +539,7 @@ top-eco-full: top-route
 	  NUM_CORES=$(TOP_ROUTE_CORES) CORNERS="slow typical fast"
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
-top-final: top-eco
+top-final: top-eco-close
 	$(TOP_ECO_FLOW) finish
 	tclsh scripts/memory_check.tcl $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds
 

@@ -129,7 +129,7 @@ dict for {net names} $skew_groups {
   set location [list [expr {$xs / [llength $names]}] [expr {$ys / [llength $names]}]]
   incr skew_count
   insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins $pins -location $location \
-    -buffer_name eco_skew_$skew_count -net_name eco_skew_net_$skew_count
+    -buffer_name ${::eco_prefix}_skew_$skew_count -net_name ${::eco_prefix}_skew_net_$skew_count
   puts "eco close: eco_skew_$skew_count ($::env(ECO_SKEW_CELL)) in front of [llength $names] early port registers on $net"
 }
 eco_timing_parasitics

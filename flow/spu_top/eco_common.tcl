@@ -1,6 +1,9 @@
 # Common part of the top's patches (eco_timing.tcl, eco_close.tcl), sourced
 # inside eco_patch.tcl: hold of the control clocks left out, parasitics,
 # detailed placement for insert_buffer, and small helpers.
+# ECO_NAME_PREFIX (default eco) starts the names of the cells and nets that
+# a patch inserts, so that a second patch on the result names its own apart.
+set ::eco_prefix [expr {[env_var_exists_and_non_empty ECO_NAME_PREFIX] ? $::env(ECO_NAME_PREFIX) : "eco"}]
 # The control clocks' latency mixes the corners when both are loaded. Their
 # setup paths are left out only after the chains' report
 # (eco_shift_chains.tcl), since the register interface runs on ctl_clk.

@@ -25,7 +25,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach pin $pins {
     incr mended
     insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -location [eco_centre [[sta::sta_to_db_pin $pin] getBBox]] \
-      -buffer_name eco_hold_mend_$mended -net_name eco_hold_mend_net_$mended
+      -buffer_name ${::eco_prefix}_hold_mend_$mended -net_name ${::eco_prefix}_hold_mend_net_$mended
   }
   eco_timing_parasitics
 }

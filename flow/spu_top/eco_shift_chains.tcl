@@ -84,7 +84,7 @@ dict for {load_pins chain} $chains {
   for {set stage 1} {$stage <= $stages} {incr stage} {
     incr hold_count
     set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $pins -location $location \
-      -buffer_name eco_shift_hold_$hold_count -net_name eco_shift_hold_net_$hold_count]
+      -buffer_name ${::eco_prefix}_shift_hold_$hold_count -net_name ${::eco_prefix}_shift_hold_net_$hold_count]
     set pins [get_pins [get_full_name $buffer]/A]
   }
   lappend chain_heads [join $names ,] $pins

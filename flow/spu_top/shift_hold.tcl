@@ -12,8 +12,27 @@ if {[llength $::env(CORNERS)] != 1} {
 set corner $::env(CORNERS)
 read_db $::env(RESULTS_DIR)/$::env(SHIFT_HOLD_SOURCE)
 set ::clock_tree_built 1
+# SHIFT_HOLD_PARASITICS_FIRST = 1 reads the SPEF ahead of the SDC, as
+# sign-off does, so that at_mean_arrival picks its reference register from
+# routed clock arrivals. On the top of runs/2026-12-28-top-close.rst,
+# axil_bready read +3.2 ps of hold at FF with the SDC read first and -13.1 ps
+# with the SPEF first, as in sign-off, where both took
+# u_return_mux.u_half0.head_copy[5] as the reference register.
+set parasitics_first [expr {[env_var_exists_and_non_empty SHIFT_HOLD_PARASITICS_FIRST] && $::env(SHIFT_HOLD_PARASITICS_FIRST)}]
+if {$parasitics_first} {
+  if {![env_var_exists_and_non_empty SHIFT_HOLD_SPEF]} {
+    error "shift hold: SHIFT_HOLD_PARASITICS_FIRST needs SHIFT_HOLD_SPEF"
+  }
+  source $::env(LAYER_PARASITICS_FILE)
+  read_spef $::env(SHIFT_HOLD_SPEF)
+}
 read_sdc $::env(SHIFT_HOLD_SDC)
-source $::env(LAYER_PARASITICS_FILE)
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "shift hold: reference register of [lindex [split $key ,] 0]: [lindex [split $key ,] 1]"
+}
+if {!$parasitics_first} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
 
 # clock gates
 # With SE held at 1 OpenSTA disables each gate's CLK to GCLK arcs, so a
