@@ -175,13 +175,15 @@ Sign-off status
 Neither level is signed off. The slice on the current RTL
 (``runs/2026-12-27-clock-pin-views.rst``) reads ``SIGNOFF PASS``, with its
 input hold counted from 25 ps after its mean clock arrival, which flat timing
-of the top with its slices meets at SS and misses by 10.4 ps at FF. Its drop
-is 0.413% on VDD and 0.405% on VSS, DRC and LVS are clean, and it has 63,590
-logic cells against the 66,000 allowed. The top on the current RTL misses
-setup by 65.3 ps at SS, hold by 8.2 ps at FF and by 32.1 ps at SS in shift
-mode (AXI4-Lite inputs), the slew limit on 20 pins at SS, and port-register
-skew at SS (51.2 ps against 47.2 ps); its drop is 1.28% on VDD and 1.66% on
-VSS at 355.49 mW, and routing, DRC and LVS pass. The run table in ``runs/``
+of the top with its slices meets at SS and misses by 2.3 ps at FF
+(``runs/2026-12-28-top-close.rst``). Its drop is 0.413% on VDD and 0.405% on
+VSS, DRC and LVS are clean, and it has 63,590 logic cells against the 66,000
+allowed. The top on the current RTL, after its closing patch
+(``runs/2026-12-28-top-close.rst``), misses setup by 72.5 ps at SS at four
+endpoints, hold in shift mode by up to 13.1 ps at FF on AXI4-Lite inputs, and
+the slew limit on 21 or 22 pins at every corner; hold in func mode and
+port-register skew are met, its drop is 1.28% on VDD and 1.67% on VSS at
+355.60 mW, and routing, DRC and LVS pass. The run table in ``runs/``
 records what was run and what failed, and ``signoff/pending`` lists every
 miss with its figures.
 
@@ -199,4 +201,4 @@ registers of both levels is read flat from the top's clock port, and every
 such register must lie within 5% of the period or 30 ps, whichever is larger,
 of their common mean, because each level counts its port budgets from its own
 mean arrival. These checks run on the routed layouts of both levels; their
-latest figures are in ``runs/2026-12-27-clock-pin-views.rst``.
+latest figures are in ``runs/2026-12-28-top-close.rst``.

@@ -444,15 +444,16 @@ Runs
    * - ``runs/2026-12-28-top-close.rst``
      - ``spu_top``
      - same
-     - closing patch of the swapped top (373 cells new or moved, 675 nets);
-       detailed route of the touched nets stopped twice (DRT-1231) and held
-       at 1,483 violations, and at 633 with the neighbours' nets free; not
-       signed off
-     - not timed after routing
-     - not timed
-     - +5.3 ps at FF in the patch session (placement estimates for new nets)
-     - not reported by the incremental global route
-     - 633 detailed-route violations left (router's count)
+     - closing patch of the swapped top (373 cells new or moved, 675 nets),
+       every net routed again from its global route (no violation), setup
+       swaps, swaps of one corner, GDS, sign-off (SIGNOFF OPEN: slack and
+       electrical under their pending rows); a second patch's session, not
+       routed
+     - -72.5 ps at SS (4 endpoints)
+     - -0.073 ns
+     - -13.1 ps at FF in shift mode (10 endpoints); func hold met
+     - 0 (0 detailed-route violations)
+     - 0 judged (609,282 stock markers)
      - die 718.794 x 393.930 um
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),

@@ -10,22 +10,27 @@ each) and a top level (`spu_top`).
 
 ![Routed spu_slice on the slice_port change: delta macros in two columns, the index macro between them (runs/2026-12-27-empty-store-layout.rst; the swaps of runs/2026-12-27-clock-pin-views.rst change no cell's place)](runs/pictures/spu_slice_empty_store.png)
 
-![Routed spu_top on this RTL, on the slice views without a clock driver, after its swap ECO: eight slices around the spine and the centre column (runs/2026-12-27-clock-pin-views.rst)](runs/pictures/spu_top_clock_pin_views.png)
+![Routed spu_top after its closing patch: eight slices around the spine and the centre column (runs/2026-12-28-top-close.rst)](runs/pictures/spu_top_close.png)
 
-The design is **not signed off**. Both levels were built on this RTL
-(`runs/2026-12-27-clock-pin-views.rst`). The slice's sign-off reads
-`SIGNOFF PASS spu_slice` (28 checks pass); its hold rests on an input hold
-budget of 25 ps after its mean clock arrival, which the top's flat timing
-does not yet meet (`slice_input_hold` in `signoff/pending`), so the slice is
-not presented as signed off. The top, built again from synthesis on the
-slice's timing views written without a clock driver (design review F14),
-was routed with no violation and given a swap ECO; its sign-off misses setup
-by 65.3 ps at SS (`u_slice7/rsp_valid` into a clock-gate enable of the
-return mux), hold by 8.2 ps at FF on scan hops and by 32.1 ps at SS in shift
-mode on AXI4-Lite inputs, slew at SS on 20 pins, and port-register skew at
-SS (51.2 ps against 47.2 ps), all listed as pending (`SIGNOFF OPEN spu_top`,
-26 checks pass); routing, DRC, LVS, IR
-drop and the function checks pass. The open items are listed in `signoff/pending` and below.
+The design is **not signed off**. The slice was built on this RTL
+(`runs/2026-12-27-clock-pin-views.rst`); its sign-off reads
+`SIGNOFF PASS spu_slice` (28 checks pass), but its hold rests on an input
+hold budget of 25 ps after its mean clock arrival, which the top's flat
+timing does not yet meet (`slice_input_hold` in `signoff/pending`), so the
+slice is not presented as signed off. The top, built on the slice's timing
+views written without a clock driver (design review F14), was routed,
+swapped, and given a closing patch with every net routed again
+(`runs/2026-12-28-top-close.rst`). Its sign-off misses setup by 72.5 ps at
+SS at 4 endpoints (`u_slice7/rsp_valid` into a clock-gate enable of the
+return mux), hold in shift mode by up to 13.1 ps at FF on AXI4-Lite inputs,
+and the slew limit on 21 or 22 pins at every corner (the loads of buffers
+that the patch moved to slice outputs), all listed in `signoff/pending`
+(`SIGNOFF OPEN spu_top` with those rows; 26 checks pass, routing, DRC,
+LVS and IR drop among them; hold in func mode and port-register skew are
+met). A second
+closing patch for these misses (`make top-eco-close2`) has run its patch
+session but has not been routed or signed off. The open items are listed
+in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -34,22 +39,22 @@ drop and the function checks pass. The open items are listed in `signoff/pending
 | Read latency at the slice boundary | at most 9 cycles | 7 | bench `+test=latency`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Host throughput while slices fold | at least 500 lines per 1000 cycles | 500 (seeds 1 to 100 at 500) | bench `+test=workload`, RTL, `runs/2026-12-23-slice-throughput.rst` |
 | Per-slice burst rate | one line every 2 cycles | 2.00 cycles per line, every slice | bench `+test=latency` |
-| Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); slice 99.77% of lines, 99.74% of branches; top 99.83% of lines, 99.81% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, sign-offs of `runs/2026-12-27-clock-pin-views.rst` |
-| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20, slice 29 of 30 and 19 of 20 | sign-offs of `runs/2026-12-27-clock-pin-views.rst` |
+| Coverage | 90% of lines and branches | passes at both levels (three unreachable points excluded with reasons); slice 99.77% of lines, 99.74% of branches; top 99.83% of lines, 99.81% of branches | `signoff run --only coverage`, `runs/2026-12-23-coverage.rst`, sign-offs of `runs/2026-12-27-clock-pin-views.rst` and `runs/2026-12-28-top-close.rst` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 17 of 20, slice 29 of 30 and 19 of 20 | sign-offs of `runs/2026-12-27-clock-pin-views.rst` (slice) and `runs/2026-12-28-top-close.rst` (top) |
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | setup +15.8 ps at SS, +129.8 ps at TT, +179.0 ps at FF; hold +2.5 ps at SS, +4.6 ps at TT, +3.6 ps at FF in func mode, +8.2 / +6.7 / +3.6 ps in shift mode, on the 25 ps input hold budget | `runs/2026-12-27-clock-pin-views.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,784 stock markers; LVS and routing clean) | `runs/2026-12-27-clock-pin-views.rst` |
-| Top layout | routed, GDS, sign-off | routed, GDS, sign-off with misses: setup -65.3 ps at SS (51 endpoints, TNS -0.387 ns), hold -8.2 ps at FF (57 endpoints) and -32.1 ps at SS in shift mode (AXI4-Lite inputs), 20 pins over the slew limit at SS, port-register skew 51.2 ps against 47.2 ps at SS; routing, DRC, LVS, IR drop pass | `runs/2026-12-27-clock-pin-views.rst` |
-| Flat timing, top with slices | met | func setup -69.5 ps at SS (TNS -4.97 ns) and +142.3 ps at FF; func hold +13.5 ps at SS and -10.4 ps at FF (TNS -0.288 ns, top registers into `u_slice6` inputs); shift hold +12.7 ps at SS and -10.4 ps at FF (misses) | `make flat-timing`, `runs/2026-12-27-clock-pin-views.rst` |
+| Top layout | routed, GDS, sign-off | routed, GDS, sign-off with misses: setup -72.5 ps at SS (4 endpoints, TNS -0.073 ns), hold in shift mode -9.1 / -10.1 / -13.1 ps at SS / TT / FF (AXI4-Lite inputs), 21 to 22 pins over the slew limit at every corner; hold in func mode, port-register skew, routing, DRC, LVS, IR drop pass | `runs/2026-12-28-top-close.rst` |
+| Flat timing, top with slices | met | func setup -76.4 ps at SS (TNS -4.27 ns) and +142.5 ps at FF; func hold +8.5 ps at SS and -2.3 ps at FF (TNS -0.019 ns, top registers into `u_slice6` inputs); shift hold +8.5 ps at SS and -2.3 ps at FF (misses) | `make flat-timing`, `runs/2026-12-28-top-close.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | 69,108 after synthesis, 63,590 without buffers and ties (within the allowance, a miss against the plan) | `runs/2026-12-27-empty-store-layout.rst` |
 | Top size | about 15,000 cells | 34,652 after synthesis on this RTL, 34,644 before (miss) | `runs/2026-12-27-empty-store-layout.rst` |
 | Slice starting utilization | 52% | 52% start | flow settings |
-| SLVT share | at most 28% of cells | slice 0%, top 0.01% (the swap ECO took a few SLVT cells) | `make slvt-share-slice`, `make slvt-share-top`, `runs/2026-12-27-clock-pin-views.rst` |
+| SLVT share | at most 28% of cells | slice 0% (`runs/2026-12-27-clock-pin-views.rst`), top 0.10% (60 cells, from the swaps) | `make slvt-share-slice`, `make slvt-share-top`, `runs/2026-12-28-top-close.rst` |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.413% on VDD and 0.405% on VSS; top 1.28% on VDD and 1.66% on VSS at its bump points, own spread check (`make ir-spread`) 0.993% and 1.108% | `runs/2026-12-27-clock-pin-views.rst` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.413% on VDD and 0.405% on VSS; top 1.28% on VDD and 1.67% on VSS at its bump points (`runs/2026-12-28-top-close.rst`), own spread check (`make ir-spread`) 0.993% and 1.108% on the top of `runs/2026-12-27-clock-pin-views.rst`, not run on this one | `runs/2026-12-27-clock-pin-views.rst`, `runs/2026-12-28-top-close.rst` |
 | Scan shift | every chain shifts | passes on the routed slice (4 chains) and on the routed top (8 chains) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-27-clock-pin-views.rst` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
-| Power | none given | slice 39.17 mW, top with its slices 355.49 mW, at TT on the workload | `runs/2026-12-27-clock-pin-views.rst` |
+| Power | none given | slice 39.17 mW, top with its slices 355.60 mW, at TT on the workload | `runs/2026-12-27-clock-pin-views.rst` (slice), `runs/2026-12-28-top-close.rst` (top) |
 
 Timing figures before routing are at placement parasitics with ideal clocks.
 The SRAM views are typical-only, so figures on paths through them are
@@ -144,7 +149,7 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics, part of the chain to GDS (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place; top: threshold-voltage swaps in place with SLVT allowed); then at both levels swaps in sessions of one corner (`flow/common/vt_swap.tcl`): clock buffers of port registers far from the mean arrival, and data cells on hold endpoints under 5 ps. `make top-eco-close` runs the top's closing patch on the swapped top (`flow/spu_top/eco_close.tcl`, stage `5_7_close`: shift-mode hold chains on the AXI4-Lite inputs, the first buffer of slow slice outputs moved to the pin, clock buffers in front of early port registers, slew repair and hold mends at FF; only the touched nets and their neighbours' nets are routed again, by `flow/common/eco_patch_route.tcl` in a session of its own), then setup swaps (`flow/common/setup_swap.tcl`) and swaps of one corner; its detailed route has not yet ended clean (`runs/2026-12-28-top-close.rst`), so it stays outside the chain. `make top-eco-patch` runs the top's earlier patch (`flow/spu_top/eco_timing.tcl`: shift-mode hold chains on the inputs, output buffers moved to their ports, slew, setup and hold, with every signal net routed again, about 1 h 40 min at 11 threads, then a second swap), which the current build does not run; `make top-eco-full` keeps the ECO before it with its full detailed route (about 26 GB); both are outside the chain and run at this commit. The patch last ran at e37a140 (`runs/2026-12-26-restructured-top-eco.rst`); its changes of 23583f9 have not run |
+| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics, part of the chain to GDS (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place; top: threshold-voltage swaps in place with SLVT allowed); then at both levels swaps in sessions of one corner (`flow/common/vt_swap.tcl`): clock buffers of port registers far from the mean arrival, and data cells on hold endpoints under 5 ps. `make top-eco-close`, which `make top-final` runs, takes the swapped top through its closing patch (`flow/spu_top/eco_close.tcl`, stage `5_7_close`: shift-mode hold chains on the AXI4-Lite inputs, the first buffer of slow slice outputs moved to the pin, clock buffers in front of early port registers, slew repair and hold mends at FF; then every signal net is routed again from its global route by `flow/common/eco_patch_route.tcl` in a session of its own, about 70 min and 27 GB at 11 threads), then setup swaps (`flow/common/setup_swap.tcl`) and swaps of one corner (stage `5_8`, `runs/2026-12-28-top-close.rst`). `make top-eco-close2` runs a second closing patch on that result (`flow/spu_top/eco_close2.tcl`, stages `5_9_close2` and `5_10`), outside the chain and not yet routed. `make top-eco-patch` runs the top's earlier patch (`flow/spu_top/eco_timing.tcl`: shift-mode hold chains on the inputs, output buffers moved to their ports, slew, setup and hold, with every signal net routed again, about 1 h 40 min at 11 threads, then a second swap), which the current build does not run; `make top-eco-full` keeps the ECO before it with its full detailed route (about 26 GB); both are outside the chain and run at this commit. The patch last ran at e37a140 (`runs/2026-12-26-restructured-top-eco.rst`); its changes of 23583f9 have not run |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
@@ -156,49 +161,42 @@ Each miss stands in `signoff/pending` with its figures.
   the top must provide (specification, Timing budgets). Sign-off of the
   slice (`runs/2026-12-27-clock-pin-views.rst`) reads hold +2.5 ps at SS,
   +4.6 ps at TT and +3.6 ps at FF in func mode on that budget.
-- Top setup at SS: -65.3 ps at 51 endpoints (TNS -0.387 ns). The worst is
-  `u_slice7/rsp_valid`, which leaves the slice 636.6 ps after its clock pin
-  at a slew of 228 ps, into the enable of the clock gate of
-  `u_return_mux.u_pair3` entry 0, which needs 79.8 ps of setup; threshold
-  swaps took the top from -108.7 ps and do not reach it. Of the other 50
-  endpoints, 44 are host inputs into `u_page_distributor` (-10.5 ps at
-  worst, paths with up to three HB4xp67 hold buffers).
-- The closing patch of `make top-eco-close` (`runs/2026-12-28-top-close.rst`)
-  takes on these misses: it moves the first buffer of five slow slice
-  outputs to the pin (the slice's output costs 3.2 ps for each fF at SS), puts
-  delay chains on the AXI4-Lite inputs and hold buffers on the scan hops and
-  `u_slice6` inputs, clock buffers in front of the 87 port registers more
-  than 44 ps early, and repairs slew. Its detailed route, of the touched nets
-  alone, stopped twice on pins without access point (DRT-1231) and then held
-  at 1,483 violations (M1 and M2 spacing beside the new cells); with the
-  nets of the cells within 1 um of a changed one given their guides too, it
-  held at 633 (M1 and M2 spacing) after six passes. No layout of the patch
-  is routed clean or signed off.
-- At this head `flow/common/vt_swap.tcl` walks a hold path from its endpoint
-  (it walked from the launch clock before), so a build from scratch can swap
-  other cells at FF in `5_6_vt_swap` than the signed-off layout, which was
-  built at 2f0b4e7; the chain has not been run end to end since.
-- Top hold at FF: -8.2 ps at 57 endpoints, scan hops from register to
-  register with no cell on them that a swap could slow. In shift mode the
-  AXI4-Lite inputs miss hold by up to 32.1 ps at SS (`axil_wstrb[0]` into
-  `u_control_regs.w_strobe`), since their capture clock passes the control
-  clock gate later in that mode. The closing patch above adds chains and
-  hold buffers for both kinds.
-- Top slew at SS: 20 pins over the 320 ps limit (worst 355.6 ps), one of them
-  a slice input (`u_slice3/req_base[152]`, 324.7 ps).
-- Top port-register skew at SS: 51.2 ps against 47.2 ps (32 of 2,007 port
-  registers early against the mean); swaps of 47 clock buffers to RVT took
-  it from 61.0 ps.
+- Top setup at SS: -72.5 ps at 4 endpoints (TNS -0.073 ns). The worst is
+  `u_slice7/rsp_valid` into the enable of the clock gate of
+  `u_return_mux.u_pair3` entry 0, through the BUFx12f that the closing patch
+  moved to the slice's pin; its net reaches its ten loads at a slew of
+  532 ps. The other three are host inputs at -0.2 ps or less.
+- Top slew: 22 pins over the 320 ps limit at SS and TT, 21 at FF, in both
+  modes (worst 538.7 ps at FF), all loads of four buffers that the closing
+  patch moved to slice outputs: its slew repair read those nets with their
+  wires from before the move.
+- Top hold in shift mode: -9.1 ps at SS, -10.1 ps at TT, -13.1 ps at FF, on
+  AXI4-Lite inputs (`axil_bready` worst). The patch's shift-mode sessions
+  read the SDC before the SPEF and so chose another reference register than
+  sign-off; read as sign-off reads them (`SHIFT_HOLD_PARASITICS_FIRST`), they
+  give the same -13.1 ps. The func-mode sessions of the flow read the SDC
+  first too, which has not been measured against sign-off.
+- The second closing patch (`make top-eco-close2`, `flow/spu_top/eco_close2.tcl`,
+  `runs/2026-12-28-top-close.rst`) reads the patched layout's own
+  extraction: 7 hold chains on AXI4-Lite inputs, 26 slew buffers and 16 hold
+  mends, after which its session has no setup or hold endpoint under 0 ps.
+  It has not been routed, and nothing of it is signed off.
+- A rebuild from scratch at this head can differ from the signed-off top:
+  `flow/common/vt_swap.tcl` now walks a hold path from its endpoint (it
+  walked from the launch clock when `5_6_vt_swap` was built at 2f0b4e7), and
+  the chain has not been run end to end since.
 - Flat timing of the top with its slices (`make flat-timing`, `make
-  port-skew`, on the sign-off layouts) reads setup -69.5 ps at SS (TNS
-  -4.97 ns) and hold -10.4 ps at FF (TNS -0.288 ns, the top's
-  `u_req_east` registers into `u_slice6` inputs) in func mode, and hold
-  -10.4 ps at FF in shift mode; hold at SS is met (+13.5 ps func, +12.7 ps
-  shift). The slice's input hold budget of 25 ps is therefore not yet met
-  at FF. Port-register insertion across both levels is 86.5 ps from the
-  mean at SS and 77.5 ps at FF against 47.2 ps, since the slices' means run
-  from 0.810 to 0.888 ns at SS and the top's own port registers from 0.774
-  to 0.866 ns.
+  port-skew`, on the sign-off layouts of `runs/2026-12-28-top-close.rst`)
+  reads setup -76.4 ps at SS (TNS -4.27 ns) and hold -2.3 ps at FF (TNS
+  -0.019 ns, the top's `u_req_east` registers into `u_slice6` inputs) in
+  func mode, and hold -2.3 ps at FF in shift mode; hold at SS is met
+  (+8.5 ps in both modes). The slice's input hold budget of 25 ps is
+  therefore not yet met at FF. Port-register insertion across both levels
+  is 85.9 ps from the mean at SS and 70.2 ps at FF against 47.2 ps, since
+  the slices' means run from 0.809 to 0.885 ns at SS and the top's own port
+  registers from 0.778 to 0.862 ns. Flat shift-mode timing does not show
+  the AXI4-Lite hold misses that the top's sign-off reads (-13.1 ps at FF);
+  the cause of that difference has not been looked at.
 - The slice is 69,108 cells after synthesis (63,590 without buffers and
   ties) against 22,000 planned; the top, at 34,652 cells, is more than twice
   its plan. `DATAPATH_BYTES` is 32.
