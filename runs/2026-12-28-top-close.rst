@@ -210,9 +210,11 @@ sign-off and the own checks): 33,872 violations after the first pass, then
 4,821, 2,873, 167, 8, 8 and 0; 4,342 s, 27.5 GB at peak; ``5_9_close2.odb``
 written. The setup swaps of ``5_10`` then read, in their session of SS and
 FF with its own extraction, no setup endpoint under 0 ps and hold +3.0 ps
-(control clocks left out); 6 cells one flavour faster. No GDS or sign-off
-of this layout was made in this session, and the swaps of one corner that
-follow were still running when it ended.
+(control clocks left out); 6 cells one flavour faster. Swaps of one
+corner: at SS 2,058 port registers with the worst 43.8 ps from the mean and
+no hold endpoint under 5 ps, no swap; at FF 39 hold endpoints under 5 ps,
+24 cells swapped, 15 left under 5 ps (``5_10_vt_swap.odb``). No GDS or
+sign-off of this layout was made in this session.
 
 Own checks on the sign-off layouts
 ----------------------------------
@@ -242,6 +244,15 @@ Top of this run, slice of ``runs/2026-12-27-clock-pin-views.rst``
      - FAIL: 70.2 ps from the mean (top's own within 43.9 ps)
    * - ``slvt-share-top``
      - PASS: 0.10% of cells (60)
+   * - ``ir-spread``
+     - PASS: 0.997% on VDD, 1.115% on VSS (at most 2.2%)
+
+``make scan-shift-top`` on this top's database: SCAN SHIFT PASS, 8 chains,
+123,945 scan flops, 32,402 cycles. Not run on this layout:
+``slice-utilization`` (the slice is unchanged).
+
+CI dry run (clean clone, empty HOME, ``.ci/run``) on the tree of bb25a8a:
+5 passed, 0 failed, 794 s.
 
 Flat shift-mode timing does not show the AXI4-Lite hold misses that the
 top's sign-off reads; the cause has not been looked at.

@@ -51,8 +51,8 @@ in `signoff/pending` and below.
 | Slice starting utilization | 52% | 52% start | flow settings |
 | SLVT share | at most 28% of cells | slice 0% (`runs/2026-12-27-clock-pin-views.rst`), top 0.10% (60 cells, from the swaps) | `make slvt-share-slice`, `make slvt-share-top`, `runs/2026-12-28-top-close.rst` |
 | Memories | 256x64 only, no 256x128 reference | memory check passes on RTL, netlists, LEF and GDS | `make memory-check` |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.413% on VDD and 0.405% on VSS; top 1.28% on VDD and 1.67% on VSS at its bump points (`runs/2026-12-28-top-close.rst`), own spread check (`make ir-spread`) 0.993% and 1.108% on the top of `runs/2026-12-27-clock-pin-views.rst`, not run on this one | `runs/2026-12-27-clock-pin-views.rst`, `runs/2026-12-28-top-close.rst` |
-| Scan shift | every chain shifts | passes on the routed slice (4 chains) and on the routed top (8 chains) | `make scan-shift-slice`, `make scan-shift-top`, `runs/2026-12-27-clock-pin-views.rst` |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.413% on VDD and 0.405% on VSS; top 1.28% on VDD and 1.67% on VSS at its bump points (`runs/2026-12-28-top-close.rst`), own spread check (`make ir-spread`) 0.997% and 1.115% | `runs/2026-12-27-clock-pin-views.rst`, `runs/2026-12-28-top-close.rst` |
+| Scan shift | every chain shifts | passes on the routed slice (4 chains, `runs/2026-12-27-clock-pin-views.rst`) and on the routed top (8 chains, 123,945 scan flops, `runs/2026-12-28-top-close.rst`) | `make scan-shift-slice`, `make scan-shift-top` |
 | Four-state reset | no control output unknown | passes on the RTL and on netlists | `make reset-x-rtl`, `make reset-x-netlist` |
 | Power | none given | slice 39.17 mW, top with its slices 355.60 mW, at TT on the workload | `runs/2026-12-27-clock-pin-views.rst` (slice), `runs/2026-12-28-top-close.rst` (top) |
 
