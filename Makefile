@@ -227,6 +227,7 @@ slice-clean:
 
 TOP_WORK = build/flow/spu_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/spu_top/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/spu_top/base
 # The top is built on the routed slice's views; 'make all' takes the placed
 # slice's views instead.
 TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
@@ -418,13 +419,13 @@ $(TOP_RESULTS)/5_8_vt_swap.odb: $(TOP_RESULTS)/5_7_close.odb
 # Second closing patch (flow/spu_top/eco_close2.tcl), on the routed and
 # swapped first one: shift-mode hold chains, slew repair and hold mends at
 # FF from that layout's own extraction, every net routed again, then the
-# swaps of 5_8 again. Outside the chain: 'make top-eco-close2' takes its
-# result as 5_route.odb; it has not yet been routed
-# (runs/2026-12-28-top-close.rst).
+# swaps of 5_8 again (5_10), then swaps for shift-mode hold at FF (5_11).
+# 'make top-final' takes its result as 5_route.odb
+# (runs/2026-12-28-top-close2.rst).
 .PHONY: top-eco-close2
 top-eco-close2: top-eco-close
-	$(MAKE) $(TOP_RESULTS)/5_10_vt_swap.odb
-	cp $(TOP_RESULTS)/5_10_vt_swap.odb $(TOP_RESULTS)/5_route.odb
+	$(MAKE) $(TOP_RESULTS)/5_11_shift_fast.odb
+	cp $(TOP_RESULTS)/5_11_shift_fast.odb $(TOP_RESULTS)/5_route.odb
 
 TOP_CLOSE2_SPEF = $(abspath $(TOP_RESULTS))/5_8_vt_swap.spef
 TOP_CLOSE2_SETTINGS = ECO_SLEW_MARGIN=10 ECO_MEND_HOLD=5 ECO_MEND_SETUP=60 ECO_NAME_PREFIX=eco2
@@ -450,6 +451,33 @@ $(TOP_RESULTS)/5_10_vt_swap.odb: $(TOP_RESULTS)/5_9_close2.odb
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_10_setup_apply \
 	  ECO_SOURCE=5_9_close2.odb ECO_STEM=5_10_setup
 	$(call top_vt_swaps,5_10_setup,5_10_vt,5_10_vt_swap)
+
+# Shift-mode hold at FF (5_11): a session of FF with the shift SDC alone and
+# the routed wires read ahead of it, as sign-off reads them (vt_swap.tcl with
+# VT_SWAP_SDC): data cells nearest the AXI4-Lite hold endpoints one flavour
+# slower, then, where a path has no slower cell, the capture clock's buffers
+# after the control clock gate one flavour faster. The swaps are then checked
+# in a session of each other mode and corner (VT_SWAP_APPLY), which fails
+# where a worst slack falls below 0 and below its figure before them.
+TOP_SHIFT_SWAP = VT_SWAP_SDC=$(SHIFT_HOLD_SDC) VT_SWAP_GATES_DC=1 VT_SWAP_SKEW_PS=1000 \
+  VT_SWAP_HOLD_PS=3 VT_SWAP_SETUP_PS=20
+TOP_SHIFT_SWAP_CHECKS = func-slow func-typical func-fast shift-slow shift-typical
+$(TOP_RESULTS)/5_11_shift_fast.odb: $(TOP_RESULTS)/5_10_vt_swap.odb
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_11_shift_fast CORNERS=fast \
+	  VT_SWAP_SOURCE=5_10_vt_swap.odb VT_SWAP_STEM=5_11_shift_fast $(TOP_SHIFT_SWAP) \
+	  VT_SWAP_ROUNDS=3 VT_SWAP_CAPTURE_ROUNDS=6
+	pids=; for check in $(TOP_SHIFT_SWAP_CHECKS); do \
+	  mode=$${check%-*}; corner=$${check#*-}; \
+	  sdc=$$([ $$mode = func ] && echo constraints/spu_top_func.sdc || echo $(SHIFT_HOLD_SDC)); \
+	  $(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_11_check_$$check \
+	    CORNERS=$$corner SCAN_CONTROLS_FREE=0 VT_SWAP_SDC=$$sdc VT_SWAP_GATES_DC=$$([ $$mode = shift ] && echo 1 || echo 0) \
+	    VT_SWAP_SOURCE=5_10_vt_swap.odb VT_SWAP_STEM= VT_SWAP_APPLY=$(abspath $(TOP_RESULTS))/5_11_shift_fast_swaps.txt \
+	    VT_SWAP_SKEW_PS=1000 VT_SWAP_HOLD_PS=0 VT_SWAP_SETUP_PS=0 VT_SWAP_ROUNDS=0 NUM_CORES=2 \
+	    >/dev/null 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "worst .* slack" $(TOP_LOGS)/5_11_check_*.log; exit $$status
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_11_shift_fast_apply \
+	  ECO_SOURCE=5_10_vt_swap.odb ECO_STEM=5_11_shift_fast
 
 # The patch of the swapped top and a second swap (below), which the layout
 # of runs/2026-12-26-restructured-top-eco.rst ran; the current build does
@@ -539,7 +567,7 @@ top-eco-full: top-route
 	  NUM_CORES=$(TOP_ROUTE_CORES) CORNERS="slow typical fast"
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
-top-final: top-eco-close
+top-final: top-eco-close2
 	$(TOP_ECO_FLOW) finish
 	tclsh scripts/memory_check.tcl $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds
 

@@ -19,31 +19,85 @@
 #   VT_SWAP_ROUNDS  rounds of each kind at most
 #   VT_SWAP_SKEW_FILE if set, the port registers still past VT_SWAP_SKEW_PS
 #                   after the swaps are listed there
+#   VT_SWAP_SDC     if set, the only SDC read, in place of the flow's (the
+#                   shift mode's: a top session that read the func SDC and
+#                   then the shift SDC crashed in enqueueRefPinInputDelays);
+#                   the routed wires are then extracted and read ahead of it,
+#                   as sign-off reads them, so that at_mean_arrival takes its
+#                   reference register from routed clock arrivals
+#   VT_SWAP_GATES_DC 1: the clock gates' test enables, which the shift SDC
+#                   holds at 1, are set to don't care after the SDC, so that
+#                   each gated clock carries the tree ahead of its gate (as in
+#                   shift_hold.tcl and scripts/flat_timing.tcl)
+#   VT_SWAP_CAPTURE_ROUNDS rounds of capture-clock swaps after the data
+#                   rounds (default 0): a hold endpoint still under
+#                   VT_SWAP_HOLD_PS has the buffer nearest its register on
+#                   its capture clock path that has a faster twin swapped one
+#                   flavour faster, up to and not past a clock gate's output
+#   VT_SWAP_APPLY   if set, a list of swaps (name master) applied before the
+#                   analysis; with VT_SWAP_ROUNDS 0 and VT_SWAP_CAPTURE_ROUNDS
+#                   0 the session then only checks them: it fails where a
+#                   worst setup or hold slack falls below 0 and below its
+#                   figure before the swaps
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(VT_SWAP_SOURCE) 5_route.sdc
+set own_sdc [env_var_exists_and_non_empty VT_SWAP_SDC]
+if {$own_sdc} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$::env(VT_SWAP_SOURCE)
+} else {
+  load_design $::env(VT_SWAP_SOURCE) 5_route.sdc
+}
 if {[llength $::env(CORNERS)] != 1} {
   error "vt swap: CORNERS is '$::env(CORNERS)', one corner expected"
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-# as sign-off times them; the shift mode's gate clocks are created on pins
-set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
+
+# parasitics of the routed wires; extract_parasitics annotates no net for
+# the timer, so its SPEF is written and read
+proc vt_swap_parasitics {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/vt_swap_[pid].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+if {$own_sdc} {
+  source $::env(LAYER_PARASITICS_FILE)
+  vt_swap_parasitics
+  read_sdc $::env(VT_SWAP_SDC)
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "vt swap: reference register of [lindex [split $key ,] 0]: [lindex [split $key ,] 1]"
+  }
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(FLOW_SDC)
+  # as sign-off times them; the shift mode's gate clocks are created on pins
+  set_propagated_clock [all_clocks]
+  source $::env(LAYER_PARASITICS_FILE)
+}
+if {[env_var_exists_and_non_empty VT_SWAP_GATES_DC] && $::env(VT_SWAP_GATES_DC)} {
+  set test_enables {}
+  foreach gate [get_cells -of_objects [get_pins */GCLK]] {
+    set enable [get_pins [get_full_name $gate]/SE]
+    if {[sta::pin_sim_logic_value $enable] ne "1"} {
+      error "vt swap: test enable of [get_full_name $gate] is not held at 1"
+    }
+    lappend test_enables $enable
+  }
+  set_logic_dc $test_enables
+  puts "vt swap: [llength $test_enables] clock gates passed through"
+}
 set stem [expr {[info exists ::env(VT_SWAP_STEM)] ? $::env(VT_SWAP_STEM) : ""}]
 set skew_limit [expr {$::env(VT_SWAP_SKEW_PS) * 1e-12}]
 set hold_limit $::env(VT_SWAP_HOLD_PS)
 set setup_limit $::env(VT_SWAP_SETUP_PS)
 set rounds $::env(VT_SWAP_ROUNDS)
 
-# parasitics of the routed wires; extract_parasitics annotates no net for
-# the timer, so its SPEF is written and read
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/vt_swap_[pid].spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+if {!$own_sdc} {
+  vt_swap_parasitics
+}
 
 # one flavour slower (R after L after SL) or faster, of the same width
 proc vt_swap_twin {master slower} {
@@ -84,6 +138,37 @@ proc vt_swap_apply {inst twin} {
   }
   lappend ::swaps [list [$inst getName] $old $twin]
   puts "vt swap: [$inst getName] $old to $twin"
+}
+
+# swaps given by a list, checked in this session's mode and corner
+set baseline {}
+if {[env_var_exists_and_non_empty VT_SWAP_APPLY]} {
+  foreach kind {max min} {
+    dict set baseline $kind [sta::worst_slack_cmd $kind]
+  }
+  set stream [open $::env(VT_SWAP_APPLY)]
+  set listed [split [string trim [read $stream]] "\n"]
+  close $stream
+  if {![llength $listed]} {
+    error "vt swap: $::env(VT_SWAP_APPLY) lists no swap"
+  }
+  foreach line $listed {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[ord::get_db] findMaster $master_name] eq "NULL"} {
+      error "vt swap: $name or $master_name of $::env(VT_SWAP_APPLY) not found"
+    }
+    vt_swap_apply $inst $master_name
+  }
+  foreach kind {max min} {
+    set before [dict get $baseline $kind]
+    set after [sta::worst_slack_cmd $kind]
+    puts [format "vt swap: worst %s slack %.2f ps before the listed swaps, %.2f ps after" \
+      [expr {$kind eq "max" ? "setup" : "hold"}] [expr {$before * 1e12}] [expr {$after * 1e12}]]
+    if {$after < 0 && $after < $before} {
+      error "vt swap: the listed swaps take the worst [expr {$kind eq "max" ? "setup" : "hold"}] slack below 0 and below its figure before them"
+    }
+  }
 }
 
 # registers on port paths: those that an input reaches or that reach an
@@ -236,6 +321,61 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   dict for {name entry} $chosen {
     puts "vt swap: hold swap of $name"
+    vt_swap_apply {*}$entry
+  }
+}
+
+# hold: the buffer on the capture clock path nearest the register that has a
+# faster twin, back to a clock gate's output at most
+proc vt_swap_capture_buffer {register_pin} {
+  # the platform's flops have their clock on CLK; a slice's input has none
+  set pin [get_pins -quiet [get_full_name [$register_pin instance]]/CLK]
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [$driver instance]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    # a clock gate or any cell other than a one-input buffer ends the walk
+    set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    if {[llength $inputs] != 1 || ![regexp {^BUF} [$master getName]]} {
+      return ""
+    }
+    set twin [vt_swap_twin [$master getName] 0]
+    if {$twin ne ""} {
+      return [list [sta::sta_to_db_inst $cell] $twin]
+    }
+    set pin [lindex $inputs 0]
+  }
+}
+set capture_rounds [expr {[env_var_exists_and_non_empty VT_SWAP_CAPTURE_ROUNDS] ? $::env(VT_SWAP_CAPTURE_ROUNDS) : 0}]
+for {set round 1} {$round <= $capture_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_limit \
+              -group_path_count 100000 -endpoint_path_count 1]
+  puts "vt swap: capture clock round $round, [llength $ends] endpoints under $hold_limit ps"
+  set endpins {}
+  foreach path_end $ends {
+    lappend endpins [lindex [[$path_end path] pins] 0]
+  }
+  set ends {}
+  set chosen [dict create]
+  foreach pin $endpins {
+    set entry [vt_swap_capture_buffer $pin]
+    if {$entry eq ""} {
+      puts "vt swap: no capture clock buffer to swap for [get_full_name $pin]"
+      continue
+    }
+    dict set chosen [[lindex $entry 0] getName] $entry
+  }
+  if {[dict size $chosen] == 0} {
+    break
+  }
+  dict for {name entry} $chosen {
+    puts "vt swap: capture clock swap of $name"
     vt_swap_apply {*}$entry
   }
 }
