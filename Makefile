@@ -680,3 +680,14 @@ unit:
 
 # own checks and simulations, one fragment for each group
 include $(sort $(wildcard mk/*.mk))
+
+# bad input of the swap check (VT_SWAP_APPLY): two cells of the worst func
+# hold path at FF of 5_10_vt_swap.odb (u_req_east into u_slice6) one flavour
+# faster; the session must stop on the worst hold slack
+.PHONY: vt-swap-check-case
+vt-swap-check-case:
+	! $(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=case_vt_swap_check \
+	  CORNERS=fast SCAN_CONTROLS_FREE=0 VT_SWAP_SDC=constraints/spu_top_func.sdc VT_SWAP_GATES_DC=0 \
+	  VT_SWAP_SOURCE=5_10_vt_swap.odb VT_SWAP_STEM= VT_SWAP_APPLY=$(abspath tests/cases/flow/vt_swap_bad_hold.txt) \
+	  VT_SWAP_SKEW_PS=1000 VT_SWAP_HOLD_PS=0 VT_SWAP_SETUP_PS=0 VT_SWAP_ROUNDS=0 NUM_CORES=2
+	grep "take the worst hold slack below 0" $(TOP_LOGS)/case_vt_swap_check.log
