@@ -178,12 +178,14 @@ input hold counted from 25 ps after its mean clock arrival, which flat timing
 of the top with its slices meets at SS and misses by 2.3 ps at FF
 (``runs/2026-12-28-top-close.rst``). Its drop is 0.413% on VDD and 0.405% on
 VSS, DRC and LVS are clean, and it has 63,590 logic cells against the 66,000
-allowed. The top on the current RTL, after its closing patch
-(``runs/2026-12-28-top-close.rst``), misses setup by 72.5 ps at SS at four
-endpoints, hold in shift mode by up to 13.1 ps at FF on AXI4-Lite inputs, and
-the slew limit on 21 or 22 pins at every corner; hold in func mode and
-port-register skew are met, its drop is 1.28% on VDD and 1.67% on VSS at
-355.60 mW, and routing, DRC and LVS pass. The run table in ``runs/``
+allowed. The top on the current RTL, after its two closing patches and the swaps
+that follow them (``runs/2026-12-28-top-close2.rst``), meets setup (+0.47 ps
+at SS), hold in both modes at every corner (+3.03 ps at FF) and the slew
+limit in the sign-off checks run on its final GDS (slack, clocks,
+electrical, LVS, power at 355.61 mW). DRC, routing and IR drop were last run
+on the GDS before its last 11 swaps (0 DRC markers judged, IR drop as in
+that run's report), and a full sign-off of the final GDS has not been run.
+The run table in ``runs/``
 records what was run and what failed, and ``signoff/pending`` lists every
 miss with its figures.
 
@@ -201,4 +203,5 @@ registers of both levels is read flat from the top's clock port, and every
 such register must lie within 5% of the period or 30 ps, whichever is larger,
 of their common mean, because each level counts its port budgets from its own
 mean arrival. These checks run on the routed layouts of both levels; their
-latest figures are in ``runs/2026-12-28-top-close.rst``.
+latest figures are in ``runs/2026-12-28-top-close.rst`` (the top before
+its second closing patch; they have not been run on the final top).

@@ -455,6 +455,19 @@ Runs
      - 0 (0 detailed-route violations)
      - 0 judged (609,282 stock markers)
      - die 718.794 x 393.930 um
+   * - ``runs/2026-12-28-top-close2.rst``
+     - ``spu_top``
+     - same
+     - second closing patch (58 cells, 100 nets) routed again from its
+       global route, swaps (5_10), GDS, full sign-off (SIGNOFF FAIL: shift
+       hold at FF and empty pending rows); shift-mode swaps at FF (5_11, 11
+       cells), GDS, slack, clocks, electrical, LVS and power run on it
+     - +0.47 ps at SS
+     - 0
+     - 5_10: -1.8 ps at FF in shift mode (8 endpoints); 5_11: +3.03 ps at FF
+     - 0 (0 detailed-route violations)
+     - 5_10: 0 judged; 5_11: not run
+     - die 718.794 x 393.930 um
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

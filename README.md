@@ -19,17 +19,16 @@ hold budget of 25 ps after its mean clock arrival, which the top's flat
 timing does not yet meet (`slice_input_hold` in `signoff/pending`), so the
 slice is not presented as signed off. The top, built on the slice's timing
 views written without a clock driver (design review F14), was routed,
-swapped, and given a closing patch with every net routed again
-(`runs/2026-12-28-top-close.rst`). Its sign-off misses setup by 72.5 ps at
-SS at 4 endpoints (`u_slice7/rsp_valid` into a clock-gate enable of the
-return mux), hold in shift mode by up to 13.1 ps at FF on AXI4-Lite inputs,
-and the slew limit on 21 or 22 pins at every corner (the loads of buffers
-that the patch moved to slice outputs), all listed in `signoff/pending`
-(`SIGNOFF OPEN spu_top` with those rows; 26 checks pass, routing, DRC,
-LVS and IR drop among them; hold in func mode and port-register skew are
-met). A second
-closing patch for these misses (`make top-eco-close2`) has run its patch
-session but has not been routed or signed off. The open items are listed
+swapped, and given two closing patches, each with every net routed again,
+then swaps of cell flavours in place (`runs/2026-12-28-top-close.rst`,
+`runs/2026-12-28-top-close2.rst`). The full sign-off of the second patch
+before its last swaps (stage `5_10`, signoff run of 2026-12-28) passed 27
+checks, DRC, LVS, routing and IR drop among them, and missed only hold in
+shift mode at FF by 1.8 ps on eight AXI4-Lite inputs. The last stage
+(`5_11`, 11 cells swapped, no wire changed) meets that hold in its session
+and in the sign-off checks run on its GDS (slack, clocks, electrical, LVS,
+power); DRC, IR drop and the rest of the full set have not been run on that
+GDS, so the top is not presented as signed off. The open items are listed
 in `signoff/pending` and below.
 
 ## Targets and results
@@ -44,7 +43,7 @@ in `signoff/pending` and below.
 | Core clock, setup at SS, placed | within 47 ps | slice -33.0 ps, top -38.1 ps | `runs/2026-12-24-placement-frozen-rtl.rst` |
 | Core clock, routed slice | met | setup +15.8 ps at SS, +129.8 ps at TT, +179.0 ps at FF; hold +2.5 ps at SS, +4.6 ps at TT, +3.6 ps at FF in func mode, +8.2 / +6.7 / +3.6 ps in shift mode, on the 25 ps input hold budget | `runs/2026-12-27-clock-pin-views.rst` |
 | DRC, LVS, routing of the slice | clean | pass (0 judged DRC markers, 26,784 stock markers; LVS and routing clean) | `runs/2026-12-27-clock-pin-views.rst` |
-| Top layout | routed, GDS, sign-off | routed, GDS, sign-off with misses: setup -72.5 ps at SS (4 endpoints, TNS -0.073 ns), hold in shift mode -9.1 / -10.1 / -13.1 ps at SS / TT / FF (AXI4-Lite inputs), 21 to 22 pins over the slew limit at every corner; hold in func mode, port-register skew, routing, DRC, LVS, IR drop pass | `runs/2026-12-28-top-close.rst` |
+| Top layout | routed, GDS, sign-off | routed, GDS; full sign-off of stage `5_10`: 27 checks pass (DRC 0 judged, LVS, routing, IR drop), hold in shift mode at FF -1.8 ps (8 endpoints); on the final GDS (`5_11`, 11 swaps) slack, clocks, electrical, LVS and power pass (setup +0.47 ps at SS, hold +3.03 ps at FF, no slew pin over the limit); DRC, IR and the rest not run on it | `runs/2026-12-28-top-close2.rst` |
 | Flat timing, top with slices | met | func setup -76.4 ps at SS (TNS -4.27 ns) and +142.5 ps at FF; func hold +8.5 ps at SS and -2.3 ps at FF (TNS -0.019 ns, top registers into `u_slice6` inputs); shift hold +8.5 ps at SS and -2.3 ps at FF (misses) | `make flat-timing`, `runs/2026-12-28-top-close.rst` |
 | Slice size | about 22,000 cells (66,000 allowed) | 69,108 after synthesis, 63,590 without buffers and ties (within the allowance, a miss against the plan) | `runs/2026-12-27-empty-store-layout.rst` |
 | Top size | about 15,000 cells | 34,652 after synthesis on this RTL, 34,644 before (miss) | `runs/2026-12-27-empty-store-layout.rst` |
@@ -149,7 +148,7 @@ and KLayout.
 | `make check-cases` | every own check shown failing on its bad input |
 | `make checks` | own sign-off checks on the sign-off layouts: flat timing of the top with its slices, SLVT share, slice utilization, clock insertion at the port registers of both levels, the top's drop with the slices' currents spread over their stripes (`make ir-spread`) |
 | `make checks-cases` | each of those checks shown failing on its bad input |
-| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics, part of the chain to GDS (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place; top: threshold-voltage swaps in place with SLVT allowed); then at both levels swaps in sessions of one corner (`flow/common/vt_swap.tcl`): clock buffers of port registers far from the mean arrival, and data cells on hold endpoints under 5 ps. `make top-eco-close`, which `make top-final` runs, takes the swapped top through its closing patch (`flow/spu_top/eco_close.tcl`, stage `5_7_close`: shift-mode hold chains on the AXI4-Lite inputs, the first buffer of slow slice outputs moved to the pin, clock buffers in front of early port registers, slew repair and hold mends at FF; then every signal net is routed again from its global route by `flow/common/eco_patch_route.tcl` in a session of its own, about 70 min and 27 GB at 11 threads), then setup swaps (`flow/common/setup_swap.tcl`) and swaps of one corner (stage `5_8`, `runs/2026-12-28-top-close.rst`). `make top-eco-close2` runs a second closing patch on that result (`flow/spu_top/eco_close2.tcl`, stages `5_9_close2` and `5_10`), outside the chain and not yet routed. `make top-eco-patch` runs the top's earlier patch (`flow/spu_top/eco_timing.tcl`: shift-mode hold chains on the inputs, output buffers moved to their ports, slew, setup and hold, with every signal net routed again, about 1 h 40 min at 11 threads, then a second swap), which the current build does not run; `make top-eco-full` keeps the ECO before it with its full detailed route (about 26 GB); both are outside the chain and run at this commit. The patch last ran at e37a140 (`runs/2026-12-26-restructured-top-eco.rst`); its changes of 23583f9 have not run |
+| `make slice-eco`, `make top-eco` | a level's routed ECO with extracted parasitics, part of the chain to GDS (slice: setup and hold, a full detailed route of about 29 GB, then threshold-voltage swaps in place; top: threshold-voltage swaps in place with SLVT allowed); then at both levels swaps in sessions of one corner (`flow/common/vt_swap.tcl`): clock buffers of port registers far from the mean arrival, and data cells on hold endpoints under 5 ps. `make top-eco-close` takes the swapped top through its closing patch (`flow/spu_top/eco_close.tcl`, stage `5_7_close`: shift-mode hold chains on the AXI4-Lite inputs, the first buffer of slow slice outputs moved to the pin, clock buffers in front of early port registers, slew repair and hold mends at FF; then every signal net is routed again from its global route by `flow/common/eco_patch_route.tcl` in a session of its own, about 70 min and 27 GB at 11 threads), then setup swaps (`flow/common/setup_swap.tcl`) and swaps of one corner (stage `5_8`, `runs/2026-12-28-top-close.rst`). `make top-eco-close2`, which `make top-final` runs, adds a second closing patch on that result (`flow/spu_top/eco_close2.tcl`, stage `5_9_close2`: shift-mode hold chains, slew repair and hold mends from that layout's own extraction, every net routed again), setup swaps and swaps of one corner (`5_10`), then shift-mode hold swaps at FF with the shift SDC alone and checks of the swap list in the other modes and corners (`5_11`, `runs/2026-12-28-top-close2.rst`). `make top-eco-patch` runs the top's earlier patch (`flow/spu_top/eco_timing.tcl`: shift-mode hold chains on the inputs, output buffers moved to their ports, slew, setup and hold, with every signal net routed again, about 1 h 40 min at 11 threads, then a second swap), which the current build does not run; `make top-eco-full` keeps the ECO before it with its full detailed route (about 26 GB); both are outside the chain and run at this commit. The patch last ran at e37a140 (`runs/2026-12-26-restructured-top-eco.rst`); its changes of 23583f9 have not run |
 | `make -C tests/cases/bench` | the bench shown failing on RTL faults, one per new check |
 
 ## Open items
@@ -161,27 +160,17 @@ Each miss stands in `signoff/pending` with its figures.
   the top must provide (specification, Timing budgets). Sign-off of the
   slice (`runs/2026-12-27-clock-pin-views.rst`) reads hold +2.5 ps at SS,
   +4.6 ps at TT and +3.6 ps at FF in func mode on that budget.
-- Top setup at SS: -72.5 ps at 4 endpoints (TNS -0.073 ns). The worst is
-  `u_slice7/rsp_valid` into the enable of the clock gate of
-  `u_return_mux.u_pair3` entry 0, through the BUFx12f that the closing patch
-  moved to the slice's pin; its net reaches its ten loads at a slew of
-  532 ps. The other three are host inputs at -0.2 ps or less.
-- Top slew: 22 pins over the 320 ps limit at SS and TT, 21 at FF, in both
-  modes (worst 538.7 ps at FF), all loads of four buffers that the closing
-  patch moved to slice outputs: its slew repair read those nets with their
-  wires from before the move.
-- Top hold in shift mode: -9.1 ps at SS, -10.1 ps at TT, -13.1 ps at FF, on
-  AXI4-Lite inputs (`axil_bready` worst). The patch's shift-mode sessions
-  read the SDC before the SPEF and so chose another reference register than
-  sign-off; read as sign-off reads them (`SHIFT_HOLD_PARASITICS_FIRST`), they
-  give the same -13.1 ps. The func-mode sessions of the flow read the SDC
-  first too, which has not been measured against sign-off.
-- The second closing patch (`make top-eco-close2`, `flow/spu_top/eco_close2.tcl`,
-  `runs/2026-12-28-top-close.rst`) reads the patched layout's own
-  extraction: 7 hold chains on AXI4-Lite inputs, 26 slew buffers and 16 hold
-  mends, after which its session has no setup or hold endpoint under 0 ps.
-  It has not been routed, and nothing of it is signed off.
-- A rebuild from scratch at this head can differ from the signed-off top:
+- Top: the final GDS (`5_11`) has not had a full sign-off run. Its slack,
+  clocks, electrical, LVS and power checks pass (`runs/2026-12-28-top-close2.rst`);
+  DRC, routing, IR drop and the function checks were last run on the GDS of
+  `5_10`, which differs by 11 cells swapped to another flavour of the same
+  footprint, and passed there.
+- The flow's func-mode sessions read the SDC before the SPEF, so their port
+  budgets can count from another reference register than sign-off's. The
+  check sessions of `5_11` read the SPEF first and gave sign-off's figures
+  (setup +0.47 ps at SS, hold +3.03 ps at FF); the other func-mode stages
+  have not been measured that way.
+- A rebuild from scratch at this head can differ from the top of these runs:
   `flow/common/vt_swap.tcl` now walks a hold path from its endpoint (it
   walked from the launch clock when `5_6_vt_swap` was built at 2f0b4e7), and
   the chain has not been run end to end since.
@@ -194,9 +183,14 @@ Each miss stands in `signoff/pending` with its figures.
   therefore not yet met at FF. Port-register insertion across both levels
   is 85.9 ps from the mean at SS and 70.2 ps at FF against 47.2 ps, since
   the slices' means run from 0.809 to 0.885 ns at SS and the top's own port
-  registers from 0.778 to 0.862 ns. Flat shift-mode timing does not show
-  the AXI4-Lite hold misses that the top's sign-off reads (-13.1 ps at FF);
-  the cause of that difference has not been looked at.
+  registers from 0.778 to 0.862 ns. Flat shift-mode timing did not show
+  the AXI4-Lite hold misses that the top's sign-off read on that layout
+  (-13.1 ps at FF). A likely cause, by reasoning and not measured: flat
+  timing's `at_mean_arrival clk` takes its reference register from every
+  register of the flat design, the slices' later ones included, so the
+  inputs' budgets count from a later edge than at the top alone. These flat
+  figures are of `runs/2026-12-28-top-close.rst`; flat timing has not been
+  run on the final layout.
 - The slice is 69,108 cells after synthesis (63,590 without buffers and
   ties) against 22,000 planned; the top, at 34,652 cells, is more than twice
   its plan. `DATAPATH_BYTES` is 32.
