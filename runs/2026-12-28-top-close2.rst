@@ -98,7 +98,7 @@ landing, so only the checks that the swaps can change were run:
   setup +0.47 ps, hold +3.03 ps.
 - With the rows removed, ``signoff run --only slack,clocks,electrical``
   (``build/signoff/spu_top_rows``): PASS slack (30 of 30 items), PASS
-  electrical (13 of 13); clocks: see below.
+  electrical (13 of 13), PASS clocks (16 of 16).
 
 Not run on this GDS: DRC, routing, IR drop, the function checks and the
 rest of the full set. The swaps keep every wire and footprint (each swap
@@ -110,3 +110,7 @@ Own checks not run on this layout: flat timing, port skew, ir-spread, scan
 shift and SLVT share (the 11 swaps add 6 SLVT cells to the 61 of 5_10);
 their figures in ``signoff/pending`` and the README are those of
 ``runs/2026-12-28-top-close.rst``. The layout picture was not redrawn.
+
+CI dry run (clean clone, empty HOME, ``.ci/run``) on the tree of 007981e:
+5 passed, 0 failed, 819 s; the landing head after it changes only the
+docs, the run table and ``signoff/pending``'s texts and one free row.
