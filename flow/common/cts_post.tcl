@@ -10,10 +10,13 @@
 # 5. timing is repaired and the cells legalized.
 global memory_clock_pins
 set block [ord::get_db_block]
+set port_buffers_joined 0
 foreach entry $memory_clock_pins {
   lassign $entry name net_name registers pin
   if {$pin eq ""} {
     set pin clk
+  } elseif {$pin eq "A"} {
+    set port_buffers_joined 1
   }
   set inst [$block findInst $name]
   lassign [$inst getLocation] mx my
@@ -47,7 +50,9 @@ foreach entry $memory_clock_pins {
 }
 # A port buffer joined to a leaf net left the estimator's state inconsistent
 # for the next timing query (EST-0104), so the nets are estimated again.
-if {[lsearch -index 3 $memory_clock_pins A] >= 0} {
+# Memory entries have three elements and port-buffer entries four
+# (cts_pre.tcl), so the flag is set in the loop above.
+if {$port_buffers_joined} {
   estimate_parasitics -placement
 }
 
