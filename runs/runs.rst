@@ -468,6 +468,29 @@ Runs
      - 0 (0 detailed-route violations)
      - 5_10: 0 judged; 5_11: not run
      - die 718.794 x 393.930 um
+   * - ``runs/2026-12-28-clean-rebuild.rst``
+     - ``spu_slice``
+     - 35ff96a
+     - ``make signoff`` from an empty build folder: GDS, views, full
+       sign-off (SIGNOFF PASS, 28 checks, the recorded figures unchanged)
+     - +15.77 ps at SS
+     - 0
+     - +2.51 ps
+     - none
+     - 0 judged (26,784 stock markers)
+     - 557,372 um of wire, 69,113 cells after synthesis
+   * - ``runs/2026-12-28-clean-rebuild.rst``
+     - ``spu_top``
+     - 35ff96a
+     - same run, on that slice's views: global routing and its hold
+       sessions; detailed routing stopped in its first iteration (36,478
+       violations) with the session
+     - -1.95 ps (SS session after the hold trim)
+     - not read
+     - +14.94 ps at SS, +9.29 ps at SS and FF (control clocks left out)
+     - none
+     - not run
+     - 34,652 cells after synthesis
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

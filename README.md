@@ -13,8 +13,10 @@ each) and a top level (`spu_top`).
 ![Routed spu_top after its closing patch: eight slices around the spine and the centre column (runs/2026-12-28-top-close.rst)](runs/pictures/spu_top_close.png)
 
 The design is **not signed off**. The slice was built on this RTL
-(`runs/2026-12-27-clock-pin-views.rst`); its sign-off reads
-`SIGNOFF PASS spu_slice` (28 checks pass), but its hold rests on an input
+(`runs/2026-12-27-clock-pin-views.rst`) and built again by `make signoff`
+from an empty build folder at this head (`runs/2026-12-28-clean-rebuild.rst`);
+both sign-offs read `SIGNOFF PASS spu_slice` (28 checks pass) with the same
+figures, but its hold rests on an input
 hold budget of 25 ps after its mean clock arrival, which the top's flat
 timing does not yet meet (`slice_input_hold` in `signoff/pending`), so the
 slice is not presented as signed off. The top, built on the slice's timing
@@ -170,10 +172,15 @@ Each miss stands in `signoff/pending` with its figures.
   check sessions of `5_11` read the SPEF first and gave sign-off's figures
   (setup +0.47 ps at SS, hold +3.03 ps at FF); the other func-mode stages
   have not been measured that way.
-- A rebuild from scratch at this head can differ from the top of these runs:
-  `flow/common/vt_swap.tcl` now walks a hold path from its endpoint (it
-  walked from the launch clock when `5_6_vt_swap` was built at 2f0b4e7), and
-  the chain has not been run end to end since.
+- A rebuild from scratch at this head differs from the top of these runs.
+  `make signoff` from an empty build folder (`runs/2026-12-28-clean-rebuild.rst`)
+  gave the same slice, but the top's tree and global route differ from the
+  earlier build's, whose placement and tree read views written before the
+  slice's swap stage, and `flow/common/vt_swap.tcl` now walks a hold path
+  from its endpoint (it walked from the launch clock when `5_6_vt_swap` was
+  built at 2f0b4e7). That rebuild reached the top's first detailed route;
+  the top's ECO stages, GDS and sign-off have not been run end to end from
+  an empty build folder.
 - Flat timing of the top with its slices (`make flat-timing`, `make
   port-skew`, on the sign-off layouts of `runs/2026-12-28-top-close.rst`)
   reads setup -76.4 ps at SS (TNS -4.27 ns) and hold -2.3 ps at FF (TNS
