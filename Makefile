@@ -458,7 +458,9 @@ $(TOP_RESULTS)/5_10_vt_swap.odb: $(TOP_RESULTS)/5_9_close2.odb
 # slower, then, where a path has no slower cell, the capture clock's buffers
 # after the control clock gate one flavour faster. The swaps are then checked
 # in a session of each other mode and corner (VT_SWAP_APPLY), which fails
-# where a worst slack falls below 0 and below its figure before them.
+# where a worst slack falls below 0 and below its figure before them. Where
+# the session lists no swap, the layout stays that of 5_10 and no check
+# session runs (VT_SWAP_APPLY stops on an empty list).
 TOP_SHIFT_SWAP = VT_SWAP_SDC=$(SHIFT_HOLD_SDC) VT_SWAP_GATES_DC=1 VT_SWAP_SKEW_PS=1000 \
   VT_SWAP_HOLD_PS=3 VT_SWAP_SETUP_PS=20
 TOP_SHIFT_SWAP_CHECKS = func-slow func-typical func-fast shift-slow shift-typical
@@ -466,6 +468,9 @@ $(TOP_RESULTS)/5_11_shift_fast.odb: $(TOP_RESULTS)/5_10_vt_swap.odb
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_11_shift_fast CORNERS=fast \
 	  VT_SWAP_SOURCE=5_10_vt_swap.odb VT_SWAP_STEM=5_11_shift_fast $(TOP_SHIFT_SWAP) \
 	  VT_SWAP_ROUNDS=3 VT_SWAP_CAPTURE_ROUNDS=6
+	if [ ! -s $(TOP_RESULTS)/5_11_shift_fast_swaps.txt ]; then \
+	  echo "5_11: the session at FF listed no swap; the layout is that of 5_10_vt_swap and no check session runs"; \
+	else \
 	pids=; for check in $(TOP_SHIFT_SWAP_CHECKS); do \
 	  mode=$${check%-*}; corner=$${check#*-}; \
 	  sdc=$$([ $$mode = func ] && echo constraints/spu_top_func.sdc || echo $(SHIFT_HOLD_SDC)); \
@@ -475,7 +480,8 @@ $(TOP_RESULTS)/5_11_shift_fast.odb: $(TOP_RESULTS)/5_10_vt_swap.odb
 	    VT_SWAP_SKEW_PS=1000 VT_SWAP_HOLD_PS=0 VT_SWAP_SETUP_PS=0 VT_SWAP_ROUNDS=0 NUM_CORES=2 \
 	    >/dev/null 2>&1 & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h "worst .* slack" $(TOP_LOGS)/5_11_check_*.log; exit $$status
+	grep -h "worst .* slack" $(TOP_LOGS)/5_11_check_*.log; exit $$status; \
+	fi
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_11_shift_fast_apply \
 	  ECO_SOURCE=5_10_vt_swap.odb ECO_STEM=5_11_shift_fast
 
