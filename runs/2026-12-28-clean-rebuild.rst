@@ -66,8 +66,10 @@ On the slice's views from this run:
   sessions after it: at SS alone, hold -72.9 to +14.9 ps with setup -1.95
   ps; at SS and FF together, with the control clocks left out, hold -408.7
   to +9.3 ps; the trim at SS then takes setup from -76.8 back to -1.95 ps.
-- Detailed route, 11 threads: first iteration 36,478 violations (35,071 in
-  ``runs/2026-12-27-clock-pin-views.rst``). Stopped with the session.
+- Detailed route, 11 threads: 36,478 and 5,142 violations after the first
+  two iterations, 26 GB (35,071 and 5,325 in
+  ``runs/2026-12-27-clock-pin-views.rst``). Stopped in its third iteration
+  with the session.
 
 The top's tree and global route differ from those of the earlier build,
 whose placement and tree had read views written before the slice's swap

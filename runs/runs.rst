@@ -483,8 +483,8 @@ Runs
      - ``spu_top``
      - 35ff96a
      - same run, on that slice's views: global routing and its hold
-       sessions; detailed routing stopped in its first iteration (36,478
-       violations) with the session
+       sessions; detailed routing stopped in its third iteration (36,478
+       and 5,142 violations after the first two) with the session
      - -1.95 ps (SS session after the hold trim)
      - not read
      - +14.94 ps at SS, +9.29 ps at SS and FF (control clocks left out)

@@ -178,7 +178,7 @@ Each miss stands in `signoff/pending` with its figures.
   earlier build's, whose placement and tree read views written before the
   slice's swap stage, and `flow/common/vt_swap.tcl` now walks a hold path
   from its endpoint (it walked from the launch clock when `5_6_vt_swap` was
-  built at 2f0b4e7). That rebuild reached the top's first detailed route;
+  built at 2f0b4e7). That rebuild reached the third iteration of the top's first detailed route;
   the top's ECO stages, GDS and sign-off have not been run end to end from
   an empty build folder.
 - Flat timing of the top with its slices (`make flat-timing`, `make
