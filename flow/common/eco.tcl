@@ -295,12 +295,13 @@ if {$route_mode eq "swap"} {
   eco_report swapped
   # The resizer's swaps leave the nets of each swapped cell without wires,
   # so they are only listed here, and eco_swap.tcl applies them to the
-  # routed database in a session without the resizer.
+  # routed database in a session without the resizer. Each line is a Tcl
+  # list, since a name may hold escaped brackets (name\[13\]).
   set stream [open $::env(RESULTS_DIR)/${stem}_swaps.txt w]
   foreach inst [$block getInsts] {
     set master [lindex [dict get $before [$inst getName]] 1]
     if {$master ne [[$inst getMaster] getName]} {
-      puts $stream "[$inst getName] [[$inst getMaster] getName]"
+      puts $stream [list [$inst getName] [[$inst getMaster] getName]]
     }
   }
   close $stream

@@ -262,7 +262,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
 lassign [vt_swap_skew_report] early late
 # The port registers still past the limit, for a patch that delays or
 # speeds their clock (VT_SWAP_SKEW_FILE): kind, clock pin, offset from the
-# mean (ps) and the net that clocks it.
+# mean (ps) and the net that clocks it, a Tcl list a line, so that a name
+# with escaped brackets reads back as written.
 if {[env_var_exists_and_non_empty VT_SWAP_SKEW_FILE]} {
   lassign [::clock_arrival::measure clk] name pins means
   set mean [lindex [dict values $means] 0]
@@ -271,7 +272,7 @@ if {[env_var_exists_and_non_empty VT_SWAP_SKEW_FILE]} {
   foreach {kind list} [list early $early late $late] {
     foreach pin $list {
       set off [expr {([lindex [dict values [dict get $pins $pin]] 0] - $mean) * 1e12}]
-      puts $channel [format "%s %s %.1f %s" $kind [get_full_name $pin] $off [get_full_name [$pin net]]]
+      puts $channel [list $kind [get_full_name $pin] [format %.1f $off] [get_full_name [$pin net]]]
     }
   }
   close $channel
