@@ -210,14 +210,32 @@ slice-cts-views: slice-cts
 	done
 
 # hand-off views of the routed slice, one session for each corner, with
-# parasitics extracted from the routing
+# parasitics extracted from the routing. The views are written again only
+# when the content of their inputs differs from that of the inputs they were
+# written from (inputs.sha1 in the view folder), so that a later call of
+# 'make signoff' in a build folder that holds the top does not synthesize
+# the top again on views of the same slice. The flow's finish step merges
+# the GDS again on every call, with a new date in its header, so the key
+# takes the final database, from which the GDS is streamed, in its place.
+SLICE_VIEW_INPUTS = $(addprefix $(SLICE_RESULTS)/,6_final.odb 6_final.spef 6_final.v) \
+  scripts/slice_views.tcl scripts/gds_cell_prefix.py $(SDC_SLICE_FUNC) flow/common/rc.tcl
+SDC_SLICE_FUNC = constraints/spu_slice_func.sdc
+SLICE_VIEW_FILES = $(foreach corner,slow typical fast,spu_slice_$(corner).lib) spu_slice.lef spu_slice.v spu_slice.gds
 slice-final-views: slice-final
-	for corner in slow typical fast; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_final_$$corner \
-	    CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_SOURCE=6_final.odb || exit 1; \
-	done
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/spu_slice.v
-	$(PYTHON_EXE) scripts/gds_cell_prefix.py $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/spu_slice.gds spu_slice_
+	key=$$(cat $(SLICE_VIEW_INPUTS) | sha1sum | cut -d' ' -f1) || exit 1; \
+	if [ "$$(cat $(SLICE_VIEWS)/inputs.sha1 2>/dev/null)" = "$$key" ] && \
+	  ( cd $(SLICE_VIEWS) && ls $(SLICE_VIEW_FILES) ) >/dev/null 2>&1; then \
+	  echo "slice views: inputs unchanged since $(SLICE_VIEWS) was written ($$key), views kept"; \
+	else \
+	  rm -f $(SLICE_VIEWS)/inputs.sha1; \
+	  for corner in slow typical fast; do \
+	    $(SLICE_FLOW) run RUN_SCRIPT=scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_final_$$corner \
+	      CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_SOURCE=6_final.odb || exit 1; \
+	  done; \
+	  cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/spu_slice.v || exit 1; \
+	  $(PYTHON_EXE) scripts/gds_cell_prefix.py $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/spu_slice.gds spu_slice_ || exit 1; \
+	  echo $$key >$(SLICE_VIEWS)/inputs.sha1; \
+	fi
 	tclsh scripts/memory_check.tcl $(SLICE_VIEWS)/spu_slice.lef $(SLICE_VIEWS)/spu_slice.v $(SLICE_VIEWS)/spu_slice.gds
 
 slice-clean:

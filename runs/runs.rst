@@ -491,6 +491,19 @@ Runs
      - none
      - not run
      - 34,652 cells after synthesis
+   * - ``runs/2026-12-29-clean-rebuild-top.rst``
+     - ``spu_top``
+     - c387779
+     - the same build continued: detailed route (8 iterations to 0
+       violations), swaps (5_5, 5_6), closing patch routed again (0
+       violations), swaps (5_8), second closing patch; its route stopped
+       with the session
+     - -28.94 ps at SS (5_8 session)
+     - -0.068 ns (5_8 SS session)
+     - -24.14 ps at FF (5_8 FF session, ``threshold_half``)
+     - none
+     - not run
+     - 1,985,153 um of wire after the first patch
 
 Function runs: ``runs/2026-12-23-rtl-bench.rst`` (bench on the RTL),
 ``runs/2026-12-23-ordering-models.rst`` (Murphi models) and

@@ -14,7 +14,7 @@ each) and a top level (`spu_top`).
 
 The design is **not signed off**. The slice was built on this RTL
 (`runs/2026-12-27-clock-pin-views.rst`) and built again by `make signoff`
-from an empty build folder at this head (`runs/2026-12-28-clean-rebuild.rst`);
+from an empty build folder (`runs/2026-12-28-clean-rebuild.rst`);
 both sign-offs read `SIGNOFF PASS spu_slice` (28 checks pass) with the same
 figures, but its hold rests on an input
 hold budget of 25 ps after its mean clock arrival, which the top's flat
@@ -178,9 +178,19 @@ Each miss stands in `signoff/pending` with its figures.
   earlier build's, whose placement and tree read views written before the
   slice's swap stage, and `flow/common/vt_swap.tcl` now walks a hold path
   from its endpoint (it walked from the launch clock when `5_6_vt_swap` was
-  built at 2f0b4e7). That rebuild reached the third iteration of the top's first detailed route;
-  the top's ECO stages, GDS and sign-off have not been run end to end from
-  an empty build folder.
+  built at 2f0b4e7). That rebuild, continued in the same build folder
+  (`runs/2026-12-29-clean-rebuild-top.rst`), reached the route of the top's
+  second closing patch: after the same stages' swaps its sessions read setup
+  -28.94 ps at SS and hold -24.14 ps at FF (`threshold_half`), where the
+  earlier build's top reached +0.47 ps and +3.03 ps at sign-off. Stages
+  `5_10` and `5_11`, the rebuilt top's GDS and sign-off have not been run,
+  so `make signoff` has not been seen to end from an empty build folder.
+- `slice-final-views` writes the slice's views again only where the content
+  of their inputs (the slice's final database, SPEF and netlist, the view
+  scripts, the slice SDC) differs from that recorded in
+  `inputs.sha1` beside the views, so that `make signoff` can be called
+  again in a build folder that already holds the top without synthesizing
+  the top again.
 - Flat timing of the top with its slices (`make flat-timing`, `make
   port-skew`, on the sign-off layouts of `runs/2026-12-28-top-close.rst`)
   reads setup -76.4 ps at SS (TNS -4.27 ns) and hold -2.3 ps at FF (TNS
