@@ -112,8 +112,9 @@ this build's view folder, which was given the same key.
 CI dry run
 ----------
 
-Clean clone of c387779, empty HOME, ``.ci/run``: 5 passed, 0 failed, 971 s,
-beside the top's patch route.
+Clean clone, empty HOME, ``.ci/run``, beside the top's patch routes:
+c387779 5 passed, 0 failed, 971 s; 39b0cf4 5 passed, 0 failed, 1,285 s. The
+landing head adds only this record's figures.
 
 The project's own checks of the slice, on this build's slice
 (``make slvt-share-slice slice-utilization scan-shift-slice``, beside the
